@@ -1,0 +1,130 @@
+Bobbinet-ULC interface
+======================
+
+Every transfer port is valid/ready: a word moves on a rising edge of ``clk``
+where both are high. The formats of RE, tag and allocation words, and the
+order of REs, are those of the specification (`Data formats` in the
+Bobbinet-ULC specification).
+
+Top ports
+---------
+
+Every input is registered next to its pins and every output leaves a
+register next to its pins.
+
+==========================  ====  =====  ========  ======  =========  ====================================
+port                        dir   width  clock     edge    budget     function
+==========================  ====  =====  ========  ======  =========  ====================================
+``clk``                     in    1                south              main clock, 1.0 GHz
+``rst_n``                   in    1      async     west               main reset, active low
+``ru_valid``                in    8      ``clk``   south   400 ps     RE valid, bit ``i`` for lane ``i``
+``ru_ready``                out   8      ``clk``   south   400 ps     lane ``i`` accepts an RE
+``ru_data``                 in    256    ``clk``   south   400 ps     RE word, bits ``32i+31:32i``
+``ru_tag``                  in    64     ``clk``   south   400 ps     section tag, bits ``8i+7:8i``
+``alloc_valid``             in    1      ``clk``   west    450 ps     allocation word valid
+``alloc_ready``             out   1      ``clk``   west    450 ps     allocation accepted
+``alloc_data``              in    64     ``clk``   west    450 ps     allocation word
+``strobe_slot``             in    1      ``clk``   west    550 ps     start of a slot, with symbol 0
+``strobe_symbol``           in    1      ``clk``   west    550 ps     start of a symbol
+``du_valid``                out   1      ``clk``   east    500 ps     combined RE valid
+``du_ready``                in    1      ``clk``   east    500 ps     DU accepts an RE
+``du_data``                 out   32     ``clk``   east    500 ps     combined RE word
+``du_tag``                  out   8      ``clk``   east    500 ps     ``{slot[3:0], symbol[3:0]}``
+``pclk``                    in    1                west               APB clock, 100 MHz
+``presetn``                 in    1      async     west               APB reset, active low
+``apb_psel``                in    1      ``pclk``  west    4.0 ns     APB select
+``apb_penable``             in    1      ``pclk``  west    4.0 ns     APB access phase
+``apb_pwrite``              in    1      ``pclk``  west    4.0 ns     APB write
+``apb_paddr``               in    12     ``pclk``  west    4.0 ns     byte address
+``apb_pwdata``              in    32     ``pclk``  west    4.0 ns     write data
+``apb_prdata``              out   32     ``pclk``  west    4.0 ns     read data
+``apb_pready``              out   1      ``pclk``  west    4.0 ns     access complete
+``apb_pslverr``             out   1      ``pclk``  west    4.0 ns     unmapped address
+``scan_en``                 in    1      ``clk``   west    4.0 ns     scan shift enable
+``test_mode``               in    1      ``clk``   west    4.0 ns     reset bypass, clock gates open
+``scan_in``                 in    8      ``clk``   west    4.0 ns     chain inputs
+``scan_out``                out   8      ``clk``   west    4.0 ns     chain outputs
+==========================  ====  =====  ========  ======  =========  ====================================
+
+Budgets are those of the functional mode. In scan shift every port has 4.0 ns
+at 10 ns. No port is on the north edge.
+
+Lane ports
+----------
+
+``ulc_lane`` has its RU port on the south edge, aligned with the top's pins
+of that lane, and everything else on the north edge at the end nearer the
+hub. Broadcast inputs are the same for every lane.
+
+======================  ====  =====  ======  =====================================================
+port                    dir   width  edge    function
+======================  ====  =====  ======  =====================================================
+``clk``                 in    1      north   main clock
+``rst_n``               in    1      north   synchronous reset, released in one cycle for all lanes
+``ru_valid``            in    1      south   RE valid
+``ru_ready``            out   1      south   lane accepts an RE
+``ru_data``             in    32     south   RE word
+``ru_tag``              in    8      south   section tag
+``alloc_valid``         in    1      north   allocation word valid (broadcast, always accepted)
+``alloc_data``          in    64     north   allocation word (broadcast)
+``cfg_valid``           in    1      north   configuration in force and ``CONTROL.run`` set (broadcast)
+``cfg_enable``          in    1      north   this lane is enabled
+``cfg_lte``             in    1      north   LTE carrier (broadcast)
+``cfg_cell_id``         in    10     north   cell identity (broadcast)
+``cfg_n_prb``           in    9      north   PRBs of the carrier (broadcast)
+``cfg_iir_shift``       in    3      north   smoothing shift (broadcast)
+``stats_rd``            in    1      north   statistics read (broadcast)
+``stats_prb``           in    9      north   PRB to read (broadcast)
+``stats_release``       in    1      north   the top is done with the slot's statistics (broadcast)
+``stats_data``          out   25     north   ``{sn[11:0], sp[11:0], valid}``, three cycles after ``stats_rd``
+``stats_ready``         out   1      north   the update for ``stats_slot`` is complete
+``stats_slot``          out   5      north   slot of the last complete update
+``buf_rd``              in    1      north   buffer read of one RE for this lane
+``buf_key``             in    5      north   ``{slot[0], symbol[3:0]}`` (broadcast)
+``buf_stream``          in    1      north   stream (broadcast)
+``buf_prb``             in    9      north   PRB (broadcast)
+``buf_re``              in    4      north   RE in the PRB, 0 to 11 (broadcast)
+``buf_data``            out   22     north   ``{exp[3:0], q[8:0], i[8:0]}``, three cycles after ``buf_rd``
+``buf_release``         in    1      north   the top is done with symbol ``buf_release_key`` (broadcast)
+``buf_release_key``     in    5      north   symbol released (broadcast)
+``buf_landed``          out   1      north   one-cycle pulse: symbol ``buf_landed_key`` has landed
+``buf_landed_key``      out   5      north   ``{slot[0], symbol[3:0]}`` of the landed symbol
+``buf_free``            out   13     north   free ring words, 0 to 4096
+``mon_overwrite``       out   1      north   one-cycle pulse: a read found an overwritten word
+``mon_dropped``         out   1      north   one-cycle pulse: an RE with an unknown tag was dropped
+``scan_en``             in    1      north   scan shift enable
+``test_mode``           in    1      north   test mode
+``scan_in``             in    8      north   chain inputs
+``scan_out``            out   8      north   chain outputs
+======================  ====  =====  ======  =====================================================
+
+Registers
+---------
+
+The registers sit behind APB at the byte addresses below. A read or write
+of any other address completes with ``apb_pslverr`` high and changes
+nothing. Reserved bits read as 0. Reads of status registers insert wait
+states until a fresh copy of the ``clk`` side's counters has crossed.
+
+=========  ===================  ====  ===========  ==========================================================
+address    register             type  reset        fields
+=========  ===================  ====  ===========  ==========================================================
+``0x000``  ``ID``               RO    0x554C4301   design identity
+``0x004``  ``CONTROL``          RW    0            ``[0] run``
+``0x008``  ``LANE_ENABLE``      RW    0            ``[7:0]`` lane enable
+``0x00C``  ``CELL``             RW    0            ``[9:0] cell_id``, ``[16] lte``
+``0x010``  ``CARRIER``          RW    0x140E0111   ``[8:0] n_prb``, ``[19:16] symbols_per_slot``, ``[28:24] slots_per_frame``
+``0x014``  ``SMOOTHING``        RW    2            ``[2:0] iir_shift``
+``0x018``  ``FREE_THRESHOLD``   RW    64           ``[12:0]`` free ring words
+``0x01C``  ``SYMBOL_DEADLINE``  RW    0x10000      ``[19:0]`` cycles
+``0x020``  ``SLOT_DEADLINE``    RW    0x40000      ``[19:0]`` cycles
+``0x024``  ``STATUS``           RO    0            ``[0] in_force``
+``0x028``  ``ZERO_SYMBOLS``     RO    0            ``[15:0]`` symbols sent as zeros, saturating
+``0x040``  ``LANE_STATUS0``     RO    0            ``[15:0]`` overwrites, ``[31:16]`` dropped REs, saturating
+...        ...                  ...   ...          one a lane, ``0x040 + 4 * i``
+``0x05C``  ``LANE_STATUS7``     RO    0
+=========  ===================  ====  ===========  ==========================================================
+
+``n_prb``, ``lte`` and ``cell_id`` are changed only while ``CONTROL.run``
+is 0. ``LANE_ENABLE``, ``SMOOTHING``, ``FREE_THRESHOLD`` and the deadlines
+can change at any time and take effect at the next slot start.

@@ -1,0 +1,429 @@
+module lane_buffer
+  import ulc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [PRB_W-1:0]      cfg_n_prb,
+
+  // res from the ingress
+  input  logic                  re_valid,
+  input  logic [21:0]           re_data,
+  input  logic [3:0]            re_index,
+  input  logic [PRB_W-1:0]      re_prb,
+  input  logic                  re_stream,
+  input  logic                  re_new_symbol,
+  input  logic                  re_dmrs,
+  input  logic [KEY_W-1:0]      re_key,
+  input  logic                  re_last,
+
+  // top reads and releases from the lane input register
+  input  logic                  buf_rd,
+  input  logic [KEY_W-1:0]      buf_key,
+  input  logic                  buf_stream,
+  input  logic [PRB_W-1:0]      buf_prb,
+  input  logic [3:0]            buf_re,
+  input  logic                  buf_release,
+  input  logic [KEY_W-1:0]      buf_release_key,
+  output logic [BUF_DATA_W-1:0] buf_data,
+  output logic                  buf_landed,
+  output logic [KEY_W-1:0]      buf_landed_key,
+  output logic [FREE_W-1:0]     buf_free,
+  output logic                  mon_overwrite,
+
+  // estimator word port
+  input  logic                  est_launch,
+  input  logic                  word_req,
+  input  logic                  word_stream,
+  input  logic [PRB_W-1:0]      word_prb,
+  input  logic                  word_half,
+  output logic                  word_grant,
+  output logic                  word_valid,
+  output logic [111:0]          word_data,
+  output logic                  word_stale
+);
+
+  localparam int COUNT_W = 16;
+
+  logic [RING_ADDR_W-1:0] stream_offset_top;
+  logic [RING_ADDR_W-1:0] stream_offset_write;
+  logic [10:0]            region_words;
+
+  assign region_words = {cfg_n_prb, 2'b0};
+
+  // memory banks
+  logic [15:0]        bank_enable;
+  logic [15:0]        bank_write;
+  logic [7:0]         bank_row [16];
+  // bits 127:116 of every word are written as zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0]       bank_read [16];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [127:0]       write_word;
+
+  for (genvar bank = 0; bank < 16; bank++) begin : u_bank
+    sram_256x128 u_sram (
+      .clk          (clk),
+      .chip_enable  (bank_enable[bank]),
+      .write_enable (bank_write[bank]),
+      .address      (bank_row[bank]),
+      .write_data   (write_word),
+      .read_data    (bank_read[bank])
+    );
+  end
+
+  // symbol base table
+  logic [31:0]              table_valid;
+  logic [COUNT_W-1:0]       table_base [32];
+  logic [3:0]               table_sequence [32];
+
+  // ring state
+  logic [COUNT_W-1:0]       head;
+  logic [COUNT_W-1:0]       tail;
+  logic [COUNT_W-1:0]       used;
+  logic [3:0]               sequence_count;
+  logic [RING_ADDR_W-1:0]   symbol_base;
+  logic [3:0]               symbol_sequence;
+  logic [RING_ADDR_W-1:0]   dmrs_base;
+  logic [3:0]               dmrs_sequence;
+  logic [RING_ADDR_W-1:0]   est_base;
+  logic [3:0]               est_sequence;
+  logic                     allocate;
+  logic                     allocate_late;
+
+  assign allocate = re_valid && re_new_symbol;
+
+  // word packer
+  logic [2:0]               re_slot;
+  logic                     re_half;
+  logic [17:0]              pack [5];
+  logic                     word_done;
+  logic [RING_ADDR_W-1:0]   write_address;
+
+  assign re_half = re_index >= 4'd6;
+  assign re_slot = re_half ? 3'(re_index - 4'd6) : re_index[2:0];
+  assign word_done = re_valid && re_slot == 3'd5;
+  assign stream_offset_write = re_stream ? {2'b0, cfg_n_prb, 1'b0} : '0;
+  assign write_address = symbol_base + stream_offset_write + {2'b0, re_prb, re_half};
+
+  // write staging
+  logic               stage_valid;
+  logic [3:0]         stage_bank;
+  logic [7:0]         stage_row;
+  logic [115:0]       stage_data;
+  logic               stage_last;
+  logic [KEY_W-1:0]   stage_key;
+  logic               stage_go;
+
+  assign write_word = {12'd0, stage_data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 5; i++) begin
+        pack[i] <= '0;
+      end
+    end else if (re_valid && re_slot != 3'd5) begin
+      pack[re_slot] <= re_data[17:0];
+    end
+  end
+
+  // top read, request stage
+  logic                     read_half;
+  logic [2:0]               read_slot;
+  logic [15:0]              read_id;
+  logic [15:0]              held_id;
+  logic                     held_valid;
+  logic                     read_sram;
+  logic [RING_ADDR_W-1:0]   read_address;
+  logic [3:0]               read_bank;
+
+  assign read_half = buf_re >= 4'd6;
+  assign read_slot = read_half ? 3'(buf_re - 4'd6) : buf_re[2:0];
+  assign read_id = {buf_key, buf_stream, buf_prb, read_half};
+  assign read_sram = buf_rd && (buf_re == 4'd0 || buf_re == 4'd6 || !held_valid || read_id != held_id);
+  assign stream_offset_top = buf_stream ? {2'b0, cfg_n_prb, 1'b0} : '0;
+  assign read_address = table_base[buf_key][RING_ADDR_W-1:0] + stream_offset_top + {2'b0, buf_prb, read_half};
+  assign read_bank = read_address[3:0];
+
+  // estimator request stages
+  logic               est_request_valid;
+  logic               est_request_stream;
+  logic [PRB_W-1:0]   est_request_prb;
+  logic               est_request_half;
+  logic               est_issue_valid;
+  logic [3:0]         est_issue_bank;
+  logic [7:0]         est_issue_row;
+  logic               est_issue;
+  logic               est_advance;
+  logic [RING_ADDR_W-1:0] est_address;
+  logic [RING_ADDR_W-1:0] stream_offset_est;
+
+  assign word_grant = word_req && (!est_request_valid || !est_issue_valid);
+  assign est_issue = est_issue_valid && !read_sram && !(stage_valid && stage_bank == est_issue_bank);
+  assign est_advance = est_request_valid && (!est_issue_valid || est_issue);
+  assign stream_offset_est = est_request_stream ? {2'b0, cfg_n_prb, 1'b0} : '0;
+  assign est_address = est_base + stream_offset_est + {2'b0, est_request_prb, est_request_half};
+
+  // bank arbitration: top read, then the staged write, then the estimator
+  assign stage_go = stage_valid && !(read_sram && read_bank == stage_bank);
+
+  always_comb begin
+    for (int bank = 0; bank < 16; bank++) begin
+      bank_enable[bank] = 1'b0;
+      bank_write[bank] = 1'b0;
+      bank_row[bank] = est_issue_row;
+      if (read_sram && read_bank == 4'(bank)) begin
+        bank_enable[bank] = 1'b1;
+        bank_row[bank] = read_address[11:4];
+      end else if (stage_go && stage_bank == 4'(bank)) begin
+        bank_enable[bank] = 1'b1;
+        bank_write[bank] = 1'b1;
+        bank_row[bank] = stage_row;
+      end else if (est_issue && est_issue_bank == 4'(bank)) begin
+        bank_enable[bank] = 1'b1;
+      end
+    end
+  end
+
+  // ring allocation, staging and landing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_count <= '0;
+      symbol_base <= '0;
+      symbol_sequence <= '0;
+      dmrs_base <= '0;
+      dmrs_sequence <= '0;
+      est_base <= '0;
+      est_sequence <= '0;
+      allocate_late <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_bank <= '0;
+      stage_row <= '0;
+      stage_data <= '0;
+      stage_last <= 1'b0;
+      stage_key <= '0;
+      buf_landed <= 1'b0;
+      buf_landed_key <= '0;
+    end else begin
+      allocate_late <= allocate;
+      if (allocate) begin
+        symbol_base <= head[RING_ADDR_W-1:0];
+        symbol_sequence <= sequence_count;
+        sequence_count <= sequence_count + 4'd1;
+        if (re_dmrs) begin
+          dmrs_base <= head[RING_ADDR_W-1:0];
+          dmrs_sequence <= sequence_count;
+        end
+      end
+
+      if (est_launch) begin
+        est_base <= dmrs_base;
+        est_sequence <= dmrs_sequence;
+      end
+
+      buf_landed <= stage_go && stage_last;
+      if (stage_go) begin
+        buf_landed_key <= stage_key;
+      end
+
+      if (word_done) begin
+        stage_valid <= 1'b1;
+        stage_bank <= write_address[3:0];
+        stage_row <= write_address[11:4];
+        stage_data <= {symbol_sequence, re_data[21:18], re_data[17:0],
+                       pack[4], pack[3], pack[2], pack[1], pack[0]};
+        stage_last <= re_last;
+        stage_key <= re_key;
+      end else if (stage_go) begin
+        stage_valid <= 1'b0;
+      end
+    end
+  end
+
+  // release and dead-entry sweep share one table port
+  logic [4:0]               sweep_index;
+  logic [4:0]               check_index;
+  logic                     check_release;
+  logic                     check_valid;
+  logic [COUNT_W-1:0]       check_base;
+  logic [COUNT_W-1:0]       check_behind;
+  logic                     check_dead;
+
+  assign check_behind = tail - check_base;
+  assign check_dead = !check_behind[COUNT_W-1] && check_behind >= COUNT_W'(region_words);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_index <= '0;
+      check_index <= '0;
+      check_release <= 1'b0;
+      check_valid <= 1'b0;
+      check_base <= '0;
+    end else begin
+      check_release <= buf_release;
+      if (buf_release) begin
+        check_index <= buf_release_key;
+      end else begin
+        check_index <= sweep_index;
+        sweep_index <= sweep_index + 5'd1;
+      end
+      check_valid <= table_valid[buf_release ? buf_release_key : sweep_index];
+      check_base <= table_base[buf_release ? buf_release_key : sweep_index];
+    end
+  end
+
+  // An entry is dropped once the tail has passed its region, so that the
+  // modular comparisons never see an entry older than half the counter range.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_valid <= '0;
+      for (int i = 0; i < 32; i++) begin
+        table_base[i] <= '0;
+        table_sequence[i] <= '0;
+      end
+    end else begin
+      if (!check_release && check_valid && check_dead && !allocate_late) begin
+        table_valid[check_index] <= 1'b0;
+      end
+      if (allocate) begin
+        table_valid[re_key] <= 1'b1;
+        table_base[re_key] <= head;
+        table_sequence[re_key] <= sequence_count;
+      end
+    end
+  end
+
+  // head, tail and free words
+  // The tail is dragged along once the ring is overrun by four times its size
+  // to keep the counters ordered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      used <= '0;
+      buf_free <= FREE_W'(RING_WORDS);
+    end else begin
+      if (allocate) begin
+        head <= head + COUNT_W'(region_words);
+      end
+      if (check_release && check_valid && !check_dead) begin
+        tail <= check_base + COUNT_W'(region_words);
+      end else if (allocate && used[COUNT_W-1:14] != '0) begin
+        tail <= tail + COUNT_W'(region_words);
+      end
+      used <= head - tail;
+      buf_free <= used >= COUNT_W'(RING_WORDS) ? '0 : FREE_W'(COUNT_W'(RING_WORDS) - used);
+    end
+  end
+
+  // estimator request and issue registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      est_request_valid <= 1'b0;
+      est_request_stream <= 1'b0;
+      est_request_prb <= '0;
+      est_request_half <= 1'b0;
+      est_issue_valid <= 1'b0;
+      est_issue_bank <= '0;
+      est_issue_row <= '0;
+    end else begin
+      if (word_grant) begin
+        est_request_valid <= 1'b1;
+        est_request_stream <= word_stream;
+        est_request_prb <= word_prb;
+        est_request_half <= word_half;
+      end else if (est_advance) begin
+        est_request_valid <= 1'b0;
+      end
+
+      if (est_advance) begin
+        est_issue_valid <= 1'b1;
+        est_issue_bank <= est_address[3:0];
+        est_issue_row <= est_address[11:4];
+      end else if (est_issue) begin
+        est_issue_valid <= 1'b0;
+      end
+    end
+  end
+
+  // read stage
+  logic               read_pending;
+  logic               read_from_sram;
+  logic [2:0]         read_slot_q;
+  logic               read_entry_valid;
+  logic [3:0]         read_sequence;
+  logic               est_pending;
+  logic [3:0]         select_bank;
+  logic [111:0]       held_word;
+  logic [115:0]       selected;
+  logic [111:0]       current_word;
+  logic [17:0]        current_re;
+
+  assign selected = bank_read[select_bank][115:0];
+  assign current_word = read_from_sram ? selected[111:0] : held_word;
+
+  always_comb begin
+    current_re = current_word[17:0];
+    for (int slot = 1; slot < 6; slot++) begin
+      if (read_slot_q == 3'(slot)) begin
+        current_re = current_word[18 * slot +: 18];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_id <= '0;
+      held_valid <= 1'b0;
+      read_pending <= 1'b0;
+      read_from_sram <= 1'b0;
+      read_slot_q <= '0;
+      read_entry_valid <= 1'b0;
+      read_sequence <= '0;
+      est_pending <= 1'b0;
+      select_bank <= '0;
+    end else begin
+      read_pending <= buf_rd;
+      read_from_sram <= read_sram;
+      read_slot_q <= read_slot;
+      read_entry_valid <= table_valid[buf_key];
+      read_sequence <= table_sequence[buf_key];
+      est_pending <= est_issue;
+      if (read_sram) begin
+        held_id <= read_id;
+        held_valid <= 1'b1;
+        select_bank <= read_bank;
+      end else if (est_issue) begin
+        select_bank <= est_issue_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_word <= '0;
+      buf_data <= '0;
+      mon_overwrite <= 1'b0;
+      word_valid <= 1'b0;
+      word_data <= '0;
+      word_stale <= 1'b0;
+    end else begin
+      if (read_from_sram) begin
+        held_word <= selected[111:0];
+      end
+      if (read_pending) begin
+        buf_data <= {current_word[111:108], current_re};
+      end
+      mon_overwrite <= (read_from_sram && (!read_entry_valid || selected[115:112] != read_sequence))
+                    || (est_pending && selected[115:112] != est_sequence);
+      word_valid <= est_pending;
+      if (est_pending) begin
+        word_data <= selected[111:0];
+        word_stale <= selected[115:112] != est_sequence;
+      end
+    end
+  end
+
+  // a staged word waits at most one cycle, so no new word may find it waiting
+  assert property (@(posedge clk) disable iff (!rst_n) !(word_done && stage_valid && !stage_go));
+
+endmodule

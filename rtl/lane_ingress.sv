@@ -1,0 +1,393 @@
+module lane_ingress
+  import ulc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // ru port
+  input  logic                ru_valid,
+  output logic                ru_ready,
+  // reserved bits of the re word are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [RE_W-1:0]     ru_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [TAG_W-1:0]    ru_tag,
+
+  // configuration and allocations from the lane input register
+  input  logic                alloc_valid,
+  input  logic [44:0]         alloc_data,
+  input  logic                cfg_valid,
+  input  logic                cfg_enable,
+  input  logic                cfg_lte,
+  input  logic [PRB_W-1:0]    cfg_n_prb,
+  input  logic                sweep_done,
+
+  // res toward the buffer
+  output logic                re_valid,
+  output logic [21:0]         re_data,
+  output logic [3:0]          re_index,
+  output logic [PRB_W-1:0]    re_prb,
+  output logic                re_stream,
+  output logic                re_new_symbol,
+  output logic                re_dmrs,
+  output logic [KEY_W-1:0]    re_key,
+  output logic                re_last,
+  output logic                mon_dropped,
+
+  // landed symbols from the buffer
+  input  logic                landed,
+  input  logic [KEY_W-1:0]    landed_key,
+
+  // estimator start and section list
+  input  logic                start_allowed,
+  input  logic                est_busy,
+  output logic                est_launch,
+  output logic                est_start,
+  output logic [SLOT_W-1:0]   est_slot,
+  output logic [SYMBOL_W-1:0] est_dmrs_symbol,
+  output logic [4:0]          est_section_count,
+  input  logic [3:0]          section_index,
+  output logic [PRB_W-1:0]    section_first_prb,
+  output logic [PRB_W-1:0]    section_prb_count,
+  output logic                section_two_ports,
+  output logic [3:0]          section_shift
+);
+
+  // port register
+  logic              port_valid;
+  logic [22:0]       port_data;
+  logic [TAG_W-1:0]  port_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ru_ready <= 1'b0;
+      port_valid <= 1'b0;
+      port_data <= '0;
+      port_tag <= '0;
+    end else begin
+      ru_ready <= sweep_done && cfg_valid && cfg_enable;
+      port_valid <= ru_valid && ru_ready;
+      port_data <= ru_data[22:0];
+      port_tag <= ru_tag;
+    end
+  end
+
+  // section table
+  logic [15:0]          entry_valid;
+  logic [TAG_W-1:0]     entry_tag [16];
+  logic [SLOT_W-1:0]    entry_slot [16];
+  logic [SYMBOL_W-1:0]  entry_symbol [16];
+  logic [PRB_W-1:0]     entry_first_prb [16];
+  logic [PRB_W-1:0]     entry_prb_count [16];
+  logic [15:0]          entry_is_dmrs;
+  logic [15:0]          entry_estimated;
+  logic [15:0]          entry_two_ports;
+  logic [3:0]           entry_shift [16];
+
+  logic [3:0]           alloc_index;
+  logic [PRB_W-1:0]     alloc_prb_count;
+  logic                 alloc_estimated;
+
+  assign alloc_index = alloc_data[3:0];
+  assign alloc_prb_count = alloc_data[34:26];
+  assign alloc_estimated = alloc_data[39] && (!cfg_lte || alloc_prb_count >= 9'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_is_dmrs <= '0;
+      entry_estimated <= '0;
+      entry_two_ports <= '0;
+      for (int i = 0; i < 16; i++) begin
+        entry_tag[i] <= '0;
+        entry_slot[i] <= '0;
+        entry_symbol[i] <= '0;
+        entry_first_prb[i] <= '0;
+        entry_prb_count[i] <= '0;
+        entry_shift[i] <= '0;
+      end
+    end else if (alloc_valid) begin
+      entry_valid[alloc_index] <= 1'b1;
+      entry_tag[alloc_index] <= alloc_data[7:0];
+      entry_slot[alloc_index] <= alloc_data[12:8];
+      entry_symbol[alloc_index] <= alloc_data[16:13];
+      entry_first_prb[alloc_index] <= alloc_data[25:17];
+      entry_prb_count[alloc_index] <= alloc_prb_count;
+      entry_is_dmrs[alloc_index] <= alloc_data[16:13] == alloc_data[38:35];
+      entry_estimated[alloc_index] <= alloc_estimated;
+      entry_two_ports[alloc_index] <= alloc_data[40];
+      entry_shift[alloc_index] <= alloc_data[44:41];
+    end
+  end
+
+  // table lookup
+  logic [3:0]           lookup_index;
+  logic                 look_valid;
+  logic                 look_hit;
+  logic [21:0]          look_data;
+  logic                 look_stream;
+  logic [TAG_W-1:0]     look_tag;
+  logic [SLOT_W-1:0]    look_slot;
+  logic [SYMBOL_W-1:0]  look_symbol;
+  logic [PRB_W-1:0]     look_first_prb;
+  logic [PRB_W-1:0]     look_prb_count;
+  logic                 look_is_dmrs;
+  logic                 look_estimated;
+  logic                 look_two_ports;
+  logic [3:0]           look_shift;
+
+  assign lookup_index = port_tag[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look_valid <= 1'b0;
+      look_hit <= 1'b0;
+      look_data <= '0;
+      look_stream <= 1'b0;
+      look_tag <= '0;
+      look_slot <= '0;
+      look_symbol <= '0;
+      look_first_prb <= '0;
+      look_prb_count <= '0;
+      look_is_dmrs <= 1'b0;
+      look_estimated <= 1'b0;
+      look_two_ports <= 1'b0;
+      look_shift <= '0;
+    end else begin
+      look_valid <= port_valid;
+      look_hit <= entry_valid[lookup_index] && entry_tag[lookup_index] == port_tag;
+      look_data <= port_data[21:0];
+      look_stream <= port_data[22];
+      look_tag <= port_tag;
+      look_slot <= entry_slot[lookup_index];
+      look_symbol <= entry_symbol[lookup_index];
+      look_first_prb <= entry_first_prb[lookup_index];
+      look_prb_count <= entry_prb_count[lookup_index];
+      look_is_dmrs <= entry_is_dmrs[lookup_index];
+      look_estimated <= entry_estimated[lookup_index];
+      look_two_ports <= entry_two_ports[lookup_index];
+      look_shift <= entry_shift[lookup_index];
+    end
+  end
+
+  // symbol and run counters
+  logic [12:0]          symbol_length;
+  logic                 symbol_open;
+  logic [SLOT_W-1:0]    symbol_slot;
+  logic [SYMBOL_W-1:0]  symbol_number;
+  logic                 symbol_is_dmrs;
+  logic [12:0]          symbol_left;
+  logic                 run_open;
+  logic [TAG_W-1:0]     run_tag;
+  logic                 run_stream;
+  logic [3:0]           next_index;
+  logic [PRB_W-1:0]     next_prb;
+  logic [PRB_W-1:0]     next_left;
+
+  logic                 accept;
+  logic                 symbol_match;
+  logic                 run_match;
+  logic [3:0]           this_index;
+  logic [PRB_W-1:0]     this_prb;
+  logic [PRB_W-1:0]     this_left;
+  logic                 prb_end;
+  logic                 run_end;
+  logic                 symbol_end;
+  logic                 dmrs_now;
+
+  assign accept = look_valid && look_hit;
+  assign symbol_match = symbol_open && look_slot == symbol_slot && look_symbol == symbol_number;
+  assign run_match = run_open && symbol_match && look_tag == run_tag && look_stream == run_stream;
+  assign this_index = run_match ? next_index : 4'd0;
+  assign this_prb = run_match ? next_prb : look_first_prb;
+  assign this_left = run_match ? next_left : look_prb_count - 9'd1;
+  assign prb_end = this_index == 4'd11;
+  assign run_end = prb_end && this_left == '0;
+  assign symbol_end = symbol_match && symbol_left == 13'd1;
+  assign dmrs_now = symbol_match ? symbol_is_dmrs : look_is_dmrs;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_length <= '0;
+    end else begin
+      symbol_length <= 13'({cfg_n_prb, 4'b0}) + 13'({cfg_n_prb, 3'b0}) - 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_open <= 1'b0;
+      symbol_slot <= '0;
+      symbol_number <= '0;
+      symbol_is_dmrs <= 1'b0;
+      symbol_left <= '0;
+      run_open <= 1'b0;
+      run_tag <= '0;
+      run_stream <= 1'b0;
+      next_index <= '0;
+      next_prb <= '0;
+      next_left <= '0;
+    end else if (accept) begin
+      if (!symbol_match) begin
+        symbol_slot <= look_slot;
+        symbol_number <= look_symbol;
+        symbol_is_dmrs <= look_is_dmrs;
+        symbol_left <= symbol_length;
+      end else begin
+        symbol_left <= symbol_left - 13'd1;
+      end
+      symbol_open <= !symbol_end;
+
+      run_open <= !run_end;
+      run_tag <= look_tag;
+      run_stream <= look_stream;
+      if (prb_end) begin
+        next_index <= 4'd0;
+        next_prb <= this_prb + 9'd1;
+        next_left <= this_left - 9'd1;
+      end else begin
+        next_index <= this_index + 4'd1;
+        next_prb <= this_prb;
+        next_left <= this_left;
+      end
+    end
+  end
+
+  // outputs toward the buffer
+  logic                 list_begin;
+  logic                 list_append;
+  logic [SLOT_W-1:0]    list_slot_in;
+  logic [SYMBOL_W-1:0]  list_symbol_in;
+  logic [PRB_W-1:0]     list_first_prb_in;
+  logic [PRB_W-1:0]     list_prb_count_in;
+  logic                 list_two_ports_in;
+  logic [3:0]           list_shift_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      re_valid <= 1'b0;
+      re_data <= '0;
+      re_index <= '0;
+      re_prb <= '0;
+      re_stream <= 1'b0;
+      re_new_symbol <= 1'b0;
+      re_dmrs <= 1'b0;
+      re_key <= '0;
+      re_last <= 1'b0;
+      mon_dropped <= 1'b0;
+      list_begin <= 1'b0;
+      list_append <= 1'b0;
+      list_slot_in <= '0;
+      list_symbol_in <= '0;
+      list_first_prb_in <= '0;
+      list_prb_count_in <= '0;
+      list_two_ports_in <= 1'b0;
+      list_shift_in <= '0;
+    end else begin
+      re_valid <= accept;
+      re_data <= look_data;
+      re_index <= this_index;
+      re_prb <= this_prb;
+      re_stream <= look_stream;
+      re_new_symbol <= accept && !symbol_match;
+      re_dmrs <= look_is_dmrs;
+      re_key <= {look_slot[0], look_symbol};
+      re_last <= symbol_end;
+      mon_dropped <= look_valid && !look_hit;
+      list_begin <= accept && !symbol_match && look_is_dmrs;
+      list_append <= accept && !run_match && dmrs_now && !look_stream && look_estimated;
+      list_slot_in <= look_slot;
+      list_symbol_in <= look_symbol;
+      list_first_prb_in <= look_first_prb;
+      list_prb_count_in <= look_prb_count;
+      list_two_ports_in <= look_two_ports;
+      list_shift_in <= look_shift;
+    end
+  end
+
+  // dmrs section lists
+  // Two banks are kept so that a new dmrs symbol can be recorded while the
+  // estimator still reads the previous list.
+  logic                 list_valid;
+  logic                 list_landed;
+  logic                 list_bank;
+  logic                 est_bank;
+  logic [KEY_W-1:0]     list_key [2];
+  logic [SLOT_W-1:0]    list_slot [2];
+  logic [SYMBOL_W-1:0]  list_symbol [2];
+  logic [4:0]           list_count [2];
+  logic [PRB_W-1:0]     list_first_prb [2][16];
+  logic [PRB_W-1:0]     list_prb_count [2][16];
+  logic [1:0][15:0]     list_two_ports;
+  logic [3:0]           list_shift [2][16];
+
+  logic                 begin_bank;
+  logic                 write_bank;
+  logic [4:0]           write_count;
+  logic                 start_now;
+
+  assign begin_bank = (est_start || est_busy) ? !est_bank : !list_bank;
+  assign write_bank = list_begin ? begin_bank : list_bank;
+  assign write_count = list_begin ? 5'd0 : list_count[list_bank];
+  assign start_now = list_valid && list_landed && start_allowed && !est_start;
+  assign est_launch = start_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_valid <= 1'b0;
+      list_landed <= 1'b0;
+      list_bank <= 1'b0;
+      est_bank <= 1'b0;
+      est_start <= 1'b0;
+      list_two_ports <= '0;
+      for (int b = 0; b < 2; b++) begin
+        list_key[b] <= '0;
+        list_slot[b] <= '0;
+        list_symbol[b] <= '0;
+        list_count[b] <= '0;
+        for (int i = 0; i < 16; i++) begin
+          list_first_prb[b][i] <= '0;
+          list_prb_count[b][i] <= '0;
+          list_shift[b][i] <= '0;
+        end
+      end
+    end else begin
+      est_start <= start_now;
+      if (start_now) begin
+        est_bank <= list_bank;
+        list_valid <= 1'b0;
+      end
+
+      if (landed && list_valid && landed_key == list_key[list_bank]) begin
+        list_landed <= 1'b1;
+      end
+
+      if (list_begin) begin
+        list_valid <= 1'b1;
+        list_landed <= 1'b0;
+        list_bank <= begin_bank;
+        list_key[begin_bank] <= {list_slot_in[0], list_symbol_in};
+        list_slot[begin_bank] <= list_slot_in;
+        list_symbol[begin_bank] <= list_symbol_in;
+        list_count[begin_bank] <= '0;
+      end
+
+      if (list_append && (list_begin || list_valid) && write_count < 5'd16) begin
+        list_first_prb[write_bank][write_count[3:0]] <= list_first_prb_in;
+        list_prb_count[write_bank][write_count[3:0]] <= list_prb_count_in;
+        list_two_ports[write_bank][write_count[3:0]] <= list_two_ports_in;
+        list_shift[write_bank][write_count[3:0]] <= list_shift_in;
+        list_count[write_bank] <= write_count + 5'd1;
+      end
+    end
+  end
+
+  assign est_slot = list_slot[est_bank];
+  assign est_dmrs_symbol = list_symbol[est_bank];
+  assign est_section_count = list_count[est_bank];
+  assign section_first_prb = list_first_prb[est_bank][section_index];
+  assign section_prb_count = list_prb_count[est_bank][section_index];
+  assign section_two_ports = list_two_ports[est_bank][section_index];
+  assign section_shift = list_shift[est_bank][section_index];
+
+endmodule

@@ -1,0 +1,473 @@
+module ulc_timing
+  import ulc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // latest copy of the register file
+  input  logic                          copy_valid,
+  input  logic                          copy_run,
+  input  logic [LANES-1:0]              copy_lane_enable,
+  input  logic [9:0]                    copy_cell_id,
+  input  logic                          copy_lte,
+  input  logic [PRB_W-1:0]              copy_n_prb,
+  input  logic [SYMBOL_W-1:0]           copy_symbols_per_slot,
+  input  logic [SLOT_W-1:0]             copy_slots_per_frame,
+  input  logic [2:0]                    copy_iir_shift,
+  input  logic [FREE_W-1:0]             copy_free_threshold,
+  input  logic [19:0]                   copy_symbol_deadline,
+  input  logic [19:0]                   copy_slot_deadline,
+
+  // configuration in force
+  output logic                          in_force,
+  output logic                          cfg_valid,
+  output logic [LANES-1:0]              cfg_enable,
+  output logic                          cfg_lte,
+  output logic [9:0]                    cfg_cell_id,
+  output logic [PRB_W-1:0]              cfg_n_prb,
+  output logic [2:0]                    cfg_iir_shift,
+
+  // allocation port and strobes
+  input  logic                          first_alloc_valid,
+  input  logic [SLOT_W-1:0]             first_alloc_slot,
+  input  logic                          slot_strobe,
+  input  logic                          symbol_strobe,
+
+  // lanes, from the hub input registers
+  input  logic [LANES-1:0]              stats_ready,
+  input  logic [LANES-1:0][SLOT_W-1:0]  stats_slot,
+  input  logic [LANES-1:0]              buf_landed,
+  input  logic [LANES-1:0][KEY_W-1:0]   buf_landed_key,
+  input  logic [LANES-1:0][FREE_W-1:0]  buf_free,
+  input  logic [LANES-1:0]              mon_overwrite,
+  input  logic [LANES-1:0]              mon_dropped,
+
+  // symbol jobs
+  output logic                          job_valid,
+  input  logic                          job_ready,
+  output logic [SLOT_W-1:0]             job_slot,
+  output logic [SYMBOL_W-1:0]           job_symbol,
+  output logic [LANES-1:0]              job_mask,
+  output logic                          job_last,
+  input  logic                          sym_done,
+
+  // counters
+  output logic [15:0]                   zero_symbols,
+  output logic [LANES-1:0][15:0]        overwrite_count,
+  output logic [LANES-1:0][15:0]        dropped_count
+);
+
+  localparam int KEYS = 2 ** KEY_W;
+  localparam int CREDIT_W = 6;
+
+  typedef enum logic [1:0] {
+    SEQ_OFF,
+    SEQ_ARMED,
+    SEQ_WAIT_STROBE,
+    SEQ_RUN
+  } sequence_t;
+
+  // configuration in force
+  logic                 force_valid;
+  logic                 force_run;
+  logic [LANES-1:0]     force_enable;
+  logic [9:0]           force_cell_id;
+  logic                 force_lte;
+  logic [PRB_W-1:0]     force_n_prb;
+  logic [SYMBOL_W-1:0]  force_symbols_per_slot;
+  logic [SLOT_W-1:0]    force_slots_per_frame;
+  logic [2:0]           force_iir_shift;
+  logic [FREE_W-1:0]    force_free_threshold;
+  logic [19:0]          force_symbol_deadline;
+  logic [19:0]          force_slot_deadline;
+
+  sequence_t            state;
+  logic [SLOT_W-1:0]    ptr_slot;
+  logic [SYMBOL_W-1:0]  ptr_symbol;
+  logic [KEY_W-1:0]     ptr_key;
+  logic                 slot_open;
+  logic [2:0]           outstanding;
+  logic                 differs;
+  logic                 between_slots;
+  logic                 apply;
+
+  assign ptr_key = {ptr_slot[0], ptr_symbol};
+  assign between_slots = state != SEQ_RUN
+                         || (!slot_open && ptr_symbol == '0 && outstanding == '0 && !job_valid);
+  assign apply = copy_valid && differs && between_slots;
+
+  // changeover
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      force_valid <= 1'b0;
+      force_run <= 1'b0;
+      force_enable <= '0;
+      force_cell_id <= '0;
+      force_lte <= 1'b0;
+      force_n_prb <= '0;
+      force_symbols_per_slot <= '0;
+      force_slots_per_frame <= '0;
+      force_iir_shift <= '0;
+      force_free_threshold <= '0;
+      force_symbol_deadline <= '0;
+      force_slot_deadline <= '0;
+    end else if (apply) begin
+      force_valid <= 1'b1;
+      force_run <= copy_run;
+      force_enable <= copy_lane_enable;
+      force_cell_id <= copy_cell_id;
+      force_lte <= copy_lte;
+      force_n_prb <= copy_n_prb;
+      force_symbols_per_slot <= copy_symbols_per_slot;
+      force_slots_per_frame <= copy_slots_per_frame;
+      force_iir_shift <= copy_iir_shift;
+      force_free_threshold <= copy_free_threshold;
+      force_symbol_deadline <= copy_symbol_deadline;
+      force_slot_deadline <= copy_slot_deadline;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      differs <= 1'b1;
+      in_force <= 1'b0;
+      cfg_valid <= 1'b0;
+    end else begin
+      differs <= !force_valid
+                 || {copy_run, copy_lane_enable, copy_cell_id, copy_lte, copy_n_prb,
+                     copy_symbols_per_slot, copy_slots_per_frame, copy_iir_shift,
+                     copy_free_threshold, copy_symbol_deadline, copy_slot_deadline}
+                 != {force_run, force_enable, force_cell_id, force_lte, force_n_prb,
+                     force_symbols_per_slot, force_slots_per_frame, force_iir_shift,
+                     force_free_threshold, force_symbol_deadline, force_slot_deadline};
+      in_force <= copy_valid && !differs && !apply;
+      cfg_valid <= copy_valid && !differs && !apply && force_run;
+    end
+  end
+
+  assign cfg_enable = force_enable;
+  assign cfg_lte = force_lte;
+  assign cfg_cell_id = force_cell_id;
+  assign cfg_n_prb = force_n_prb;
+  assign cfg_iir_shift = force_iir_shift;
+
+  // strobe credits
+  logic                 strobe;
+  logic [CREDIT_W-1:0]  credits;
+  logic [CREDIT_W-1:0]  credits_next;
+  logic                 credit_held;
+  logic                 start;
+
+  assign strobe = slot_strobe || symbol_strobe;
+
+  always_comb begin
+    credits_next = credits;
+    if (state == SEQ_WAIT_STROBE) begin
+      credits_next = CREDIT_W'(slot_strobe);
+    end else if (state == SEQ_RUN) begin
+      if (strobe && !start && credits != '1) begin
+        credits_next = credits + 1'b1;
+      end else if (start && !strobe) begin
+        credits_next = credits - 1'b1;
+      end
+    end else begin
+      credits_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= '0;
+      credit_held <= 1'b0;
+    end else begin
+      credits <= credits_next;
+      credit_held <= credits_next != '0;
+    end
+  end
+
+  // cycles with a credit held for the current symbol
+  logic [19:0] wait_count;
+  logic        symbol_late;
+  logic        slot_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      symbol_late <= 1'b0;
+      slot_late <= 1'b0;
+    end else begin
+      if (state != SEQ_RUN || start) begin
+        wait_count <= '0;
+      end else if (credit_held && wait_count != '1) begin
+        wait_count <= wait_count + 20'd1;
+      end
+      symbol_late <= credit_held && wait_count >= force_symbol_deadline;
+      slot_late <= credit_held && wait_count >= force_slot_deadline;
+    end
+  end
+
+  // strobed symbols not yet started
+  // A landing counts only while its symbol has been strobed and not yet
+  // started. A late landing is then not taken for the same symbol of the
+  // slot after next, and an early one is kept while the top lags.
+  logic [SLOT_W-1:0]    strobe_slot_ptr;
+  logic [SYMBOL_W-1:0]  strobe_symbol_ptr;
+  logic [KEY_W-1:0]     strobe_key;
+  logic [KEYS-1:0]      window;
+
+  assign strobe_key = {strobe_slot_ptr[0], strobe_symbol_ptr};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_slot_ptr <= '0;
+      strobe_symbol_ptr <= '0;
+      window <= '0;
+    end else if (state == SEQ_WAIT_STROBE) begin
+      strobe_slot_ptr <= ptr_slot;
+      strobe_symbol_ptr <= '0;
+      window <= '0;
+      if (slot_strobe) begin
+        window[{ptr_slot[0], SYMBOL_W'(0)}] <= 1'b1;
+        strobe_symbol_ptr <= SYMBOL_W'(1);
+      end
+    end else if (state == SEQ_RUN) begin
+      if (strobe) begin
+        window[strobe_key] <= 1'b1;
+        if (5'(strobe_symbol_ptr) + 5'd1 >= 5'(force_symbols_per_slot)) begin
+          strobe_symbol_ptr <= '0;
+          strobe_slot_ptr <= 6'(strobe_slot_ptr) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : strobe_slot_ptr + 1'b1;
+        end else begin
+          strobe_symbol_ptr <= strobe_symbol_ptr + 1'b1;
+        end
+      end
+      if (start) begin
+        window[ptr_key] <= 1'b0;
+      end
+    end else begin
+      window <= '0;
+    end
+  end
+
+  // landed symbols
+  logic [LANES-1:0][KEYS-1:0] landed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed <= '0;
+    end else if (state == SEQ_OFF) begin
+      landed <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (buf_landed[lane] && window[buf_landed_key[lane]]) begin
+          landed[lane][buf_landed_key[lane]] <= 1'b1;
+        end
+      end
+      if (start) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          landed[lane][ptr_key] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // lane conditions for the current pointer
+  logic [LANES-1:0] ready_now;
+  logic [LANES-1:0] ready_later;
+  logic [LANES-1:0] landed_now;
+  logic             free_low;
+  logic [LANES-1:0][SLOT_W-1:0] lost_slot;
+  logic [LANES-1:0][SLOT_W:0]   lost_distance;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stats_slot[lane] >= lost_slot[lane]) begin
+        lost_distance[lane] = (SLOT_W + 1)'(stats_slot[lane]) - (SLOT_W + 1)'(lost_slot[lane]);
+      end else begin
+        lost_distance[lane] = (SLOT_W + 1)'(stats_slot[lane]) + (SLOT_W + 1)'(force_slots_per_frame)
+                              - (SLOT_W + 1)'(lost_slot[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_now <= '0;
+      ready_later <= '0;
+      landed_now <= '0;
+      free_low <= 1'b0;
+    end else begin
+      free_low <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_now[lane] <= force_enable[lane] && stats_ready[lane] && stats_slot[lane] == ptr_slot;
+        ready_later[lane] <= stats_ready[lane] && lost_distance[lane] != '0
+                             && lost_distance[lane] < (SLOT_W + 1)'(force_slots_per_frame[SLOT_W-1:1]);
+        landed_now[lane] <= landed[lane][ptr_key];
+        if (force_enable[lane] && buf_free[lane] <= force_free_threshold) begin
+          free_low <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // start conditions
+  // The lane conditions lag the pointer by one cycle, so no decision is
+  // taken in the cycle after a change of the pointer.
+  logic              settle;
+  logic [LANES-1:0]  live;
+  logic [LANES-1:0]  lost;
+  logic              decide;
+  logic              slot_go;
+  logic              symbol_go;
+  logic              last_symbol;
+  logic [LANES-1:0]  start_mask;
+
+  assign decide = state == SEQ_RUN && !settle && !job_valid;
+  assign slot_go = decide && !slot_open && !differs
+                   && ((force_enable & ~lost & ~ready_now) == '0 || free_low || slot_late);
+  assign symbol_go = decide && slot_open && credit_held
+                     && ((live & ~landed_now) == '0 || free_low || symbol_late);
+  assign start = symbol_go;
+  assign start_mask = live & landed_now;
+  assign last_symbol = 5'(ptr_symbol) + 5'd1 >= 5'(force_symbols_per_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SEQ_OFF;
+      ptr_slot <= '0;
+      ptr_symbol <= '0;
+      slot_open <= 1'b0;
+      settle <= 1'b0;
+      live <= '0;
+    end else begin
+      settle <= slot_go || symbol_go;
+      case (state)
+        SEQ_OFF: begin
+          slot_open <= 1'b0;
+          live <= '0;
+          if (force_valid && force_run) begin
+            state <= SEQ_ARMED;
+          end
+        end
+        SEQ_ARMED: begin
+          if (first_alloc_valid) begin
+            ptr_slot <= first_alloc_slot;
+            ptr_symbol <= '0;
+            state <= SEQ_WAIT_STROBE;
+          end
+        end
+        SEQ_WAIT_STROBE: begin
+          if (slot_strobe) begin
+            state <= SEQ_RUN;
+          end
+        end
+        default: begin
+          if (slot_go) begin
+            live <= ready_now;
+            slot_open <= 1'b1;
+          end
+          if (symbol_go) begin
+            if (last_symbol) begin
+              ptr_symbol <= '0;
+              ptr_slot <= 6'(ptr_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : ptr_slot + 1'b1;
+              slot_open <= 1'b0;
+            end else begin
+              ptr_symbol <= ptr_symbol + 1'b1;
+            end
+          end
+        end
+      endcase
+      if (!force_valid || !force_run) begin
+        state <= SEQ_OFF;
+      end
+    end
+  end
+
+  // lost lanes
+  // A lane keeps the slot in which it was first found missing, and is
+  // waited for again once it reports a slot after that one. Without this
+  // a top that once ran ahead of every lane would never wait again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost <= '0;
+      lost_slot <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (state != SEQ_RUN || !force_enable[lane]) begin
+          lost[lane] <= 1'b0;
+        end else if (slot_go) begin
+          if (ready_now[lane]) begin
+            lost[lane] <= 1'b0;
+          end else if (!lost[lane]) begin
+            lost[lane] <= 1'b1;
+            lost_slot[lane] <= ptr_slot;
+          end
+        end else if (ready_later[lane] && !settle) begin
+          lost[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // symbol jobs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+      job_slot <= '0;
+      job_symbol <= '0;
+      job_mask <= '0;
+      job_last <= 1'b0;
+    end else if (start) begin
+      job_valid <= 1'b1;
+      job_slot <= ptr_slot;
+      job_symbol <= ptr_symbol;
+      job_mask <= start_mask;
+      job_last <= last_symbol;
+    end else if (job_ready) begin
+      job_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else if (start && !sym_done) begin
+      outstanding <= outstanding + 1'b1;
+    end else if (sym_done && !start) begin
+      outstanding <= outstanding - 1'b1;
+    end
+  end
+
+  // status counters
+  logic zero_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_start <= 1'b0;
+      zero_symbols <= '0;
+      overwrite_count <= '0;
+      dropped_count <= '0;
+    end else begin
+      zero_start <= start && start_mask == '0;
+      if (zero_start && zero_symbols != '1) begin
+        zero_symbols <= zero_symbols + 16'd1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mon_overwrite[lane] && overwrite_count[lane] != '1) begin
+          overwrite_count[lane] <= overwrite_count[lane] + 16'd1;
+        end
+        if (mon_dropped[lane] && dropped_count[lane] != '1) begin
+          dropped_count[lane] <= dropped_count[lane] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(sym_done && outstanding == '0 && !start))
+        else $error("ulc_timing: symbol done without a started symbol");
+    end
+  end
+
+endmodule

@@ -1,0 +1,946 @@
+#!/usr/bin/env python3
+import cmath
+import dataclasses
+import math
+import random
+import sys
+import time
+import zlib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from ulc_model import (  # noqa: E402
+    Config,
+    Section,
+    Ulc,
+    lte_reference,
+    nr_reference,
+    re_word,
+)
+
+OUT = ROOT / "build" / "vectors"
+LANES = 8
+MASK32 = 0xFFFFFFFF
+
+# register map
+ID = 0x000
+CONTROL = 0x004
+LANE_ENABLE = 0x008
+CELL = 0x00C
+CARRIER = 0x010
+SMOOTHING = 0x014
+FREE_THRESHOLD = 0x018
+SYMBOL_DEADLINE = 0x01C
+SLOT_DEADLINE = 0x020
+STATUS = 0x024
+ZERO_SYMBOLS = 0x028
+LANE_STATUS = 0x040
+
+RESET_VALUES = {
+    ID: 0x554C4301, CONTROL: 0, LANE_ENABLE: 0, CELL: 0, CARRIER: 0x140E0111,
+    SMOOTHING: 2, FREE_THRESHOLD: 64, SYMBOL_DEADLINE: 0x10000, SLOT_DEADLINE: 0x40000,
+    STATUS: 0, ZERO_SYMBOLS: 0,
+}
+RW_MASKS = {
+    CONTROL: 0x1, LANE_ENABLE: 0xFF, CELL: 0x103FF, CARRIER: 0x1F0F01FF,
+    SMOOTHING: 0x7, FREE_THRESHOLD: 0x1FFF, SYMBOL_DEADLINE: 0xFFFFF, SLOT_DEADLINE: 0xFFFFF,
+}
+
+# script commands
+C_END = 0x00
+C_WRITE = 0x01
+C_WRITE_ERR = 0x02
+C_READ = 0x03
+C_READ_ERR = 0x04
+C_POLL = 0x05
+C_WAIT_CLK = 0x06
+C_RESET = 0x07
+C_WAIT_READY = 0x08
+C_GO = 0x09
+C_WAIT_EXPECT = 0x0A
+C_ABORT = 0x0B
+C_EXPECT_ON = 0x0C
+C_WAIT_QUIET = 0x0D
+C_DU_READY = 0x0E
+C_FIGURE = 0x0F
+C_WAIT_DONE = 0x10
+C_WATCHDOG = 0x11
+C_READ_NZ = 0x12
+C_SAY = 0x13
+C_WAIT_PCLK = 0x14
+C_NOT_READY = 0x15
+
+# lane operations
+OP_END = 0x0
+OP_EVENT = 0x1
+OP_RE = 0x2
+OP_RUN = 0x3
+OP_IDLE = 0x4
+OP_PAIR = 0x5
+
+EVENT_WORDS = 16
+UNKNOWN_TAG = 0x0E
+
+RESET_RST = 1
+RESET_PRESET = 2
+RESET_PROBE = 4
+
+
+def xorshift(state):
+    state ^= (state << 13) & MASK32
+    state ^= state >> 17
+    state ^= (state << 5) & MASK32
+    return state
+
+
+def signed9(value):
+    value &= 0x1FF
+    return value - 512 if value & 0x100 else value
+
+
+def clip9(value):
+    return max(-256, min(255, int(round(value))))
+
+
+def carrier_word(n_prb, symbols, slots):
+    return n_prb | (symbols << 16) | (slots << 24)
+
+
+class Channel:
+
+    def __init__(self, rng, strength=(20.0, 150.0), noise=(0.5, 30.0), exps=(0, 3)):
+        self.rng = rng
+        self.strength = strength
+        self.noise = noise
+        self.exps = exps
+        self.table = {}
+
+    def draw(self, key):
+        if key not in self.table:
+            rng = self.rng
+            gain = cmath.rect(rng.uniform(*self.strength), rng.uniform(0, 2 * math.pi))
+            second = cmath.rect(rng.uniform(*self.strength) * 0.7, rng.uniform(0, 2 * math.pi))
+            sigma = math.exp(rng.uniform(math.log(self.noise[0]), math.log(self.noise[1])))
+            exps = (rng.randint(*self.exps), rng.randint(*self.exps))
+            self.table[key] = (gain, second, sigma, exps)
+        return self.table[key]
+
+
+class Lane:
+
+    def __init__(self, channel, lost=(), partial=None, delay=0, gap=0, junk=False,
+                 unknown=None, pause=None, data_bits=9, exp_base=0, exp_bits=2, silent_after=None):
+        self.channel = channel
+        self.lost = set(lost)
+        self.partial = dict(partial or {})
+        self.delay = delay
+        self.gap = gap
+        self.junk = junk
+        self.unknown = dict(unknown or {})
+        self.pause = dict(pause or {})
+        self.data_bits = data_bits
+        self.exp_base = exp_base
+        self.exp_bits = exp_bits
+        self.silent_after = silent_after
+
+    def delay_for(self, symbol):
+        if callable(self.delay):
+            return self.delay(symbol)
+        return self.delay
+
+
+class Run:
+    def __init__(self, name, config, free_threshold=64, symbol_deadline=None, slot_deadline=None,
+                 watchdog=None):
+        self.name = name
+        self.cfg = config
+        self.key = zlib.crc32(name.encode())
+        self.rng = random.Random(self.key)
+        self.script = []
+        self.events = []
+        self.lane_ops = [[] for _ in range(LANES)]
+        self.expect = []
+        self.model = None
+        self.tag_count = 0
+        self.entry_event = {}
+        self.symbol_index = []
+        self.segment_slots = 0
+        self.pause_next = True
+        self.zero_symbols = 0
+        self.dropped = [0] * LANES
+        period = 24 * config.n_prb
+        self.period = period
+        self.free_threshold = free_threshold
+        self.symbol_deadline = symbol_deadline or (6 * period + 2000)
+        self.slot_deadline = slot_deadline or (12 * period + 4000)
+        self.watchdog = watchdog or (2 * self.slot_deadline + 20000)
+        self.notes = []
+
+    # script
+    def cmd(self, op, arg=0, *extra):
+        self.script.append((op << 56) | arg)
+        self.script.extend(extra)
+
+    def say(self, text):
+        data = text.encode()[:120]
+        data += b" " * (-len(data) % 8)
+        words = [int.from_bytes(data[k:k + 8], "big") for k in range(0, len(data), 8)]
+        self.cmd(C_SAY, len(words), *words)
+
+    def write(self, addr, value, error=False):
+        self.cmd(C_WRITE_ERR if error else C_WRITE, (addr << 32) | (value & MASK32))
+
+    def read(self, addr, value, mask=MASK32, waits=False):
+        self.cmd(C_READ, (addr << 32) | (value & MASK32), (int(waits) << 32) | (mask & MASK32))
+
+    def read_error(self, addr):
+        self.cmd(C_READ_ERR, addr << 32)
+
+    def read_nonzero(self, addr, mask):
+        self.cmd(C_READ_NZ, addr << 32, mask)
+
+    def poll(self, addr, value, mask, timeout=300):
+        self.cmd(C_POLL, (addr << 32) | value, (timeout << 32) | mask)
+
+    def wait_clk(self, cycles):
+        self.cmd(C_WAIT_CLK, cycles)
+
+    def wait_pclk(self, cycles):
+        self.cmd(C_WAIT_PCLK, cycles)
+
+    def reset(self, rst=True, preset=True, rst_cycles=32, preset_cycles=6, offset=0, probe=False):
+        mode = (RESET_RST if rst else 0) | (RESET_PRESET if preset else 0) | (RESET_PROBE if probe else 0)
+        self.cmd(C_RESET, (mode << 52) | (offset << 40) | (rst_cycles << 20) | preset_cycles)
+
+    def wait_ready(self, lanes, timeout=40000):
+        self.cmd(C_WAIT_READY, (timeout << 16) | (1 << 8) | lanes)
+
+    def program(self, lane_enable, run=True):
+        cfg = self.cfg
+        self.write(CELL, cfg.cell_id | (int(cfg.lte) << 16))
+        self.write(CARRIER, carrier_word(cfg.n_prb, cfg.symbols_per_slot, cfg.slots_per_frame))
+        self.write(SMOOTHING, cfg.iir_shift)
+        self.write(FREE_THRESHOLD, self.free_threshold)
+        self.write(SYMBOL_DEADLINE, self.symbol_deadline)
+        self.write(SLOT_DEADLINE, self.slot_deadline)
+        self.write(LANE_ENABLE, lane_enable)
+        if run:
+            self.write(CONTROL, 1)
+
+    def come_up(self, lane_enable):
+        self.poll(STATUS, 1, 1)
+        self.wait_ready(lane_enable)
+
+    def bring_up(self, lane_enable):
+        self.cmd(C_WATCHDOG, self.watchdog)
+        self.reset()
+        self.wait_clk(20)
+        self.read(ID, RESET_VALUES[ID])
+        self.program(lane_enable)
+        self.come_up(lane_enable)
+
+    # timeline
+    def new_segment(self, fresh_model=True):
+        if fresh_model or self.model is None:
+            # lanes given as None stand for disabled ones
+            self.model = Ulc(dataclasses.replace(self.cfg, lane_enable=0xFF))
+        self.segment_slots = 0
+        self.segment_symbols = []
+        self.pause_next = True
+
+    def go(self):
+        self.cmd(C_GO)
+
+    def end_segment(self, settle=1000):
+        self.expect.append(1 << 63)
+        self.cmd(C_WAIT_DONE, settle)
+
+    def next_tag(self):
+        entry = self.tag_count % 14
+        high = (self.tag_count // 14) % 16
+        self.tag_count += 1
+        return (high << 4) | entry
+
+    def sections(self, slot, layout, dmrs_symbol):
+        result = []
+        for x, row in enumerate(layout):
+            for first, count, dmrs, two_ports, shift in row:
+                result.append(Section(tag=self.next_tag(), slot=slot, symbol=x, first_prb=first,
+                                      prb_count=count, dmrs_symbol=dmrs_symbol, dmrs=dmrs,
+                                      two_ports=two_ports, shift=shift))
+        return result
+
+    def whole(self, dmrs_symbol, shift=0, two_ports=False, dmrs_symbols=None):
+        marks = dmrs_symbols if dmrs_symbols is not None else {dmrs_symbol}
+        cfg = self.cfg
+        return [[(0, cfg.n_prb, x in marks, two_ports and x in marks, shift)]
+                for x in range(cfg.symbols_per_slot)]
+
+    def pilot_prb(self, lane, slot, symbol, section, prb, stream, pilot_symbol):
+        cfg = self.cfg
+        gain, second, sigma, exps = lane.channel.draw((slot, prb, stream, symbol if symbol != pilot_symbol else -1))
+        rng = self.rng
+        values = []
+        for k in range(12):
+            noise = complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+            if cfg.lte:
+                n = 12 * (prb - section.first_prb) + k
+                c, s = lte_reference(cfg.cell_id, section.prb_count, section.shift, n)
+                y = gain * complex(c, s) / 255
+                if section.two_ports:
+                    c, s = lte_reference(cfg.cell_id, section.prb_count, (section.shift + 6) % 12, n)
+                    y += second * complex(c, s) / 255
+                values.append(y + noise)
+            elif k % 2 == (section.shift & 1):
+                i = k // 2
+                ri, rq = nr_reference(cfg.cell_id, slot, symbol, prb)[i]
+                y = gain * complex(ri, rq)
+                if section.two_ports:
+                    y += second * complex(ri, rq) * (1 if i % 2 == 0 else -1)
+                values.append(y + noise)
+            else:
+                values.append(complex(rng.uniform(-200, 200), rng.uniform(-200, 200)))
+        exp = exps[stream]
+        return [re_word(clip9(v.real), clip9(v.imag), exp, stream) for v in values]
+
+    def lane_symbol(self, lane_no, lane, slot, symbol, sections, dmrs_symbol, event, is_pilot):
+        ops = []
+        delivered = []
+        seed = ((self.key * 1000003 + lane_no * 7919 + event * 104729) & MASK32) | 1
+        state = seed
+        ops.append((OP_EVENT << 60) | ((lane.delay_for(symbol) & 0xFFFF) << 44) | ((event & 0xFFF) << 32) | seed)
+        if symbol in lane.lost:
+            return ops, None
+        limit = lane.partial.get(symbol)
+        unknown = lane.unknown.get(symbol, 0)
+        taken = 0
+        ordered = sorted(sections, key=lambda s: s.first_prb)
+        for stream in range(2):
+            if stream == 1 and symbol in lane.pause:
+                ops.append((OP_IDLE << 60) | lane.pause[symbol])
+            for section in ordered:
+                if unknown and stream == 1:
+                    for _ in range(unknown):
+                        word = re_word(self.rng.randint(-256, 255), self.rng.randint(-256, 255), 3, 1)
+                        ops.append((OP_RE << 60) | (UNKNOWN_TAG << 40) | word)
+                        delivered.append((word, UNKNOWN_TAG))
+                    unknown = 0
+                pilot = is_pilot(section)
+                if pilot:
+                    words = []
+                    for prb in range(section.first_prb, section.first_prb + section.prb_count):
+                        words.extend(self.pilot_prb(lane, slot, symbol, section, prb, stream, dmrs_symbol))
+                    if limit is not None:
+                        words = words[:max(0, limit - taken)]
+                    taken += len(words)
+                    for k in range(0, len(words) - 1, 2):
+                        ops.append((OP_PAIR << 60) | (section.tag << 52)
+                                   | ((words[k + 1] & 0x7FFFFF) << 23) | (words[k] & 0x7FFFFF))
+                    if len(words) % 2:
+                        ops.append((OP_RE << 60) | (section.tag << 40) | words[-1])
+                    delivered.extend((w, section.tag) for w in words)
+                else:
+                    count = 12 * section.prb_count
+                    if limit is not None:
+                        count = min(count, max(0, limit - taken))
+                    taken += count
+                    if count == 0:
+                        continue
+                    bits = lane.data_bits
+                    exp_mask = (1 << lane.exp_bits) - 1
+                    ops.append((OP_RUN << 60) | (section.tag << 52) | (stream << 51) | (int(lane.junk) << 50)
+                               | ((lane.gap & 7) << 47) | ((bits & 15) << 43) | ((lane.exp_base & 15) << 39)
+                               | ((lane.exp_bits & 7) << 36) | count)
+                    exp = 0
+                    for k in range(count):
+                        if k % 12 == 0:
+                            state = xorshift(state)
+                            exp = lane.exp_base + (state & exp_mask)
+                        state = xorshift(state)
+                        i = signed9(state) >> (9 - bits)
+                        q = signed9(state >> 9) >> (9 - bits)
+                        delivered.append((re_word(i, q, exp, stream), section.tag))
+        return ops, delivered
+
+    def slot(self, slot, lanes, layout=None, dmrs_symbol=None, ahead=None, min_gap=None,
+             pause_at=(), pilot_symbols=()):
+        cfg = self.cfg
+        if dmrs_symbol is None:
+            dmrs_symbol = 3 if cfg.lte else 2
+        if layout is None:
+            layout = self.whole(dmrs_symbol)
+        sections = self.sections(slot, layout, dmrs_symbol)
+        by_symbol = {x: [s for s in sections if s.symbol == x] for x in range(cfg.symbols_per_slot)}
+        first_event = len(self.events)
+
+        model_lanes = []
+        for lane_no in range(LANES):
+            lane = lanes[lane_no] if lane_no < len(lanes) else None
+            if lane is None:
+                for x in range(cfg.symbols_per_slot):
+                    event = first_event + x
+                    self.lane_ops[lane_no].append((OP_EVENT << 60) | ((event & 0xFFF) << 32) | 1)
+                model_lanes.append(None)
+                continue
+            received = {}
+            for x in range(cfg.symbols_per_slot):
+                event = first_event + x
+
+                def is_pilot(section, x=x):
+                    return ((x == dmrs_symbol and section.dmrs) or x in pilot_symbols)
+
+                ops, delivered = self.lane_symbol(lane_no, lane, slot, x, by_symbol[x], dmrs_symbol, event, is_pilot)
+                if lane.silent_after is not None and (self.segment_slots, x) > lane.silent_after:
+                    ops = ops[:1]
+                    delivered = None
+                self.lane_ops[lane_no].extend(ops)
+                if delivered is not None:
+                    received[x] = delivered
+            model_lanes.append(received)
+
+        zero_before = self.model.zero_symbols
+        dropped_before = list(self.model.dropped)
+        base = len(self.expect)
+        out = self.model.run_slot(slot, sections, model_lanes)
+        self.zero_symbols += self.model.zero_symbols - zero_before
+        for lane in range(LANES):
+            self.dropped[lane] += self.model.dropped[lane] - dropped_before[lane]
+        self.expect.extend(((tag & 0xFF) << 32) | (data & MASK32) for data, tag in out)
+        words = 24 * cfg.n_prb
+        starts = [base + x * words for x in range(cfg.symbols_per_slot)]
+
+        for x in range(cfg.symbols_per_slot):
+            event = first_event + x
+            hold = -1
+            for section in by_symbol[x]:
+                entry = section.tag & 15
+                hold = max(hold, self.entry_event.get(entry, -1))
+                self.entry_event[entry] = event
+            gate = 0
+            if ahead is not None:
+                position = len(self.segment_symbols)
+                target = position - ahead
+                if target >= 0:
+                    slot_begin = position - x
+                    if target >= slot_begin and x <= dmrs_symbol:
+                        target = slot_begin - 1
+                    if target >= 0 and target < position:
+                        gate = self.segment_symbols[target] + 1 if target < len(self.segment_symbols) else 0
+            self.segment_symbols.append(starts[x])
+            pause = self.pause_next or x in pause_at
+            self.pause_next = False
+            self.events.append(dict(slot_strobe=(x == 0), pause=pause, allocs=[s.alloc_word() for s in by_symbol[x]],
+                                    hold=hold, gate=gate, min_gap=min_gap or 0))
+        self.segment_slots += 1
+        return out
+
+    def expected_index(self):
+        return len(self.expect)
+
+    def abort(self, strobe_until=0):
+        self.expect.append(1 << 63)
+        self.cmd(C_ABORT, ((strobe_until & 0xFFF) << 44) | ((len(self.events) & 0xFFF) << 32) | len(self.expect))
+
+    def finish(self):
+        self.cmd(C_END)
+
+    # files
+    def write_files(self):
+        folder = OUT / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        header = f"// generated by tests/cases/make_vectors.py for run {self.name}\n"
+        sizes = {}
+
+        def dump(name, words):
+            text = header + "".join(f"{w & 0xFFFFFFFFFFFFFFFF:016x}\n" for w in words)
+            (folder / name).write_text(text)
+            sizes[name] = len(text)
+
+        dump("script.hex", self.script)
+        event_words = []
+        for ev in self.events:
+            assert len(ev["allocs"]) <= EVENT_WORDS - 2
+            head = ((int(ev["slot_strobe"]) << 63) | (int(ev["pause"]) << 62) | (1 << 61)
+                    | (len(ev["allocs"]) << 56) | (((ev["hold"] + 1) & 0xFFF) << 44)
+                    | ((ev["min_gap"] & 0xFFFFF) << 20))
+            record = [head, ev["gate"] & MASK32] + ev["allocs"]
+            record += [0] * (EVENT_WORDS - len(record))
+            event_words.extend(record)
+        event_words.extend([0] * EVENT_WORDS)
+        dump("events.hex", event_words)
+        lane_words = []
+        offsets = []
+        position = LANES
+        for ops in self.lane_ops:
+            offsets.append(position)
+            position += len(ops) + 1
+        lane_words.extend(offsets)
+        for ops in self.lane_ops:
+            lane_words.extend(ops)
+            lane_words.append(OP_END << 60)
+        dump("lanes.hex", lane_words)
+        dump("expect.hex", self.expect + [1 << 63])
+        return sizes, len(self.events), len(lane_words), len(self.expect)
+
+
+def make_lanes(run, mask, **options):
+    return [Lane(Channel(run.rng), **options) if (mask >> lane) & 1 else None for lane in range(LANES)]
+
+
+def split_layout(run, parts, dmrs_symbol, shifts=None, two_ports=()):
+    layout = []
+    for x in range(run.cfg.symbols_per_slot):
+        row = []
+        first = 0
+        for k, count in enumerate(parts):
+            dmrs = x == dmrs_symbol
+            shift = shifts[k] if shifts else 0
+            row.append((first, count, dmrs, dmrs and k in two_ports, shift))
+            first += count
+        layout.append(row)
+    return layout
+
+
+def check_counters(run, lanes_mask, zero=None):
+    if zero is not None:
+        run.read(ZERO_SYMBOLS, zero, 0xFFFF, waits=True)
+    for lane in range(LANES):
+        if (lanes_mask >> lane) & 1:
+            run.read(LANE_STATUS + 4 * lane, min(run.dropped[lane], 0xFFFF) << 16, waits=True)
+
+
+def kept_set_changes(run):
+    from ulc_model import select
+    model = run.model
+    n_prb = run.cfg.n_prb
+    mask = model.live
+    changed = 0
+    previous = None
+    for p in range(n_prb):
+        kept, weights = select([model.stats[lane][p] for lane in range(LANES)], mask, run.cfg.keep)
+        if previous is not None and (kept, weights) != previous:
+            changed += 1
+        previous = (kept, weights)
+    return changed, n_prb - 1
+
+
+def workload(n_prb):
+    cfg = Config(cell_id=17, lte=False, n_prb=n_prb, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0xFF)
+    run = Run("workload", cfg)
+    run.say(f"workload: NR {n_prb} PRBs, eight lanes")
+    run.bring_up(0xFF)
+    run.new_segment()
+    lanes = make_lanes(run, 0xFF)
+    half = n_prb // 2
+    layout = split_layout(run, [half, n_prb - half], 2, shifts=[0, 1])
+    run.slot(6, lanes, layout, ahead=2, min_gap=run.period)
+    changed, pairs = kept_set_changes(run)
+    run.notes.append(f"kept set or weights change at {changed} of {pairs} PRB boundaries")
+    run.go()
+    run.end_segment()
+    run.cmd(C_FIGURE)
+    check_counters(run, 0xFF, zero=0)
+    run.finish()
+    return run
+
+
+def lte():
+    cfg = Config(cell_id=93, lte=True, n_prb=12, symbols_per_slot=7, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0x3F)
+    run = Run("lte", cfg)
+    run.say("lte: sections of one, two and three PRBs, cyclic shifts, two ports")
+    run.bring_up(0x3F)
+    run.new_segment()
+    lanes = make_lanes(run, 0x3F)
+    lanes[1].unknown = {4: 5}
+    lanes[3].junk = True
+    lanes[4].gap = 2
+    run.slot(18, lanes, ahead=2, min_gap=run.period)
+
+    # small sections keep the statistics of the slot before
+    layout = []
+    for x in range(7):
+        if x == 3:
+            layout.append([(0, 1, True, False, 0), (1, 2, True, False, 6), (3, 3, True, False, 0),
+                           (6, 3, True, False, 6), (9, 3, True, True, 2)])
+        else:
+            layout.append([(0, 5, False, False, 0), (5, 7, False, False, 0)])
+    run.slot(19, lanes, layout, ahead=2, min_gap=run.period)
+
+    layout = []
+    for x in range(7):
+        if x == 3:
+            layout.append([(0, 4, True, False, 3), (4, 4, True, True, 5), (8, 4, True, False, 11)])
+        else:
+            layout.append([(0, 12, False, False, 0)])
+    late = make_lanes(run, 0x3F)
+    for lane in range(6):
+        late[lane].channel = lanes[lane].channel
+    late[2].lost = {6}
+    run.slot(0, late, layout, ahead=2, min_gap=run.period)
+    run.slot(1, lanes, ahead=2, min_gap=run.period)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x3F, zero=run.zero_symbols)
+    run.finish()
+    return run
+
+
+def backpressure():
+    cfg = Config(cell_id=511, lte=False, n_prb=16, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0xF7)
+    run = Run("backpressure", cfg, symbol_deadline=20000, slot_deadline=60000)
+    run.say("backpressure: random du_ready, gaps on every RU")
+    run.bring_up(0xF7)
+    run.cmd(C_DU_READY, 110)
+    run.new_segment()
+    lanes = make_lanes(run, 0xF7, gap=1, junk=True)
+    for lane, gap in zip(range(8), (0, 1, 2, 0, 3, 1, 2, 1)):
+        if lanes[lane]:
+            lanes[lane].gap = gap
+    # amplitudes and exponents from the lower exponent clamp of the compressor up to exponent 15
+    for lane, bits, base, spread in ((0, 2, 0, 2), (1, 9, 15, 0), (2, 4, 0, 2), (4, 9, 12, 2), (5, 3, 1, 2), (6, 9, 6, 2)):
+        lanes[lane].data_bits = bits
+        lanes[lane].exp_base = base
+        lanes[lane].exp_bits = spread
+    lanes[2].pause = {5: 700, 12: 300}
+    layout = split_layout(run, [3, 9, 4], 2, shifts=[1, 0, 1], two_ports=(1,))
+    for slot in (3, 4):
+        run.slot(slot, lanes, layout, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0xF7, zero=0)
+    run.finish()
+    return run
+
+
+def apb():
+    cfg = Config(cell_id=7, lte=False, n_prb=4, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x0F)
+    run = Run("apb", cfg)
+    run.say("apb: reset values, read and write, unmapped addresses")
+    run.cmd(C_WATCHDOG, run.watchdog)
+    run.reset()
+    run.wait_clk(20)
+    for addr, value in RESET_VALUES.items():
+        # in_force rises as soon as the first copy lands, so only the reserved bits are fixed
+        mask = 0xFFFFFFFE if addr == STATUS else MASK32
+        run.read(addr, value, mask, waits=addr in (STATUS, ZERO_SYMBOLS))
+    for lane in range(LANES):
+        run.read(LANE_STATUS + 4 * lane, 0, waits=True)
+
+    for pattern in (0xFFFFFFFF, 0x55555555, 0xAAAAAAAA, 0):
+        for addr, mask in RW_MASKS.items():
+            if addr != CONTROL:
+                run.write(addr, pattern)
+        for addr, mask in RW_MASKS.items():
+            if addr != CONTROL:
+                run.read(addr, pattern & mask)
+    run.write(CONTROL, 0xFFFFFFFE)
+    run.read(CONTROL, 0)
+
+    for addr in (0x002, 0x02C, 0x030, 0x03C, 0x060, 0x07C, 0x100, 0x800, 0xFFC):
+        run.read_error(addr)
+        run.write(addr, 0xFFFFFFFF, error=True)
+    for addr in (ID, STATUS, ZERO_SYMBOLS, LANE_STATUS + 12):
+        run.write(addr, 0x12345678)
+    run.read(ID, RESET_VALUES[ID])
+    for addr in RW_MASKS:
+        run.read(addr, 0)
+
+    # traffic that moves the counters
+    run.program(0x0F)
+    run.come_up(0x0F)
+    run.new_segment()
+    lanes = make_lanes(run, 0x0F)
+    lanes[0].unknown = {1: 3, 9: 2}
+    lanes[2].unknown = {5: 7}
+    run.slot(2, lanes, ahead=2)
+    silent = make_lanes(run, 0x0F)
+    for lane in silent[:4]:
+        lane.lost = set(range(14))
+    run.slot(3, silent, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
+    run.read(STATUS, 1, waits=True)
+
+    # a stalled DU port lets the RUs overrun the ring within one slot, where the symbol keys still differ
+    run.say("apb: DU port stalled until the rings wrap")
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.write(CONTROL, 0)
+    run.cfg = dataclasses.replace(cfg, n_prb=100)
+    run.period = 2400
+    run.symbol_deadline = 6 * run.period + 2000
+    run.slot_deadline = 12 * run.period + 4000
+    run.program(0x0F)
+    run.come_up(0x0F)
+    run.cmd(C_DU_READY, 0xFF)
+    run.new_segment()
+    symbols = 4096 // (4 * run.cfg.n_prb) + 2
+    run.slot(4, make_lanes(run, 0x0F), min_gap=run.period + 8)
+    run.go()
+    run.cmd(C_WAIT_CLK, symbols * run.period)
+    run.abort()
+    run.cmd(C_DU_READY, 0)
+    run.wait_clk(3000)
+    for lane in range(4):
+        run.read_nonzero(LANE_STATUS + 4 * lane, 0xFFFF)
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.come_up(0x0F)
+    run.finish()
+    return run
+
+
+def reset_each():
+    cfg = Config(cell_id=301, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0x0F)
+    run = Run("reset_each", cfg)
+    run.say("reset_each: rst_n alone in mid-traffic")
+    run.bring_up(0x0F)
+    lanes = make_lanes(run, 0x0F)
+    words = 24 * cfg.n_prb * 14
+
+    run.new_segment()
+    base = run.expected_index()
+    for slot in (2, 3, 4):
+        run.slot(slot, lanes, ahead=2)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + words + words // 2)
+    run.abort()
+    run.reset(rst=True, preset=False, rst_cycles=40, probe=True)
+    run.read(CELL, cfg.cell_id)
+    run.read(CARRIER, carrier_word(cfg.n_prb, 14, 20))
+    run.come_up(0x0F)
+
+    run.say("reset_each: traffic after rst_n, then presetn alone")
+    run.cmd(C_EXPECT_ON)
+    run.new_segment()
+    base = run.expected_index()
+    for slot in (5, 6, 7):
+        run.slot(slot, lanes, ahead=2)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + words + 4 * 24 * cfg.n_prb)
+    first_of_last = len(run.events) - 14
+    run.abort(strobe_until=first_of_last)
+    run.reset(rst=False, preset=True, preset_cycles=8, probe=True)
+    for addr in (CONTROL, LANE_ENABLE, CELL, CARRIER, SMOOTHING):
+        run.read(addr, RESET_VALUES[addr])
+    run.cmd(C_WAIT_QUIET, 2 * run.symbol_deadline)
+    run.cmd(C_NOT_READY)
+    run.program(0x0F)
+    run.come_up(0x0F)
+
+    run.say("reset_each: traffic after presetn")
+    run.cmd(C_EXPECT_ON)
+    run.new_segment()
+    for slot in (8, 9):
+        run.slot(slot, lanes, ahead=2)
+    run.go()
+    run.end_segment()
+    run.finish()
+    return run
+
+
+def reset_min():
+    cfg = Config(cell_id=44, lte=True, n_prb=4, symbols_per_slot=7, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0x0F)
+    run = Run("reset_min", cfg, slot_deadline=3000, symbol_deadline=1500)
+    run.bring_up(0x0F)
+    lanes = make_lanes(run, 0x0F)
+    slot = [0]
+
+    def short_slot():
+        run.new_segment()
+        run.slot(slot[0] % 20, lanes, ahead=2)
+        slot[0] += 1
+        run.go()
+        run.end_segment(settle=200)
+
+    short_slot()
+    steps = [("rst_n alone", True, False, 0), ("presetn alone", False, True, 0), ("both", True, True, 0)]
+    steps += [(f"rst_n at {k}", True, False, k) for k in range(0, 90, 11)]
+    steps += [(f"presetn at {k}", False, True, k) for k in range(0, 90, 11)]
+    for label, rst, preset, offset in steps:
+        run.say(f"reset_min: {label}")
+        # a register change starts a copy that differs, so the reset lands inside it
+        run.write(SMOOTHING, 1)
+        run.reset(rst=rst, preset=preset, rst_cycles=16, preset_cycles=4, offset=offset, probe=True)
+        if preset:
+            run.program(0x0F)
+        else:
+            run.write(SMOOTHING, 0)
+        run.come_up(0x0F)
+        short_slot()
+    run.finish()
+    return run
+
+
+def few_lanes():
+    cfg = Config(cell_id=1000, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x03)
+    run = Run("few_lanes", cfg, symbol_deadline=3 * 288 + 300, slot_deadline=8 * 288 + 1000)
+    run.say("few_lanes: lanes 0 and 1 only, then every RU silent")
+    run.bring_up(0x03)
+    run.new_segment()
+    lanes = make_lanes(run, 0x03)
+    layout = split_layout(run, [5, 7], 2, shifts=[0, 1])
+    run.slot(10, lanes, layout, ahead=2)
+    run.slot(11, lanes, layout, ahead=2)
+    one = make_lanes(run, 0x03)
+    one[0].channel = lanes[0].channel
+    one[1].lost = set(range(14))
+    run.slot(12, one, layout, ahead=2)
+    silent = make_lanes(run, 0x03)
+    for lane in silent[:2]:
+        lane.lost = set(range(14))
+    run.slot(13, silent, layout, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x03, zero=run.zero_symbols)
+    run.finish()
+    return run
+
+
+def skew():
+    cfg = Config(cell_id=2, lte=False, n_prb=24, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x3F)
+    period = 24 * cfg.n_prb
+    threshold = 3000
+    window = 4096 - 4 * cfg.n_prb * 3 - threshold
+    # the late lane still spends its own estimation time inside the window
+    delay = 6 * window - 24 * cfg.n_prb - 150
+    run = Run("skew", cfg, free_threshold=threshold, symbol_deadline=delay + 4 * period + 4000,
+              slot_deadline=delay + 20 * period)
+    run.notes.append(f"skewed lane lags by {delay} cycles, stated window {window} words ({6 * window} cycles)")
+    run.say("skew: lane 5 at the largest stated skew")
+    run.bring_up(0x3F)
+    run.new_segment()
+    lanes = make_lanes(run, 0x3F)
+    lanes[5].delay = delay
+    run.slot(4, lanes, min_gap=period + 16)
+    # the next slot waits on the output, or the early lanes fill their rings by the estimation bubble
+    run.slot(5, lanes, ahead=2, min_gap=period + 16)
+    run.go()
+    run.end_segment()
+
+    run.say("skew: lane 4 removed in mid-traffic, then every RU silent")
+    run.free_threshold = 64
+    run.symbol_deadline = 3 * period + 300
+    run.slot_deadline = 8 * period + 1000
+    run.program(0x3F, run=False)
+    run.come_up(0x3F)
+    run.new_segment(fresh_model=False)
+    normal = make_lanes(run, 0x3F)
+    for lane in range(6):
+        normal[lane].channel = lanes[lane].channel
+    normal[4].silent_after = (0, 9)
+    for lane in range(6):
+        normal[lane].silent_after = normal[lane].silent_after or (1, 8)
+    for slot in range(6, 9):
+        run.slot(slot, normal, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x3F, zero=run.zero_symbols)
+    run.finish()
+    return run
+
+
+def dmrs():
+    cfg = Config(cell_id=655, lte=False, n_prb=16, symbols_per_slot=14, slots_per_frame=20, iir_shift=3,
+                 lane_enable=0xDB)
+    run = Run("dmrs", cfg)
+    run.say("dmrs: additional DMRS at 11, two ports in one CDM group, CDM group 1")
+    run.bring_up(0xDB)
+    run.new_segment()
+    lanes = make_lanes(run, 0xDB)
+    layout = []
+    for x in range(14):
+        pilot = x in (2, 11)
+        layout.append([(0, 6, pilot, False, 0), (6, 6, pilot, pilot, 0), (12, 4, pilot, False, 1)])
+    run.slot(14, lanes, layout, ahead=2, pilot_symbols=(11,))
+    layout = []
+    for x in range(14):
+        pilot = x in (3, 12)
+        layout.append([(0, 8, pilot, pilot, 1), (8, 8, pilot, False, 0)])
+    run.slot(15, lanes, layout, dmrs_symbol=3, ahead=2, pilot_symbols=(12,))
+    run.go()
+    run.end_segment()
+    check_counters(run, 0xDB, zero=0)
+    run.finish()
+    return run
+
+
+def late_lane():
+    cfg = Config(cell_id=128, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x0F)
+    run = Run("late_lane", cfg, symbol_deadline=3 * 288 + 300)
+    run.say("late_lane: lane 2 misses symbol 7, lane 1 cut short in symbol 9")
+    run.bring_up(0x0F)
+    run.new_segment()
+    lanes = make_lanes(run, 0x0F)
+    run.slot(0, lanes, ahead=2)
+    gappy = make_lanes(run, 0x0F)
+    for lane in range(4):
+        gappy[lane].channel = lanes[lane].channel
+    gappy[2].lost = {7}
+    gappy[1].partial = {9: 100}
+    run.slot(1, gappy, ahead=2)
+    run.go()
+    run.end_segment()
+
+    run.say("late_lane: lane 5 enabled with invalid statistics")
+    run.write(LANE_ENABLE, 0x2F)
+    run.poll(STATUS, 1, 1)
+    run.wait_ready(0x2F)
+    run.new_segment(fresh_model=False)
+    more = make_lanes(run, 0x2F)
+    for lane in range(4):
+        more[lane].channel = lanes[lane].channel
+    layout = []
+    for x in range(14):
+        layout.append([(0, 6, x == 2, False, 0), (6, 6, False, False, 0)])
+    run.slot(2, more, layout, ahead=2)
+    run.slot(3, more, layout, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x2F, zero=0)
+    run.finish()
+    return run
+
+
+RUNS = {
+    "workload": lambda: workload(int(sys.argv[2]) if len(sys.argv) > 2 else 273),
+    "lte": lte,
+    "backpressure": backpressure,
+    "apb": apb,
+    "reset_each": reset_each,
+    "reset_min": reset_min,
+    "few_lanes": few_lanes,
+    "skew": skew,
+    "dmrs": dmrs,
+    "late_lane": late_lane,
+}
+
+
+def main():
+    names = [sys.argv[1]] if len(sys.argv) > 1 and sys.argv[1] != "all" else list(RUNS)
+    total = 0
+    for name in names:
+        start = time.time()
+        run = RUNS[name]()
+        sizes, events, lane_words, expected = run.write_files()
+        size = sum(sizes.values())
+        total += size
+        print(f"{name:13s} {events:5d} events {lane_words:7d} lane words {expected:7d} expected "
+              f"{size / 1e6:6.2f} MB {time.time() - start:5.1f} s -> {OUT / name}")
+        for note in run.notes:
+            print(f"{'':13s} {note}")
+    print(f"total {total / 1e6:.2f} MB")
+
+
+if __name__ == "__main__":
+    main()

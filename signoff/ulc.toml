@@ -39,3 +39,10 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through reset_sync"
+
+# scan ports carry no functional data, but their paths are still timed in the functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]

@@ -1,0 +1,59 @@
+include tools/tools.mk
+include tools/top.mk
+
+PYTHON ?= python3
+LEVEL ?= ulc
+
+.PHONY: all model-test vectors lint bench sim synth-lane synth-top lane lane-place lane-picture \
+        check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants signoff clean
+
+all: lane-place
+
+# reference model
+model-test:
+	$(PYTHON) model/test_ulc_model.py
+
+# bench vectors, written by the scenario generator from the model
+vectors: $(BUILD)/vectors/.done
+
+$(BUILD)/vectors/.done: tests/cases/make_vectors.py model/ulc_model.py
+	$(PYTHON) tests/cases/make_vectors.py > $(BUILD)/vectors.log
+	touch $@
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module ulc $(call level_files,ulc)
+
+# lane, synthesis to placement
+synth-lane: $(BUILD)/ulc_lane/synth.v
+synth-top: $(BUILD)/ulc/synth.v
+
+$(BUILD)/ulc_lane/floorplan.odb: $(BUILD)/ulc_lane/synth.v
+$(BUILD)/ulc_lane/pdn.odb: $(BUILD)/ulc_lane/floorplan.odb
+$(BUILD)/ulc_lane/scan_swap.odb: $(BUILD)/ulc_lane/pdn.odb
+$(BUILD)/ulc_lane/place.odb: $(BUILD)/ulc_lane/scan_swap.odb flow/lane/scan_stitch.tcl
+
+lane-place: $(BUILD)/ulc_lane/place.def
+
+lane-picture: $(BUILD)/ulc_lane/place.def flow/lane/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=runs/ulc_lane_place.png openroad -no_splash -exit flow/lane/picture.tcl > $(BUILD)/ulc_lane/picture.log 2>&1
+
+check-floorplan: $(BUILD)/ulc_lane/place.def
+	openroad -no_splash -exit tests/cases/check_floorplan.tcl
+	$(PYTHON) tests/cases/test_check_floorplan.py
+
+# landing checks
+ci-bench: vectors
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out $(BUILD)/signoff/$(LEVEL).bench
+
+ci-flow: $(BUILD)/ulc_lane/place.def
+
+ci-equiv: $(BUILD)/ulc_lane/equiv/equiv.json
+
+ci-early: $(BUILD)/ulc_lane/place.def $(BUILD)/ulc/synth.v
+	signoff run signoff/$(LEVEL).toml --early $(if $(filter ulc_lane,$(LEVEL)),$(BUILD)/ulc_lane/place.def,$(BUILD)/ulc/synth.v) --out $(BUILD)/signoff/$(LEVEL).early
+
+ci-mutants: vectors
+	signoff run signoff/ulc.toml --only mutants --out $(BUILD)/signoff/ulc.mutants
+
+clean:
+	rm -rf $(BUILD)/ulc_lane $(BUILD)/ulc $(BUILD)/vectors $(BUILD)/signoff

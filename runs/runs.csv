@@ -1,0 +1,3 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+ulc_lane_place,284effe-dirty,ulc_lane,synth,,,,,,26900,24112
+ulc_lane_place,284effe-dirty,ulc_lane,place,0.017,0.000,0.015,0,,52624,27034

@@ -1,7 +1,7 @@
 package ulc_pkg;
 
   // lanes kept per PRB
-  localparam int KEEP = 3;
+  localparam int KEEP = 2;
 
   localparam int LANES = 8;
   localparam int KEEP_W = $clog2(KEEP + 1);

@@ -1,3 +1,5 @@
 run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 ulc_lane_place,284effe-dirty,ulc_lane,synth,,,,,,26900,24112
 ulc_lane_place,284effe-dirty,ulc_lane,place,0.017,0.000,0.015,0,,52624,27034
+keep_choice,5df5750,ulc,synth,,,,,,4873.8,32673
+keep_choice,5df5750,ulc,synth,,,,,,4395.3,29309

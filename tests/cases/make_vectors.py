@@ -3,6 +3,7 @@ import cmath
 import dataclasses
 import math
 import random
+import re
 import sys
 import time
 import zlib
@@ -21,6 +22,7 @@ from ulc_model import (  # noqa: E402
 )
 
 OUT = ROOT / "build" / "vectors"
+KEEP = int(re.search(r"localparam int KEEP = (\d+);", (ROOT / "rtl" / "ulc_pkg.sv").read_text()).group(1))
 LANES = 8
 MASK32 = 0xFFFFFFFF
 
@@ -527,7 +529,7 @@ def kept_set_changes(run):
 
 
 def workload(n_prb):
-    cfg = Config(cell_id=17, lte=False, n_prb=n_prb, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+    cfg = Config(keep=KEEP, cell_id=17, lte=False, n_prb=n_prb, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0xFF)
     run = Run("workload", cfg)
     run.say(f"workload: NR {n_prb} PRBs, eight lanes")
@@ -548,7 +550,7 @@ def workload(n_prb):
 
 
 def lte():
-    cfg = Config(cell_id=93, lte=True, n_prb=12, symbols_per_slot=7, slots_per_frame=20, iir_shift=1,
+    cfg = Config(keep=KEEP, cell_id=93, lte=True, n_prb=12, symbols_per_slot=7, slots_per_frame=20, iir_shift=1,
                  lane_enable=0x3F)
     run = Run("lte", cfg)
     run.say("lte: sections of one, two and three PRBs, cyclic shifts, two ports")
@@ -590,7 +592,7 @@ def lte():
 
 
 def backpressure():
-    cfg = Config(cell_id=511, lte=False, n_prb=16, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+    cfg = Config(keep=KEEP, cell_id=511, lte=False, n_prb=16, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0xF7)
     run = Run("backpressure", cfg, symbol_deadline=20000, slot_deadline=60000)
     run.say("backpressure: random du_ready, gaps on every RU")
@@ -618,7 +620,7 @@ def backpressure():
 
 
 def apb():
-    cfg = Config(cell_id=7, lte=False, n_prb=4, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+    cfg = Config(keep=KEEP, cell_id=7, lte=False, n_prb=4, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x0F)
     run = Run("apb", cfg)
     run.say("apb: reset values, read and write, unmapped addresses")
@@ -696,7 +698,7 @@ def apb():
 
 
 def reset_each():
-    cfg = Config(cell_id=301, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+    cfg = Config(keep=KEEP, cell_id=301, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
                  lane_enable=0x0F)
     run = Run("reset_each", cfg)
     run.say("reset_each: rst_n alone in mid-traffic")
@@ -746,7 +748,7 @@ def reset_each():
 
 
 def reset_min():
-    cfg = Config(cell_id=44, lte=True, n_prb=4, symbols_per_slot=7, slots_per_frame=20, iir_shift=0,
+    cfg = Config(keep=KEEP, cell_id=44, lte=True, n_prb=4, symbols_per_slot=7, slots_per_frame=20, iir_shift=0,
                  lane_enable=0x0F)
     run = Run("reset_min", cfg, slot_deadline=3000, symbol_deadline=1500)
     run.bring_up(0x0F)
@@ -780,7 +782,7 @@ def reset_min():
 
 
 def few_lanes():
-    cfg = Config(cell_id=1000, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+    cfg = Config(keep=KEEP, cell_id=1000, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x03)
     run = Run("few_lanes", cfg, symbol_deadline=3 * 288 + 300, slot_deadline=8 * 288 + 1000)
     run.say("few_lanes: lanes 0 and 1 only, then every RU silent")
@@ -806,7 +808,7 @@ def few_lanes():
 
 
 def skew():
-    cfg = Config(cell_id=2, lte=False, n_prb=24, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+    cfg = Config(keep=KEEP, cell_id=2, lte=False, n_prb=24, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x3F)
     period = 24 * cfg.n_prb
     threshold = 3000
@@ -850,7 +852,7 @@ def skew():
 
 
 def dmrs():
-    cfg = Config(cell_id=655, lte=False, n_prb=16, symbols_per_slot=14, slots_per_frame=20, iir_shift=3,
+    cfg = Config(keep=KEEP, cell_id=655, lte=False, n_prb=16, symbols_per_slot=14, slots_per_frame=20, iir_shift=3,
                  lane_enable=0xDB)
     run = Run("dmrs", cfg)
     run.say("dmrs: additional DMRS at 11, two ports in one CDM group, CDM group 1")
@@ -875,7 +877,7 @@ def dmrs():
 
 
 def late_lane():
-    cfg = Config(cell_id=128, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+    cfg = Config(keep=KEEP, cell_id=128, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x0F)
     run = Run("late_lane", cfg, symbol_deadline=3 * 288 + 300)
     run.say("late_lane: lane 2 misses symbol 7, lane 1 cut short in symbol 9")

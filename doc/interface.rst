@@ -125,6 +125,92 @@ address    register             type  reset        fields
 ``0x05C``  ``LANE_STATUS7``     RO    0
 =========  ===================  ====  ===========  ==========================================================
 
+The register file is copied to ``clk`` without pause by a four-phase
+handshake. When its request and the synchronized acknowledge are both low,
+the ``pclk`` side loads a held copy of the whole file and raises the request.
+The ``clk`` side takes the copy on the synchronized request, samples its
+counters into a snapshot eight cycles later and raises the acknowledge, which
+falls again with the request. A status read is answered from that snapshot.
+A new copy comes into force only between slots. While it waits,
+``STATUS.in_force`` is 0 and the RU and allocation ports are not ready.
+
 ``n_prb``, ``lte`` and ``cell_id`` are changed only while ``CONTROL.run``
 is 0. ``LANE_ENABLE``, ``SMOOTHING``, ``FREE_THRESHOLD`` and the deadlines
 can change at any time and take effect at the next slot start.
+
+Ports in use
+------------
+
+``ru_ready`` is high while the lane is out of reset, its statistics sweep is
+done, ``cfg_valid`` is high and the lane is enabled. A lane accepts one RE a
+cycle and never holds the RU off for any other reason: a full ring is
+overwritten, and a read of an overwritten word is counted in
+``LANE_STATUS.overwrites``.
+
+``alloc_ready`` is high while the configuration is in force and
+``CONTROL.run`` is 1, from 1,023 cycles after ``rst_n`` is released, which
+covers the lanes' statistics sweep. An accepted allocation reaches every
+lane's section table after a fixed delay.
+
+``du_valid`` and ``du_data`` leave registers at the east edge. ``du_ready``
+is taken from its pin straight into the enables of the output register and
+of a one-word skid register, and nowhere else. A registered ready would let
+the port move a word only every other cycle.
+
+Requests that meet
+------------------
+
+=====================================  ===============================================================
+requests                               outcome
+=====================================  ===============================================================
+buffer read and write on one bank      The top's read goes first, then a staged write, which waits at
+                                       most one cycle, then the estimator's read. A read of a word that
+                                       is written in the same cycle returns the old word, and its
+                                       sequence number shows it as overwritten if it belongs to a newer
+                                       symbol.
+statistics update and the top's read   The top's read goes first and the update's read-modify-write
+                                       waits. The top reads a lane's words for a slot only after that
+                                       lane has reported the slot ready, so no read of a live lane meets
+                                       an update of that slot. Reads of lanes outside the mask are not
+                                       used.
+section table write and lookup         Both in one cycle on one entry: the lookup sees the old entry.
+                                       The allocation lead of 8 cycles keeps this from happening to a
+                                       section's own REs.
+allocation and its section's first RE  The allocation must be accepted at least 8 cycles before the RE
+                                       reaches the RU port. An RE whose tag finds no matching entry is
+                                       dropped and counted in ``LANE_STATUS.dropped``.
+APB write and the configuration copy   A write lands in the register file at once. The copy under way
+                                       carries the file as it was when the copy began, and the next one
+                                       carries the write. ``STATUS.in_force`` is 0 until the copy that
+                                       carries the write has come into force.
+APB status read and the counter copy   The read waits for a copy of the counters that was started
+                                       after the read began, 3 to 21 ``pclk`` cycles.
+=====================================  ===============================================================
+
+Resets
+------
+
+========  ==================  ==========================================================================
+reset     minimum length      a reset of this domain alone
+========  ==================  ==========================================================================
+rst_n     16 ``clk`` cycles   Clears the lanes (rings, section tables, statistics, which are swept to
+                              invalid after release) and the top's ``clk`` logic (combining sequence,
+                              live lanes, credits, counters). The register file keeps its values and is
+                              copied again, and the ports become ready once it is in force. The ``clk``
+                              side ignores copy requests for 64 cycles after release, so that a copy
+                              begun before the reset cannot meet the new one.
+presetn   4 ``pclk`` cycles   Returns the register file to its reset values. The next copy brings them
+                              into force (``CONTROL.run`` is then 0, so the RU and allocation ports
+                              become not ready). ``apb_pready`` is low from the first ``pclk`` edge of
+                              the reset until it is released.
+========  ==================  ==========================================================================
+
+Either reset may be asserted in any cycle, also in the middle of a copy
+between the clocks. No port accepts a transfer while the logic behind it is
+in reset. ``rst_n`` reaches the hub and the lanes through one spine
+register, so ``ru_ready`` and ``alloc_ready`` fall at the second ``clk``
+edge after it is asserted, and a word taken at the first edge is cleared with
+the rest of the logic. ``apb_pready`` falls at the first ``pclk`` edge of
+``presetn``. After a reset of ``presetn`` alone the RU and allocation ports
+stay ready for the few ``clk`` cycles until the reset register file has
+crossed, since the logic behind them is not in reset.

@@ -5,7 +5,7 @@ module lane_buffer
   input  logic                  rst_n,
   input  logic [PRB_W-1:0]      cfg_n_prb,
 
-  // res from the ingress
+  // from the ingress
   input  logic                  re_valid,
   input  logic [21:0]           re_data,
   input  logic [3:0]            re_index,
@@ -149,17 +149,17 @@ module lane_buffer
   logic               est_request_stream;
   logic [PRB_W-1:0]   est_request_prb;
   logic               est_request_half;
-  logic               est_issue_valid;
-  logic [3:0]         est_issue_bank;
-  logic [7:0]         est_issue_row;
-  logic               est_issue;
+  logic               est_address_valid;
+  logic [3:0]         est_address_bank;
+  logic [7:0]         est_address_row;
+  logic               est_read;
   logic               est_advance;
   logic [RING_ADDR_W-1:0] est_address;
   logic [RING_ADDR_W-1:0] stream_offset_est;
 
-  assign word_grant = word_req && (!est_request_valid || !est_issue_valid);
-  assign est_issue = est_issue_valid && !read_sram && !(stage_valid && stage_bank == est_issue_bank);
-  assign est_advance = est_request_valid && (!est_issue_valid || est_issue);
+  assign word_grant = word_req && (!est_request_valid || !est_address_valid);
+  assign est_read = est_address_valid && !read_sram && !(stage_valid && stage_bank == est_address_bank);
+  assign est_advance = est_request_valid && (!est_address_valid || est_read);
   assign stream_offset_est = est_request_stream ? {2'b0, cfg_n_prb, 1'b0} : '0;
   assign est_address = est_base + stream_offset_est + {2'b0, est_request_prb, est_request_half};
 
@@ -170,7 +170,7 @@ module lane_buffer
     for (int bank = 0; bank < 16; bank++) begin
       bank_enable[bank] = 1'b0;
       bank_write[bank] = 1'b0;
-      bank_row[bank] = est_issue_row;
+      bank_row[bank] = est_address_row;
       if (read_sram && read_bank == 4'(bank)) begin
         bank_enable[bank] = 1'b1;
         bank_row[bank] = read_address[11:4];
@@ -178,7 +178,7 @@ module lane_buffer
         bank_enable[bank] = 1'b1;
         bank_write[bank] = 1'b1;
         bank_row[bank] = stage_row;
-      end else if (est_issue && est_issue_bank == 4'(bank)) begin
+      end else if (est_read && est_address_bank == 4'(bank)) begin
         bank_enable[bank] = 1'b1;
       end
     end
@@ -245,11 +245,11 @@ module lane_buffer
   logic                     check_release;
   logic                     check_valid;
   logic [COUNT_W-1:0]       check_base;
-  logic [COUNT_W-1:0]       check_behind;
+  logic [COUNT_W-1:0]       check_past;
   logic                     check_dead;
 
-  assign check_behind = tail - check_base;
-  assign check_dead = !check_behind[COUNT_W-1] && check_behind >= COUNT_W'(region_words);
+  assign check_past = tail - check_base - COUNT_W'(region_words);
+  assign check_dead = !check_past[COUNT_W-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,8 +271,8 @@ module lane_buffer
     end
   end
 
-  // An entry is dropped once the tail has passed its region, so that the
-  // modular comparisons never see an entry older than half the counter range.
+  // an entry is dropped once the tail has passed its region, to keep every
+  // live entry within half the counter range of the tail
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_valid <= '0;
@@ -293,8 +293,8 @@ module lane_buffer
   end
 
   // head, tail and free words
-  // The tail is dragged along once the ring is overrun by four times its size
-  // to keep the counters ordered.
+  // the tail is dragged along once the ring is overrun by four times its
+  // size, which keeps the modular comparisons valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
@@ -315,16 +315,16 @@ module lane_buffer
     end
   end
 
-  // estimator request and issue registers
+  // estimator request and address registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_request_valid <= 1'b0;
       est_request_stream <= 1'b0;
       est_request_prb <= '0;
       est_request_half <= 1'b0;
-      est_issue_valid <= 1'b0;
-      est_issue_bank <= '0;
-      est_issue_row <= '0;
+      est_address_valid <= 1'b0;
+      est_address_bank <= '0;
+      est_address_row <= '0;
     end else begin
       if (word_grant) begin
         est_request_valid <= 1'b1;
@@ -336,11 +336,11 @@ module lane_buffer
       end
 
       if (est_advance) begin
-        est_issue_valid <= 1'b1;
-        est_issue_bank <= est_address[3:0];
-        est_issue_row <= est_address[11:4];
-      end else if (est_issue) begin
-        est_issue_valid <= 1'b0;
+        est_address_valid <= 1'b1;
+        est_address_bank <= est_address[3:0];
+        est_address_row <= est_address[11:4];
+      end else if (est_read) begin
+        est_address_valid <= 1'b0;
       end
     end
   end
@@ -348,25 +348,29 @@ module lane_buffer
   // read stage
   logic               read_pending;
   logic               read_from_sram;
-  logic [2:0]         read_slot_q;
+  logic [5:0]         read_slot_select;
   logic               read_entry_valid;
   logic [3:0]         read_sequence;
   logic               est_pending;
-  logic [3:0]         select_bank;
+  logic [15:0]        bank_select;
   logic [111:0]       held_word;
   logic [115:0]       selected;
   logic [111:0]       current_word;
   logic [17:0]        current_re;
 
-  assign selected = bank_read[select_bank][115:0];
+  // one-hot selects keep the decode off the path from the memories
+  always_comb begin
+    selected = '0;
+    for (int bank = 0; bank < 16; bank++) begin
+      selected = selected | (bank_read[bank][115:0] & {116{bank_select[bank]}});
+    end
+  end
   assign current_word = read_from_sram ? selected[111:0] : held_word;
 
   always_comb begin
-    current_re = current_word[17:0];
-    for (int slot = 1; slot < 6; slot++) begin
-      if (read_slot_q == 3'(slot)) begin
-        current_re = current_word[18 * slot +: 18];
-      end
+    current_re = '0;
+    for (int slot = 0; slot < 6; slot++) begin
+      current_re = current_re | (current_word[18 * slot +: 18] & {18{read_slot_select[slot]}});
     end
   end
 
@@ -376,24 +380,24 @@ module lane_buffer
       held_valid <= 1'b0;
       read_pending <= 1'b0;
       read_from_sram <= 1'b0;
-      read_slot_q <= '0;
+      read_slot_select <= '0;
       read_entry_valid <= 1'b0;
       read_sequence <= '0;
       est_pending <= 1'b0;
-      select_bank <= '0;
+      bank_select <= '0;
     end else begin
       read_pending <= buf_rd;
       read_from_sram <= read_sram;
-      read_slot_q <= read_slot;
+      read_slot_select <= 6'(1) << read_slot;
       read_entry_valid <= table_valid[buf_key];
       read_sequence <= table_sequence[buf_key];
-      est_pending <= est_issue;
+      est_pending <= est_read;
       if (read_sram) begin
         held_id <= read_id;
         held_valid <= 1'b1;
-        select_bank <= read_bank;
-      end else if (est_issue) begin
-        select_bank <= est_issue_bank;
+        bank_select <= 16'(1) << read_bank;
+      end else if (est_read) begin
+        bank_select <= 16'(1) << est_address_bank;
       end
     end
   end

@@ -3,6 +3,7 @@ module lane_estimator
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                cfg_lte,
   input  logic [9:0]          cfg_cell_id,
   input  logic [PRB_W-1:0]    cfg_n_prb,
@@ -53,6 +54,8 @@ module lane_estimator
   } state_t;
 
   state_t state;
+  logic   datapath_enable;
+  logic   datapath_clk;
 
   // section list walk
   logic [4:0]       section_total;
@@ -203,7 +206,7 @@ module lane_estimator
   end
 
   // section parameters, clipped to the carrier
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (state == LOAD) begin
       first_prb <= section_first_prb;
       prb_count <= section_prb_count;
@@ -224,7 +227,7 @@ module lane_estimator
   assign request_taken = word_req && word_grant;
   assign request_load = state == RUN && request_more && (!word_req || word_grant) && allocated < 3'(SLOTS);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       word_req <= 1'b0;
       request_more <= 1'b0;
@@ -244,7 +247,7 @@ module lane_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (state == LAUNCH) begin
       request_prb <= first_prb;
       request_word <= '0;
@@ -262,7 +265,7 @@ module lane_estimator
   end
 
   // returned words
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       slot_filled <= '0;
       fill_pointer <= '0;
@@ -290,10 +293,23 @@ module lane_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      slot_data[fill_pointer] <= word_data;
+  // one clock gate per word slot, opened by its fill
+  for (genvar index = 0; index < SLOTS; index++) begin : g_slot
+    logic         slot_clk;
+    logic [111:0] word;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (word_valid && fill_pointer == 2'(index)),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= word_data;
     end
+
+    assign slot_data[index] = word;
   end
 
   // issue one DMRS RE a cycle
@@ -311,7 +327,7 @@ module lane_estimator
   assign issue = issue_ready && !stale;
   assign pop = issue && issue_word_end;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (state == LAUNCH) begin
       issue_prb <= first_prb;
       issue_word <= '0;
@@ -330,7 +346,7 @@ module lane_estimator
   end
 
   lane_refgen u_refgen (
-    .clk             (clk),
+    .clk             (datapath_clk),
     .rst_n           (rst_n),
     .cfg_lte         (cfg_lte),
     .cfg_cell_id     (cfg_cell_id),
@@ -382,7 +398,7 @@ module lane_estimator
 
   assign flush = state == DRAIN || stale;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
@@ -398,7 +414,7 @@ module lane_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     tag1 <= '{
       first: issue_stream_first,
       last: issue_stream_last,
@@ -443,7 +459,7 @@ module lane_estimator
   assign full_qi = sample3_q * magnitude_i;
   assign full_iq = sample3_i * magnitude_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     product_ii <= full_ii;
     product_qq <= full_qq;
     product_qi <= full_qi;
@@ -469,7 +485,7 @@ module lane_estimator
   assign estimate_sum_i = $signed(term_ii + term_qq + 18'(negate_i) + 18'(negate_q));
   assign estimate_sum_q = $signed(term_qi + term_iq + 18'(negate_i) + 18'(!negate_q));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (cfg_lte) begin
       estimate_i <= 11'($signed(estimate_sum_i[17:8]));
       estimate_q <= 11'($signed(estimate_sum_q[17:8]));
@@ -505,7 +521,7 @@ module lane_estimator
 
   assign odd_now = odd && !tag5.first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       held <= 1'b0;
       spread_valid <= 1'b0;
@@ -534,7 +550,7 @@ module lane_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (valid5 && !tag5.two_ports) begin
       spread_i <= 12'(estimate_i);
       spread_q <= 12'(estimate_q);
@@ -589,7 +605,7 @@ module lane_estimator
   logic signed [12:0] delta_i;
   logic signed [12:0] delta_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       delta_valid <= 1'b0;
     end else begin
@@ -597,7 +613,7 @@ module lane_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     delta_first <= spread_first;
     delta_last <= spread_last;
     delta_stream <= spread_stream;
@@ -652,7 +668,7 @@ module lane_estimator
     .carry (square_carry[3])
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       squared_valid <= 1'b0;
     end else begin
@@ -660,7 +676,7 @@ module lane_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     squared_sum <= square_sum;
     squared_carry <= square_carry;
     squared_first <= delta_first;
@@ -732,7 +748,7 @@ module lane_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     {power_sum, power_carry} <= compress(power_keep[0], power_keep[1], power_add[0], power_add[1],
                                          power_add[2], power_add[3]);
     {noise_sum, noise_carry} <= compress(noise_keep[0], noise_keep[1], noise_add[0], noise_add[1],
@@ -741,7 +757,7 @@ module lane_estimator
     stream_exponent <= squared_exponent;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       stream_done <= 1'b0;
     end else begin
@@ -756,15 +772,31 @@ module lane_estimator
   logic             pair_power;
   logic             pair_noise;
 
-  always_ff @(posedge clk) begin
-    if (stream_done) begin
-      power[stream_number] <= power_sum + power_carry;
-      noise[stream_number] <= noise_sum + noise_carry;
-      exponent[stream_number] <= stream_exponent;
+  for (genvar t = 0; t < 2; t++) begin : g_stream
+    logic             stream_clk;
+    logic [SUM_W-1:0] power_total;
+    logic [SUM_W-1:0] noise_total;
+    logic [3:0]       exponent_total;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stream_done && stream_number == 1'(t)),
+      .test_mode (test_mode),
+      .gated_clk (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
+      power_total <= power_sum + power_carry;
+      noise_total <= noise_sum + noise_carry;
+      exponent_total <= stream_exponent;
     end
+
+    assign power[t] = power_total;
+    assign noise[t] = noise_total;
+    assign exponent[t] = exponent_total;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       pair_power <= 1'b0;
       pair_noise <= 1'b0;
@@ -801,7 +833,7 @@ module lane_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int t = 0; t < 2; t++) begin
       aligned[t] <= (TOTAL_W-1)'(chosen[t]) << {exponent[t], 1'b0};
     end
@@ -811,7 +843,7 @@ module lane_estimator
     length_nonzero <= |byte_any;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       aligned_valid <= 1'b0;
       total_valid <= 1'b0;
@@ -858,7 +890,7 @@ module lane_estimator
   assign result_noise = length_noise;
 
   // results in PRB order
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       queue_done <= '0;
       queue_head <= '0;
@@ -887,16 +919,51 @@ module lane_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue && issue_prb_first) begin
-      queue_prb[queue_tail] <= issue_prb;
+  // three clock gates per entry, for its PRB, power and noise
+  for (genvar index = 0; index < QUEUE; index++) begin : g_queue
+    logic             prb_clk;
+    logic             lp_clk;
+    logic             ln_clk;
+    logic [PRB_W-1:0] prb;
+    logic [LOG_W-1:0] lp;
+    logic [LOG_W-1:0] ln;
+
+    clock_gate u_prb_gate (
+      .clk       (clk),
+      .enable    (issue && issue_prb_first && queue_tail == 2'(index)),
+      .test_mode (test_mode),
+      .gated_clk (prb_clk)
+    );
+
+    clock_gate u_lp_gate (
+      .clk       (clk),
+      .enable    (result_write && !result_noise && queue_result == 2'(index)),
+      .test_mode (test_mode),
+      .gated_clk (lp_clk)
+    );
+
+    clock_gate u_ln_gate (
+      .clk       (clk),
+      .enable    (result_write && result_noise && queue_result == 2'(index)),
+      .test_mode (test_mode),
+      .gated_clk (ln_clk)
+    );
+
+    always_ff @(posedge prb_clk) begin
+      prb <= issue_prb;
     end
-    if (result_write && !result_noise) begin
-      queue_lp[queue_result] <= result_log;
+
+    always_ff @(posedge lp_clk) begin
+      lp <= result_log;
     end
-    if (result_write && result_noise) begin
-      queue_ln[queue_result] <= result_log;
+
+    always_ff @(posedge ln_clk) begin
+      ln <= result_log;
     end
+
+    assign queue_prb[index] = prb;
+    assign queue_lp[index] = lp;
+    assign queue_ln[index] = ln;
   end
 
   assign update_valid = queue_done[queue_head];
@@ -904,9 +971,41 @@ module lane_estimator
   assign update_lp = queue_lp[queue_head];
   assign update_ln = queue_ln[queue_head];
 
+  // clock of the datapath and the reference generator
+  // The gate is open from start until every gated register has come to rest: the run itself, steps
+  // of the reference generator, words still in flight, results still in the pipeline or the queue,
+  // and the reset. Only the control registers, which must see start, stay on the free clock.
+  logic pipeline_busy;
+
+  assign pipeline_busy = valid1 || valid2 || valid3 || valid4 || valid5 || held || spread_valid || delta_valid
+                       || squared_valid || stream_done || pair_power || pair_noise || aligned_valid || total_valid
+                       || length_valid;
+  assign datapath_enable = !rst_n || start || state != IDLE || !ref_ready || word_req || outstanding != 3'd0
+                         || queue_count != 3'd0 || pipeline_busy;
+
+  clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (datapath_enable),
+    .test_mode (test_mode),
+    .gated_clk (datapath_clk)
+  );
+
+`ifndef SYNTHESIS
   // protocol checks
+  // The flag is set only by a reset. Its declared start of 0 holds under random and all-ones starts,
+  // so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(start && state != IDLE))
       else $error("estimator started while busy");
       assert (!(word_valid && outstanding == 3'd0))
@@ -917,5 +1016,6 @@ module lane_estimator
       else $error("one-port RE while a despread value is pending");
     end
   end
+`endif
 
 endmodule

@@ -22,7 +22,7 @@ module lane_ingress
   input  logic [PRB_W-1:0]    cfg_n_prb,
   input  logic                sweep_done,
 
-  // res toward the buffer
+  // to the buffer
   output logic                re_valid,
   output logic [21:0]         re_data,
   output logic [3:0]          re_index,
@@ -78,7 +78,7 @@ module lane_ingress
   logic [SLOT_W-1:0]    entry_slot [16];
   logic [SYMBOL_W-1:0]  entry_symbol [16];
   logic [PRB_W-1:0]     entry_first_prb [16];
-  logic [PRB_W-1:0]     entry_prb_count [16];
+  logic [PRB_W-1:0]     entry_prb_left [16];
   logic [15:0]          entry_is_dmrs;
   logic [15:0]          entry_estimated;
   logic [15:0]          entry_two_ports;
@@ -103,7 +103,7 @@ module lane_ingress
         entry_slot[i] <= '0;
         entry_symbol[i] <= '0;
         entry_first_prb[i] <= '0;
-        entry_prb_count[i] <= '0;
+        entry_prb_left[i] <= '0;
         entry_shift[i] <= '0;
       end
     end else if (alloc_valid) begin
@@ -112,7 +112,7 @@ module lane_ingress
       entry_slot[alloc_index] <= alloc_data[12:8];
       entry_symbol[alloc_index] <= alloc_data[16:13];
       entry_first_prb[alloc_index] <= alloc_data[25:17];
-      entry_prb_count[alloc_index] <= alloc_prb_count;
+      entry_prb_left[alloc_index] <= alloc_prb_count - 9'd1;
       entry_is_dmrs[alloc_index] <= alloc_data[16:13] == alloc_data[38:35];
       entry_estimated[alloc_index] <= alloc_estimated;
       entry_two_ports[alloc_index] <= alloc_data[40];
@@ -130,7 +130,7 @@ module lane_ingress
   logic [SLOT_W-1:0]    look_slot;
   logic [SYMBOL_W-1:0]  look_symbol;
   logic [PRB_W-1:0]     look_first_prb;
-  logic [PRB_W-1:0]     look_prb_count;
+  logic [PRB_W-1:0]     look_prb_left;
   logic                 look_is_dmrs;
   logic                 look_estimated;
   logic                 look_two_ports;
@@ -148,7 +148,7 @@ module lane_ingress
       look_slot <= '0;
       look_symbol <= '0;
       look_first_prb <= '0;
-      look_prb_count <= '0;
+      look_prb_left <= '0;
       look_is_dmrs <= 1'b0;
       look_estimated <= 1'b0;
       look_two_ports <= 1'b0;
@@ -162,7 +162,7 @@ module lane_ingress
       look_slot <= entry_slot[lookup_index];
       look_symbol <= entry_symbol[lookup_index];
       look_first_prb <= entry_first_prb[lookup_index];
-      look_prb_count <= entry_prb_count[lookup_index];
+      look_prb_left <= entry_prb_left[lookup_index];
       look_is_dmrs <= entry_is_dmrs[lookup_index];
       look_estimated <= entry_estimated[lookup_index];
       look_two_ports <= entry_two_ports[lookup_index];
@@ -180,17 +180,20 @@ module lane_ingress
   logic                 run_open;
   logic [TAG_W-1:0]     run_tag;
   logic                 run_stream;
-  logic [3:0]           next_index;
-  logic [PRB_W-1:0]     next_prb;
-  logic [PRB_W-1:0]     next_left;
+  logic [3:0]           previous_index;
+  logic [PRB_W-1:0]     previous_prb;
+  logic [PRB_W-1:0]     previous_left;
 
   logic                 accept;
   logic                 symbol_match;
   logic                 run_match;
+  logic                 prb_step;
+  logic [3:0]           continue_index;
+  logic [PRB_W-1:0]     continue_prb;
+  logic [PRB_W-1:0]     continue_left;
   logic [3:0]           this_index;
   logic [PRB_W-1:0]     this_prb;
   logic [PRB_W-1:0]     this_left;
-  logic                 prb_end;
   logic                 run_end;
   logic                 symbol_end;
   logic                 dmrs_now;
@@ -198,11 +201,16 @@ module lane_ingress
   assign accept = look_valid && look_hit;
   assign symbol_match = symbol_open && look_slot == symbol_slot && look_symbol == symbol_number;
   assign run_match = run_open && symbol_match && look_tag == run_tag && look_stream == run_stream;
-  assign this_index = run_match ? next_index : 4'd0;
-  assign this_prb = run_match ? next_prb : look_first_prb;
-  assign this_left = run_match ? next_left : look_prb_count - 9'd1;
-  assign prb_end = this_index == 4'd11;
-  assign run_end = prb_end && this_left == '0;
+
+  // the increments start from registers, in parallel with the compare
+  assign prb_step = previous_index == 4'd11;
+  assign continue_index = prb_step ? 4'd0 : previous_index + 4'd1;
+  assign continue_prb = prb_step ? previous_prb + 9'd1 : previous_prb;
+  assign continue_left = prb_step ? previous_left - 9'd1 : previous_left;
+  assign this_index = run_match ? continue_index : 4'd0;
+  assign this_prb = run_match ? continue_prb : look_first_prb;
+  assign this_left = run_match ? continue_left : look_prb_left;
+  assign run_end = this_index == 4'd11 && this_left == '0;
   assign symbol_end = symbol_match && symbol_left == 13'd1;
   assign dmrs_now = symbol_match ? symbol_is_dmrs : look_is_dmrs;
 
@@ -224,9 +232,9 @@ module lane_ingress
       run_open <= 1'b0;
       run_tag <= '0;
       run_stream <= 1'b0;
-      next_index <= '0;
-      next_prb <= '0;
-      next_left <= '0;
+      previous_index <= '0;
+      previous_prb <= '0;
+      previous_left <= '0;
     end else if (accept) begin
       if (!symbol_match) begin
         symbol_slot <= look_slot;
@@ -241,25 +249,19 @@ module lane_ingress
       run_open <= !run_end;
       run_tag <= look_tag;
       run_stream <= look_stream;
-      if (prb_end) begin
-        next_index <= 4'd0;
-        next_prb <= this_prb + 9'd1;
-        next_left <= this_left - 9'd1;
-      end else begin
-        next_index <= this_index + 4'd1;
-        next_prb <= this_prb;
-        next_left <= this_left;
-      end
+      previous_index <= this_index;
+      previous_prb <= this_prb;
+      previous_left <= this_left;
     end
   end
 
-  // outputs toward the buffer
+  // output register toward the buffer
   logic                 list_begin;
   logic                 list_append;
   logic [SLOT_W-1:0]    list_slot_in;
   logic [SYMBOL_W-1:0]  list_symbol_in;
   logic [PRB_W-1:0]     list_first_prb_in;
-  logic [PRB_W-1:0]     list_prb_count_in;
+  logic [PRB_W-1:0]     list_prb_left_in;
   logic                 list_two_ports_in;
   logic [3:0]           list_shift_in;
 
@@ -280,7 +282,7 @@ module lane_ingress
       list_slot_in <= '0;
       list_symbol_in <= '0;
       list_first_prb_in <= '0;
-      list_prb_count_in <= '0;
+      list_prb_left_in <= '0;
       list_two_ports_in <= 1'b0;
       list_shift_in <= '0;
     end else begin
@@ -299,95 +301,118 @@ module lane_ingress
       list_slot_in <= look_slot;
       list_symbol_in <= look_symbol;
       list_first_prb_in <= look_first_prb;
-      list_prb_count_in <= look_prb_count;
+      list_prb_left_in <= look_prb_left;
       list_two_ports_in <= look_two_ports;
       list_shift_in <= look_shift;
     end
   end
 
-  // dmrs section lists
-  // Two banks are kept so that a new dmrs symbol can be recorded while the
-  // estimator still reads the previous list.
+  // dmrs section list
+  // a dmrs symbol that begins while the estimator runs is not recorded, to keep
+  // the running list intact. its slot then reports no statistics.
   logic                 list_valid;
   logic                 list_landed;
-  logic                 list_bank;
-  logic                 est_bank;
-  logic [KEY_W-1:0]     list_key [2];
-  logic [SLOT_W-1:0]    list_slot [2];
-  logic [SYMBOL_W-1:0]  list_symbol [2];
-  logic [4:0]           list_count [2];
-  logic [PRB_W-1:0]     list_first_prb [2][16];
-  logic [PRB_W-1:0]     list_prb_count [2][16];
-  logic [1:0][15:0]     list_two_ports;
-  logic [3:0]           list_shift [2][16];
+  logic [KEY_W-1:0]     list_key;
+  logic [SLOT_W-1:0]    list_slot;
+  logic [SYMBOL_W-1:0]  list_symbol;
+  logic [4:0]           list_count;
+  logic [PRB_W-1:0]     list_first_prb [16];
+  logic [PRB_W-1:0]     list_prb_count [16];
+  logic [15:0]          list_two_ports;
+  logic [3:0]           list_shift [16];
 
-  logic                 begin_bank;
-  logic                 write_bank;
-  logic [4:0]           write_count;
   logic                 start_now;
+  logic                 running;
+  logic                 append_now;
+  logic [4:0]           append_index;
+  logic                 list_write;
+  logic [3:0]           list_write_index;
+  logic [PRB_W-1:0]     list_write_first_prb;
+  logic [PRB_W-1:0]     list_write_prb_count;
+  logic                 list_write_two_ports;
+  logic [3:0]           list_write_shift;
 
-  assign begin_bank = (est_start || est_busy) ? !est_bank : !list_bank;
-  assign write_bank = list_begin ? begin_bank : list_bank;
-  assign write_count = list_begin ? 5'd0 : list_count[list_bank];
   assign start_now = list_valid && list_landed && start_allowed && !est_start;
+  assign running = start_now || est_start || est_busy;
+  assign append_index = list_begin ? 5'd0 : list_count;
+  assign append_now = list_append && !running && (list_begin || list_valid) && append_index < 5'd16;
   assign est_launch = start_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_valid <= 1'b0;
       list_landed <= 1'b0;
-      list_bank <= 1'b0;
-      est_bank <= 1'b0;
+      list_key <= '0;
+      list_slot <= '0;
+      list_symbol <= '0;
+      list_count <= '0;
       est_start <= 1'b0;
-      list_two_ports <= '0;
-      for (int b = 0; b < 2; b++) begin
-        list_key[b] <= '0;
-        list_slot[b] <= '0;
-        list_symbol[b] <= '0;
-        list_count[b] <= '0;
-        for (int i = 0; i < 16; i++) begin
-          list_first_prb[b][i] <= '0;
-          list_prb_count[b][i] <= '0;
-          list_shift[b][i] <= '0;
-        end
-      end
     end else begin
       est_start <= start_now;
       if (start_now) begin
-        est_bank <= list_bank;
         list_valid <= 1'b0;
       end
 
-      if (landed && list_valid && landed_key == list_key[list_bank]) begin
+      if (landed && list_valid && landed_key == list_key) begin
         list_landed <= 1'b1;
       end
 
-      if (list_begin) begin
+      if (list_begin && !running) begin
         list_valid <= 1'b1;
         list_landed <= 1'b0;
-        list_bank <= begin_bank;
-        list_key[begin_bank] <= {list_slot_in[0], list_symbol_in};
-        list_slot[begin_bank] <= list_slot_in;
-        list_symbol[begin_bank] <= list_symbol_in;
-        list_count[begin_bank] <= '0;
+        list_key <= {list_slot_in[0], list_symbol_in};
+        list_slot <= list_slot_in;
+        list_symbol <= list_symbol_in;
+        list_count <= '0;
       end
 
-      if (list_append && (list_begin || list_valid) && write_count < 5'd16) begin
-        list_first_prb[write_bank][write_count[3:0]] <= list_first_prb_in;
-        list_prb_count[write_bank][write_count[3:0]] <= list_prb_count_in;
-        list_two_ports[write_bank][write_count[3:0]] <= list_two_ports_in;
-        list_shift[write_bank][write_count[3:0]] <= list_shift_in;
-        list_count[write_bank] <= write_count + 5'd1;
+      if (append_now) begin
+        list_count <= append_index + 5'd1;
       end
     end
   end
 
-  assign est_slot = list_slot[est_bank];
-  assign est_dmrs_symbol = list_symbol[est_bank];
-  assign est_section_count = list_count[est_bank];
-  assign section_first_prb = list_first_prb[est_bank][section_index];
-  assign section_prb_count = list_prb_count[est_bank][section_index];
-  assign section_two_ports = list_two_ports[est_bank][section_index];
-  assign section_shift = list_shift[est_bank][section_index];
+  // entries are written a cycle after the count, well before any start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_write <= 1'b0;
+      list_write_index <= '0;
+      list_write_first_prb <= '0;
+      list_write_prb_count <= '0;
+      list_write_two_ports <= 1'b0;
+      list_write_shift <= '0;
+    end else begin
+      list_write <= append_now;
+      list_write_index <= append_index[3:0];
+      list_write_first_prb <= list_first_prb_in;
+      list_write_prb_count <= list_prb_left_in + 9'd1;
+      list_write_two_ports <= list_two_ports_in;
+      list_write_shift <= list_shift_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_two_ports <= '0;
+      for (int i = 0; i < 16; i++) begin
+        list_first_prb[i] <= '0;
+        list_prb_count[i] <= '0;
+        list_shift[i] <= '0;
+      end
+    end else if (list_write) begin
+      list_first_prb[list_write_index] <= list_write_first_prb;
+      list_prb_count[list_write_index] <= list_write_prb_count;
+      list_two_ports[list_write_index] <= list_write_two_ports;
+      list_shift[list_write_index] <= list_write_shift;
+    end
+  end
+
+  assign est_slot = list_slot;
+  assign est_dmrs_symbol = list_symbol;
+  assign est_section_count = list_count;
+  assign section_first_prb = list_first_prb[section_index];
+  assign section_prb_count = list_prb_count[section_index];
+  assign section_two_ports = list_two_ports[section_index];
+  assign section_shift = list_shift[section_index];
 
 endmodule

@@ -34,6 +34,7 @@ module lane_stats
     READ,
     CAPTURE,
     DIFFERENCE,
+    STEP,
     SUM,
     WRITE
   } update_state_t;
@@ -72,6 +73,8 @@ module lane_stats
   logic               old_valid;
   logic [LOG_W-1:0]   old_sp;
   logic [LOG_W-1:0]   old_sn;
+  logic [LOG_W:0]     difference_sp;
+  logic [LOG_W:0]     difference_sn;
   logic [LOG_W-1:0]   step_sp;
   logic [LOG_W-1:0]   step_sn;
   logic [LOG_W-1:0]   new_sp;
@@ -144,6 +147,8 @@ module lane_stats
       old_valid <= 1'b0;
       old_sp <= '0;
       old_sn <= '0;
+      difference_sp <= '0;
+      difference_sn <= '0;
       step_sp <= '0;
       step_sn <= '0;
       new_sp <= '0;
@@ -170,8 +175,13 @@ module lane_stats
           state <= DIFFERENCE;
         end
         DIFFERENCE: begin
-          step_sp <= LOG_W'(($signed({1'b0, lp}) - $signed({1'b0, old_sp})) >>> cfg_iir_shift);
-          step_sn <= LOG_W'(($signed({1'b0, ln}) - $signed({1'b0, old_sn})) >>> cfg_iir_shift);
+          difference_sp <= {1'b0, lp} - {1'b0, old_sp};
+          difference_sn <= {1'b0, ln} - {1'b0, old_sn};
+          state <= STEP;
+        end
+        STEP: begin
+          step_sp <= LOG_W'($signed(difference_sp) >>> cfg_iir_shift);
+          step_sn <= LOG_W'($signed(difference_sn) >>> cfg_iir_shift);
           state <= SUM;
         end
         SUM: begin

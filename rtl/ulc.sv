@@ -83,6 +83,7 @@ module ulc
   ulc_apb u_apb (
     .pclk                  (pclk),
     .prst_n                (prst_n),
+    .test_mode             (test_mode),
     .apb_psel              (apb_psel),
     .apb_penable           (apb_penable),
     .apb_pwrite            (apb_pwrite),
@@ -334,6 +335,7 @@ module ulc
   ulc_egress u_egress (
     .clk           (clk),
     .rst_n         (hub_rst_n),
+    .test_mode     (test_mode),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_tag       (out_tag),

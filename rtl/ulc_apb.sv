@@ -3,6 +3,7 @@ module ulc_apb
 (
   input  logic                    pclk,
   input  logic                    prst_n,
+  input  logic                    test_mode,
   input  logic                    apb_psel,
   input  logic                    apb_penable,
   input  logic                    apb_pwrite,
@@ -115,10 +116,17 @@ module ulc_apb
 
   // The held copy changes only with a new request and has no reset, so it
   // stays still under a request whatever the ratio of the two clocks.
-  always_ff @(posedge pclk) begin
-    if (load) begin
-      held <= file;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk       (pclk),
+    .enable    (load),
+    .test_mode (test_mode),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= file;
   end
 
   // counter snapshot of the clk side, valid while the request is taken
@@ -200,38 +208,89 @@ module ulc_apb
   end
 
   // register writes
+  // Every register but CONTROL has a clock gate of its own, opened by a write to its address and
+  // by the reset. Gate n serves byte address 4n.
+  logic       write;
+  logic [8:2] file_clk;
+
+  assign write = finish && apb_pwrite;
+
+  for (genvar word = 2; word <= 8; word++) begin : g_file_gate
+    clock_gate u_gate (
+      .clk       (pclk),
+      .enable    ((write && apb_paddr == 12'(4 * word)) || !prst_n),
+      .test_mode (test_mode),
+      .gated_clk (file_clk[word])
+    );
+  end
+
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       reg_run <= 1'b0;
+    end else if (write && apb_paddr == 12'h004) begin
+      reg_run <= apb_pwdata[0];
+    end
+  end
+
+  always_ff @(posedge file_clk[2]) begin
+    if (!prst_n) begin
       reg_lane_enable <= '0;
+    end else begin
+      reg_lane_enable <= apb_pwdata[LANES-1:0];
+    end
+  end
+
+  always_ff @(posedge file_clk[3]) begin
+    if (!prst_n) begin
       reg_cell_id <= '0;
       reg_lte <= 1'b0;
+    end else begin
+      reg_cell_id <= apb_pwdata[9:0];
+      reg_lte <= apb_pwdata[16];
+    end
+  end
+
+  always_ff @(posedge file_clk[4]) begin
+    if (!prst_n) begin
       reg_n_prb <= 9'd273;
       reg_symbols_per_slot <= 4'd14;
       reg_slots_per_frame <= 5'd20;
+    end else begin
+      reg_n_prb <= apb_pwdata[8:0];
+      reg_symbols_per_slot <= apb_pwdata[19:16];
+      reg_slots_per_frame <= apb_pwdata[28:24];
+    end
+  end
+
+  always_ff @(posedge file_clk[5]) begin
+    if (!prst_n) begin
       reg_iir_shift <= 3'd2;
+    end else begin
+      reg_iir_shift <= apb_pwdata[2:0];
+    end
+  end
+
+  always_ff @(posedge file_clk[6]) begin
+    if (!prst_n) begin
       reg_free_threshold <= 13'd64;
+    end else begin
+      reg_free_threshold <= apb_pwdata[FREE_W-1:0];
+    end
+  end
+
+  always_ff @(posedge file_clk[7]) begin
+    if (!prst_n) begin
       reg_symbol_deadline <= 20'h10000;
+    end else begin
+      reg_symbol_deadline <= apb_pwdata[19:0];
+    end
+  end
+
+  always_ff @(posedge file_clk[8]) begin
+    if (!prst_n) begin
       reg_slot_deadline <= 20'h40000;
-    end else if (finish && apb_pwrite) begin
-      case (apb_paddr)
-        12'h004: reg_run <= apb_pwdata[0];
-        12'h008: reg_lane_enable <= apb_pwdata[LANES-1:0];
-        12'h00C: begin
-          reg_cell_id <= apb_pwdata[9:0];
-          reg_lte <= apb_pwdata[16];
-        end
-        12'h010: begin
-          reg_n_prb <= apb_pwdata[8:0];
-          reg_symbols_per_slot <= apb_pwdata[19:16];
-          reg_slots_per_frame <= apb_pwdata[28:24];
-        end
-        12'h014: reg_iir_shift <= apb_pwdata[2:0];
-        12'h018: reg_free_threshold <= apb_pwdata[FREE_W-1:0];
-        12'h01C: reg_symbol_deadline <= apb_pwdata[19:0];
-        12'h020: reg_slot_deadline <= apb_pwdata[19:0];
-        default: ;
-      endcase
+    end else begin
+      reg_slot_deadline <= apb_pwdata[19:0];
     end
   end
 
@@ -287,10 +346,19 @@ module ulc_apb
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (capture || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (!rst_n) begin
       copy <= '0;
-    end else if (capture) begin
+    end else begin
       copy <= held;
     end
   end
@@ -301,13 +369,20 @@ module ulc_apb
 
   // The snapshot has no reset, so that rst_n alone cannot change it while
   // pclk takes it.
-  always_ff @(posedge clk) begin
-    if (sample) begin
-      snap_in_force <= in_force;
-      snap_zero_symbols <= zero_symbols;
-      snap_overwrite <= overwrite_count;
-      snap_dropped <= dropped_count;
-    end
+  logic snap_clk;
+
+  clock_gate u_snap_gate (
+    .clk       (clk),
+    .enable    (sample),
+    .test_mode (test_mode),
+    .gated_clk (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_in_force <= in_force;
+    snap_zero_symbols <= zero_symbols;
+    snap_overwrite <= overwrite_count;
+    snap_dropped <= dropped_count;
   end
 
 endmodule

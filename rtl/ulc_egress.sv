@@ -3,6 +3,7 @@ module ulc_egress
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // combined REs from the compressor
   input  logic               out_valid,
@@ -41,10 +42,23 @@ module ulc_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      entry[write_ptr] <= {out_tag, out_data[RE_USED_W-1:0]};
+  // one clock gate per entry, opened by its write
+  for (genvar index = 0; index < EGRESS_DEPTH; index++) begin : g_entry
+    logic              entry_clk;
+    logic [WORD_W-1:0] word;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (out_valid && write_ptr == PTR_W'(index)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {out_tag, out_data[RE_USED_W-1:0]};
     end
+
+    assign entry[index] = word;
   end
 
   // one-hot read pointer, so the head is a flat and-or tree
@@ -116,12 +130,26 @@ module ulc_egress
   assign du_data = {{(RE_W - RE_USED_W){1'b0}}, port_word[RE_USED_W-1:0]};
   assign du_tag = port_word[WORD_W-1:RE_USED_W];
 
+`ifndef SYNTHESIS
   // checks
+  // The flag is set only by a reset. Its declared start of 0 holds under random and all-ones starts,
+  // so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(out_valid && count == (PTR_W + 1)'(EGRESS_DEPTH)))
         else $error("ulc_egress: write to a full queue");
     end
   end
+`endif
 
 endmodule

@@ -44,10 +44,10 @@ module ulc_lane
   output logic                    mon_overwrite,
   output logic                    mon_dropped,
 
+  input  logic                    test_mode,
   // scan chains are stitched by the flow after placement
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    scan_en,
-  input  logic                    test_mode,
   input  logic [7:0]              scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]              scan_out
@@ -267,6 +267,7 @@ module ulc_lane
   lane_estimator u_estimator (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .cfg_lte            (cfg_lte_q),
     .cfg_cell_id        (cfg_cell_id_q),
     .cfg_n_prb          (cfg_n_prb_q),

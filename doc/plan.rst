@@ -244,13 +244,14 @@ strobe credit for ``x`` for ``symbol_deadline`` cycles. The lanes combined in
 symbol ``x`` are the live lanes that have landed ``x`` when it starts. This
 mask holds for the whole symbol.
 
-The largest arrival skew between RUs is set by ``free_threshold``: a lane can
-land a symbol at most ``(4096 - 4 * n_prb * (d + 1) - free_threshold)`` words
-after the earliest lane, where ``d`` is the DMRS symbol's index, and at 1 RE
-a cycle six cycles a word. With ``n_prb = 273``, ``d = 2`` and a threshold of
-64 words this is 756 words, 4,536 cycles or 0.127 of a symbol after the
-earliest lane has landed its DMRS symbol, plus the time that lane spends in
-estimation (6,552 cycles), so 11,088 cycles in all.
+The largest arrival skew between RUs follows from ``free_threshold``. Once
+its DMRS symbol ``d`` has landed, the earliest lane has
+``4096 - 4 * n_prb * (d + 1)`` free words, and the slot starts at the latest
+when that has fallen to ``free_threshold``. A later lane is live only if it
+has landed its DMRS symbol and finished its estimation by then, so it may
+trail the earliest lane by the time that lane takes to receive
+``4096 - 4 * n_prb * (d + 1) - free_threshold`` words, less its own
+estimation time. `Sizes and margins`_ gives the figure at the air rate.
 
 Selection
 ~~~~~~~~~
@@ -307,6 +308,27 @@ The DU port sends, for each symbol, stream 0 PRB 0 to ``n_prb - 1``, then
 stream 1, 12 REs each, as RE words with ``stream`` set.
 ``du_tag = {slot[3:0], symbol[3:0]}``. At full rate the port sends one RE a
 cycle while ``du_ready`` is high.
+
+Special cases
+~~~~~~~~~~~~~
+
+* A ``strobe_slot`` and a ``strobe_symbol`` in the same cycle give one
+  credit.
+* A slot's live lanes are decided without a credit. Its symbol 0 then
+  starts like any other symbol, once the live lanes have landed it and the
+  credit is held.
+* ``slots_per_frame`` must be even, because the lanes key a symbol by
+  ``{slot[0], symbol}``.
+* A section that reaches beyond ``n_prb`` is estimated up to ``n_prb - 1``.
+* Each lane keeps one DMRS section list. If the next slot's DMRS symbol
+  begins while the estimator still works on the list, that slot reports no
+  statistics in this lane, which is then not live for it. This happens only
+  when the top is a slot late, by which time the ring has overflowed anyway.
+* The 4-bit sequence number in a buffer word misses an overwrite by the
+  symbol sixteen symbols later. While the ring holds sixteen symbols or more
+  (``n_prb`` of 64 or less) an overwrite can therefore go unreported.
+* A read of a symbol that the lane never started returns the held word and
+  counts as an overwrite.
 
 Pipeline budgets
 ----------------
@@ -485,10 +507,12 @@ symbol. The resulting figure is given with the estimator's rate in
 Estimator time
 ~~~~~~~~~~~~~~
 
-The estimator reads four words a PRB and handles one RE a cycle, so a
-273-PRB symbol takes about ``24 * 273 = 6552`` cycles. The largest arrival
-skew between RUs at 273 PRBs, DMRS in symbol 2 and a threshold of 64 words is
-therefore ``24,725 - 6,552 = 18,173`` cycles (18.2 us, 0.51 symbol).
+The estimator reads four words a PRB and handles one DMRS RE a cycle, 12 a
+PRB in NR and 24 in LTE. A 273-PRB NR symbol takes about 3,400 cycles and a
+100-PRB LTE symbol about 2,500, plus about 30 cycles for each LTE section.
+The largest arrival skew between RUs at 273 PRBs, DMRS in symbol 2 and a
+threshold of 64 words is therefore ``24,725 - 3,400 = 21,300`` cycles
+(21.3 us, 0.60 symbol).
 
 Allocation lead
 ~~~~~~~~~~~~~~~

@@ -37,3 +37,4 @@ report_cell_usage > $build/place_cells.rpt
 
 write_db $build/place.odb
 write_def $build/place.def
+write_verilog $build/place.v

@@ -47,7 +47,7 @@ ci-bench: vectors
 
 ci-flow: $(BUILD)/ulc_lane/place.def
 
-ci-equiv: $(BUILD)/ulc_lane/equiv/equiv.json
+ci-equiv: $(BUILD)/ulc_lane/equiv_place/equiv.json
 
 ci-early: $(BUILD)/ulc_lane/place.def $(BUILD)/ulc/synth.v
 	signoff run signoff/$(LEVEL).toml --early $(if $(filter ulc_lane,$(LEVEL)),$(BUILD)/ulc_lane/place.def,$(BUILD)/ulc/synth.v) --out $(BUILD)/signoff/$(LEVEL).early

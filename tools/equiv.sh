@@ -3,8 +3,11 @@ set -euo pipefail
 
 level=$1
 config=${2:-$([ "$level" = ulc ] && echo design.json || echo designs/$level.json)}
+# a placed netlist carries the scan chains, which the RTL lacks
+netlist=${3:-build/$level/synth.v}
+scan=$([ "$netlist" = "build/$level/synth.v" ] && echo no || echo yes)
 root=$(pwd)
-work=$(realpath build)/$level/equiv
+work=$(realpath build)/$level/equiv$([ "$scan" = yes ] && echo _place || true)
 mkdir -p "$work/inputs"
 
 mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$config")
@@ -29,14 +32,31 @@ if [ "$level" = ulc ]; then
 fi
 
 # the checker refuses links and inputs in its own folder
-cp "$root/build/$level/synth.v" "$work/inputs/synth.v"
+cp "$root/$netlist" "$work/inputs/synth.v"
+remove=()
+constants=""
+if [ "$scan" = yes ]; then
+  # compared in functional mode, with the chain outputs taken off both sides
+  remove=(--remove-port scan_out)
+  constants="constants: {scan_en: 0, test_mode: 0}"
+  python3 - "$work/inputs/synth.v" "$level" <<'PY'
+import re, sys
+path, top = sys.argv[1], sys.argv[2]
+text = open(path).read()
+head = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S)
+ports = [p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"]
+text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
+text = re.sub(r"\boutput\s+(\[7:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text, count=1)
+open(path, "w").write(text)
+PY
+fi
 rm -rf "$work/inputs/stages"
 cp -r "$root/build/$level/stages" "$work/inputs/stages"
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-(cd "$root" && ${SYNTH:-gatesyn} ref --top "$level" "${lib_args[@]}" "${boxes[@]}" \
+(cd "$root" && ${SYNTH:-gatesyn} ref --top "$level" "${lib_args[@]}" "${boxes[@]}" "${remove[@]}" \
   --findings "$work/inputs/ref.findings" -o "$work/inputs/ref.v" "${files[@]}")
 
 lib_list=$(printf "'%s', " "${libs[@]}")
@@ -57,6 +77,7 @@ budget_wall_s: 3600
 report_json: 'equiv.json'
 log_file: 'equiv.log'
 $rules
+$constants
 EOF
 cd "$work"
 ${EQUIV:-eqcheck} --config job.yaml

@@ -43,3 +43,9 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
 	done
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "missing: the ASAP7 platform under FLOW_HOME"; exit 1; }
+
+# equivalence of a level's placed netlist, with its scan chains, with the RTL
+$(BUILD)/%/equiv_place/equiv.json: $(BUILD)/%/place.def $(BUILD)/%/synth.v tools/equiv.sh
+	mkdir -p $(@D)
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $* $(call level_config,$*) $(BUILD)/$*/place.v > $(@D)/run.log 2>&1 || { tail -n 20 $(@D)/run.log; exit 1; }
+	grep -h Verdict $(@D)/run.log

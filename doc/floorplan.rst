@@ -133,3 +133,162 @@ every port in scan shift   both    4.0 ns  4.0 ns
 =========================  ======  ======  ======
 
 The least delay of every port is 0 ps.
+
+Strip floorplan
+===============
+
+The strip ``ulc`` is a 5:1 rectangle of 1,663.2 x 332.64 um. The eight lanes
+stand in one row along the south edge, 5.4 um above it, with lane 0 at the
+west. The spine runs along the north edge over the full width and holds the
+top's own logic. The band below the lanes holds the buffers of the RU ports.
+The flow scripts are in ``flow/top`` and their numbers in
+``flow/top/settings.tcl``. The lane is read from its abstract, so the outline
+follows the lane's size whenever that changes.
+
+Outline
+-------
+
+With a lane of ``w`` by ``h``, the strip needs a width of
+``8 * w + 7 * 10.8 + 2 * 5.4`` um (lanes, channels and end margins) and a
+height of ``5.4 + h + 45`` um (band, lane and spine). The narrower side is
+then widened to 5:1, and the height is rounded up to a whole number of row
+pairs (0.54 um), so that both edges fall on the row and site grids.
+
+For the lane of 196.872 x 267.3 um this gives 1,661.376 um and 317.7 um. The
+width binds, so the height becomes 332.275 um, rounded to 332.64 um, and the
+width 1,663.2 um. The spine is then 59.94 um high. The core stands 0.54 um
+inside the die on the west and east and 0.27 um on the south and north, so
+that rails and via stacks of the grid stay inside the die and clear of the
+pins.
+
+Lanes
+-----
+
+Each lane is placed at least 10.8 um east of the one before it and then moved
+east by the least amount that puts every lane pin on an M5 track of the top.
+Lanes 4 to 7 are mirrored about their vertical axis, so that their north pins
+sit at their west end, next to the hub. The channels come out at 10.824 um.
+
+======  ===========  ======
+lane    x (um)       orient
+======  ===========  ======
+0       6.336        R0
+1       214.032      R0
+2       421.728      R0
+3       629.424      R0
+4       837.120      MY
+5       1,044.816    MY
+6       1,252.512    MY
+7       1,460.208    MY
+======  ===========  ======
+
+Every lane is fixed at y = 5.4 um and carries a hard placement blockage over
+its outline. Rows are cut 0.54 um around each lane, which leaves rows in the
+spine, the band (17 rows), the channels and the two end margins.
+``TAPCELL_ASAP7_75t_R`` closes every row segment and is repeated every 25 um.
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 carries only cell
+pins and rails. The lane's abstract blocks M1 to M6 over its outline, so only
+M7 crosses a lane.
+
+Pins
+----
+
+===========================================================  =====  =====  ===========================================
+ports                                                        edge   layer  place
+===========================================================  =====  =====  ===========================================
+``ru_*``                                                     south  M5     right below the lane's own pin
+``clk``                                                      south  M5     centre of the channel between lanes 3 and 4
+``alloc_*``, ``strobe_*``, ``apb_*``                         west   M4     within the spine's height
+``pclk``, ``presetn``, ``rst_n``, ``scan_*``, ``test_mode``  west   M4     within the spine's height
+``du_*``                                                     east   M4     within the spine's height
+===========================================================  =====  =====  ===========================================
+
+A port of lane ``k`` takes the lane pin's bit ``b`` as bit ``k * width + b``
+of the top's bus (``ru_data[32k+b]``, ``ru_tag[8k+b]``, ``ru_valid[k]``,
+``ru_ready[k]``). No pin is on the north edge. Every port that switches gets a
+buffer, and those of the RU ports are placed in the band.
+
+Power grid
+----------
+
+=====  =====  =========  =========  ==================================
+layer  dir    width      pitch      where
+=====  =====  =========  =========  ==================================
+M1     H      0.018 um   rows       rails of every row
+M2     H      0.018 um   rows       over the M1 rails
+M5     V      0.12 um    5.4 um     spine, band, channels and margins
+M6     H      0.288 um   5.4 um     spine, band, channels and margins
+M7     V      0.544 um   10.8 um    whole strip
+M8     H      1.6 um     10.8 um    whole strip
+M9     V      1.6 um     12.5 um    whole strip, supply pins
+=====  =====  =========  =========  ==================================
+
+Each pitch holds one VDD and one VSS strap. The M7 straps cross every M6
+supply pin of every lane and take vias down to it. The V6 cuts stand at a
+pitch of 0.078 um, since the default arrays break the 45 nm cut spacing, and
+the V8 cuts at 0.114 um. M8 and M9 carry 8.4e-3 and 8.9e-3 kohm per um, the
+extraction rules' values, in the database, because the kit's LEF gives them
+none. A bump grid of 50 um lands on every fourth M9 strap of each net.
+
+Placement regions
+-----------------
+
+Regions in the spine hold the registers only, chosen by instance name and
+clock. The logic between them is placed freely, because synthesis keeps
+module names on registers alone.
+
+======  ===================================  ===============================================
+region  place                                registers
+======  ===================================  ===============================================
+hub     centred on the channel of lanes      ``ulc_select``, ``ulc_sched``, ``ulc_combine``,
+        3 and 4                              ``ulc_compress``, ``ulc_timing``, ``ulc_spine``,
+                                             the ``clk`` side of ``ulc_apb``
+west    from the west edge of the core       the ``pclk`` side of ``ulc_apb``, the port
+                                             registers of ``ulc_alloc``
+east    to the east edge of the core         the port and skid registers of ``ulc_egress``
+======  ===================================  ===============================================
+
+A region is as wide as its registers need at a density of 0.45 over the
+spine's height, and at least 10.8 um. The spine's registers drive every lane
+and therefore sit at the hub, from where lanes 0 and 7 lie about 650 um away.
+The FIFO of ``ulc_egress`` and the pipeline of ``ulc_alloc`` stay outside the
+regions, so that they spread over the flight between the hub and their port
+registers. Buffers added by repair are taken out of the regions before each
+legalization, since they would otherwise be pulled back into their driver's
+region.
+
+Scan
+----
+
+Every flop of the top is replaced by its scan flop after the floorplan, as in
+the lane. The lanes are chained in the RTL from ``scan_in[k]`` through lanes 0
+to 7. After global placement each chain ``k`` is extended from lane 7's
+``scan_out[k]`` through every eighth flop of the top, ordered from east to
+west with the ``clk`` flops before the ``pclk`` flops, to ``scan_out[k]``. A
+lockup latch (``DLLx1_ASAP7_75t_R``) on the launching clock sits wherever a
+chain passes from one clock tree to another: between the lanes, after lane 7
+and between ``clk`` and ``pclk``, 72 in all. A chain never ends on the first
+stage of a synchronizer.
+
+Checks
+------
+
+``flow/top/check_floorplan.tcl`` reads the grid's database and fails on any
+of the following:
+
+* a die aspect outside 4.99 to 5.01
+* a lane missing, unfixed, in the wrong orientation, off the manufacturing
+  grid, off y = 5.4 um or closer than 10.8 um to its neighbour
+* a lane pin off the top's tracks
+* a port on the wrong edge, ``clk`` outside its channel, or an RU port that
+  is not right below its lane pin
+* a port within the spacing of a grid shape on its layer
+* an M6 supply pin of a lane with no via to the grid
+* M8 or M9 without resistance
+
+``flow/top/check_scan.tcl`` traces each chain through buffers on the placed
+database and fails on a chain that branches or stops, passes the lanes out of
+order, lacks a lockup latch at a change of clock tree or ends on a
+synchronizer's first stage, and on a scan flop of the top that is on no chain
+or whose ``SE`` does not reach ``scan_en``.

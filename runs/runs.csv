@@ -3,3 +3,5 @@ ulc_lane_place,284effe-dirty,ulc_lane,synth,,,,,,26900,24112
 ulc_lane_place,284effe-dirty,ulc_lane,place,0.017,0.000,0.015,0,,52624,27034
 keep_choice,5df5750,ulc,synth,,,,,,4873.8,32673
 keep_choice,5df5750,ulc,synth,,,,,,4395.3,29309
+ulc_place,3c34100-dirty,ulc,synth,,,,,,4098,26010
+ulc_place,3c34100-dirty,ulc,place,-0.047,-0.579,0.040,,,553247,34930

@@ -1,0 +1,102 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# inputs and results
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set netlist [setting TOP_NETLIST build/ulc/synth.v]
+set sdc_file [setting TOP_SDC constraints/ulc.sdc]
+set lane_lef [setting LANE_LEF build/ulc_lane/views/ulc_lane.lef]
+set lane_lib [setting LANE_LIB build/ulc_lane/views/ulc_lane_slow.lib]
+set results [setting TOP_RESULTS build/ulc]
+set design_top ulc
+set lane_cell ulc_lane
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $platform_dir $vt }]
+set slow_libs {}
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach vt {R L SL} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]
+  }
+}
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set threads [setting THREADS 4]
+
+# floorplan
+set lane_count 8
+set mirrored_lanes {4 5 6 7}
+set lane_bottom 5.4
+set spine_height 45.0
+set channel_width 10.8
+set end_margin 5.4
+set die_aspect 5.0
+set height_step 0.54
+set core_margin {0.54 0.27}
+set lane_halo {0.54 0.54}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 1.0
+set south_port_pattern {ru_*}
+set west_port_patterns {alloc_* strobe_* apb_* pclk presetn rst_n scan_* test_mode}
+set east_port_patterns {du_*}
+set clock_port clk
+
+# scan
+set scan_swaps {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set lockup_cell DLLx1_ASAP7_75t_R
+set sync_first_stage {*meta*}
+
+# power grid, each strap as width, spacing, pitch and offset
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set straps {
+  M5 {0.12 0.072 5.4 0.3}
+  M6 {0.288 0.096 5.4 0.513}
+  M7 {0.544 4.856 10.8 2.7}
+  M8 {1.6 3.8 10.8 2.0}
+  M9 {1.6 4.65 12.5 3.125}
+}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# placement
+set region_cells {
+  hub {
+    {u_select.* clk} {u_sched.* clk} {u_combine.* clk} {u_compress.* clk} {u_timing.* clk}
+    {u_spine.* clk} {u_apb.* clk}
+  }
+  west {{u_apb.* pclk} {u_alloc.port_* clk} {u_alloc.alloc_ready* clk}}
+  east {{u_egress.port_* clk} {u_egress.skid_* clk}}
+}
+set region_density 0.45
+set region_min_width 10.8
+set place_density 0.55
+set place_seed 7
+set clock_ports {clk pclk}
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* ICGx*DC*}

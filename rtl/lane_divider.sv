@@ -45,15 +45,30 @@ module lane_divider (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // The flag is set only by a reset. Its declared start of 0 holds under random and all-ones starts,
+  // so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n && start) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && start) begin
       assert ({7'd0, numerator[25:20]} < divisor)
       else $error("divider started with a numerator too large for the quotient");
     end
-    if (rst_n && busy && !difference[14]) begin
+    if (rst_n && reset_seen && busy && !difference[14]) begin
       assert (!difference[13])
       else $error("divider remainder above the divisor");
     end
   end
+`endif
 
 endmodule

@@ -490,8 +490,22 @@ module lane_refgen
     end
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // The flag is set only by a reset. Its declared start of 0 holds under random and all-ones starts,
+  // so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!((init || setup) && state != IDLE))
       else $error("reference generator set up while busy");
       assert (!(state == LOAD && quotient_value[19:12] != '0))
@@ -500,5 +514,6 @@ module lane_refgen
       else $error("cell identity remainder out of range");
     end
   end
+`endif
 
 endmodule

@@ -116,17 +116,13 @@ module ulc_apb
 
   // The held copy changes only with a new request and has no reset, so it
   // stays still under a request whatever the ratio of the two clocks.
-  logic held_clk;
-
-  clock_gate u_held_gate (
-    .clk       (pclk),
-    .enable    (load),
-    .test_mode (test_mode),
-    .gated_clk (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held <= file;
+  // It has no clock gate. A gate here, which the reset may not open, made
+  // synthesis build most synchronous resets of the top as logic, for about
+  // 2,000 more cells.
+  always_ff @(posedge pclk) begin
+    if (load) begin
+      held <= file;
+    end
   end
 
   // counter snapshot of the clk side, valid while the request is taken

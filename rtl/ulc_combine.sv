@@ -388,8 +388,22 @@ module ulc_combine
     end
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // The flag is set only by a reset. Its declared start of 0 holds under random and all-ones starts,
+  // so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       if (flight_valid[FLIGHT-1] && flight_re[FLIGHT-1] == 4'd0) begin
         assert (entry_fresh[head] && entry_seq[head] == flight_seq[FLIGHT-1])
           else $error("ulc_combine: weights of item %0d not loaded at R+4", flight_seq[FLIGHT-1]);
@@ -411,5 +425,6 @@ module ulc_combine
       end
     end
   end
+`endif
 
 endmodule

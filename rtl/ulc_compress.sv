@@ -224,11 +224,26 @@ module ulc_compress
     end
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // The flag is set only by a reset. Its declared start of 0 holds under random and all-ones starts,
+  // so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n && scale_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && scale_valid) begin
       assert (!read_active || read_count == 4'd11)
         else $error("ulc_compress: next item closed during a readout");
     end
   end
+`endif
 
 endmodule

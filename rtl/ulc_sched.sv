@@ -224,8 +224,22 @@ module ulc_sched
     end
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // The flag is set only by a reset. Its declared start of 0 holds under random and all-ones starts,
+  // so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       if (req_valid && buf_re == 4'd0) begin
         assert (8'(cycle_count - command_cycle) == 8'd8 && req_seq == item_seq)
           else $error("ulc_sched: request of item %0d not at S+7", req_seq);
@@ -234,5 +248,6 @@ module ulc_sched
         else $error("ulc_sched: credit returned beyond the egress depth");
     end
   end
+`endif
 
 endmodule

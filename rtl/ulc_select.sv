@@ -471,11 +471,26 @@ module ulc_select
     end
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // The flag is set only by a reset. Its declared start of 0 holds under random and all-ones starts,
+  // so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n && weight_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && weight_valid) begin
       assert (8'(cycle_count - command_cycle[weight_seq[1:0]]) == 8'd12)
         else $error("ulc_select: weights of item %0d missed S+12", weight_seq);
     end
   end
+`endif
 
 endmodule

@@ -462,12 +462,26 @@ module ulc_timing
     end
   end
 
+`ifndef SYNTHESIS
   // checks
+  // The flag is set only by a reset. Its declared start of 0 holds under random and all-ones starts,
+  // so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(sym_done && outstanding == '0 && !start))
         else $error("ulc_timing: symbol done without a started symbol");
     end
   end
+`endif
 
 endmodule

@@ -427,7 +427,21 @@ module lane_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // The flag is set only by a reset, so no check acts before the first reset.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a staged word waits at most one cycle, so no new word may find it waiting
-  assert property (@(posedge clk) disable iff (!rst_n) !(word_done && stage_valid && !stage_go));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(word_done && stage_valid && !stage_go));
+`endif
 
 endmodule

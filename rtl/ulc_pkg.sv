@@ -4,7 +4,6 @@ package ulc_pkg;
   localparam int KEEP = 2;
 
   localparam int LANES = 8;
-  localparam int KEEP_W = $clog2(KEEP + 1);
 
   // carrier limits
   localparam int MAX_PRB = 273;

@@ -1,0 +1,52 @@
+# own checks, see doc/checks.rst
+# They read what the flows have built and fail when it is missing, so they name no flow output as a
+# prerequisite, which would start the flow.
+CHECKS := $(BUILD)/checks
+CHECK_TOP_NETLIST ?= $(CHECKS)/ulc_place.v
+CHECK_LANE_NETLIST ?= $(BUILD)/ulc_lane/place.v
+scan_simulate = $(SIM) sim -nospecify --top scan_flush_tb --seed $(SEED)
+xcheck_simulate = $(SIM) sim --top xcheck_tb --seed $(SEED)
+check_router = $(PNR) -threads $(THREADS) -no_splash -exit
+
+# the top's netlist and the estimated parasitics of both levels before routing
+check_placed_inputs = mkdir -p $(CHECKS)/flat && \
+  TOP_DB=$(TOP_BUILD)/place.odb TOP_NETLIST=$(CHECKS)/ulc_place.v \
+    $(call top_run,tests/cases/write_top_netlist.tcl,$(CHECKS)/write_top_netlist.log) && \
+  CHECK_DB=$(BUILD)/ulc_lane/place.odb CHECK_SPEF=$(CHECKS)/flat/ulc_lane_place.spef \
+    $(call top_run,tests/cases/estimate_spef.tcl,$(CHECKS)/flat/estimate_lane.log) && \
+  CHECK_DB=$(TOP_BUILD)/place.odb CHECK_SPEF=$(CHECKS)/flat/ulc_place.spef LANE_LIB=$(TOP_LANE_LIB) \
+    $(call top_run,tests/cases/estimate_spef.tcl,$(CHECKS)/flat/estimate_top.log)
+
+.PHONY: check-placed-inputs check-scan-flush check-xcheck check-vt-share check-outline check-flat-timing test-checks
+
+check-placed-inputs:
+	$(check_placed_inputs)
+
+check-scan-flush: check-placed-inputs
+	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(CHECK_LANE_NETLIST) $(PYTHON) tests/cases/scan_flush.py lane
+	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  $(PYTHON) tests/cases/scan_flush.py strip
+
+check-xcheck:
+	SIMULATE="$(xcheck_simulate)" $(PYTHON) tests/cases/xcheck.py
+
+check-vt-share: check-placed-inputs
+	LANE_NETLIST=$(BUILD)/ulc_lane/ulc_lane.v TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) tests/cases/vt_share.py
+
+check-outline:
+	CHECK_LEVEL=lane openroad -no_splash -exit tests/cases/check_outline.tcl
+	CHECK_LEVEL=top LANE_LEF=$(TOP_LANE_LEF) openroad -no_splash -exit tests/cases/check_outline.tcl
+
+# flat timing of the placed strip, until both levels are routed
+check-flat-timing: check-placed-inputs
+	ROUTER="$(check_router)" CLOCKS=ideal TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECKS)/flat/ulc_place.spef \
+	  LANE_NETLIST=$(BUILD)/ulc_lane/place.v LANE_SPEF=$(CHECKS)/flat/ulc_lane_place.spef \
+	  LANE_VIEW_SLOW=$(TOP_LANE_LIB) $(PYTHON) tests/cases/flat_timing.py
+
+# each check against its bad inputs
+test-checks: check-placed-inputs
+	SIMULATE="$(scan_simulate)" TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) tests/cases/test_scan_flush.py
+	SIMULATE="$(xcheck_simulate)" $(PYTHON) tests/cases/test_xcheck.py
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) tests/cases/test_vt_share.py
+	LANE_LEF=$(TOP_LANE_LEF) $(PYTHON) tests/cases/test_check_outline.py
+	ROUTER="$(check_router)" TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) tests/cases/test_flat_timing.py

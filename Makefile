@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/top.mk
+include tools/checks.mk
 
 PYTHON ?= python3
 LEVEL ?= ulc

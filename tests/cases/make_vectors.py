@@ -133,7 +133,7 @@ class Channel:
 class Lane:
 
     def __init__(self, channel, lost=(), partial=None, delay=0, gap=0, junk=False,
-                 unknown=None, pause=None, data_bits=9, exp_base=0, exp_bits=2, silent_after=None):
+                 unknown=None, pause=None, data_bits=9, exp_base=0, exp_bits=2, silent_after=None, twin=None):
         self.channel = channel
         self.lost = set(lost)
         self.partial = dict(partial or {})
@@ -146,6 +146,8 @@ class Lane:
         self.exp_base = exp_base
         self.exp_bits = exp_bits
         self.silent_after = silent_after
+        self.twin = twin
+        self.pilots = {}
 
     def delay_for(self, symbol):
         if callable(self.delay):
@@ -333,7 +335,12 @@ class Run:
                 if pilot:
                     words = []
                     for prb in range(section.first_prb, section.first_prb + section.prb_count):
-                        words.extend(self.pilot_prb(lane, slot, symbol, section, prb, stream, dmrs_symbol))
+                        key = (slot, symbol, prb, stream)
+                        if lane.twin is not None:
+                            lane.pilots[key] = lane.twin.pilots[key]
+                        else:
+                            lane.pilots[key] = self.pilot_prb(lane, slot, symbol, section, prb, stream, dmrs_symbol)
+                        words.extend(lane.pilots[key])
                     if limit is not None:
                         words = words[:max(0, limit - taken)]
                     taken += len(words)
@@ -551,15 +558,16 @@ def workload(n_prb):
 
 def lte():
     cfg = Config(keep=KEEP, cell_id=93, lte=True, n_prb=12, symbols_per_slot=7, slots_per_frame=20, iir_shift=1,
-                 lane_enable=0x3F)
+                 lane_enable=0x7F)
     run = Run("lte", cfg)
-    run.say("lte: sections of one, two and three PRBs, cyclic shifts, two ports")
-    run.bring_up(0x3F)
+    run.say("lte: sections of one, two and three PRBs, cyclic shifts, two ports, lane 6 strongest")
+    run.bring_up(0x7F)
     run.new_segment()
-    lanes = make_lanes(run, 0x3F)
+    lanes = make_lanes(run, 0x7F)
     lanes[1].unknown = {4: 5}
     lanes[3].junk = True
     lanes[4].gap = 2
+    lanes[6].channel = Channel(run.rng, strength=(100.0, 150.0), noise=(0.5, 2.0))
     run.slot(18, lanes, ahead=2, min_gap=run.period)
 
     # small sections keep the statistics of the slot before
@@ -578,15 +586,15 @@ def lte():
             layout.append([(0, 4, True, False, 3), (4, 4, True, True, 5), (8, 4, True, False, 11)])
         else:
             layout.append([(0, 12, False, False, 0)])
-    late = make_lanes(run, 0x3F)
-    for lane in range(6):
+    late = make_lanes(run, 0x7F)
+    for lane in range(7):
         late[lane].channel = lanes[lane].channel
     late[2].lost = {6}
     run.slot(0, late, layout, ahead=2, min_gap=run.period)
     run.slot(1, lanes, ahead=2, min_gap=run.period)
     run.go()
     run.end_segment()
-    check_counters(run, 0x3F, zero=run.zero_symbols)
+    check_counters(run, 0x7F, zero=run.zero_symbols)
     run.finish()
     return run
 
@@ -736,11 +744,20 @@ def reset_each():
     run.program(0x0F)
     run.come_up(0x0F)
 
-    run.say("reset_each: traffic after presetn")
+    run.say("reset_each: traffic after presetn, lanes 2 and 3 tied")
     run.cmd(C_EXPECT_ON)
     run.new_segment()
-    for slot in (8, 9):
-        run.slot(slot, lanes, ahead=2)
+    run.slot(8, lanes, ahead=2)
+    # lane 3 repeats lane 2's DMRS symbol below KEEP - 1 strong lanes, so lane 2 holds the last kept place
+    # of each PRB on an exact tie that an LP one step low would lose
+    tied = make_lanes(run, 0x0F)
+    for lane in range(2):
+        strong = lane < KEEP - 1
+        tied[lane].channel = Channel(run.rng, strength=(100.0, 150.0) if strong else (5.0, 10.0),
+                                     noise=(0.3, 0.6) if strong else (20.0, 30.0))
+    tied[2].channel = Channel(run.rng, strength=(3.0, 6.0), noise=(0.3, 0.6))
+    tied[3].twin = tied[2]
+    run.slot(9, tied, ahead=2)
     run.go()
     run.end_segment()
     run.finish()

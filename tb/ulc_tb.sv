@@ -136,12 +136,12 @@ module ulc_tb;
 
   int errors;
   logic [31:0] cycle = 32'd0;
-  logic [31:0] script_progress;
-  logic [31:0] lane_progress;
-  logic [31:0] timeline_progress;
-  logic [31:0] du_progress;
-  logic [31:0] watchdog_limit;
-  logic finished;
+  logic [31:0] script_progress = 32'd0;
+  logic [31:0] lane_progress = 32'd0;
+  logic [31:0] timeline_progress = 32'd0;
+  logic [31:0] du_progress = 32'd0;
+  logic [31:0] watchdog_limit = 32'd200000;
+  logic finished = 1'b0;
 
   task automatic fail(input string text);
     $display("BENCH FAIL %s (cycle %0d, %0t)", text, cycle, $time);

@@ -54,7 +54,7 @@ ci-early: $(BUILD)/ulc_lane/place.def $(BUILD)/ulc/synth.v
 	signoff run signoff/$(LEVEL).toml --early $(if $(filter ulc_lane,$(LEVEL)),$(BUILD)/ulc_lane/place.def,$(BUILD)/ulc/synth.v) --out $(BUILD)/signoff/$(LEVEL).early
 
 ci-mutants: vectors
-	signoff run signoff/ulc.toml --only mutants --out $(BUILD)/signoff/ulc.mutants
+	signoff run signoff/ulc.toml --only mutants -j 8 --out $(BUILD)/signoff/ulc.mutants
 
 clean:
 	rm -rf $(BUILD)/ulc_lane $(BUILD)/ulc $(BUILD)/vectors $(BUILD)/signoff

@@ -18,6 +18,7 @@ model-test:
 vectors: $(BUILD)/vectors/.done
 
 $(BUILD)/vectors/.done: tests/cases/make_vectors.py model/ulc_model.py
+	mkdir -p $(BUILD)/vectors
 	$(PYTHON) tests/cases/make_vectors.py > $(BUILD)/vectors.log
 	touch $@
 

@@ -49,3 +49,6 @@ $(BUILD)/%/equiv_place/equiv.json: $(BUILD)/%/place.def $(BUILD)/%/synth.v tools
 	mkdir -p $(@D)
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $* $(call level_config,$*) $(BUILD)/$*/place.v > $(@D)/run.log 2>&1 || { tail -n 20 $(@D)/run.log; exit 1; }
 	grep -h Verdict $(@D)/run.log
+
+# a layout stage whose database is named apart from its script: $(call layout_stage,LEVEL,SCRIPT,LOG)
+layout_stage = $(PNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$1/$3.log $(call level_flow,$1)/$2.tcl > /dev/null 2>&1 || { grep -E 'ERROR|Error' $(BUILD)/$1/$3.log | tail -n 5; exit 1; }

@@ -36,6 +36,27 @@ $(BUILD)/ulc_lane/place.odb: $(BUILD)/ulc_lane/scan_swap.odb flow/lane/scan_stit
 
 lane-place: $(BUILD)/ulc_lane/place.def
 
+# lane, clock tree to views
+$(BUILD)/ulc_lane/cts.odb: $(BUILD)/ulc_lane/place.odb
+$(BUILD)/ulc_lane/route.odb: $(BUILD)/ulc_lane/cts.odb
+
+$(BUILD)/ulc_lane/final.odb: $(BUILD)/ulc_lane/route.odb flow/lane/finish.tcl flow/lane/settings.tcl constraints/ulc_lane.sdc
+	$(call layout_stage,ulc_lane,finish,finish)
+
+$(BUILD)/ulc_lane/final.def $(BUILD)/ulc_lane/final.gds: $(BUILD)/ulc_lane/final.odb
+	test -f $@
+
+$(BUILD)/ulc_lane/views/ulc_lane_%.lib: $(BUILD)/ulc_lane/final.odb flow/lane/views.tcl flow/lane/settings.tcl
+	VIEW_CORNER=$* $(call layout_stage,ulc_lane,views,views_$*)
+
+$(BUILD)/ulc_lane/views/ulc_lane.lef $(BUILD)/ulc_lane/ulc_lane.v $(BUILD)/ulc_lane/ulc_lane.spef: $(BUILD)/ulc_lane/views/ulc_lane_typical.lib
+	test -f $@
+
+lane: $(BUILD)/ulc_lane/final.gds $(foreach corner,slow typical fast,$(BUILD)/ulc_lane/views/ulc_lane_$(corner).lib)
+
+lane-signoff: lane
+	signoff run signoff/ulc_lane.toml -j 8 --out $(BUILD)/signoff/ulc_lane
+
 lane-picture: $(BUILD)/ulc_lane/place.def flow/lane/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=runs/ulc_lane_place.png openroad -no_splash -exit flow/lane/picture.tcl > $(BUILD)/ulc_lane/picture.log 2>&1
 

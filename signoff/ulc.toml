@@ -46,3 +46,18 @@ name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+[[allow]]
+what = "unread_input"
+names = ["alloc_data[45]", "alloc_data[46]", "alloc_data[47]", "alloc_data[48]", "alloc_data[49]", "alloc_data[50]", "alloc_data[51]", "alloc_data[52]", "alloc_data[53]", "alloc_data[54]", "alloc_data[55]", "alloc_data[56]", "alloc_data[57]", "alloc_data[58]", "alloc_data[59]", "alloc_data[60]", "alloc_data[61]", "alloc_data[62]", "alloc_data[63]"]
+reason = "reserved bits of the allocation word, which the specification sends as 0 and ignores on input"
+
+[[allow]]
+what = "constant_output"
+names = ["du_data[23]", "du_data[24]", "du_data[25]", "du_data[26]", "du_data[27]", "du_data[28]", "du_data[29]", "du_data[30]", "du_data[31]"]
+reason = "reserved bits of the RE word, sent as 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses between the lanes' clock trees and the top's"

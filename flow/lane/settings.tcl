@@ -83,3 +83,80 @@ proc check_constraints {} {
     error "check_setup found unconstrained or unclocked paths"
   }
 }
+
+# corners
+# Repair runs at the slow and the fast corner together, and the timing views take one corner a session.
+set corner_process {slow SS typical TT fast FF}
+
+proc corner_libs {process} {
+  upvar #0 lib_dir lib_dir
+  set libs {}
+  foreach vt {L R SL} {
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+    foreach group {INVBUF AO OA SIMPLE} {
+      lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_2*.lib.gz]] 0]
+    }
+  }
+  return $libs
+}
+
+proc read_kit_corners {corners} {
+  foreach name {tech_lef cell_lefs macro_lefs macro_libs corner_process} { upvar #0 $name $name }
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [corner_libs [dict get $corner_process $corner]] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Writes a copy of the constraints without the lines that match one of the patterns.
+proc derived_sdc {name patterns} {
+  upvar #0 sdc sdc build build
+  set in [open $sdc]
+  set lines [split [read $in] \n]
+  close $in
+  set kept {}
+  foreach line $lines {
+    set match 0
+    foreach pattern $patterns {
+      if {[regexp $pattern $line]} { set match 1 }
+    }
+    if {!$match} { lappend kept $line }
+  }
+  if {[llength $kept] == [llength $lines]} {
+    error "$sdc has no line that matches $patterns"
+  }
+  set file $build/$name.sdc
+  set out [open $file w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+  return $file
+}
+
+# The layout stages leave scan enable free, so that hold on the shift paths is repaired too.
+set flow_sdc_drop {{^set_case_analysis .*scan_en}}
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# just outside the SRAM halo
+set sram_clock_offset 3.0
+set setup_margin 10
+set hold_margin 15
+
+# routing
+set layer_adjustments {M2 0.3 M3 0.15 M4 0.05 M5 0.1 M6 0}
+set route_threads 8
+
+# finish
+set fill_cells [concat {*}[lmap vt {L R SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
+set cell_gds [lmap vt {L R SL} { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set kit_lyt $platform/KLayout/asap7.lyt
+# the kit ships no layout of the SRAMs, so they stay empty cells in the GDS
+set empty_cells {^fakeram_}

@@ -411,8 +411,23 @@ module ulc_tb;
   logic timeline_alloc_valid;
   logic [63:0] timeline_alloc_data;
 
+  logic [31:0] idle_random;
+  logic [63:0] idle_alloc_data;
+
+  // noise on alloc_data whenever alloc_valid is low
+  always @(posedge clk) begin
+    if (cycle == 32'd0) begin
+      idle_random = 32'h2545_f491 ^ (seed * 32'd1103515245) | 32'd1;
+    end
+    idle_random = xorshift(idle_random);
+    idle_alloc_data[31:0] <= idle_random;
+    idle_random = xorshift(idle_random);
+    idle_alloc_data[63:32] <= idle_random;
+  end
+
   assign alloc_valid = probe_active ? 1'b1 : timeline_alloc_valid;
-  assign alloc_data = probe_active ? 64'h0000_0000_0400_13ff : timeline_alloc_data;
+  assign alloc_data = probe_active ? 64'h0000_0000_0400_13ff
+                    : timeline_alloc_valid ? timeline_alloc_data : idle_alloc_data;
 
   function automatic logic lanes_past(input logic [11:0] hold);
     for (int lane = 0; lane < LANES; lane++) begin

@@ -133,7 +133,8 @@ class Channel:
 class Lane:
 
     def __init__(self, channel, lost=(), partial=None, delay=0, gap=0, junk=False,
-                 unknown=None, pause=None, data_bits=9, exp_base=0, exp_bits=2, silent_after=None, twin=None):
+                 unknown=None, pause=None, data_bits=9, exp_base=0, exp_bits=2, silent_after=None, twin=None,
+                 missed=()):
         self.channel = channel
         self.lost = set(lost)
         self.partial = dict(partial or {})
@@ -147,6 +148,7 @@ class Lane:
         self.exp_bits = exp_bits
         self.silent_after = silent_after
         self.twin = twin
+        self.missed = set(missed)
         self.pilots = {}
 
     def delay_for(self, symbol):
@@ -404,6 +406,9 @@ class Run:
                 if lane.silent_after is not None and (self.segment_slots, x) > lane.silent_after:
                     ops = ops[:1]
                     delivered = None
+                # sent in full, but only after the top has started the symbol
+                if x in lane.missed:
+                    delivered = None
                 self.lane_ops[lane_no].extend(ops)
                 if delivered is not None:
                     received[x] = delivered
@@ -595,6 +600,15 @@ def lte():
     run.go()
     run.end_segment()
     check_counters(run, 0x7F, zero=run.zero_symbols)
+
+    # the 45 PRBs estimated so far leave every estimator's result pointer at 1, and only rst_n clears it
+    run.say("lte: traffic after rst_n")
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.come_up(0x7F)
+    run.new_segment()
+    run.slot(2, lanes, ahead=2, min_gap=run.period)
+    run.go()
+    run.end_segment()
     run.finish()
     return run
 
@@ -864,6 +878,27 @@ def skew():
     run.go()
     run.end_segment()
     check_counters(run, 0x3F, zero=run.zero_symbols)
+
+    # every lane is lost after the silent slot, so the next slot opens at once and only rst_n lets a new
+    # configuration in
+    run.say("skew: lane 5 beyond the window, dropped at the free threshold")
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.free_threshold = threshold
+    run.symbol_deadline = delay + 4 * period + 4000
+    run.slot_deadline = delay + 20 * period
+    run.program(0x3F, run=False)
+    run.come_up(0x3F)
+    run.new_segment()
+    beyond = make_lanes(run, 0x3F)
+    for lane in range(5):
+        beyond[lane].channel = lanes[lane].channel
+    beyond[5].channel = Channel(run.rng, strength=(100.0, 150.0), noise=(0.5, 2.0))
+    # three symbol periods past the window, and still well inside the slot deadline
+    beyond[5].delay = delay + 3 * period
+    beyond[5].missed = set(range(14))
+    run.slot(9, beyond, min_gap=period + 16)
+    run.go()
+    run.end_segment()
     run.finish()
     return run
 

@@ -54,3 +54,51 @@ $(TOP_PICTURE): $(TOP_BUILD)/place.def flow/top/picture.tcl
 	  openroad -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail -n 5 $(TOP_BUILD)/picture.log; exit 1; }
 
 top: top-floorplan top-place
+
+# clock tree, routing and finish, which need the lane's own views
+TOP_ROUTE_THREADS ?= 8
+TOP_ROUTED_PICTURE ?= runs/ulc_route.png
+LANE_GDS ?= $(BUILD)/ulc_lane/final.gds
+top_late = $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb
+
+.PHONY: top-cts top-global-route top-route top-finish top-routed-picture top-slack top-signoff
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(LANE_VIEWS)/ulc_lane_slow.lib $(LANE_VIEWS)/ulc_lane_fast.lib
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb
+$(top_late): export TOP_RESULTS = $(TOP_BUILD)
+$(top_late): export LANE_VIEWS := $(LANE_VIEWS)
+$(TOP_BUILD)/route.odb: export ROUTE_THREADS = $(TOP_ROUTE_THREADS)
+
+top-cts: $(TOP_BUILD)/cts.odb
+	@grep -E '^(before|after)|^(tns|wns|worst slack)|CTS-0901' $(TOP_BUILD)/cts.log
+
+# global route alone, to judge a change before detailed routing
+top-global-route: $(TOP_BUILD)/cts.odb
+	TOP_RESULTS=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_STOP=global \
+	  $(call top_run,flow/top/route.tcl,$(TOP_BUILD)/groute.log)
+	@grep -E '^(at global|after)|^(tns|worst slack)|GRT-901[01]' $(TOP_BUILD)/groute.log
+
+top-route: $(TOP_BUILD)/route.odb
+	@grep -E '^(tns|worst slack)|DRT-9910|Number of violations' $(TOP_BUILD)/route.log | tail -n 4
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/route.odb flow/top/finish.tcl flow/top/settings.tcl $(LANE_GDS) $(TOP_LANE_LEF)
+	TOP_RESULTS=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) LANE_LEF=$(TOP_LANE_LEF) LANE_GDS=$(LANE_GDS) \
+	  $(call top_run,flow/top/finish.tcl,$(TOP_BUILD)/finish.log)
+
+top-finish: $(TOP_BUILD)/final.gds
+	@grep -E '^(tns|wns|worst slack)|^wrote .*gds' $(TOP_BUILD)/finish.log
+
+# pictures of the routed strip, one small enough for the README
+top-routed-picture: $(TOP_ROUTED_PICTURE)
+
+$(TOP_ROUTED_PICTURE): $(TOP_BUILD)/route.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_RESULTS=$(TOP_BUILD) LANE_LEF=$(TOP_LANE_LEF) PICTURE=$@ PICTURE_DEF=$(TOP_BUILD)/route.def \
+	  openroad -exit flow/top/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1 || { tail -n 5 $(TOP_BUILD)/routed_picture.log; exit 1; }
+	convert $@ -resize 1600x -colors 64 $(basename $@)_small.png
+
+# sign-off of the strip: slack and limits between layouts, and the whole run
+top-slack: $(TOP_BUILD)/final.gds
+	signoff run signoff/ulc.toml --only slack,electrical -j $(TOP_ROUTE_THREADS) --out $(BUILD)/signoff/ulc.slack
+
+top-signoff: $(TOP_BUILD)/final.gds
+	signoff run signoff/ulc.toml -j $(TOP_ROUTE_THREADS) --out $(BUILD)/signoff/ulc

@@ -61,3 +61,8 @@ reason = "reserved bits of the RE word, sent as 0"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain crosses between the lanes' clock trees and the top's"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data bits that no register holds; they read as 0"

@@ -100,3 +100,104 @@ set place_seed 7
 set clock_ports {clk pclk}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* ICGx*DC*}
+
+# corners
+# Repair after the tree runs at the slow and the fast corner together, with the lane's own view of each.
+set corner_process {slow SS fast FF}
+set lane_views [setting LANE_VIEWS build/ulc_lane/views]
+
+proc corner_libs {process} {
+  global platform_dir
+  set libs {}
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach vt {R L SL} {
+      lappend libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_2*.lib*]] 0]
+    }
+  }
+  return $libs
+}
+
+proc read_corners {} {
+  global corner_process lane_views lane_cell
+  define_corners {*}[dict keys $corner_process]
+  dict for {corner process} $corner_process {
+    set view $lane_views/${lane_cell}_$corner.lib
+    if {![file exists $view]} {
+      error "no $corner timing view $view"
+    }
+    foreach lib [concat [corner_libs $process] [list $view]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+set reset_ports {rst_n clk presetn pclk}
+
+# The layout stages leave scan enable free, so that hold on the shift paths is repaired and its
+# net gets a buffer tree. Its own paths are false here, since at 1 ns they would ask for a tree
+# across the strip in 450 ps that shift mode never needs.
+proc flow_constraints {} {
+  global sdc_file results scan_enable_port reset_ports
+  set in [open $sdc_file]
+  set lines [split [read $in] \n]
+  close $in
+  set kept [lsearch -all -inline -not -regexp $lines "^set_case_analysis .*$scan_enable_port"]
+  if {[llength $kept] == [llength $lines]} {
+    error "$sdc_file holds no case analysis of $scan_enable_port"
+  }
+  lappend kept "set_false_path -from \[get_ports $scan_enable_port\]"
+
+  # Shift mode checks the removal of the resets, which the functional mode leaves out, so the
+  # flow gives them shift mode's least input delay and hold repair pads their paths.
+  foreach {port clock} $reset_ports {
+    set rest [lsearch -all -inline -not -exact $kept "set_false_path -hold -from \[get_ports $port\]"]
+    if {[llength $rest] == [llength $kept]} {
+      error "$sdc_file holds no hold exception of $port"
+    }
+    set kept $rest
+    lappend kept "set_input_delay {*}\[at_mean_arrival $clock\] -min 0 \[get_ports $port\]"
+  }
+  set file $results/flow.sdc
+  set out [open $file w]
+  puts $out [join $kept \n]
+  close $out
+  return $file
+}
+
+# Repair gives new buffers the region of their driver, and legalization would pull them back into it.
+proc release_buffers {} {
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      if {[$inst findITerm CLK] eq "NULL"} {
+        $group removeInst $inst
+      }
+    }
+  }
+}
+
+# placement again before the tree
+set spine_density 0.40
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set setup_margin 10
+set hold_margin 15
+
+# routing
+# M2 and M3 carry the cells' pins in the hub, so they keep more room for access.
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set route_threads [setting ROUTE_THREADS 8]
+# a run can stop after global route, or start from its database
+set route_start [setting TOP_ROUTE_START global]
+set route_stop [setting TOP_ROUTE_STOP detailed]
+
+# finish
+set fill_cells [lmap vt {R L SL} { format FILLER*_ASAP7_75t_%s $vt }]
+set cell_gds [lmap vt {R L SL} { format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir $vt }]
+set kit_lyt $platform_dir/KLayout/asap7.lyt
+set lane_gds [setting LANE_GDS build/ulc_lane/final.gds]
+# the kit has no layout of the lane's SRAMs, so they stay empty cells in the GDS
+set empty_cells {^fakeram_}

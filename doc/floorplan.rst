@@ -30,11 +30,15 @@ column  x (um)      orient  contents, south to north
 
 The ``sram_256x128`` are placed in the order of their bank index, column by
 column and south to north. The two ``sram_256x64`` close the east pair, next
-to the statistics pins. The three-high columns start at y = 15.12 um, which
-leaves the south strip for the RU port and the ingress logic. The east pair
-starts at y = 57.12 um, so the ingress logic has a further 33 x 42 um below
-it. The south edge of every SRAM lies on the 0.048 um pitch of M4, so that
-the SRAM pins sit on routing tracks.
+to the statistics pins. Stacked SRAMs stand 0.48 um (ten M4 tracks) apart.
+The lowest pin of an SRAM (``rd_out[0]``) lies 0.048 um above its south edge,
+and without the gap its wire would lie against the M4 obstruction of the
+SRAM below. The three-high columns start at y = 14.16 um, which leaves the
+south strip for the RU port and the ingress logic. The east pair starts at
+y = 56.16 um, so the ingress logic has a further 33 x 42 um below it. The
+south edge of every SRAM lies on the 0.048 um pitch of M4, so that the SRAM
+pins sit on routing tracks. The gaps are narrower than the keep-out, so they
+hold no rows.
 
 Rows, taps and keep-outs
 ------------------------
@@ -53,10 +57,15 @@ All signal pins are on M5, 0.024 um wide and 0.192 um deep.
 ports                 edge   x (um)                                pitch (um)
 ====================  =====  ====================================  =========
 ``ru_*``              south  from 139.294, below the east pair     0.768
-every other port      north  from 152.872 to the east end          0.192
+every other port      north  from 146.872 to the east end          0.192
 ====================  =====  ====================================  =========
 
-Within an edge the pins are placed in the dictionary order of their names.
+Within an edge the pins are placed in the dictionary order of their names,
+on M5 tracks. A pin whose centre would fall within 0.168 um of an M5 supply
+strap moves east past the strap pair, and the next pins follow at the pitch.
+A pin closer than that makes the power grid stop the strap below the topmost
+rail without a via, and the top row is then fed along its thin rail alone.
+The north span is 50 um long to make room for these skips.
 The east end faces the hub in an unmirrored lane. Lanes 4 to 7 are mirrored
 at the top, which brings their pins to their west end.
 
@@ -66,7 +75,9 @@ Power
 VDD and VSS run as rails on M1, doubled on M2, and as straps on M5 (0.12 um
 every 5.4 um) and M6 (0.288 um every 5.4 um). The M6 straps are the lane's
 supply pins. The SRAMs bring their supplies on M4 across their full width,
-and the M5 straps that cross them take vias down to M4. Signals are routed on
+and the M5 straps that cross them take vias down to M4. Every M5 strap that
+crosses the topmost rail of its net takes a via to it, and the power grid
+stage stops otherwise. Signals are routed on
 M2 to M6 and clocks on M4 to M6, so that nothing in the lane uses M7 and the
 top can route M7 over it.
 
@@ -86,8 +97,8 @@ Outline
 -------
 
 The width is four channels and three pairs, ``4 * c + 6 * 16.72`` um. The
-height is the three-high column (``3 * 84.0 = 252`` um) and the south strip of
-15.12 um (56 rows). The channel width ``c`` follows from the measured area at
+height is the three-high column with its two gaps (``3 * 84.0 + 2 * 0.48 =
+252.96`` um), the south strip of 14.16 um and 0.18 um above the columns. The channel width ``c`` follows from the measured area at
 the utilization target of 54% (cells, taps and macros over the core).
 
 After scan insertion and the repair of placement the lane holds 23,876 um2

@@ -11,3 +11,13 @@ ulc_lane_route,cbe795b-dirty,ulc_lane,global_route,-0.025,,0.000,0,,,
 ulc_lane_route,cbe795b-dirty,ulc_lane,route,0.015,0.000,0.015,0,20,28326,27870
 ulc_lane_route,cbe795b-dirty,ulc_lane,final,0.042,0.000,0.013,,20,28326,27870
 ulc_lane_route,cbe795b-dirty,ulc_lane,signoff,0.049,0.000,0.012,,12,,
+ulc_lane_route,2781b36-dirty,ulc_lane,cts,0.004,0.000,0.015,,,28260,27487
+ulc_lane_route,2781b36-dirty,ulc_lane,global_route,-0.036,,-0.002,1,,,
+ulc_lane_route,2781b36-dirty,ulc_lane,route,0.027,0.000,0.015,1,0,28300,27934
+ulc_lane_route,2781b36-dirty,ulc_lane,final,0.036,0.000,0.013,,0,28300,27934
+ulc_route,cbe795b-dirty,ulc,synth,,,,,,3957.5,25236
+ulc_route,cbe795b-dirty,ulc,place,-0.075,-3.155,0.040,,,5468,33735
+ulc_route,cbe795b-dirty,ulc,cts,-0.061,-0.153,0.015,,,5836,37838
+ulc_route,cbe795b-dirty,ulc,global_route,-0.064,-0.371,0.015,0,,,
+ulc_route,cbe795b-dirty,ulc,route,-0.064,-0.371,0.015,0,0,6052,41043
+ulc_route,cbe795b-dirty,ulc,final,-0.026,-0.040,0.011,,0,6052,41043

@@ -155,3 +155,76 @@ tool. Antenna rules are not checked, since the kit has none. The DRC deck ran on
 108 of the 540 windows of the die. The pictures
 are ``runs/ulc_lane_route.png``, ``runs/ulc_lane_route_clock.png`` (clock
 nets) and ``runs/ulc_lane_route_small.png``.
+
+Fixes
+-----
+
+The layout was rebuilt from the same netlist after the first whole sign-off
+run, with two changes to the floorplan and a check in the power grid stage.
+
+Stacked SRAMs abutted, and the wire of the lowest pin of every upper SRAM
+(``rd_out[0]``, 0.048 um above its south edge) lay against the M4
+obstruction of the SRAM below. Stacked SRAMs now stand 0.48 um (ten M4
+tracks) apart. The gaps are taken from the south strip, which shrinks from
+15.12 um to 14.16 um, while the columns still end at 267.12 um and every
+SRAM's south edge stays on the M4 pitch. The gaps are narrower than the
+keep-out, so they hold no rows, and ``check_placement`` stays clean. The
+detailed router now leaves no marker.
+
+The drop was worst in the top row under the north pin span. The pins were
+placed every 0.192 um without regard to the M5 straps, and the power grid
+stops a strap short of a pin within its spacing. Under the span the VSS
+straps then ended at 266.783 um, below the VSS rail along the north edge,
+and three VDD straps ended at 267.052 um without a via to the topmost VDD
+rail at 267.03 um. Those rails were fed along their M1 and M2 from afar.
+Every pin, on both edges, now skips the tracks whose centre lies within
+0.168 um of a strap pair, and the north span was lengthened from 44 to
+50 um (from 146.872 um) to make room for the skipped tracks. A clearance of
+0.084 um, the spacing rule with half a pin, was tried first and still left
+those three VDD straps without their via. The power grid stage now stops on
+an M5 strap that crosses the top rail of its net without a via to it, as it
+did on that trial::
+
+    Error: pdn.tcl, 69 VDD straps at x = 178.692 184.092 189.492 um have no via to the top rail
+
+The widths and pitches of the grid are unchanged. The outline, the pin
+edges and the pin pitches are kept, but the SRAMs and the north pins have
+moved, so the lane's LEF, netlist and timing views differ from those of the
+first run.
+
+The check of routing and drop on the new layout (``--only routing,ir``)
+passes both, apart from the pending rows that it asked to remove::
+
+    drop/VDD pass 0.594 % (at most 1), 4.16 mV at clkbuf_sram_8 (21.384, 267.03)
+    drop/VSS pass 0.65571 % (at most 1), 4.59 mV at u_buffer.table_base[12][2]$_SDFFE_PP0P_ (60.615, 181.98)
+
+The worst VDD point is still in the top row, but now at the clock buffer of
+the upper SRAM in column 1, at the end of a rail segment that stops at the
+SRAM keep-out. The worst VSS point is inside the lane.
+
+==========================  ============  ============
+figure                      first run     fixed
+==========================  ============  ============
+router markers              20            0
+sign-off markers (M4)       12            0
+VDD drop                    2.96%         0.59%
+VSS drop                    1.13%         0.66%
+setup slack, extracted      +41.6 ps      +35.9 ps
+hold slack, extracted       +12.6 ps      +12.5 ps
+global route overflow       0             1 (M4)
+area                        28,326 um2    28,300 um2
+cells                       27,870        27,934
+==========================  ============  ============
+
+The remaining track of global overflow is at the north end of the east edge
+of column 6 (172.1 um, 266.2 um), where the north nets pass above the SRAM.
+The detailed router clears it.
+
+The whole sign-off run with ``--record`` was started on this layout after
+the other whole run had ended, and had not finished when this record was
+written. The check of routing and drop ran alone, so timing, equivalence,
+gate simulation, DRC and LVS are not yet confirmed on the new layout. The
+drop has about 0.34% of margin, and a denser M5 grid in the channels is the
+next step if the power rises. The top has to be rebuilt from the new
+abstract. The clock picture ``runs/ulc_lane_route_clock.png`` is still that of
+the first layout.

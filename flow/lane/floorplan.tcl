@@ -34,10 +34,10 @@ for {set pair 0} {$pair < 3} {incr pair} {
   set west [expr {$channel_width * ($pair + 1) + 2 * $macro_width * $pair}]
   foreach x [list $west [expr {$west + $macro_width}]] orient {R0 MY} {
     set heights [expr {$pair < 2 ? {84 84 84} : {84 84 42}}]
-    set y [expr {$column_top - [tcl::mathop::+ {*}$heights]}]
+    set y [expr {$column_top - [tcl::mathop::+ {*}$heights] - $macro_gap * ([llength $heights] - 1)}]
     foreach height $heights {
       lappend slots [list $x $y $orient $height]
-      set y [expr {$y + $height}]
+      set y [expr {$y + $height + $macro_gap}]
     }
   }
 }
@@ -89,17 +89,37 @@ foreach bterm [$block getBTerms] {
     lappend north_names $name
   }
 }
+
+# Pins are placed on M5 tracks clear of the M5 straps. A pin within spacing of a strap makes
+# the power grid stop that strap short of the top rails, which then feed the top row alone.
+set nm {value { expr {round($value * 1000)} }}
+set track_offset [apply $nm [dict get $pin_track offset]]
+set track_pitch [apply $nm [dict get $pin_track pitch]]
+set strap_pitch [apply $nm [dict get $m5_strap pitch]]
+# the offset is the centre of the first strap
+set strap_offset [apply $nm [expr {[dict get $m5_strap offset] - [dict get $m5_strap width] / 2}]]
+set strap_span [apply $nm [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]]
+set clearance [apply $nm $pin_strap_clearance]
+set keep_clear [list [expr {$strap_offset - $clearance}] [expr {$strap_offset + $strap_span + $clearance}]]
+
 foreach names [list $south_names $north_names] span [list $south_pin_span $north_pin_span] \
     pitch [list $south_pin_pitch $north_pin_pitch] y [list 0 $die_height] {
   set names [lsort -dictionary $names]
-  lassign $span first last
-  if {$first + $pitch * ([llength $names] - 1) > $last} {
-    error "[llength $names] pins do not fit between $first and $last um"
-  }
+  lassign [lmap value $span { apply $nm $value }] first last
+  set step [apply $nm $pitch]
   set x $first
   foreach name $names {
-    place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
-    set x [expr {$x + $pitch}]
+    while 1 {
+      set x [expr {$track_offset + $track_pitch * (($x - $track_offset + $track_pitch - 1) / $track_pitch)}]
+      set phase [expr {$x % $strap_pitch}]
+      if {$phase <= [lindex $keep_clear 0] || $phase >= [lindex $keep_clear 1]} break
+      set x [expr {$x - $phase + [lindex $keep_clear 1]}]
+    }
+    if {$x > $last} {
+      error "[llength $names] pins do not fit between [lindex $span 0] and [lindex $span 1] um"
+    }
+    place_pin -pin_name $name -layer $pin_layer -location [list [expr {$x / 1000.0}] $y] -pin_size {0.024 0.192} -force_to_die_boundary
+    set x [expr {$x + $step}]
   }
 }
 

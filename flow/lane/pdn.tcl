@@ -28,6 +28,46 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# top rails
+# A pin within spacing of an M5 strap makes pdngen stop that strap short of the topmost rail without
+# a via, and the top row is then fed along its thin rail alone. The stage stops on such a strap.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  set rails {}
+  set straps {}
+  set vias {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        if {[[$via getTopLayer] getName] eq "M5"} {
+          lappend vias "[$box xCenter],[$box yCenter]"
+        }
+        continue
+      }
+      switch [[$box getTechLayer] getName] {
+        M1 { lappend rails [list [$box xMin] [$box xMax] [$box yCenter]] }
+        M5 { lappend straps [$box xCenter] }
+      }
+    }
+  }
+  set top [tcl::mathfunc::max {*}[lmap rail $rails { lindex $rail 2 }]]
+  set missing {}
+  foreach x [lsort -integer -unique $straps] {
+    foreach rail $rails {
+      lassign $rail first last y
+      if {$y == $top && $x > $first && $x < $last && "$x,$y" ni $vias} {
+        lappend missing [format %.3f [ord::dbu_to_microns $x]]
+      }
+    }
+  }
+  if {[llength $missing]} {
+    error "$net straps at x = $missing um have no via to the top rail"
+  }
+  puts "$net: every M5 strap over the top rail takes a via to it"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

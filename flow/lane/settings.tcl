@@ -31,17 +31,24 @@ set macro_width 16.72
 set die_width [expr {4 * $channel_width + 6 * $macro_width}]
 set die_height 267.3
 set column_top 267.12
+# Stacked SRAMs stand ten M4 tracks apart, because the lowest pin of the upper one is 0.048 um above its edge
+# and its wire would otherwise lie against the M4 obstruction of the one below.
+set macro_gap 0.48
 set macro_halo {2.16 1.08}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set utilization_target 54
 set utilization_ceiling 60
 set south_ports {ru_valid ru_ready ru_data ru_tag}
-set north_pin_span [list [expr {$die_width - 44.0}] $die_width]
+set north_pin_span [list [expr {$die_width - 50.0}] $die_width]
 set north_pin_pitch 0.192
 set south_pin_span [list [expr {3 * $channel_width + 4 * $macro_width}] [expr {3 * $channel_width + 6 * $macro_width}]]
 set south_pin_pitch 0.768
 set pin_layer M5
+set pin_track {offset 0.012 pitch 0.048}
+# Pin centre to strap edge. The spacing rule asks for 0.084 um, but at 0.108 um the grid still
+# leaves the strap without a via to the top rail.
+set pin_strap_clearance 0.168
 set signal_layers M2-M6
 set clock_layers M4-M6
 

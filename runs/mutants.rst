@@ -167,3 +167,15 @@ The second figure was measured while proofs ran on the same machine. The
 sign-off bench check passed (``PASS bench 14 of 14 items passed``), and
 every run also passed from random starts with seeds 2 and 5. The
 mutation check itself was not run again.
+
+Still surviving in the sign-off draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A landing check of the committed tree after these tests (sign-off mutation
+check in a clean clone, all-ones start, 740 s) still reports 108 as a
+survivor, together with 27, 93 and 103. Its run of ``skew`` passes there
+with the mutant on, while the mutation applied by hand to
+``force_free_threshold`` fails it. The sign-off's mutant therefore differs
+from the hand-made one in a way that was not found, and 108 is listed as
+open.
+

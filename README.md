@@ -34,7 +34,7 @@ estimates. Nothing is signed off.
 | strip setup, SS, extracted | slack 0 or better | -26.0 ps (lockup latch paths) | [ulc_route](runs/ulc_route.rst) |
 | strip hold, FF | slack 0 or better | +11.2 ps | [ulc_route](runs/ulc_route.rst) |
 | lane utilization | 54% | 53.8% | lane whole sign-off |
-| lane static IR drop | 1.0% | 2.96% (VDD), 1.13% (VSS), estimate | lane whole sign-off |
+| lane static IR drop | 1.0% | 0.59% (VDD), 0.66% (VSS), estimate | sign-off `--only routing,ir`, [ulc_lane_route](runs/ulc_lane_route.rst) |
 | outline | 5:1 | 1,663.2 x 332.64 um (5.000) | [ulc_place](runs/ulc_place.rst) |
 | plain channels | at most 12 um | 10.8 um | `check_outline.tcl` |
 | SLVT share | at most 35% | lane 12.0%, top 11.0%, strip 11.9% | `vt_share.py` |
@@ -58,7 +58,8 @@ placed lane, and the own checks for scan shift, X after reset, SLVT share and
 the outline.
 
 Open, each with its figure in [signoff/pending](signoff/pending): the lane's
-IR drop and its own mutant draw; at the top, the lane abstract that obstructs
+own mutant draw and its recorded figures (the second whole run, on the layout
+with the SRAM gaps and the new grid, had not finished at this commit); at the top, the lane abstract that obstructs
 its own pins (the routed strip used a copy with the pins cut out, which the
 flow does not make yet), the lockup-latch paths, shift hold at `scan_out`,
 the crossings of the register copy that still need their entries, and LVS.

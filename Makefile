@@ -49,10 +49,15 @@ $(BUILD)/ulc_lane/final.def $(BUILD)/ulc_lane/final.gds: $(BUILD)/ulc_lane/final
 $(BUILD)/ulc_lane/views/ulc_lane_%.lib: $(BUILD)/ulc_lane/final.odb flow/lane/views.tcl flow/lane/settings.tcl
 	VIEW_CORNER=$* $(call layout_stage,ulc_lane,views,views_$*)
 
-$(BUILD)/ulc_lane/views/ulc_lane.lef $(BUILD)/ulc_lane/ulc_lane.v $(BUILD)/ulc_lane/ulc_lane.spef: $(BUILD)/ulc_lane/views/ulc_lane_typical.lib
+$(BUILD)/ulc_lane/ulc_lane_blocked.lef $(BUILD)/ulc_lane/ulc_lane.v $(BUILD)/ulc_lane/ulc_lane.spef: $(BUILD)/ulc_lane/views/ulc_lane_typical.lib
 	test -f $@
 
-lane: $(BUILD)/ulc_lane/final.gds $(foreach corner,slow typical fast,$(BUILD)/ulc_lane/views/ulc_lane_$(corner).lib)
+# the abstract with channels from the lane's edge to each pin, cut on the pin's layer
+# 0.08 um beside it, so that the top's wires reach the pins without touching the block
+$(BUILD)/ulc_lane/views/ulc_lane.lef: $(BUILD)/ulc_lane/ulc_lane_blocked.lef flow/lane/open_pins.py
+	$(PYTHON) flow/lane/open_pins.py $< $@ 0.08
+
+lane: $(BUILD)/ulc_lane/final.gds $(foreach corner,slow typical fast,$(BUILD)/ulc_lane/views/ulc_lane_$(corner).lib) $(BUILD)/ulc_lane/views/ulc_lane.lef
 
 lane-signoff: lane
 	signoff run signoff/ulc_lane.toml -j 8 --out $(BUILD)/signoff/ulc_lane

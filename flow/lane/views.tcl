@@ -28,7 +28,9 @@ write_timing_model -library_name ${design}_$corner $build/views/${design}_$corne
 
 # corner-free views
 if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  # Every occupied layer is blocked over the whole lane, pins included; the pins are
+  # opened afterwards by flow/lane/open_pins.py, which writes views/$design.lef.
+  write_abstract_lef -bloat_occupied_layers $build/${design}_blocked.lef
   write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/$design.v
   file copy -force $build/views_$corner.spef $build/$design.spef
 }

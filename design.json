@@ -3,6 +3,7 @@
   "files": [
     "rtl/ulc_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/scan_lockup.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x128.sv",

@@ -30,6 +30,7 @@
   "bench": {
     "top": "ulc_tb",
     "files": [
+      "rtl/scan_lockup.sv",
       "rtl/sync_cell.sv",
       "rtl/reset_sync.sv",
       "rtl/ulc_apb.sv",

@@ -437,11 +437,25 @@ module ulc
   );
 
   // lanes
-  // Each scan chain runs through the lanes from lane 0 to lane 7.
-  logic [LANES:0][7:0] scan_chain;
+  // Each scan chain runs through the lanes from lane 0 to lane 7. Every lane has a clock
+  // tree of its own, so a chain passes from one lane to the next through a lockup latch
+  // that is open while clk is low: the bit that lane k-1 shifts out on a rising edge
+  // reaches lane k half a cycle later, whatever the skew between the two trees.
+  logic [LANES-1:0][7:0] scan_chain;
+  logic [LANES-1:0][7:0] lane_scan_out;
 
   assign scan_chain[0] = scan_in;
-  assign scan_out = scan_chain[LANES];
+  assign scan_out = lane_scan_out[LANES-1];
+
+  for (genvar k = 1; k < LANES; k++) begin : g_lockup
+    for (genvar c = 0; c < 8; c++) begin : g_chain
+      scan_lockup u_scan_lockup (
+        .clk (clk),
+        .d   (lane_scan_out[k-1][c]),
+        .q   (scan_chain[k][c])
+      );
+    end
+  end
 
   ulc_lane u_lane0 (
     .clk             (clk),
@@ -480,7 +494,7 @@ module ulc
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_chain[0]),
-    .scan_out        (scan_chain[1])
+    .scan_out        (lane_scan_out[0])
   );
 
   ulc_lane u_lane1 (
@@ -520,7 +534,7 @@ module ulc
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_chain[1]),
-    .scan_out        (scan_chain[2])
+    .scan_out        (lane_scan_out[1])
   );
 
   ulc_lane u_lane2 (
@@ -560,7 +574,7 @@ module ulc
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_chain[2]),
-    .scan_out        (scan_chain[3])
+    .scan_out        (lane_scan_out[2])
   );
 
   ulc_lane u_lane3 (
@@ -600,7 +614,7 @@ module ulc
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_chain[3]),
-    .scan_out        (scan_chain[4])
+    .scan_out        (lane_scan_out[3])
   );
 
   ulc_lane u_lane4 (
@@ -640,7 +654,7 @@ module ulc
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_chain[4]),
-    .scan_out        (scan_chain[5])
+    .scan_out        (lane_scan_out[4])
   );
 
   ulc_lane u_lane5 (
@@ -680,7 +694,7 @@ module ulc
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_chain[5]),
-    .scan_out        (scan_chain[6])
+    .scan_out        (lane_scan_out[5])
   );
 
   ulc_lane u_lane6 (
@@ -720,7 +734,7 @@ module ulc
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_chain[6]),
-    .scan_out        (scan_chain[7])
+    .scan_out        (lane_scan_out[6])
   );
 
   ulc_lane u_lane7 (
@@ -760,7 +774,7 @@ module ulc
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_chain[7]),
-    .scan_out        (scan_chain[8])
+    .scan_out        (lane_scan_out[7])
   );
 
 endmodule

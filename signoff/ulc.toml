@@ -59,8 +59,8 @@ reason = "reserved bits of the RE word, sent as 0"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain crosses between the lanes' clock trees and the top's"
+names = ["*u_scan_lockup*", "scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from one clock tree to another: between lanes in the RTL, and after the last lane and between the top's clocks at placement"
 
 [[allow]]
 what = "unread_input"

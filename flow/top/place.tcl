@@ -140,9 +140,11 @@ write_db $results/global.odb
 
 # scan chains
 # The chains run scan_in, lanes 0 to 7, then the top's own flops from east to
-# west, clk before pclk, to scan_out. A lockup latch on the launching clock
-# sits wherever a chain passes from one clock tree to another, which means
-# between lanes, after lane 7 and between the top's two clocks.
+# west, pclk before clk, to scan_out, so that each chain ends on a clk flop as
+# the scan_out budgets expect. The RTL chains the lanes through lockup latches;
+# here a latch on the launching clock goes wherever a chain passes from one
+# clock tree to another, which means after lane 7 and between the top's two
+# clocks.
 set lockup_master [$db findMaster $lockup_cell]
 set lockups 0
 proc add_lockup {from clock x y} {
@@ -181,7 +183,7 @@ foreach inst [$block getInsts] {
     error "[$inst getName] has a clock from '$root'"
   }
   lassign [pin_centre [$inst findITerm CLK]] x y
-  lappend flops [list [expr {$root eq "pclk"}] [expr {-$x}] $y $inst]
+  lappend flops [list [expr {$root eq "clk"}] [expr {-$x}] $y $inst]
 }
 set flops [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
 set flops [lsort -integer -index 0 $flops]
@@ -193,22 +195,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$port_in eq "NULL" || $port_out eq "NULL"} {
     error "no scan ports for chain $chain"
   }
-  set path [$port_in getNet]
-  set clock NULL
 
-  # lanes
-  for {set k 0} {$k < $lane_count} {incr k} {
-    set lane [$block findInst u_lane$k]
-    set scan_in [$lane findITerm "scan_in\[$chain\]"]
-    if {$clock ne "NULL"} {
-      lassign [pin_centre $scan_in] x y
-      set path [add_lockup $path $clock $x [expr {$y + [dbu 1.0]}]]
-    }
-    $scan_in disconnect
-    $scan_in connect $path
-    set path [net_of [$lane findITerm "scan_out\[$chain\]"] u_lane${k}_scan_out_$chain]
-    set clock [[$lane findITerm clk] getNet]
+  # lanes, chained by the RTL from scan_in to the last lane's scan_out
+  set lane [$block findInst u_lane[expr {$lane_count - 1}]]
+  set path [[$lane findITerm "scan_out\[$chain\]"] getNet]
+  if {$path eq "NULL" || [lsearch -exact [$path getBTerms] $port_out] < 0} {
+    error "chain $chain does not leave the last lane at $scan_out_port\[$chain\]"
   }
+  set clock [[$lane findITerm clk] getNet]
 
   # own flops
   set chain_flops {}

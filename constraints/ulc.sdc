@@ -83,3 +83,12 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# scan paths into the lanes
+# With scan_en at 0, a lane's scan_in reaches only the scan input of the first flip-flop of its
+# chain, whose multiplexer then selects the functional input. The lanes' timing views are written
+# with scan_en free, so their scan_in arcs remain and would time the lockup latches' half-cycle
+# paths in this mode too; they are cut here. Proof: the equivalence of the lane's scanned netlist
+# with scan_en and test_mode at 0 against the lane's RTL, in which scan_in drives nothing (Own
+# checks, "Scan inputs in functional mode").
+set_false_path -to [get_pins {u_lane*/scan_in[*]}]

@@ -194,6 +194,21 @@ comparison. The slow view is the early view of the placed lane
 (``build/ulc/lane_early``). The shift misses are hold on the top's own paths before its
 clock tree and hold repair.
 
+Scan inputs in functional mode
+------------------------------
+
+The functional constraints of the strip cut every path to a lane's
+``scan_in`` pins, because the lanes' timing views are written with
+``scan_en`` free and keep those arcs, which would otherwise time the lockup
+latches' half cycle in functional mode. The cut rests on the equivalence of
+the lane's scanned netlist with its RTL (``make ci-equiv``, run in CI). It
+holds ``scan_en`` and ``test_mode`` at 0 and leaves ``scan_in`` free, while
+the lane's RTL reads no ``scan_in`` at all. A proof of equivalence is
+therefore a proof that no register of the lane depends on ``scan_in`` in
+functional mode. The same check run with ``test_mode`` alone held
+at 0 ends not equivalent, since the first flop of each chain then takes
+``scan_in``.
+
 What is left out
 ----------------
 

@@ -527,11 +527,19 @@ Outline
 ~~~~~~~
 
 The macros of a lane cover ``16 * 16.72 * 84.0 + 2 * 16.72 * 42.0 = 23,876``
-um2. With about 3,200 um2 of cells and taps at 54% utilization a lane needs
-about 50,100 um2, for example 188 x 267 um. With seven 10.8 um channels, the
-45 um spine and the 5.4 um band, the 5:1 outline gives a strip of about
-1,590 x 318 um (0.50 mm2). These figures are replaced by the measured cell
-area at RTL freeze.
+um2. The routed lane of the frozen RTL adds 4,424 um2 of cells and taps, so
+its design area is 28,300 um2. Six SRAM columns and four 10.8 um logic
+channels fix the lane at 196.872 x 267.3 um (52,625 um2), which puts its
+utilization at 53.8%, within the 54% target. A core sized to exactly 54%
+would be 52,407 um2, or 196.1 um wide at the same height, which the SRAM
+columns do not allow.
+
+The strip then takes eight lanes, seven 10.8 um channels, two 5.4 um end
+margins and the core margins across, 1,662.5 um, rounded up to 1,663.2 um
+on the placement grid. The 5:1 outline makes it 332.64 um high, 14.4 um more
+than the band, a lane and the spine need (318.2 um). The die is
+1,663.2 x 332.64 um, or 0.553 mm2, and sign-off holds it to that area as a
+goal.
 
 Spine
 ~~~~~

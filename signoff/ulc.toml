@@ -66,3 +66,14 @@ reason = "lockup latches where a scan chain crosses from one clock tree to anoth
 what = "unread_input"
 names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "write data bits that no register holds; they read as 0"
+
+# die area of the outline at RTL freeze (Sizes and margins, Outline)
+[[goal]]
+figure = "die_area_mm2"
+value = "die_width_um * die_height_um / 1000000"
+max = 0.5533
+
+# feed points at the bumps, written by flow/top/bumps.py
+[power]
+sources.VDD = [["M9", 9.915, 16.32], ["M9", 59.915, 16.32], ["M9", 109.915, 16.32], ["M9", 159.915, 16.32], ["M9", 209.915, 16.32], ["M9", 259.915, 16.32], ["M9", 309.915, 16.32], ["M9", 359.915, 16.32], ["M9", 409.915, 16.32], ["M9", 459.915, 16.32], ["M9", 509.915, 16.32], ["M9", 559.915, 16.32], ["M9", 609.915, 16.32], ["M9", 659.915, 16.32], ["M9", 709.915, 16.32], ["M9", 759.915, 16.32], ["M9", 809.915, 16.32], ["M9", 859.915, 16.32], ["M9", 909.915, 16.32], ["M9", 959.915, 16.32], ["M9", 1009.915, 16.32], ["M9", 1059.915, 16.32], ["M9", 1109.915, 16.32], ["M9", 1159.915, 16.32], ["M9", 1209.915, 16.32], ["M9", 1259.915, 16.32], ["M9", 1309.915, 16.32], ["M9", 1359.915, 16.32], ["M9", 1409.915, 16.32], ["M9", 1459.915, 16.32], ["M9", 1509.915, 16.32], ["M9", 1559.915, 16.32], ["M9", 1609.915, 16.32], ["M9", 1659.915, 16.32], ["M9", 9.915, 66.32], ["M9", 59.915, 66.32], ["M9", 109.915, 66.32], ["M9", 159.915, 66.32], ["M9", 209.915, 66.32], ["M9", 259.915, 66.32], ["M9", 309.915, 66.32], ["M9", 359.915, 66.32], ["M9", 409.915, 66.32], ["M9", 459.915, 66.32], ["M9", 509.915, 66.32], ["M9", 559.915, 66.32], ["M9", 609.915, 66.32], ["M9", 659.915, 66.32], ["M9", 709.915, 66.32], ["M9", 759.915, 66.32], ["M9", 809.915, 66.32], ["M9", 859.915, 66.32], ["M9", 909.915, 66.32], ["M9", 959.915, 66.32], ["M9", 1009.915, 66.32], ["M9", 1059.915, 66.32], ["M9", 1109.915, 66.32], ["M9", 1159.915, 66.32], ["M9", 1209.915, 66.32], ["M9", 1259.915, 66.32], ["M9", 1309.915, 66.32], ["M9", 1359.915, 66.32], ["M9", 1409.915, 66.32], ["M9", 1459.915, 66.32], ["M9", 1509.915, 66.32], ["M9", 1559.915, 66.32], ["M9", 1609.915, 66.32], ["M9", 1659.915, 66.32], ["M9", 9.915, 116.32], ["M9", 59.915, 116.32], ["M9", 109.915, 116.32], ["M9", 159.915, 116.32], ["M9", 209.915, 116.32], ["M9", 259.915, 116.32], ["M9", 309.915, 116.32], ["M9", 359.915, 116.32], ["M9", 409.915, 116.32], ["M9", 459.915, 116.32], ["M9", 509.915, 116.32], ["M9", 559.915, 116.32], ["M9", 609.915, 116.32], ["M9", 659.915, 116.32], ["M9", 709.915, 116.32], ["M9", 759.915, 116.32], ["M9", 809.915, 116.32], ["M9", 859.915, 116.32], ["M9", 909.915, 116.32], ["M9", 959.915, 116.32], ["M9", 1009.915, 116.32], ["M9", 1059.915, 116.32], ["M9", 1109.915, 116.32], ["M9", 1159.915, 116.32], ["M9", 1209.915, 116.32], ["M9", 1259.915, 116.32], ["M9", 1309.915, 116.32], ["M9", 1359.915, 116.32], ["M9", 1409.915, 116.32], ["M9", 1459.915, 116.32], ["M9", 1509.915, 116.32], ["M9", 1559.915, 116.32], ["M9", 1609.915, 116.32], ["M9", 1659.915, 116.32], ["M9", 9.915, 166.32], ["M9", 59.915, 166.32], ["M9", 109.915, 166.32], ["M9", 159.915, 166.32], ["M9", 209.915, 166.32], ["M9", 259.915, 166.32], ["M9", 309.915, 166.32], ["M9", 359.915, 166.32], ["M9", 409.915, 166.32], ["M9", 459.915, 166.32], ["M9", 509.915, 166.32], ["M9", 559.915, 166.32], ["M9", 609.915, 166.32], ["M9", 659.915, 166.32], ["M9", 709.915, 166.32], ["M9", 759.915, 166.32], ["M9", 809.915, 166.32], ["M9", 859.915, 166.32], ["M9", 909.915, 166.32], ["M9", 959.915, 166.32], ["M9", 1009.915, 166.32], ["M9", 1059.915, 166.32], ["M9", 1109.915, 166.32], ["M9", 1159.915, 166.32], ["M9", 1209.915, 166.32], ["M9", 1259.915, 166.32], ["M9", 1309.915, 166.32], ["M9", 1359.915, 166.32], ["M9", 1409.915, 166.32], ["M9", 1459.915, 166.32], ["M9", 1509.915, 166.32], ["M9", 1559.915, 166.32], ["M9", 1609.915, 166.32], ["M9", 1659.915, 166.32], ["M9", 9.915, 216.32], ["M9", 59.915, 216.32], ["M9", 109.915, 216.32], ["M9", 159.915, 216.32], ["M9", 209.915, 216.32], ["M9", 259.915, 216.32], ["M9", 309.915, 216.32], ["M9", 359.915, 216.32], ["M9", 409.915, 216.32], ["M9", 459.915, 216.32], ["M9", 509.915, 216.32], ["M9", 559.915, 216.32], ["M9", 609.915, 216.32], ["M9", 659.915, 216.32], ["M9", 709.915, 216.32], ["M9", 759.915, 216.32], ["M9", 809.915, 216.32], ["M9", 859.915, 216.32], ["M9", 909.915, 216.32], ["M9", 959.915, 216.32], ["M9", 1009.915, 216.32], ["M9", 1059.915, 216.32], ["M9", 1109.915, 216.32], ["M9", 1159.915, 216.32], ["M9", 1209.915, 216.32], ["M9", 1259.915, 216.32], ["M9", 1309.915, 216.32], ["M9", 1359.915, 216.32], ["M9", 1409.915, 216.32], ["M9", 1459.915, 216.32], ["M9", 1509.915, 216.32], ["M9", 1559.915, 216.32], ["M9", 1609.915, 216.32], ["M9", 1659.915, 216.32], ["M9", 9.915, 266.32], ["M9", 59.915, 266.32], ["M9", 109.915, 266.32], ["M9", 159.915, 266.32], ["M9", 209.915, 266.32], ["M9", 259.915, 266.32], ["M9", 309.915, 266.32], ["M9", 359.915, 266.32], ["M9", 409.915, 266.32], ["M9", 459.915, 266.32], ["M9", 509.915, 266.32], ["M9", 559.915, 266.32], ["M9", 609.915, 266.32], ["M9", 659.915, 266.32], ["M9", 709.915, 266.32], ["M9", 759.915, 266.32], ["M9", 809.915, 266.32], ["M9", 859.915, 266.32], ["M9", 909.915, 266.32], ["M9", 959.915, 266.32], ["M9", 1009.915, 266.32], ["M9", 1059.915, 266.32], ["M9", 1109.915, 266.32], ["M9", 1159.915, 266.32], ["M9", 1209.915, 266.32], ["M9", 1259.915, 266.32], ["M9", 1309.915, 266.32], ["M9", 1359.915, 266.32], ["M9", 1409.915, 266.32], ["M9", 1459.915, 266.32], ["M9", 1509.915, 266.32], ["M9", 1559.915, 266.32], ["M9", 1609.915, 266.32], ["M9", 1659.915, 266.32], ["M9", 9.915, 316.32], ["M9", 59.915, 316.32], ["M9", 109.915, 316.32], ["M9", 159.915, 316.32], ["M9", 209.915, 316.32], ["M9", 259.915, 316.32], ["M9", 309.915, 316.32], ["M9", 359.915, 316.32], ["M9", 409.915, 316.32], ["M9", 459.915, 316.32], ["M9", 509.915, 316.32], ["M9", 559.915, 316.32], ["M9", 609.915, 316.32], ["M9", 659.915, 316.32], ["M9", 709.915, 316.32], ["M9", 759.915, 316.32], ["M9", 809.915, 316.32], ["M9", 859.915, 316.32], ["M9", 909.915, 316.32], ["M9", 959.915, 316.32], ["M9", 1009.915, 316.32], ["M9", 1059.915, 316.32], ["M9", 1109.915, 316.32], ["M9", 1159.915, 316.32], ["M9", 1209.915, 316.32], ["M9", 1259.915, 316.32], ["M9", 1309.915, 316.32], ["M9", 1359.915, 316.32], ["M9", 1409.915, 316.32], ["M9", 1459.915, 316.32], ["M9", 1509.915, 316.32], ["M9", 1559.915, 316.32], ["M9", 1609.915, 316.32], ["M9", 1659.915, 316.32]]
+sources.VSS = [["M9", 28.665, 16.32], ["M9", 78.665, 16.32], ["M9", 128.665, 16.32], ["M9", 178.665, 16.32], ["M9", 228.665, 16.32], ["M9", 278.665, 16.32], ["M9", 328.665, 16.32], ["M9", 378.665, 16.32], ["M9", 428.665, 16.32], ["M9", 478.665, 16.32], ["M9", 528.665, 16.32], ["M9", 578.665, 16.32], ["M9", 628.665, 16.32], ["M9", 678.665, 16.32], ["M9", 728.665, 16.32], ["M9", 778.665, 16.32], ["M9", 828.665, 16.32], ["M9", 878.665, 16.32], ["M9", 928.665, 16.32], ["M9", 978.665, 16.32], ["M9", 1028.665, 16.32], ["M9", 1078.665, 16.32], ["M9", 1128.665, 16.32], ["M9", 1178.665, 16.32], ["M9", 1228.665, 16.32], ["M9", 1278.665, 16.32], ["M9", 1328.665, 16.32], ["M9", 1378.665, 16.32], ["M9", 1428.665, 16.32], ["M9", 1478.665, 16.32], ["M9", 1528.665, 16.32], ["M9", 1578.665, 16.32], ["M9", 1628.665, 16.32], ["M9", 28.665, 66.32], ["M9", 78.665, 66.32], ["M9", 128.665, 66.32], ["M9", 178.665, 66.32], ["M9", 228.665, 66.32], ["M9", 278.665, 66.32], ["M9", 328.665, 66.32], ["M9", 378.665, 66.32], ["M9", 428.665, 66.32], ["M9", 478.665, 66.32], ["M9", 528.665, 66.32], ["M9", 578.665, 66.32], ["M9", 628.665, 66.32], ["M9", 678.665, 66.32], ["M9", 728.665, 66.32], ["M9", 778.665, 66.32], ["M9", 828.665, 66.32], ["M9", 878.665, 66.32], ["M9", 928.665, 66.32], ["M9", 978.665, 66.32], ["M9", 1028.665, 66.32], ["M9", 1078.665, 66.32], ["M9", 1128.665, 66.32], ["M9", 1178.665, 66.32], ["M9", 1228.665, 66.32], ["M9", 1278.665, 66.32], ["M9", 1328.665, 66.32], ["M9", 1378.665, 66.32], ["M9", 1428.665, 66.32], ["M9", 1478.665, 66.32], ["M9", 1528.665, 66.32], ["M9", 1578.665, 66.32], ["M9", 1628.665, 66.32], ["M9", 28.665, 116.32], ["M9", 78.665, 116.32], ["M9", 128.665, 116.32], ["M9", 178.665, 116.32], ["M9", 228.665, 116.32], ["M9", 278.665, 116.32], ["M9", 328.665, 116.32], ["M9", 378.665, 116.32], ["M9", 428.665, 116.32], ["M9", 478.665, 116.32], ["M9", 528.665, 116.32], ["M9", 578.665, 116.32], ["M9", 628.665, 116.32], ["M9", 678.665, 116.32], ["M9", 728.665, 116.32], ["M9", 778.665, 116.32], ["M9", 828.665, 116.32], ["M9", 878.665, 116.32], ["M9", 928.665, 116.32], ["M9", 978.665, 116.32], ["M9", 1028.665, 116.32], ["M9", 1078.665, 116.32], ["M9", 1128.665, 116.32], ["M9", 1178.665, 116.32], ["M9", 1228.665, 116.32], ["M9", 1278.665, 116.32], ["M9", 1328.665, 116.32], ["M9", 1378.665, 116.32], ["M9", 1428.665, 116.32], ["M9", 1478.665, 116.32], ["M9", 1528.665, 116.32], ["M9", 1578.665, 116.32], ["M9", 1628.665, 116.32], ["M9", 28.665, 166.32], ["M9", 78.665, 166.32], ["M9", 128.665, 166.32], ["M9", 178.665, 166.32], ["M9", 228.665, 166.32], ["M9", 278.665, 166.32], ["M9", 328.665, 166.32], ["M9", 378.665, 166.32], ["M9", 428.665, 166.32], ["M9", 478.665, 166.32], ["M9", 528.665, 166.32], ["M9", 578.665, 166.32], ["M9", 628.665, 166.32], ["M9", 678.665, 166.32], ["M9", 728.665, 166.32], ["M9", 778.665, 166.32], ["M9", 828.665, 166.32], ["M9", 878.665, 166.32], ["M9", 928.665, 166.32], ["M9", 978.665, 166.32], ["M9", 1028.665, 166.32], ["M9", 1078.665, 166.32], ["M9", 1128.665, 166.32], ["M9", 1178.665, 166.32], ["M9", 1228.665, 166.32], ["M9", 1278.665, 166.32], ["M9", 1328.665, 166.32], ["M9", 1378.665, 166.32], ["M9", 1428.665, 166.32], ["M9", 1478.665, 166.32], ["M9", 1528.665, 166.32], ["M9", 1578.665, 166.32], ["M9", 1628.665, 166.32], ["M9", 28.665, 216.32], ["M9", 78.665, 216.32], ["M9", 128.665, 216.32], ["M9", 178.665, 216.32], ["M9", 228.665, 216.32], ["M9", 278.665, 216.32], ["M9", 328.665, 216.32], ["M9", 378.665, 216.32], ["M9", 428.665, 216.32], ["M9", 478.665, 216.32], ["M9", 528.665, 216.32], ["M9", 578.665, 216.32], ["M9", 628.665, 216.32], ["M9", 678.665, 216.32], ["M9", 728.665, 216.32], ["M9", 778.665, 216.32], ["M9", 828.665, 216.32], ["M9", 878.665, 216.32], ["M9", 928.665, 216.32], ["M9", 978.665, 216.32], ["M9", 1028.665, 216.32], ["M9", 1078.665, 216.32], ["M9", 1128.665, 216.32], ["M9", 1178.665, 216.32], ["M9", 1228.665, 216.32], ["M9", 1278.665, 216.32], ["M9", 1328.665, 216.32], ["M9", 1378.665, 216.32], ["M9", 1428.665, 216.32], ["M9", 1478.665, 216.32], ["M9", 1528.665, 216.32], ["M9", 1578.665, 216.32], ["M9", 1628.665, 216.32], ["M9", 28.665, 266.32], ["M9", 78.665, 266.32], ["M9", 128.665, 266.32], ["M9", 178.665, 266.32], ["M9", 228.665, 266.32], ["M9", 278.665, 266.32], ["M9", 328.665, 266.32], ["M9", 378.665, 266.32], ["M9", 428.665, 266.32], ["M9", 478.665, 266.32], ["M9", 528.665, 266.32], ["M9", 578.665, 266.32], ["M9", 628.665, 266.32], ["M9", 678.665, 266.32], ["M9", 728.665, 266.32], ["M9", 778.665, 266.32], ["M9", 828.665, 266.32], ["M9", 878.665, 266.32], ["M9", 928.665, 266.32], ["M9", 978.665, 266.32], ["M9", 1028.665, 266.32], ["M9", 1078.665, 266.32], ["M9", 1128.665, 266.32], ["M9", 1178.665, 266.32], ["M9", 1228.665, 266.32], ["M9", 1278.665, 266.32], ["M9", 1328.665, 266.32], ["M9", 1378.665, 266.32], ["M9", 1428.665, 266.32], ["M9", 1478.665, 266.32], ["M9", 1528.665, 266.32], ["M9", 1578.665, 266.32], ["M9", 1628.665, 266.32], ["M9", 28.665, 316.32], ["M9", 78.665, 316.32], ["M9", 128.665, 316.32], ["M9", 178.665, 316.32], ["M9", 228.665, 316.32], ["M9", 278.665, 316.32], ["M9", 328.665, 316.32], ["M9", 378.665, 316.32], ["M9", 428.665, 316.32], ["M9", 478.665, 316.32], ["M9", 528.665, 316.32], ["M9", 578.665, 316.32], ["M9", 628.665, 316.32], ["M9", 678.665, 316.32], ["M9", 728.665, 316.32], ["M9", 778.665, 316.32], ["M9", 828.665, 316.32], ["M9", 878.665, 316.32], ["M9", 928.665, 316.32], ["M9", 978.665, 316.32], ["M9", 1028.665, 316.32], ["M9", 1078.665, 316.32], ["M9", 1128.665, 316.32], ["M9", 1178.665, 316.32], ["M9", 1228.665, 316.32], ["M9", 1278.665, 316.32], ["M9", 1328.665, 316.32], ["M9", 1378.665, 316.32], ["M9", 1428.665, 316.32], ["M9", 1478.665, 316.32], ["M9", 1528.665, 316.32], ["M9", 1578.665, 316.32], ["M9", 1628.665, 316.32]]

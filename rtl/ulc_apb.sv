@@ -205,16 +205,24 @@ module ulc_apb
 
   // register writes
   // Every register but CONTROL has a clock gate of its own, opened by a write to its address and
-  // by the reset. Gate n serves byte address 4n.
+  // by the reset. Gate n serves byte address 4n. The gates open on file_reset, a register that
+  // follows the reset one cycle later, because prst_n falls asynchronously and would change a
+  // gate's enable at any time. The registers take their reset values while either is asserted,
+  // so the extra open cycle after the release loads them again rather than from apb_pwdata.
   logic       write;
+  logic       file_reset;
   logic [8:2] file_clk;
 
   assign write = finish && apb_pwrite;
 
+  always_ff @(posedge pclk) begin
+    file_reset <= !prst_n;
+  end
+
   for (genvar word = 2; word <= 8; word++) begin : g_file_gate
     clock_gate u_gate (
       .clk       (pclk),
-      .enable    ((write && apb_paddr == 12'(4 * word)) || !prst_n),
+      .enable    ((write && apb_paddr == 12'(4 * word)) || file_reset),
       .test_mode (test_mode),
       .gated_clk (file_clk[word])
     );
@@ -229,7 +237,7 @@ module ulc_apb
   end
 
   always_ff @(posedge file_clk[2]) begin
-    if (!prst_n) begin
+    if (!prst_n || file_reset) begin
       reg_lane_enable <= '0;
     end else begin
       reg_lane_enable <= apb_pwdata[LANES-1:0];
@@ -237,7 +245,7 @@ module ulc_apb
   end
 
   always_ff @(posedge file_clk[3]) begin
-    if (!prst_n) begin
+    if (!prst_n || file_reset) begin
       reg_cell_id <= '0;
       reg_lte <= 1'b0;
     end else begin
@@ -247,7 +255,7 @@ module ulc_apb
   end
 
   always_ff @(posedge file_clk[4]) begin
-    if (!prst_n) begin
+    if (!prst_n || file_reset) begin
       reg_n_prb <= 9'd273;
       reg_symbols_per_slot <= 4'd14;
       reg_slots_per_frame <= 5'd20;
@@ -259,7 +267,7 @@ module ulc_apb
   end
 
   always_ff @(posedge file_clk[5]) begin
-    if (!prst_n) begin
+    if (!prst_n || file_reset) begin
       reg_iir_shift <= 3'd2;
     end else begin
       reg_iir_shift <= apb_pwdata[2:0];
@@ -267,7 +275,7 @@ module ulc_apb
   end
 
   always_ff @(posedge file_clk[6]) begin
-    if (!prst_n) begin
+    if (!prst_n || file_reset) begin
       reg_free_threshold <= 13'd64;
     end else begin
       reg_free_threshold <= apb_pwdata[FREE_W-1:0];
@@ -275,7 +283,7 @@ module ulc_apb
   end
 
   always_ff @(posedge file_clk[7]) begin
-    if (!prst_n) begin
+    if (!prst_n || file_reset) begin
       reg_symbol_deadline <= 20'h10000;
     end else begin
       reg_symbol_deadline <= apb_pwdata[19:0];
@@ -283,7 +291,7 @@ module ulc_apb
   end
 
   always_ff @(posedge file_clk[8]) begin
-    if (!prst_n) begin
+    if (!prst_n || file_reset) begin
       reg_slot_deadline <= 20'h40000;
     end else begin
       reg_slot_deadline <= apb_pwdata[19:0];

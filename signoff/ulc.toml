@@ -40,6 +40,30 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through reset_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_apb.ack"]
+reason = "request and acknowledge of the register copy, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held"]
+to = ["u_apb.copy"]
+reason = "the register file is held in pclk while the request is up, and the copy's clock gate opens only after the request has passed u_apb.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snap_dropped", "u_apb.snap_overwrite", "u_apb.snap_zero_symbols", "u_apb.snap_in_force"]
+to = ["u_apb.apb_prdata"]
+reason = "the status snapshot is held in clk until the acknowledge, and apb_prdata takes it only once the acknowledge has passed u_apb.u_ack_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "pclk flops end some scan chains; scan_out carries data only in shift mode, where both clocks run from the tester at the same 10 ns and the chain end is timed"
+
 # scan ports carry no functional data, but their paths are still timed in the functional mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]

@@ -140,11 +140,12 @@ write_db $results/global.odb
 
 # scan chains
 # The chains run scan_in, lanes 0 to 7, then the top's own flops from east to
-# west, pclk before clk, to scan_out, so that each chain ends on a clk flop as
-# the scan_out budgets expect. The RTL chains the lanes through lockup latches;
-# here a latch on the launching clock goes wherever a chain passes from one
-# clock tree to another, which means after lane 7 and between the top's two
-# clocks.
+# west, clk before pclk, to scan_out. The RTL chains the lanes through lockup
+# latches; here a latch on the launching clock goes wherever a chain passes
+# from one clock tree to another, which means after lane 7 and between the
+# top's two clocks. A chain that ends on a pclk flop gets one more latch before
+# scan_out, since the scan_out budgets count from clk's arrival, which is some
+# 600 ps later than pclk's, and hold would fail there.
 set lockup_master [$db findMaster $lockup_cell]
 set lockups 0
 proc add_lockup {from clock x y} {
@@ -183,7 +184,7 @@ foreach inst [$block getInsts] {
     error "[$inst getName] has a clock from '$root'"
   }
   lassign [pin_centre [$inst findITerm CLK]] x y
-  lappend flops [list [expr {$root eq "clk"}] [expr {-$x}] $y $inst]
+  lappend flops [list [expr {$root eq "pclk"}] [expr {-$x}] $y $inst]
 }
 set flops [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
 set flops [lsort -integer -index 0 $flops]
@@ -199,8 +200,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # lanes, chained by the RTL from scan_in to the last lane's scan_out
   set lane [$block findInst u_lane[expr {$lane_count - 1}]]
   set path [[$lane findITerm "scan_out\[$chain\]"] getNet]
-  if {$path eq "NULL" || [lsearch -exact [$path getBTerms] $port_out] < 0} {
-    error "chain $chain does not leave the last lane at $scan_out_port\[$chain\]"
+  if {$path eq "NULL"} {
+    error "chain $chain does not leave the last lane"
   }
   set clock [[$lane findITerm clk] getNet]
 
@@ -230,19 +231,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # chain end
+  if {[clock_root $clock] ne "clk"} {
+    lassign [pin_centre [[lindex $chain_flops end 3] findITerm QN]] x y
+    set path [add_lockup $path $clock $x [expr {$y + [dbu 1.0]}]]
+  }
+  # Timing-driven placement may have buffered the last lane's scan_out on its way to the
+  # port. Once the port moves to the chain's end, those buffers drive nothing and go.
   set old [$port_out getNet]
   $port_out disconnect
   $port_out connect $path
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set driver NULL
+    set sinks 0
     foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[llength [$inst getITerms]] <= 4 && [string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr sinks
       }
     }
-    if {[llength [$old getITerms]] == 0} {
-      odb::dbNet_destroy $old
+    if {$sinks || $driver eq "NULL" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      break
     }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $input
   }
 }
 puts "scan: $lockups lockup latches"

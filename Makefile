@@ -2,11 +2,12 @@ include tools/tools.mk
 include tools/top.mk
 include tools/checks.mk
 
+SHELL := /bin/bash
 PYTHON ?= python3
 LEVEL ?= ulc
 
 .PHONY: all model-test vectors lint bench sim synth-lane synth-top lane lane-place lane-picture \
-        check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants signoff clean
+        check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants ci-coverage signoff clean
 
 all: lane-place
 
@@ -60,7 +61,8 @@ $(BUILD)/ulc_lane/views/ulc_lane.lef: $(BUILD)/ulc_lane/ulc_lane_blocked.lef flo
 lane: $(BUILD)/ulc_lane/final.gds $(foreach corner,slow typical fast,$(BUILD)/ulc_lane/views/ulc_lane_$(corner).lib) $(BUILD)/ulc_lane/views/ulc_lane.lef
 
 lane-signoff: lane
-	signoff run signoff/ulc_lane.toml -j 8 --out $(BUILD)/signoff/ulc_lane
+	mkdir -p $(BUILD)/signoff
+	set -o pipefail; signoff run signoff/ulc_lane.toml -j 8 --out $(BUILD)/signoff/ulc_lane | tee $(BUILD)/signoff/ulc_lane.log
 
 lane-picture: $(BUILD)/ulc_lane/place.def flow/lane/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=runs/ulc_lane_place.png openroad -no_splash -exit flow/lane/picture.tcl > $(BUILD)/ulc_lane/picture.log 2>&1
@@ -82,6 +84,11 @@ ci-early: $(BUILD)/ulc_lane/place.def $(BUILD)/ulc/synth.v
 
 ci-mutants: vectors
 	signoff run signoff/ulc.toml --only mutants -j 8 --out $(BUILD)/signoff/ulc.mutants
+
+# coverage of lines and branches over every bench run, at both levels
+ci-coverage: vectors
+	signoff run signoff/ulc.toml --only coverage --out $(BUILD)/signoff/ulc.coverage
+	signoff run signoff/ulc_lane.toml --only coverage --out $(BUILD)/signoff/ulc_lane.coverage
 
 clean:
 	rm -rf $(BUILD)/ulc_lane $(BUILD)/ulc $(BUILD)/vectors $(BUILD)/signoff

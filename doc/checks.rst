@@ -194,6 +194,19 @@ comparison. The slow view is the early view of the placed lane
 (``build/ulc/lane_early``). The shift misses are hold on the top's own paths before its
 clock tree and hold repair.
 
+Latency bounds
+--------------
+
+The two latency bounds are checked in the RTL by assertions that every bench
+run evaluates, armed after the first reset. ``ulc_select`` counts the cycles
+from an item's statistics command to its weights and requires 12, so that
+the weights are held at the combiner at S+12 against the bound of 14.
+``ulc_combine`` counts from the cycle before a buffer request is
+registered (R-1) to the RE at the compressor input and requires 11, which
+puts the RE there at R+10 against the bound of 12. A count other than the
+designed one stops the run with an error. With the expected counts changed
+to 13 and 10, the workload run stops at the first item and the first RE.
+
 Scan inputs in functional mode
 ------------------------------
 

@@ -563,3 +563,13 @@ At full activity a lane's SRAMs take ``16 * 1.2 + 2 * 0.6 = 20.4`` mW. With
 about 25 mW of logic and clock a lane, and about 30 mW at the top, the strip
 takes about 400 mW, or 0.8 W/mm2. These figures rest on the abstract SRAM
 model and are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``89ca3e8``. The last changes before it each
+answered a sign-off report and are given with their reasons in the run
+record ``rtl_freeze``. From the freeze on, an RTL change needs a reason from a
+sign-off or own-check report, a review or a failing test, and that reason is
+given in its commit and run record. Coverage of lines and branches over every
+bench run is checked in CI from the freeze on.

@@ -101,4 +101,5 @@ top-slack: $(TOP_BUILD)/final.gds
 	signoff run signoff/ulc.toml --only slack,electrical -j $(TOP_ROUTE_THREADS) --out $(BUILD)/signoff/ulc.slack
 
 top-signoff: $(TOP_BUILD)/final.gds
-	signoff run signoff/ulc.toml -j $(TOP_ROUTE_THREADS) --out $(BUILD)/signoff/ulc
+	mkdir -p $(BUILD)/signoff
+	set -o pipefail; signoff run signoff/ulc.toml -j $(TOP_ROUTE_THREADS) --out $(BUILD)/signoff/ulc | tee $(BUILD)/signoff/ulc.log

@@ -1,9 +1,10 @@
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
 
-SCRATCH = Path("build/checks/flat_cases")
+SCRATCH = Path(os.environ.get("SCRATCH", "build/checks/flat_cases"))
 INPUTS = {
     "CLOCKS": os.environ.get("CLOCKS", "ideal"),
     "TOP_NETLIST": os.environ.get("TOP_NETLIST", "build/checks/ulc_place.v"),
@@ -14,7 +15,8 @@ INPUTS = {
 
 
 def run_check(name, **changes):
-    env = {key: value for key, value in os.environ.items() if not key.startswith("LANE_VIEW_")}
+    env = {key: value for key, value in os.environ.items()
+           if not key.startswith(("LANE_VIEW_", "LANE_SPEF_")) and key not in ("FUNC_SDC", "SHIFT_SDC")}
     env.update(INPUTS, SCRATCH=str(SCRATCH / name))
     env.update(changes)
     result = subprocess.run([sys.executable, "tests/cases/flat_timing.py"], env=env,
@@ -28,9 +30,42 @@ def main():
             print(f"{INPUTS[name]} is missing")
             print("0 passed, 1 failed")
             return 1
+    SCRATCH.mkdir(parents=True, exist_ok=True)
+
+    # one copy's parasitics cut short after 100 nets, which the timer reads without a word
+    cut = SCRATCH / "lane_cut.spef"
+    with open(INPUTS["LANE_SPEF"]) as full, open(cut, "w") as out:
+        ends = 0
+        for line in full:
+            out.write(line)
+            ends += line.startswith("*END")
+            if ends == 100:
+                break
+    # a load pin that the netlist lacks, as in parasitics written from another layout
+    other = SCRATCH / "lane_other_layout.spef"
+    text = Path(INPUTS["LANE_SPEF"]).read_text()
+    match = re.search(r"^\*I (\S+):A I ", text, re.M)
+    other.write_text(text[:match.start()] + f"*I {match.group(1)}:Z I " + text[match.end():])
+
+    lanes = [INPUTS["LANE_SPEF"]] * 8
+    one_cut = " ".join(lanes[:5] + [str(cut)] + lanes[6:])
+    one_missing = " ".join(lanes[:5] + [str(SCRATCH / "u_lane5.spef")] + lanes[6:])
+
+    # a cut to the lane pins as path ends, which the flat design cannot honour
+    sdc = SCRATCH / "ulc_to_lane_pins.sdc"
+    sdc.write_text(Path("constraints/ulc.sdc").read_text()
+                   + "set_false_path -to [get_pins u_lane*/scan_in*]\n")
+
     cases = [("no_lane_spef", {"LANE_SPEF": str(SCRATCH / "none.spef")}, "LANE_SPEF"),
+             ("lane_spef_missing_for_u_lane5", {"LANE_SPEF": one_missing}, "u_lane5"),
+             ("lane_spef_cut_for_u_lane5", {"LANE_SPEF": one_cut}, "without parasitics in u_lane5"),
+             ("lane_spef_of_another_layout", {"LANE_SPEF": str(other)}, "parasitics of another layout"),
              ("top_spef_as_lane", {"LANE_SPEF": INPUTS["TOP_SPEF"]}, "no result"),
-             ("no_router", {"ROUTER": ""}, "ROUTER is not set")]
+             ("exception_to_lane_pins", {"FUNC_SDC": str(sdc)}, "STA-3440"),
+             ("no_router", {"ROUTER": ""}, "ROUTER is not set"),
+             ("router_crash", {"ROUTER": "sh -c 'kill -SEGV $$'"}, "exit -11, no result"),
+             ("garbled_result", {"ROUTER": "printf 'result lanes=flat mode=func corner=slow setup_wns=%s\\n'"},
+              "unparsed result")]
     passed = failed = 0
     for name, changes, message in cases:
         code, output = run_check(name, **changes)

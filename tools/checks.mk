@@ -17,7 +17,8 @@ check_placed_inputs = mkdir -p $(CHECKS)/flat && \
   CHECK_DB=$(TOP_BUILD)/place.odb CHECK_SPEF=$(CHECKS)/flat/ulc_place.spef LANE_LIB=$(TOP_LANE_LIB) \
     $(call top_run,tests/cases/estimate_spef.tcl,$(CHECKS)/flat/estimate_top.log)
 
-.PHONY: check-placed-inputs check-scan-flush check-xcheck check-vt-share check-outline check-flat-timing test-checks
+.PHONY: check-placed-inputs check-scan-flush check-xcheck check-vt-share check-outline check-flat-timing \
+  check-routed-inputs check-flat-timing-routed test-flat-timing-routed test-checks
 
 check-placed-inputs:
 	$(check_placed_inputs)
@@ -42,6 +43,33 @@ check-flat-timing: check-placed-inputs
 	ROUTER="$(check_router)" CLOCKS=ideal TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECKS)/flat/ulc_place.spef \
 	  LANE_NETLIST=$(BUILD)/ulc_lane/place.v LANE_SPEF=$(CHECKS)/flat/ulc_lane_place.spef \
 	  LANE_VIEW_SLOW=$(TOP_LANE_LIB) $(PYTHON) tests/cases/flat_timing.py
+
+# flat timing of the routed strip, which may read the routed levels of another build
+ROUTED_BUILD ?= $(BUILD)
+ROUTED_TOP_DB ?= $(ROUTED_BUILD)/ulc/final.odb
+ROUTED_TOP_SPEF ?= $(ROUTED_BUILD)/ulc/final.spef
+ROUTED_LANE_NETLIST ?= $(ROUTED_BUILD)/ulc_lane/ulc_lane.v
+ROUTED_LANE_SPEF_SLOW ?= $(ROUTED_BUILD)/ulc_lane/views_slow.spef
+ROUTED_LANE_SPEF_FAST ?= $(ROUTED_BUILD)/ulc_lane/views_fast.spef
+ROUTED_LANE_VIEW_SLOW ?= $(ROUTED_BUILD)/ulc_lane/views/ulc_lane_slow.lib
+ROUTED_LANE_VIEW_FAST ?= $(ROUTED_BUILD)/ulc_lane/views/ulc_lane_fast.lib
+CHECK_ROUTED_NETLIST ?= $(CHECKS)/ulc_route.v
+routed_inputs = ROUTER="$(check_router)" CLOCKS=propagated TOP_DB=$(ROUTED_TOP_DB) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) \
+  TOP_SPEF=$(ROUTED_TOP_SPEF) LANE_NETLIST=$(ROUTED_LANE_NETLIST)
+
+check-routed-inputs:
+	mkdir -p $(CHECKS)/flat_routed
+	TOP_DB=$(ROUTED_TOP_DB) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) \
+	  $(call top_run,tests/cases/write_top_netlist.tcl,$(CHECKS)/flat_routed/write_top_netlist.log)
+
+check-flat-timing-routed: check-routed-inputs
+	$(routed_inputs) LANE_SPEF_SLOW=$(ROUTED_LANE_SPEF_SLOW) LANE_SPEF_FAST=$(ROUTED_LANE_SPEF_FAST) \
+	  LANE_VIEW_SLOW=$(ROUTED_LANE_VIEW_SLOW) LANE_VIEW_FAST=$(ROUTED_LANE_VIEW_FAST) SCRATCH=$(CHECKS)/flat_routed \
+	  $(PYTHON) tests/cases/flat_timing.py
+
+test-flat-timing-routed: check-routed-inputs
+	$(routed_inputs) LANE_SPEF=$(ROUTED_LANE_SPEF_SLOW) SCRATCH=$(CHECKS)/flat_routed_cases \
+	  $(PYTHON) tests/cases/test_flat_timing.py
 
 # each check against its bad inputs
 test-checks: check-placed-inputs

@@ -4,6 +4,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from flat_timing import CHECKS, FIGURES, LANE_CHECKS
+
 SCRATCH = Path(os.environ.get("SCRATCH", "build/checks/flat_cases"))
 INPUTS = {
     "CLOCKS": os.environ.get("CLOCKS", "ideal"),
@@ -41,6 +43,7 @@ def main():
             ends += line.startswith("*END")
             if ends == 100:
                 break
+
     # a load pin that the netlist lacks, as in parasitics written from another layout
     other = SCRATCH / "lane_other_layout.spef"
     text = Path(INPUTS["LANE_SPEF"]).read_text()
@@ -56,6 +59,14 @@ def main():
     sdc.write_text(Path("constraints/ulc.sdc").read_text()
                    + "set_false_path -to [get_pins u_lane*/scan_in*]\n")
 
+    # a session that gives a whole result while its top netlist is written anew
+    netlist = SCRATCH / "top_rewritten.v"
+    netlist.write_text(Path(INPUTS["TOP_NETLIST"]).read_text())
+    rewriting = SCRATCH / "rewriting_router.sh"
+    figures = " ".join(f"{name}=1.0" for name in FIGURES + LANE_CHECKS)
+    worst = "".join(f"echo 'worst {check} slack=1.0 from=a to=b'\n" for check in CHECKS + LANE_CHECKS)
+    rewriting.write_text(f"touch {netlist}\necho 'result lanes=flat mode=func corner=slow {figures}'\n{worst}")
+
     cases = [("no_lane_spef", {"LANE_SPEF": str(SCRATCH / "none.spef")}, "LANE_SPEF"),
              ("lane_spef_missing_for_u_lane5", {"LANE_SPEF": one_missing}, "u_lane5"),
              ("lane_spef_cut_for_u_lane5", {"LANE_SPEF": one_cut}, "without parasitics in u_lane5"),
@@ -65,7 +76,8 @@ def main():
              ("no_router", {"ROUTER": ""}, "ROUTER is not set"),
              ("router_crash", {"ROUTER": "sh -c 'kill -SEGV $$'"}, "exit -11, no result"),
              ("garbled_result", {"ROUTER": "printf 'result lanes=flat mode=func corner=slow setup_wns=%s\\n'"},
-              "unparsed result")]
+              "unparsed result"),
+             ("input_rewritten", {"ROUTER": f"sh {rewriting}", "TOP_NETLIST": str(netlist)}, "changed during the run")]
     passed = failed = 0
     for name, changes, message in cases:
         code, output = run_check(name, **changes)

@@ -9,17 +9,17 @@ across the lane boundary. The checks below cover these. Their scripts are in
 input is missing or cannot be read, and each has a test beside it that feeds
 it a bad input and expects it to fail on that fault alone.
 
-=======================  =============================  ===========================================  ======================================
-target                   script                         reads                                        seen to fail on
-=======================  =============================  ===========================================  ======================================
-scan shift, lane         ``scan_flush.py lane``         lane netlist, ``scan_chains.txt``            a flop left out of chain 3
-scan shift, strip        ``scan_flush.py strip``        lane and top netlists, ``scan_chains.txt``   chains 5 and 6 crossed at lane 3
-no X after reset         ``xcheck.py``                  RTL of ``design.json``, SRAM and ICG models  the DU word register without reset
-SLVT share               ``vt_share.py``                lane and top netlists                        the lane's LVT cells turned SLVT
-lane utilization         ``check_outline.tcl``          lane ``place.def``                           statistics SRAMs read as buffer SRAMs
-channels, RU pin order   ``check_outline.tcl``          top ``place.def``, lane LEF                  lane 7 moved 2 um east, two RU pins swapped
-flat timing              ``flat_timing.py``             netlists and SPEF of both levels             a missing SPEF, the top's SPEF as a lane's
-=======================  =============================  ===========================================  ======================================
+=======================  =============================  ============================================  ====================================================================
+target                   script                         reads                                         seen to fail on
+=======================  =============================  ============================================  ====================================================================
+scan shift, lane         ``scan_flush.py lane``         lane netlist, ``scan_chains.txt``             a flop left out of chain 3
+scan shift, strip        ``scan_flush.py strip``        lane and top netlists, ``scan_chains.txt``    chains 5 and 6 crossed at lane 3
+no X after reset         ``xcheck.py``                  RTL of ``design.json``, SRAM and ICG models   the DU word register without reset
+SLVT share               ``vt_share.py``                lane and top netlists                         the lane's LVT cells turned SLVT
+lane utilization         ``check_outline.tcl``          lane ``place.def``                            statistics SRAMs read as buffer SRAMs
+channels, RU pin order   ``check_outline.tcl``          top ``place.def``, lane LEF                   lane 7 moved 2 um east, two RU pins swapped
+flat timing              ``flat_timing.py``             netlists and SPEF of both levels, lane views  a lane SPEF cut short for one copy, a cut to lane pins as path ends
+=======================  =============================  ============================================  ====================================================================
 
 The tests are ``test_scan_flush.py``, ``test_xcheck.py``, ``test_vt_share.py``,
 ``test_check_outline.py`` and ``test_flat_timing.py``. The commands of the
@@ -127,26 +127,121 @@ by the net, cannot see.
 Flat timing
 -----------
 
-``flat_timing.tcl`` uses OpenROAD's commands alone, so that either the router
-or ``openroad`` runs it. It reads one corner's Liberty, the lane netlist and
-the top netlist, links ``ulc``, reads the top's SPEF and the lane's SPEF once
-for each ``u_laneN`` (``read_spef -path``), and then the mode's SDC
-(``constraints/ulc.sdc`` or ``constraints/ulc_shift.sdc``). The top's SPEF
-is read again after the SDC, because a port load set later is timed wrongly
-until then. With ``CLOCKS=propagated`` the clocks are propagated through the
-built trees. With ``LANE_LIB`` set, the lanes are read as that timing view
-instead, which is how sign-off times the top.
+``flat_timing.tcl`` uses OpenROAD's commands alone. It reads one corner's
+Liberty, the lane netlist and the top netlist, links ``ulc``, reads the top's
+SPEF and a lane SPEF for each ``u_laneN`` (``read_spef -path``), and then the
+mode's SDC (``constraints/ulc.sdc`` or ``constraints/ulc_shift.sdc``). The
+top's SPEF is read again after the SDC, because a port load set later is
+timed wrongly until then. With ``CLOCKS=propagated`` the clocks are
+propagated through the built trees. With ``LANE_LIB`` set, the lanes are read
+as that timing view instead, which is how sign-off times the top. The session
+links from Liberty alone, which the router allows. ``openroad`` refuses to
+link without a technology LEF and has not been tried with one.
 
-``flat_timing.py`` runs one session for each mode and corner, and a second
-one against the lane views when ``LANE_VIEW_SLOW`` and ``LANE_VIEW_FAST`` are
-given. It prints WNS and TNS of setup and hold, the difference between flat
-and views, and fails on negative flat slack or on any session without a
-result.
+At a lane pin the timer joins the top's net and the lane's port net into one
+net. On ``u_lane6/scan_in[6]`` of the current layouts the joined net carries
+16.54 fF of wire, the 6.14 fF of the top's SPEF and the 10.40 fF of the
+lane's.
+
+The session stops without a result on:
+
+* a missing or empty input,
+* a SPEF that names a pin or node that the netlist lacks (STA-1647,
+  STA-1654),
+* a driver with a load but no parasitics, tie cells aside,
+* an exception point that the SDC drops (STA-3440), described below.
+
+The SPEF reader only warns of unknown pins and nodes, which mean that the
+file was written from another layout. It reads a SPEF cut short without a
+word, and the unannotated drivers show it. Tie cells are left out because
+their outputs carry no timing and the placement estimates skip them.
+
+Each session reports these figures, all in ps:
+
+================  ===========================================================
+figure            paths
+================  ===========================================================
+setup WNS, TNS    every setup and recovery check
+hold WNS, TNS     every hold and removal check
+boundary setup    worst setup path through a lane pin other than ``clk``
+boundary hold     worst hold path through a lane pin other than ``clk``
+lane setup        worst setup path from a lane's registers and SRAMs to its own
+lane hold         worst hold path from a lane's registers and SRAMs to its own
+================  ===========================================================
+
+Paths through the lane pins are timed in both runs, so the boundary figures
+compare like with like. A view has no paths inside a lane, so the lane
+figures come from flat runs only. The worst path of each figure is named in
+the report.
+
+``flat_timing.py`` runs one session at a time for each mode and corner, and a
+second one against the lane views when ``LANE_VIEW_SLOW`` and
+``LANE_VIEW_FAST`` are given. ``LANE_SPEF`` names one SPEF for every lane or
+eight, one for each ``u_laneN`` in order, and ``LANE_SPEF_SLOW`` and
+``LANE_SPEF_FAST`` take its place at their corner. The script lists the
+inputs with their dates, prints the figures, the difference flat minus views
+and the worst paths, and writes them to ``summary.txt`` in its folder. It
+fails on negative flat WNS of setup or hold, on a session without a result, on
+a result that it cannot parse and on an input that changes while the sessions
+run.
 
 Before routing there is no SPEF. ``estimate_spef.tcl`` writes the placement
 estimates of a placed database as SPEF. The libraries must be read before the
 wire values, which are in library units. Without them the estimates came out
 about 10^9 times too large.
+
+Routed strip
+------------
+
+``make check-flat-timing-routed`` writes the top's netlist from its routed
+database in a session of its own (``write_top_netlist.tcl``, to
+``build/checks/ulc_route.v``) and times the strip flat and against the lane
+views in both modes and at both corners, with propagated clocks. Its results
+are in ``build/checks/flat_routed``. The inputs are only read, and
+``ROUTED_BUILD`` (``build`` by default) can point at another build:
+
+=========================  ==================================
+variable                   default below ``ROUTED_BUILD``
+=========================  ==================================
+``ROUTED_TOP_DB``          ``ulc/final.odb``
+``ROUTED_TOP_SPEF``        ``ulc/final.spef``
+``ROUTED_LANE_NETLIST``    ``ulc_lane/ulc_lane.v``
+``ROUTED_LANE_SPEF_SLOW``  ``ulc_lane/views_slow.spef``
+``ROUTED_LANE_SPEF_FAST``  ``ulc_lane/views_fast.spef``
+``ROUTED_LANE_VIEW_SLOW``  ``ulc_lane/views/ulc_lane_slow.lib``
+``ROUTED_LANE_VIEW_FAST``  ``ulc_lane/views/ulc_lane_fast.lib``
+=========================  ==================================
+
+The lane SPEF of each corner is the one from which that corner's view was
+written, so that the flat and the view run of a corner rest on one
+extraction. The kit's extraction rules have a single RC corner.
+``views_slow.spef``, ``views_fast.spef`` and ``final.spef`` differ only in
+the last digit of a few dozen values, and ``final.spef`` equals
+``views_fast.spef``. ``make test-flat-timing-routed`` runs the bad-input
+cases on the same inputs. The check takes about 2 minutes, and a flat session
+about 25 s and 1.7 GB with 4 threads.
+
+Exceptions at the lane pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither SDC holds an exception on the lane pins. The case analysis of
+``scan_en`` leaves the setup check of the scan flops' ``SI`` pins in place,
+so in func mode both runs time the lockup latches into ``u_laneN/scan_in``.
+An exception written ``-to [get_pins u_lane*/scan_in*]`` is kept against the
+views, but in the flat design the pin is hierarchical and ends no path, so
+the timer drops it with STA-3440 and the two runs part. The session therefore
+stops on STA-3440. The same cut written with ``-through`` is kept in both
+runs.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port delays of both SDC files refer to the register nearest the mean
+clock arrival (``at_mean_arrival``). A flat run counts the lanes' registers
+too (48,598 against 6,878 at the top), so it takes a lane register as the
+reference where a view run takes one of the top's. Every port path then moves
+by the difference of the two references' latencies and by the clock path
+that the reference shares with the launching or capturing register.
 
 Results on the placed design
 ----------------------------
@@ -194,6 +289,64 @@ comparison. The slow view is the early view of the placed lane
 (``build/ulc/lane_early``). The shift misses are hold on the top's own paths before its
 clock tree and hold repair.
 
+Results on the routed design
+----------------------------
+
+These results come from ``make check-flat-timing-routed`` on the routed
+levels of another build. The top's database was written at 06:12 UTC on
+2026-12-25 and its SPEF at 06:15, the lane's netlist and SPEF at 05:50 and its
+views at 05:54 (file dates). That build was changing while the check was
+written, so the figures show that the check runs rather than judge the
+strip. Figures are in ps, lane figures from flat runs only.
+
+======  ======  =====  =========  ========  ========  =========  ========  ========  =======  =======
+mode    corner  lanes  setup WNS  setup     hold WNS  hold TNS   boundary  boundary  lane     lane
+                                  TNS                            setup     hold      setup    hold
+======  ======  =====  =========  ========  ========  =========  ========  ========  =======  =======
+func    slow    flat   -329.0     -5,122.3  33.7      0.0        -329.0    91.8      54.0     33.7
+func    slow    views  -330.2     -5,378.4  34.6      0.0        -330.2    91.8
+func    slow    diff   1.2        256.1     -0.9      0.0        1.2       0.0
+func    fast    flat   33.4       0.0       -7.5      -161.8     33.4      25.2      392.2    12.5
+func    fast    views  33.4       0.0       13.7      0.0        33.4      25.7
+func    fast    diff   0.0        0.0       -21.2     -161.8     0.0       -0.5
+shift   slow    flat   1,400.9    0.0       -315.9    -15,614.0  4,171.0   91.8      9,054.0  33.7
+shift   slow    views  1,407.1    0.0       -315.9    -15,614.0  4,169.8   91.8
+shift   slow    diff   -6.2       0.0       0.0       0.0        1.2       0.0
+shift   fast    flat   1,284.1    0.0       -223.2    -14,762.4  4,533.4   25.2      9,392.2  12.5
+shift   fast    views  1,281.9    0.0       -223.2    -14,600.6  4,533.4   25.7
+shift   fast    diff   2.2        0.0       0.0       -161.8     0.0       -0.5
+======  ======  =====  =========  ========  ========  =========  ========  ========  =======  =======
+
+The worst setup path in func mode is the same in both runs, from the lockup
+latch ``g_lockup[6].g_chain[6].u_scan_lockup.u_latch`` into ``u_lane6``'s
+``squared_sum[1][4]`` at ``SI`` through ``scan_in[6]``. It is a half-cycle
+path with 859 ps of clock latency at the latch. The view, which stands for
+the lane's side of the path by a pin load and a setup arc, gives it 1.2 ps
+less slack than the flat run. The 256 ps of TNS between the runs come from
+the other paths into the lanes' ``scan_in`` pins, each a little less negative
+flat, and from the ``alloc_data`` port paths (15 failing flat, 19 against the
+views), which move with the reference register described below. Cut with
+``-through [get_pins u_lane*/scan_in*]``, which the committed SDC does not
+do, func setup at the slow corner is -28.4 ps flat and -33.8 ps against the
+views, at the ``alloc_data[36]`` port.
+
+The flat hold WNS at the slow corner (33.7 ps) lies inside ``u_lane0``, from
+``cfg_cell_id_q[8]`` to ``seed_product[5]`` at ``SI``. That path is not in a
+view, whose worst hold is 34.6 ps at the top. At the fast corner the worst
+hold inside a lane is 12.5 ps, below the 13.7 ps of the top's own paths
+against the views.
+
+The other differences are port paths, moved by the reference register of the
+port budgets. At the fast corner the flat run refers ``du_tag[3]`` to
+``u_lane2/u_buffer.held_word[47]``, whose clock path shares little with the
+egress registers, and the path keeps 9.97 ps of clock reconvergence credit.
+Against the views the reference is ``u_egress.g_entry[7].word[29]`` with
+44.71 ps of credit, so the port meets hold by 28.5 ps there and misses by
+7.5 ps flat. The 31 DU outputs (``du_data``, ``du_tag``) make the 161.8 ps
+of flat hold TNS in both modes, and ``scan_out[0]`` the shift setup
+differences. The shift hold misses (``u_apb.held[39]`` to ``u_apb.copy[39]``,
+-315.9 ps) are equal in both runs.
+
 What is left out
 ----------------
 
@@ -206,12 +359,18 @@ What is left out
   allocation and a few REs, not a combined symbol on the DU port. X inside
   the design that does not reach an output in that window is not seen.
 * The share of SLVT is a share of cells, not of area or leakage.
-* Flat timing before routing has no clock trees, and the flat runs at the
-  fast corner are compared with views of another run. Unloaded nets (tie
-  cells, unused SRAM outputs) have no parasitics and are not reported apart
-  from loaded ones.
-* The placed flat run, the outline and the share were judged on the
-  databases of one day. They will be repeated on the routed levels.
+* Flat timing before routing has no clock trees, and the placed flat runs at
+  the fast corner are compared with views of another run.
+* Flat and view runs of the routed strip differ on every port path through
+  the reference register of the port budgets, so port slack is judged
+  against the views, as sign-off judges it.
+* Couplings are timed as grounded capacitance, with one RC corner, and no
+  crosstalk delay is added.
+* The lane figures count paths from a lane's registers to its own, including
+  any that leave the lane and come back.
+* A flat session reads Liberty without LEF, which only the router allows.
+* The outline and the share were judged on the databases of one day, and
+  the routed flat run on layouts of another build that were still changing.
 
 Measured by sign-off
 --------------------

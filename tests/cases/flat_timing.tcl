@@ -118,9 +118,13 @@ foreach line [split $annotation \n] {
   if {![string match " *" $line] || $name eq ""} continue
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    error "flat timing: unannotated driver $name is no pin"
+    set pin [get_ports -quiet $name]
+  } elseif {[string match TIE* [get_property [get_property $pin instance] ref_name]]} {
+    continue
   }
-  if {[string match TIE* [get_property [get_property $pin instance] ref_name]]} continue
+  if {$pin eq ""} {
+    error "flat timing: unannotated driver $name is neither pin nor port"
+  }
   set net [get_nets -of_objects $pin]
   if {$net eq "NULL" || [llength [get_pins -of_objects $net]] < 2} continue
   set level [expr {[regexp {^(u_lane\d+)/.*/} $name -> lane] ? $lane : "top"}]

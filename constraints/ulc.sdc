@@ -88,7 +88,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # With scan_en at 0, a lane's scan_in reaches only the scan input of the first flip-flop of its
 # chain, whose multiplexer then selects the functional input. The lanes' timing views are written
 # with scan_en free, so their scan_in arcs remain and would time the lockup latches' half-cycle
-# paths in this mode too; they are cut here. Proof: the equivalence of the lane's scanned netlist
-# with scan_en and test_mode at 0 against the lane's RTL, in which scan_in drives nothing (Own
-# checks, "Scan inputs in functional mode").
-set_false_path -to [get_pins {u_lane*/scan_in[*]}]
+# paths in this mode too; they are cut here. The cut is -through, because in a flat netlist these
+# pins lie inside the hierarchy, where -to is dropped. Proof: the equivalence of the lane's
+# scanned netlist with scan_en and test_mode at 0 against the lane's RTL, in which scan_in drives
+# nothing (Own checks, "Scan inputs in functional mode").
+set_false_path -through [get_pins {u_lane*/scan_in[*]}]

@@ -69,13 +69,18 @@ module scan_flush_tb;
       end
     end
 
-    // drive after each edge, observe before the next
+    // drive after each edge, observe just before the next
+    // A chain that ends on a pclk flop passes a latch that opens on the falling edge, so scan_out
+    // is strobed late in the cycle, as a tester does.
     for (int i = 0; i < cycles; i++) begin
       @(posedge clk);
       #2;
       for (int k = 0; k < CHAINS; k++) begin
-        observed[k].push_back(scan_out[k]);
         scan_in[k] = pattern[k][i];
+      end
+      #7;
+      for (int k = 0; k < CHAINS; k++) begin
+        observed[k].push_back(scan_out[k]);
       end
     end
     judge();

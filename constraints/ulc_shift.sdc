@@ -41,3 +41,11 @@ set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# crossings between pclk and clk
+# In shift the two clocks come from the same tester clock. A path from one to the other is either
+# the register copy's, whose words the chains do not capture in this mode, or a chain passing a
+# lockup latch on the launching clock, which opens half a cycle after the edge. Neither has a hold
+# relation; setup stays timed over the full period.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -78,3 +78,22 @@ test-checks: check-placed-inputs
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) tests/cases/test_vt_share.py
 	LANE_LEF=$(TOP_LANE_LEF) $(PYTHON) tests/cases/test_check_outline.py
 	ROUTER="$(check_router)" TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) tests/cases/test_flat_timing.py
+
+# the own checks on the routed levels, for the whole sign-off run
+ROUTED_LANE_SCAN_NETLIST ?= $(BUILD)/ulc_lane/ulc_lane.v
+
+.PHONY: own-checks check-scan-flush-routed check-vt-share-routed check-outline-routed
+
+own-checks: check-scan-flush-routed check-vt-share-routed check-xcheck check-outline-routed check-flat-timing-routed
+
+check-scan-flush-routed: check-routed-inputs
+	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) $(PYTHON) tests/cases/scan_flush.py lane
+	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) \
+	  $(PYTHON) tests/cases/scan_flush.py strip
+
+check-vt-share-routed: check-routed-inputs
+	LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) $(PYTHON) tests/cases/vt_share.py
+
+check-outline-routed:
+	CHECK_LEVEL=lane LANE_DEF=$(BUILD)/ulc_lane/final.def openroad -no_splash -exit tests/cases/check_outline.tcl
+	CHECK_LEVEL=top TOP_DEF=$(TOP_BUILD)/final.def LANE_LEF=$(TOP_LANE_LEF) openroad -no_splash -exit tests/cases/check_outline.tcl

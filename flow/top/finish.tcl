@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $results/route.odb
+read_db $results/eco.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc $sdc_file

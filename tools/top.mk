@@ -59,15 +59,16 @@ top: top-floorplan top-place
 TOP_ROUTE_THREADS ?= 8
 TOP_ROUTED_PICTURE ?= runs/ulc_route.png
 LANE_GDS ?= $(BUILD)/ulc_lane/final.gds
-top_late = $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb
+top_late = $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb
 
 .PHONY: top-cts top-global-route top-route top-finish top-routed-picture top-slack top-signoff
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(LANE_VIEWS)/ulc_lane_slow.lib $(LANE_VIEWS)/ulc_lane_fast.lib
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
 $(top_late): export TOP_RESULTS = $(TOP_BUILD)
 $(top_late): export LANE_VIEWS := $(LANE_VIEWS)
-$(TOP_BUILD)/route.odb: export ROUTE_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: export ROUTE_THREADS = $(TOP_ROUTE_THREADS)
 
 top-cts: $(TOP_BUILD)/cts.odb
 	@grep -E '^(before|after)|^(tns|wns|worst slack)|CTS-0901' $(TOP_BUILD)/cts.log
@@ -81,7 +82,7 @@ top-global-route: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 	@grep -E '^(tns|worst slack)|DRT-9910|Number of violations' $(TOP_BUILD)/route.log | tail -n 4
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/route.odb flow/top/finish.tcl flow/top/settings.tcl $(LANE_GDS) $(TOP_LANE_LEF)
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/eco.odb flow/top/finish.tcl flow/top/settings.tcl $(LANE_GDS) $(TOP_LANE_LEF)
 	TOP_RESULTS=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) LANE_LEF=$(TOP_LANE_LEF) LANE_GDS=$(LANE_GDS) \
 	  $(call top_run,flow/top/finish.tcl,$(TOP_BUILD)/finish.log)
 

@@ -1,0 +1,14 @@
+name,figure,value
+ulc_lane,bench_du_re_per_kcycle,1000
+ulc_lane,cell_area_um2,4198.06
+ulc_lane,core_area_um2,52612.7
+ulc_lane,die_area_um2,52623.9
+ulc_lane,excepted_endpoints,0
+ulc_lane,exceptions,4
+ulc_lane,hold_slack_ns,0.011917
+ulc_lane,period_ns,1
+ulc_lane,power_mw,79.2934
+ulc_lane,setup_slack_ns,0.035375
+ulc_lane,synth_cells,21556
+ulc_lane,timed_endpoints,25112
+ulc_lane,wire_length_um,440131

@@ -85,6 +85,18 @@ ci-early: $(BUILD)/ulc_lane/place.def $(BUILD)/ulc/synth.v
 ci-mutants: vectors
 	signoff run signoff/ulc.toml --only mutants -j 8 --out $(BUILD)/signoff/ulc.mutants
 
+# every level from the RTL to GDS, then sign-off of each level and the own checks, in one long run;
+# each step goes on after a failed one, and the last line gives each verdict
+signoff: vectors
+	$(MAKE) lane
+	-$(MAKE) -k -j 2 lane-signoff top-finish
+	-$(MAKE) -k top-signoff
+	-$(MAKE) -k own-checks
+	@for level in ulc_lane ulc; do \
+	  printf '%s: ' $$level; tail -n 1 $(BUILD)/signoff/$$level.log 2>/dev/null || echo 'no sign-off log'; \
+	done
+	@grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc_lane.log && grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc.log
+
 # coverage of lines and branches over every bench run, at both levels
 ci-coverage: vectors
 	signoff run signoff/ulc.toml --only coverage --out $(BUILD)/signoff/ulc.coverage

@@ -131,15 +131,24 @@ foreach end [failing $eco_margin] {
 }
 puts "eco: $resized buffers resized"
 
-# legalize, and redo the wires of every net whose pins moved
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+
+# hold margin at the output ports
+# Port budgets count from the register nearest the mean arrival, which another extraction can
+# find elsewhere, and the short DU output paths then move by 15 ps or more. Their hold is repaired
+# here against an output delay of -20 ps, which this session alone uses.
+set outputs [get_ports {du_valid du_data* du_tag* alloc_ready ru_ready*}]
+set_output_delay {*}[at_mean_arrival clk] -min -20 $outputs
+repair_timing -hold -hold_margin 0
+
+# legalize, and redo the wires of every net whose pins moved or are new
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
     note_nets $name
   }
 }

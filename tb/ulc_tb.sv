@@ -232,6 +232,7 @@ module ulc_tb;
   logic [7:0] drive_valid;
   logic [255:0] drive_data;
   logic [63:0] drive_tag;
+  logic [31:0] ru_noise;
 
   function automatic logic [31:0] data_re(input int lane);
     logic [63:0] op;
@@ -367,6 +368,7 @@ module ulc_tb;
 
   always @(posedge clk) begin
     if (cycle == 32'd0) begin
+      ru_noise = 32'h6c8e_9cf5 ^ (seed * 32'd1664525) | 32'd1;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_ptr[lane] = 19'(lane_mem[lane][18:0]);
         lane_state[lane] = L_FETCH;
@@ -391,10 +393,18 @@ module ulc_tb;
         if (!lane_valid[lane]) lane_step(lane);
       end
     end
+    // noise on ru_data and ru_tag while ru_valid is low
     for (int lane = 0; lane < LANES; lane++) begin
       drive_valid[lane] <= lane_valid[lane];
-      drive_data[32 * lane +: 32] <= lane_data[lane];
-      drive_tag[8 * lane +: 8] <= lane_tag[lane];
+      if (lane_valid[lane]) begin
+        drive_data[32 * lane +: 32] <= lane_data[lane];
+        drive_tag[8 * lane +: 8] <= lane_tag[lane];
+      end else begin
+        ru_noise = xorshift(ru_noise);
+        drive_data[32 * lane +: 32] <= ru_noise;
+        ru_noise = xorshift(ru_noise);
+        drive_tag[8 * lane +: 8] <= ru_noise[7:0];
+      end
     end
   end
 

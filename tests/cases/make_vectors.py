@@ -907,7 +907,7 @@ def dmrs():
     cfg = Config(keep=KEEP, cell_id=655, lte=False, n_prb=16, symbols_per_slot=14, slots_per_frame=20, iir_shift=3,
                  lane_enable=0xDB)
     run = Run("dmrs", cfg)
-    run.say("dmrs: additional DMRS at 11, two ports in one CDM group, CDM group 1")
+    run.say("dmrs: additional DMRS at 11, two ports in one CDM group, CDM group 1, then noise alone")
     run.bring_up(0xDB)
     run.new_segment()
     lanes = make_lanes(run, 0xDB)
@@ -921,6 +921,14 @@ def dmrs():
         pilot = x in (3, 12)
         layout.append([(0, 8, pilot, pilot, 1), (8, 8, pilot, False, 0)])
     run.slot(15, lanes, layout, dmrs_symbol=3, ahead=2, pilot_symbols=(12,))
+
+    # noise clipped at full scale takes the differences of despread pairs below -1024
+    noisy = make_lanes(run, 0xDB)
+    for lane in noisy:
+        if lane:
+            lane.channel = Channel(run.rng, noise=(300.0, 600.0))
+    layout = [[(0, 8, x == 2, x == 2, 0), (8, 8, x == 2, x == 2, 1)] for x in range(14)]
+    run.slot(16, noisy, layout, ahead=2)
     run.go()
     run.end_segment()
     check_counters(run, 0xDB, zero=0)

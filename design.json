@@ -75,7 +75,8 @@
       "+test=few_lanes",
       "+test=skew",
       "+test=dmrs",
-      "+test=late_lane"
+      "+test=late_lane",
+      "+test=lte_wide"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
+import ulc_model  # noqa: E402
 from ulc_model import (  # noqa: E402
     Config,
     Section,
@@ -525,6 +526,27 @@ def check_counters(run, lanes_mask, zero=None):
             run.read(LANE_STATUS + 4 * lane, min(run.dropped[lane], 0xFFFF) << 16, waits=True)
 
 
+def count_upper_clamps(action):
+    compress = ulc_model.compress_prb
+    count = 0
+
+    def counted(accs, emax):
+        nonlocal count
+        bits = 0
+        for acc_i, acc_q in accs:
+            bits |= (acc_i ^ (acc_i >> 25)) | (acc_q ^ (acc_q >> 25))
+        if emax - 15 + max(0, bits.bit_length() - 8) > 15:
+            count += 1
+        return compress(accs, emax)
+
+    ulc_model.compress_prb = counted
+    try:
+        action()
+    finally:
+        ulc_model.compress_prb = compress
+    return count
+
+
 def kept_set_changes(run):
     from ulc_model import select
     model = run.model
@@ -974,6 +996,42 @@ def late_lane():
     return run
 
 
+def lte_wide():
+    cfg = Config(keep=KEEP, cell_id=211, lte=True, n_prb=25, symbols_per_slot=7, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0x0F)
+    run = Run("lte_wide", cfg)
+    run.say("lte_wide: sections of 21 and 25 PRBs, shifts 13 to 15, RUs sending through the estimation")
+    run.bring_up(0x0F)
+    run.new_segment()
+
+    # data at exponent 15, so that the strongest PRBs reach the compressor's upper clamp
+    lanes = make_lanes(run, 0x0F, exp_base=15, exp_bits=0)
+    for lane, gap in zip(lanes[:4], (2, 3, 1, 2)):
+        lane.channel = Channel(run.rng, strength=(60.0, 150.0), noise=(0.3, 1.0))
+        lane.gap = gap
+
+    # N_ZC of 293 and 251 sets phase bits 6 to 8 of the reference. Shifts 13 to 15 lie above the 0 to 11
+    # of n_cs, and the lane must reduce them modulo 12.
+    layout = [[(0, 25, x == 3, False, 13 if x == 3 else 0)] for x in range(7)]
+    wide = [[(0, 21, True, False, 14), (21, 4, True, True, 15)] if x == 3 else [(0, 25, False, False, 0)]
+            for x in range(7)]
+
+    # no hold on the RUs, so staged writes meet the estimator's reads in the banks, and the gaps keep
+    # shifting the two against each other
+    def slots():
+        run.slot(4, lanes, layout, min_gap=run.period + 16)
+        run.slot(5, lanes, wide, min_gap=run.period + 16)
+
+    clamped = count_upper_clamps(slots)
+    assert clamped, "no PRB reaches the upper clamp"
+    run.notes.append(f"{clamped} PRBs at the compressor's upper clamp")
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
+    run.finish()
+    return run
+
+
 RUNS = {
     "workload": lambda: workload(int(sys.argv[2]) if len(sys.argv) > 2 else 273),
     "lte": lte,
@@ -985,6 +1043,7 @@ RUNS = {
     "skew": skew,
     "dmrs": dmrs,
     "late_lane": late_lane,
+    "lte_wide": lte_wide,
 }
 
 

@@ -41,7 +41,7 @@ estimates. Nothing is signed off.
 | lane cells (limit 1.5 x 44,000) | at most 66,000 | 21,556 after synthesis | lane whole sign-off |
 | top cells (limit 1.5 x 36,000) | at most 54,000 | 26,010 after synthesis | [keep_choice](runs/keep_choice.rst) |
 | coverage | 90% lines and branches | 98.2% and 97.0% (top) | `--only coverage` |
-| mutants | 85% and 70% | passed (top's draw) | CI |
+| mutants | 85% and 70% | passed (top's draw), 90% and 85% (lane's own draw) | CI, [mutants](runs/mutants.rst) |
 | lane power | | 79 mW on the workload, estimate | lane whole sign-off |
 
 The table of runs is [runs/runs.csv](runs/runs.csv).
@@ -49,7 +49,7 @@ The table of runs is [runs/runs.csv](runs/runs.csv).
 ## What is closed and what is open
 
 Closed: the specification and reference model, the RTL of every unit at full
-size with clock gates, the testbench (ten runs, every DU RE checked against
+size with clock gates, the testbench (eleven runs, every DU RE checked against
 the model, passing in Verilator, in the simulator and from random starts),
 the constraints of both levels in both modes, synthesis of both levels, both
 levels through placement with scan and within 50 ps of the period, both
@@ -58,8 +58,9 @@ placed lane, and the own checks for scan shift, X after reset, SLVT share and
 the outline.
 
 Open, each with its figure in [signoff/pending](signoff/pending): the lane's
-own mutant draw and its recorded figures (the second whole run, on the layout
-with the SRAM gaps and the new grid, had not finished at this commit); at the top, the lane abstract that obstructs
+recorded figures (the second whole run, on the layout with the SRAM gaps and
+the new grid, had not finished at this commit) and five survivors of its own
+mutant draw that no run reaches; at the top, the lane abstract that obstructs
 its own pins (the routed strip used a copy with the pins cut out, which the
 flow does not make yet), the lockup-latch paths, shift hold at `scan_out`,
 the crossings of the register copy that still need their entries, and LVS.

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $results/eco.odb
 read_corners
 set ::clock_tree_built 1
-read_sdc $sdc_file
 source $rc_script
 
 # fill
@@ -71,8 +70,12 @@ puts [exec $python - $kit_lyt $results/final.def $results/final.gds $design_top 
   [concat $cell_gds [list $lane_gds]] << $merge 2>@1]
 
 # extracted timing
+# The constraints follow the parasitics, as in sign-off, since the port budgets count from the
+# register nearest the mean arrival; the parasitics are read again for the ports' loads.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
+read_spef $results/final.spef
+read_sdc $sdc_file
 read_spef $results/final.spef
 report_design_area
 report_clock_skew

@@ -65,7 +65,7 @@ top_late = $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(LANE_VIEWS)/ulc_lane_slow.lib $(LANE_VIEWS)/ulc_lane_fast.lib
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_procs.tcl
 $(top_late): export TOP_RESULTS = $(TOP_BUILD)
 $(top_late): export LANE_VIEWS := $(LANE_VIEWS)
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: export ROUTE_THREADS = $(TOP_ROUTE_THREADS)

@@ -273,14 +273,17 @@ Scan
 ----
 
 Every flop of the top is replaced by its scan flop after the floorplan, as in
-the lane. The lanes are chained in the RTL from ``scan_in[k]`` through lanes 0
-to 7. After global placement each chain ``k`` is extended from lane 7's
-``scan_out[k]`` through every eighth flop of the top, ordered from east to
-west with the ``clk`` flops before the ``pclk`` flops, to ``scan_out[k]``. A
-lockup latch (``DLLx1_ASAP7_75t_R``) on the launching clock sits wherever a
-chain passes from one clock tree to another: between the lanes, after lane 7
-and between ``clk`` and ``pclk``, 72 in all. A chain never ends on the first
-stage of a synchronizer.
+the lane. The RTL chains the lanes from ``scan_in[k]`` through lanes 0 to 7,
+with a lockup latch (``scan_lockup``, the kit's ``DLLx1_ASAP7_75t_R``) between
+each lane and the next, 56 in all. After global placement each chain ``k`` is
+extended from lane 7's ``scan_out[k]`` through every eighth flop of the top,
+ordered from east to west with the ``clk`` flops before the ``pclk`` flops,
+to ``scan_out[k]``. Placement adds a lockup latch on the launching clock
+after lane 7, one between ``clk`` and ``pclk``, and one before ``scan_out``
+where a chain ends on a ``pclk`` flop, 24 in all. The last of these delays
+``scan_out`` by half a cycle, since the ``scan_out`` budgets count from
+``clk``, which arrives about 600 ps after ``pclk``. A chain never ends on the
+first stage of a synchronizer.
 
 Checks
 ------

@@ -292,60 +292,44 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
-These results come from ``make check-flat-timing-routed`` on the routed
-levels of another build. The top's database was written at 06:12 UTC on
-2026-12-25 and its SPEF at 06:15, the lane's netlist and SPEF at 05:50 and its
-views at 05:54 (file dates). That build was changing while the check was
-written, so the figures show that the check runs rather than judge the
-strip. Figures are in ps, lane figures from flat runs only.
+These results come from ``make check-flat-timing-routed`` on the strip of
+commit ``f14aa7b`` after its ECO, with the lane of the frozen RTL (run
+``ulc_route_frozen``). Figures are in ps, lane figures from flat runs only.
+``runs/signoff/flat_timing_routed.txt`` holds the whole summary with the
+worst paths and the inputs' dates.
 
-======  ======  =====  =========  ========  ========  =========  ========  ========  =======  =======
-mode    corner  lanes  setup WNS  setup     hold WNS  hold TNS   boundary  boundary  lane     lane
-                                  TNS                            setup     hold      setup    hold
-======  ======  =====  =========  ========  ========  =========  ========  ========  =======  =======
-func    slow    flat   -329.0     -5,122.3  33.7      0.0        -329.0    91.8      54.0     33.7
-func    slow    views  -330.2     -5,378.4  34.6      0.0        -330.2    91.8
-func    slow    diff   1.2        256.1     -0.9      0.0        1.2       0.0
-func    fast    flat   33.4       0.0       -7.5      -161.8     33.4      25.2      392.2    12.5
-func    fast    views  33.4       0.0       13.7      0.0        33.4      25.7
-func    fast    diff   0.0        0.0       -21.2     -161.8     0.0       -0.5
-shift   slow    flat   1,400.9    0.0       -315.9    -15,614.0  4,171.0   91.8      9,054.0  33.7
-shift   slow    views  1,407.1    0.0       -315.9    -15,614.0  4,169.8   91.8
-shift   slow    diff   -6.2       0.0       0.0       0.0        1.2       0.0
-shift   fast    flat   1,284.1    0.0       -223.2    -14,762.4  4,533.4   25.2      9,392.2  12.5
-shift   fast    views  1,281.9    0.0       -223.2    -14,600.6  4,533.4   25.7
-shift   fast    diff   2.2        0.0       0.0       -161.8     0.0       -0.5
-======  ======  =====  =========  ========  ========  =========  ========  ========  =======  =======
+======  ======  =====  =========  ========  ========  ========  ========  ========  =======  =======
+mode    corner  lanes  setup WNS  setup     hold WNS  hold TNS  boundary  boundary  lane     lane
+                                  TNS                           setup     hold      setup    hold
+======  ======  =====  =========  ========  ========  ========  ========  ========  =======  =======
+func    slow    flat   17.2       0.0       33.7      0.0       17.8      96.4      54.0     33.7
+func    slow    views  17.4       0.0       34.6      0.0       17.4      99.6
+func    slow    diff   -0.2       0.0       -0.9      0.0       0.4       -3.2
+func    fast    flat   202.0      0.0       12.5      0.0       230.3     29.2      392.2    12.5
+func    fast    views  205.8      0.0       13.7      0.0       230.3     25.7
+func    fast    diff   -3.8       0.0       -1.2      0.0       0.0       3.5
+shift   slow    flat   1,409.2    0.0       33.7      0.0       4,168.8   96.4      9,054.0  33.7
+shift   slow    views  1,412.4    0.0       34.6      0.0       4,167.6   99.6
+shift   slow    diff   -3.2       0.0       -0.9      0.0       1.2       -3.2
+shift   fast    flat   1,293.6    0.0       12.5      0.0       4,530.7   29.2      9,392.2  12.5
+shift   fast    views  1,290.1    0.0       13.7      0.0       4,530.7   25.7
+shift   fast    diff   3.5        0.0       -1.2      0.0       0.0       3.5
+======  ======  =====  =========  ========  ========  ========  ========  ========  =======  =======
 
-The worst setup path in func mode is the same in both runs, from the lockup
-latch ``g_lockup[6].g_chain[6].u_scan_lockup.u_latch`` into ``u_lane6``'s
-``squared_sum[1][4]`` at ``SI`` through ``scan_in[6]``. It is a half-cycle
-path with 859 ps of clock latency at the latch. The view, which stands for
-the lane's side of the path by a pin load and a setup arc, gives it 1.2 ps
-less slack than the flat run. The 256 ps of TNS between the runs come from
-the other paths into the lanes' ``scan_in`` pins, each a little less negative
-flat, and from the ``alloc_data`` port paths (15 failing flat, 19 against the
-views), which move with the reference register described below. Cut with
-``-through [get_pins u_lane*/scan_in*]``, which the committed SDC does not
-do, func setup at the slow corner is -28.4 ps flat and -33.8 ps against the
-views, at the ``alloc_data[36]`` port.
+The flat run and the run against the views differ by at most 3.8 ps. The
+worst setup path in functional mode is the flight from lane 6 into the spine
+(``buf_landed_key`` to ``u_spine.hub_buf_landed_key[30]``) against the views
+and ``du_ready`` into the egress flat, both about 17 ps. The flat hold WNS
+lies inside the lanes (``u_lane0`` at SS, ``u_lane2`` at FF, 12.5 ps), on
+paths that the views do not hold, and is 1.2 ps below the views' figure at
+FF. That is the margin the closing notes ask a block to leave. The paths into
+the lanes' ``scan_in`` pins are cut by ``-through`` in functional mode and
+appear only in shift mode, where they meet by over 4 ns.
 
-The flat hold WNS at the slow corner (33.7 ps) lies inside ``u_lane0``, from
-``cfg_cell_id_q[8]`` to ``seed_product[5]`` at ``SI``. That path is not in a
-view, whose worst hold is 34.6 ps at the top. At the fast corner the worst
-hold inside a lane is 12.5 ps, below the 13.7 ps of the top's own paths
-against the views.
-
-The other differences are port paths, moved by the reference register of the
-port budgets. At the fast corner the flat run refers ``du_tag[3]`` to
-``u_lane2/u_buffer.held_word[47]``, whose clock path shares little with the
-egress registers, and the path keeps 9.97 ps of clock reconvergence credit.
-Against the views the reference is ``u_egress.g_entry[7].word[29]`` with
-44.71 ps of credit, so the port meets hold by 28.5 ps there and misses by
-7.5 ps flat. The 31 DU outputs (``du_data``, ``du_tag``) make the 161.8 ps
-of flat hold TNS in both modes, and ``scan_out[0]`` the shift setup
-differences. The shift hold misses (``u_apb.held[39]`` to ``u_apb.copy[39]``,
--315.9 ps) are equal in both runs.
+An earlier run of the check, on the strip before the ECO and before the cut,
+missed functional setup by 329 ps on those paths and shift hold by 316 ps on
+the register copy, which the shift constraints now leave without a hold
+relation.
 
 Latency bounds
 --------------
@@ -397,8 +381,9 @@ What is left out
 * The lane figures count paths from a lane's registers to its own, including
   any that leave the lane and come back.
 * A flat session reads Liberty without LEF, which only the router allows.
-* The outline and the share were judged on the databases of one day, and
-  the routed flat run on layouts of another build that were still changing.
+* The outline, the share, the routed scan flush and the routed flat run were
+  judged on the layouts of the working build of commit ``f14aa7b``, whose
+  layout stages a clean rebuild repeats.
 
 Measured by sign-off
 --------------------

@@ -21,3 +21,10 @@ ulc_route,cbe795b-dirty,ulc,cts,-0.061,-0.153,0.015,,,5836,37838
 ulc_route,cbe795b-dirty,ulc,global_route,-0.064,-0.371,0.015,0,,,
 ulc_route,cbe795b-dirty,ulc,route,-0.064,-0.371,0.015,0,0,6052,41043
 ulc_route,cbe795b-dirty,ulc,final,-0.026,-0.040,0.011,,0,6052,41043
+ulc_route_frozen,f14aa7b,ulc,place,-0.058,-0.260,0.040,,,5399,33825
+ulc_route_frozen,f14aa7b,ulc,cts,-0.064,-2.287,0.015,,,,
+ulc_route_frozen,f14aa7b,ulc,global_route,-0.048,-1.034,0.015,0,,,
+ulc_route_frozen,f14aa7b,ulc,route,-0.048,-1.034,0.015,,0,,
+ulc_route_frozen,f14aa7b,ulc,route_extracted,-0.033,-0.290,0.006,,,,
+ulc_route_frozen,f14aa7b,ulc,eco,0.017,0.000,0.014,,0,,
+ulc_route_frozen,f14aa7b,ulc,final,0.017,0.000,0.014,,0,,

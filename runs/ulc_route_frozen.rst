@@ -90,8 +90,10 @@ on this commit, and ``runs/signoff`` for their verdict lines.
 Not checked
 -----------
 
-The port registers stay 18 to 43 ps before the mean arrival at SS, which is
-within sign-off's bound for ASAP7 but costs the ports setup. Sign-off
-extracts afresh, so its slack may differ from the flow's by a few ps. The hold
+The port registers stay 18 to 43 ps before the mean arrival at SS, which
+costs the ports setup; sign-off's clock check of the strip was not reached
+in the whole run. Sign-off extracts afresh, and on the spine flight from
+lane 6 it read 26 ps less slack than the flow (-8.6 against +17.4 ps), so
+the ECO's margin of 25 ps was too small there. The hold
 buffers of the clock-tree stage were not reduced as a whole, only on the input
 ports' paths and on failing paths.

@@ -59,10 +59,10 @@ reason = "the status snapshot is held in clk until the acknowledge, and apb_prda
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.*"]
+from = ["scan_lockup_*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "pclk flops end some scan chains; scan_out carries data only in shift mode, where both clocks run from the tester at the same 10 ns and the chain end is timed"
+reason = "chains that end on pclk flops pass a lockup latch on pclk into scan_out, which carries data only in shift mode, where both clocks run from the tester at the same 10 ns and the chain end is timed"
 
 # scan ports carry no functional data, but their paths are still timed in the functional mode
 [[timing.port]]

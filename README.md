@@ -76,8 +76,10 @@ coverage in CI; the measured outline and its die-area goal.
 The strip's whole run of `make signoff` on commit `f14aa7b` had not ended
 when this commit was made; its finished checks are in
 [runs/signoff/ulc_whole_partial.txt](runs/signoff/ulc_whole_partial.txt).
-Lock, size, structure, design, bench (eleven runs), equiv, coverage, rtl,
-gatesim, placement, mutants, grid and macros passed. Three checks failed,
+Size, structure, design, bench (eleven runs), equiv, coverage, rtl, gatesim,
+placement, mutants, grid and macros passed (lock has no locked copy to
+compare in a clean checkout outside the workplace, and passes in the working
+tree). Three checks failed,
 each now a row of `signoff/pending`:
 
 * setup at SS misses by 8.6 ps on one endpoint, the spine flight from lane 6

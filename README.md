@@ -77,7 +77,7 @@ The strip's whole run of `make signoff` on commit `f14aa7b` had not ended
 when this commit was made; its finished checks are in
 [runs/signoff/ulc_whole_partial.txt](runs/signoff/ulc_whole_partial.txt).
 Size, structure, design, bench (eleven runs), equiv, coverage, rtl, gatesim,
-placement, mutants, grid and macros passed (lock has no locked copy to
+placement, mutants, grid, macros and power passed (lock has no locked copy to
 compare in a clean checkout outside the workplace, and passes in the working
 tree). Three checks failed,
 each now a row of `signoff/pending`:
@@ -93,8 +93,8 @@ each now a row of `signoff/pending`:
 * LVS: 8,776 n-wells reach no tap in the strip's GDS, in the samples all in
   the mirrored lanes, while the lane's own run passes its wells
 
-Slack of the other sessions, routing, power, IR drop and DRC of the strip
-were not reached. The strip is therefore not signed off.
+Slack of the other sessions, routing, IR drop and DRC of the strip were not
+reached. The strip is therefore not signed off.
 
 Open, each in [signoff/pending](signoff/pending): the strip's recorded
 figures (`ulc:record:run`, since CI cannot record and the whole run of

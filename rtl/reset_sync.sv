@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // scan drives the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : settled;
+  // Scan drives the reset straight from the pin. The two terms are named
+  // wires, which synthesis keeps apart (the synthesis script holds both
+  // instances), so that with test_mode at 0 no path leads from the pin past
+  // the synchroniser into the logic that reads the reset.
+  logic from_pin;
+  logic from_sync;
+  assign from_pin  = test_mode & rst_in_n;
+  assign from_sync = !test_mode & settled;
+  assign rst_out_n = from_pin | from_sync;
 
 endmodule

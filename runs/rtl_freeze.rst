@@ -30,3 +30,22 @@ the expected count changed to 13 in ``ulc_select`` and to 10 in
 ``weights of item 0 missed S+12``, and at the first RE with ``RE reached the
 compressor input 11 cycles after its request``, each on a scratch copy of
 the RTL.
+
+Changes after the freeze
+------------------------
+
+=============================  ==========================================  ===========================================
+change                         report                                      result
+=============================  ==========================================  ===========================================
+``reset_sync``: the test mux   ``crossings`` of the strip's whole run of   the mux is two named terms and an OR, and
+written as two named terms     ``make signoff`` on ``f14aa7b``, item       synthesis holds both synchronisers' cells
+                               ``reset/rst_n``: ``presetn`` reaches        as written, so that with ``test_mode`` at 0
+                               ``u_apb.active``, ``u_apb.apb_prdata[*]``   no gate joins ``presetn`` to the logic
+                               and 137 registers in all, through an        behind the synchroniser; the netlist has
+                               ``OA222`` into which synthesis had merged   ``AND2``, ``NOR2`` and ``OR2`` for each
+                               the mux with a consensus term               synchroniser
+=============================  ==========================================  ===========================================
+
+After the change the bench's ten runs passed at the top
+(``signoff run signoff/ulc.toml --only design,bench``). The lane's RTL does
+not use ``reset_sync``, so its layout stands.

@@ -69,6 +69,10 @@ foreach dir $includes {
   read_rtl -include $dir
 }
 read_rtl -top $level {*}$files
+# the reset synchronisers' test mux stays apart from the logic that reads the reset
+if {$level eq "ulc"} {
+  set_dont_touch {u_rst_sync u_prst_sync}
+}
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
 synthesize -stages $out/stages

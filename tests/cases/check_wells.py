@@ -1,0 +1,65 @@
+"""Every n-well of a GDS reaches a tap cell.
+
+Stands in for the sign-off command's well check at the strip, which counts
+the wells of the mirrored lanes as untapped (Own checks, Wells). The wells
+are the merged shapes of the n-well layer over the whole flattened layout; a
+well reaches a tap when the outline of a tap cell instance touches it.
+"""
+import os
+import sys
+
+import klayout.db as db
+
+NWELL = (1, 0)
+TAP_PATTERN = os.environ.get("TAP_PATTERN", "TAPCELL_ASAP7_75t_*")
+
+
+def untapped_wells(layout, top):
+    """The merged n-wells of top, the tap outlines, and the wells that no tap touches."""
+    layer = layout.find_layer(*NWELL)
+    if layer is None:
+        raise ValueError("the layout has no n-well layer %d/%d" % NWELL)
+    wells = db.Region(top.begin_shapes_rec(layer))
+    wells.merge()
+    taps = db.Region()
+    found = top.begin_instances_rec()
+    found.targets = TAP_PATTERN
+    while not found.at_end():
+        cell = layout.cell(found.inst_cell().cell_index())
+        taps.insert(cell.bbox().transformed(found.trans() * found.inst_trans()))
+        found.next()
+    return wells, taps, wells.not_interacting(taps)
+
+
+def main(argv):
+    if len(argv) != 2:
+        print("usage: check_wells.py LAYOUT.gds")
+        return 1
+    path = argv[1]
+    if not os.path.isfile(path):
+        print(f"{path} is missing")
+        return 1
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        print(f"FAIL: {len(tops)} top cells ({', '.join(cell.name for cell in tops[:5])}), so the layout is unclear")
+        return 1
+    top = tops[0]
+    wells, taps, bare = untapped_wells(layout, top)
+    print(f"{path}: cell {top.name}, {wells.count()} n-wells, {taps.count()} taps")
+    if wells.is_empty() or taps.is_empty():
+        print("FAIL: no n-wells or no taps were found, so nothing was checked")
+        return 1
+    if bare.count():
+        dbu = layout.dbu
+        places = ", ".join(f"{box.left * dbu:.3f},{box.bottom * dbu:.3f} um"
+                           for box in (poly.bbox() for poly in list(bare.each())[:5]))
+        print(f"FAIL: {bare.count()} n-wells reach no tap, at {places}")
+        return 1
+    print(f"PASS: every one of {wells.count()} n-wells reaches a tap")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,93 @@
+"""check_wells.py against its bad inputs, made from the routed lane's GDS."""
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+LANE_GDS = Path(os.environ.get("LANE_GDS", "build/ulc_lane/final.gds"))
+SCRATCH = Path(os.environ.get("SCRATCH", "build/checks/wells_cases"))
+TAP_PREFIX = "TAPCELL_"
+
+
+def run_check(path):
+    result = subprocess.run([sys.executable, "tests/cases/check_wells.py", str(path)],
+                            capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout + result.stderr
+
+
+def without_taps(layout, window):
+    """Deletes the lane's tap instances that touch a window given in um; returns how many."""
+    top = layout.top_cell()
+    box = db.DBox(*window).to_itype(layout.dbu)
+    doomed = [inst for inst in top.each_inst()
+              if inst.cell.name.startswith(TAP_PREFIX) and inst.bbox().touches(box)]
+    masters = {inst.cell_index for inst in doomed}
+    for inst in doomed:
+        inst.delete()
+    for index in masters:
+        if layout.cell(index).parent_cells() == 0:
+            layout.delete_cell(index)
+    return len(doomed)
+
+
+def main():
+    if not LANE_GDS.is_file():
+        print(f"{LANE_GDS} is missing")
+        print("0 passed, 1 failed")
+        return 1
+    SCRATCH.mkdir(parents=True, exist_ok=True)
+
+    # the taps at both ends of one short row pair between two SRAM columns
+    layout = db.Layout()
+    layout.read(str(LANE_GDS))
+    removed = without_taps(layout, (117.0, 133.40, 137.2, 133.90))
+    bare = SCRATCH / "lane_taps_removed.gds"
+    layout.write(str(bare))
+
+    # the lane mirrored in a top of its own, as lanes 4 to 7 stand in the strip
+    mirrored = SCRATCH / "lane_mirrored.gds"
+    strip = db.Layout()
+    strip.read(str(LANE_GDS))
+    lane = strip.top_cell()
+    top = strip.create_cell("mirrored_top")
+    top.insert(db.CellInstArray(lane.cell_index(), db.Trans(db.Trans.M90, lane.bbox().width(), 0)))
+    strip.write(str(mirrored))
+
+    # no taps at all
+    tapless = SCRATCH / "lane_no_taps.gds"
+    layout = db.Layout()
+    layout.read(str(LANE_GDS))
+    without_taps(layout, (-1.0, -1.0, 1.0e4, 1.0e4))
+    layout.write(str(tapless))
+
+    # a stray cell beside the top
+    stray = SCRATCH / "lane_stray_top.gds"
+    layout = db.Layout()
+    layout.read(str(LANE_GDS))
+    layout.create_cell("stray")
+    layout.write(str(stray))
+
+    cases = [("clean", LANE_GDS, 0, "PASS: every one of"),
+             ("mirrored", mirrored, 0, "PASS: every one of"),
+             (f"taps_removed ({removed} taps)", bare, 1, "n-wells reach no tap"),
+             ("no_taps", tapless, 1, "no n-wells or no taps"),
+             ("stray_top", stray, 1, "2 top cells"),
+             ("missing", SCRATCH / "none.gds", 1, "is missing")]
+    passed = failed = 0
+    for name, path, code_expected, message in cases:
+        code, output = run_check(path)
+        if code == code_expected and message in output:
+            passed += 1
+            print(f"ok {name}: exit {code}: {output.strip().splitlines()[-1]}")
+        else:
+            failed += 1
+            print(f"not ok {name}: exit {code}, expected {code_expected} and '{message}'")
+            print(output[-2000:])
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -78,13 +78,15 @@ test-checks: check-placed-inputs
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) tests/cases/test_vt_share.py
 	LANE_LEF=$(TOP_LANE_LEF) $(PYTHON) tests/cases/test_check_outline.py
 	ROUTER="$(check_router)" TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) tests/cases/test_flat_timing.py
+	$(MAKE) test-wells
 
 # the own checks on the routed levels, for the whole sign-off run
 ROUTED_LANE_SCAN_NETLIST ?= $(BUILD)/ulc_lane/ulc_lane.v
 
-.PHONY: own-checks check-scan-flush-routed check-vt-share-routed check-outline-routed
+.PHONY: own-checks check-scan-flush-routed check-vt-share-routed check-outline-routed check-wells-routed test-wells
 
-own-checks: check-scan-flush-routed check-vt-share-routed check-xcheck check-outline-routed check-flat-timing-routed
+own-checks: check-scan-flush-routed check-vt-share-routed check-xcheck check-outline-routed check-flat-timing-routed \
+  check-wells-routed
 
 check-scan-flush-routed: check-routed-inputs
 	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) $(PYTHON) tests/cases/scan_flush.py lane
@@ -97,3 +99,13 @@ check-vt-share-routed: check-routed-inputs
 check-outline-routed:
 	CHECK_LEVEL=lane LANE_DEF=$(BUILD)/ulc_lane/final.def openroad -no_splash -exit tests/cases/check_outline.tcl
 	CHECK_LEVEL=top TOP_DEF=$(TOP_BUILD)/final.def LANE_LEF=$(TOP_LANE_LEF) openroad -no_splash -exit tests/cases/check_outline.tcl
+
+# every n-well of the routed lane and strip reaches a tap (Own checks, Wells)
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-wells-routed:
+	$(LAYOUT_PYTHON) tests/cases/check_wells.py $(BUILD)/ulc_lane/final.gds
+	$(LAYOUT_PYTHON) tests/cases/check_wells.py $(TOP_BUILD)/final.gds
+
+test-wells:
+	LANE_GDS=$(BUILD)/ulc_lane/final.gds SCRATCH=$(CHECKS)/wells_cases $(LAYOUT_PYTHON) tests/cases/test_check_wells.py

@@ -4,6 +4,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from tally import Tally, missing
+
 DEF = Path(os.environ.get("LANE_DEF", "build/ulc_lane/place.def"))
 SCRATCH = Path("build/ulc_lane/check_cases")
 
@@ -40,32 +42,23 @@ def run_check(path):
 
 def main():
     if not DEF.is_file():
-        print(f"{DEF} is missing: run the lane through placement first")
-        print("0 passed, 1 failed")
-        return 1
+        return missing(DEF)
     SCRATCH.mkdir(parents=True, exist_ok=True)
     original = DEF.read_text()
     cases = [("clean", None, []),
              ("pin_moved", move_pin_south, ["pin_sides"]),
              ("macro_flipped", flip_macro, ["macro_orientation"]),
              ("chain_cut", cut_chain, ["scan_chains"])]
-    passed = failed = 0
+    tally = Tally()
     for name, mutate, expected in cases:
         path = DEF
         if mutate:
             path = SCRATCH / f"{name}.def"
             path.write_text(mutate(original))
         code, failures, output = run_check(path)
-        good = failures == expected and (code != 0) == bool(expected)
-        if good:
-            passed += 1
-            print(f"ok {name}: {', '.join(failures) or 'all checks pass'}")
-        else:
-            failed += 1
-            print(f"not ok {name}: exit {code}, failed {failures}, expected {expected}")
-            print(output[-2000:])
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        tally.case(name, failures == expected and (code != 0) == bool(expected),
+                   f"exit {code}, {', '.join(failures) or 'all checks pass'}", expected, output)
+    return tally.result()
 
 
 if __name__ == "__main__":

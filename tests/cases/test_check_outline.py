@@ -4,6 +4,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from tally import Tally, missing
+
 LANE_DEF = Path(os.environ.get("LANE_DEF", "build/ulc_lane/place.def"))
 TOP_DEF = Path(os.environ.get("TOP_DEF", "build/ulc/place.def"))
 SCRATCH = Path("build/checks/outline_cases")
@@ -50,9 +52,7 @@ def run_check(level, def_file):
 def main():
     for path in (LANE_DEF, TOP_DEF):
         if not path.is_file():
-            print(f"{path} is missing")
-            print("0 passed, 1 failed")
-            return 1
+            return missing(path)
     SCRATCH.mkdir(parents=True, exist_ok=True)
     lane_text = LANE_DEF.read_text()
     top_text = TOP_DEF.read_text()
@@ -72,22 +72,16 @@ def main():
              ("top clean", "top", TOP_DEF, []),
              ("top channel_wide", "top", mutated["channel_wide"], ["channels"]),
              ("top ru_pins_swapped", "top", mutated["ru_pins_swapped"], ["ru_order"])]
-    passed = failed_cases = 0
+    tally = Tally()
     for name, level, def_file, expected in cases:
         code, failed, figure, output = run_check(level, def_file)
         good = code != 0 and "is missing" in output if expected is None else (
             failed == expected and (code != 0) == bool(expected))
         if name == "lane macros_grown":
             good = good and figure is not None and utilization is not None and figure > utilization
-        if good:
-            passed += 1
-            print(f"ok {name}: exit {code}, failed {failed}" + (f", utilization {figure:.2f}%" if figure else ""))
-        else:
-            failed_cases += 1
-            print(f"not ok {name}: exit {code}, failed {failed}, expected {expected}")
-            print(output[-2000:])
-    print(f"{passed} passed, {failed_cases} failed")
-    return 1 if failed_cases else 0
+        tally.case(name, good, f"exit {code}, failed {failed}" + (f", utilization {figure:.2f}%" if figure else ""),
+                   expected, output)
+    return tally.result()
 
 
 if __name__ == "__main__":

@@ -6,6 +6,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+from tally import Tally, missing
+
 LANE_GDS = Path(os.environ.get("LANE_GDS", "build/ulc_lane/final.gds"))
 SCRATCH = Path(os.environ.get("SCRATCH", "build/checks/wells_cases"))
 TAP_PREFIX = "TAPCELL_"
@@ -34,9 +36,7 @@ def without_taps(layout, window):
 
 def main():
     if not LANE_GDS.is_file():
-        print(f"{LANE_GDS} is missing")
-        print("0 passed, 1 failed")
-        return 1
+        return missing(LANE_GDS)
     SCRATCH.mkdir(parents=True, exist_ok=True)
 
     # the taps at both ends of one short row pair between two SRAM columns
@@ -75,18 +75,13 @@ def main():
              ("no_taps", tapless, 1, "no n-wells or no taps"),
              ("stray_top", stray, 1, "2 top cells"),
              ("missing", SCRATCH / "none.gds", 1, "is missing")]
-    passed = failed = 0
+    tally = Tally()
     for name, path, code_expected, message in cases:
         code, output = run_check(path)
-        if code == code_expected and message in output:
-            passed += 1
-            print(f"ok {name}: exit {code}: {output.strip().splitlines()[-1]}")
-        else:
-            failed += 1
-            print(f"not ok {name}: exit {code}, expected {code_expected} and '{message}'")
-            print(output[-2000:])
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        last = output.strip().splitlines()[-1] if output.strip() else "no output"
+        tally.case(name, code == code_expected and message in output, f"exit {code}: {last}",
+                   f"exit {code_expected} and '{message}'", output)
+    return tally.result()
 
 
 if __name__ == "__main__":

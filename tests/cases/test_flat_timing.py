@@ -6,6 +6,8 @@ from pathlib import Path
 
 from flat_timing import CHECKS, FIGURES, LANE_CHECKS
 
+from tally import Tally, missing
+
 SCRATCH = Path(os.environ.get("SCRATCH", "build/checks/flat_cases"))
 INPUTS = {
     "CLOCKS": os.environ.get("CLOCKS", "ideal"),
@@ -29,9 +31,7 @@ def run_check(name, **changes):
 def main():
     for name in ("TOP_NETLIST", "TOP_SPEF", "LANE_NETLIST", "LANE_SPEF"):
         if not Path(INPUTS[name]).is_file():
-            print(f"{INPUTS[name]} is missing")
-            print("0 passed, 1 failed")
-            return 1
+            return missing(INPUTS[name])
     SCRATCH.mkdir(parents=True, exist_ok=True)
 
     # one copy's parasitics cut short after 100 nets, which the timer reads without a word
@@ -78,18 +78,13 @@ def main():
              ("garbled_result", {"ROUTER": "printf 'result lanes=flat mode=func corner=slow setup_wns=%s\\n'"},
               "unparsed result"),
              ("input_rewritten", {"ROUTER": f"sh {rewriting}", "TOP_NETLIST": str(netlist)}, "changed during the run")]
-    passed = failed = 0
+    tally = Tally()
     for name, changes, message in cases:
         code, output = run_check(name, **changes)
-        if code == 1 and message in output and "FAIL" in output:
-            passed += 1
-            print(f"ok {name}: {output.splitlines()[0]}")
-        else:
-            failed += 1
-            print(f"not ok {name}: exit {code}, expected a failure that names {message}")
-            print(output[-2000:])
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        first = output.splitlines()[0] if output else "no output"
+        tally.case(name, code == 1 and message in output and "FAIL" in output, f"exit {code}: {first}",
+                   f"a failure that names {message}", output)
+    return tally.result()
 
 
 if __name__ == "__main__":

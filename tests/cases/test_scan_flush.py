@@ -4,6 +4,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from tally import Tally, missing
+
 LANE_NETLIST = Path(os.environ.get("LANE_NETLIST", "build/ulc_lane/place.v"))
 LANE_CHAINS = Path(os.environ.get("LANE_CHAINS", "build/ulc_lane/scan_chains.txt"))
 TOP_NETLIST = Path(os.environ.get("TOP_NETLIST", "build/checks/ulc_place.v"))
@@ -57,9 +59,7 @@ def run_check(level, **paths):
 def main():
     for path in (LANE_NETLIST, LANE_CHAINS, TOP_NETLIST):
         if not path.is_file():
-            print(f"{path} is missing")
-            print("0 passed, 1 failed")
-            return 1
+            return missing(path)
     SCRATCH.mkdir(parents=True, exist_ok=True)
     skipped = SCRATCH / "lane_skip_flop.v"
     skipped.write_text(skip_flop(LANE_NETLIST.read_text()))
@@ -73,18 +73,12 @@ def main():
         ("strip clean", "strip", {}, 0, []),
         ("strip crossed", "strip", {"TOP_NETLIST": crossed}, 1, [5, 6]),
     ]
-    passed = failed = 0
+    tally = Tally()
     for name, level, paths, code_expected, chains_expected in cases:
         code, chains, output = run_check(level, name=name.split()[1], **paths)
-        if code == code_expected and chains == chains_expected and (code or "8 passed" in output):
-            passed += 1
-            print(f"ok {name}: exit {code}, failed chains {chains}")
-        else:
-            failed += 1
-            print(f"not ok {name}: exit {code}, failed chains {chains}, expected exit {code_expected} and {chains_expected}")
-            print(output[-2000:])
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        tally.case(name, code == code_expected and chains == chains_expected and (code or "8 passed" in output),
+                   f"exit {code}, failed chains {chains}", f"exit {code_expected} and {chains_expected}", output)
+    return tally.result()
 
 
 if __name__ == "__main__":

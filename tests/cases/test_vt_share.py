@@ -4,6 +4,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from tally import Tally, missing
+
 LANE_NETLIST = Path(os.environ.get("LANE_NETLIST", "build/ulc_lane/ulc_lane.v"))
 TOP_NETLIST = Path(os.environ.get("TOP_NETLIST", "build/checks/ulc_place.v"))
 SCRATCH = Path("build/checks/vt_cases")
@@ -20,9 +22,7 @@ def run_check(lane, top):
 def main():
     for path in (LANE_NETLIST, TOP_NETLIST):
         if not path.is_file():
-            print(f"{path} is missing")
-            print("0 passed, 1 failed")
-            return 1
+            return missing(path)
     SCRATCH.mkdir(parents=True, exist_ok=True)
     text = LANE_NETLIST.read_text()
     faster = SCRATCH / "lane_lvt_to_slvt.v"
@@ -34,18 +34,12 @@ def main():
              ("lvt_to_slvt", faster, 1, ["lane", "strip"], "over"),
              ("unknown_cell", stranger, 1, [], "unknown cell DFFX9_OTHER_KIT"),
              ("no_netlist", SCRATCH / "none.v", 1, [], "is missing")]
-    passed = failed = 0
+    tally = Tally()
     for name, lane, code_expected, over_expected, message in cases:
         code, over, output = run_check(lane, TOP_NETLIST)
-        if code == code_expected and over == over_expected and message in output:
-            passed += 1
-            print(f"ok {name}: exit {code}, over the limit: {over or 'none'}")
-        else:
-            failed += 1
-            print(f"not ok {name}: exit {code}, over {over}, expected exit {code_expected} and {over_expected}")
-            print(output[-2000:])
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        tally.case(name, code == code_expected and over == over_expected and message in output,
+                   f"exit {code}, over the limit: {over or 'none'}", f"exit {code_expected} and {over_expected}", output)
+    return tally.result()
 
 
 if __name__ == "__main__":

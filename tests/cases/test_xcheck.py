@@ -3,6 +3,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from tally import Tally
+
 SCRATCH = Path("build/checks/xcheck_cases")
 
 
@@ -29,18 +31,12 @@ def main():
 
     cases = [("clean", [], 0, []),
              ("du_word_unreset", [("rtl/ulc_egress.sv", egress)], 1, ["du_data", "du_tag"])]
-    passed = failed = 0
+    tally = Tally()
     for name, replacements, code_expected, outputs_expected in cases:
         code, outputs, text = run_check(name, *replacements)
-        if code == code_expected and outputs == outputs_expected:
-            passed += 1
-            print(f"ok {name}: exit {code}, X on {outputs or 'no output'}")
-        else:
-            failed += 1
-            print(f"not ok {name}: exit {code}, X on {outputs}, expected exit {code_expected} and {outputs_expected}")
-            print(text[-2000:])
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        tally.case(name, code == code_expected and outputs == outputs_expected,
+                   f"exit {code}, X on {outputs or 'no output'}", f"exit {code_expected} and {outputs_expected}", text)
+    return tally.result()
 
 
 if __name__ == "__main__":

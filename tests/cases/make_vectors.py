@@ -921,6 +921,25 @@ def skew():
     run.slot(9, beyond, min_gap=period + 16)
     run.go()
     run.end_segment()
+
+    # Each lane's free check is its own comparator: in each segment below one lane alone can run low
+    # while lane 5 lags beyond the window, so that its comparator alone drops lane 5.
+    for count, alone in enumerate((0, 1, 2, 3, 4, 6, 7)):
+        mask = (1 << alone) | (1 << 5)
+        run.say(f"skew: lane {alone} alone ahead of lane 5 beyond the window, dropped at lane {alone}'s threshold")
+        run.reset(rst=True, preset=False, rst_cycles=20)
+        run.program(mask, run=False)
+        run.come_up(mask)
+        run.new_segment()
+        pair = make_lanes(run, mask)
+        if alone < 5:
+            pair[alone].channel = lanes[alone].channel
+        pair[5].channel = beyond[5].channel
+        pair[5].delay = delay + 3 * period
+        pair[5].missed = set(range(14))
+        run.slot(10 + count, pair, min_gap=period + 16)
+        run.go()
+        run.end_segment()
     run.finish()
     return run
 

@@ -28,3 +28,11 @@ ulc_route_frozen,f14aa7b,ulc,route,-0.048,-1.034,0.015,,0,,
 ulc_route_frozen,f14aa7b,ulc,route_extracted,-0.033,-0.290,0.006,,,,
 ulc_route_frozen,f14aa7b,ulc,eco,0.017,0.000,0.014,,0,,
 ulc_route_frozen,f14aa7b,ulc,final,0.017,0.000,0.014,,0,,
+ulc_route_reset,3369455,ulc,synth,,,,,,,25341
+ulc_route_reset,3369455,ulc,place,0.022,0.000,0.040,,,5361.2,33503
+ulc_route_reset,3369455,ulc,cts,-0.052,-0.057,0.015,,,,
+ulc_route_reset,3369455,ulc,global_route,-0.044,-0.487,0.015,7,,,
+ulc_route_reset,3369455,ulc,route,-0.044,-0.487,0.015,,0,,
+ulc_route_reset,3369455,ulc,route_extracted,0.019,0.000,0.007,,,,
+ulc_route_reset,3369455,ulc,eco,0.027,0.000,0.013,,0,,
+ulc_route_reset,3369455,ulc,final,0.027,0.000,0.013,,0,,

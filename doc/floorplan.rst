@@ -278,12 +278,14 @@ with a lockup latch (``scan_lockup``, the kit's ``DLLx1_ASAP7_75t_R``) between
 each lane and the next, 56 in all. After global placement each chain ``k`` is
 extended from lane 7's ``scan_out[k]`` through every eighth flop of the top,
 ordered from east to west with the ``clk`` flops before the ``pclk`` flops,
-to ``scan_out[k]``. Placement adds a lockup latch on the launching clock
-after lane 7, one between ``clk`` and ``pclk``, and one before ``scan_out``
-where a chain ends on a ``pclk`` flop, 24 in all. The last of these delays
-``scan_out`` by half a cycle, since the ``scan_out`` budgets count from
-``clk``, which arrives about 600 ps after ``pclk``. A chain never ends on the
-first stage of a synchronizer.
+and then through the chain's westmost ``clk`` flop to ``scan_out[k]``.
+Placement adds a lockup latch on the launching clock after lane 7, one from
+``clk`` to ``pclk`` and one from ``pclk`` back to ``clk``, 24 in all. Every
+chain thus ends on a ``clk`` flop, since the ``scan_out`` budgets count from
+``clk``'s arrival: a chain that ended on a ``pclk`` flop was timed against
+``clk`` for setup only, with hold cut between the clocks, which the sign-off
+command's ``constrained`` check fails (``port_hold``). A chain never ends on
+the first stage of a synchronizer.
 
 Checks
 ------

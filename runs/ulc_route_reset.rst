@@ -93,9 +93,3 @@ four-state run, SLVT share, utilization, channels and RU pin order, flat
 timing, and the well check (1,830 wells in the lane, 19,223 in the strip).
 ``make test-checks`` passed every check's bad inputs.
 
-Picture
--------
-
-``runs/ulc_route.png`` (and ``ulc_route_small.png``, ``ulc_route_hub.png``,
-``ulc_route_west.png``) show this routed strip before its ECO, written by
-``make top-routed-picture``.

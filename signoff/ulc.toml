@@ -57,13 +57,6 @@ from = ["u_apb.snap_dropped", "u_apb.snap_overwrite", "u_apb.snap_zero_symbols",
 to = ["u_apb.apb_prdata"]
 reason = "the status snapshot is held in clk until the acknowledge, and apb_prdata takes it only once the acknowledge has passed u_apb.u_ack_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "chains that end on pclk flops pass a lockup latch on pclk into scan_out, which carries data only in shift mode, where both clocks run from the tester at the same 10 ns and the chain end is timed"
-
 # scan ports carry no functional data, but their paths are still timed in the functional mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]

@@ -140,12 +140,14 @@ write_db $results/global.odb
 
 # scan chains
 # The chains run scan_in, lanes 0 to 7, then the top's own flops from east to
-# west, clk before pclk, to scan_out. The RTL chains the lanes through lockup
-# latches; here a latch on the launching clock goes wherever a chain passes
-# from one clock tree to another, which means after lane 7 and between the
-# top's two clocks. A chain that ends on a pclk flop gets one more latch before
-# scan_out, since the scan_out budgets count from clk's arrival, which is some
-# 600 ps later than pclk's, and hold would fail there.
+# west, clk before pclk, and end on the chain's westmost clk flop, next to the
+# pclk flops and the scan ports on the west edge. The scan_out budgets count
+# from clk's arrival, so a chain that ended on a pclk flop would be timed
+# against clk for setup only, with hold cut between the clocks. The RTL chains
+# the lanes through lockup latches; here a latch on the launching clock goes
+# wherever a chain passes from one clock tree to another, which means after
+# lane 7 and twice between the top's two clocks. A chain with no clk flop of
+# its own that ends on a pclk flop gets a latch before scan_out.
 set lockup_master [$db findMaster $lockup_cell]
 set lockups 0
 proc add_lockup {from clock x y} {
@@ -209,6 +211,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set chain_flops {}
   for {set i $chain} {$i < [llength $flops]} {incr i $scan_chains} {
     lappend chain_flops [lindex $flops $i]
+  }
+  # the westmost clk flop that is no synchroniser's first stage goes last
+  set first_pclk [lsearch -index 0 $chain_flops 1]
+  if {$first_pclk > 0} {
+    for {set i [expr {$first_pclk - 1}]} {$i >= 0} {incr i -1} {
+      if {![string match $sync_first_stage [[lindex $chain_flops $i 3] getName]]} {
+        set final [lindex $chain_flops $i]
+        set chain_flops [linsert [lreplace $chain_flops $i $i] end $final]
+        break
+      }
+    }
   }
   set last [expr {[llength $chain_flops] - 1}]
   if {$last > 0 && [string match $sync_first_stage [[lindex $chain_flops $last 3] getName]]} {

@@ -36,3 +36,10 @@ ulc_route_reset,3369455,ulc,route,-0.044,-0.487,0.015,,0,,
 ulc_route_reset,3369455,ulc,route_extracted,0.019,0.000,0.007,,,,
 ulc_route_reset,3369455,ulc,eco,0.027,0.000,0.013,,0,,
 ulc_route_reset,3369455,ulc,final,0.027,0.000,0.013,,0,,
+ulc_route_clk_end,9906f7c,ulc,place,0.027,0.000,0.040,,,5348.2,33415
+ulc_route_clk_end,9906f7c,ulc,cts,0.029,0.000,0.014,,,,
+ulc_route_clk_end,9906f7c,ulc,global_route,-0.149,-2.118,0.015,17,,,
+ulc_route_clk_end,9906f7c,ulc,route,-0.149,-2.118,0.015,,0,,
+ulc_route_clk_end,9906f7c,ulc,route_extracted,-0.011,-0.063,-0.009,,,,
+ulc_route_clk_end,9906f7c,ulc,eco,0.024,0.000,0.014,,0,,
+ulc_route_clk_end,9906f7c,ulc,final,0.024,0.000,0.014,,0,,

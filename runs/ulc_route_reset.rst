@@ -93,3 +93,38 @@ four-state run, SLVT share, utilization, channels and RU pin order, flat
 timing, and the well check (1,830 wells in the lane, 19,223 in the strip).
 ``make test-checks`` passed every check's bad inputs.
 
+Chains ending on a clk flop
+---------------------------
+
+The strip was placed again with the stitch that ends every chain on its
+westmost ``clk`` flop (commit ``9906f7c``); synthesis and the lane stand.
+The chains now end on ``u_alloc.port_data`` registers of the west edge, with
+24 lockup latches as before, and the scan check passes.
+
+==========================  ==========  =========  =========  =======  ======
+stage                       WNS (ps)    TNS (ps)   hold (ps)  DRC      cells
+==========================  ==========  =========  =========  =======  ======
+placement                   +27.4       0          +40.0               33,415
+clock tree, repaired        +28.8       0          +14.2
+global route, repaired      -149.2      -2,118     +14.9
+detailed route              -149.2      -2,118     +14.9      0
+extracted, before the ECO   -11.5       -63        -9.4
+ECO, extracted              +23.8       0          +13.9      0
+finish, extracted           +23.8       0          +13.9      0
+==========================  ==========  =========  =========  =======  ======
+
+The same netlist, with only the chain order changed, placed and
+read 105 ps worse at global route than the first layout; the extracted
+figures before the ECO differ by 31 ps. Global routing ended with 17 gcell
+edges over their adjusted capacity, all with free tracks. The ECO took 58
+hold buffers out of paths within its margin, resized 18 repeaters and
+rerouted 123 nets with 0 violations, and the output hold repair mended the
+hold misses before it. The flow's worst setup endpoint after the ECO is a
+lockup latch between lanes 6 and 7 at 0.0 ps, which is time borrowed
+through the transparent latch; the worst edge-triggered endpoint is
+``du_data[8]`` at +23.8 ps.
+
+``runs/ulc_route.png`` (and ``ulc_route_small.png``, ``ulc_route_hub.png``,
+``ulc_route_west.png``) show this routed strip before its ECO, written by
+``make top-routed-picture``.
+

@@ -179,6 +179,22 @@ with the mutant on, while the mutation applied by hand to
 from the hand-made one in a way that was not found, and 108 is listed as
 open.
 
+The difference was found later, in the mutated netlist that the sign-off
+command writes for its draw (``mutants/mutated.v`` of the strip's whole
+run of commit ``37773c6``): its stuck-at-0 sits on the comparison of one
+lane only, ``buf_free[3] <= force_free_threshold`` under
+``force_enable[3]``, while the change by hand had held the comparison at 0
+for every lane. In the ``skew`` run lanes 0 to 4 all run ahead of lane 5
+and reach the threshold together, so any other lane still raises
+``free_low``. The ``skew`` run now ends with seven more segments, one for
+each lane but 5, in which that lane alone is enabled ahead of lane 5, which
+lags beyond the window (commit ``e03aa40``). Made by hand for lanes 0, 3
+and 7 alone, the change fails ``skew`` at the first output of that lane's
+segment; the design was not changed.
+In the strip's next whole run (commit ``57e39a1``, with the vectors of
+the new ``skew`` run), the sign-off draw caught 108 in ``skew``; its
+survivors are 27, 29, 93 and 103, each a row of ``signoff/pending``.
+
 Lane's own draw
 ---------------
 

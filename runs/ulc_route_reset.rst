@@ -128,3 +128,38 @@ through the transparent latch; the worst edge-triggered endpoint is
 ``ulc_route_west.png``) show this routed strip before its ECO, written by
 ``make top-routed-picture``.
 
+Whole run on this layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's whole run on the same build (``SIGNOFF PASS ulc_lane``, figures
+within the recorded ones) came first, so that the strip's ``levels`` check
+found it. ``signoff run signoff/ulc.toml -j 8 --record`` then ran on the
+working build of commit ``57e39a1`` with the vectors of the new ``skew`` run,
+from 15:02 to 17:50 UTC (verdict lines in ``runs/signoff/ulc_whole.txt``):
+
+* constrained passes (19 items): the ``scan_out`` ports are timed for setup
+  and hold against ``clk``; crossings pass (6 items) with no entry for the
+  chain ends
+* setup +8.8 ps at SS on the lockup latch between lanes 6 and 7, +13.3 ps at
+  the worst flop (``u_lane7/rst_n`` from ``u_spine.lane_rst_n[7]``); hold
+  +13.0 ps at FF; clocks, sdc, exceptions, parasitics and corners pass
+* mutants pass with survivors 27, 29, 93 and 103; 108 is caught in ``skew``
+* electrical fails ``port_buffers``: ``rst_n`` meets the AND2 of
+  ``u_rst_sync``'s test term and a hold buffer with no port buffer between.
+  Placement had put a buffer there; the repair after it took the buffer out
+  on this layout, not on the first
+* ir fails: 2.18% on VDD (at ``u_lane4``) and 2.57% on VSS (at ``u_lane0``)
+  against 2.0%. With the lane's run beside it, each lane now counts with the
+  79.4 mW of its own run, where the first run counted the lanes by their
+  Liberty alone and read 0.75% and 0.84%
+* lvs open on ``wells`` alone, by its ``tool:`` row; DRC passes
+* routing (6 items, 0 opens, shorts and rule violations), drc, levels (the
+  lane's run says PASS on the same GDS) and goals pass; power 654.1 mW on
+  the workload at TT with each lane at its own run's figure; coverage 98.3%
+  of lines and 97.4% of branches; mutants 93.3% and 90%
+
+The run ended ``SIGNOFF FAIL`` with 26 checks passed, failing ir and
+electrical, with lvs open.
+
+Each miss is a row of ``signoff/pending``.
+

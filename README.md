@@ -14,23 +14,30 @@ noise and sends one combined RE a cycle to the DU. The specification is
 
 ![routed strip](runs/ulc_route_small.png)
 
-The routed strip of the frozen RTL, before its ECO (run
-[ulc_route_frozen](runs/ulc_route_frozen.rst)): eight lanes along the south
-edge, lanes 4 to 7 mirrored, the spine with the hub at its centre.
+The routed strip of commit `9906f7c` before its ECO (run
+[ulc_route_reset](runs/ulc_route_reset.rst), "Chains ending on a clk flop"):
+eight lanes along the south edge, lanes 4 to 7 mirrored, the spine with the
+hub at its centre.
 
 ## RTL freeze
 
 The RTL is frozen at commit `89ca3e8`. The last two changes before it
 answered sign-off reports ([rtl_freeze](runs/rtl_freeze.rst)). From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
-test, and CI checks coverage of lines and branches.
+test, and CI checks coverage of lines and branches. One change has been made
+since: `reset_sync` writes its test mux as two named terms (`9f63b5f`), for
+the strip's crossings report, where `presetn` reached 137 registers through
+a gate into which synthesis had merged the mux (the record's "Changes after
+the freeze").
 
 ## Targets and results
 
-The figures below come from `make signoff` on a clean checkout of commit
-`f14aa7b` (started 08:23 UTC on 2026-12-25), unless another run is named. The
-commit that adds this text changes, after `f14aa7b`, only documents, one
-crossing entry and rows of `signoff/pending`. The verdict lines of each whole run are in
+The machine of the earlier sessions was replaced, so both levels were built
+again from committed files in a fresh build folder. The lane's figures come
+from its whole run on that build (commit `57e39a1`, `SIGNOFF PASS ulc_lane`,
+figures equal to those recorded before); the strip's from its whole run on
+commit `57e39a1` with `--record`, on the layout of `9906f7c`, unless
+another run is named. The verdict lines of each whole run are in
 [runs/signoff](runs/signoff). Figures that rest on the abstract,
 typical-only SRAM model (power, IR drop, SRAM timing) are estimates.
 
@@ -39,21 +46,22 @@ typical-only SRAM model (power, IR drop, SRAM timing) are estimates.
 | DU throughput | 1000 REs per kcycle | 1000 | bench `+test=workload` |
 | lane setup, SS, extracted, OCV | slack 0 or better | +35.4 ps | lane whole run |
 | lane hold, FF | slack 0 or better | +11.9 ps | lane whole run |
-| strip setup, SS, extracted | slack 0 or better | -8.6 ps on one spine endpoint (flow +17.4 ps) | strip whole run |
-| strip hold, FF | slack 0 or better | +9.0 ps | strip whole run |
-| strip timing flat, both levels extracted | | setup +17.2 ps, hold +12.5 ps (within 3.8 ps of the views) | `make check-flat-timing-routed`, [checks](doc/checks.rst) |
+| strip setup, SS, extracted | slack 0 or better | +8.8 ps on the lockup latch between lanes 6 and 7; +13.3 ps at the worst flop (lane 7's `rst_n` from the spine) | strip whole run |
+| strip hold, FF | slack 0 or better | +13.0 ps | strip whole run |
+| strip timing flat, both levels extracted | | setup 0.0 ps on a lockup latch that borrows time, hold +12.5 ps; within 7.1 ps of the views | `make own-checks`, [own checks](runs/signoff/own_checks_routed.txt) |
+| port register skew, clk | at most 50 ps | 41.2 ps at SS, 34.0 at TT, 30.8 at FF | strip whole run |
 | latency bounds | 14 and 12 cycles | 12 and 11 cycles, asserted in every bench run | bench |
 | lane utilization | 54% | 53.8% | lane whole run, `check_outline.tcl` |
 | lane static IR drop | 1.0% | 0.66%, estimate | lane whole run |
-| strip static IR drop | 2.0% | not reached when this commit was made | strip whole run |
+| strip static IR drop | 2.0% | 2.18% on VDD, 2.57% on VSS, missed, estimate | strip whole run |
 | outline | 5:1 | 1,663.2 x 332.64 um (5.000), 0.553 mm2 | [plan, Outline](doc/plan.rst) |
 | plain channels | at most 12 um | 10.824 um | `check_outline.tcl` |
-| SLVT share | at most 35% | lane 14.8%, top 12.1%, strip 14.4% | `vt_share.py` |
+| SLVT share | at most 35% | lane 14.8%, top 13.1%, strip 14.6% | `vt_share.py` |
 | lane cells (limit 1.5 x 44,000) | at most 66,000 | 21,547 | lane whole run |
-| top cells (limit 1.5 x 36,000) | at most 54,000 | 26,014 after synthesis | strip whole run |
-| coverage | 90% lines and branches | lane 96.5% and 95.0%, top 98.3% and 97.3% | whole runs, CI |
-| mutants | 85% and 70% | lane 90% and 85%, top 93.3% and 85% | whole runs, CI, [mutants](runs/mutants.rst) |
-| lane power | | 79.4 mW on the workload, estimate | lane whole run |
+| top cells (limit 1.5 x 36,000) | at most 54,000 | 25,322 after synthesis | strip whole run |
+| coverage | 90% lines and branches | lane 96.5% and 95.0%, top 98.3% and 97.4% | whole runs, CI |
+| mutants | 85% and 70% | lane 90% and 85%, top 93.3% and 90% | whole runs, CI, [mutants](runs/mutants.rst) |
+| power on the workload | | lane 79.4 mW, strip 654.1 mW (each lane at its own run's figure), estimates | whole runs |
 
 The table of runs is [runs/runs.csv](runs/runs.csv), and the figures that
 sign-off recorded are in [runs/signoff.csv](runs/signoff.csv).
@@ -61,53 +69,63 @@ sign-off recorded are in [runs/signoff.csv](runs/signoff.csv).
 ## What is closed and what is open
 
 Closed: the specification and reference model, the RTL of every unit at full
-size with clock gates, frozen at `89ca3e8`; the testbench (eleven runs,
-every DU RE checked against the model, passing in Verilator, in the simulator
-and from random starts); the constraints of both levels in both modes; both
-levels through synthesis, scan, clock trees, routing, ECO, fill, GDS and
-views; the lane's whole sign-off run (`SIGNOFF PASS ulc_lane` in `make
-signoff`, [runs/signoff/ulc_lane_whole.txt](runs/signoff/ulc_lane_whole.txt));
-flat timing of the routed strip at both corners in both modes, compared with
-the view-based timing; the own checks on the routed levels (scan flush at
-both levels, four-state run, SLVT share, utilization, channels, RU pin
-order, [runs/signoff/own_checks_routed.txt](runs/signoff/own_checks_routed.txt));
+size with clock gates, frozen at `89ca3e8` with one change since; the
+testbench (eleven runs, every DU RE checked against the model, passing in
+Verilator, in the simulator and from random starts); the constraints of both
+levels in both modes; both levels through synthesis, scan, clock trees,
+routing, ECO, fill, GDS and views; the lane's whole sign-off run
+(`SIGNOFF PASS ulc_lane`,
+[runs/signoff/ulc_lane_whole.txt](runs/signoff/ulc_lane_whole.txt)); flat
+timing of the routed strip at both corners in both modes, compared with the
+view-based timing; the own checks on the routed levels (scan flush at both
+levels, four-state run, SLVT share, utilization, channels, RU pin order,
+wells, [runs/signoff/own_checks_routed.txt](runs/signoff/own_checks_routed.txt));
 coverage in CI; the measured outline and its die-area goal.
 
-The strip's whole run of `make signoff` on commit `f14aa7b` had not ended
-when this commit was made; its finished checks are in
-[runs/signoff/ulc_whole_partial.txt](runs/signoff/ulc_whole_partial.txt).
-Size, structure, design, bench (eleven runs), equiv, coverage, rtl, gatesim,
-placement, mutants, grid, macros and power passed (lock has no locked copy to
-compare in a clean checkout outside the workplace, and passes in the working
-tree). Three checks failed,
-each now a row of `signoff/pending`:
+The strip's whole run on `57e39a1` ended `SIGNOFF FAIL` with 26 checks
+passed ([runs/signoff/ulc_whole.txt](runs/signoff/ulc_whole.txt)); it is
+not signed off. Two checks fail and one is open, each a row of
+[signoff/pending](signoff/pending):
 
-* setup at SS misses by 8.6 ps on one endpoint, the spine flight from lane 6
-  into `u_spine.hub_buf_landed_key[30]`, where the flow's own extraction and
-  the flat run read +17.4 and +17.8 ps; every other corner and mode meets
-  (hold +9.0 ps at FF)
-* crossings: the chain ends behind the `pclk` lockup latches into `scan_out`
-  needed an entry of their own (given since, not yet run), and `presetn`
-  reaches 137 registers of `u_apb` through a gate into which synthesis merged
-  the reset synchronizer's test mux
-* LVS: 8,776 n-wells reach no tap in the strip's GDS, in the samples all in
-  the mirrored lanes, while the lane's own run passes its wells
+* ir: 2.18% of static drop on VDD and 2.57% on VSS against 2.0%, at lanes 4
+  and 0, now that each lane counts with the 79.4 mW of its own run (the first
+  run on the rebuilt strip counted the lanes by their Liberty alone and read
+  0.75% and 0.84%); the top's straps and vias to the lanes' pins are not yet
+  sized for the lanes' current
+* electrical, `port_buffers`: `rst_n` meets logic with no port buffer on this
+  layout, since the repair after placement took out the buffer that
+  placement had put there (the first layout passed)
+* lvs, `wells`, open by a row whose reason starts with `tool:`: the command
+  counts 8,768 n-wells of the strip as untapped, with its printed places in
+  the mirrored lanes, where the GDS holds the same wells and taps as lane 0;
+  the own check `check_wells.py` stands in and finds all 19,223 wells tapped
+  ([checks, Wells](doc/checks.rst))
 
-Slack of the other sessions, routing, IR drop and DRC of the strip were not
-reached. The strip is therefore not signed off.
+Every other check passed, among them slack, constrained (the chains now end
+on `clk` flops), crossings (with the reset synchroniser change), clocks,
+DRC, routing, mutants, coverage and levels. The first whole run on the
+rebuilt strip ([runs/signoff/ulc_whole_reset.txt](runs/signoff/ulc_whole_reset.txt))
+had failed constrained and levels, which this layout and the lane's run
+answer. A full `make signoff` from a clean checkout was last run on
+`f14aa7b` and was cut off by the end of that session after the lane's
+`SIGNOFF PASS`; this session used the same make targets in a fresh build
+folder.
 
-Open, each in [signoff/pending](signoff/pending): the strip's recorded
-figures (`ulc:record:run`, since CI cannot record and the whole run of
-`make signoff` writes none); survivors of the mutant draws that no run
-reaches (top: 27, 29, 93, 103, 108; lane: 19, 23, 28, 92, 103), argued or
-proved unreachable where the row says so and otherwise open; the bench's own
-listed gaps (`bench_*`). The lane's mutant 3 is caught only with LTE cyclic
-shifts of 13 to 15, which the specification does not use, so that test pins
-behaviour the specification leaves free. The equivalence proof that stands
-behind the cut of the lanes' `scan_in` paths runs on the placed lane, not on
-the routed one. The ECO's port paths depend on which register near the mean
-arrival the port budgets count from, which moves their slack by up to 25 ps
-between extractions (see [ulc_route_frozen](runs/ulc_route_frozen.rst)).
+Open, each in [signoff/pending](signoff/pending): survivors of the mutant
+draws that no run reaches (top: 27, 29, 93, 103; lane: 19, 23, 28, 92, 103),
+each argued unreachable or equivalent and none proved; the bench's own
+listed gaps (`bench_*`). The top's survivor 108 (lane 3's free-threshold
+comparison stuck at 0) was caught by hand once the skew run gained a segment
+for each lane alone ahead of a lagging one (`e03aa40`); the strip's whole run catches it in its own draw. The lane's
+mutant 3 is caught only with LTE cyclic shifts of 13 to 15, which the
+specification does not use, so that test pins behaviour the specification
+leaves free. The equivalence proof that stands behind the cut of the lanes'
+`scan_in` paths runs on the placed lane, not on the routed one. The ECO's
+port paths depend on which register near the mean arrival the port budgets
+count from, which moves their slack by up to 25 ps between extractions (see
+[ulc_route_frozen](runs/ulc_route_frozen.rst)). Sign-off's extraction reads
+the spine flights about 15 ps slower than the flow's, which the ECO's 25 ps
+margin covers with little to spare.
 
 Misstated limits: the locked planned sizes (`cells = 44,000` for the lane and
 `36,000` for the top) are twice the requirements' estimates of about 22,000
@@ -122,8 +140,8 @@ the model's self-test, writes the bench vectors, runs the sign-off command's
 `lock`, `design` and `bench` checks on both levels, takes the lane through
 placement, proves its placed netlist equal to the RTL, runs the floorplan
 check and the early sign-off checks of both levels, draws the mutants of the
-top and measures coverage at both levels. It printed `13 passed, 0 failed`
-on the working build of commit `f14aa7b`.
+top and measures coverage at both levels. It printed `13 passed, 0 failed` in a clean clone of commit `7fbd257` with an
+empty HOME, in 16 minutes beside a whole sign-off run.
 
 | command | what it does |
 |---|---|
@@ -135,11 +153,12 @@ on the working build of commit `f14aa7b`.
 | `make top-finish` | the strip's clock tree, routing, ECO, fill and GDS |
 | `make top-signoff` | the strip's whole sign-off run |
 | `make signoff` | every level from the RTL to GDS, both whole sign-off runs and the own checks |
-| `make own-checks` | scan flush, SLVT share, outline, four-state run and flat timing on the routed levels |
+| `make own-checks` | scan flush, SLVT share, outline, four-state run, flat timing and wells on the routed levels |
+| `make check-wells-routed` | every n-well of the routed lane's and strip's GDS reaches a tap |
 | `make check-floorplan` | the lane's floorplan and scan check |
-| `make test-checks` | every own check against its bad inputs |
+| `make test-checks` | every own check against its bad inputs (`make test-wells` for the well check alone) |
 
-`make signoff` takes about two hours on a shared machine and needs the
+`make signoff` takes about three hours (the lane's whole run about half an hour, the strip's about two, the layouts of both levels under ten minutes) and needs the
 memory of one whole sign-off run at a time (the lane's runs beside the
 strip's layout stages).
 

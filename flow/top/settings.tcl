@@ -31,7 +31,7 @@ set threads [setting THREADS 4]
 
 # floorplan
 set lane_count 8
-set mirrored_lanes {4 5 6 7}
+set mirrored_lanes [setting MIRRORED_LANES {4 5 6 7}]
 set lane_bottom 5.4
 set spine_height 45.0
 set channel_width 10.8

@@ -80,3 +80,7 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 4.99
 max = 5.01
+
+[[goal]]
+figure = "die_area_um2"
+max = 553300

@@ -84,12 +84,6 @@ what = "unread_input"
 names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "write data bits that no register holds; they read as 0"
 
-# die area of the outline at RTL freeze (Sizes and margins, Outline)
-[[goal]]
-figure = "die_area_mm2"
-value = "die_width_um * die_height_um / 1000000"
-max = 0.5533
-
 # feed points at the bumps, written by flow/top/bumps.py
 [power]
 sources.VDD = [["M9", 9.915, 16.32], ["M9", 59.915, 16.32], ["M9", 109.915, 16.32], ["M9", 159.915, 16.32], ["M9", 209.915, 16.32], ["M9", 259.915, 16.32], ["M9", 309.915, 16.32], ["M9", 359.915, 16.32], ["M9", 409.915, 16.32], ["M9", 459.915, 16.32], ["M9", 509.915, 16.32], ["M9", 559.915, 16.32], ["M9", 609.915, 16.32], ["M9", 659.915, 16.32], ["M9", 709.915, 16.32], ["M9", 759.915, 16.32], ["M9", 809.915, 16.32], ["M9", 859.915, 16.32], ["M9", 909.915, 16.32], ["M9", 959.915, 16.32], ["M9", 1009.915, 16.32], ["M9", 1059.915, 16.32], ["M9", 1109.915, 16.32], ["M9", 1159.915, 16.32], ["M9", 1209.915, 16.32], ["M9", 1259.915, 16.32], ["M9", 1309.915, 16.32], ["M9", 1359.915, 16.32], ["M9", 1409.915, 16.32], ["M9", 1459.915, 16.32], ["M9", 1509.915, 16.32], ["M9", 1559.915, 16.32], ["M9", 1609.915, 16.32], ["M9", 1659.915, 16.32], ["M9", 9.915, 66.32], ["M9", 59.915, 66.32], ["M9", 109.915, 66.32], ["M9", 159.915, 66.32], ["M9", 209.915, 66.32], ["M9", 259.915, 66.32], ["M9", 309.915, 66.32], ["M9", 359.915, 66.32], ["M9", 409.915, 66.32], ["M9", 459.915, 66.32], ["M9", 509.915, 66.32], ["M9", 559.915, 66.32], ["M9", 609.915, 66.32], ["M9", 659.915, 66.32], ["M9", 709.915, 66.32], ["M9", 759.915, 66.32], ["M9", 809.915, 66.32], ["M9", 859.915, 66.32], ["M9", 909.915, 66.32], ["M9", 959.915, 66.32], ["M9", 1009.915, 66.32], ["M9", 1059.915, 66.32], ["M9", 1109.915, 66.32], ["M9", 1159.915, 66.32], ["M9", 1209.915, 66.32], ["M9", 1259.915, 66.32], ["M9", 1309.915, 66.32], ["M9", 1359.915, 66.32], ["M9", 1409.915, 66.32], ["M9", 1459.915, 66.32], ["M9", 1509.915, 66.32], ["M9", 1559.915, 66.32], ["M9", 1609.915, 66.32], ["M9", 1659.915, 66.32], ["M9", 9.915, 116.32], ["M9", 59.915, 116.32], ["M9", 109.915, 116.32], ["M9", 159.915, 116.32], ["M9", 209.915, 116.32], ["M9", 259.915, 116.32], ["M9", 309.915, 116.32], ["M9", 359.915, 116.32], ["M9", 409.915, 116.32], ["M9", 459.915, 116.32], ["M9", 509.915, 116.32], ["M9", 559.915, 116.32], ["M9", 609.915, 116.32], ["M9", 659.915, 116.32], ["M9", 709.915, 116.32], ["M9", 759.915, 116.32], ["M9", 809.915, 116.32], ["M9", 859.915, 116.32], ["M9", 909.915, 116.32], ["M9", 959.915, 116.32], ["M9", 1009.915, 116.32], ["M9", 1059.915, 116.32], ["M9", 1109.915, 116.32], ["M9", 1159.915, 116.32], ["M9", 1209.915, 116.32], ["M9", 1259.915, 116.32], ["M9", 1309.915, 116.32], ["M9", 1359.915, 116.32], ["M9", 1409.915, 116.32], ["M9", 1459.915, 116.32], ["M9", 1509.915, 116.32], ["M9", 1559.915, 116.32], ["M9", 1609.915, 116.32], ["M9", 1659.915, 116.32], ["M9", 9.915, 166.32], ["M9", 59.915, 166.32], ["M9", 109.915, 166.32], ["M9", 159.915, 166.32], ["M9", 209.915, 166.32], ["M9", 259.915, 166.32], ["M9", 309.915, 166.32], ["M9", 359.915, 166.32], ["M9", 409.915, 166.32], ["M9", 459.915, 166.32], ["M9", 509.915, 166.32], ["M9", 559.915, 166.32], ["M9", 609.915, 166.32], ["M9", 659.915, 166.32], ["M9", 709.915, 166.32], ["M9", 759.915, 166.32], ["M9", 809.915, 166.32], ["M9", 859.915, 166.32], ["M9", 909.915, 166.32], ["M9", 959.915, 166.32], ["M9", 1009.915, 166.32], ["M9", 1059.915, 166.32], ["M9", 1109.915, 166.32], ["M9", 1159.915, 166.32], ["M9", 1209.915, 166.32], ["M9", 1259.915, 166.32], ["M9", 1309.915, 166.32], ["M9", 1359.915, 166.32], ["M9", 1409.915, 166.32], ["M9", 1459.915, 166.32], ["M9", 1509.915, 166.32], ["M9", 1559.915, 166.32], ["M9", 1609.915, 166.32], ["M9", 1659.915, 166.32], ["M9", 9.915, 216.32], ["M9", 59.915, 216.32], ["M9", 109.915, 216.32], ["M9", 159.915, 216.32], ["M9", 209.915, 216.32], ["M9", 259.915, 216.32], ["M9", 309.915, 216.32], ["M9", 359.915, 216.32], ["M9", 409.915, 216.32], ["M9", 459.915, 216.32], ["M9", 509.915, 216.32], ["M9", 559.915, 216.32], ["M9", 609.915, 216.32], ["M9", 659.915, 216.32], ["M9", 709.915, 216.32], ["M9", 759.915, 216.32], ["M9", 809.915, 216.32], ["M9", 859.915, 216.32], ["M9", 909.915, 216.32], ["M9", 959.915, 216.32], ["M9", 1009.915, 216.32], ["M9", 1059.915, 216.32], ["M9", 1109.915, 216.32], ["M9", 1159.915, 216.32], ["M9", 1209.915, 216.32], ["M9", 1259.915, 216.32], ["M9", 1309.915, 216.32], ["M9", 1359.915, 216.32], ["M9", 1409.915, 216.32], ["M9", 1459.915, 216.32], ["M9", 1509.915, 216.32], ["M9", 1559.915, 216.32], ["M9", 1609.915, 216.32], ["M9", 1659.915, 216.32], ["M9", 9.915, 266.32], ["M9", 59.915, 266.32], ["M9", 109.915, 266.32], ["M9", 159.915, 266.32], ["M9", 209.915, 266.32], ["M9", 259.915, 266.32], ["M9", 309.915, 266.32], ["M9", 359.915, 266.32], ["M9", 409.915, 266.32], ["M9", 459.915, 266.32], ["M9", 509.915, 266.32], ["M9", 559.915, 266.32], ["M9", 609.915, 266.32], ["M9", 659.915, 266.32], ["M9", 709.915, 266.32], ["M9", 759.915, 266.32], ["M9", 809.915, 266.32], ["M9", 859.915, 266.32], ["M9", 909.915, 266.32], ["M9", 959.915, 266.32], ["M9", 1009.915, 266.32], ["M9", 1059.915, 266.32], ["M9", 1109.915, 266.32], ["M9", 1159.915, 266.32], ["M9", 1209.915, 266.32], ["M9", 1259.915, 266.32], ["M9", 1309.915, 266.32], ["M9", 1359.915, 266.32], ["M9", 1409.915, 266.32], ["M9", 1459.915, 266.32], ["M9", 1509.915, 266.32], ["M9", 1559.915, 266.32], ["M9", 1609.915, 266.32], ["M9", 1659.915, 266.32], ["M9", 9.915, 316.32], ["M9", 59.915, 316.32], ["M9", 109.915, 316.32], ["M9", 159.915, 316.32], ["M9", 209.915, 316.32], ["M9", 259.915, 316.32], ["M9", 309.915, 316.32], ["M9", 359.915, 316.32], ["M9", 409.915, 316.32], ["M9", 459.915, 316.32], ["M9", 509.915, 316.32], ["M9", 559.915, 316.32], ["M9", 609.915, 316.32], ["M9", 659.915, 316.32], ["M9", 709.915, 316.32], ["M9", 759.915, 316.32], ["M9", 809.915, 316.32], ["M9", 859.915, 316.32], ["M9", 909.915, 316.32], ["M9", 959.915, 316.32], ["M9", 1009.915, 316.32], ["M9", 1059.915, 316.32], ["M9", 1109.915, 316.32], ["M9", 1159.915, 316.32], ["M9", 1209.915, 316.32], ["M9", 1259.915, 316.32], ["M9", 1309.915, 316.32], ["M9", 1359.915, 316.32], ["M9", 1409.915, 316.32], ["M9", 1459.915, 316.32], ["M9", 1509.915, 316.32], ["M9", 1559.915, 316.32], ["M9", 1609.915, 316.32], ["M9", 1659.915, 316.32]]

@@ -43,9 +43,17 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # crossings between pclk and clk
-# In shift the two clocks come from the same tester clock. A path from one to the other is either
-# the register copy's, whose words the chains do not capture in this mode, or a chain passing a
-# lockup latch on the launching clock, which opens half a cycle after the edge. Neither has a hold
-# relation; setup stays timed over the full period.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The tester drives both clock pins from one shift clock but through channels of their own,
+# whose edges are taken to lie up to 500 ps apart. That skew comes on top of the uncertainty
+# above on every path from one clock to the other, in both directions.
+set tester_skew 500
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks pclk] -setup [expr {30 + $tester_skew}]
+set_clock_uncertainty -from [get_clocks pclk] -to [get_clocks clk] -setup [expr {30 + $tester_skew}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks pclk] -hold [expr {8 + $tester_skew}]
+set_clock_uncertainty -from [get_clocks pclk] -to [get_clocks clk] -hold [expr {8 + $tester_skew}]
+
+# The chains cross between the clocks through lockup latches, and those paths are timed. The
+# register copy's paths end at the functional D pins of u_apb.copy and of the request
+# synchronizer's first stage, which shift does not capture: with SE at 1 the scan flop's next
+# state, (!D * !SE) + (!D * !SI) + (SE * !SI) in the cell's Liberty function, reduces to !SI.
+set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_apb.copy*/D u_apb.u_req_sync.meta*/D}]

@@ -556,6 +556,35 @@ The 3% static drop is shared as 1.0% inside a lane and 2.0% at the top. The
 lane's grid is fed at its M6 pins, the top's at feed points on the M9
 straps that model the multiplexer's bumps on a 50 um grid.
 
+Egress FIFO
+~~~~~~~~~~~
+
+The scheduler reserves 12 FIFO words for each item it starts and gets one
+back for each word that leaves the DU port. An item's first word reaches the
+FIFO about 23 cycles after its start (eight cycles to the buffer request, ten
+on the buffer path, five in the compressor), leaves the port two cycles later,
+and its credit is counted two cycles after that. The last of its 12 words is
+returned about 38 cycles after the start. With an item every 12 cycles,
+``ceil(38 / 12) = 4`` items hold credits at once, so the output rate of one
+word a cycle needs at least 48 words. The FIFO has 64 (``EGRESS_DEPTH``),
+the next power of two.
+
+Planned sizes
+~~~~~~~~~~~~~
+
+The specification estimates about 22,000 cells for a lane and about 18,000
+for the top logic. The ``cells`` setting of each level's sign-off
+configuration is a ceiling at twice that estimate (44,000 and 36,000), and
+the size check allows 1.5 times the setting. Measured at the RTL freeze,
+after synthesis, the lane takes about 21,500 cells, the top about 25,300 and
+the strip about 197,700.
+
+The top stays above its estimate at ``KEEP = 2``, because two parts of it
+cannot shrink without losing function. The egress FIFO of 64 words, whose
+depth follows from the credit loop in `Egress FIFO`_, takes about 7,500
+cells of enable multiplexers. The hub datapath (ranking, reciprocals,
+weights and the combiner) takes about 13,800.
+
 Power estimate
 ~~~~~~~~~~~~~~
 

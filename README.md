@@ -127,11 +127,8 @@ count from, which moves their slack by up to 25 ps between extractions (see
 the spine flights about 15 ps slower than the flow's, which the ECO's 25 ps
 margin covers with little to spare.
 
-Misstated limits: the locked planned sizes (`cells = 44,000` for the lane and
-`36,000` for the top) are twice the requirements' estimates of about 22,000
-and 18,000 cells; the design is measured against both
-([keep_choice](runs/keep_choice.rst)). Sign-off reads one list of open items,
-so the bench's own rows stand in `signoff/pending` too.
+Sign-off reads one list of open items, so the bench's own rows stand in
+`signoff/pending` too.
 
 ## Running
 

@@ -329,8 +329,8 @@ appear only in shift mode, where they meet by over 4 ns.
 
 An earlier run of the check, on the strip before the ECO and before the cut,
 missed functional setup by 329 ps on those paths and shift hold by 316 ps on
-the register copy, which the shift constraints now leave without a hold
-relation.
+the register copy's D pins, which shift does not capture and whose hold the
+shift constraints cut by name (Floorplan, Scan).
 
 Latency bounds
 --------------

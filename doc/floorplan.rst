@@ -283,9 +283,21 @@ Placement adds a lockup latch on the launching clock after lane 7, one from
 ``clk`` to ``pclk`` and one from ``pclk`` back to ``clk``, 24 in all. Every
 chain thus ends on a ``clk`` flop, since the ``scan_out`` budgets count from
 ``clk``'s arrival: a chain that ended on a ``pclk`` flop was timed against
-``clk`` for setup only, with hold cut between the clocks, which the sign-off
-command's ``constrained`` check fails (``port_hold``). A chain never ends on
-the first stage of a synchronizer.
+``clk`` for setup only, which the sign-off command's ``constrained`` check
+fails (``port_hold``). A chain never ends on the first stage of a
+synchronizer.
+
+In shift mode every path between ``clk`` and ``pclk`` is timed in both
+directions, with the tester's 500 ps of skew between the two clock pins added
+to the clock uncertainty. The chains cross through the lockup latches, which
+release their data half a shift cycle after the launching edge. The only
+paths left without a hold check are those of the register copy that end at
+the functional D pins of ``u_apb.copy`` and of the request synchronizer's
+first stage. With scan enable at 1 the scan flop's next state is its scan
+input alone (the cell's Liberty function ``(!D * !SE) + (!D * !SI) + (SE *
+!SI)`` for the inverted state reduces to ``!SI``), so shift never captures D.
+These paths miss hold by up to 282 ps at FF, because ``clk`` reaches
+``u_apb.copy`` about 490 ps after ``pclk`` reaches ``u_apb.held``.
 
 Checks
 ------

@@ -398,9 +398,10 @@ Scan and clocks
 ---------------
 
 ``clk`` serves everything except ``ulc_apb``'s register file, which runs on
-``pclk``. In scan shift both run at 10 ns. Scan is full, with eight chains a
-lane. ``test_mode`` bypasses the reset synchronizers and enables every clock
-gate.
+``pclk``. In scan shift both run at 10 ns from the tester, whose two clock
+channels are taken to place their edges up to 500 ps apart. Scan is full,
+with eight chains a lane. ``test_mode`` bypasses the reset synchronizers and
+enables every clock gate.
 
 Units
 -----

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 
 eco_session route.odb route.spef
 
-# Sign-off extracts afresh and read up to 22 ps worse than this session on the paths that
-# missed, so the eco aims for that much slack.
-set eco_margin 25.0
+# The session reads the same extraction as sign-off, so the margin covers only what the reroute
+# of the changed nets moves.
+set eco_margin 10.0
 set block [ord::get_db_block]
 
 proc failing {margin} {

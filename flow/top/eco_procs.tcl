@@ -49,10 +49,9 @@ proc note_nets {name} {
   }
 }
 
-# legalize, reroute every net whose pins moved or are new since the session began, write the database and then extract,
-# since extraction drops the router's patches
+# legalize, reroute every net whose pins moved or are new since the session began, write the database and extract
 proc eco_finish {stage} {
-  global touched results platform_dir sdc_file
+  global touched results sdc_file
   set block [ord::get_db_block]
   detailed_placement
   foreach inst [$block getInsts] {
@@ -74,9 +73,9 @@ proc eco_finish {stage} {
   detailed_route -output_drc $results/${stage}_drc.rpt -verbose 1
   global_connect
   write_db $results/$stage.odb
+  write_def $results/$stage.def
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results/$stage.spef
+  extract_routed $results/$stage.def $results/$stage.spef
   read_parasitics $results/$stage.spef
   read_sdc $sdc_file
   read_parasitics $results/$stage.spef

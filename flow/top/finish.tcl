@@ -72,8 +72,7 @@ puts [exec $python - $kit_lyt $results/final.def $results/final.gds $design_top 
 # extracted timing
 # The constraints follow the parasitics, as in sign-off, since the port budgets count from the
 # register nearest the mean arrival; the parasitics are read again for the ports' loads.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/final.spef
+extract_routed $results/final.def $results/final.spef
 read_spef $results/final.spef
 read_sdc $sdc_file
 read_spef $results/final.spef

@@ -294,6 +294,22 @@ foreach bterm [$block getBTerms] {
 puts "ports: $port_buffers buffers added by hand"
 global_connect
 
+# Timing repair removes buffers it finds on a path and rebuffers it, and one such pass
+# after the tree left rst_n on an AND gate with no buffer. The input ports' own buffers
+# are therefore held from here on, to the end of the flow.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+    incr held
+  }
+}
+puts "ports: $held input buffers held"
+
 # repair and legalization
 # Setup is repaired by sizing and buffering alone, so the logic keeps its
 # form for the equivalence check. The slack before the repair is logged.

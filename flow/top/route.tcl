@@ -71,7 +71,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 write_db $results/route.odb
 write_def $results/route.def
 
-# parasitics for the eco, extracted after the database is written, since extraction drops the
-# router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/route.spef
+# parasitics for the eco
+extract_routed $results/route.def $results/route.spef

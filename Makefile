@@ -68,7 +68,7 @@ lane-picture: $(BUILD)/ulc_lane/place.def flow/lane/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=runs/ulc_lane_place.png openroad -no_splash -exit flow/lane/picture.tcl > $(BUILD)/ulc_lane/picture.log 2>&1
 
 check-floorplan: $(BUILD)/ulc_lane/place.def
-	openroad -no_splash -exit tests/cases/check_floorplan.tcl
+	openroad -no_splash -exit checks/check_floorplan.tcl
 	$(PYTHON) tests/cases/test_check_floorplan.py
 
 # landing checks

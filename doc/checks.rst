@@ -4,10 +4,11 @@ Own checks
 Bobbinet-ULC is signed off by the ``signoff`` command at both levels. It does
 not trace scan chains, start a simulation from X, count threshold voltage
 flavours, hold the outline to the plan's figures or time the strip flat
-across the lane boundary. The checks below cover these. Their scripts are in
-``tests/cases`` and write only below ``build/checks``. Each one fails when an
-input is missing or cannot be read, and each has a test beside it that feeds
-it a bad input and expects it to fail on that fault alone.
+across the lane boundary. The checks below cover these. Their scripts and
+benches are in ``checks``, and they write only below ``build/checks``. Each
+one fails when an input is missing or cannot be read, and each has a test in
+``tests/cases`` that feeds it a bad input and expects it to fail on that
+fault alone.
 
 =======================  =============================  ============================================  ====================================================================
 target                   script                         reads                                         seen to fail on
@@ -23,9 +24,11 @@ wells                    ``check_wells.py``             GDS of the lane or the s
 =======================  =============================  ============================================  ====================================================================
 
 The tests are ``test_scan_flush.py``, ``test_xcheck.py``, ``test_vt_share.py``,
-``test_check_outline.py``, ``test_flat_timing.py`` and ``test_check_wells.py``. The commands of the
-simulator (``SIMULATE``) and the router (``ROUTER``) come from the
-environment, which the make targets of ``tools/`` set.
+``test_check_outline.py``, ``test_flat_timing.py`` and ``test_check_wells.py``.
+They count their cases with ``tally.py``, which only the tests import, so it
+stands beside them. The commands of the simulator (``SIMULATE``) and the
+router (``ROUTER``) come from the environment, which the make targets of
+``tools/`` set.
 
 Scan shift
 ----------
@@ -105,16 +108,16 @@ gives which check covers each target.
 =============================================  ============================================
 target                                         check
 =============================================  ============================================
-lane utilization at most 60%                   ``tests/cases/check_floorplan.tcl``
-lane utilization 54% at placement              ``tests/cases/check_outline.tcl``, lane
-lane pin edges, RU south, others north         ``tests/cases/check_floorplan.tcl``
+lane utilization at most 60%                   ``checks/check_floorplan.tcl``
+lane utilization 54% at placement              ``checks/check_outline.tcl``, lane
+lane pin edges, RU south, others north         ``checks/check_floorplan.tcl``
 die aspect 4.99 to 5.01                        ``flow/top/check_floorplan.tcl``, sign-off
 channels at least 10.8 um, lanes in order      ``flow/top/check_floorplan.tcl``
-channels at most 12 um                         ``tests/cases/check_outline.tcl``, top
+channels at most 12 um                         ``checks/check_outline.tcl``, top
 RU, DU, APB, strobe and allocation edges       ``flow/top/check_floorplan.tcl``
 no port on the north edge                      ``flow/top/check_floorplan.tcl``
 RU port right below the lane pin on its net    ``flow/top/check_floorplan.tcl``
-RU port bit ``k`` below ``u_lane k``           ``tests/cases/check_outline.tcl``, top
+RU port bit ``k`` below ``u_lane k``           ``checks/check_outline.tcl``, top
 =============================================  ============================================
 
 Utilization is counted as in sign-off (cells, taps and macros over the core).

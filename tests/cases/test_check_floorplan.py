@@ -34,7 +34,7 @@ def cut_chain(text):
 def run_check(path):
     env = dict(os.environ, LANE_DEF=str(path))
     result = subprocess.run(
-        ["openroad", "-no_splash", "-exit", "tests/cases/check_floorplan.tcl"],
+        ["openroad", "-no_splash", "-exit", "checks/check_floorplan.tcl"],
         env=env, capture_output=True, text=True, check=False)
     failed = re.findall(r"^FAIL (\w+)", result.stdout, re.M)
     return result.returncode, failed, result.stdout

@@ -42,7 +42,7 @@ def swap_ru_pins(text):
 
 def run_check(level, def_file):
     env = dict(os.environ, CHECK_LEVEL=level, **{f"{level.upper()}_DEF": str(def_file)})
-    result = subprocess.run(["openroad", "-no_splash", "-exit", "tests/cases/check_outline.tcl"],
+    result = subprocess.run(["openroad", "-no_splash", "-exit", "checks/check_outline.tcl"],
                             env=env, capture_output=True, text=True, check=False)
     failed = re.findall(r"^FAIL (\w+)", result.stdout, re.M)
     utilization = re.search(r"^lane utilization ([\d.]+)%", result.stdout, re.M)

@@ -14,7 +14,7 @@ TAP_PREFIX = "TAPCELL_"
 
 
 def run_check(path):
-    result = subprocess.run([sys.executable, "tests/cases/check_wells.py", str(path)],
+    result = subprocess.run([sys.executable, "checks/check_wells.py", str(path)],
                             capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
 

@@ -4,9 +4,10 @@ import subprocess
 import sys
 from pathlib import Path
 
-from flat_timing import CHECKS, FIGURES, LANE_CHECKS
-
 from tally import Tally, missing
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "checks"))
+from flat_timing import CHECKS, FIGURES, LANE_CHECKS  # noqa: E402
 
 SCRATCH = Path(os.environ.get("SCRATCH", "build/checks/flat_cases"))
 INPUTS = {
@@ -23,7 +24,7 @@ def run_check(name, **changes):
            if not key.startswith(("LANE_VIEW_", "LANE_SPEF_")) and key not in ("FUNC_SDC", "SHIFT_SDC")}
     env.update(INPUTS, SCRATCH=str(SCRATCH / name))
     env.update(changes)
-    result = subprocess.run([sys.executable, "tests/cases/flat_timing.py"], env=env,
+    result = subprocess.run([sys.executable, "checks/flat_timing.py"], env=env,
                             capture_output=True, text=True, check=False)
     return result.returncode, result.stdout
 

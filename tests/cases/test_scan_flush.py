@@ -50,7 +50,7 @@ def cross_chains(text):
 def run_check(level, **paths):
     env = dict(os.environ, SCRATCH=str(SCRATCH / level / paths.pop("name")))
     env.update({key: str(value) for key, value in paths.items()})
-    result = subprocess.run([sys.executable, "tests/cases/scan_flush.py", level],
+    result = subprocess.run([sys.executable, "checks/scan_flush.py", level],
                             env=env, capture_output=True, text=True, check=False)
     failed = [int(chain) for chain in re.findall(r"^FAIL chain (\d+)", result.stdout, re.M)]
     return result.returncode, failed, result.stdout

@@ -13,7 +13,7 @@ SCRATCH = Path("build/checks/vt_cases")
 
 def run_check(lane, top):
     env = dict(os.environ, LANE_NETLIST=str(lane), TOP_NETLIST=str(top))
-    result = subprocess.run([sys.executable, "tests/cases/vt_share.py"], env=env,
+    result = subprocess.run([sys.executable, "checks/vt_share.py"], env=env,
                             capture_output=True, text=True, check=False)
     over = re.findall(r"^(\w+) .* over \d+%$", result.stdout, re.M)
     return result.returncode, over, result.stdout

@@ -16,7 +16,7 @@ def unreset_du_word(text):
 
 
 def run_check(name, *replacements):
-    command = [sys.executable, "tests/cases/xcheck.py", "--scratch", str(SCRATCH / name)]
+    command = [sys.executable, "checks/xcheck.py", "--scratch", str(SCRATCH / name)]
     for original, copy in replacements:
         command += ["--replace", f"{original}={copy}"]
     result = subprocess.run(command, capture_output=True, text=True, check=False)

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 MODELS = ["rtl/sim/fakeram_256x128.sv", "rtl/sim/fakeram_256x64.sv", "rtl/sim/ICGx1_ASAP7_75t_R.sv", "rtl/sim/DLLx1_ASAP7_75t_R.sv"]
-BENCH = "tests/cases/xcheck_tb.sv"
+BENCH = "checks/xcheck_tb.sv"
 
 
 def main():

@@ -11,7 +11,7 @@ KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 SRAM_MODELS = ["rtl/sim/fakeram_256x128.sv", "rtl/sim/fakeram_256x64.sv"]
-BENCH = "tests/cases/scan_flush_tb.sv"
+BENCH = "checks/scan_flush_tb.sv"
 
 
 class CheckError(Exception):

@@ -42,7 +42,7 @@ def kind(start, end):
 def session(router, scratch, lanes, mode, corner, env):
     log = scratch / f"{lanes}_{mode}_{corner}.log"
     env = dict(env, MODE=mode, CORNER=corner)
-    command = shlex.split(router) + ["tests/cases/flat_timing.tcl"]
+    command = shlex.split(router) + ["checks/flat_timing.tcl"]
     result = subprocess.run(command, env=env, capture_output=True, text=True, check=False)
     text = result.stdout + result.stderr
     log.write_text(text)

@@ -11,11 +11,11 @@ check_router = $(PNR) -threads $(THREADS) -no_splash -exit
 # the top's netlist and the estimated parasitics of both levels before routing
 check_placed_inputs = mkdir -p $(CHECKS)/flat && \
   TOP_DB=$(TOP_BUILD)/place.odb TOP_NETLIST=$(CHECKS)/ulc_place.v \
-    $(call top_run,tests/cases/write_top_netlist.tcl,$(CHECKS)/write_top_netlist.log) && \
+    $(call top_run,checks/write_top_netlist.tcl,$(CHECKS)/write_top_netlist.log) && \
   CHECK_DB=$(BUILD)/ulc_lane/place.odb CHECK_SPEF=$(CHECKS)/flat/ulc_lane_place.spef \
-    $(call top_run,tests/cases/estimate_spef.tcl,$(CHECKS)/flat/estimate_lane.log) && \
+    $(call top_run,checks/estimate_spef.tcl,$(CHECKS)/flat/estimate_lane.log) && \
   CHECK_DB=$(TOP_BUILD)/place.odb CHECK_SPEF=$(CHECKS)/flat/ulc_place.spef LANE_LIB=$(TOP_LANE_LIB) \
-    $(call top_run,tests/cases/estimate_spef.tcl,$(CHECKS)/flat/estimate_top.log)
+    $(call top_run,checks/estimate_spef.tcl,$(CHECKS)/flat/estimate_top.log)
 
 .PHONY: check-placed-inputs check-scan-flush check-xcheck check-vt-share check-outline check-flat-timing \
   check-routed-inputs check-flat-timing-routed test-flat-timing-routed test-checks
@@ -24,25 +24,25 @@ check-placed-inputs:
 	$(check_placed_inputs)
 
 check-scan-flush: check-placed-inputs
-	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(CHECK_LANE_NETLIST) $(PYTHON) tests/cases/scan_flush.py lane
+	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(CHECK_LANE_NETLIST) $(PYTHON) checks/scan_flush.py lane
 	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  $(PYTHON) tests/cases/scan_flush.py strip
+	  $(PYTHON) checks/scan_flush.py strip
 
 check-xcheck:
-	SIMULATE="$(xcheck_simulate)" $(PYTHON) tests/cases/xcheck.py
+	SIMULATE="$(xcheck_simulate)" $(PYTHON) checks/xcheck.py
 
 check-vt-share: check-placed-inputs
-	LANE_NETLIST=$(BUILD)/ulc_lane/ulc_lane.v TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) tests/cases/vt_share.py
+	LANE_NETLIST=$(BUILD)/ulc_lane/ulc_lane.v TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) checks/vt_share.py
 
 check-outline:
-	CHECK_LEVEL=lane openroad -no_splash -exit tests/cases/check_outline.tcl
-	CHECK_LEVEL=top LANE_LEF=$(TOP_LANE_LEF) openroad -no_splash -exit tests/cases/check_outline.tcl
+	CHECK_LEVEL=lane openroad -no_splash -exit checks/check_outline.tcl
+	CHECK_LEVEL=top LANE_LEF=$(TOP_LANE_LEF) openroad -no_splash -exit checks/check_outline.tcl
 
 # flat timing of the placed strip, until both levels are routed
 check-flat-timing: check-placed-inputs
 	ROUTER="$(check_router)" CLOCKS=ideal TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECKS)/flat/ulc_place.spef \
 	  LANE_NETLIST=$(BUILD)/ulc_lane/place.v LANE_SPEF=$(CHECKS)/flat/ulc_lane_place.spef \
-	  LANE_VIEW_SLOW=$(TOP_LANE_LIB) $(PYTHON) tests/cases/flat_timing.py
+	  LANE_VIEW_SLOW=$(TOP_LANE_LIB) $(PYTHON) checks/flat_timing.py
 
 # flat timing of the routed strip, which may read the routed levels of another build
 ROUTED_BUILD ?= $(BUILD)
@@ -60,12 +60,12 @@ routed_inputs = ROUTER="$(check_router)" CLOCKS=propagated TOP_DB=$(ROUTED_TOP_D
 check-routed-inputs:
 	mkdir -p $(CHECKS)/flat_routed
 	TOP_DB=$(ROUTED_TOP_DB) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) \
-	  $(call top_run,tests/cases/write_top_netlist.tcl,$(CHECKS)/flat_routed/write_top_netlist.log)
+	  $(call top_run,checks/write_top_netlist.tcl,$(CHECKS)/flat_routed/write_top_netlist.log)
 
 check-flat-timing-routed: check-routed-inputs
 	$(routed_inputs) LANE_SPEF_SLOW=$(ROUTED_LANE_SPEF_SLOW) LANE_SPEF_FAST=$(ROUTED_LANE_SPEF_FAST) \
 	  LANE_VIEW_SLOW=$(ROUTED_LANE_VIEW_SLOW) LANE_VIEW_FAST=$(ROUTED_LANE_VIEW_FAST) SCRATCH=$(CHECKS)/flat_routed \
-	  $(PYTHON) tests/cases/flat_timing.py
+	  $(PYTHON) checks/flat_timing.py
 
 test-flat-timing-routed: check-routed-inputs
 	$(routed_inputs) LANE_SPEF=$(ROUTED_LANE_SPEF_SLOW) SCRATCH=$(CHECKS)/flat_routed_cases \
@@ -89,23 +89,23 @@ own-checks: check-scan-flush-routed check-vt-share-routed check-xcheck check-out
   check-wells-routed
 
 check-scan-flush-routed: check-routed-inputs
-	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) $(PYTHON) tests/cases/scan_flush.py lane
+	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) $(PYTHON) checks/scan_flush.py lane
 	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) \
-	  $(PYTHON) tests/cases/scan_flush.py strip
+	  $(PYTHON) checks/scan_flush.py strip
 
 check-vt-share-routed: check-routed-inputs
-	LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) $(PYTHON) tests/cases/vt_share.py
+	LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) $(PYTHON) checks/vt_share.py
 
 check-outline-routed:
-	CHECK_LEVEL=lane LANE_DEF=$(BUILD)/ulc_lane/final.def openroad -no_splash -exit tests/cases/check_outline.tcl
-	CHECK_LEVEL=top TOP_DEF=$(TOP_BUILD)/final.def LANE_LEF=$(TOP_LANE_LEF) openroad -no_splash -exit tests/cases/check_outline.tcl
+	CHECK_LEVEL=lane LANE_DEF=$(BUILD)/ulc_lane/final.def openroad -no_splash -exit checks/check_outline.tcl
+	CHECK_LEVEL=top TOP_DEF=$(TOP_BUILD)/final.def LANE_LEF=$(TOP_LANE_LEF) openroad -no_splash -exit checks/check_outline.tcl
 
 # every n-well of the routed lane and strip reaches a tap (Own checks, Wells)
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 check-wells-routed:
-	$(LAYOUT_PYTHON) tests/cases/check_wells.py $(BUILD)/ulc_lane/final.gds
-	$(LAYOUT_PYTHON) tests/cases/check_wells.py $(TOP_BUILD)/final.gds
+	$(LAYOUT_PYTHON) checks/check_wells.py $(BUILD)/ulc_lane/final.gds
+	$(LAYOUT_PYTHON) checks/check_wells.py $(TOP_BUILD)/final.gds
 
 test-wells:
 	LANE_GDS=$(BUILD)/ulc_lane/final.gds SCRATCH=$(CHECKS)/wells_cases $(LAYOUT_PYTHON) tests/cases/test_check_wells.py

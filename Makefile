@@ -41,7 +41,7 @@ lane-place: $(BUILD)/ulc_lane/place.def
 $(BUILD)/ulc_lane/cts.odb: $(BUILD)/ulc_lane/place.odb
 $(BUILD)/ulc_lane/route.odb: $(BUILD)/ulc_lane/cts.odb
 
-$(BUILD)/ulc_lane/final.odb: $(BUILD)/ulc_lane/route.odb flow/lane/finish.tcl flow/lane/settings.tcl constraints/ulc_lane.sdc
+$(BUILD)/ulc_lane/final.odb: $(BUILD)/ulc_lane/route.odb flow/lane/finish.tcl flow/merge_gds.py flow/lane/settings.tcl constraints/ulc_lane.sdc
 	$(call layout_stage,ulc_lane,finish,finish)
 
 $(BUILD)/ulc_lane/final.def $(BUILD)/ulc_lane/final.gds: $(BUILD)/ulc_lane/final.odb

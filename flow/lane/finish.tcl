@@ -37,47 +37,6 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_drv.rpt
 
 # GDS
-# The DEF is read with every LEF named by its full path, since the kit's layer file gives them
-# relative to the DEF, and a GDS read that way loses its vias with only a warning.
-set merge {
-import re
-import sys
-import klayout.db as db
-
-lyt, def_file, out, top, empty, lefs, gds = sys.argv[1:]
-tech = db.Technology()
-tech.load(lyt)
-options = tech.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
-
-layout = db.Layout()
-layout.read(def_file, options)
-top_index = layout.cell(top).cell_index()
-for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
-        cell.clear()
-for name in gds.split():
-    layout.read(name)
-
-merged = db.Layout()
-merged.dbu = layout.dbu
-merged.create_cell(top).copy_tree(layout.cell(top))
-
-errors = 0
-for cell in merged.each_cell():
-    if cell.is_empty():
-        if re.match(empty, cell.name):
-            print(f"empty cell {cell.name}, allowed")
-        else:
-            print(f"error: cell {cell.name} has no layout")
-            errors += 1
-    if cell.name != top and cell.parent_cells() == 0:
-        print(f"error: orphan cell {cell.name}")
-        errors += 1
-merged.write(out)
-print(f"wrote {out}, {merged.cells()} cells")
-sys.exit(1 if errors else 0)
-}
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-puts [exec $python - $kit_lyt $build/final.def $build/final.gds $design $empty_cells \
-  [concat $tech_lef $cell_lefs $macro_lefs] $cell_gds << $merge 2>@1]
+puts [exec $python flow/merge_gds.py $build/final.def $design $build/final.gds --tech $kit_lyt --empty $empty_cells \
+  --lef $tech_lef {*}$cell_lefs {*}$macro_lefs --gds {*}$cell_gds 2>@1]

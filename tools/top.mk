@@ -82,7 +82,7 @@ top-global-route: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 	@grep -E '^(tns|worst slack)|DRT-9910|Number of violations' $(TOP_BUILD)/route.log | tail -n 4
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/eco.odb flow/top/finish.tcl flow/top/settings.tcl $(LANE_GDS) $(TOP_LANE_LEF)
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/eco.odb flow/top/finish.tcl flow/merge_gds.py flow/top/settings.tcl $(LANE_GDS) $(TOP_LANE_LEF)
 	TOP_RESULTS=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) LANE_LEF=$(TOP_LANE_LEF) LANE_GDS=$(LANE_GDS) \
 	  $(call top_run,flow/top/finish.tcl,$(TOP_BUILD)/finish.log)
 

@@ -41,7 +41,7 @@ lane-place: $(BUILD)/ulc_lane/place.def
 $(BUILD)/ulc_lane/cts.odb: $(BUILD)/ulc_lane/place.odb
 $(BUILD)/ulc_lane/route.odb: $(BUILD)/ulc_lane/cts.odb
 
-$(BUILD)/ulc_lane/final.odb: $(BUILD)/ulc_lane/route.odb flow/lane/finish.tcl flow/lane/settings.tcl constraints/ulc_lane.sdc
+$(BUILD)/ulc_lane/final.odb: $(BUILD)/ulc_lane/route.odb flow/lane/finish.tcl flow/merge_gds.py flow/lane/settings.tcl constraints/ulc_lane.sdc
 	$(call layout_stage,ulc_lane,finish,finish)
 
 $(BUILD)/ulc_lane/final.def $(BUILD)/ulc_lane/final.gds: $(BUILD)/ulc_lane/final.odb
@@ -68,7 +68,7 @@ lane-picture: $(BUILD)/ulc_lane/place.def flow/lane/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=runs/ulc_lane_place.png openroad -no_splash -exit flow/lane/picture.tcl > $(BUILD)/ulc_lane/picture.log 2>&1
 
 check-floorplan: $(BUILD)/ulc_lane/place.def
-	openroad -no_splash -exit tests/cases/check_floorplan.tcl
+	openroad -no_splash -exit checks/check_floorplan.tcl
 	$(PYTHON) tests/cases/test_check_floorplan.py
 
 # landing checks

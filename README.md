@@ -63,8 +63,10 @@ typical-only SRAM model (power, IR drop, SRAM timing) are estimates.
 | mutants | 85% and 70% | lane 90% and 85%, top 93.3% and 90% | whole runs, CI, [mutants](runs/mutants.rst) |
 | power on the workload | | lane 79.4 mW, strip 654.1 mW (each lane at its own run's figure), estimates | whole runs |
 
-The table of runs is [runs/runs.csv](runs/runs.csv), and the figures that
-sign-off recorded are in [runs/signoff.csv](runs/signoff.csv).
+The table of runs is [runs/runs.csv](runs/runs.csv). Its `cell_area_um2` is
+the standard-cell area of the level (taps included, SRAMs and lanes left
+out) and `die_area_um2` the outline. The figures that sign-off recorded are
+in [runs/signoff.csv](runs/signoff.csv).
 
 ## What is closed and what is open
 

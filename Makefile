@@ -104,3 +104,5 @@ ci-coverage: vectors
 
 clean:
 	rm -rf $(BUILD)/ulc_lane $(BUILD)/ulc $(BUILD)/vectors $(BUILD)/signoff
+
+include flow/handoff/handoff.mk

@@ -66,3 +66,26 @@ $(HANDOFF)/ulc_lane.lef: $(HANDOFF_LANE)/views/ulc_lane.lef
 $(HANDOFF)/ulc_lane.v $(HANDOFF)/ulc_lane.spef: $(HANDOFF)/%: $(HANDOFF_LANE)/%
 	mkdir -p $(@D)
 	cp $< $@
+
+# read-back checks of the views, and each check against its bad inputs
+.PHONY: handoff-check test-handoff-checks
+
+handoff_check_env = HANDOFF=$(HANDOFF) TOP_RESULTS=$(HANDOFF_TOP) TOP_DEF=$(HANDOFF_TOP)/final.def \
+  LANE_VIEWS=$(HANDOFF_LANE)/views LANE_LEF=$(HANDOFF)/ulc_lane.lef ROUTER="$(check_router)"
+TIMER ?= sta
+
+handoff-check: handoff
+	@mkdir -p $(CHECKS); status=0; \
+	$(handoff_check_env) $(PYTHON) checks/check_lef.py $(HANDOFF)/ulc.lef || status=1; \
+	$(handoff_check_env) SCRATCH=$(CHECKS)/liberty $(PYTHON) checks/check_liberty.py || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  CHECK_SDC=$(HANDOFF)/ulc_$$mode.sdc STRIP_NETLIST=$(HANDOFF)/ulc.v LANE_LIB=$(HANDOFF)/ulc_lane_slow.lib \
+	    $(TIMER) -no_splash -exit checks/check_sdc.tcl > $(CHECKS)/sdc_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|Error)|^  ' $(CHECKS)/sdc_$$mode.log || { echo "FAIL sdc $$mode: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+test-handoff-checks: handoff
+	$(handoff_check_env) $(PYTHON) tests/cases/test_check_lef.py
+	$(handoff_check_env) $(PYTHON) tests/cases/test_check_liberty.py
+	$(handoff_check_env) TIMER="$(TIMER)" $(PYTHON) tests/cases/test_check_sdc.py

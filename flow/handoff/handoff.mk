@@ -67,6 +67,25 @@ $(HANDOFF)/ulc_lane.v $(HANDOFF)/ulc_lane.spef: $(HANDOFF)/%: $(HANDOFF_LANE)/%
 	mkdir -p $(@D)
 	cp $< $@
 
+# clock arrival at the port registers at each corner, for the integration notes
+handoff_clocks := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/clocks_$(corner).txt)
+
+.PHONY: handoff-clocks handoff-doc
+
+handoff-clocks: $(handoff_clocks)
+	@for corner in $(HANDOFF_CORNERS); do echo "== $$corner"; cat $(HANDOFF)/work/clocks_$$corner.txt; done
+
+$(handoff_clocks): $(HANDOFF)/work/clocks_%.txt: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef \
+  $(HANDOFF_LANE)/views/ulc_lane_%.lib flow/handoff/clocks.tcl $(handoff_scripts) constraints/ulc.sdc
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(call handoff_run,clocks,clocks_$*)
+
+# the pin tables of the integration notes, which are committed
+handoff-doc: doc/integration_pins.rst
+
+doc/integration_pins.rst: $(HANDOFF)/ulc.lef flow/handoff/pin_table.py
+	$(PYTHON) flow/handoff/pin_table.py $< $@
+
 # read-back checks of the views, and each check against its bad inputs
 .PHONY: handoff-check test-handoff-checks
 

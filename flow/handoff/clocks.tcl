@@ -86,12 +86,23 @@ dict for {group values} $groups {
     [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
-# the register from which the port budgets count, at this corner alone
+# the registers from which the port budgets count, as the written constraints name them and as
+# the helper picks them at this corner alone
+proc latency {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+set in [open $handoff/${design_top}_func.sdc]
+set written [read $in]
+close $in
+foreach {-> clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\w+)\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
+  dict set references $clock $pin
+}
+dict for {clock pin} $references {
+  puts $report [format "written %s %s latency %.1f" $clock $pin [latency [get_pins $pin]]]
+}
 foreach name $clock_ports {
-  set reference [dict get [at_mean_arrival $name] -reference_pin]
-  set early [get_property $reference arrival_min_rise]
-  set late [get_property $reference arrival_max_rise]
-  puts $report [format "reference %s %s latency %.1f" $name [get_full_name $reference] [expr {($early + $late) / 2.0}]]
+  set pin [dict get [at_mean_arrival $name] -reference_pin]
+  puts $report [format "alone %s %s latency %.1f" $name [get_full_name $pin] [latency $pin]]
 }
 close $report
 puts [exec cat $work/clocks_$corner.txt]

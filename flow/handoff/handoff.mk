@@ -76,7 +76,7 @@ handoff-clocks: $(handoff_clocks)
 	@for corner in $(HANDOFF_CORNERS); do echo "== $$corner"; cat $(HANDOFF)/work/clocks_$$corner.txt; done
 
 $(handoff_clocks): $(HANDOFF)/work/clocks_%.txt: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef \
-  $(HANDOFF_LANE)/views/ulc_lane_%.lib flow/handoff/clocks.tcl $(handoff_scripts) constraints/ulc.sdc
+  $(HANDOFF_LANE)/views/ulc_lane_%.lib $(HANDOFF)/ulc_func.sdc flow/handoff/clocks.tcl $(handoff_scripts) constraints/ulc.sdc
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(call handoff_run,clocks,clocks_$*)
 

@@ -1,0 +1,338 @@
+Strip integration
+=================
+
+The strip ``ulc`` is a hard block of 1,663.2 x 332.64 um (0.553 mm2) for the
+floorplan of the multiplexer. It contains eight instances of the hardened
+lane ``ulc_lane`` in one row along its south edge and the top's own logic in
+the spine along its north edge. The strip is closed alone, against port
+budgets, and stands in the multiplexer as its abstract and timing models.
+
+Every figure comes from one build of both levels, unless another run is
+named: the routed and ECO'd strip whose GDS has the sha256 prefix
+``c93accf22340``, with the lane whose GDS has ``9215a386e530``, built on
+25 December 2026 at 18:40 UTC. The views were made from that build by
+``make handoff``, and the clock figures by ``make handoff-clocks``. The final
+layout can still change (power straps, a port buffer). After a change, the
+views, the checks and the pin tables are made again by ``make handoff``,
+``make handoff-check`` and ``make handoff-doc``, and the tables of this manual
+that come from a run are updated from the reports named beside them.
+
+Outline and orientation
+-----------------------
+
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left
+corner and no symmetry statement. Every coordinate in this manual is given
+for the strip unrotated (R0). In that orientation the RU ports are on the
+south edge, lane 0 is at the west end, the allocation, APB and test ports are
+on the west edge and the DU port is on the east edge. No pin is on the north
+edge.
+
+===========================  ==============================================
+item                         value
+===========================  ==============================================
+outline                      1,663.2 x 332.64 um, aspect 5.0
+lanes                        8, each 196.872 x 267.3 um, at y = 5.4 um
+lanes 4 to 7                 mirrored about their vertical axis (MY)
+spine                        y = 273.24 um to the north edge
+band of RU port buffers      y = 0 to 5.4 um
+lanes and cells, routed      428,044 um2, 78% of the core (``finish.log``)
+===========================  ==============================================
+
+The places of the lanes and the derivation of the outline are in the
+floorplans (Strip floorplan, Outline and Lanes).
+
+Pins
+----
+
+Every signal pin is one rectangle on the die edge. The pins on the west and
+east edges are 0.084 um deep and 0.024 um wide on M4, and those on the south
+edge are 0.024 um wide and 0.084 um deep on M5. The pin plan places them as
+follows.
+
+===============================================================  =====  =====  ===========================================
+ports                                                            edge   layer  place
+===============================================================  =====  =====  ===========================================
+``ru_valid``, ``ru_ready``, ``ru_data``, ``ru_tag``              south  M5     right below the pin of their lane
+``clk``                                                          south  M5     centre of the channel between lanes 3 and 4
+``alloc_*``, ``strobe_*``, ``apb_*``, ``pclk``, ``presetn``,     west   M4     within the spine's height
+``rst_n``, ``scan_*``, ``test_mode``
+``du_*``                                                         east   M4     within the spine's height
+===============================================================  =====  =====  ===========================================
+
+Bit ``b`` of a port of lane ``k`` is bit ``k * width + b`` of the strip's bus
+(``ru_data[32k+b]``, ``ru_tag[8k+b]``, ``ru_valid[k]``, ``ru_ready[k]``), so the
+RU pins of lane ``k`` lie within that lane's span. Along the west and east
+edges the pins stand between y = 273.24 um and 1.0 um below the north corner.
+
+.. include:: integration_pins.rst
+
+Port budgets
+------------
+
+The strip was closed to the budgets below (``constraints/ulc.sdc`` and
+``constraints/ulc_shift.sdc``). Each one is the input or output delay outside
+the strip, in ps, against the clock named. The least delay of every port is
+0 ps. Every input is driven by a ``BUFx4_ASAP7_75t_R``, every output drives
+5 fF and the DU port 10 fF. Both modes carry 30 ps of setup and 8 ps of hold
+uncertainty and derate cells and wires by 0.95 (early) and 1.05 (late).
+
+=====================  ===============================================  ========  ==============  ==============
+interface              ports                                            clock     functional      shift
+=====================  ===============================================  ========  ==============  ==============
+RU                     ``ru_valid``, ``ru_data``, ``ru_tag``            ``clk``   400 in          4,000 in
+RU                     ``ru_ready``                                     ``clk``   400 out         4,000 out
+allocation             ``alloc_valid``, ``alloc_data``                  ``clk``   450 in          4,000 in
+allocation             ``alloc_ready``                                  ``clk``   450 out         4,000 out
+strobes                ``strobe_slot``, ``strobe_symbol``               ``clk``   550 in          4,000 in
+DU                     ``du_valid``, ``du_data``, ``du_tag``            ``clk``   500 out         4,000 out
+DU                     ``du_ready``                                     ``clk``   500 in          4,000 in
+test                   ``scan_en``, ``test_mode``, ``scan_in``          ``clk``   450 in          4,000 in
+test                   ``scan_out``                                     ``clk``   450 out         4,000 out
+APB                    ``apb_psel``, ``apb_penable``, ``apb_pwrite``,   ``pclk``  4,000 in        4,000 in
+                       ``apb_paddr``, ``apb_pwdata``
+APB                    ``apb_prdata``, ``apb_pready``, ``apb_pslverr``  ``pclk``  4,000 out       4,000 out
+main reset             ``rst_n``                                        ``clk``   1,000 at most   4,000 in
+APB reset              ``presetn``                                      ``pclk``  10,000 at most  4,000 in
+=====================  ===============================================  ========  ==============  ==============
+
+In the functional mode ``clk`` has a period of 1,000 ps and ``pclk`` one of
+10,000 ps. The resets are asserted asynchronously and released through a
+synchronizer in their own domain, so their paths are bounded by the clock
+period alone, without the clock's latency, and have no hold check. In shift
+mode both clocks run at 10,000 ps, ``scan_en`` and ``test_mode`` are held at 1,
+and the removal of the resets is checked. In the functional mode both are
+held at 0.
+
+A budget counts from the clock's arrival at one register of the strip, the
+one nearest the mean arrival of the tree, and not from the clock pin. The
+written constraints name it as the reference pin of every port delay. For
+the multiplexer, the budget at the strip's clock pin is the budget plus that
+register's latency.
+
+=========  =========================================  =======  =======  =======
+clock      reference register in the written SDC      SS (ps)  TT (ps)  FF (ps)
+=========  =========================================  =======  =======  =======
+``clk``    ``u_alloc.stage_data[91]$_SDFF_PP0_/CLK``  769.4    591.4    490.8
+``pclk``   ``u_apb.reg_cell_id[1]$_SDFF_PP0_/CLK``    86.3     63.7     51.5
+=========  =========================================  =======  =======  =======
+
+The register is chosen over the slow and the fast corner together, as the
+layout was closed. With one corner loaded, the helper of the constraints can
+pick a neighbour, whose latency was within 1 ps of these
+(``work/clocks_CORNER.txt`` of ``make handoff-clocks``).
+
+Clocks
+------
+
+``clk`` enters on the south edge at x = 831.708 um, in the channel between
+lanes 3 and 4, and runs north to a trunk along the spine, which feeds the
+hub's registers and the clock pin of every lane. ``pclk`` enters on the west
+edge at y = 285.612 um and serves only the APB register file at the west end.
+
+The table gives the clock's latency from the strip's pin, midway between its
+early and late arrival, at the registers on the strip's port paths: the top's
+registers behind every input and ahead of every output, and the clock pins of
+the lanes, whose own RU registers follow inside them. Skew is the spread of
+these latencies. Every figure comes from ``make handoff-clocks``, each corner
+in a session of its own with the functional constraints.
+
+==================================  =====  ================  ================  ================
+registers                           count  SS (ps)           TT (ps)           FF (ps)
+==================================  =====  ================  ================  ================
+``clk``, top port registers         118    729.6 to 754.1    558.4 to 576.5    460.3 to 475.0
+``clk``, skew                              24.5              18.1              14.6
+``clk``, lane clock pins            8      491.4 to 512.9    383.0 to 403.4    319.5 to 341.1
+``pclk``, APB port registers        133    80.3 to 93.0      59.1 to 68.9      47.7 to 55.9
+``pclk``, skew                             12.7              9.8               8.2
+==================================  =====  ================  ================  ================
+
+Inside a lane its own tree adds, by its timing view at 20 ps of slew at its
+clock pin, 248 to 308 ps at SS, 190 to 237 ps at TT and 157 to 198 ps at FF.
+The RU port registers therefore see ``clk`` about 250 ps after the lane's
+clock pin at SS. The specification's limit of 50 ps of skew at the port
+registers was measured by the strip's last whole sign-off run (41.2 ps at SS,
+34.0 at TT, 30.8 at FF, on the layout of ``9906f7c``), which counts more
+registers than this table; it was not run on this build.
+
+Lane budgets
+------------
+
+Each lane is closed alone (``constraints/ulc_lane.sdc``), against budgets
+taken from the spine's flights between its north pins and the hub. Every
+budget counts from the lane's own mean clock arrival, and the least delay of
+every port is 0 ps.
+
+======================================  =====  ======  =======  =====
+ports                                   edge   input   output   shift
+======================================  =====  ======  =======  =====
+``ru_*``                                south  430 ps  430 ps   4 ns
+``rst_n``, ``alloc_*``, ``cfg_*``,      north  550 ps  550 ps   4 ns
+``stats_*``, ``buf_*``, ``mon_*``,
+``scan_*``, ``test_mode``
+======================================  =====  ======  =======  =====
+
+The north ports carry one cycle of flight each way, with a register at both
+ends. The farthest lane lies about 610 um of wire from the hub, which takes
+about 490 ps at SS (the Bobbinet-ULC specification, Sizes and margins,
+Spine). The hub's register adds about 55 ps of clock to output, so an input
+reaches the lane's pin about 545 ps after the clock, and an output needs the
+flight and the hub's setup of about 23 ps, 513 ps in all. Both are rounded up
+to 550 ps, which leaves the lane 420 ps of its own after the uncertainty of
+30 ps. The RU port of the strip has 400 ps, and a buffer in the band with its
+wire adds about 28 ps at SS between the strip's pin and the lane's, so the
+lane's RU port gets 430 ps. The derivation is that of the floorplans (Lane
+floorplan, Port budgets).
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9 and M8, which the abstract gives in the
+supply table above. The M9 straps run north to south over the whole strip
+(1.6 um every 12.5 um a net) and the M8 straps east to west (1.6 um every
+10.8 um a net). Below them the strip's grid runs M7 over every lane, and M5
+and M6 with the M1 and M2 rails in the spine, the band and the channels. A
+lane's supply pins are its M6 straps, which the strip's M7 straps reach
+through vias.
+
+The strip's drop was judged with the supply fed at the multiplexer's bumps,
+a grid of 50 um on which each bump lands on every fourth M9 strap of its net:
+``VDD`` at x = 9.915 um and every 50 um after it, ``VSS`` at x = 28.665 um,
+both in rows from y = 16.32 um. That gives 238 feed points for ``VDD`` and
+231 for ``VSS`` (``flow/top/bumps.py``, which writes them for the sign-off
+command).
+
+The specification allows 3% of static drop, 1.0% inside a lane and 2.0% in
+the strip's own grid. The figures below rest on the SRAMs' abstract model
+and are estimates, and neither was run on this build.
+
+=====  =====  =======================================  =====================================
+level  share  measured                                 run
+=====  =====  =======================================  =====================================
+lane   1.0%   0.66%                                    the lane's whole sign-off run on
+                                                       ``57e39a1``
+strip  2.0%   2.18% on ``VDD``, 2.57% on ``VSS``,      the strip's whole sign-off run on the
+              missed                                   layout of ``9906f7c``
+=====  =====  =======================================  =====================================
+
+The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
+within the 3% less the strip's drop at the bumps. The strip's straps over the
+lanes are being widened for the lanes' current, which can move the M8 and M9
+pins. The strip's power on the workload was 654.1 mW (each lane at the
+79.4 mW of its own run), also an estimate.
+
+Layers and keep-outs
+--------------------
+
+The strip routes signals on M2 to M7 and its clocks on M4 to M7. M1 holds
+only cell pins and rails, and M8 and M9 hold only the supply straps. Inside a
+lane nothing uses M7, which the strip routes over the lanes.
+
+The abstract blocks every routing layer of the kit, M1 to M9 and Pad, over
+the whole outline, the supply pins included, so nothing can be routed over
+the strip. Each signal pin is cut out of the obstruction on its own layer,
+from the die edge across the pin and 0.08 um beside it. A wire of the
+multiplexer must reach a pin along its own layer from outside the outline.
+The pins keep 1.0 um from the corners.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff`` from the routed
+strip (``build/ulc/final.odb``, ``final.spef`` and ``final.gds``) without
+starting a layout stage, and copies the lane's own views beside them.
+
+========================================  ================================================================
+file                                      contents and how it is made
+========================================  ================================================================
+``ulc.gds``                               the strip's GDS with the lanes' layouts merged into it, as the
+                                          finish stage writes it; the lanes' SRAMs are empty cells, since
+                                          the kit has no layout of them
+``ulc.lef``                               the abstract, written from the routed database with every
+                                          occupied layer blocked, the M8 straps added as supply pins and
+                                          an obstruction on Pad, then the signal pins opened from the edge
+``ulc_slow.lib``, ``ulc_typical.lib``,    timing models, each written in a session with one corner
+``ulc_fast.lib``                          loaded, from the functional constraints without input drivers,
+                                          with ``scan_en`` free but its own paths cut, and with hold
+                                          timed on the resets
+``ulc.v``                                 the strip's netlist with the lanes as instances of
+                                          ``ulc_lane``, without fill and tap cells
+``ulc.spef``                              the strip's parasitics from the finish stage
+``ulc_func.sdc``, ``ulc_shift.sdc``       each mode's constraints read on the routed strip and written
+                                          out by the timer, so that every port delay is a number against
+                                          the reference register and no helper is needed
+``ulc_lane.lef``, ``ulc_lane.v``,         the lane's abstract, netlist and parasitics, and its timing
+``ulc_lane.spef``, ``ulc_lane_*.lib``     models at the three corners
+========================================  ================================================================
+
+The kit's extraction rules hold one process corner, so each level has one
+SPEF, which serves every timing corner. The lane's views were each timed on
+an extraction of their own session, equal to that file to five significant
+digits.
+
+Notes on the timing models:
+
+* The delay arcs of a model hold no derate and its checks do. The models
+  agree with the routed strip only with the strip's own derates (0.95 and
+  1.05) applied to its instance, as the read-back check times it.
+* The functional constraints bound ``rst_n`` and ``presetn`` without the
+  clock's latency, which no model can express. The models give these ports
+  ordinary setup and removal arcs against ``clk`` and ``pclk``. Timed with
+  the bounds kept, a model read about 686 ps (``rst_n``) and 84 ps
+  (``presetn``) more slack at SS than the routed strip, so the multiplexer
+  must hold the reset's flight to the strip's pin within the bound by a
+  constraint of its own.
+* ``scan_en`` has no arcs, since it is held in both modes and its tree was
+  not built for 1 GHz. ``test_mode`` is held in both modes too but keeps its
+  arcs. The router's timer drops them under the mode's case analysis on the
+  instance's pin, and OpenSTA times them.
+* The written constraints give ``set_driving_cell`` with the slow library by
+  name. A session at another corner must name that corner's library.
+* The exception through the lanes' ``scan_in`` pins applies inside the strip
+  and is kept out of the models, which are then tighter on ``scan_in`` than
+  the functional mode asks.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the views back, and ``make test-handoff-checks``
+runs each check on bad inputs made from the real views. Each check fails on a
+missing or unreadable input.
+
+================================  ==================================================  ===============================================
+check                             result on this build                                seen to fail on
+================================  ==================================================  ===============================================
+``checks/check_lef.py``, the      PASS: 549 pins for 549 port bits, sides, layers,    a pin dropped, a pin on the north edge, a pin
+abstract against the RTL's ports  RU order below the lanes, ``clk`` in its channel,   on the wrong layer, two RU pins swapped, a gap
+and the pin plan                  supplies on M8 and M9, ten layers blocked           in M7, the M8 supply pins dropped
+``checks/check_liberty.py``, the  PASS at SS, TT and FF: 1,744 slacks of 547 ports,   a clock-to-output 20 ps later, an input
+models against the routed strip   largest difference 1.57 ps (``du_data[4]``, setup   without arcs, a missing model
+                                  on a fall, SS), 1.56 ps at TT, 1.21 ps at FF,
+                                  against a tolerance of 3 ps
+``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
+written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
+                                  ports with numeric delays of both bounds            least bound
+================================  ==================================================  ===============================================
+
+The model check times both sides in the functional mode with port delays
+counted from the clock pins, the budgets' reference register being absent
+from a model, and without the two exceptions that no model holds (the reset
+bounds that ignore latency and the exception through the lanes' ``scan_in``
+pins). It compares the setup and hold slack of every port on a rise and a
+fall.
+
+What was run and what was not
+-----------------------------
+
+Run on this build: ``make handoff``, ``make handoff-check`` (every check
+passed), ``make test-handoff-checks`` (every case as expected) and
+``make handoff-clocks``. The layout's own final timing, in the finish stage
+with both corners loaded, read 0.00 ps of worst setup slack (a lockup latch
+that borrows time) and 13.85 ps of hold.
+
+Not run on this build: any run of the sign-off command, so the skew limit,
+the drop, power and DRC figures above come from the earlier runs named
+beside them; flat timing of both levels; a DRC or LVS of the abstract in a
+multiplexer's floorplan. The SRAMs have a typical Liberty view only, carried
+at twice the derate, and no layout, so every SRAM figure (timing, power,
+drop) is an estimate. The strip is not signed off: its last whole run ended
+``SIGNOFF FAIL`` on the drop and a missing port buffer on ``rst_n``.

@@ -4,9 +4,9 @@ Both sides are timed in the functional mode with the constraints from which the 
 written: no input drivers, scan enable free with its own paths cut, and hold timed on the resets.
 Three things of the constraints no model can hold, and both sides leave them out: the exception
 through the lanes' scan inputs, the bounds on the resets that ignore the clock's latency, and the
-register from which the port budgets count. Every port delay counts from its clock port. The
-check fails where a port is timed on one side only, or where a slack differs by more than the
-tolerance.
+register from which the port budgets count. The resets get a delay of 0 against their own clock
+in place of their bounds, and every port delay counts from its clock port. The check fails where
+a port is timed on one side only, or where a slack differs by more than the tolerance.
 
 usage: check_liberty.py [CORNER ...]
 """
@@ -37,6 +37,16 @@ def filtered(source, target, patterns, extra):
         lines = kept
     Path(target).write_text("\n".join(lines + extra) + "\n")
     return target
+
+
+def reset_clocks(settings):
+    """{reset port: its clock} from the floorplan's settings."""
+    result = subprocess.run(["tclsh"], input=f"source {settings}\nputs $reset_ports\n", capture_output=True, text=True,
+                            check=False)
+    words = result.stdout.split()
+    if result.returncode or not words or len(words) % 2:
+        raise RuntimeError(f"{settings}: no reset ports; {result.stderr.strip()}")
+    return dict(zip(words[::2], words[1::2]))
 
 
 def model_top(lib, target):
@@ -122,6 +132,7 @@ def main():
     top = Path(setting("TOP_RESULTS", "build/ulc"))
     lanes = Path(setting("LANE_VIEWS", "build/ulc_lane/views"))
     sdc = setting("TOP_SDC", "constraints/ulc.sdc")
+    settings = setting("TOP_SETTINGS", "flow/top/settings.tcl")
     scratch = Path(setting("SCRATCH", "build/checks/liberty"))
     corners = sys.argv[1:] or CORNERS
     scratch.mkdir(parents=True, exist_ok=True)
@@ -138,8 +149,10 @@ def main():
             dropped = [r"^set_driving_cell ", r"^set_case_analysis .*scan_en", r"get_pins",
                        r"^set_false_path -hold -from \[get_ports (rst_n|presetn)\]",
                        r"^set_max_delay -ignore_clock_latency .* -from \[get_ports"]
+            delays = [f"set_input_delay 0 -clock [get_clocks {clock}] [get_ports {port}]"
+                      for port, clock in reset_clocks(settings).items()]
             port_sdc = filtered(sdc, scratch / f"ports_{corner}.sdc", dropped,
-                                ["set_false_path -from [get_ports scan_en]"])
+                                ["set_false_path -from [get_ports scan_en]"] + delays)
             routed = session(router, "routed", {"CORNER": corner, "PORT_SDC": str(port_sdc),
                                                 "TOP_DB": str(top / "final.odb"), "TOP_SPEF": str(top / "final.spef"),
                                                 "LANE_LIB": str(lanes / f"ulc_lane_{corner}.lib")},

@@ -8,10 +8,10 @@ the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
 Every figure comes from one build of both levels, unless another run is
-named: the routed and ECO'd strip whose GDS has the sha256 prefix
-``c93accf22340``, with the lane whose GDS has ``9215a386e530``, built on
-25 December 2026 at 18:40 UTC. The views were made from that build by
-``make handoff``, and the clock figures by ``make handoff-clocks``. The final
+named: the routed and ECO'd strip of commit ``3a22111``, whose GDS has the
+sha256 prefix ``d78a8dc082be``, with the lane whose GDS has ``9215a386e530``,
+built on 25 December 2026 at 19:15 UTC. The views were made from that build
+by ``make handoff``, and the clock figures by ``make handoff-clocks``. The final
 layout can still change (power straps, a port buffer). After a change, the
 views, the checks and the pin tables are made again by ``make handoff``,
 ``make handoff-check`` and ``make handoff-doc``, and the tables of this manual
@@ -35,7 +35,7 @@ lanes                        8, each 196.872 x 267.3 um, at y = 5.4 um
 lanes 4 to 7                 mirrored about their vertical axis (MY)
 spine                        y = 273.24 um to the north edge
 band of RU port buffers      y = 0 to 5.4 um
-lanes and cells, routed      428,044 um2, 78% of the core (``finish.log``)
+lanes and cells, routed      428,422 um2, 78% of the core (``finish.log``)
 ===========================  ==============================================
 
 The places of the lanes and the derivation of the outline are in the
@@ -100,8 +100,10 @@ In the functional mode ``clk`` has a period of 1,000 ps and ``pclk`` one of
 synchronizer in their own domain, so their paths are bounded by the clock
 period alone, without the clock's latency, and have no hold check. In shift
 mode both clocks run at 10,000 ps, ``scan_en`` and ``test_mode`` are held at 1,
-and the removal of the resets is checked. In the functional mode both are
-held at 0.
+and the removal of the resets is checked. The tester drives the two clock
+pins through channels of their own, so every path between ``clk`` and
+``pclk`` carries 500 ps more uncertainty in shift, for setup and for hold. In
+the functional mode ``scan_en`` and ``test_mode`` are held at 0.
 
 A budget counts from the clock's arrival at one register of the strip, the
 one nearest the mean arrival of the tree, and not from the clock pin. The
@@ -109,12 +111,12 @@ written constraints name it as the reference pin of every port delay. For
 the multiplexer, the budget at the strip's clock pin is the budget plus that
 register's latency.
 
-=========  =========================================  =======  =======  =======
-clock      reference register in the written SDC      SS (ps)  TT (ps)  FF (ps)
-=========  =========================================  =======  =======  =======
-``clk``    ``u_alloc.stage_data[91]$_SDFF_PP0_/CLK``  769.4    591.4    490.8
-``pclk``   ``u_apb.reg_cell_id[1]$_SDFF_PP0_/CLK``    86.3     63.7     51.5
-=========  =========================================  =======  =======  =======
+=========  =================================================  =======  =======  =======
+clock      reference register in the written SDC              SS (ps)  TT (ps)  FF (ps)
+=========  =================================================  =======  =======  =======
+``clk``    ``u_spine.hub_buf_landed_key[17]$_SDFF_PP0_/CLK``  716.3    547.3    451.8
+``pclk``   ``u_apb.held[30]$_DFFE_PP_/CLK``                   109.8    80.8     64.9
+=========  =================================================  =======  =======  =======
 
 The register is chosen over the slow and the fast corner together, as the
 layout was closed. With one corner loaded, the helper of the constraints can
@@ -139,16 +141,17 @@ in a session of its own with the functional constraints.
 ==================================  =====  ================  ================  ================
 registers                           count  SS (ps)           TT (ps)           FF (ps)
 ==================================  =====  ================  ================  ================
-``clk``, top port registers         118    729.6 to 754.1    558.4 to 576.5    460.3 to 475.0
-``clk``, skew                              24.5              18.1              14.6
-``clk``, lane clock pins            8      491.4 to 512.9    383.0 to 403.4    319.5 to 341.1
-``pclk``, APB port registers        133    80.3 to 93.0      59.1 to 68.9      47.7 to 55.9
-``pclk``, skew                             12.7              9.8               8.2
+``clk``, top port registers         118    706.6 to 733.6    540.6 to 565.5    446.0 to 469.0
+``clk``, skew                              27.0              24.9              23.0
+``clk``, lane clock pins            8      454.8 to 488.8    350.2 to 380.8    290.3 to 319.1
+``clk``, skew at the lanes                 34.1              30.6              28.8
+``pclk``, APB port registers        133    106.4 to 113.6    78.4 to 83.5      62.7 to 67.0
+``pclk``, skew                             7.2               5.1               4.3
 ==================================  =====  ================  ================  ================
 
 Inside a lane its own tree adds, by its timing view at 20 ps of slew at its
 clock pin, 248 to 308 ps at SS, 190 to 237 ps at TT and 157 to 198 ps at FF.
-The RU port registers therefore see ``clk`` about 250 ps after the lane's
+The RU port registers therefore see ``clk`` 250 to 310 ps after the lane's
 clock pin at SS. The specification's limit of 50 ps of skew at the port
 registers was measured by the strip's last whole sign-off run (41.2 ps at SS,
 34.0 at TT, 30.8 at FF, on the layout of ``9906f7c``), which counts more
@@ -277,7 +280,7 @@ Notes on the timing models:
 * The functional constraints bound ``rst_n`` and ``presetn`` without the
   clock's latency, which no model can express. The models give these ports
   ordinary setup and removal arcs against ``clk`` and ``pclk``. Timed with
-  the bounds kept, a model read about 686 ps (``rst_n``) and 84 ps
+  the bounds kept, a model read 666 ps (``rst_n``) and 108 ps
   (``presetn``) more slack at SS than the routed strip, so the multiplexer
   must hold the reset's flight to the strip's pin within the bound by a
   constraint of its own.
@@ -304,9 +307,9 @@ check                             result on this build                          
 ``checks/check_lef.py``, the      PASS: 549 pins for 549 port bits, sides, layers,    a pin dropped, a pin on the north edge, a pin
 abstract against the RTL's ports  RU order below the lanes, ``clk`` in its channel,   on the wrong layer, two RU pins swapped, a gap
 and the pin plan                  supplies on M8 and M9, ten layers blocked           in M7, the M8 supply pins dropped
-``checks/check_liberty.py``, the  PASS at SS, TT and FF: 1,744 slacks of 547 ports,   a clock-to-output 20 ps later, an input
-models against the routed strip   largest difference 1.57 ps (``du_data[4]``, setup   without arcs, a missing model
-                                  on a fall, SS), 1.56 ps at TT, 1.21 ps at FF,
+``checks/check_liberty.py``, the  PASS at SS, TT and FF: 1,748 slacks of 547 ports,   a clock-to-output 20 ps later, an input
+models against the routed strip   largest difference 1.48 ps (``du_data[13]``, setup  without arcs, a missing model
+                                  on a fall, SS), 1.19 ps at TT, 1.14 ps at FF,
                                   against a tolerance of 3 ps
 ``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
 written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
@@ -325,14 +328,17 @@ What was run and what was not
 
 Run on this build: ``make handoff``, ``make handoff-check`` (every check
 passed), ``make test-handoff-checks`` (every case as expected) and
-``make handoff-clocks``. The layout's own final timing, in the finish stage
-with both corners loaded, read 0.00 ps of worst setup slack (a lockup latch
-that borrows time) and 13.85 ps of hold.
+``make handoff-clocks``. Read back in KLayout, ``ulc.gds`` has one top cell
+``ulc`` of 1,663.2 x 332.64 um with eight instances of a non-empty
+``ulc_lane``. The layout's own final timing, in the finish stage
+with both corners loaded, read 26.76 ps of worst setup slack and 10.48 ps of
+hold.
 
 Not run on this build: any run of the sign-off command, so the skew limit,
 the drop, power and DRC figures above come from the earlier runs named
 beside them; flat timing of both levels; a DRC or LVS of the abstract in a
 multiplexer's floorplan. The SRAMs have a typical Liberty view only, carried
 at twice the derate, and no layout, so every SRAM figure (timing, power,
-drop) is an estimate. The strip is not signed off: its last whole run ended
-``SIGNOFF FAIL`` on the drop and a missing port buffer on ``rst_n``.
+drop) is an estimate. The strip is not signed off. Its last whole run, on
+an earlier layout, ended ``SIGNOFF FAIL`` on the drop and a missing port
+buffer on ``rst_n``, and this build has not been through one.

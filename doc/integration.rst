@@ -186,6 +186,32 @@ wire adds about 28 ps at SS between the strip's pin and the lane's, so the
 lane's RU port gets 430 ps. The derivation is that of the floorplans (Lane
 floorplan, Port budgets).
 
+On the routed strip the flights at SS were measured by ``make handoff-clocks``
+over every north pin but the scan, reset and test pins. Inbound is the
+hub's register clock pin to the lane's pin, clock to output included, against
+the estimate of 545 ps. Outbound is the lane's pin to the D pin of the hub's
+register, against 490 ps (513 ps less the setup). Each slack is the worst of
+the full paths through those pins.
+
+======  ============  ==========  =============  ===========
+lane    inbound (ps)  slack (ps)  outbound (ps)  slack (ps)
+======  ============  ==========  =============  ===========
+0       610.8         127.3       484.5          108.3
+1       505.6         245.5       493.5          82.0
+2       404.4         273.0       307.6          99.4
+3       206.4         542.8       104.1          141.4
+4       266.2         481.9       140.2          107.2
+5       405.4         340.0       356.6          145.8
+6       535.4         204.0       498.0          109.3
+7       662.9         104.8       519.4          117.6
+======  ============  ==========  =============  ===========
+
+The end lanes' inbound flights exceed the estimate by up to 118 ps (lane 7)
+and their outbound flights by up to 29 ps, and their paths still keep more
+than 80 ps, because every north input of a lane goes first to its input
+register and every north output leaves a register. A lane laid out again
+must keep its own side of these paths at least as short.
+
 Supplies
 --------
 

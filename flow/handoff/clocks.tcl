@@ -104,5 +104,46 @@ foreach name $clock_ports {
   set pin [dict get [at_mean_arrival $name] -reference_pin]
   puts $report [format "alone %s %s latency %.1f" $name [get_full_name $pin] [latency $pin]]
 }
+
+# spine flights
+# In, from the clock pin of the hub's register to the lane's north pin, so clock to output and
+# wire. Out, from the lane's north pin to the D pin of the hub's register. Scan and reset pins
+# are left out, since their paths are cut or bounded in this mode.
+proc worst_arrival {pin} {
+  expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+set skipped {clk ru_* scan_* rst_n test_mode}
+for {set k 0} {$k < $lane_count} {incr k} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins u_lane$k/*] {
+    set name [get_property [get_property $pin liberty_port] name]
+    if {[lsearch -glob $skipped [lindex [split $name {[}] 0]] < 0} {
+      lappend [expr {[get_property $pin direction] eq "input" ? "inputs" : "outputs"}] $pin
+    }
+  }
+  set in 0.0
+  set in_slack 1e9
+  foreach end [find_timing_paths -to $inputs -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+      set launch [lindex [lsearch -all -inline -not [lmap pin [[$end path] pins] {
+      expr {[get_property $pin is_register_clock] ? $pin : ""}
+    }] {}] 0]
+    if {$launch ne ""} {
+      set in [expr {max($in, [get_property $end arrival] - [get_property $launch arrival_max_rise])}]
+      set in_slack [expr {min($in_slack, [get_property $end slack])}]
+    }
+  }
+  set out 0.0
+  set out_slack 1e9
+  foreach end [find_timing_paths -through $outputs -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {$pin in $outputs} {
+        set out [expr {max($out, [get_property $end arrival] - [worst_arrival $pin])}]
+        set out_slack [expr {min($out_slack, [get_property $end slack])}]
+      }
+    }
+  }
+  puts $report [format "flight u_lane%d in %.1f slack %.1f out %.1f slack %.1f" $k $in $in_slack $out $out_slack]
+}
 close $report
 puts [exec cat $work/clocks_$corner.txt]

@@ -207,10 +207,10 @@ lane    inbound (ps)  slack (ps)  outbound (ps)  slack (ps)
 ======  ============  ==========  =============  ===========
 
 The end lanes' inbound flights exceed the estimate by up to 118 ps (lane 7)
-and their outbound flights by up to 29 ps, and their paths still keep more
-than 80 ps, because every north input of a lane goes first to its input
-register and every north output leaves a register. A lane laid out again
-must keep its own side of these paths at least as short.
+and their outbound flights by up to 29 ps. Their paths still keep more than
+80 ps of slack, since the lanes' own side of each path is shorter than its
+share of the budget. A lane laid out again must keep its side of these paths
+at least as short.
 
 Supplies
 --------

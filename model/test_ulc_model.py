@@ -469,6 +469,55 @@ def combining_three_lanes():
 
 
 @test
+def changes_in_traffic():
+    cell, d, n_prb = 9, 2, 2
+    u = m.Ulc(m.Config(cell_id=cell, n_prb=n_prb, lane_enable=0x03, iir_shift=1))
+
+    def lanes(slot, gains):
+        secs = full_sections(slot, n_prb, 14, d)
+        result = []
+        for gain in gains:
+            value = nr_dmrs_value(cell, slot, d, 0, lambda t, p, i, gain=gain: (gain, 0), rnd=random.Random(slot))
+            result.append(lane_symbols(secs, n_prb, 14, value, lambda x, t, p: 0))
+        return secs, result
+
+    secs, ls = lanes(0, (90, 40))
+    u.run_slot(0, secs, ls, held_from=6)
+    check(u.masks[:6] == [[0, 1]] * 6 and u.masks[6:] == [[]] * 8, "held symbols land in no lane")
+    check(u.zero_symbols == 8, "held symbols counted as zero symbols")
+    lane1 = [list(w) for w in u.stats[1]]
+
+    u.change(lane_enable=0x01)
+    check(u.config.lane_enable == 0x03, "a change waits for the next slot")
+    secs, ls = lanes(1, (90, 40))
+    u.run_slot(1, secs, ls)
+    check(u.live == [0] and u.stats[1] == lane1, "a disabled lane keeps its statistics")
+
+    u.change(run=False)
+    secs, ls = lanes(2, (90, 40))
+    try:
+        u.run_slot(2, secs, ls)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a slot ran with CONTROL.run cleared")
+    u.change(run=True, lane_enable=0x03)
+    secs, ls = lanes(2, (90, 70))
+    u.run_slot(2, secs, ls)
+    fresh = m.Ulc(m.Config(cell_id=cell, n_prb=n_prb, lane_enable=0x02, iir_shift=1))
+    fresh.run_slot(2, secs, ls)
+    smoothed = [m.smooth(lane1[p], fresh.stats[1][p][1], fresh.stats[1][p][2], 1) for p in range(n_prb)]
+    check(u.live == [0, 1] and u.stats[1] == smoothed and lane1 != smoothed,
+          "the lane comes back and smooths on its old statistics")
+    for bad in ({"n_prb": 4}, {"cell_id": 1}):
+        try:
+            u.change(**bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"accepted {bad} in traffic")
+
+
+@test
 def run_slot_rejects_bad_input():
     u = m.Ulc(m.Config(n_prb=2))
     for bad in ([], [m.Section(1, 0, 0, 0, 2, 2), m.Section(2, 0, 1, 0, 2, 3)],

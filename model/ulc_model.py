@@ -1,3 +1,4 @@
+import dataclasses
 import math
 from dataclasses import dataclass
 from functools import lru_cache
@@ -336,6 +337,27 @@ class Ulc:
         self.dropped = [0] * LANES
         self.live = []
         self.masks = []
+        self.run = True
+        self.pending = {}
+
+    def change(self, **fields):
+        # A register write that reaches the strip while a slot is being combined
+        # comes into force at the next slot start, so it applies to the next run_slot.
+        # The carrier is set only while CONTROL.run is 0, and with a new model.
+        for name in fields:
+            if name not in ("lane_enable", "iir_shift", "run"):
+                raise ValueError(f"{name} is not changed in traffic")
+        self.pending.update(fields)
+
+    def _apply_pending(self):
+        fields = dict(self.pending)
+        self.pending = {}
+        self.run = bool(fields.pop("run", self.run))
+        if fields:
+            config = dataclasses.replace(self.config, **fields)
+            if not 0 <= config.iir_shift <= 7:
+                raise ValueError("iir_shift out of range")
+            self.config = config
 
     def _check_sections(self, slot, sections):
         cfg = self.config
@@ -411,7 +433,12 @@ class Ulc:
                 LP, LN = estimate_prb(cfg.lte, cfg.cell_id, slot, dmrs_symbol, s, p, res, exps)
                 stats[p] = smooth(stats[p], LP, LN, cfg.iir_shift)
 
-    def run_slot(self, slot: int, sections: list, lanes: list) -> list[tuple[int, int]]:
+    def run_slot(self, slot: int, sections: list, lanes: list, held_from=None) -> list[tuple[int, int]]:
+        # From symbol held_from on, a register change waits and no lane accepts an RE
+        # of the slot, so those symbols land nowhere.
+        self._apply_pending()
+        if not self.run:
+            raise ValueError("no slot is combined while CONTROL.run is 0")
         cfg = self.config
         n_prb = cfg.n_prb
         if not 0 <= slot < cfg.slots_per_frame:
@@ -419,9 +446,10 @@ class Ulc:
         dmrs_symbol, by_symbol = self._check_sections(slot, sections)
         lanes = list(lanes) + [None] * (LANES - len(lanes))
         enabled = [l for l in range(LANES) if (cfg.lane_enable >> l) & 1 and lanes[l] is not None]
+        accepted = cfg.symbols_per_slot if held_from is None else held_from
 
         bufs = {}
-        for x in range(cfg.symbols_per_slot):
+        for x in range(accepted):
             secs = by_symbol.get(x, [])
             per_stream = [s.tag for s in sorted(secs, key=lambda s: s.first_prb) for _ in range(12 * s.prb_count)]
             for l in enabled:

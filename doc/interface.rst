@@ -138,6 +138,49 @@ A new copy comes into force only between slots. While it waits,
 is 0. ``LANE_ENABLE``, ``SMOOTHING``, ``FREE_THRESHOLD`` and the deadlines
 can change at any time and take effect at the next slot start.
 
+Changes in traffic
+~~~~~~~~~~~~~~~~~~
+
+A write to ``LANE_ENABLE``, ``CONTROL`` or any other register while a slot
+is being combined starts a copy that differs from the configuration in force.
+The strip finishes the slot in progress under the configuration that it
+started with, and the new one comes into force between that slot and the
+next. Beyond the start of the next slot and the readiness of the ports the
+specification leaves this open, and the outcomes below are those of the RTL.
+
+====================  ==================================================================
+item                  outcome
+====================  ==================================================================
+ports                 From the cycle the differing copy reaches ``clk``, every RU port and
+                      the allocation port are not ready and ``STATUS.in_force`` is 0.
+                      They stay so until the first RE of the slot's last symbol has left
+                      the DU port. REs and allocations offered meanwhile are not accepted.
+slot in progress      Keeps its live lanes and the rest of the configuration that it
+                      started with. Each remaining symbol starts under the rules of live
+                      lanes, so a symbol that the live lanes landed before the ports
+                      closed is combined as usual, even from a lane that the change
+                      disables. A symbol that no live lane landed starts at the symbol
+                      deadline, once its strobe has come.
+sent                  Every symbol of the slot in progress, in full. A symbol that no live
+                      lane landed is sent as zeros.
+counted               ``ZERO_SYMBOLS`` counts each zero symbol. REs that were not accepted
+                      count neither as dropped nor as overwrites.
+coming into force     When the top has issued the last buffer read of the slot. The RU
+                      ports that the new configuration enables, and the allocation port if
+                      ``CONTROL.run`` is 1, are ready a few cycles later and before the
+                      last RE of the slot has left the DU port. The next slot's live lanes
+                      are decided under the new configuration.
+``CONTROL.run`` to 0  The slot in progress is finished as above, and nothing is sent after
+                      it. The ports stay not ready. Once ``CONTROL.run`` is 1 again,
+                      combining restarts at symbol 0 of the slot named by the first
+                      allocation accepted after that.
+lane disabled         The lane keeps its statistics, and is ranked on them again once it
+                      is enabled and live.
+====================  ==================================================================
+
+A reset of ``presetn`` alone changes the register file in the same way, so
+its reset values wait for the end of the slot in progress as a write would.
+
 Ports in use
 ------------
 
@@ -210,7 +253,11 @@ between the clocks. No port accepts a transfer while the logic behind it is
 in reset. ``rst_n`` reaches the hub and the lanes through one spine
 register, so ``ru_ready`` and ``alloc_ready`` fall at the second ``clk``
 edge after it is asserted, and a word taken at the first edge is cleared with
-the rest of the logic. ``apb_pready`` falls at the first ``pclk`` edge of
+the rest of the logic. The egress is reset through the same register, so
+``du_valid`` also falls at the second edge. A word that the DU takes at the
+first or the second edge is the next word of the combined stream, and the
+first word after the release is the first RE of the first slot combined
+after the reset. ``apb_pready`` falls at the first ``pclk`` edge of
 ``presetn``. After a reset of ``presetn`` alone the RU and allocation ports
 stay ready for the few ``clk`` cycles until the reset register file has
 crossed, since the logic behind them is not in reset.

@@ -566,15 +566,17 @@ def workload(n_prb):
     cfg = Config(keep=KEEP, cell_id=17, lte=False, n_prb=n_prb, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0xFF)
     run = Run("workload", cfg)
-    run.say(f"workload: NR {n_prb} PRBs, eight lanes")
+    run.say(f"workload: NR {n_prb} PRBs, eight lanes, two slots")
     run.bring_up(0xFF)
     run.new_segment()
     lanes = make_lanes(run, 0xFF)
     half = n_prb // 2
     layout = split_layout(run, [half, n_prb - half], 2, shifts=[0, 1])
-    run.slot(6, lanes, layout, ahead=2, min_gap=run.period)
-    changed, pairs = kept_set_changes(run)
-    run.notes.append(f"kept set or weights change at {changed} of {pairs} PRB boundaries")
+    # the second slot's first symbols land while the first slot's last two are sent
+    for slot in (6, 7):
+        run.slot(slot, lanes, layout, ahead=2, min_gap=run.period)
+        changed, pairs = kept_set_changes(run)
+        run.notes.append(f"slot {slot}: kept set or weights change at {changed} of {pairs} PRB boundaries")
     run.go()
     run.end_segment()
     run.cmd(C_FIGURE)

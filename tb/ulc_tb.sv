@@ -23,7 +23,6 @@ module ulc_tb;
   localparam logic [7:0] C_GO = 8'h09;
   localparam logic [7:0] C_WAIT_EXPECT = 8'h0a;
   localparam logic [7:0] C_ABORT = 8'h0b;
-  localparam logic [7:0] C_EXPECT_ON = 8'h0c;
   localparam logic [7:0] C_WAIT_QUIET = 8'h0d;
   localparam logic [7:0] C_DU_READY = 8'h0e;
   localparam logic [7:0] C_FIGURE = 8'h0f;
@@ -33,6 +32,14 @@ module ulc_tb;
   localparam logic [7:0] C_SAY = 8'h13;
   localparam logic [7:0] C_WAIT_PCLK = 8'h14;
   localparam logic [7:0] C_NOT_READY = 8'h15;
+  localparam logic [7:0] C_CUT = 8'h16;
+  localparam logic [7:0] C_INTERRUPT = 8'h17;
+  localparam logic [7:0] C_HOLD = 8'h18;
+
+  // output checking after an abort
+  localparam logic [1:0] A_IGNORE = 2'd0;
+  localparam logic [1:0] A_CUT = 2'd1;
+  localparam logic [1:0] A_GO_ON = 2'd2;
 
   // lane operations
   localparam logic [3:0] OP_END = 4'h0;
@@ -203,10 +210,15 @@ module ulc_tb;
   int go_count;
   int go_used;
   logic abort_request;
+  logic [1:0] abort_check;
   logic [11:0] abort_event;
   logic [31:0] abort_expect;
   logic [11:0] strobe_until;
-  logic expect_on_request;
+  int hold_count;
+  logic [7:0] hold_tag;
+  logic [7:0] hold_ready;
+  logic hold_alloc;
+  int hold_words;
   logic [7:0] du_stall_rate;
   logic probe_active;
 
@@ -547,6 +559,9 @@ module ulc_tb;
   longint figure_res;
   longint figure_cycles;
   int extra_outputs;
+  logic resume_pending;
+  logic out_of_reset;
+  logic [1:0] reset_edges;
 
   function automatic string re_text(input logic [31:0] word, input logic [7:0] tag);
     return $sformatf("slot %0d symbol %0d stream %0d exp %0d i %0d q %0d reserved %h",
@@ -577,8 +592,16 @@ module ulc_tb;
       extra_outputs = 0;
       last_du_cycle = 32'd0;
       du_progress = 32'd0;
+      resume_pending = 1'b0;
+      out_of_reset = 1'b0;
+      reset_edges = 2'd0;
     end else begin
-      if (du_valid && du_ready && rst_n) begin
+      // The egress enters reset one edge after rst_n, so the port can still move a word at the first
+      // two edges. Such a word belongs to the stream and is compared; from the third edge on du_valid
+      // must be low.
+      if (rst_n) reset_edges = 2'd0;
+      else if (reset_edges != 2'd3) reset_edges = reset_edges + 2'd1;
+      if (du_valid && du_ready && (rst_n || (out_of_reset && reset_edges <= 2'd2))) begin
         du_count = du_count + 32'd1;
         last_du_cycle = cycle;
         du_progress = cycle;
@@ -617,12 +640,20 @@ module ulc_tb;
         end
       end
       if (!du_ready) close_burst();
-      if (abort_request) begin
-        expect_index = abort_expect;
-        ignore_output = 1'b1;
+      if (abort_request && abort_check != A_GO_ON) begin
+        resume_pending = 1'b1;
+        if (abort_check == A_IGNORE) ignore_output = 1'b1;
         close_burst();
       end
-      if (expect_on_request) ignore_output = 1'b0;
+
+      // the next segment is checked from the first output after rst_n
+      if (reset_edges == 2'd2 && resume_pending) begin
+        expect_index = abort_expect;
+        ignore_output = 1'b0;
+        resume_pending = 1'b0;
+        close_burst();
+      end
+      if (rst_n) out_of_reset = 1'b1;
       if (du_stall_rate == 8'd0) begin
         du_ready <= 1'b1;
       end else if (du_stall_rate == 8'hff) begin
@@ -649,6 +680,30 @@ module ulc_tb;
 
   always @(posedge pclk) begin
     if (!presetn && apb_pready && apb_psel) fail("apb_pready high while presetn is asserted");
+  end
+
+  // A register change in traffic holds every RU port and the allocation port until the slot's last
+  // symbol is sent. The ports that the change leaves ready must be open by that symbol's last word.
+  int hold_seen = 0;
+  int hold_sent = 0;
+  always @(posedge clk) begin
+    if (hold_seen != hold_count) begin
+      if (hold_sent == 0 && (ru_ready != 8'd0 || alloc_ready)) begin
+        fail($sformatf("ru_ready %h alloc_ready %b before symbol %0d of slot %0d is sent", ru_ready, alloc_ready,
+                       hold_tag[3:0], hold_tag[7:4]));
+      end
+      if (du_valid && du_ready && du_tag == hold_tag) begin
+        hold_sent++;
+        if (hold_sent == hold_words) begin
+          if (ru_ready != hold_ready || alloc_ready != hold_alloc) begin
+            fail($sformatf("ru_ready %h alloc_ready %b at the last word of slot %0d, expected %h and %b",
+                           ru_ready, alloc_ready, hold_tag[7:4], hold_ready, hold_alloc));
+          end
+          hold_sent = 0;
+          hold_seen = hold_count;
+        end
+      end
+    end
   end
 
   // apb master
@@ -791,10 +846,15 @@ module ulc_tb;
     go_count = 0;
     watchdog_limit = 32'd200000;
     abort_request = 1'b0;
+    abort_check = A_IGNORE;
+    hold_count = 0;
+    hold_tag = 8'd0;
+    hold_ready = 8'd0;
+    hold_alloc = 1'b0;
+    hold_words = 0;
     abort_event = 12'd0;
     abort_expect = 32'd0;
     strobe_until = 12'd0;
-    expect_on_request = 1'b0;
     du_stall_rate = 8'd0;
     probe_active = 1'b0;
     // both resets fall after time zero, so a random start state sees a real edge
@@ -886,20 +946,31 @@ module ulc_tb;
         C_WAIT_EXPECT: begin
           while (expect_index < command[31:0]) @(posedge clk);
         end
-        C_ABORT: begin
+        C_ABORT, C_CUT, C_INTERRUPT: begin
           @(negedge clk);
           abort_event = command[43:32];
           abort_expect = command[31:0];
           strobe_until = command[55:44];
+          case (command[63:56])
+            C_ABORT: abort_check = A_IGNORE;
+            C_CUT: abort_check = A_CUT;
+            default: abort_check = A_GO_ON;
+          endcase
           abort_request = 1'b1;
           @(negedge clk);
           abort_request = 1'b0;
         end
-        C_EXPECT_ON: begin
+        C_HOLD: begin
+          hold_tag = command[7:0];
+          hold_ready = command[15:8];
+          hold_alloc = command[16];
+          hold_words = int'(command[47:32]);
+          hold_count++;
+          // every port is offered a word that it must refuse
           @(negedge clk);
-          expect_on_request = 1'b1;
+          probe_active = 1'b1;
           @(negedge clk);
-          expect_on_request = 1'b0;
+          probe_active = 1'b0;
         end
         C_WAIT_QUIET: begin
           while (cycle - last_du_cycle < command[31:0] || timeline_state == T_STROBES) @(posedge clk);

@@ -64,7 +64,6 @@ C_WAIT_READY = 0x08
 C_GO = 0x09
 C_WAIT_EXPECT = 0x0A
 C_ABORT = 0x0B
-C_EXPECT_ON = 0x0C
 C_WAIT_QUIET = 0x0D
 C_DU_READY = 0x0E
 C_FIGURE = 0x0F
@@ -74,6 +73,9 @@ C_READ_NZ = 0x12
 C_SAY = 0x13
 C_WAIT_PCLK = 0x14
 C_NOT_READY = 0x15
+C_CUT = 0x16
+C_INTERRUPT = 0x17
+C_HOLD = 0x18
 
 # lane operations
 OP_END = 0x0
@@ -377,7 +379,7 @@ class Run:
         return ops, delivered
 
     def slot(self, slot, lanes, layout=None, dmrs_symbol=None, ahead=None, min_gap=None,
-             pause_at=(), pilot_symbols=()):
+             pause_at=(), pilot_symbols=(), held_from=None):
         cfg = self.cfg
         if dmrs_symbol is None:
             dmrs_symbol = 3 if cfg.lte else 2
@@ -407,6 +409,10 @@ class Run:
                 if lane.silent_after is not None and (self.segment_slots, x) > lane.silent_after:
                     ops = ops[:1]
                     delivered = None
+                # the timeline pauses there, and the RUs send nothing more of the slot
+                if held_from is not None and x >= held_from:
+                    ops = ops[:1]
+                    delivered = None
                 # sent in full, but only after the top has started the symbol
                 if x in lane.missed:
                     delivered = None
@@ -418,7 +424,7 @@ class Run:
         zero_before = self.model.zero_symbols
         dropped_before = list(self.model.dropped)
         base = len(self.expect)
-        out = self.model.run_slot(slot, sections, model_lanes)
+        out = self.model.run_slot(slot, sections, model_lanes, held_from=held_from)
         self.zero_symbols += self.model.zero_symbols - zero_before
         for lane in range(LANES):
             self.dropped[lane] += self.model.dropped[lane] - dropped_before[lane]
@@ -444,7 +450,7 @@ class Run:
                     if target >= 0 and target < position:
                         gate = self.segment_symbols[target] + 1 if target < len(self.segment_symbols) else 0
             self.segment_symbols.append(starts[x])
-            pause = self.pause_next or x in pause_at
+            pause = self.pause_next or x in pause_at or x == held_from
             self.pause_next = False
             self.events.append(dict(slot_strobe=(x == 0), pause=pause, allocs=[s.alloc_word() for s in by_symbol[x]],
                                     hold=hold, gate=gate, min_gap=min_gap or 0))
@@ -457,6 +463,24 @@ class Run:
     def abort(self, strobe_until=0):
         self.expect.append(1 << 63)
         self.cmd(C_ABORT, ((strobe_until & 0xFFF) << 44) | ((len(self.events) & 0xFFF) << 32) | len(self.expect))
+
+    def cut(self):
+        # the output is compared up to rst_n, and from the next segment after it
+        self.expect.append(1 << 63)
+        self.cmd(C_CUT, ((len(self.events) & 0xFFF) << 32) | len(self.expect))
+
+    def interrupt(self):
+        # The RUs stop, strobes alone carry the top to the end of the slot, and the
+        # output goes on being compared.
+        self.cmd(C_INTERRUPT, ((len(self.events) & 0xFFF) << 44) | ((len(self.events) & 0xFFF) << 32)
+                 | len(self.expect))
+
+    def hold(self, slot, ready_after, run=True):
+        # the ports stay closed until the slot's last symbol is sent, and those of ready_after are open
+        # again by its last word
+        words = 24 * self.cfg.n_prb
+        self.cmd(C_HOLD, (words << 32) | (int(run) << 16) | ((ready_after & 0xFF) << 8)
+                 | ((slot & 15) << 4) | ((self.cfg.symbols_per_slot - 1) & 15))
 
     def finish(self):
         self.cmd(C_END)
@@ -758,33 +782,40 @@ def reset_each():
         run.slot(slot, lanes, ahead=2)
     run.go()
     run.cmd(C_WAIT_EXPECT, base + words + words // 2)
-    run.abort()
+    run.cut()
     run.reset(rst=True, preset=False, rst_cycles=40, probe=True)
     run.read(CELL, cfg.cell_id)
     run.read(CARRIER, carrier_word(cfg.n_prb, 14, 20))
     run.come_up(0x0F)
 
-    run.say("reset_each: traffic after rst_n, then presetn alone")
-    run.cmd(C_EXPECT_ON)
+    # The RUs stop at symbol 7 of slot 6, lane 1's inside symbol 6, and presetn falls while symbol 6 is
+    # sent. The reset register file then waits for the end of the slot, which the strobes carry on.
+    held = 7
+    run.say(f"reset_each: traffic after rst_n, then presetn alone with the RUs stopped at symbol {held}")
     run.new_segment()
+    run.slot(5, lanes, ahead=2)
+    stopped = make_lanes(run, 0x0F)
+    for lane in range(4):
+        stopped[lane].channel = lanes[lane].channel
+    stopped[1].partial = {held - 1: 100}
+    zero_before = run.model.zero_symbols
     base = run.expected_index()
-    for slot in (5, 6, 7):
-        run.slot(slot, lanes, ahead=2)
+    run.slot(6, stopped, ahead=2, held_from=held)
     run.go()
-    run.cmd(C_WAIT_EXPECT, base + words + 4 * 24 * cfg.n_prb)
-    first_of_last = len(run.events) - 14
-    run.abort(strobe_until=first_of_last)
+    run.cmd(C_WAIT_EXPECT, base + (held - 1) * 24 * cfg.n_prb + 1)
     run.reset(rst=False, preset=True, preset_cycles=8, probe=True)
     for addr in (CONTROL, LANE_ENABLE, CELL, CARRIER, SMOOTHING):
         run.read(addr, RESET_VALUES[addr])
-    run.cmd(C_WAIT_QUIET, 2 * run.symbol_deadline)
+    run.hold(6, 0, run=False)
+    run.interrupt()
+    run.end_segment(settle=2 * run.symbol_deadline)
     run.cmd(C_NOT_READY)
+    run.read(ZERO_SYMBOLS, run.model.zero_symbols - zero_before, 0xFFFF, waits=True)
     run.program(0x0F)
     run.come_up(0x0F)
 
     run.say("reset_each: traffic after presetn, lanes 2 and 3 tied")
-    run.cmd(C_EXPECT_ON)
-    run.new_segment()
+    run.new_segment(fresh_model=False)
     run.slot(8, lanes, ahead=2)
     # lane 3 repeats lane 2's DMRS symbol below KEEP - 1 strong lanes, so lane 2 holds the last kept place
     # of each PRB on an exact tie that an LP one step low would lose
@@ -1013,6 +1044,63 @@ def late_lane():
     run.go()
     run.end_segment()
     check_counters(run, 0x2F, zero=0)
+
+    run.say("late_lane: lane 1 off and lane 6 on in traffic, the RUs held from symbol 9")
+    gap = run.period + 16
+    run.new_segment(fresh_model=False)
+    run.cmd(C_DU_READY, 0xFF)
+    ahead = make_lanes(run, 0x2F)
+    for lane in (0, 1, 2, 3, 5):
+        ahead[lane].channel = more[lane].channel
+    run.slot(4, ahead, min_gap=gap, held_from=9)
+    run.go()
+    run.wait_clk(9 * gap + 2000)
+    run.write(LANE_ENABLE, 0x6D)
+    run.model.change(lane_enable=0x6D)
+    run.poll(STATUS, 0, 1)
+    run.hold(4, 0x6D)
+    run.interrupt()
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    run.come_up(0x6D)
+    run.new_segment(fresh_model=False)
+    after = make_lanes(run, 0x6D)
+    for lane in (0, 2, 3, 5):
+        after[lane].channel = more[lane].channel
+    run.slot(5, after, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x6D, zero=run.zero_symbols)
+
+    run.say("late_lane: CONTROL.run cleared in traffic, the RUs held from symbol 4")
+    run.new_segment(fresh_model=False)
+    run.cmd(C_DU_READY, 0xFF)
+    run.slot(6, after, min_gap=gap, held_from=4)
+    run.go()
+    run.wait_clk(4 * gap + 2000)
+    run.write(CONTROL, 0)
+    run.model.change(run=False)
+    run.poll(STATUS, 0, 1)
+    run.hold(6, 0, run=False)
+    run.interrupt()
+    run.cmd(C_DU_READY, 0)
+    run.end_segment(settle=5000)
+    run.poll(STATUS, 1, 1)
+    run.cmd(C_NOT_READY)
+
+    run.say("late_lane: run set again with lane 1 back, from slot 11")
+    run.write(LANE_ENABLE, 0x6F)
+    run.write(CONTROL, 1)
+    run.model.change(run=True, lane_enable=0x6F)
+    run.come_up(0x6F)
+    run.new_segment(fresh_model=False)
+    back = make_lanes(run, 0x6F)
+    for lane in (0, 1, 2, 3, 5, 6):
+        back[lane].channel = (after[lane] or more[lane]).channel
+    run.slot(11, back, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x6F, zero=run.zero_symbols)
     run.finish()
     return run
 

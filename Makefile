@@ -6,7 +6,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 LEVEL ?= ulc
 
-.PHONY: all model-test vectors lint bench sim synth-lane synth-top lane lane-place lane-picture \
+.PHONY: all model-test vectors lint bench sim test-bench-checks synth-lane synth-top lane lane-place lane-picture \
         check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants ci-coverage signoff clean
 
 all: lane-place
@@ -22,6 +22,30 @@ $(BUILD)/vectors/.done: tests/cases/make_vectors.py model/ulc_model.py
 	mkdir -p $(BUILD)/vectors
 	$(PYTHON) tests/cases/make_vectors.py > $(BUILD)/vectors.log
 	touch $@
+
+# testbench runs in the simulator: one with 'make sim RUN=name', every run of design.json with 'make bench'
+bench_files = $(wildcard rtl/sim/*.sv) $(call level_files,ulc) \
+  $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+bench_runs = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+RUN ?= workload
+
+sim: vectors
+	$(call simulate,$(bench_files),ulc_tb,+test=$(RUN) +period_ns=1)
+
+bench: vectors
+	@mkdir -p $(BUILD)/bench; failed=0; \
+	for run in $(bench_runs); do \
+	  start=$$(date +%s%N); \
+	  $(call simulate,$(bench_files),ulc_tb,+test=$$run +period_ns=1) > $(BUILD)/bench/$$run.log 2>&1; \
+	  code=$$?; \
+	  printf '%-14s %6.2f s  %s\n' $$run $$(( ($$(date +%s%N) - start) / 1000000 ))e-3 "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench/$$run.log | tail -n 1)"; \
+	  grep -qx 'BENCH PASS' $(BUILD)/bench/$$run.log && [ $$code -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# the testbench's own checks against spoilt vectors
+test-bench-checks: vectors
+	SIMULATE="$(call simulate,,ulc_tb)" $(PYTHON) tests/cases/test_bench_checks.py
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module ulc $(call level_files,ulc)

@@ -345,6 +345,28 @@ puts the RE there at R+10 against the bound of 12. A count other than the
 designed one stops the run with an error. With the expected counts changed
 to 13 and 10, the workload run stops at the first item and the first RE.
 
+Testbench around resets and changes
+-----------------------------------
+
+Besides comparing every DU word with the model, the testbench watches the
+ports around each reset and each register change in traffic. Words that the
+DU port moves at the first two ``clk`` edges of ``rst_n`` are compared as
+words of the stream, ``du_valid``, ``ru_ready`` and ``alloc_ready`` must be
+low from the third edge, and comparison resumes at the first word after the
+release. While a change waits for the end of the slot in progress, a monitor
+requires every RU port and the allocation port to be not ready until the
+slot's last symbol is sent, offers each port one probe word, and requires
+the ports of the new configuration to be ready by the slot's last word
+(Bobbinet-ULC interface, Changes in traffic).
+
+``make test-bench-checks`` runs ``late_lane`` and ``reset_each`` on their
+vectors and on five spoilt copies, each of which must fail with its own
+message. A hold that names the next slot fails because the ports open while
+it is armed, and one that expects the old lane mask fails at the slot's last
+word. Expected words flipped just before and at ``rst_n``, at the first
+output after it and among the zeros after ``presetn`` each give a mismatch.
+CI runs the test after the bench.
+
 Scan inputs in functional mode
 ------------------------------
 

@@ -597,7 +597,7 @@ module ulc_tb;
       reset_edges = 2'd0;
     end else begin
       // The egress enters reset one edge after rst_n, so the port can still move a word at the first
-      // two edges. Such a word belongs to the stream and is compared; from the third edge on du_valid
+      // two edges. Such a word belongs to the stream and is compared. From the third edge on, du_valid
       // must be low.
       if (rst_n) reset_edges = 2'd0;
       else if (reset_edges != 2'd3) reset_edges = reset_edges + 2'd1;

@@ -230,17 +230,52 @@ M1     H      0.018 um   rows       rails of every row
 M2     H      0.018 um   rows       over the M1 rails
 M5     V      0.12 um    5.4 um     spine, band, channels and margins
 M6     H      0.288 um   5.4 um     spine, band, channels and margins
-M7     V      0.544 um   10.8 um    whole strip
-M8     H      1.6 um     10.8 um    whole strip
-M9     V      1.6 um     12.5 um    whole strip, supply pins
+M7     V      0.544 um   2.7 um     whole strip
+M8     H      1.7 um     5.4 um     whole strip
+M9     V      2.0 um     6.25 um    whole strip, supply pins
 =====  =====  =========  =========  ==================================
 
-Each pitch holds one VDD and one VSS strap. The M7 straps cross every M6
-supply pin of every lane and take vias down to it. The V6 cuts stand at a
-pitch of 0.078 um, since the default arrays break the 45 nm cut spacing, and
-the V8 cuts at 0.114 um. M8 and M9 carry 8.4e-3 and 8.9e-3 kohm per um, the
-extraction rules' values, in the database, because the kit's LEF gives them
-none. A bump grid of 50 um lands on every fourth M9 strap of each net.
+Each pitch holds one VDD and one VSS strap. M9 is laid as two sets of pairs
+at 12.5 um, the second 3.125 um east of the first, so that the bump grid
+lands on the first set. The M7 straps cross every M6 supply pin of every
+lane and take vias down to it. The V6 cuts stand at a pitch of 0.078 um,
+since the default arrays break the 45 nm cut spacing, and the V8 cuts at
+0.114 um. M8 and M9 carry 8.4e-3 and 8.9e-3 kohm per um, the extraction
+rules' values, in the database, because the kit's LEF gives them none. A
+bump grid of 50 um lands on every eighth M9 strap of each net.
+
+The straps follow from the lanes' current. A lane takes 79.4 mW on the
+workload, 113 mA from each rail at 0.7 V, over 52,625 um2, and the top's own
+logic adds about 19 mW. The top's share of the drop is 2.0%, or 14 mV. The
+sign-off analysis feeds each rail at one M9 square per bump, about 5.4 mA
+over a lane, and takes each lane's current at its M6 pin shapes: the 0.032
+um stub at the lane's own west end and the middle of each strap, 0.6 to
+1.3 mA at each point in the current map. The drop then has two parts.
+
+* Along a lane pin from such a point to the nearest M7 strap of its net.
+  The pin is 0.288 um of M6 at 0.38 ohm a square, 1.32 ohm/um, so such a
+  point costs 0.8 to 1.7 mV for every micron. On VSS at lane 0's west end,
+  0.6 mA ran 7.7 um along each pin to the first VSS strap, 6.1 mV. With M7 pairs every 10.8 um a point could
+  lie 10 um from the nearest strap of its net, since the lanes stand 207.696
+  um apart, which is no multiple of the M7 pitch. The worst points of the
+  first grid were exactly such ends, at lane 4's east end on VDD (2.18%) and
+  lane 0's west end on VSS (2.57%). With pairs every 2.7 um no point is more
+  than 2.7 um from a strap of its net, at most 4.6 mV.
+* Spreading from each bump through the M8 and M9 mesh. M8, M9 and M7 have
+  0.401 ohm a square. A mesh of straps of width ``w`` at pitch ``p`` for each
+  net acts as a sheet of ``0.401 * p / w``, 2.7 ohm for the first grid's M8
+  and 3.1 ohm for its M9. A point source of 5.4 mA in a cell of 50 x 50 um
+  drops about ``I / (2 pi) * R * (ln(28 / 0.8) - 0.5)``, 7.7 mV (1.1%). Twice as
+  many straps, each as wide as the rules allow at its pitch (M9 2.0 um, its
+  largest width, and M8 1.7 um, since wide straps need 1.0 um of spacing),
+  bring the sheets to 1.27 and 1.25 ohm and the spreading drop to about
+  3 mV (0.4%).
+
+M7 over the lanes carries little signal wiring, since the RU ports reach the
+lanes from the south band and the lanes' other pins face the spine, so the
+denser M7 costs the top's routing little: global routing on the new grid left
+4 gcell edges over capacity by 4 tracks, against 17 on the layout of
+``9906f7c``.
 
 Placement regions
 -----------------

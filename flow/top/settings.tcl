@@ -68,16 +68,22 @@ set scan_out_port scan_out
 set lockup_cell DLLx1_ASAP7_75t_R
 set sync_first_stage {*meta*}
 
-# power grid, each strap as width, spacing, pitch and offset
+# power grid, each strap pair as width, spacing, pitch and offset (Floorplan, Power grid)
+# M7 crosses every lane pin within 2.7 um of any point on it, since the drop analysis takes
+# each lane's current at the ends and middles of its pins. Its offset keeps every M7 strap
+# beside a lane at least 0.148 um clear of the lane's edge: one 0.046 um away got a via whose
+# M6 broke the spacing to lane 7's pins. M9 has two pairs in every 12.5 um,
+# the second 3.125 um east of the first, so that the bumps still land on the first.
 set power_net VDD
 set ground_net VSS
 set rail_width 0.018
 set straps {
   M5 {0.12 0.072 5.4 0.3}
   M6 {0.288 0.096 5.4 0.513}
-  M7 {0.544 4.856 10.8 2.7}
-  M8 {1.6 3.8 10.8 2.0}
-  M9 {1.6 4.65 12.5 3.125}
+  M7 {0.544 0.806 2.7 2.472}
+  M8 {1.7 1.0 5.4 2.0}
+  M9 {2.0 4.25 12.5 3.125}
+  M9 {2.0 4.25 12.5 6.25}
 }
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114

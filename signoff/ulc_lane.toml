@@ -52,6 +52,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# the lane alone on its ports, for reads and releases that the strip's scheduler never makes
+[[extra_bench]]
+top = "ulc_lane_tb"
+files = ["tb/ulc_lane_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[allow]]
 what = "unread_input"
 names = ["alloc_data[45]", "alloc_data[46]", "alloc_data[47]", "alloc_data[48]", "alloc_data[49]", "alloc_data[50]", "alloc_data[51]", "alloc_data[52]", "alloc_data[53]", "alloc_data[54]", "alloc_data[55]", "alloc_data[56]", "alloc_data[57]", "alloc_data[58]", "alloc_data[59]", "alloc_data[60]", "alloc_data[61]", "alloc_data[62]", "alloc_data[63]", "ru_data[23]", "ru_data[24]", "ru_data[25]", "ru_data[26]", "ru_data[27]", "ru_data[28]", "ru_data[29]", "ru_data[30]", "ru_data[31]"]

@@ -6,6 +6,7 @@ CHECK_TOP_NETLIST ?= $(CHECKS)/ulc_place.v
 CHECK_LANE_NETLIST ?= $(BUILD)/ulc_lane/place.v
 scan_simulate = $(SIM) sim -nospecify --top scan_flush_tb --seed $(SEED)
 xcheck_simulate = $(SIM) sim --top xcheck_tb --seed $(SEED)
+lane_bench_simulate = $(SIM) sim --top ulc_lane_tb --seed $(SEED)
 check_router = $(PNR) -threads $(THREADS) -no_splash -exit
 
 # the top's netlist and the estimated parasitics of both levels before routing
@@ -18,7 +19,7 @@ check_placed_inputs = mkdir -p $(CHECKS)/flat && \
     $(call top_run,tests/cases/estimate_spef.tcl,$(CHECKS)/flat/estimate_top.log)
 
 .PHONY: check-placed-inputs check-scan-flush check-xcheck check-vt-share check-outline check-flat-timing \
-  check-routed-inputs check-flat-timing-routed test-flat-timing-routed test-checks
+  check-routed-inputs check-flat-timing-routed test-flat-timing-routed test-checks test-lane-bench
 
 check-placed-inputs:
 	$(check_placed_inputs)
@@ -70,6 +71,10 @@ check-flat-timing-routed: check-routed-inputs
 test-flat-timing-routed: check-routed-inputs
 	$(routed_inputs) LANE_SPEF=$(ROUTED_LANE_SPEF_SLOW) SCRATCH=$(CHECKS)/flat_routed_cases \
 	  $(PYTHON) tests/cases/test_flat_timing.py
+
+# the lane's own bench on the RTL and on the mutants that only it catches
+test-lane-bench:
+	SIMULATE="$(lane_bench_simulate)" SCRATCH=$(CHECKS)/lane_bench_cases $(PYTHON) tests/cases/test_lane_bench.py
 
 # each check against its bad inputs
 test-checks: check-placed-inputs

@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
-// The strip's scheduler never reads a lane first at an RE other than 0 or 6, and never releases a
-// symbol that the tail passed more than 32,768 words ago, so this bench drives the lane alone.
+// The strip never reads a lane first at an RE other than 0 or 6, never holds a lane's statistics
+// port for long and never releases a symbol that the tail passed more than 32,768 words ago, so
+// this bench drives the lane alone.
 module ulc_lane_tb;
 
   localparam int N_PRB = 273;
@@ -93,7 +94,7 @@ module ulc_lane_tb;
   endtask
 
   always @(posedge clk) begin
-    if (cycle > 100000) fail("watchdog");
+    if (cycle > 200000) fail("watchdog");
   end
 
   logic [31:0] noise = 32'h2f6b_9d31;
@@ -134,6 +135,22 @@ module ulc_lane_tb;
     repeat (10) @(negedge clk);
   endtask
 
+  task automatic allocate_dmrs(input logic [7:0] tag, input logic [4:0] slot, input logic [3:0] symbol);
+    @(negedge clk);
+    alloc_valid = 1'b1;
+    alloc_data = '0;
+    alloc_data[7:0] = tag;
+    alloc_data[12:8] = slot;
+    alloc_data[16:13] = symbol;
+    alloc_data[34:26] = 9'(N_PRB);
+    alloc_data[38:35] = symbol;
+    alloc_data[39] = 1'b1;
+    @(negedge clk);
+    alloc_valid = 1'b0;
+    alloc_data = {next_noise(), next_noise()};
+    repeat (10) @(negedge clk);
+  endtask
+
   task automatic send(input logic [7:0] tag, input logic [31:0] word);
     @(negedge clk);
     ru_valid = 1'b1;
@@ -166,6 +183,17 @@ module ulc_lane_tb;
     if (buf_data != expected) begin
       fail($sformatf("read of RE %0d gave %h, expected %h", re, buf_data, expected));
     end
+  endtask
+
+  task automatic read_stats(input logic [8:0] prb);
+    @(negedge clk);
+    stats_rd = 1'b1;
+    stats_prb = prb;
+    @(negedge clk);
+    stats_rd = 1'b0;
+    stats_prb = next_noise()[8:0];
+    repeat (3) @(negedge clk);
+    if (!stats_data[0]) fail($sformatf("PRB %0d has no valid statistics after the estimation", prb));
   endtask
 
   // the RE before a release reaches the buffer's table a few cycles after it is accepted
@@ -259,6 +287,32 @@ module ulc_lane_tb;
     release_key(5'd5);
     if (buf_free != 13'd4096) fail($sformatf("buf_free %0d after the release of a dead symbol", buf_free));
     $display("ring: the release of a dead symbol left the ring empty");
+
+    // a DMRS symbol of slot 2, estimated while reads of even PRBs hold the statistics port
+    allocate_dmrs(8'h40, 5'd2, 4'd2);
+    for (int re = 0; re < 24 * N_PRB; re++) begin
+      word = next_noise();
+      send(8'h40, {9'd0, 1'(re >= 12 * N_PRB), 4'd6, word[17:0]});
+    end
+    repeat (200) @(negedge clk);
+    stats_rd = 1'b1;
+    stats_prb = 9'd0;
+    repeat (1000) @(negedge clk);
+    stats_rd = 1'b0;
+
+    begin : estimate_wait
+      int waited;
+      waited = 0;
+      while (!stats_ready) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 20000) fail("the DMRS symbol was never reported ready");
+      end
+    end
+    for (int prb = 0; prb < N_PRB; prb++) begin
+      read_stats(9'(prb));
+    end
+    $display("statistics: all %0d PRBs valid after the estimation", N_PRB);
 
     $display("BENCH PASS");
     $finish;

@@ -1,6 +1,6 @@
-"""Runs the lane's own bench on the RTL and on three mutants of lane_buffer
-that the strip's bench cannot tell apart. The RTL must pass and every
-mutant must fail."""
+"""Runs the lane's own bench on the RTL and on four mutants of the lane that
+the strip's bench cannot tell apart. The RTL must pass and every mutant must
+fail."""
 
 import json
 import os
@@ -39,13 +39,19 @@ def sweep_stuck(text):
     return replace_once(text, "sweep_index <= sweep_index + 5'd1;", "sweep_index <= sweep_index + 5'd0;")
 
 
-def run_bench(name, buffer_copy):
+# lane draw 28: the result queue pops while the statistics unit is not ready
+def pop_not_ready(text):
+    return replace_once(text, "assign update_taken = update_valid && update_ready;",
+                        "assign update_taken = update_valid && !update_ready;")
+
+
+def run_bench(name, original, copy):
     simulator = os.environ.get("SIMULATE")
     if not simulator:
         return None, "SIMULATE is not set"
     files = json.loads(Path("designs/ulc_lane.json").read_text())["files"]
-    if buffer_copy:
-        files[files.index("rtl/lane_buffer.sv")] = str(buffer_copy)
+    if copy:
+        files[files.index(original)] = str(copy)
     command = shlex.split(simulator) + files + MODELS + [BENCH]
     result = subprocess.run(command, capture_output=True, text=True, check=False, timeout=600)
     log = result.stdout + result.stderr
@@ -59,18 +65,19 @@ def run_bench(name, buffer_copy):
 
 def main():
     SCRATCH.mkdir(parents=True, exist_ok=True)
-    source = Path("rtl/lane_buffer.sv").read_text()
-    cases = [("rtl", None, "pass")]
-    for name, mutate in (("held_valid_set", held_valid_set), ("read_pending_stuck", read_pending_stuck),
-                         ("sweep_stuck", sweep_stuck)):
-        copy = SCRATCH / name / "lane_buffer.sv"
+    cases = [("rtl", None, None, "pass")]
+    for name, original, mutate in (("held_valid_set", "rtl/lane_buffer.sv", held_valid_set),
+                                   ("read_pending_stuck", "rtl/lane_buffer.sv", read_pending_stuck),
+                                   ("sweep_stuck", "rtl/lane_buffer.sv", sweep_stuck),
+                                   ("pop_not_ready", "rtl/lane_estimator.sv", pop_not_ready)):
+        copy = SCRATCH / name / Path(original).name
         copy.parent.mkdir(parents=True, exist_ok=True)
-        copy.write_text(mutate(source))
-        cases.append((name, copy, "fail"))
+        copy.write_text(mutate(Path(original).read_text()))
+        cases.append((name, original, copy, "fail"))
 
     tally = Tally()
-    for name, copy, expected in cases:
-        seen, log = run_bench(name, copy)
+    for name, original, copy, expected in cases:
+        seen, log = run_bench(name, original, copy)
         reason = [line for line in log.splitlines() if line.startswith("BENCH")]
         tally.case(name, seen == expected, f"{seen} ({reason[-1] if reason else 'no verdict'})",
                    f"{expected}", log)

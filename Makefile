@@ -7,7 +7,8 @@ PYTHON ?= python3
 LEVEL ?= ulc
 
 .PHONY: all model-test vectors lint bench sim synth-lane synth-top lane lane-place lane-picture \
-        check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants ci-coverage signoff clean
+        check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants ci-coverage proof-mutants \
+        test-proof-mutants signoff clean
 
 all: lane-place
 
@@ -96,6 +97,15 @@ signoff: vectors
 	  printf '%s: ' $$level; tail -n 1 $(BUILD)/signoff/$$level.log 2>/dev/null || echo 'no sign-off log'; \
 	done
 	@grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc_lane.log && grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc.log
+
+# mutants that no bench can tell apart, each proved to change no output of its module
+proof-mutants:
+	$(PYTHON) tests/cases/proofs/mutant_miter.py --scratch $(BUILD)/proofs ingress_reset_bit ingress_symbol_unreset \
+	  estimator_held_exponent
+
+# the same proofs with the mutant's guard removed, where each must find a counterexample
+test-proof-mutants:
+	$(PYTHON) tests/cases/proofs/test_mutant_miter.py
 
 # coverage of lines and branches over every bench run, at both levels
 ci-coverage: vectors

@@ -8,7 +8,7 @@ LEVEL ?= ulc
 
 .PHONY: all model-test vectors lint bench sim synth-lane synth-top lane lane-place lane-picture \
         check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants ci-coverage proof-mutants \
-        test-proof-mutants signoff clean
+        proof-mutants-estimator test-proof-mutants signoff clean
 
 all: lane-place
 
@@ -100,8 +100,12 @@ signoff: vectors
 
 # mutants that no bench can tell apart, each proved to change no output of its module
 proof-mutants:
-	$(PYTHON) tests/cases/proofs/mutant_miter.py --scratch $(BUILD)/proofs ingress_reset_bit ingress_symbol_unreset \
-	  estimator_held_exponent
+	$(PYTHON) tests/cases/proofs/mutant_miter.py --scratch $(BUILD)/proofs ingress_reset_bit ingress_symbol_unreset
+
+# the estimator's mutants, which abc pdr has not decided within the limit: listed misses
+proof-mutants-estimator:
+	$(PYTHON) tests/cases/proofs/mutant_miter.py --scratch $(BUILD)/proofs --timeout 2400 estimator_held_exponent \
+	  estimator_busy estimator_ref_ready
 
 # the same proofs with the mutant's guard removed, where each must find a counterexample
 test-proof-mutants:

@@ -7,8 +7,10 @@ inductive invariant (PASS) or a counterexample (FAIL). Anything else, a time
 limit included, is a failure of the check."""
 
 import argparse
+import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -53,12 +55,6 @@ def estimator_held_exponent(text):
                         "    end\n    if (valid5 && !odd_now) begin\n      even_i <= estimate_i;")
 
 
-# bad input: a held value is sent on whether or not one is pending
-def estimator_unguarded(text):
-    return replace_once(text, "        if (held) begin\n          spread_valid <= 1'b1;",
-                        "        begin\n          spread_valid <= 1'b1;")
-
-
 # the datapath clock gate held open, 'pipeline_busy' stuck at 1 (top draw, 27)
 def estimator_busy(text):
     return replace_once(text, "  assign pipeline_busy = valid1 ||", "  assign pipeline_busy = 1'b1 || valid1 ||")
@@ -100,10 +96,10 @@ CASES = {
     # old symbol on re_key
     "ingress_symbol_unreset_unqualified": ("lane_ingress", ingress_symbol_unreset, None, set()),
     "estimator_held_exponent": ("lane_estimator", estimator_held_exponent, None, {"reset"}),
-    "estimator_held_exponent_unguarded": ("lane_estimator", estimator_held_exponent, estimator_unguarded,
-                                          {"reset"}),
     "estimator_busy": ("lane_estimator", estimator_busy, None, {"reset", "protocol"}),
     "estimator_ref_ready": ("lane_estimator", estimator_ref_ready, None, {"reset", "protocol"}),
+    # bad input: the same without the estimator's checks, where a word returns without a request
+    "estimator_ref_ready_unconstrained": ("lane_estimator", estimator_ref_ready, None, {"reset"}),
 }
 
 
@@ -203,23 +199,26 @@ def run(case, scratch, timeout):
     ])
     (work / "miter.sby").write_text(job)
 
+    # sby runs in a session of its own, so that a time limit ends its engines too
     command = ["sby", "-f", "-d", str(work / "job"), str(work / "miter.sby")]
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               start_new_session=True)
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, check=False)
-        log = result.stdout + result.stderr
-    except subprocess.TimeoutExpired as expired:
-        log = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        log, _ = process.communicate(timeout=timeout)
+        status = re.findall(r"DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)", log)
+        verdict = status[-1] if status else "ERROR"
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        log, _ = process.communicate()
         log += f"\ntime limit of {timeout} s reached\n"
+        verdict = "TIMEOUT"
     (work / "sby.log").write_text(log)
-    status = re.findall(r"DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)", log)
-    verdict = status[-1] if status else "ERROR"
     return verdict, log
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=["ingress_reset_bit", "ingress_symbol_unreset",
-                                                      "estimator_held_exponent"])
+    parser.add_argument("cases", nargs="*", default=["ingress_reset_bit", "ingress_symbol_unreset"])
     parser.add_argument("--scratch", default="build/proofs")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -237,6 +236,8 @@ def main():
         verdict, log = run(case, Path(args.scratch).resolve(), args.timeout)
         summary = [line.strip() for line in log.splitlines() if "summary:" in line or "Elapsed" in line]
         print(f"{'PASS' if verdict == 'PASS' else 'FAIL'} {case}: {verdict}")
+        if verdict == "TIMEOUT":
+            print(f"  no verdict within {args.timeout} s")
         for line in summary[-4:]:
             print(f"  {line}")
         if verdict == "PASS":

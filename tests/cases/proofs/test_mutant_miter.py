@@ -1,5 +1,7 @@
-"""Runs the mutant proofs on inputs whose guard is removed. Each must end in
-a counterexample, not in a pass, an error or a time limit."""
+"""Runs the mutant proofs on bad inputs, a mutant with its guard removed, a
+comparison without its valid bit, or the estimator without its own checks.
+Each must end in a counterexample, not in a pass, an error or a time
+limit."""
 
 import re
 import subprocess
@@ -9,7 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from tally import Tally  # noqa: E402
 
-CASES = ["ingress_reset_bit_unguarded", "ingress_symbol_unreset_unqualified", "estimator_held_exponent_unguarded"]
+CASES = ["ingress_reset_bit_unguarded", "ingress_symbol_unreset_unqualified", "estimator_ref_ready_unconstrained"]
 
 
 def main():

@@ -380,3 +380,190 @@ sums varied by up to 11%. The sign-off bench check passed at both levels
 and its eleven runs took 24.8 s and 19.6 s, four at a time. Every run also
 passed in the simulator and from random starts with seeds 2 and 5. The
 gate-level and coverage checks were not run.
+
+Argued survivors on the frozen RTL
+----------------------------------
+
+Nine survivors of the two draws were still argued rather than tested or
+proved: 27, 29, 93 and 103 of the strip's draw and 19, 23, 28, 92 and 103 of
+the lane's. Five of them are now caught by a bench of the lane alone or
+decided by a proof, and the other four stay argued, with their reasons
+below. The RTL was not changed.
+
+Checks bound into the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Checks were first written as a file bound into the design. One saw every
+clock gate cell and failed when a gate stayed open for two cycles while the
+strip had no work, which holds after a reset until the first RE or
+allocation is accepted. Another saw every lane's read port and failed when
+``buf_data`` changed in a cycle that was not three cycles after ``buf_rd``.
+They named only ports and cell pins, so they also held in the flattened
+netlists of the mutation check. Applied by hand to scratch copies, mutant 27
+(lane 4 alone), mutant 92 and mutant 23 failed all eleven runs, and the
+unchanged RTL passed them. The sign-off command's design check refuses such
+a bench, so the file was not committed.
+
+::
+
+  FAIL  design       13 of 14 items passed, 7 s
+          fail bench/inside: 3 places where the bench reaches inside the design: tb/ulc_checks.sv:132 bind ulc, tb/ulc_checks.sv:133 bind ICGx1_ASAP7_75t_R, tb/ulc_checks.sv:134 bind ulc_lane
+
+A bench of the strip sees only the strip's ports, where the clock gate
+mutants change nothing, so 27 and 92 went to the proofs below.
+
+The lane's own bench
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/ulc_lane_tb.sv`` drives one lane on its own ports, at 273 PRBs in NR,
+and checks every result itself. It is an extra bench of the lane's
+sign-off, so the lane's mutation check runs it in every mutant beside the
+strip's eleven runs. Its three parts run in this order.
+
+==========  ============================================================  =======
+part        what it does                                                  answers
+==========  ============================================================  =======
+read port   twelve REs of PRB 0 are written, then read back in a          19, 23
+            scrambled order that begins with RE 3, with noise on the
+            read port between reads; each read must match its RE and
+            ``buf_data`` must hold until the next read
+ring        one RE of symbol 5 of slot 0, then 40 symbols of one RE,      103
+            each released at once; the release of symbol 5, whose
+            entry the tail has passed by 43,680 words, must leave
+            ``buf_free`` at 4096
+statistics  a DMRS symbol of 273 PRBs, with reads of PRB 0 holding the    28
+            statistics port for 1,000 cycles during the estimation;
+            every PRB must be valid afterwards
+==========  ============================================================  =======
+
+The strip never makes these accesses. Its first read after a reset is RE
+0, its statistics reads come once an item, and it releases only symbols that
+it has combined, so this bench pins behaviour of the lane that the strip
+does not use. ``tests/cases/test_lane_bench.py`` (``make test-lane-bench``)
+runs the bench on the RTL and on the four mutants, each applied by hand to a
+scratch copy.
+
+======  ========================================  ====================================================================
+mutant  change                                    on the mutant
+======  ========================================  ====================================================================
+19      ``held_valid`` set in every cycle         ``BENCH FAIL read of RE 3 gave 000000, expected 262e8a``
+23      ``read_pending`` stuck at 1               ``BENCH FAIL read of RE 3 gave 258400, expected 262e8a``
+28      ``update_taken`` on ``!update_ready``     ``BENCH FAIL PRB 9 has no valid statistics after the estimation``
+103     ``sweep_index`` stuck at 0                ``BENCH FAIL buf_free 0 after the release of a dead symbol``
+======  ========================================  ====================================================================
+
+The unchanged RTL passes (``BENCH PASS``), in the simulator and in
+Verilator. The bench takes about 19,700 cycles, 0.05 s in Verilator. It runs
+only in the mutation check, so the strip's eleven runs and their time are
+unchanged.
+
+Proofs
+~~~~~~
+
+``tests/cases/proofs/mutant_miter.py`` generates a miter of one module and a
+copy with the mutation, on the same inputs from a start of zeros, and
+asserts that every output is equal in every cycle. SymbiYosys runs it with
+``abc pdr``, and only a PASS counts. An undecided run, an error or the time
+limit fails the check. The estimator's clock gates are modelled by
+``tests/cases/proofs/icg_model.sv``, which takes the enable on the falling
+edge instead of by a latch. Its miter runs under multiclock with every input
+taken through a register on ``clk``, so that no input can reach a gate's
+enable between edges. ``make proof-mutants`` runs the two decided cases and
+``make proof-mutants-estimator`` the three undecided ones, which are listed
+misses.
+
+=======================  ========  ==============================================  ====================================
+case                     survivor  miter                                           verdict
+=======================  ========  ==============================================  ====================================
+ingress_reset_bit        strip 29  ``lane_ingress``, every output                  PASS, 10 s
+ingress_symbol_unreset   lane 94   ``lane_ingress``, RE fields under ``re_valid``  PASS, 11 s
+estimator_held_exponent  strip 93  ``lane_estimator``, every output, reset in      undecided, 40 min, frame 78
+                                   the first cycle
+estimator_busy           strip 27  the same, with the estimator's four checks      undecided, 40 min, frame 27
+                                   as assumptions
+estimator_ref_ready      lane 92   the same as for 27                              undecided, 40 min, frame 80
+=======================  ========  ==============================================  ====================================
+
+Each kind of miter also runs on a bad input, which must end in a
+counterexample (``make test-proof-mutants``).
+
+==================================  ========================================  ================
+bad input                           how it differs from the proof             verdict
+==================================  ========================================  ================
+ingress_reset_bit_unguarded         the section list written in every cycle   FAIL at step 2
+ingress_symbol_unreset_unqualified  RE fields compared in every cycle         FAIL at step 4
+estimator_ref_ready_unconstrained   92 without the estimator's checks         FAIL at step 28
+==================================  ========================================  ================
+
+For 29 the mutant's reset value of ``list_write_first_prb`` reaches the
+section list only under ``list_write``, which the reset clears. With the
+write made unconditional, ``section_first_prb`` differs by 256 two steps
+after the reset.
+
+Lane survivor 94 keeps ``entry_symbol`` through ``rst_n``. The buffer takes
+every RE field of the ingress under ``re_valid`` alone, so those fields are
+compared only while it is set. That step rests on a reading of
+``lane_buffer``, not on a proof. Compared in every cycle, the fields differ
+at step 4, where a lookup after a reset returns the old symbol on
+``re_key``. The lane's earlier draw answered 94 with a proof on a scratch
+copy, and it appeared again in the redraw below.
+
+Without assumptions the estimator miters of 27 and 92 end in
+counterexamples in which a word returns without a request. The open gate
+then lets ``outstanding`` wrap, and ``abort`` differs. The estimator's own
+checks forbid this, so they were taken as assumptions on the unchanged
+copy: it is started only while idle, no word returns without a request, and
+the despreading never overlaps a pending value. The last two are properties
+of the estimator itself, which the benches check in every run and which no
+proof covers. Even so, neither miter was decided within 40 minutes. The
+miter of 93 needs no assumption beyond the reset. It was also left
+undecided, by ``abc pdr`` after 40 minutes and by ``abc dprove``, run by
+hand on the same model, after 458 s.
+
+Draws after the changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's draw was run again with the same seed, with ``-j 4`` on the
+first version of the bench and with ``-j 1`` on commit ``360fe8a``.
+
+========================  ================  ==============  =======================
+tree                      all modules       control logic   survivors
+========================  ================  ==============  =======================
+before                    27 of 30 (90%)    17 of 20 (85%)  19, 23, 28; 92, 94, 103
+bench without statistics  29 of 30 (96.7%)  18 of 20 (90%)  28; 92, 94
+``360fe8a``               30 of 30 (100%)   18 of 20 (90%)  92, 94
+========================  ================  ==============  =======================
+
+::
+
+  PASS  mutants      2 of 2 items passed, 924 s
+          note: all: 90.0% by the design's own bench alone, which is what binds at a release
+          note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+The first redraw took 289 s. An extra bench does not count at a release,
+where the strip's bench alone gives 90% and 85% against bars of 85% and
+70%. Of the two survivors, 94 is proved above and 92 stays open.
+
+The strip's draw was not run again, since none of its benches changed. Its
+survivors stay 27, 29, 93 and 103, of which 29 is now proved.
+
+Still open
+~~~~~~~~~~
+
+Four survivors stay argued, each a row of ``signoff/pending``.
+
+* Strip 27 and lane 92 open the estimator's datapath clock gate while it has
+  no work. No port of the lane or the strip changes, sign-off refuses a
+  bench that looks at the gate, and the miter was undecided within its
+  limit even with the estimator's checks as assumptions.
+* Strip 93 writes ``held_exponent`` in cycles that are not captures. The
+  argument of the second draw stands, and its miter was undecided.
+* Strip 103 lets ``est_address_row`` follow the request stage while a read
+  waits. It rests on the measured margin of the second draw. Only reads of
+  the top can hold a lane's estimator read back for more than a cycle. The
+  lane's own bench could make such reads, but the strip's draw does not run
+  it, and no proof was attempted.
+
+The estimator miters take 40 minutes each on one core, so CI does not run
+them. CI runs the lane bench's test, the two decided proofs and the bad
+inputs, in about three minutes.

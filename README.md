@@ -112,9 +112,11 @@ answer. A full `make signoff` from a clean checkout was last run on
 folder.
 
 Open, each in [signoff/pending](signoff/pending): survivors of the mutant
-draws that no run reaches (top: 27, 29, 93, 103; lane: 19, 23, 28, 92, 103),
-each argued unreachable or equivalent and none proved; the bench's own
-listed gaps (`bench_*`). The top's survivor 108 (lane 3's free-threshold
+draws that no bench of the strip reaches and no proof has decided (top: 27,
+93, 103; lane: 92), each argued equivalent; the bench's own listed gaps
+(`bench_*`). The lane's own bench now catches the lane draw's 19, 23, 28 and
+103, and proofs of one module decide the top's 29 and the lane's 94
+([mutants](runs/mutants.rst)). The top's survivor 108 (lane 3's free-threshold
 comparison stuck at 0) was caught by hand once the skew run gained a segment
 for each lane alone ahead of a lagging one (`e03aa40`); the strip's whole run catches it in its own draw. The lane's
 mutant 3 is caught only with LTE cyclic shifts of 13 to 15, which the
@@ -157,6 +159,10 @@ empty HOME, in 16 minutes beside a whole sign-off run.
 | `make check-wells-routed` | every n-well of the routed lane's and strip's GDS reaches a tap |
 | `make check-floorplan` | the lane's floorplan and scan check |
 | `make test-checks` | every own check against its bad inputs (`make test-wells` for the well check alone) |
+| `make test-lane-bench` | the lane's own bench on the RTL and on the four mutants that only it catches |
+| `make proof-mutants` | proofs that the top's mutant 29 and the lane's 94 change no output of their module |
+| `make proof-mutants-estimator` | the estimator's mutants 27, 92 and 93, still undecided, each a listed miss |
+| `make test-proof-mutants` | the mutant proofs on bad inputs, where each must end in a counterexample |
 
 `make signoff` takes about three hours (the lane's whole run about half an hour, the strip's about two, the layouts of both levels under ten minutes) and needs the
 memory of one whole sign-off run at a time (the lane's runs beside the

@@ -398,19 +398,24 @@ checks above do not repeat these.
 Wells
 -----
 
-The sign-off command's ``lvs`` check fails the strip's ``wells`` item with
-8,768 n-wells that reach no tap (``signoff run signoff/ulc.toml --only lvs``
-on the strip of commit ``3369455``, the same figure within eight as in the
-whole run of ``f14aa7b``). Its five printed places lie in the mirrored lanes
-5 to 7, at the same two places of the lane's own frame. Four lanes hold
-7,320 wells (1,830 each), so the count takes in more than the mirrored
-lanes; where the rest lie the run did not print. That run's note says the lane is traced to its pins and not checked inside.
-In the strip's GDS each of the five places lies in a well of the same shape
-as the well at the same place of ``u_lane0``, with a ``TAPCELL_ASAP7_75t_L``
-at both ends of it, as in ``u_lane0``; the lane's own run passes its wells.
-The layout was read so with KLayout; the command's own script was not read.
-The item therefore stands open in ``signoff/pending`` with a reason that
-starts with ``tool:``, and ``check_wells.py`` stands in for it.
+The sign-off command's ``lvs`` check fails the strip's ``wells`` item. On
+the strip of commit ``ce9e85b`` it counts 8,768 n-wells that reach no tap,
+as on the strip of ``3369455``, and prints five of them. It writes no list of
+the others. The five lie in the mirrored lanes 5 to 7, at the centres of two
+wells of the lane's own frame (127.224 and 185.868 um) on the boundary
+between lane rows 494 and 495. In the strip's GDS both wells have a
+``TAPCELL_ASAP7_75t_L`` at each end, as at the same places of ``u_lane0``,
+and the lane's own run passes its wells.
+
+A strip with every lane moved east by 0.144 to 0.720 um, so that each lane's
+cells lie on the top's sites, gave 8,792 wells, and its printed places then
+included lane 4 as well. The mirrored lanes are the one GDS cell of the lane
+placed ``MY``, so mirroring cannot untap a well. The item therefore stands
+open in ``signoff/pending`` with a reason that starts with ``tool:``, and
+``check_wells.py`` stands in for it. A strip with no lane mirrored
+(``MIRRORED_LANES`` set to a blank, since an empty value takes the default)
+was built as the control, and the check has not finished on it. The layout
+was read with KLayout, and the command's own script was not read.
 
 ``check_wells.py`` flattens the layout, merges the shapes of the n-well layer
 (1/0) into wells and takes the outline of every instance of a
@@ -422,6 +427,8 @@ with the eight taps of one short row pair between two SRAM columns removed
 (one well), with every tap removed, and with a stray second top cell.
 
 ``make check-wells-routed`` runs it on the lane's and the strip's GDS and is
-part of ``make own-checks``; ``make test-wells`` runs its test. On the strip
-of commit ``3369455`` it passed: 1,830 wells in the lane, 19,223 in the
-strip, every one with a tap.
+part of ``make own-checks``; ``make test-wells`` runs its test. On the strips
+of commits ``3369455`` and ``ce9e85b`` it passed: 1,830 wells in the lane,
+19,223 in the strip, every one with a tap. It passed the same on the
+diagnostic strips with no lane mirrored, with lane 4 alone mirrored and with
+the lanes on the top's sites.

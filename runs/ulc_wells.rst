@@ -1,0 +1,99 @@
+Strip wells and the mirrored lanes
+==================================
+
+The sign-off command's ``lvs`` check fails the strip's ``wells`` item, which
+stands open in ``signoff/pending`` with a reason that starts with ``tool:``.
+This record holds the runs made to test that reason. Every strip below was
+built with the flow of commit ``ce9e85b`` from the same lane (GDS, abstract
+and timing views) and the same top netlist. Each diagnostic strip was built
+in a build folder of its own from the floorplan stage on, and the check was
+run alone on each (``signoff run signoff/ulc.toml --only lvs``) with the
+build folder pointing at that strip.
+
+The flagged places
+------------------
+
+On the current strip the check reports::
+
+  OPEN  lvs          6 of 7 items passed, 1160 s
+          fail wells: 8768 n-wells reach no tap (fill every row): 1471.212,139.05 um,
+          1322.16,139.05 um, 1263.516,139.05 um, 1114.464,139.05 um, 1529.856,139.05 um
+          and 8763 more
+
+An earlier run on the layout of ``3369455`` gave the same count and the same
+five places. The command prints five places and writes no list of the rest:
+its output folder holds ``report.json``, the exported layout and the routing
+shapes, and ``report.json`` carries the same five places. The count by lane
+and row can therefore be given for the printed places only.
+
+==========  ====  ========================  ================  ==========================
+x (um)      lane  x in the lane's own frame  y (um)            row boundary (lane, strip)
+==========  ====  ========================  ================  ==========================
+1,114.464   5     127.224                   139.05            495, 514
+1,263.516   6     185.868                   139.05            495, 514
+1,322.160   6     127.224                   139.05            495, 514
+1,471.212   7     185.868                   139.05            495, 514
+1,529.856   7     127.224                   139.05            495, 514
+==========  ====  ========================  ================  ==========================
+
+Each place is the centre of a well one row high (0.27 um) across the
+boundary between rows 494 and 495 of the lane, the lane's middle. The two
+wells span 117.342 to 137.106 um and 174.906 to 196.83 um of the lane's own
+frame. Both carry ``TAPCELL_ASAP7_75t_L`` cells at their ends in the lane's
+GDS, as at the same places of ``u_lane0``. By lane the printed places are
+lane 5 (one), lane 6 (two) and lane 7 (two), and none lies in lanes 0 to 4.
+
+Diagnostic strips
+-----------------
+
+``MIRRORED_LANES`` sets the mirrored lanes. An empty value takes the default
+(lanes 4 to 7), so the unmirrored strip was built with a single blank. The
+floorplan check passed on both diagnostic strips, with the lanes at the
+x positions of the current strip.
+
+A first guess was that lane 4 passes because it is the only mirrored lane
+whose cells lie on the top's site grid (its mirrored origin is a whole number
+of 0.054 um sites from the rows' origin, while lanes 5 to 7 are off by 12, 24
+and 36 nm). A trial floorplan added the lane's row sites to the residues
+that each lane's shift must meet, which moved the lanes east by 0.144 to
+0.720 um and put every lane's cells on the top's sites. That strip failed
+with 8,792 wells, and its printed places then included lane 4 (848.556 and
+907.2 um, the same two wells of the lane's own frame). The printed five are
+therefore a sample, and lane 4 missing from them does not mean that it
+passes. The trial change was taken out of the flow again.
+
+==================  ==============  ==============================  ==========  ====================  ==============
+strip               mirrored lanes  lvs verdict                     wells item  printed in lanes      own well check
+==================  ==============  ==============================  ==========  ====================  ==============
+current             4 to 7          OPEN, 6 of 7 items passed       8,768       5, 6, 7               19,223, pass
+lanes on the sites  4 to 7          OPEN, 6 of 7 items passed       8,792       4, 5, 6, 7            19,223, pass
+unmirrored          none            not finished                                                      19,223, pass
+lane 4 alone        4               not run                                                           19,223, pass
+==================  ==============  ==============================  ==========  ====================  ==============
+
+The own check is ``check_wells.py`` (Own checks, Wells) on each strip's GDS.
+
+Conclusion
+----------
+
+The mirrored lanes are one cell, the lane's GDS, placed with a mirror about
+the vertical axis, so a well and its tap keep touching in every lane. The
+own check finds every well tapped on all four strips, and moving the lanes
+onto the top's site grid changed the count by 24 and did not clear it. No
+cause was found in the layout, and the flow is unchanged. The ``tool:`` row
+stays open with these figures in its reason. It is not yet shown true,
+because the unmirrored strip, which should pass if the reason is right, has
+no finished run of the check.
+
+Not checked
+-----------
+
+* The command's full list of wells, which it does not write, so that the
+  8,768 wells could not be counted by lane or by row.
+* The check on the unmirrored strip. Its run was ended twice by the kernel's
+  out-of-memory killer while it traced the wells (20.6 GB and 11.9 GB
+  resident, with other sign-off runs beside it).
+* The check on the strip with lane 4 alone mirrored, which was built but not
+  run, to leave memory for the unmirrored run.
+* The command's own script, which was not read.
+* Timing of the diagnostic strips, which are not for sign-off.

@@ -407,15 +407,14 @@ between lane rows 494 and 495. In the strip's GDS both wells have a
 ``TAPCELL_ASAP7_75t_L`` at each end, as at the same places of ``u_lane0``,
 and the lane's own run passes its wells.
 
-A strip with every lane moved east by 0.144 to 0.720 um, so that each lane's
-cells lie on the top's sites, gave 8,792 wells, and its printed places then
-included lane 4 as well. The mirrored lanes are the one GDS cell of the lane
-placed ``MY``, so mirroring cannot untap a well. The item therefore stands
-open in ``signoff/pending`` with a reason that starts with ``tool:``, and
-``check_wells.py`` stands in for it. A strip with no lane mirrored
-(``MIRRORED_LANES`` set to a blank, since an empty value takes the default)
-was built as the control, and the check has not finished on it. The layout
-was read with KLayout, and the command's own script was not read.
+A strip built with no lane mirrored (``MIRRORED_LANES`` set to a blank,
+since an empty value takes the default) fails the same way, with 8,792
+wells and its printed places in the same two wells of the unmirrored lanes
+4, 5 and 7. A strip with the lanes moved onto the top's sites also gives
+8,792. Mirroring is therefore not the cause, and the count also follows the
+top's own placement. The item stands open in ``signoff/pending`` while its
+cause in the layout is sought, and ``check_wells.py`` is run beside it. The
+layout was read with KLayout, and the command's own script was not read.
 
 ``check_wells.py`` flattens the layout, merges the shapes of the n-well layer
 (1/0) into wells and takes the outline of every instance of a

@@ -67,7 +67,7 @@ strip               mirrored lanes  lvs verdict                     wells item  
 ==================  ==============  ==============================  ==========  ====================  ==============
 current             4 to 7          OPEN, 6 of 7 items passed       8,768       5, 6, 7               19,223, pass
 lanes on the sites  4 to 7          OPEN, 6 of 7 items passed       8,792       4, 5, 6, 7            19,223, pass
-unmirrored          none            not finished                                                      19,223, pass
+unmirrored          none            OPEN, 6 of 7 items passed       8,792       4, 5, 7               19,223, pass
 lane 4 alone        4               not run                                                           19,223, pass
 ==================  ==============  ==============================  ==========  ====================  ==============
 
@@ -76,24 +76,36 @@ The own check is ``check_wells.py`` (Own checks, Wells) on each strip's GDS.
 Conclusion
 ----------
 
-The mirrored lanes are one cell, the lane's GDS, placed with a mirror about
-the vertical axis, so a well and its tap keep touching in every lane. The
-own check finds every well tapped on all four strips, and moving the lanes
-onto the top's site grid changed the count by 24 and did not clear it. No
-cause was found in the layout, and the flow is unchanged. The ``tool:`` row
-stays open with these figures in its reason. It is not yet shown true,
-because the unmirrored strip, which should pass if the reason is right, has
-no finished run of the check.
+The unmirrored strip fails the same way::
+
+  OPEN  lvs          6 of 7 items passed, 979 s
+          fail wells: 8792 n-wells reach no tap (fill every row): 1172.04,139.05 um,
+          1022.988,139.05 um, 964.344,139.05 um, 1587.432,139.05 um, 1230.684,139.05 um
+          and 8787 more
+
+Its printed places are the same two wells of the lane's own frame (127.224
+and 185.868 um, lane row boundary 495), now in the unmirrored lanes 4, 5
+and 7. Mirroring is therefore not what the check reacts to, and the reason
+of the pending row, which rested on the mirrored lanes, does not hold. The
+count moves by 24 between strips whose lanes are the same cell at the same
+places (8,768 on the current strip, 8,792 on the unmirrored one), so it also
+depends on the top's own placement. The own check finds every well tapped on
+all four strips. No cause was found in the layout in the time of this work,
+and the flow is unchanged. The row stays open, as an open item without the
+``tool:`` start, until the cause is found and mended in the flow.
 
 Not checked
 -----------
 
 * The command's full list of wells, which it does not write, so that the
   8,768 wells could not be counted by lane or by row.
-* The check on the unmirrored strip. Its run was ended twice by the kernel's
-  out-of-memory killer while it traced the wells (20.6 GB and 11.9 GB
-  resident, with other sign-off runs beside it).
 * The check on the strip with lane 4 alone mirrored, which was built but not
-  run, to leave memory for the unmirrored run.
+  run. The unmirrored strip's run was ended twice by the kernel's
+  out-of-memory killer while it traced the wells (20.6 GB and 11.9 GB
+  resident, with other sign-off runs beside it) and finished on the third
+  try, which left no time for the fourth strip.
+* Where in the layout the cause lies. The candidates not yet read are the
+  lane's row ends at its middle row boundary, the top's rows next to the
+  lanes and the strip's GDS merge.
 * The command's own script, which was not read.
 * Timing of the diagnostic strips, which are not for sign-off.

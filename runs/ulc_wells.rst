@@ -68,7 +68,7 @@ strip               mirrored lanes  lvs verdict                     wells item  
 current             4 to 7          OPEN, 6 of 7 items passed       8,768       5, 6, 7               19,223, pass
 lanes on the sites  4 to 7          OPEN, 6 of 7 items passed       8,792       4, 5, 6, 7            19,223, pass
 unmirrored          none            OPEN, 6 of 7 items passed       8,792       4, 5, 7               19,223, pass
-lane 4 alone        4               not run                                                           19,223, pass
+lane 4 alone        4               OPEN, 6 of 7 items passed       8,776       4, 5, 7               19,223, pass
 ==================  ==============  ==============================  ==========  ====================  ==============
 
 The own check is ``check_wells.py`` (Own checks, Wells) on each strip's GDS.
@@ -99,11 +99,11 @@ Not checked
 
 * The command's full list of wells, which it does not write, so that the
   8,768 wells could not be counted by lane or by row.
-* The check on the strip with lane 4 alone mirrored, which was built but not
-  run. The unmirrored strip's run was ended twice by the kernel's
-  out-of-memory killer while it traced the wells (20.6 GB and 11.9 GB
-  resident, with other sign-off runs beside it) and finished on the third
-  try, which left no time for the fourth strip.
+* The unmirrored strip's run was ended twice by the kernel's out-of-memory
+  killer while it traced the wells (20.6 GB and 11.9 GB resident, with other
+  sign-off runs beside it) and finished on the third try. On the strip with
+  lane 4 alone mirrored the printed places lie in lane 4 (mirrored) and in
+  lanes 5 and 7 (unmirrored).
 * Where in the layout the cause lies. The candidates not yet read are the
   lane's row ends at its middle row boundary, the top's rows next to the
   lanes and the strip's GDS merge.

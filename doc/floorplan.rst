@@ -232,17 +232,15 @@ M5     V      0.12 um    5.4 um     spine, band, channels and margins
 M6     H      0.288 um   5.4 um     spine, band, channels and margins
 M7     V      0.544 um   2.7 um     whole strip
 M8     H      1.7 um     5.4 um     whole strip
-M9     V      2.0 um     6.25 um    whole strip, supply pins
+M9     V      2.0 um     12.5 um    whole strip, supply pins
 =====  =====  =========  =========  ==================================
 
-Each pitch holds one VDD and one VSS strap. M9 is laid as two sets of pairs
-at 12.5 um, the second 3.125 um east of the first, so that the bump grid
-lands on the first set. The M7 straps cross every M6 supply pin of every
+Each pitch holds one VDD and one VSS strap. The M7 straps cross every M6 supply pin of every
 lane and take vias down to it. The V6 cuts stand at a pitch of 0.078 um,
 since the default arrays break the 45 nm cut spacing, and the V8 cuts at
 0.114 um. M8 and M9 carry 8.4e-3 and 8.9e-3 kohm per um, the extraction
 rules' values, in the database, because the kit's LEF gives them none. A
-bump grid of 50 um lands on every eighth M9 strap of each net.
+bump grid of 50 um lands on every fourth M9 strap of each net.
 
 The straps follow from the lanes' current. A lane takes 79.4 mW on the
 workload, 113 mA from each rail at 0.7 V, over 52,625 um2, and the top's own
@@ -266,10 +264,10 @@ um stub at the lane's own west end and the middle of each strap, 0.6 to
   net acts as a sheet of ``0.401 * p / w``, 2.7 ohm for the first grid's M8
   and 3.1 ohm for its M9. A point source of 5.4 mA in a cell of 50 x 50 um
   drops about ``I / (2 pi) * R * (ln(28 / 0.8) - 0.5)``, 7.7 mV (1.1%). Twice as
-  many straps, each as wide as the rules allow at its pitch (M9 2.0 um, its
-  largest width, and M8 1.7 um, since wide straps need 1.0 um of spacing),
-  bring the sheets to 1.27 and 1.25 ohm and the spreading drop to about
-  3 mV (0.4%).
+  many M8 straps at 1.7 um, the widest that the 1.0 um spacing of wide
+  straps allows at 5.4 um, and M9 at 2.0 um, its largest width, bring the
+  sheets to 1.27 and 2.5 ohm and the spreading drop to about 4.3 mV (0.6%).
+  The M9 pitch stays at 12.5 um, on which the bump grid lands.
 
 M7 over the lanes carries little signal wiring, since the RU ports reach the
 lanes from the south band and the lanes' other pins face the spine, so the

@@ -125,8 +125,11 @@ spreading from the single-point bumps through M8 and M9.
 
 The grid was resized from these currents (Floorplan, Power grid): M7 pairs
 every 2.7 um instead of 10.8, M8 1.7 um every 5.4 um instead of 1.6 every
-10.8, and M9 2.0 um in two sets of pairs at 12.5 um instead of one set of
-1.6 um. The first M7 offset put a strap 0.046 um beside lane 7's west edge,
+10.8, and M9 2.0 um instead of 1.6 at the same 12.5 um. A second set of M9
+pairs 3.125 um east of the first stood in the settings of ``903f08c`` to
+``c25938c`` but was never laid, because the grid generator keeps one set of
+straps for each layer of a grid. The line went later, and the grid database
+built without it is the same, DEF for DEF. The first M7 offset put a strap 0.046 um beside lane 7's west edge,
 and the router left 50 M6 spacing markers at its pins, so the offset moved to
 2.472 um, which keeps every strap outside a lane at least 0.148 um away. The
 router then closed with no marker, and global routing left 3 gcell edges

@@ -1,8 +1,8 @@
 """Print the strip's supply feed points for the sign-off configuration.
 
-The multiplexer's bumps stand on a 50 um grid. Each lands on every fourth
-strap of its net in the first set of M9 pairs (pitch 12.5 um), VDD from
-x = 9.915 um and VSS from x = 28.665 um, in rows from y = 16.32 um. The points are written on the
+The multiplexer's bumps stand on a 50 um grid. Each lands on every fourth M9
+strap of its net (pitch 12.5 um), VDD from x = 9.915 um and VSS from
+x = 28.665 um, in rows from y = 16.32 um. The points are written on the
 straps' centre lines, inside the die of 1663.2 x 332.64 um.
 """
 

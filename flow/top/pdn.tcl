@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 define_pdn_grid -name strip -voltage_domains CORE -pins M9
 add_pdn_stripe -grid strip -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid strip -layer M2 -width $rail_width -followpins
-foreach {layer strap} $straps {
+dict for {layer strap} $straps {
   lassign $strap width spacing pitch offset
   add_pdn_stripe -grid strip -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }

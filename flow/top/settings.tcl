@@ -72,8 +72,7 @@ set sync_first_stage {*meta*}
 # M7 crosses every lane pin within 2.7 um of any point on it, since the drop analysis takes
 # each lane's current at the ends and middles of its pins. Its offset keeps every M7 strap
 # beside a lane at least 0.148 um clear of the lane's edge: one 0.046 um away got a via whose
-# M6 broke the spacing to lane 7's pins. M9 has two pairs in every 12.5 um,
-# the second 3.125 um east of the first, so that the bumps still land on the first.
+# M6 broke the spacing to lane 7's pins.
 set power_net VDD
 set ground_net VSS
 set rail_width 0.018
@@ -83,7 +82,6 @@ set straps {
   M7 {0.544 0.806 2.7 2.472}
   M8 {1.7 1.0 5.4 2.0}
   M9 {2.0 4.25 12.5 3.125}
-  M9 {2.0 4.25 12.5 6.25}
 }
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114

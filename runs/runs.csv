@@ -43,3 +43,16 @@ ulc_route_clk_end,9906f7c,ulc,route,-0.149,-2.118,0.015,,0,,,
 ulc_route_clk_end,9906f7c,ulc,route_extracted,-0.011,-0.063,-0.009,,,,,
 ulc_route_clk_end,9906f7c,ulc,eco,0.024,0.000,0.014,,0,,,
 ulc_route_clk_end,9906f7c,ulc,final,0.024,0.000,0.014,,0,,,
+release,c25938c,ulc_lane,synth,,,,,,2744,,21574
+release,c25938c,ulc_lane,place,-0.022,-0.098,0.015,,,4068,52624,
+release,c25938c,ulc_lane,cts,0.004,0.000,0.015,,,4384,,
+release,c25938c,ulc_lane,route,0.027,0.000,0.015,,0,4424,,
+release,c25938c,ulc_lane,final,0.036,0.000,0.013,,0,4424,,
+release,c25938c,ulc_lane,signoff,0.035,0.000,0.012,,0,,52624,21556
+release,c25938c,ulc,synth,,,,,,,,25341
+release,c25938c,ulc,place,0.028,0.000,0.032,,,5361,553247,33498
+release,c25938c,ulc,cts,0.013,0.000,0.015,,,,,
+release,c25938c,ulc,global_route,-0.050,-0.544,0.005,3,,,,
+release,c25938c,ulc,route_extracted,0.000,0.000,0.009,,0,,,
+release,c25938c,ulc,eco,0.031,0.000,0.012,,0,,,
+release,c25938c,ulc,final,0.031,0.000,0.012,,0,,,

@@ -140,7 +140,9 @@ figure                     before            after
 =========================  ================  ================
 drop on VDD                2.18%             0.80%
 drop on VSS                2.57%             1.00%
-lane's own drop            0.66%             0.66%
+drop on VDD, release run   \-               1.02%
+drop on VSS, release run   \-               1.03%
+lane's own drop            0.66%             0.59% and 0.66%
 global route overflow      17 edges          3 edges
 setup at the finish        +26.8 ps          +30.9 ps
 hold at the finish         +10.5 ps          +12.4 ps
@@ -150,5 +152,7 @@ The "before" drops are those of the layouts of ``9906f7c`` and ``ce9e85b``
 (the same figures), the overflow that of ``9906f7c`` and the finish's slack
 that of ``3a22111``. The "after" drops were read on the layout with the first
 M7 offset, which differs only by the 0.228 um shift of the M7 straps, and
-with the lane's share the two levels sum to 1.46% on VDD and 1.66% on VSS,
-against 3%.
+with the lane's share the two levels summed to 1.46% on VDD and 1.66% on
+VSS. The release run (``make signoff`` of ``c25938c``, final M7 offset) read
+1.02% and 1.03%, which with the lane's 0.59% and 0.66% sum to 1.61% and
+1.69%, against 3%.

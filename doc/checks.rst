@@ -296,6 +296,16 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
+In the release run (``make signoff`` of ``c25938c`` from a clean checkout)
+every own check passed on the routed levels: the scan flush through all
+eight chains of the lane and of the strip, the four-state run, the SLVT
+share (lane 14.8%, top 14.9%, strip 14.9%), the lane's utilization
+(53.79%), the channels, the RU pin order, flat timing (functional setup
++30.8 ps flat against +30.9 ps by the views at SS, hold +12.5 ps flat at FF,
+at most 4.7 ps apart) and the wells (1,830 in the lane and 19,223 in the
+strip, each tapped). ``runs/signoff/own_checks_release.txt`` holds the
+summary. The tables below are those of earlier layouts.
+
 These results come from ``make check-flat-timing-routed`` on the strip of
 commit ``f14aa7b`` after its ECO, with the lane of the frozen RTL (run
 ``ulc_route_frozen``). Figures are in ps, lane figures from flat runs only.

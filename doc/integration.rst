@@ -7,15 +7,13 @@ lane ``ulc_lane`` in one row along its south edge and the top's own logic in
 the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
-Every figure comes from one build of both levels, unless another run is
-named: the routed and ECO'd strip of commit ``3a22111``, whose GDS has the
-sha256 prefix ``d78a8dc082be``, with the lane whose GDS has ``9215a386e530``,
-built on 25 December 2026 at 19:15 UTC. The views were made from that build
-by ``make handoff``, and the clock figures by ``make handoff-clocks``. The final
-layout can still change (power straps, a port buffer). After a change, the
-views, the checks and the pin tables are made again by ``make handoff``,
-``make handoff-check`` and ``make handoff-doc``, and the tables of this manual
-that come from a run are updated from the reports named beside them.
+Every figure comes from the release run, one ``make signoff`` of commit
+``c25938c`` from a clean checkout with an empty build folder, unless another
+run is named. Its strip GDS has the sha256 prefix ``cd653c1924f9`` and its lane
+GDS ``4621e436f053``. The views were made from that build by ``make handoff``,
+and the clock figures by ``make handoff-clocks``. After a change of the
+layout, the views, the checks and the pin tables are made again by
+``make handoff``, ``make handoff-check`` and ``make handoff-doc``.
 
 Outline and orientation
 -----------------------
@@ -35,7 +33,7 @@ lanes                        8, each 196.872 x 267.3 um, at y = 5.4 um
 lanes 4 to 7                 mirrored about their vertical axis (MY)
 spine                        y = 273.24 um to the north edge
 band of RU port buffers      y = 0 to 5.4 um
-lanes and cells, routed      428,422 um2, 78% of the core (``finish.log``)
+lanes and cells, routed      427,720 um2, 77% of the core (``finish.log``)
 ===========================  ==============================================
 
 The places of the lanes and the derivation of the outline are in the
@@ -114,8 +112,8 @@ register's latency.
 =========  =================================================  =======  =======  =======
 clock      reference register in the written SDC              SS (ps)  TT (ps)  FF (ps)
 =========  =================================================  =======  =======  =======
-``clk``    ``u_spine.hub_buf_landed_key[17]$_SDFF_PP0_/CLK``  716.3    547.3    451.8
-``pclk``   ``u_apb.held[30]$_DFFE_PP_/CLK``                   109.8    80.8     64.9
+``clk``    ``u_alloc.stage_data[101]$_SDFF_PP0_/CLK``         732.3    561.4    464.1
+``pclk``   ``u_apb.apb_prdata[27]$_SDFFE_PP0P_/CLK``          107.8    79.8     64.6
 =========  =================================================  =======  =======  =======
 
 The register is chosen over the slow and the fast corner together, as the
@@ -141,21 +139,20 @@ in a session of its own with the functional constraints.
 ==================================  =====  ================  ================  ================
 registers                           count  SS (ps)           TT (ps)           FF (ps)
 ==================================  =====  ================  ================  ================
-``clk``, top port registers         118    706.6 to 733.6    540.6 to 565.5    446.0 to 469.0
-``clk``, skew                              27.0              24.9              23.0
-``clk``, lane clock pins            8      454.8 to 488.8    350.2 to 380.8    290.3 to 319.1
-``clk``, skew at the lanes                 34.1              30.6              28.8
-``pclk``, APB port registers        133    106.4 to 113.6    78.4 to 83.5      62.7 to 67.0
-``pclk``, skew                             7.2               5.1               4.3
+``clk``, top port registers         118    709.8 to 719.9    544.8 to 558.3    450.0 to 466.1
+``clk``, skew                              10.1              13.5              16.1
+``clk``, lane clock pins            8      448.9 to 481.0    346.2 to 376.8    287.3 to 318.3
+``clk``, skew at the lanes                 32.1              30.7              31.0
+``pclk``, APB port registers        133    105.9 to 112.2    78.0 to 83.1      62.5 to 67.2
+``pclk``, skew                             6.3               5.1               4.7
 ==================================  =====  ================  ================  ================
 
 Inside a lane its own tree adds, by its timing view at 20 ps of slew at its
 clock pin, 248 to 308 ps at SS, 190 to 237 ps at TT and 157 to 198 ps at FF.
 The RU port registers therefore see ``clk`` 250 to 310 ps after the lane's
 clock pin at SS. The specification's limit of 50 ps of skew at the port
-registers was measured by the strip's last whole sign-off run (41.2 ps at SS,
-34.0 at TT, 30.8 at FF, on the layout of ``9906f7c``), which counts more
-registers than this table; it was not run on this build.
+registers was measured by the release run's sign-off of the strip (22.0 ps at SS, 16.9 at TT, 14.9 at FF),
+which counts more registers than this table.
 
 Lane budgets
 ------------
@@ -196,29 +193,30 @@ the full paths through those pins.
 ======  ============  ==========  =============  ===========
 lane    inbound (ps)  slack (ps)  outbound (ps)  slack (ps)
 ======  ============  ==========  =============  ===========
-0       610.8         127.3       484.5          108.3
-1       505.6         245.5       493.5          82.0
-2       404.4         273.0       307.6          99.4
-3       206.4         542.8       104.1          141.4
-4       266.2         481.9       140.2          107.2
-5       405.4         340.0       356.6          145.8
-6       535.4         204.0       498.0          109.3
-7       662.9         104.8       519.4          117.6
+0       650.2         30.9        590.8          50.4
+1       528.7         164.2       529.9          133.8
+2       355.9         289.7       341.8          97.8
+3       232.4         493.8       164.8          178.7
+4       312.7         439.6       118.4          138.6
+5       476.6         283.3       369.3          166.9
+6       589.0         135.2       543.2          128.8
+7       674.4         32.1        596.5          96.8
 ======  ============  ==========  =============  ===========
 
-The end lanes' inbound flights exceed the estimate by up to 118 ps (lane 7)
-and their outbound flights by up to 29 ps. Their paths still keep more than
-80 ps of slack, since the lanes' own side of each path is shorter than its
-share of the budget. A lane laid out again must keep its side of these paths
-at least as short.
+The end lanes' inbound flights exceed the estimate by up to 129 ps (lane 7)
+and their outbound flights by up to 107 ps (lane 7). Their paths still keep
+at least 30.9 ps of slack, since the lanes' own side of each path is shorter
+than its share of the budget. A lane laid out again must keep its side of
+these paths at least as short.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9 and M8, which the abstract gives in the
 supply table above. The M9 straps run north to south over the whole strip
-(1.6 um every 12.5 um a net) and the M8 straps east to west (1.6 um every
-10.8 um a net). Below them the strip's grid runs M7 over every lane, and M5
+(2.0 um every 12.5 um a net) and the M8 straps east to west (1.7 um every
+5.4 um a net). Below them the strip's grid runs M7 over every lane (0.544 um
+every 2.7 um a net), and M5
 and M6 with the M1 and M2 rails in the spine, the band and the channels. A
 lane's supply pins are its M6 straps, which the strip's M7 straps reach
 through vias.
@@ -232,22 +230,19 @@ command).
 
 The specification allows 3% of static drop, 1.0% inside a lane and 2.0% in
 the strip's own grid. The figures below rest on the SRAMs' abstract model
-and are estimates, and neither was run on this build.
+and are estimates.
 
 =====  =====  =======================================  =====================================
 level  share  measured                                 run
 =====  =====  =======================================  =====================================
-lane   1.0%   0.66%                                    the lane's whole sign-off run on
-                                                       ``57e39a1``
-strip  2.0%   2.18% on ``VDD``, 2.57% on ``VSS``,      the strip's whole sign-off run on the
-              missed                                   layout of ``9906f7c``
+lane   1.0%   0.59% on ``VDD``, 0.66% on ``VSS``       the release run's sign-off of the lane
+strip  2.0%   1.02% on ``VDD``, 1.03% on ``VSS``       the release run's sign-off of the strip
 =====  =====  =======================================  =====================================
 
 The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
-within the 3% less the strip's drop at the bumps. The strip's straps over the
-lanes are being widened for the lanes' current, which can move the M8 and M9
-pins. The strip's power on the workload was 654.1 mW (each lane at the
-79.4 mW of its own run), also an estimate.
+within the 3% less the strip's drop at the bumps. The strip's power on the
+workload was 654.0 mW (each lane at the figure of its own run), also an
+estimate.
 
 Layers and keep-outs
 --------------------
@@ -307,7 +302,7 @@ Notes on the timing models:
   clock's latency, which no model can express. The models give these ports
   ordinary setup and removal arcs against ``clk`` and ``pclk``. Timed with
   the bounds kept, a model read 666 ps (``rst_n``) and 108 ps
-  (``presetn``) more slack at SS than the routed strip, so the multiplexer
+  (``presetn``) more slack at SS than the routed strip of ``3a22111``, so the multiplexer
   must hold the reset's flight to the strip's pin within the bound by a
   constraint of its own.
 * ``scan_en`` has no arcs, since it is held in both modes and its tree was
@@ -334,8 +329,8 @@ check                             result on this build                          
 abstract against the RTL's ports  RU order below the lanes, ``clk`` in its channel,   on the wrong layer, two RU pins swapped, a gap
 and the pin plan                  supplies on M8 and M9, ten layers blocked           in M7, the M8 supply pins dropped
 ``checks/check_liberty.py``, the  PASS at SS, TT and FF: 1,748 slacks of 547 ports,   a clock-to-output 20 ps later, an input
-models against the routed strip   largest difference 1.48 ps (``du_data[13]``, setup  without arcs, a missing model
-                                  on a fall, SS), 1.19 ps at TT, 1.14 ps at FF,
+models against the routed strip   largest difference 1.42 ps (``du_tag[2]``, setup    without arcs, a missing model
+                                  on a fall, SS), 1.20 ps at TT, 1.16 ps at FF,
                                   against a tolerance of 3 ps
 ``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
 written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
@@ -352,19 +347,17 @@ fall.
 What was run and what was not
 -----------------------------
 
-Run on this build: ``make handoff``, ``make handoff-check`` (every check
-passed), ``make test-handoff-checks`` (every case as expected) and
-``make handoff-clocks``. Read back in KLayout, ``ulc.gds`` has one top cell
-``ulc`` of 1,663.2 x 332.64 um with eight instances of a non-empty
-``ulc_lane``. The layout's own final timing, in the finish stage
-with both corners loaded, read 26.76 ps of worst setup slack and 10.48 ps of
-hold.
+Run on this build: the sign-off command's whole runs of the lane and the
+strip (``SIGNOFF PASS ulc_lane``; ``SIGNOFF FAIL ulc`` with ``record`` failed on stale recorded figures and ``lvs`` open on the wells), the project's own checks, ``make handoff`` and
+``make handoff-check`` (every check passed). ``make test-handoff-checks``
+(every case as expected) and ``make handoff-clocks`` ran on a build of the
+same layout in the working folder. Read back in KLayout, ``ulc.gds`` has one
+top cell ``ulc`` of 1,663.2 x 332.64 um with eight instances of a non-empty
+``ulc_lane``. The layout's own final timing, in the finish stage with both
+corners loaded and the sign-off extraction, read 30.86 ps of worst setup
+slack and 12.44 ps of hold.
 
-Not run on this build: any run of the sign-off command, so the skew limit,
-the drop, power and DRC figures above come from the earlier runs named
-beside them; flat timing of both levels; a DRC or LVS of the abstract in a
-multiplexer's floorplan. The SRAMs have a typical Liberty view only, carried
-at twice the derate, and no layout, so every SRAM figure (timing, power,
-drop) is an estimate. The strip is not signed off. Its last whole run, on
-an earlier layout, ended ``SIGNOFF FAIL`` on the drop and a missing port
-buffer on ``rst_n``, and this build has not been through one.
+Not run: flat timing of both levels within the multiplexer, and a DRC or LVS
+of the abstract in a multiplexer's floorplan. The SRAMs have a typical
+Liberty view only, carried at twice the derate, and no layout, so every SRAM
+figure (timing, power, drop) is an estimate.

@@ -56,3 +56,4 @@ release,c25938c,ulc,global_route,-0.050,-0.544,0.005,3,,,,
 release,c25938c,ulc,route_extracted,0.000,0.000,0.009,,0,,,
 release,c25938c,ulc,eco,0.031,0.000,0.012,,0,,,
 release,c25938c,ulc,final,0.031,0.000,0.012,,0,,,
+release,c25938c,ulc,signoff,0.031,0.000,0.012,,0,,553247,25333

@@ -101,7 +101,7 @@ putting the lanes on the top's site grid changed nothing. The cause is not
 found ([ulc_wells](runs/ulc_wells.rst), [checks, Wells](doc/checks.rst)); the
 row in [signoff/pending](signoff/pending) gives the counts.
 
-This session closed four other classes of the strip's earlier misses, each
+Four other classes of the strip's earlier misses are closed, each
 at its cause in the flow ([ulc_closure](runs/ulc_closure.rst)): the static
 IR drop (2.18% and 2.57% to 1.02% and 1.03%, by M7 straps every 2.7 um over
 the lanes' pins and wider, denser M8 and M9); the port buffer of `rst_n`

@@ -68,6 +68,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_procs.tcl
 $(top_late): export TOP_RESULTS = $(TOP_BUILD)
 $(top_late): export LANE_VIEWS := $(LANE_VIEWS)
+$(top_late): export LANE_LEF = $(TOP_LANE_LEF)
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: export ROUTE_THREADS = $(TOP_ROUTE_THREADS)
 
 top-cts: $(TOP_BUILD)/cts.odb

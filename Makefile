@@ -3,6 +3,8 @@ include tools/top.mk
 include tools/checks.mk
 
 SHELL := /bin/bash
+# a stage that fails after writing its database is not taken as done by the next make
+.DELETE_ON_ERROR:
 PYTHON ?= python3
 LEVEL ?= ulc
 

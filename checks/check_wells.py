@@ -3,7 +3,8 @@
 Runs beside the sign-off command's well check at the strip, which counts
 wells of the lanes as untapped (Own checks, Wells). The wells
 are the merged shapes of the n-well layer over the whole flattened layout; a
-well reaches a tap when the outline of a tap cell instance touches it.
+well reaches a tap when the outline of a tap cell instance touches it and an
+n+ tap diffusion (active under n-select) lies in it.
 """
 import os
 import sys
@@ -11,6 +12,8 @@ import sys
 import klayout.db as db
 
 NWELL = (1, 0)
+ACTIVE = (11, 0)
+NSELECT = (12, 0)
 TAP_PATTERN = os.environ.get("TAP_PATTERN", "TAPCELL_ASAP7_75t_*")
 
 
@@ -29,6 +32,23 @@ def untapped_wells(layout, top):
         taps.insert(cell.bbox().transformed(found.trans() * found.inst_trans()))
         found.next()
     return wells, taps, wells.not_interacting(taps)
+
+
+def undiffused_wells(layout, top, wells):
+    """The wells in which no n+ diffusion (active under n-select) lies, which no tap then ties."""
+    shapes = []
+    for spec in (ACTIVE, NSELECT):
+        layer = layout.find_layer(*spec)
+        shapes.append(db.Region(top.begin_shapes_rec(layer)) if layer is not None else db.Region())
+    ties = shapes[0] & shapes[1] & wells
+    return wells.not_interacting(ties)
+
+
+def places(layout, wells):
+    """The lower left corners of the first five wells, in um."""
+    dbu = layout.dbu
+    return ", ".join(f"{box.left * dbu:.3f},{box.bottom * dbu:.3f} um"
+                     for box in (poly.bbox() for poly in list(wells.each())[:5]))
 
 
 def main(argv):
@@ -52,12 +72,13 @@ def main(argv):
         print("FAIL: no n-wells or no taps were found, so nothing was checked")
         return 1
     if bare.count():
-        dbu = layout.dbu
-        places = ", ".join(f"{box.left * dbu:.3f},{box.bottom * dbu:.3f} um"
-                           for box in (poly.bbox() for poly in list(bare.each())[:5]))
-        print(f"FAIL: {bare.count()} n-wells reach no tap, at {places}")
+        print(f"FAIL: {bare.count()} n-wells reach no tap, at {places(layout, bare)}")
         return 1
-    print(f"PASS: every one of {wells.count()} n-wells reaches a tap")
+    undiffused = undiffused_wells(layout, top, wells)
+    if undiffused.count():
+        print(f"FAIL: {undiffused.count()} n-wells hold no n+ tap diffusion, at {places(layout, undiffused)}")
+        return 1
+    print(f"PASS: every one of {wells.count()} n-wells reaches a tap and holds n+ tap diffusion")
     return 0
 
 

@@ -447,18 +447,25 @@ since an empty value takes the default) fails the same way, with 8,792
 wells and its printed places in the same two wells of the unmirrored lanes
 4, 5 and 7. A strip with the lanes moved onto the top's sites also gives
 8,792. Mirroring is therefore not the cause, and the count also follows the
-top's own placement. The item stands open in ``signoff/pending`` while its
-cause in the layout is sought, and ``check_wells.py`` is run beside it. The
-layout was read with KLayout, and the command's own script was not read.
+top's own placement. Putting the lanes' rows on the top's row parity (the
+lanes 0.27 um higher) gave 8,768, and the command's version 1.6d gave 8,776
+on the released layout. Every count is a multiple of eight, about 1,096 a
+lane of the lane's 1,830 wells. The item stands open in ``signoff/pending``
+while its cause in the layout is sought, and ``check_wells.py`` is run beside
+it. The layout was read with KLayout, and the command's own script was not
+read.
 
 ``check_wells.py`` flattens the layout, merges the shapes of the n-well layer
 (1/0) into wells and takes the outline of every instance of a
 ``TAPCELL_ASAP7_75t_*`` cell at any depth. It fails on a well that no tap
-outline touches, on a layout with no wells or no taps, on a layout with more
-than one top cell and on a missing file. Its test takes the routed lane's
+outline touches, on a well that holds no n+ tap diffusion (active, 11/0,
+under n-select, 12/0), on a layout with no wells or no taps, on a layout
+with more than one top cell and on a missing file. Its test takes the routed lane's
 GDS, and passes it as it is and mirrored in a top of its own; it fails it
 with the eight taps of one short row pair between two SRAM columns removed
-(one well), with every tap removed, and with a stray second top cell.
+(one well), with every tap removed, with the tap cell's n-select removed
+(every well then holds no n+ tap diffusion), and with a stray second top
+cell.
 
 ``make check-wells-routed`` runs it on the lane's and the strip's GDS and is
 part of ``make own-checks``; ``make test-wells`` runs its test. On the strips

@@ -2,8 +2,9 @@ Strip wells and the mirrored lanes
 ==================================
 
 The sign-off command's ``lvs`` check fails the strip's ``wells`` item, which
-stands open in ``signoff/pending`` with a reason that starts with ``tool:``.
-This record holds the runs made to test that reason. Every strip below was
+stood open in ``signoff/pending`` with a reason that started with ``tool:``
+(the mirrored lanes) and now stands open without it. This record holds the
+runs made to test that reason and to find the cause. Every strip below was
 built with the flow of commit ``ce9e85b`` from the same lane (GDS, abstract
 and timing views) and the same top netlist. Each diagnostic strip was built
 in a build folder of its own from the floorplan stage on, and the check was
@@ -93,6 +94,59 @@ depends on the top's own placement. The own check finds every well tapped on
 all four strips. No cause was found in the layout in the time of this work,
 and the flow is unchanged. The row stays open, as an open item without the
 ``tool:`` start, until the cause is found and mended in the flow.
+
+Later runs
+----------
+
+The release run of ``c25938c`` gave 8,776, with the same five printed
+places. Two more runs followed.
+
+**The command's version 1.6d.** The check was run alone again
+(``--only lvs``) on the layout of the release run after the command was
+updated to version 1.6d. It counts 8,776, with the same five places.
+
+**The rows' parity.** Each lane's rows start with an ``N`` row at the lane's
+own origin, 5.4 um above the die's. The top's rows start at 0.27 um with an
+``N`` row, so at 5.4 um the top's row is ``FS``: at any height the lanes'
+rows have the opposite orientation to the top's, and the lanes' n-wells lie
+where the top's row grid has p-wells. A check that builds wells from the
+top's rows would misplace them. A diagnostic strip with the lanes 0.27 um
+higher (``lane_bottom`` 5.67 um, the die unchanged, since the die's height
+follows from the aspect ratio) puts every lane row on a top row of the same
+orientation. It was built from the floorplan stage in a build folder of its
+own, from the same lane; the flow's finish read +14.4 ps setup and +13.1 ps
+hold. The check, run alone, counts 8,768 on it, with the places in the same
+two wells of the lane's frame (now at 139.32 um) in lanes 4, 5 and 6. The
+parity is therefore not the cause, and the flow keeps the lanes at 5.4 um.
+
+**The wells by lane.** The lane has 1,830 n-wells: its logic stands in four
+columns (0 to 21.978, 59.778 to 79.542, 117.342 to 137.106 and 174.906 to
+196.83 um of its frame) between three columns of SRAMs, and each row pair
+gives a well in each column that it crosses (393 row pairs cross all four,
+78 three, 24 the whole width). Eight lanes hold 14,640 wells and the top
+4,583. Every count the command gave (8,768, 8,776, 8,792) is a multiple of
+eight, about 1,096 a lane, though lanes stand at different distances from
+the top's cells: the count follows the lane, and moves by a few wells a
+lane with the lanes' positions and orientations. The two wells that it
+prints span one column each, with taps at both ends.
+
+**Tap diffusion.** The own check was extended to require, besides a tap
+cell's outline, an n+ tap diffusion (active under n-select) inside every
+well. On the strip of the release layout every one of the 19,223 wells
+holds one (88,132 such diffusions, one for each tap of both levels), as in
+the lane alone (1,830 wells).
+
+==================  ==============  ==============================  ==========  ====================
+strip               mirrored lanes  lvs verdict                     wells item  printed in lanes
+==================  ==============  ==============================  ==========  ====================
+release, 1.6d       4 to 7          OPEN, 6 of 7 items passed       8,776       5, 6, 7
+rows' parity        4 to 7          OPEN, 6 of 7 items passed       8,768       4, 5, 6
+==================  ==============  ==============================  ==========  ====================
+
+The cause is still not found. Five layouts have now been run (the current
+strip, the lanes on the sites, no lane mirrored, lane 4 alone and the
+rows' parity), and three of them were attempts at a cause (mirroring, the
+site grid, the parity). The item stays open with the best figure, 8,768.
 
 Not checked
 -----------

@@ -11,6 +11,7 @@ from tally import Tally, missing
 LANE_GDS = Path(os.environ.get("LANE_GDS", "build/ulc_lane/final.gds"))
 SCRATCH = Path(os.environ.get("SCRATCH", "build/checks/wells_cases"))
 TAP_PREFIX = "TAPCELL_"
+NSELECT = (12, 0)
 
 
 def run_check(path):
@@ -62,6 +63,18 @@ def main():
     without_taps(layout, (-1.0, -1.0, 1.0e4, 1.0e4))
     layout.write(str(tapless))
 
+    # taps whose n+ diffusion has lost its n-select, so that they tie no well
+    unselected = SCRATCH / "lane_taps_unselected.gds"
+    layout = db.Layout()
+    layout.read(str(LANE_GDS))
+    nselect = layout.find_layer(*NSELECT)
+    emptied = 0
+    for cell in layout.each_cell():
+        if cell.name.startswith(TAP_PREFIX):
+            emptied += cell.shapes(nselect).size()
+            cell.shapes(nselect).clear()
+    layout.write(str(unselected))
+
     # a stray cell beside the top
     stray = SCRATCH / "lane_stray_top.gds"
     layout = db.Layout()
@@ -73,6 +86,7 @@ def main():
              ("mirrored", mirrored, 0, "PASS: every one of"),
              (f"taps_removed ({removed} taps)", bare, 1, "n-wells reach no tap"),
              ("no_taps", tapless, 1, "no n-wells or no taps"),
+             (f"taps_unselected ({emptied} n-select shapes)", unselected, 1, "hold no n+ tap diffusion"),
              ("stray_top", stray, 1, "2 top cells"),
              ("missing", SCRATCH / "none.gds", 1, "is missing")]
     tally = Tally()

@@ -296,14 +296,15 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
-In the release run (``make signoff`` of ``c25938c`` from a clean checkout)
+In the release run (``make signoff`` of ``b8b48fb`` from a clean checkout)
 every own check passed on the routed levels: the scan flush through all
 eight chains of the lane and of the strip, the four-state run, the SLVT
 share (lane 14.8%, top 14.9%, strip 14.9%), the lane's utilization
 (53.79%), the channels, the RU pin order, flat timing (functional setup
 +30.8 ps flat against +30.9 ps by the views at SS, hold +12.5 ps flat at FF,
 at most 4.7 ps apart) and the wells (1,830 in the lane and 19,223 in the
-strip, each tapped). ``runs/signoff/own_checks_release.txt`` holds the
+strip, each tapped and holding n+ tap diffusion); the earlier release run
+of ``c25938c`` gave the same figures. ``runs/signoff/own_checks_release.txt`` holds the
 summary. The tables below are those of earlier layouts.
 
 These results come from ``make check-flat-timing-routed`` on the strip of

@@ -8,9 +8,11 @@ the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
 Every figure comes from the release run, one ``make signoff`` of commit
-``c25938c`` from a clean checkout with an empty build folder, unless another
-run is named. Its strip GDS has the sha256 prefix ``cd653c1924f9`` and its lane
-GDS ``4621e436f053``. The views were made from that build by ``make handoff``,
+``b8b48fb`` from a clean checkout with an empty build folder, unless another
+run is named. Its strip GDS has the sha256 prefix ``0b17efa207b9`` and its lane
+GDS ``c53e6b0a41b8``; they differ from those of the earlier release run of
+``c25938c`` only in the GDS records' time stamps, and the strip's DEF is the
+same file. The views were made from that build by ``make handoff``,
 and the clock figures by ``make handoff-clocks``. After a change of the
 layout, the views, the checks and the pin tables are made again by
 ``make handoff``, ``make handoff-check`` and ``make handoff-doc``.
@@ -348,8 +350,9 @@ What was run and what was not
 -----------------------------
 
 Run on this build: the sign-off command's whole runs of the lane and the
-strip (``SIGNOFF PASS ulc_lane``; ``SIGNOFF FAIL ulc`` with ``record`` failed on stale recorded figures and ``lvs`` open on the wells), the project's own checks, ``make handoff`` and
-``make handoff-check`` (every check passed). ``make test-handoff-checks``
+strip (``SIGNOFF PASS ulc_lane``; ``SIGNOFF OPEN ulc`` with 28 checks passed and ``lvs`` open on the wells, listed as pending; the strip's run was
+made again in the same build after the disk filled during the first), the
+project's own checks, ``make handoff`` and ``make handoff-check`` (every check passed, the Liberty models within 1.42 ps of the routed timing). ``make test-handoff-checks``
 (every case as expected) and ``make handoff-clocks`` ran on a build of the
 same layout in the working folder. Read back in KLayout, ``ulc.gds`` has one
 top cell ``ulc`` of 1,663.2 x 332.64 um with eight instances of a non-empty

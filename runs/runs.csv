@@ -57,3 +57,17 @@ release,c25938c,ulc,route_extracted,0.000,0.000,0.009,,0,,,
 release,c25938c,ulc,eco,0.031,0.000,0.012,,0,,,
 release,c25938c,ulc,final,0.031,0.000,0.012,,0,,,
 release,c25938c,ulc,signoff,0.031,0.000,0.012,,0,,553247,25333
+release,b8b48fb,ulc_lane,synth,,,,,,2744,,21574
+release,b8b48fb,ulc_lane,place,-0.022,-0.098,0.015,,,4068,52624,
+release,b8b48fb,ulc_lane,cts,0.004,0.000,0.015,,,4384,,
+release,b8b48fb,ulc_lane,route,0.027,0.000,0.015,,0,4424,,
+release,b8b48fb,ulc_lane,final,0.036,0.000,0.013,,0,4424,,
+release,b8b48fb,ulc_lane,signoff,0.035,0.000,0.012,,0,,52624,21556
+release,b8b48fb,ulc,synth,,,,,,,,25341
+release,b8b48fb,ulc,place,0.028,0.000,0.032,,,5361,553247,33498
+release,b8b48fb,ulc,cts,0.013,0.000,0.015,,,,,
+release,b8b48fb,ulc,global_route,-0.050,-0.544,0.005,3,,,,
+release,b8b48fb,ulc,route_extracted,0.000,0.000,0.009,,0,,,
+release,b8b48fb,ulc,eco,0.031,0.000,0.012,,0,,,
+release,b8b48fb,ulc,final,0.031,0.000,0.012,,0,,,
+release,b8b48fb,ulc,signoff,0.031,0.000,0.012,,0,,553247,25333

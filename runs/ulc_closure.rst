@@ -156,3 +156,53 @@ with the lane's share the two levels summed to 1.46% on VDD and 1.66% on
 VSS. The release run (``make signoff`` of ``c25938c``, final M7 offset) read
 1.02% and 1.03%, which with the lane's 0.59% and 0.66% sum to 1.61% and
 1.69%, against 3%.
+
+Record
+------
+
+The release run of ``c25938c`` failed the strip's ``record`` check, because
+``runs/signoff.csv`` still held the figures of the whole run on the layout
+of ``9906f7c``:
+
+::
+
+  FAIL  record       12 of 17 items passed, 0 s
+          fail measured: 1 recorded figures were not measured: die_area_mm2
+          fail cell_area_um2: 5962.7, recorded as 6286.9 (within 126)
+          fail excepted_endpoints: 459, recorded as 508 (within 0.02)
+          fail exceptions: 14, recorded as 15 (within 0.02)
+          fail setup_slack_ns: 0.031025, recorded as 0.008799 (within 0.02)
+
+The figures were renewed on the released layout (the working build of
+``abd88b0``, whose ``final.def`` equals the release run's) by two runs with
+``--record`` of the checks whose figures had moved, since with ``--only`` a
+run renews only the figures of the checks it runs:
+
+* ``--only placement,routing,power,slack,exceptions,constrained,goals``
+  (00:47 to 02:33 UTC): placement, slack (45 items), constrained,
+  exceptions, power and routing passed. Its power figure, 17.9 mW, left the
+  lanes out, because the working build had no lane run of the lane's
+  current GDS (``levels`` failed there), and ``goals`` stopped for want of
+  the bench's figure.
+* ``--only bench,placement,power,levels,goals`` in the release run's own
+  folder, which holds the lane's run of the same GDS (02:49 to 03:04 UTC):
+  every check passed, power 653.96 mW with each lane at its own run's
+  79.46 mW.
+
+Neither run removes a recorded figure that no check measures any longer,
+and a run of the ``record`` check alone measures nothing, so the row of the
+``die_area_mm2`` goal, which left the configuration with the locked
+``die_area_um2`` goal, was deleted by hand. Every other row of the strip was
+written by these two runs.
+
+=====================  ============  ============
+figure                 recorded      renewed
+=====================  ============  ============
+setup slack            +8.8 ps       +31.0 ps
+hold slack             +13.0 ps      +12.5 ps
+exceptions             15            14
+excepted endpoints     508           459
+cell area              6,286.9 um2   5,962.7 um2
+wire length            869,724 um    854,333 um
+power                  654.1 mW      654.0 mW
+=====================  ============  ============

@@ -15,16 +15,21 @@ floorplan in [doc/integration.rst](doc/integration.rst).
 
 ![routed strip](runs/ulc_route_small.png)
 
-The routed strip of the release run (commit `c25938c`) before its ECO:
+The routed strip of the release run (commit `b8b48fb`) before its ECO:
 eight lanes along the south edge, lanes 4 to 7 mirrored, the spine with the
 hub at its centre.
 
 ## Targets and results
 
 Every figure below comes from the release run, one `make signoff
-THREADS=8` of commit `c25938c` in a clean checkout with an empty build
-folder and an empty HOME (20:58 to 23:57 UTC for the layouts and both sign-off runs, then the own checks and the hand-off), unless another run is named. Its
+THREADS=8` of commit `b8b48fb` in a clean checkout with an empty build
+folder and an empty HOME (03:04 UTC on 26 December for the layouts and the
+lane's sign-off; the strip's sign-off was run again in the same build from
+04:07 to 07:09 UTC, after the disk filled during its first
+attempt; then the own checks and the hand-off), unless another run is named. Its
 verdict lines are in [runs/signoff/release.txt](runs/signoff/release.txt).
+Its layouts equal those of the earlier release run of `c25938c`: the
+strip's DEF and the routed picture are the same file, byte for byte.
 Only a `SIGNOFF PASS` of the sign-off command counts as signed off. Figures
 that rest on the abstract, typical-only SRAM model (power, IR drop, SRAM
 timing) are estimates.
@@ -59,11 +64,13 @@ in [runs/signoff.csv](runs/signoff.csv).
 
 ## Release 1.0
 
-Version 1.0 is commit `c25938c`, and the release run above stands behind
-it: `SIGNOFF PASS ulc_lane` (27 checks passed) and `SIGNOFF FAIL ulc` (27 passed, `record` failed, `lvs` open), so the strip is not signed off. Later commits change documents, run records and
-pending rows, and take out one line of the grid's settings that the grid
-generator never used (the grid's database is the same without it, see
-[ulc_closure](runs/ulc_closure.rst)).
+Version 1.0 is commit `b8b48fb`, and the release run above stands behind
+it: `SIGNOFF PASS ulc_lane` (27 checks passed) and `SIGNOFF OPEN ulc` (28 passed, `lvs` open and listed as pending), so the
+strip is not signed off. An earlier release run, of `c25938c`, gave the
+same layouts and failed the strip's `record` check only because the
+recorded figures were those of an older layout; they were renewed before
+this run ([ulc_closure](runs/ulc_closure.rst), Record). Later commits change
+documents and run records only.
 
 The hand-off to the multiplexer's floorplan is `make handoff`, which writes
 the views below into `build/handoff`, and `make handoff-check`, which reads
@@ -84,22 +91,26 @@ them.
 ## What is closed and what is open
 
 The lane is signed off: `SIGNOFF PASS ulc_lane` in the release run. The
-strip is not signed off: its release run ended `SIGNOFF FAIL ulc` with 27 checks passed, `record` failed and `lvs` open
-([runs/signoff/release.txt](runs/signoff/release.txt)). Two items stand against
-it. `record` failed because the committed figures of
-[runs/signoff.csv](runs/signoff.csv) are those of the whole run on the
-layout of `9906f7c`, which no `--record` run replaced before the release
-run: setup +31.0 ps against +8.8 recorded, 14 exceptions against 15, 459
-excepted endpoints against 508, 5,962.7 um2 of cells against 6,286.9, and
-the removed `die_area_mm2` goal still recorded. A whole run with `--record`
-on the released layout is the next step. The other is `lvs`, `wells`, open: the command counts 8,776 of the strip's n-wells as reaching
-no tap, while the lane's own run passes its wells and the project's own
-check finds every well of the strip's GDS tapped. The earlier reason, that
-only the mirrored lanes were flagged, was shown false on diagnostic strips
-with no lane mirrored (8,792) and with lane 4 alone mirrored (8,776), and
-putting the lanes on the top's site grid changed nothing. The cause is not
+strip is not signed off: its release run ended `SIGNOFF OPEN ulc` (28 passed, `lvs` open and listed as pending)
+([runs/signoff/release.txt](runs/signoff/release.txt)). One item stands
+against it, `lvs`, `wells`: the command counts 8,776 of the strip's n-wells
+as reaching no tap, while the lane's own run passes its wells and the
+project's own check finds every well of the strip's GDS tapped, each with
+n+ tap diffusion in it. The earlier reason, that only the mirrored lanes
+were flagged, was shown false on diagnostic strips with no lane mirrored
+(8,792) and with lane 4 alone mirrored (8,776); putting the lanes on the
+top's site grid (8,792) or their rows on the top's row parity (8,768)
+changed nothing, nor did the command's version 1.6d. Every count is a
+multiple of eight, about 1,096 of each lane's 1,830 wells. The cause is not
 found ([ulc_wells](runs/ulc_wells.rst), [checks, Wells](doc/checks.rst)); the
-row in [signoff/pending](signoff/pending) gives the counts.
+row in [signoff/pending](signoff/pending) gives the counts, the best being
+8,768.
+
+The `record` check, which failed in the earlier release run on figures
+recorded from an older layout, passes: the figures were renewed on the
+released layout by runs of the checks whose figures had moved, and the row
+of a goal that had left the configuration was deleted by hand, since no run
+of some checks removes it ([ulc_closure](runs/ulc_closure.rst), Record).
 
 Four other classes of the strip's earlier misses are closed, each
 at its cause in the flow ([ulc_closure](runs/ulc_closure.rst)): the static

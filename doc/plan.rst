@@ -378,10 +378,13 @@ presetn   4 ``pclk`` cycles     the register file returns to its reset values,
                                 which then come into force in ``clk``
 ========  ====================  =============================================
 
-While ``rst_n`` is asserted, and after it until the statistics sweep is
-done and the configuration in force equals the register file, ``ru_ready``
-and ``alloc_ready`` are low. While ``presetn`` is asserted ``apb_pready`` is
-low. ``du_valid`` is low while ``rst_n`` is asserted.
+``rst_n`` reaches the hub, the lanes and the egress through one spine
+register, so ``ru_ready``, ``alloc_ready`` and ``du_valid`` fall at the
+second ``clk`` edge after it is asserted and stay low while it is asserted.
+A word that the DU takes at the first or the second edge is the next word of
+the combined stream. After the release ``ru_ready`` and ``alloc_ready`` stay
+low until the statistics sweep is done and the configuration in force equals
+the register file. While ``presetn`` is asserted ``apb_pready`` is low.
 
 Configuration
 -------------

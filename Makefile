@@ -68,13 +68,13 @@ lane-place: $(BUILD)/ulc_lane/place.def
 $(BUILD)/ulc_lane/cts.odb: $(BUILD)/ulc_lane/place.odb
 $(BUILD)/ulc_lane/route.odb: $(BUILD)/ulc_lane/cts.odb
 
-$(BUILD)/ulc_lane/final.odb: $(BUILD)/ulc_lane/route.odb flow/lane/finish.tcl flow/merge_gds.py flow/lane/settings.tcl constraints/ulc_lane.sdc
+$(BUILD)/ulc_lane/final.odb: $(BUILD)/ulc_lane/route.odb flow/lane/finish.tcl flow/merge_gds.py flow/lane/settings.tcl flow/parasitics.tcl flow/extract.tcl constraints/ulc_lane.sdc
 	$(call layout_stage,ulc_lane,finish,finish)
 
-$(BUILD)/ulc_lane/final.def $(BUILD)/ulc_lane/final.gds: $(BUILD)/ulc_lane/final.odb
+$(BUILD)/ulc_lane/final.def $(BUILD)/ulc_lane/final.spef $(BUILD)/ulc_lane/final.gds: $(BUILD)/ulc_lane/final.odb
 	test -f $@
 
-$(BUILD)/ulc_lane/views/ulc_lane_%.lib: $(BUILD)/ulc_lane/final.odb flow/lane/views.tcl flow/lane/settings.tcl
+$(BUILD)/ulc_lane/views/ulc_lane_%.lib: $(BUILD)/ulc_lane/final.spef flow/lane/views.tcl flow/lane/settings.tcl
 	VIEW_CORNER=$* $(call layout_stage,ulc_lane,views,views_$*)
 
 $(BUILD)/ulc_lane/ulc_lane_blocked.lef $(BUILD)/ulc_lane/ulc_lane.v $(BUILD)/ulc_lane/ulc_lane.spef: $(BUILD)/ulc_lane/views/ulc_lane_typical.lib
@@ -84,6 +84,9 @@ $(BUILD)/ulc_lane/ulc_lane_blocked.lef $(BUILD)/ulc_lane/ulc_lane.v $(BUILD)/ulc
 # 0.08 um beside it, so that the top's wires reach the pins without touching the block
 $(BUILD)/ulc_lane/views/ulc_lane.lef: $(BUILD)/ulc_lane/ulc_lane_blocked.lef flow/lane/open_pins.py
 	$(PYTHON) flow/lane/open_pins.py $< $@ 0.08
+
+# both levels take their parasitics from the same extraction
+$(BUILD)/ulc/route.odb $(BUILD)/ulc/eco.odb $(BUILD)/ulc/final.gds: flow/parasitics.tcl flow/extract.tcl
 
 lane: $(BUILD)/ulc_lane/final.gds $(foreach corner,slow typical fast,$(BUILD)/ulc_lane/views/ulc_lane_$(corner).lib) $(BUILD)/ulc_lane/views/ulc_lane.lef
 

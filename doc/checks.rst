@@ -210,18 +210,16 @@ variable                   default below ``ROUTED_BUILD``
 ``ROUTED_TOP_DB``          ``ulc/final.odb``
 ``ROUTED_TOP_SPEF``        ``ulc/final.spef``
 ``ROUTED_LANE_NETLIST``    ``ulc_lane/ulc_lane.v``
-``ROUTED_LANE_SPEF_SLOW``  ``ulc_lane/views_slow.spef``
-``ROUTED_LANE_SPEF_FAST``  ``ulc_lane/views_fast.spef``
+``ROUTED_LANE_SPEF_SLOW``  ``ulc_lane/final.spef``
+``ROUTED_LANE_SPEF_FAST``  ``ulc_lane/final.spef``
 ``ROUTED_LANE_VIEW_SLOW``  ``ulc_lane/views/ulc_lane_slow.lib``
 ``ROUTED_LANE_VIEW_FAST``  ``ulc_lane/views/ulc_lane_fast.lib``
 =========================  ==================================
 
-The lane SPEF of each corner is the one from which that corner's view was
-written, so that the flat and the view run of a corner rest on one
+The lane's ``final.spef`` is the extraction from which every view of the
+lane is written, so that the flat and the view run of a corner rest on one
 extraction. The kit's extraction rules have a single RC corner.
-``views_slow.spef``, ``views_fast.spef`` and ``final.spef`` differ only in
-the last digit of a few dozen values, and ``final.spef`` equals
-``views_fast.spef``. ``make test-flat-timing-routed`` runs the bad-input
+``make test-flat-timing-routed`` runs the bad-input
 cases on the same inputs. The check takes about 2 minutes, and a flat session
 about 25 s and 1.7 GB with 4 threads.
 

@@ -15,13 +15,11 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Extraction drops the router's patches, so the database and the DEF are written ahead of it.
 write_db $build/final.odb
 write_def $build/final.def
 
 # extracted timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+extract_routed $build/final.def $build/final.spef
 read_spef $build/final.spef
 report_design_area
 report_worst_slack -max

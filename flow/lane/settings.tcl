@@ -17,6 +17,8 @@ foreach vt {L R SL} {
 }
 set macro_libs [lmap name {fakeram_256x128 fakeram_256x64} { string cat $lib_dir/$name.lib }]
 set rc_script $platform/setRC.tcl
+set extract_lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
+source flow/parasitics.tcl
 set tracks_script $platform/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 # flops stay LVT and keep a scan twin

@@ -17,9 +17,7 @@ set ::clock_tree_built 1
 read_constraints [derived_sdc views_$corner [concat $flow_sdc_drop {{^set_driving_cell }}]]
 source $rc_script
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/views_$corner.spef
-read_spef $build/views_$corner.spef
+read_spef $build/final.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -32,5 +30,5 @@ if {$corner eq "typical"} {
   # opened afterwards by flow/lane/open_pins.py, which writes views/$design.lef.
   write_abstract_lef -bloat_occupied_layers $build/${design}_blocked.lef
   write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/$design.v
-  file copy -force $build/views_$corner.spef $build/$design.spef
+  file copy -force $build/final.spef $build/$design.spef
 }

@@ -169,21 +169,8 @@ proc flow_constraints {} {
 }
 
 # parasitics
-# The router's own extraction read the spine's long flights up to 37 ps faster, and paths from
-# the lanes up to 50 ps slower, than sign-off's, and none of its settings moved that. Routed
-# layouts are therefore extracted from their DEF by OpenROAD's extractor, with the kit's rules and
-# via resistances.
-set extract_script [file join [file dirname [info script]] extract.tcl]
-proc extract_routed {def spef} {
-  global results extract_script
-  set log [file rootname $spef]_extract.log
-  file delete $spef
-  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef TOP_RESULTS=$results \
-    openroad -no_splash -exit $extract_script > $log 2>@1
-  if {![file exists $spef]} {
-    error "no parasitics in $spef, see $log"
-  }
-}
+set extract_lefs [concat [list $tech_lef] $cell_lefs [list $lane_lef]]
+source flow/parasitics.tcl
 
 # Repair gives new buffers the region of their driver, and legalization would pull them back into it.
 proc release_buffers {} {

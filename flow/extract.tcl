@@ -1,15 +1,13 @@
-source [file join [file dirname [info script]] settings.tcl]
+set platform $::env(FLOW_HOME)/platforms/asap7
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef $::env(EXTRACT_LEFS) {
   read_lef $lef
 }
-read_lef $lane_lef
 read_def $::env(EXTRACT_DEF)
 
 # The technology LEF gives the cuts no resistance, so they take the kit's per-via values, which
 # its RC script gives in kohm.
-set rc [open $rc_script]
+set rc [open $platform/setRC.tcl]
 foreach line [split [read $rc] \n] {
   if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut kohm]} {
     [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kohm * 1000.0}]
@@ -18,5 +16,5 @@ foreach line [split [read $rc] \n] {
 close $rc
 
 define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)

@@ -117,7 +117,10 @@ ci-mutants: vectors
 
 # every level from the RTL to GDS, then sign-off of each level and the own checks, in one long run;
 # each step goes on after a failed one, and the last line gives each verdict
+# A whole build takes about 5 GB and the sign-off folders of both levels about 15 GB more.
+SIGNOFF_SPACE_GB ?= 30
 signoff: vectors
+	$(PYTHON) checks/free_space.py $(BUILD) $(SIGNOFF_SPACE_GB)
 	$(MAKE) lane
 	-$(MAKE) -k -j 2 lane-signoff top-finish
 	-$(MAKE) -k top-signoff

@@ -1,5 +1,5 @@
-# Prints the setup and hold slack of every port of the strip, timed from its routed layout or
-# from its timing model, for check_liberty.py.
+# Prints the setup and hold slack of every port of the strip (LEVEL ulc) or the lane (ulc_lane),
+# timed from its routed layout or from its timing model, for check_liberty.py.
 proc input {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "port slacks: set $name"
@@ -15,21 +15,31 @@ proc input_file {name} {
 }
 
 set side [input SIDE]
-set sdc [input_file PORT_SDC]
+set level [input LEVEL]
+set port_sdc [input_file PORT_SDC]
+if {$level ni {ulc ulc_lane}} {
+  error "port slacks: LEVEL is $level, not ulc or ulc_lane"
+}
 if {$side eq "routed"} {
-  source flow/top/settings.tcl
   set corner [input CORNER]
-  set process [dict get [dict merge $corner_process {typical TT}] $corner]
-  foreach lib [concat [corner_libs $process] [list [input_file LANE_LIB]]] {
+  if {$level eq "ulc"} {
+    source flow/top/settings.tcl
+    set process [dict get [dict merge $corner_process {typical TT}] $corner]
+    set libs [concat [corner_libs $process] [list [input_file LANE_LIB]]]
+  } else {
+    source flow/lane/settings.tcl
+    set libs [concat [corner_libs [dict get $corner_process $corner]] $macro_libs]
+  }
+  foreach lib $libs {
     read_liberty $lib
   }
-  read_db [input_file TOP_DB]
+  read_db [input_file ROUTED_DB]
   source $rc_script
-  read_spef [input_file TOP_SPEF]
+  read_spef [input_file ROUTED_SPEF]
 } elseif {$side eq "model"} {
   read_liberty [input_file MODEL_LIB]
   read_verilog [input_file MODEL_TOP]
-  link_design ulc_model
+  link_design ${level}_model
 } else {
   error "port slacks: SIDE is $side, not routed or model"
 }
@@ -37,7 +47,7 @@ if {$side eq "routed"} {
 # Port delays count from the clock ports themselves on both sides, since the model has no
 # register to count from.
 set ::clock_tree_built 0
-read_sdc $sdc
+read_sdc $port_sdc
 set_propagated_clock [all_clocks]
 
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]

@@ -90,13 +90,14 @@ doc/integration_pins.rst: $(HANDOFF)/ulc.lef flow/handoff/pin_table.py
 .PHONY: handoff-check test-handoff-checks
 
 handoff_check_env = HANDOFF=$(HANDOFF) TOP_RESULTS=$(HANDOFF_TOP) TOP_DEF=$(HANDOFF_TOP)/final.def \
-  LANE_VIEWS=$(HANDOFF_LANE)/views LANE_LEF=$(HANDOFF)/ulc_lane.lef ROUTER="$(check_router)"
+  LANE_VIEWS=$(HANDOFF_LANE)/views LANE_RESULTS=$(HANDOFF_LANE) LANE_LEF=$(HANDOFF)/ulc_lane.lef ROUTER="$(check_router)"
 TIMER ?= sta
 
 handoff-check: handoff
 	@mkdir -p $(CHECKS); status=0; \
 	$(handoff_check_env) $(PYTHON) checks/check_lef.py $(HANDOFF)/ulc.lef || status=1; \
 	$(handoff_check_env) SCRATCH=$(CHECKS)/liberty $(PYTHON) checks/check_liberty.py || status=1; \
+	$(handoff_check_env) SCRATCH=$(CHECKS)/liberty_lane $(PYTHON) checks/check_liberty.py --level ulc_lane || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  CHECK_SDC=$(HANDOFF)/ulc_$$mode.sdc STRIP_NETLIST=$(HANDOFF)/ulc.v LANE_LIB=$(HANDOFF)/ulc_lane_slow.lib \
 	    $(TIMER) -no_splash -exit checks/check_sdc.tcl > $(CHECKS)/sdc_$$mode.log 2>&1 || status=1; \

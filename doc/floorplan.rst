@@ -44,9 +44,12 @@ Rows, taps and keep-outs
 ------------------------
 
 Rows are cut 2.16 um beside and 1.08 um above and below every SRAM, and no
-cell may be placed in that keep-out. ``TAPCELL_ASAP7_75t_L`` closes both ends
-of every row segment and is repeated every 25 um. A channel is narrower than
-that, so its rows need only the end caps.
+cell may be placed in that keep-out. ``TAPCELL_ASAP7_75t_R``, the top's tap
+cell, closes both ends of every row segment and is repeated every 25 um. A
+channel is narrower than that, so its rows need only the end caps. The LVT
+tap (``TAPCELL_ASAP7_75t_L``), whose layout differs only by the LVT layer, is
+not used: with it the strip's sign-off counted about 1,097 of each lane's
+wells as reaching no tap (Strip wells and the mirrored lanes, Tap master).
 
 Pins
 ----

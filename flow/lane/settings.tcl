@@ -37,7 +37,9 @@ set column_top 267.12
 # and its wire would otherwise lie against the M4 obstruction of the one below.
 set macro_gap 0.48
 set macro_halo {2.16 1.08}
-set tap_cell TAPCELL_ASAP7_75t_L
+# The top's tap cell, since with the LVT tap (the same layout plus the LVT layer) the strip's
+# sign-off counted about 1,097 of each lane's wells as reaching no tap.
+set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set utilization_target 54
 set utilization_ceiling 60

@@ -115,10 +115,11 @@ ci-early: $(BUILD)/ulc_lane/place.def $(BUILD)/ulc/synth.v
 ci-mutants: vectors
 	signoff run signoff/ulc.toml --only mutants -j 8 --out $(BUILD)/signoff/ulc.mutants
 
-# every level from the RTL to GDS, then sign-off of each level and the own checks, in one long run;
-# each step goes on after a failed one, and the last line gives each verdict
 # A whole build takes about 5 GB and the sign-off folders of both levels about 15 GB more.
 SIGNOFF_SPACE_GB ?= 30
+
+# every level from the RTL to GDS, then sign-off of each level and the own checks, in one long run;
+# each step goes on after a failed one, and the last line gives each verdict
 signoff: vectors
 	$(PYTHON) checks/free_space.py $(BUILD) $(SIGNOFF_SPACE_GB)
 	$(MAKE) lane

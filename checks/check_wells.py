@@ -1,7 +1,6 @@
 """Every n-well of a GDS reaches a tap cell.
 
-Runs beside the sign-off command's well check at the strip, which counts
-wells of the lanes as untapped (Own checks, Wells). The wells
+Runs beside the sign-off command's well check (Own checks, Wells). The wells
 are the merged shapes of the n-well layer over the whole flattened layout; a
 well reaches a tap when the outline of a tap cell instance touches it and an
 n+ tap diffusion (active under n-select) lies in it.

@@ -432,27 +432,16 @@ checks above do not repeat these.
 Wells
 -----
 
-The sign-off command's ``lvs`` check fails the strip's ``wells`` item. On
-the strip of commit ``ce9e85b`` it counts 8,768 n-wells that reach no tap,
-as on the strip of ``3369455``, and prints five of them. It writes no list of
-the others. The five lie in the mirrored lanes 5 to 7, at the centres of two
-wells of the lane's own frame (127.224 and 185.868 um) on the boundary
-between lane rows 494 and 495. In the strip's GDS both wells have a
-``TAPCELL_ASAP7_75t_L`` at each end, as at the same places of ``u_lane0``,
-and the lane's own run passes its wells.
-
-A strip built with no lane mirrored (``MIRRORED_LANES`` set to a blank,
-since an empty value takes the default) fails the same way, with 8,792
-wells and its printed places in the same two wells of the unmirrored lanes
-4, 5 and 7. A strip with the lanes moved onto the top's sites also gives
-8,792. Mirroring is therefore not the cause, and the count also follows the
-top's own placement. Putting the lanes' rows on the top's row parity (the
-lanes 0.27 um higher) gave 8,768, and the command's version 1.6d gave 8,776
-on the released layout. Every count is a multiple of eight, about 1,096 a
-lane of the lane's 1,830 wells. The item stands open in ``signoff/pending``
-while its cause in the layout is sought, and ``check_wells.py`` is run beside
-it. The layout was read with KLayout, and the command's own script was not
-read.
+The sign-off command's ``lvs`` check passes the strip's ``wells`` item since
+the lane is built with the top's tap cell, ``TAPCELL_ASAP7_75t_R``. With the
+LVT tap ``TAPCELL_ASAP7_75t_L``, whose layout differs from it only by the LVT
+layer (98/0), the command counted 8,768 to 8,792 of the strip's n-wells as
+reaching no tap, always a multiple of eight (about 1,097 of each lane's 1,830
+wells), while the lane's own run passed its wells. A lane rebuilt with the top's
+tap, and nothing else changed in the flow, gave a strip on which the item passes.
+About 1,100 of the lane's wells hold a transistor and the other 730 only fill
+and taps, which suggests that at the strip the command took no LVT tap inside
+a lane as a tap. The runs are in the record Strip wells and the mirrored lanes.
 
 ``check_wells.py`` flattens the layout, merges the shapes of the n-well layer
 (1/0) into wells and takes the outline of every instance of a
@@ -467,8 +456,8 @@ with the eight taps of one short row pair between two SRAM columns removed
 cell.
 
 ``make check-wells-routed`` runs it on the lane's and the strip's GDS and is
-part of ``make own-checks``; ``make test-wells`` runs its test. On the strips
-of commits ``3369455`` and ``ce9e85b`` it passed: 1,830 wells in the lane,
-19,223 in the strip, every one with a tap. It passed the same on the
-diagnostic strips with no lane mirrored, with lane 4 alone mirrored and with
-the lanes on the top's sites.
+part of ``make own-checks``; ``make test-wells`` runs its test. It passed on
+every strip built so far, with either tap cell: 1,830 wells in the lane and
+19,223 in the strip, every one with a tap, also on the diagnostic strips with
+no lane mirrored, with lane 4 alone mirrored and with the lanes on the top's
+sites.

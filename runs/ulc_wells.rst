@@ -163,3 +163,91 @@ Not checked
   lanes and the strip's GDS merge.
 * The command's own script, which was not read.
 * Timing of the diagnostic strips, which are not for sign-off.
+
+Tap master
+----------
+
+Three experiments followed, on the layout of commit ``97464fe`` (the
+release layout re-routed with the lane's views from the shared extraction)
+and on the released strip. Each ran the check alone (``--only lvs``) in a
+build folder of its own.
+
+**Hierarchy.** The released strip's GDS was rewritten with the eight lane
+instances flattened one level into the top cell (the standard cells stay
+instances and every shape stays in place). The check does not judge it: it
+first holds the GDS to the database and stops there::
+
+  FAIL  lvs          1 of 3 items passed, 588 s
+          fail gds/cells: 6071648 cells differ between the GDS and the database: u_lane0 (ulc_lane)
+          is not at its place in the GDS, ...
+          error run: the connections were not traced, since the cells differ
+
+A one-lane strip written the same way from the GDS alone (one lane
+instance and the top's straps and vias above M6) would stop at the same
+item; its run was ended before a result. Neither hierarchy experiment
+therefore gave a count, and a flat strip would need a flat database.
+
+**Partition.** For each of the lane's 1,830 wells a diagnostic script
+listed its column, width, taps (at the ends or inside), the orientation of
+its taps' rows, whether it meets the lane's outline or an SRAM keep-out,
+the threshold flavours of its cells and whether its cells hold transistors.
+Every well is a plain rectangle one row pair high, every tap's n+ diffusion
+lies inside its well and every well has taps at both ends, so none of these
+splits the wells. One property comes close to the count:
+
+===================================  ======  =====  ====================
+property of the well                 yes     no     both printed wells
+===================================  ======  =====  ====================
+holds a logic cell (a transistor)    1,100   730    yes
+holds RVT cells                      978     852    yes
+holds SLVT cells                     715     1,115  no
+taps inside the row                  102     1,728  no
+meets the lane's west edge           495     1,335  no
+===================================  ======  =====  ====================
+
+About 1,097 wells a lane were counted, three fewer than hold a transistor,
+and no property was found that picks out those three. The split suggests
+that at the strip the command took none of a lane's taps as a tap and
+counted only the wells in which a transistor stands.
+
+**Tap master.** The lane's taps were ``TAPCELL_ASAP7_75t_L`` and the top's
+``TAPCELL_ASAP7_75t_R``, whose layouts differ only by the LVT layer (98/0).
+Swapping the masters in the GDS alone stopped at the same item as above
+(``ulc_lane is not drawn as in its library``). A lane was then built by the
+flow with ``tap_cell`` set to ``TAPCELL_ASAP7_75t_R`` and nothing else
+changed. Its fill stage then chose RVT fillers beside the taps (617,186
+``FILLER_ASAP7_75t_R`` against 120,453 before), and its cells, wires,
+extraction and timing views are those of the LVT-tap lane (views byte for
+byte, finish at +39.9 ps setup and +11.9 ps hold in both). The lane's own
+drc and lvs passed on it. A strip built from it, with the same top, passes
+the well item::
+
+  FAIL  lvs          7 of 8 items passed, 1010 s
+          fail pending/wells: nothing fails under the pending row ulc:lvs:wells: remove the row
+
+The eighth item fails only because the item's pending row was still in
+place; the row went in the same change as the flow's.
+
+==============================  ===============  ==========  ===========
+strip                           lane's tap       wells item  lvs
+==============================  ===============  ==========  ===========
+release 1.0 (``b8b48fb``)       ``_L``           8,776       OPEN
+layout of ``97464fe``           ``_L``           8,776       FAIL
+the same with the top's tap     ``_R``           pass        pending row
+==============================  ===============  ==========  ===========
+
+On the layout of ``97464fe`` with the LVT taps the check counts 8,776, with
+the same five printed places as on the released strip::
+
+  FAIL  lvs          6 of 7 items passed, 1057 s
+          fail wells: 8776 n-wells reach no tap (fill every row): 1471.212,139.05 um,
+          1322.16,139.05 um, 1263.516,139.05 um, 1114.464,139.05 um, 1529.856,139.05 um
+          and 8771 more
+
+(The run failed rather than stood open because the item's pending row had
+already gone.) The two strips of the last two rows differ only in the
+lane's tap and filler masters. The tap master decided it. The cause lies in the project's cell choice,
+and the flow now builds the lane with the top's tap cell (``flow/lane``,
+``tap_cell``). The lane's own run accepted the LVT tap, so the command
+reads the same tap differently at the two levels. ``check_wells.py``
+passes both strips.

@@ -1,19 +1,19 @@
 name,figure,value
 ulc,bench_du_re_per_kcycle,1000
-ulc,cell_area_um2,5962.7
+ulc,cell_area_um2,6185.71
 ulc,core_area_um2,551990
 ulc,die_area_um2,553247
 ulc,die_aspect,5
 ulc,excepted_endpoints,459
 ulc,exceptions,14
-ulc,hold_slack_ns,0.012478
+ulc,hold_slack_ns,0.012029
 ulc,max_delays_ns,11
 ulc,period_ns,1
-ulc,power_mw,653.964
-ulc,setup_slack_ns,0.031025
-ulc,synth_cells,25333
+ulc,power_mw,655.068
+ulc,setup_slack_ns,0.024685
+ulc,synth_cells,25262
 ulc,timed_endpoints,31226
-ulc,wire_length_um,854333
+ulc,wire_length_um,869956
 ulc_lane,bench_du_re_per_kcycle,1000
 ulc_lane,cell_area_um2,4198.06
 ulc_lane,core_area_um2,52612.7

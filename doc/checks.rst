@@ -294,16 +294,21 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
-In the release run (``make signoff`` of ``b8b48fb`` from a clean checkout)
-every own check passed on the routed levels: the scan flush through all
-eight chains of the lane and of the strip, the four-state run, the SLVT
-share (lane 14.8%, top 14.9%, strip 14.9%), the lane's utilization
-(53.79%), the channels, the RU pin order, flat timing (functional setup
-+30.8 ps flat against +30.9 ps by the views at SS, hold +12.5 ps flat at FF,
-at most 4.7 ps apart) and the wells (1,830 in the lane and 19,223 in the
-strip, each tapped and holding n+ tap diffusion); the earlier release run
-of ``c25938c`` gave the same figures. ``runs/signoff/own_checks_release.txt`` holds the
-summary. The tables below are those of earlier layouts.
+On 1.1's layout (the flow of ``39d8b54``, in the working build) every own
+check passed on the routed levels: the scan flush through all eight chains
+of the lane and of the strip, the four-state run, the SLVT share (lane
+14.8%, top 15.0%, strip 14.9%), the lane's utilization (53.79%), the
+channels, the RU pin order, flat timing (functional setup +18.5 ps flat
+against +25.0 ps by the views at SS, on ``ru_data[21]`` into lane 0, hold
++11.9 ps flat at FF) and the wells (1,830 in the lane and 19,223 in the
+strip, each tapped and holding n+ tap diffusion).
+``runs/signoff/own_checks_1_1.txt`` holds the summary. In release 1.0's run
+(``b8b48fb``) flat and view timing were at most 4.7 ps apart
+(``runs/signoff/own_checks_release.txt``). The flat setup is now 6.5 ps
+below the views at SS, on an RU port path, and 14.3 ps at FF, where setup
+has 208 ps; the check fails only on negative slack, so the difference is
+listed as a weakness rather than a miss. The tables below are those of
+earlier layouts.
 
 These results come from ``make check-flat-timing-routed`` on the strip of
 commit ``f14aa7b`` after its ECO, with the lane of the frozen RTL (run

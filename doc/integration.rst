@@ -7,15 +7,16 @@ lane ``ulc_lane`` in one row along its south edge and the top's own logic in
 the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
-Every figure comes from the release run, one ``make signoff`` of commit
-``b8b48fb`` from a clean checkout with an empty build folder, unless another
-run is named. Its strip GDS has the sha256 prefix ``0b17efa207b9`` and its lane
-GDS ``c53e6b0a41b8``; they differ from those of the earlier release run of
-``c25938c`` only in the GDS records' time stamps, and the strip's DEF is the
-same file. The views were made from that build by ``make handoff``,
-and the clock figures by ``make handoff-clocks``. After a change of the
-layout, the views, the checks and the pin tables are made again by
-``make handoff``, ``make handoff-check`` and ``make handoff-doc``.
+Every figure comes from release 1.1's layout (commit ``39d8b54``), built by
+the committed flow in the working build folder, unless another run is
+named. The sign-off runs read a build whose strip GDS has the sha256 prefix
+``8cce591aaceb`` and whose lane GDS has ``37cbbdf9671e``. The views were
+made by ``make handoff``, and the clock figures by ``make handoff-clocks``,
+from a second build of the same flow, whose DEFs and parasitics are the
+same files (apart from the SPEF's date) and whose GDS differ only in time
+stamps. After a change of the layout,
+the views, the checks and the pin tables are made again by ``make
+handoff``, ``make handoff-check`` and ``make handoff-doc``.
 
 Outline and orientation
 -----------------------
@@ -35,7 +36,7 @@ lanes                        8, each 196.872 x 267.3 um, at y = 5.4 um
 lanes 4 to 7                 mirrored about their vertical axis (MY)
 spine                        y = 273.24 um to the north edge
 band of RU port buffers      y = 0 to 5.4 um
-lanes and cells, routed      427,720 um2, 77% of the core (``finish.log``)
+lanes and cells, routed      427,943 um2, 78% of the core (``finish.log``)
 ===========================  ==============================================
 
 The places of the lanes and the derivation of the outline are in the
@@ -114,8 +115,8 @@ register's latency.
 =========  =================================================  =======  =======  =======
 clock      reference register in the written SDC              SS (ps)  TT (ps)  FF (ps)
 =========  =================================================  =======  =======  =======
-``clk``    ``u_alloc.stage_data[101]$_SDFF_PP0_/CLK``         732.3    561.4    464.1
-``pclk``   ``u_apb.apb_prdata[27]$_SDFFE_PP0P_/CLK``          107.8    79.8     64.6
+``clk``    ``u_select.noise_s5[1][0]$_SDFFE_PP0P_/CLK``       774.4    591.2    486.8
+``pclk``   ``u_apb.apb_prdata[21]$_SDFFE_PP0P_/CLK``          110.7    81.3     64.9
 =========  =================================================  =======  =======  =======
 
 The register is chosen over the slow and the fast corner together, as the
@@ -129,7 +130,7 @@ Clocks
 ``clk`` enters on the south edge at x = 831.708 um, in the channel between
 lanes 3 and 4, and runs north to a trunk along the spine, which feeds the
 hub's registers and the clock pin of every lane. ``pclk`` enters on the west
-edge at y = 285.612 um and serves only the APB register file at the west end.
+edge at y = 285.708 um and serves only the APB register file at the west end.
 
 The table gives the clock's latency from the strip's pin, midway between its
 early and late arrival, at the registers on the strip's port paths: the top's
@@ -141,19 +142,19 @@ in a session of its own with the functional constraints.
 ==================================  =====  ================  ================  ================
 registers                           count  SS (ps)           TT (ps)           FF (ps)
 ==================================  =====  ================  ================  ================
-``clk``, top port registers         118    709.8 to 719.9    544.8 to 558.3    450.0 to 466.1
-``clk``, skew                              10.1              13.5              16.1
-``clk``, lane clock pins            8      448.9 to 481.0    346.2 to 376.8    287.3 to 318.3
-``clk``, skew at the lanes                 32.1              30.7              31.0
-``pclk``, APB port registers        133    105.9 to 112.2    78.0 to 83.1      62.5 to 67.2
-``pclk``, skew                             6.3               5.1               4.7
+``clk``, top port registers         118    760.7 to 791.8    582.5 to 604.4    480.8 to 497.5
+``clk``, skew                              31.1              21.9              16.7
+``clk``, lane clock pins            8      503.5 to 534.4    388.3 to 414.0    322.8 to 346.6
+``clk``, skew at the lanes                 30.9              25.7              23.8
+``pclk``, APB port registers        133    108.7 to 112.7    79.5 to 83.5      62.8 to 68.1
+``pclk``, skew                             3.9               4.1               5.3
 ==================================  =====  ================  ================  ================
 
-Inside a lane its own tree adds, by its timing view at 20 ps of slew at its
+Inside a lane its own tree adds, by its timing view of release 1.0 at 20 ps of slew at its
 clock pin, 248 to 308 ps at SS, 190 to 237 ps at TT and 157 to 198 ps at FF.
 The RU port registers therefore see ``clk`` 250 to 310 ps after the lane's
 clock pin at SS. The specification's limit of 50 ps of skew at the port
-registers was measured by the release run's sign-off of the strip (22.0 ps at SS, 16.9 at TT, 14.9 at FF),
+registers was measured by the strip's sign-off of 1.1's layout (17.4 ps at SS, 12.9 at TT, 10.4 at FF),
 which counts more registers than this table.
 
 Lane budgets
@@ -195,19 +196,19 @@ the full paths through those pins.
 ======  ============  ==========  =============  ===========
 lane    inbound (ps)  slack (ps)  outbound (ps)  slack (ps)
 ======  ============  ==========  =============  ===========
-0       650.2         30.9        590.8          50.4
-1       528.7         164.2       529.9          133.8
-2       355.9         289.7       341.8          97.8
-3       232.4         493.8       164.8          178.7
-4       312.7         439.6       118.4          138.6
-5       476.6         283.3       369.3          166.9
-6       589.0         135.2       543.2          128.8
-7       674.4         32.1        596.5          96.8
+0       609.5         119.3       496.7          113.7
+1       473.0         203.0       541.4          122.3
+2       445.7         230.3       405.9          155.5
+3       233.1         508.6       99.5           187.5
+4       281.5         476.4       99.6           94.1
+5       426.4         239.9       404.9          126.5
+6       541.9         178.1       494.3          138.0
+7       633.9         81.4        493.0          134.2
 ======  ============  ==========  =============  ===========
 
-The end lanes' inbound flights exceed the estimate by up to 129 ps (lane 7)
-and their outbound flights by up to 107 ps (lane 7). Their paths still keep
-at least 30.9 ps of slack, since the lanes' own side of each path is shorter
+The end lanes' inbound flights exceed the estimate by up to 89 ps (lane 7)
+and the outbound flights by up to 51 ps (lane 1). Their paths still keep
+at least 81.4 ps of slack, since the lanes' own side of each path is shorter
 than its share of the budget. A lane laid out again must keep its side of
 these paths at least as short.
 
@@ -237,13 +238,13 @@ and are estimates.
 =====  =====  =======================================  =====================================
 level  share  measured                                 run
 =====  =====  =======================================  =====================================
-lane   1.0%   0.59% on ``VDD``, 0.66% on ``VSS``       the release run's sign-off of the lane
-strip  2.0%   1.02% on ``VDD``, 1.03% on ``VSS``       the release run's sign-off of the strip
+lane   1.0%   0.59% on ``VDD``, 0.66% on ``VSS``       the lane's sign-off of 1.1's layout
+strip  2.0%   0.75% on ``VDD``, 0.98% on ``VSS``       the strip's sign-off of 1.1's layout
 =====  =====  =======================================  =====================================
 
 The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
 within the 3% less the strip's drop at the bumps. The strip's power on the
-workload was 654.0 mW (each lane at the figure of its own run), also an
+workload was 655.1 mW (each lane at the figure of its own run), also an
 estimate.
 
 Layers and keep-outs
@@ -291,9 +292,15 @@ file                                      contents and how it is made
 ========================================  ================================================================
 
 The kit's extraction rules hold one process corner, so each level has one
-SPEF, which serves every timing corner. The lane's views were each timed on
-an extraction of their own session, equal to that file to five significant
-digits.
+SPEF, which serves every timing corner. Both levels are extracted from their
+routed DEF by the same OpenROAD extraction with the kit's via resistances
+(``flow/extract.tcl``), and the lane's three views are timed on its
+``final.spef``. That file equals the sign-off command's own extraction of
+the lane at every corner, apart from its date line. Timed port by port
+against the routed lane with that SPEF, the lane's views differ by at most
+0.89 ps at SS (``scan_out[6]``, setup on a fall), 0.38 ps at TT
+(``stats_slot[1]``) and 0.48 ps at FF (``mon_dropped``), on 932 slacks of
+262 ports at each corner.
 
 Notes on the timing models:
 
@@ -331,9 +338,12 @@ check                             result on this build                          
 abstract against the RTL's ports  RU order below the lanes, ``clk`` in its channel,   on the wrong layer, two RU pins swapped, a gap
 and the pin plan                  supplies on M8 and M9, ten layers blocked           in M7, the M8 supply pins dropped
 ``checks/check_liberty.py``, the  PASS at SS, TT and FF: 1,748 slacks of 547 ports,   a clock-to-output 20 ps later, an input
-models against the routed strip   largest difference 1.42 ps (``du_tag[2]``, setup    without arcs, a missing model
-                                  on a fall, SS), 1.20 ps at TT, 1.16 ps at FF,
+models against the routed strip   largest difference 1.58 ps (``du_tag[4]``, setup    without arcs, a missing model
+                                  on a fall, SS), 1.59 ps at TT, 1.19 ps at FF,
                                   against a tolerance of 3 ps
+``checks/check_liberty.py         PASS at SS, TT and FF: 932 slacks of 262 ports,     a clock-to-output 20 ps later, an input
+--level ulc_lane``, the lane's    largest difference 0.89 ps (``scan_out[6]``,        without arcs, a missing view
+views against the routed lane     setup on a fall, SS), 0.38 ps at TT, 0.48 ps at FF
 ``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
 written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
                                   ports with numeric delays of both bounds            least bound
@@ -349,16 +359,17 @@ fall.
 What was run and what was not
 -----------------------------
 
-Run on this build: the sign-off command's whole runs of the lane and the
-strip (``SIGNOFF PASS ulc_lane``; ``SIGNOFF OPEN ulc`` with 28 checks passed and ``lvs`` open on the wells, listed as pending; the strip's run was
-made again in the same build after the disk filled during the first), the
-project's own checks, ``make handoff`` and ``make handoff-check`` (every check passed, the Liberty models within 1.42 ps of the routed timing). ``make test-handoff-checks``
-(every case as expected) and ``make handoff-clocks`` ran on a build of the
-same layout in the working folder. Read back in KLayout, ``ulc.gds`` has one
-top cell ``ulc`` of 1,663.2 x 332.64 um with eight instances of a non-empty
+Run on 1.1's layout: the sign-off command's whole runs of the lane
+(``SIGNOFF PASS ulc_lane``) and of the strip (``SIGNOFF PASS ulc``, 28 passed, with ``--record``), the project's
+own checks, ``make handoff``, ``make handoff-check`` (every check passed,
+the strip's models within 1.59 ps and the lane's within 0.89 ps of the
+routed timing), ``make test-handoff-checks`` (every case as expected) and
+``make handoff-clocks``. Read back in KLayout, ``ulc.gds`` has one top cell
+``ulc`` of 1,663.2 x 332.64 um with eight instances of a non-empty
 ``ulc_lane``. The layout's own final timing, in the finish stage with both
-corners loaded and the sign-off extraction, read 30.86 ps of worst setup
-slack and 12.44 ps of hold.
+corners loaded and the sign-off extraction, read 24.79 ps of worst setup
+slack and 12.04 ps of hold. A single ``make signoff`` of the release commit
+in a clean checkout was not run for 1.1.
 
 Not run: flat timing of both levels within the multiplexer, and a DRC or LVS
 of the abstract in a multiplexer's floorplan. The SRAMs have a typical

@@ -71,3 +71,12 @@ release,b8b48fb,ulc,route_extracted,0.000,0.000,0.009,,0,,,
 release,b8b48fb,ulc,eco,0.031,0.000,0.012,,0,,,
 release,b8b48fb,ulc,final,0.031,0.000,0.012,,0,,,
 release,b8b48fb,ulc,signoff,0.031,0.000,0.012,,0,,553247,25333
+v1.1_layout,39d8b54,ulc_lane,final,0.040,0.000,0.012,,0,,,
+v1.1_layout,39d8b54,ulc_lane,signoff,0.035,0.000,0.012,,0,,52624,21556
+v1.1_layout,39d8b54,ulc,synth,,,,,,,,25270
+v1.1_layout,39d8b54,ulc,place,0.015,0.000,0.030,,,5408,553247,33739
+v1.1_layout,39d8b54,ulc,cts,0.003,0.000,0.014,,,,,
+v1.1_layout,39d8b54,ulc,route_extracted,-0.012,-0.022,0.015,,0,,,
+v1.1_layout,39d8b54,ulc,eco,0.025,0.000,0.012,,0,,,
+v1.1_layout,39d8b54,ulc,final,0.025,0.000,0.012,,0,,,
+v1.1_layout,39d8b54,ulc,signoff,0.025,0.000,0.012,,0,,553247,25262

@@ -15,21 +15,19 @@ floorplan in [doc/integration.rst](doc/integration.rst).
 
 ![routed strip](runs/ulc_route_small.png)
 
-The routed strip of the release run (commit `b8b48fb`) before its ECO:
+The routed strip of release 1.1's layout (commit `39d8b54`) before its ECO:
 eight lanes along the south edge, lanes 4 to 7 mirrored, the spine with the
 hub at its centre.
 
 ## Targets and results
 
-Every figure below comes from the release run, one `make signoff
-THREADS=8` of commit `b8b48fb` in a clean checkout with an empty build
-folder and an empty HOME (03:04 UTC on 26 December for the layouts and the
-lane's sign-off; the strip's sign-off was run again in the same build from
-04:07 to 07:09 UTC, after the disk filled during its first
-attempt; then the own checks and the hand-off), unless another run is named. Its
-verdict lines are in [runs/signoff/release.txt](runs/signoff/release.txt).
-Its layouts equal those of the earlier release run of `c25938c`: the
-strip's DEF and the routed picture are the same file, byte for byte.
+Every figure below comes from the sign-off of release 1.1's layout, built by
+the flow of commit `39d8b54` in the working build folder, unless another run is
+named: the strip's whole sign-off run (`signoff run signoff/ulc.toml
+--record`, 12:27 to 14:51 UTC on 26 December), the lane's whole run
+(11:22 to 11:51 UTC) and the own checks and hand-off on the same layout. The
+single `make signoff` of the release commit in a clean checkout, which
+stands behind release 1.0, has not been made for 1.1 (see Release 1.1).
 Only a `SIGNOFF PASS` of the sign-off command counts as signed off. Figures
 that rest on the abstract, typical-only SRAM model (power, IR drop, SRAM
 timing) are estimates.
@@ -39,43 +37,57 @@ timing) are estimates.
 | DU throughput | 1000 REs per kcycle | 1000 | bench `+test=workload` |
 | lane setup, SS, extracted, OCV | slack 0 or better | +35.4 ps | lane sign-off |
 | lane hold, FF | slack 0 or better | +11.9 ps | lane sign-off |
-| strip setup, SS, extracted | slack 0 or better | +31.0 ps (spine to lane 0's `buf_prb`) | strip sign-off |
-| strip hold, FF | slack 0 or better | +12.5 ps (RU port to lane 4) | strip sign-off |
+| strip setup, SS, extracted | slack 0 or better | +24.7 ps (RU port to lane 0's `ru_data[21]`) | strip sign-off |
+| strip hold, FF | slack 0 or better | +12.0 ps (spine to `u_select`) | strip sign-off |
 | strip shift hold between `clk` and `pclk`, FF | slack 0 or better, 500 ps tester skew | lockup latches +4,061.7 ps and +4,914.6 ps | [ulc_closure](runs/ulc_closure.rst), layout of `ce9e85b` |
-| strip timing flat, both levels extracted | | setup +30.8 ps, hold +12.5 ps; within 4.7 ps of the views | own checks |
-| port register skew, clk | at most 50 ps | 22.0 ps at SS, 16.9 at TT, 14.9 at FF | strip sign-off |
+| strip timing flat, both levels extracted | | setup +18.5 ps (RU port to lane 0), hold +11.9 ps; within 6.5 ps of the views at SS and 14.3 ps at FF, where setup has 208 ps | own checks |
+| port register skew, clk | at most 50 ps | 17.4 ps at SS, 12.9 at TT, 10.4 at FF | strip sign-off |
 | latency bounds | 14 and 12 cycles | 12 and 11 cycles, asserted in every bench run | bench |
 | lane utilization | 54% | 53.8% | own checks |
 | lane static IR drop | 1.0% | 0.59% on VDD, 0.66% on VSS, estimate | lane sign-off |
-| strip static IR drop | 2.0% | 1.02% on VDD, 1.03% on VSS, estimate | strip sign-off |
+| strip static IR drop | 2.0% | 0.75% on VDD, 0.98% on VSS, estimate | strip sign-off |
 | outline | 5:1, at most 553,300 um2 | 1,663.2 x 332.64 um (5.000), 553,247 um2 | strip sign-off, goals |
 | plain channels | at most 12 um | 10.824 um | own checks |
-| SLVT share | at most 35% | lane 14.8%, top 14.9%, strip 14.9% | own checks |
+| SLVT share | at most 35% | lane 14.8%, top 15.0%, strip 14.9% | own checks |
 | lane cells (limit 1.5 x 44,000) | at most 66,000 | 21,556 | lane sign-off |
-| top cells (limit 1.5 x 36,000) | at most 54,000 | 25,341 after synthesis | strip sign-off |
+| top cells (limit 1.5 x 36,000) | at most 54,000 | 25,270 after synthesis (25,262 as sign-off counts them) | strip sign-off |
 | coverage | 90% lines and branches | lane 96.5% and 95.2% (95.0% branches by the strip's bench alone), strip 98.3% and 97.4% | sign-off |
 | mutants | 85% and 70% | lane 100% and 90% with its own bench (90% and 85% by the strip's bench alone, which binds at a release), strip 93.3% and 90% | sign-off, [mutants](runs/mutants.rst) |
-| power on the workload | | lane 79.5 mW, strip 654.0 mW (each lane at its own run's figure), estimates | sign-off |
+| power on the workload | | lane 79.5 mW, strip 655.1 mW (each lane at its own run's figure), estimates | sign-off |
 
 The table of runs is [runs/runs.csv](runs/runs.csv). Its `cell_area_um2` is
 the standard-cell area of the level (taps included, SRAMs and lanes left
 out) and `die_area_um2` the outline. The figures that sign-off recorded are
 in [runs/signoff.csv](runs/signoff.csv).
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is commit `b8b48fb`, and the release run above stands behind
-it: `SIGNOFF PASS ulc_lane` (27 checks passed) and `SIGNOFF OPEN ulc` (28 passed, `lvs` open and listed as pending), so the
-strip is not signed off. An earlier release run, of `c25938c`, gave the
-same layouts and failed the strip's `record` check only because the
-recorded figures were those of an older layout; they were renewed before
-this run ([ulc_closure](runs/ulc_closure.rst), Record). Later commits change
-documents and run records only.
+Version 1.1 is commit `39d8b54`. Its changes since 1.0 (`b8b48fb`):
+
+* The lane is built with the top's tap cell, `TAPCELL_ASAP7_75t_R`, in place
+  of the LVT tap, which the strip's sign-off did not take as a tap inside a
+  lane. The strip's `lvs` `wells` item, open in 1.0 with 8,776 wells, now
+  passes, and its pending row went ([ulc_wells](runs/ulc_wells.rst), Tap
+  master).
+* The lane's views and SPEF come from the same OpenROAD extraction, with the
+  kit's via resistances, as the strip's parasitics. It equals the sign-off
+  command's extraction of the lane, and `make handoff-check` now also times
+  the lane's views against the routed lane (at most 0.89 ps apart). The
+  strip was routed again on these views.
+* The plan's reset section agrees with the interface: `du_valid` falls with
+  the ports' readies at the second `clk` edge after `rst_n` is asserted.
+* `make signoff` first checks the free space of the build folder's disk.
+
+Sign-off of 1.1's layout: `SIGNOFF PASS ulc_lane` (27 passed, [runs/signoff/lane_1_1.txt](runs/signoff/lane_1_1.txt)) and `SIGNOFF PASS ulc` (28 passed, [runs/signoff/strip_1_1.txt](runs/signoff/strip_1_1.txt)), the own checks passing ([runs/signoff/own_checks_1_1.txt](runs/signoff/own_checks_1_1.txt)). These runs were made in the working
+build folder from the committed flow, after the layouts had been rebuilt
+there. A single `make signoff` of `39d8b54` in a clean checkout with an empty
+build folder, as for release 1.0, takes about three and a half hours and has
+not been made; until it is, 1.1 rests on the runs named here.
 
 The hand-off to the multiplexer's floorplan is `make handoff`, which writes
 the views below into `build/handoff`, and `make handoff-check`, which reads
-them back (both ran in the release run's folder after its sign-off, and every
-check passed); [doc/integration.rst](doc/integration.rst) is the reference for
+them back (both ran on 1.1's layout in the working build, and every check
+passed); [doc/integration.rst](doc/integration.rst) is the reference for
 them.
 
 | file | contents |
@@ -90,27 +102,27 @@ them.
 
 ## What is closed and what is open
 
-The lane is signed off: `SIGNOFF PASS ulc_lane` in the release run. The
-strip is not signed off: its release run ended `SIGNOFF OPEN ulc` (28 passed, `lvs` open and listed as pending)
-([runs/signoff/release.txt](runs/signoff/release.txt)). One item stands
-against it, `lvs`, `wells`: the command counts 8,776 of the strip's n-wells
-as reaching no tap, while the lane's own run passes its wells and the
-project's own check finds every well of the strip's GDS tapped, each with
-n+ tap diffusion in it. The earlier reason, that only the mirrored lanes
-were flagged, was shown false on diagnostic strips with no lane mirrored
-(8,792) and with lane 4 alone mirrored (8,776); putting the lanes on the
-top's site grid (8,792) or their rows on the top's row parity (8,768)
-changed nothing, nor did the command's version 1.6d. Every count is a
-multiple of eight, about 1,096 of each lane's 1,830 wells. The cause is not
-found ([ulc_wells](runs/ulc_wells.rst), [checks, Wells](doc/checks.rst)); the
-row in [signoff/pending](signoff/pending) gives the counts, the best being
-8,768.
+The lane is signed off: `SIGNOFF PASS ulc_lane` in its whole run on 1.1's
+layout, as in release 1.0's run. The strip is signed off on 1.1's layout: `SIGNOFF PASS ulc` (28 passed) in its whole run in the working build ([runs/signoff/strip_1_1.txt](runs/signoff/strip_1_1.txt)), with `lock` and `record` not applicable there (no lock folder beside the working build, and `--record` writes the figures instead of comparing them). The clean single-pass run that would make this the release verdict has not been made.
 
-The `record` check, which failed in the earlier release run on figures
-recorded from an older layout, passes: the figures were renewed on the
-released layout by runs of the checks whose figures had moved, and the row
-of a goal that had left the configuration was deleted by hand, since no run
-of some checks removes it ([ulc_closure](runs/ulc_closure.rst), Record).
+The strip's `lvs` `wells` item, open in release 1.0 with 8,776 n-wells
+counted as reaching no tap, is closed at its cause. The lane was built with
+the LVT tap cell `TAPCELL_ASAP7_75t_L`, whose layout differs from the top's
+`TAPCELL_ASAP7_75t_R` only by the LVT layer. About 1,097 of each lane's
+1,830 wells were counted, close to the 1,100 wells that hold a transistor,
+which suggests that at the strip the command took none of those taps inside
+a lane as a tap. A lane built
+with the top's tap and nothing else changed (its timing views are the same,
+byte for byte) gives a strip on which the item passes, so the flow now
+builds the lane with it. Rewriting the GDS alone, with the lanes flattened
+or the tap masters swapped, gives no count, since the command first holds
+the GDS to the database ([ulc_wells](runs/ulc_wells.rst), Tap master). The
+project's own well check passes on both strips.
+
+The figures of `runs/signoff.csv` were renewed by the strip's whole run on
+1.1's layout, made with `--record`, in which the `record` check writes the
+figures rather than comparing them; the lane's figures are those recorded
+before, which its whole run on 1.1's layout matched (15 of 15 within 2%).
 
 Four other classes of the strip's earlier misses are closed, each
 at its cause in the flow ([ulc_closure](runs/ulc_closure.rst)): the static
@@ -118,18 +130,24 @@ IR drop (2.18% and 2.57% to 1.02% and 1.03%, by M7 straps every 2.7 um over
 the lanes' pins and wider, denser M8 and M9); the port buffer of `rst_n`
 (every input port's buffer is now held from placement on); the flow's
 extraction, which differed from sign-off's by up to 47 ps on an endpoint
-and is now OpenROAD's extractor from the DEF, equal to sign-off's; and the
+and is now OpenROAD's extractor from the DEF, equal to sign-off's (the
+lane's views and SPEF come from the same extraction since release 1.1, and
+the lane's views lie within 0.89 ps of its routed timing at every corner);
+and the
 shift constraints, which now time the chains' crossings between `clk` and
 `pclk` for hold and cut only the register copy's D pins, with the reason.
 
-Closed as well: the specification and reference model; the RTL of every
+Closed as well: the specification and reference model (the plan's reset
+section now agrees with the interface, the RTL and the bench that `du_valid`,
+`ru_ready` and `alloc_ready` fall at the second `clk` edge after `rst_n` is
+asserted, so that the DU can take up to two more words); the RTL of every
 unit at full size with clock gates, frozen at `89ca3e8` with one change
 since; the testbench (eleven runs, every DU RE checked against the model,
 two full-size slots back to back, register changes in traffic, the DU port
 through every reset, about 20 s in Verilator); the constraints of both
 levels in both modes; both levels through synthesis, scan, clock trees,
 routing, ECO, fill, GDS and views; the hand-off views and their read-back
-checks; the own checks on the routed levels (scan flush through every chain at both levels, four-state run, SLVT share, utilization, channels, RU pin order, flat timing and wells, all passing in the release run, [own checks](runs/signoff/own_checks_release.txt)).
+checks; the own checks on the routed levels (scan flush through every chain at both levels, four-state run, SLVT share, utilization, channels, RU pin order, flat timing and wells, all passing on 1.1's layout, [own checks](runs/signoff/own_checks_1_1.txt)).
 
 Open, each in [signoff/pending](signoff/pending): survivors of the mutant
 draws that no bench of the strip reaches and no proof has decided (top: 27,
@@ -139,10 +157,13 @@ listed gaps (`bench_*`). The lane's own bench catches the lane draw's 19,
 23, 28 and 103, and proofs of one module decide the top's 29 and the lane's
 94 ([mutants](runs/mutants.rst)).
 
-Weaknesses: `du_valid` can move up to two words in the first two clock edges
-after `rst_n` is asserted, which the bench checks as the RTL's behaviour
-([interface](doc/interface.rst), Resets); the lane's timing views are still
-written from the router's own extraction of the lane; the equivalence proof
+Weaknesses: flat timing of 1.1's layout reads 6.5 ps less setup at SS than
+the views on an RU port path into lane 0 (+18.5 against +25.0 ps), more
+than the 4.7 ps of 1.0; three wells a lane of the well count are not
+explained by the partition; the lane's inner clock figures in the
+integration notes are from 1.0's views; the working-build runs of 1.1 had
+`lock` not applicable (the lock files are compared by CI's `signoff lock`
+step, which passed); the equivalence proof
 behind the cut of the lanes' `scan_in` paths runs on the placed lane; the
 lane's mutant 3 is caught only with LTE cyclic shifts the specification does
 not use; duplicate code remains in the lane's bench and the hand-off
@@ -171,9 +192,9 @@ bench's own checks, takes the lane through placement, proves its placed
 netlist equal to the RTL, runs the floorplan check and the early sign-off
 checks of both levels, draws the mutants of the top, measures coverage at
 both levels, and runs the lane's own bench and the mutant proofs with their
-bad inputs. It printed `17 passed, 0 failed` in clean clones of `e4b7000` and
-`abd88b0` with an empty HOME, in about 20 minutes each, beside the release
-run; later commits change documents and run records only.
+bad inputs, and the free-space check's test. It printed `18 passed, 0 failed` in a clean
+clone of `875b67f` with an empty HOME, in about 19 minutes; later
+commits change documents and run records only.
 
 | command | what it does |
 |---|---|
@@ -199,10 +220,15 @@ run; later commits change documents and run records only.
 | `make proof-mutants-estimator` | the estimator's mutants 27, 92 and 93, still undecided, each a listed miss |
 | `make test-proof-mutants` | the mutant proofs on bad inputs, where each must end in a counterexample |
 
-`make signoff` took about three and a half hours in the release run (the layouts of both
-levels under 15 minutes, the lane's whole run about half an hour beside the
-strip's layout, the strip's whole run 2 hours 29 minutes) and needs the memory of
-one whole sign-off run at a time.
+`make signoff` took about three and a half hours in the release run of 1.0
+(the layouts of both levels under 15 minutes, the lane's whole run about
+half an hour beside the strip's layout, the strip's whole run 2 hours 29
+minutes) and needs the memory of one whole sign-off run at a time (up to
+36 GB). A strip's sign-off check alone (`--only lvs`) needs about 18 GB.
+On disk, a whole build takes about 5 GB without its sign-off folders, the
+strip's sign-off folder about 12 GB and the lane's about 2.3 GB (release
+run of 1.0), so `make signoff` first checks that 30 GB are free
+(`SIGNOFF_SPACE_GB`).
 
 ## Tools
 

@@ -82,7 +82,12 @@ Sign-off of 1.1's layout: `SIGNOFF PASS ulc_lane` (27 passed, [runs/signoff/lane
 build folder from the committed flow, after the layouts had been rebuilt
 there. A single `make signoff` of `39d8b54` in a clean checkout with an empty
 build folder, as for release 1.0, takes about three and a half hours and has
-not been made; until it is, 1.1 rests on the runs named here.
+not been made; until it is, 1.1 rests on the runs named here. A clean
+checkout of `39d8b54` with an empty build folder and an empty HOME rebuilt
+both layouts (`make vectors lane top-finish THREADS=8`, 15:05 to 15:14 UTC),
+and its DEFs, the top's netlist and the lane's views and abstract are the
+signed-off files byte for byte, its SPEFs apart from their date line; the
+sign-off runs were not repeated on that build.
 
 The hand-off to the multiplexer's floorplan is `make handoff`, which writes
 the views below into `build/handoff`, and `make handoff-check`, which reads

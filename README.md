@@ -86,8 +86,11 @@ not been made; until it is, 1.1 rests on the runs named here. A clean
 checkout of `39d8b54` with an empty build folder and an empty HOME rebuilt
 both layouts (`make vectors lane top-finish THREADS=8`, 15:05 to 15:14 UTC),
 and its DEFs, the top's netlist and the lane's views and abstract are the
-signed-off files byte for byte, its SPEFs apart from their date line; the
-sign-off runs were not repeated on that build.
+signed-off files byte for byte, its SPEFs apart from their date line. The
+lane's whole run in that build, `make lane-signoff` (15:15 to 15:39 UTC),
+ended `SIGNOFF PASS ulc_lane` with 28 checks passed, the lock among them
+([runs/signoff/lane_1_1_clean.txt](runs/signoff/lane_1_1_clean.txt)); the
+strip's whole run was not repeated there.
 
 The hand-off to the multiplexer's floorplan is `make handoff`, which writes
 the views below into `build/handoff`, and `make handoff-check`, which reads

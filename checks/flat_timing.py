@@ -9,7 +9,9 @@ from pathlib import Path
 
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
-FIGURES = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "boundary_setup", "boundary_hold"]
+# clk_mean is the mean clock arrival at the registers that the port budgets count from: the flat run
+# counts the lanes' registers into it, the run on views only the top's.
+FIGURES = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "boundary_setup", "boundary_hold", "clk_mean"]
 CHECKS = ["setup", "hold", "boundary_setup", "boundary_hold"]
 LANE_CHECKS = ["lane_setup", "lane_hold"]
 

@@ -160,6 +160,8 @@ proc print_end {label end} {
   return $slack
 }
 set figures [dict create]
+# the reference of every clk port budget
+dict set figures clk_mean [figure {mean_clock_arrival clk}]
 dict set figures setup_wns [figure {worst_slack -max}]
 dict set figures setup_tns [figure {total_negative_slack -max}]
 dict set figures hold_wns [figure {worst_slack -min}]

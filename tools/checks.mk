@@ -91,7 +91,31 @@ ROUTED_LANE_SCAN_NETLIST ?= $(BUILD)/ulc_lane/ulc_lane.v
 .PHONY: own-checks check-scan-flush-routed check-vt-share-routed check-outline-routed check-wells-routed test-wells
 
 own-checks: check-scan-flush-routed check-vt-share-routed check-xcheck check-outline-routed check-flat-timing-routed \
-  check-wells-routed
+  check-wells-routed check-equiv-routed
+
+# equivalence of the routed lane's netlist, with its scan chains, clock tree and repair buffers, with
+# the RTL in functional mode; its bad input leaves scan_en free, where the chains' first flops take
+# scan_in and the proof must end not equivalent
+ROUTED_LANE_NETLIST ?= $(BUILD)/ulc_lane/ulc_lane.v
+equiv_functional := scan_en: 0, test_mode: 0
+equiv_scan_free := test_mode: 0
+# $(call equiv_routed,FOLDER,CONSTANTS): CONSTANTS names the variable that holds them
+equiv_routed = test -s $(ROUTED_LANE_NETLIST) || { echo "FAIL: $(ROUTED_LANE_NETLIST) is missing or empty"; exit 1; }; \
+  mkdir -p $(BUILD)/ulc_lane/$1 && SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_CONSTANTS="$($2)" \
+  tools/equiv.sh ulc_lane $(call level_config,ulc_lane) $(ROUTED_LANE_NETLIST) $1 > $(BUILD)/ulc_lane/$1/run.log 2>&1
+
+.PHONY: check-equiv-routed test-equiv-routed
+
+check-equiv-routed:
+	$(call equiv_routed,equiv_route,equiv_functional) || { tail -n 20 $(BUILD)/ulc_lane/equiv_route/run.log; exit 1; }
+	grep -h Verdict $(BUILD)/ulc_lane/equiv_route/run.log
+
+test-equiv-routed:
+	$(call equiv_routed,equiv_route_free,equiv_scan_free) \
+	  && { echo "FAIL: equivalent with scan_en free"; exit 1; } || true
+	grep -q 'Verdict: NOT-EQUIVALENT' $(BUILD)/ulc_lane/equiv_route_free/run.log \
+	  || { echo "FAIL: no verdict of not equivalent with scan_en free"; exit 1; }
+	@echo "ok: not equivalent with scan_en free"
 
 check-scan-flush-routed: check-routed-inputs
 	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) $(PYTHON) checks/scan_flush.py lane

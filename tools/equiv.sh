@@ -3,11 +3,12 @@ set -euo pipefail
 
 level=$1
 config=${2:-$([ "$level" = ulc ] && echo design.json || echo designs/$level.json)}
-# a placed netlist carries the scan chains, which the RTL lacks
+# a placed or routed netlist carries the scan chains, which the RTL lacks; the fourth argument
+# names its work folder below build/LEVEL
 netlist=${3:-build/$level/synth.v}
 scan=$([ "$netlist" = "build/$level/synth.v" ] && echo no || echo yes)
 root=$(pwd)
-work=$(realpath build)/$level/equiv$([ "$scan" = yes ] && echo _place || true)
+work=$(realpath build)/$level/${4:-equiv$([ "$scan" = yes ] && echo _place || true)}
 mkdir -p "$work/inputs"
 
 mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$config")
@@ -38,7 +39,7 @@ constants=""
 if [ "$scan" = yes ]; then
   # compared in functional mode, with the chain outputs taken off both sides
   remove=(--remove-port scan_out)
-  constants="constants: {scan_en: 0, test_mode: 0}"
+  constants="constants: {${EQUIV_CONSTANTS:-scan_en: 0, test_mode: 0}}"
   python3 - "$work/inputs/synth.v" "$level" <<'PY'
 import re, sys
 path, top = sys.argv[1], sys.argv[2]

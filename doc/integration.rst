@@ -150,10 +150,13 @@ registers                           count  SS (ps)           TT (ps)           F
 ``pclk``, skew                             3.9               4.1               5.3
 ==================================  =====  ================  ================  ================
 
-Inside a lane its own tree adds, by its timing view of release 1.0 at 20 ps of slew at its
-clock pin, 248 to 308 ps at SS, 190 to 237 ps at TT and 157 to 198 ps at FF.
-The RU port registers therefore see ``clk`` 250 to 310 ps after the lane's
-clock pin at SS. The specification's limit of 50 ps of skew at the port
+Inside a lane its own tree adds, by the clock tree arcs of its timing views
+of release 1.1 at 20 ps of slew at its clock pin, 249 to 310 ps at SS, 192
+to 242 ps at TT and 159 to 202 ps at FF (the views'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rise and fall,
+as the last lines of ``make handoff-clocks`` print them). The RU port
+registers therefore see ``clk`` about 250 to 310 ps after the lane's clock
+pin at SS. The specification's limit of 50 ps of skew at the port
 registers was measured by the strip's sign-off of 1.1's layout (17.4 ps at SS, 12.9 at TT, 10.4 at FF),
 which counts more registers than this table.
 

@@ -74,6 +74,8 @@ handoff_clocks := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/clocks_$(c
 
 handoff-clocks: $(handoff_clocks)
 	@for corner in $(HANDOFF_CORNERS); do echo "== $$corner"; cat $(HANDOFF)/work/clocks_$$corner.txt; done
+	@echo "== the lane's own tree at 20 ps of slew on its clock pin"
+	@$(PYTHON) flow/handoff/lane_tree.py 20 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/views/ulc_lane_$(corner).lib)
 
 $(handoff_clocks): $(HANDOFF)/work/clocks_%.txt: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef \
   $(HANDOFF_LANE)/views/ulc_lane_%.lib $(HANDOFF)/ulc_func.sdc flow/handoff/clocks.tcl $(handoff_scripts) constraints/ulc.sdc

@@ -44,15 +44,15 @@ The RU ports and the DU port carry the same 32-bit RE word. An RE is
 ``mantissa * 2**exponent``. The exponent is the same for the 12 REs of one
 PRB of one stream.
 
-=========  ========  ================================================
-bits       field     meaning
-=========  ========  ================================================
-8:0        ``i``     in-phase mantissa, two's complement
-17:9       ``q``     quadrature mantissa, two's complement
-21:18      ``exp``   block exponent, 0 to 15
+=========  ==========  ================================================
+bits       field       meaning
+=========  ==========  ================================================
+8:0        ``i``       in-phase mantissa, two's complement
+17:9       ``q``       quadrature mantissa, two's complement
+21:18      ``exp``     block exponent, 0 to 15
 22         ``stream``  receive stream of the RU, 0 or 1
-31:23      reserved  sent as 0, ignored on input
-=========  ========  ================================================
+31:23      reserved    sent as 0, ignored on input
+=========  ==========  ================================================
 
 Order on an RU port
 ~~~~~~~~~~~~~~~~~~~
@@ -75,21 +75,21 @@ Allocation word
 The C-plane handler sends one allocation word for each section of each
 symbol on the allocation port. The top broadcasts it to every lane.
 
-=========  ==============  ==============================================
-bits       field           meaning
-=========  ==============  ==============================================
-7:0        ``tag``         section tag, as on ``ru_tag``
-12:8       ``slot``        slot number in the frame, 0 to 19
-16:13      ``symbol``      symbol in the slot
-25:17      ``first_prb``   first PRB of the section
-34:26      ``prb_count``   PRBs in the section, 1 to 273
-38:35      ``dmrs_symbol`` first DMRS symbol of the slot
-39         ``dmrs``        the section carries DMRS in ``dmrs_symbol``
-40         ``two_ports``   two DMRS ports share the section's CDM group
-44:41      ``shift``       LTE: cyclic shift ``n_cs``, 0 to 11. NR: bit 41
-                           is the CDM group, bits 44:42 are 0
-63:45      reserved        0
-=========  ==============  ==============================================
+=========  ===============  ==============================================
+bits       field            meaning
+=========  ===============  ==============================================
+7:0        ``tag``          section tag, as on ``ru_tag``
+12:8       ``slot``         slot number in the frame, 0 to 19
+16:13      ``symbol``       symbol in the slot
+25:17      ``first_prb``    first PRB of the section
+34:26      ``prb_count``    PRBs in the section, 1 to 273
+38:35      ``dmrs_symbol``  first DMRS symbol of the slot
+39         ``dmrs``         the section carries DMRS in ``dmrs_symbol``
+40         ``two_ports``    two DMRS ports share the section's CDM group
+44:41      ``shift``        LTE: cyclic shift ``n_cs``, 0 to 11. NR: bit 41
+                            is the CDM group, bits 44:42 are 0
+63:45      reserved         0
+=========  ===============  ==============================================
 
 Every allocation of one slot gives the same ``dmrs_symbol``. A lane holds 16
 sections, entry ``tag[3:0]``; a new allocation overwrites the entry. A tag
@@ -153,14 +153,14 @@ and ``T = 1398101``. The table index is
 ``QW[k] = round(255 * cos(pi * k / 128))`` for ``k`` from 0 to 64
 (half away from zero):
 
-========================  =============  =============
-``a``                     ``cos(a)``     ``sin(a)``
-========================  =============  =============
-0 to 64                   ``QW[a]``      ``QW[64 - a]``
+========================  ================  ================
+``a``                     ``cos(a)``        ``sin(a)``
+========================  ================  ================
+0 to 64                   ``QW[a]``         ``QW[64 - a]``
 65 to 128                 ``-QW[128 - a]``  ``QW[a - 64]``
 129 to 192                ``-QW[a - 128]``  ``-QW[192 - a]``
 193 to 255                ``QW[256 - a]``   ``-QW[a - 192]``
-========================  =============  =============
+========================  ================  ================
 
 ``r = cos(a) + j * sin(a)``, and the estimate is scaled back by the table's
 gain: ``h.i = (y.i * r.i + y.q * r.q) >>> 8``,

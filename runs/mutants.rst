@@ -10,7 +10,7 @@ survivors.
 number  change                                     cause                                       answer
 ======  =========================================  ==========================================  ===============================
 6       ``lane_squarer.sv``: one Booth digit's     squares off by -64, -48 or +64 for some     caught: ``reset_each`` gives
-        sign bit inverted                          inputs, which moves LP only, and LP          two lanes identical DMRS, so
+        sign bit inverted                          inputs, which moves LP only, and LP         two lanes identical DMRS, so
                                                    matters only through the ranking            they tie on every PRB
 28      ``lane_refgen.sv``: ``zc_length`` never    no LTE run had lane 6 enabled               caught: ``lte`` enables lane 6
         written                                                                                and makes it the strongest

@@ -140,8 +140,8 @@ figure                     before            after
 =========================  ================  ================
 drop on VDD                2.18%             0.80%
 drop on VSS                2.57%             1.00%
-drop on VDD, release run   \-               1.02%
-drop on VSS, release run   \-               1.03%
+drop on VDD, release run   \-                1.02%
+drop on VSS, release run   \-                1.03%
 lane's own drop            0.66%             0.59% and 0.66%
 global route overflow      17 edges          3 edges
 setup at the finish        +26.8 ps          +30.9 ps

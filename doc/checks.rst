@@ -294,21 +294,41 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
-On 1.1's layout (the flow of ``39d8b54``, in the working build) every own
-check passed on the routed levels: the scan flush through all eight chains
-of the lane and of the strip, the four-state run, the SLVT share (lane
-14.8%, top 15.0%, strip 14.9%), the lane's utilization (53.79%), the
-channels, the RU pin order, flat timing (functional setup +18.5 ps flat
-against +25.0 ps by the views at SS, on ``ru_data[21]`` into lane 0, hold
-+11.9 ps flat at FF) and the wells (1,830 in the lane and 19,223 in the
-strip, each tapped and holding n+ tap diffusion).
-``runs/signoff/own_checks_1_1.txt`` holds the summary. In release 1.0's run
-(``b8b48fb``) flat and view timing were at most 4.7 ps apart
-(``runs/signoff/own_checks_release.txt``). The flat setup is now 6.5 ps
-below the views at SS, on an RU port path, and 14.3 ps at FF, where setup
-has 208 ps; the check fails only on negative slack, so the difference is
-listed as a weakness rather than a miss. The tables below are those of
-earlier layouts.
+In the release run of 1.1 (one ``make signoff`` of ``39d8b54`` in a clean
+checkout with an empty build folder, 26 December) every own check passed on
+the routed levels: the scan flush through all eight chains of the lane and
+of the strip, the four-state run, the SLVT share (lane 14.8%, top 15.0%,
+strip 14.9%), the lane's utilization (53.79%), the channels, the RU pin
+order, flat timing (functional setup +18.5 ps flat against +25.0 ps by the
+views at SS, on ``ru_data[21]`` into lane 0, hold +11.9 ps flat at FF) and
+the wells (1,830 in the lane and 19,223 in the strip, each tapped and
+holding n+ tap diffusion). ``runs/signoff/own_checks_1_1_release.txt``
+holds the summary; the same layout in the working build gave the same
+figures (``runs/signoff/own_checks_1_1.txt``).
+
+The flat setup lies 6.5 ps below the views at SS, on an RU port path, and
+14.3 ps at FF, on the DU port's ``du_ready``, where setup has 208 ps. In
+release 1.0's run (``b8b48fb``) the two were at most 4.7 ps apart
+(``runs/signoff/own_checks_release.txt``). The difference lies wholly in
+the reference of the port budgets, the mean clock arrival at the
+registers, which the check prints as ``clk_mean`` since ``8c6837d``: the
+flat run counts the lanes' registers into the mean (780.5 ps at SS,
+499.1 ps at FF), the run on views only the top's (774.2 and 487.0 ps). The
+input delays' reference pins differ in latency by 6.50 ps at SS and
+14.31 ps at FF, the slack differences to 0.1 ps, and the required time at
+lane 0's ``ru_data[21]`` pin is the same in both runs within 0.1 ps, so the
+lane's view times the inside of the lane as the flat netlist does. The
+check fails only on negative slack, so this difference is read and
+explained, not bounded. The figures of ``clk_mean`` come from the check at
+``28b18b3`` on the release run's build, whose layout files are those of the
+run above (``runs/signoff/flat_timing_1_1.txt``). The tables below are
+those of earlier layouts.
+
+The routed lane's netlist (``build/ulc_lane/ulc_lane.v``, fill and taps
+left out) is proved equal to the lane's RTL in functional mode by ``make
+check-equiv-routed``, and its bad input, ``make test-equiv-routed``, ends
+not equivalent, as it must; both ran on the release run's build at
+``28b18b3`` (see Scan inputs in functional mode).
 
 These results come from ``make check-flat-timing-routed`` on the strip of
 commit ``f14aa7b`` after its ECO, with the lane of the frozen RTL (run
@@ -391,13 +411,17 @@ The functional constraints of the strip cut every path to a lane's
 ``scan_in`` pins, because the lanes' timing views are written with
 ``scan_en`` free and keep those arcs, which would otherwise time the lockup
 latches' half cycle in functional mode. The cut rests on the equivalence of
-the lane's scanned netlist with its RTL (``make ci-equiv``, run in CI). It
-holds ``scan_en`` and ``test_mode`` at 0 and leaves ``scan_in`` free, while
-the lane's RTL reads no ``scan_in`` at all. A proof of equivalence is
-therefore a proof that no register of the lane depends on ``scan_in`` in
-functional mode. The same check run with ``test_mode`` alone held
-at 0 ends not equivalent, since the first flop of each chain then takes
-``scan_in``.
+the lane's scanned netlist with its RTL: the placed netlist in CI (``make
+ci-equiv``) and the routed one, with its clock tree and repair buffers, in
+the own checks (``make check-equiv-routed``). Each holds ``scan_en`` and
+``test_mode`` at 0 and leaves ``scan_in`` free, while the lane's RTL reads
+no ``scan_in`` at all. A proof of equivalence is therefore a proof that no
+register of the lane depends on ``scan_in`` in functional mode. The same
+check run with ``test_mode`` alone held at 0 ends not equivalent, since the
+first flop of each chain then takes ``scan_in``; ``make test-equiv-routed``
+runs it so on the routed netlist and fails unless the verdict is not
+equivalent. On the routed lane of release 1.1 (the release run's build, at
+``28b18b3``) the first ends equivalent and the second not equivalent.
 
 What is left out
 ----------------
@@ -414,8 +438,10 @@ What is left out
 * Flat timing before routing has no clock trees, and the placed flat runs at
   the fast corner are compared with views of another run.
 * Flat and view runs of the routed strip differ on every port path through
-  the reference register of the port budgets, so port slack is judged
-  against the views, as sign-off judges it.
+  the reference of the port budgets, the mean clock arrival at the
+  registers, which the flat run takes over the lanes' registers too and the
+  run on views over the top's alone (``clk_mean`` in the summary). Port
+  slack is judged against the views, as sign-off judges it.
 * Couplings are timed as grounded capacitance, with one RC corner, and no
   crosstalk delay is added.
 * The lane figures count paths from a lane's registers to its own, including

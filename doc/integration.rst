@@ -7,14 +7,17 @@ lane ``ulc_lane`` in one row along its south edge and the top's own logic in
 the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
-Every figure comes from release 1.1's layout (commit ``39d8b54``), built by
-the committed flow in the working build folder, unless another run is
-named. The sign-off runs read a build whose strip GDS has the sha256 prefix
-``8cce591aaceb`` and whose lane GDS has ``37cbbdf9671e``. The views were
-made by ``make handoff``, and the clock figures by ``make handoff-clocks``,
-from a second build of the same flow, whose DEFs and parasitics are the
-same files (apart from the SPEF's date) and whose GDS differ only in time
-stamps. After a change of the layout,
+Every figure comes from release 1.1 (commit ``39d8b54``) unless another run
+is named. Its release run, one ``make signoff`` in a clean checkout with an
+empty build folder on 26 December, signed off both levels
+(``SIGNOFF PASS ulc_lane`` and ``SIGNOFF PASS ulc``) on a strip GDS with the
+sha256 prefix ``107f7db82687`` and a lane GDS with ``93b449754008``, and
+made the views by ``make handoff`` and read them back by ``make
+handoff-check`` in the same build. Those views are the files of the working
+build's runs of the same flow byte for byte, apart from the SPEFs' date
+line. The clock figures come from ``make handoff-clocks`` in the release
+run's build, at ``28b18b3``, whose clock files equal those of the working
+build. The GDS of the two builds differ only in time stamps. After a change of the layout,
 the views, the checks and the pin tables are made again by ``make
 handoff``, ``make handoff-check`` and ``make handoff-doc``.
 
@@ -157,7 +160,7 @@ to 242 ps at TT and 159 to 202 ps at FF (the views'
 as the last lines of ``make handoff-clocks`` print them). The RU port
 registers therefore see ``clk`` about 250 to 310 ps after the lane's clock
 pin at SS. The specification's limit of 50 ps of skew at the port
-registers was measured by the strip's sign-off of 1.1's layout (17.4 ps at SS, 12.9 at TT, 10.4 at FF),
+registers was measured by the strip's sign-off in the release run of 1.1 (17.4 ps at SS, 12.9 at TT, 10.4 at FF),
 which counts more registers than this table.
 
 Lane budgets
@@ -238,12 +241,12 @@ The specification allows 3% of static drop, 1.0% inside a lane and 2.0% in
 the strip's own grid. The figures below rest on the SRAMs' abstract model
 and are estimates.
 
-=====  =====  =======================================  =====================================
+=====  =====  =======================================  ========================================
 level  share  measured                                 run
-=====  =====  =======================================  =====================================
-lane   1.0%   0.59% on ``VDD``, 0.66% on ``VSS``       the lane's sign-off of 1.1's layout
-strip  2.0%   0.75% on ``VDD``, 0.98% on ``VSS``       the strip's sign-off of 1.1's layout
-=====  =====  =======================================  =====================================
+=====  =====  =======================================  ========================================
+lane   1.0%   0.59% on ``VDD``, 0.66% on ``VSS``       the lane's sign-off, release run of 1.1
+strip  2.0%   0.75% on ``VDD``, 0.98% on ``VSS``       the strip's sign-off, release run of 1.1
+=====  =====  =======================================  ========================================
 
 The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
 within the 3% less the strip's drop at the bumps. The strip's power on the
@@ -344,9 +347,10 @@ and the pin plan                  supplies on M8 and M9, ten layers blocked     
 models against the routed strip   largest difference 1.58 ps (``du_tag[4]``, setup    without arcs, a missing model
                                   on a fall, SS), 1.59 ps at TT, 1.19 ps at FF,
                                   against a tolerance of 3 ps
-``checks/check_liberty.py         PASS at SS, TT and FF: 932 slacks of 262 ports,     a clock-to-output 20 ps later, an input
---level ulc_lane``, the lane's    largest difference 0.89 ps (``scan_out[6]``,        without arcs, a missing view
-views against the routed lane     setup on a fall, SS), 0.38 ps at TT, 0.48 ps at FF
+``checks/check_liberty.py``       PASS at SS, TT and FF: 932 slacks of 262 ports,     a clock-to-output 20 ps later, an input
+with ``--level ulc_lane``, the    largest difference 0.89 ps (``scan_out[6]``,        without arcs, a missing view
+lane's views against the routed   setup on a fall, SS), 0.38 ps at TT, 0.48 ps at FF
+lane
 ``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
 written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
                                   ports with numeric delays of both bounds            least bound
@@ -362,17 +366,18 @@ fall.
 What was run and what was not
 -----------------------------
 
-Run on 1.1's layout: the sign-off command's whole runs of the lane
-(``SIGNOFF PASS ulc_lane``) and of the strip (``SIGNOFF PASS ulc``, 28 passed, with ``--record``), the project's
-own checks, ``make handoff``, ``make handoff-check`` (every check passed,
-the strip's models within 1.59 ps and the lane's within 0.89 ps of the
-routed timing), ``make test-handoff-checks`` (every case as expected) and
-``make handoff-clocks``. Read back in KLayout, ``ulc.gds`` has one top cell
+Run in the release run of 1.1: the sign-off command's whole runs of the
+lane (``SIGNOFF PASS ulc_lane``, 28 passed) and of the strip (``SIGNOFF
+PASS ulc``, 30 passed, the lock compared and the record matched), the
+project's own checks, ``make handoff`` and ``make handoff-check`` (every
+check passed, the strip's models within 1.59 ps and the lane's within
+0.89 ps of the routed timing), and after it, in the same build, ``make
+handoff-clocks``. Run on the same layout in the working build: ``make
+test-handoff-checks`` (every case as expected). Read back in KLayout, ``ulc.gds`` has one top cell
 ``ulc`` of 1,663.2 x 332.64 um with eight instances of a non-empty
 ``ulc_lane``. The layout's own final timing, in the finish stage with both
 corners loaded and the sign-off extraction, read 24.79 ps of worst setup
-slack and 12.04 ps of hold. A single ``make signoff`` of the release commit
-in a clean checkout was not run for 1.1.
+slack and 12.04 ps of hold.
 
 Not run: flat timing of both levels within the multiplexer, and a DRC or LVS
 of the abstract in a multiplexer's floorplan. The SRAMs have a typical

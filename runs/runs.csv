@@ -80,3 +80,7 @@ v1.1_layout,39d8b54,ulc,route_extracted,-0.012,-0.022,0.015,,0,,,
 v1.1_layout,39d8b54,ulc,eco,0.025,0.000,0.012,,0,,,
 v1.1_layout,39d8b54,ulc,final,0.025,0.000,0.012,,0,,,
 v1.1_layout,39d8b54,ulc,signoff,0.025,0.000,0.012,,0,,553247,25262
+release_1_1,39d8b54,ulc_lane,synth,,,,,,,,21574
+release_1_1,39d8b54,ulc_lane,signoff,0.035,0.000,0.012,,0,,52624,21556
+release_1_1,39d8b54,ulc,synth,,,,,,,,25270
+release_1_1,39d8b54,ulc,signoff,0.025,0.000,0.012,,0,,553247,25262

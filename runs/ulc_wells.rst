@@ -27,15 +27,15 @@ its output folder holds ``report.json``, the exported layout and the routing
 shapes, and ``report.json`` carries the same five places. The count by lane
 and row can therefore be given for the printed places only.
 
-==========  ====  ========================  ================  ==========================
+==========  ====  =========================  ================  ==========================
 x (um)      lane  x in the lane's own frame  y (um)            row boundary (lane, strip)
-==========  ====  ========================  ================  ==========================
-1,114.464   5     127.224                   139.05            495, 514
-1,263.516   6     185.868                   139.05            495, 514
-1,322.160   6     127.224                   139.05            495, 514
-1,471.212   7     185.868                   139.05            495, 514
-1,529.856   7     127.224                   139.05            495, 514
-==========  ====  ========================  ================  ==========================
+==========  ====  =========================  ================  ==========================
+1,114.464   5     127.224                    139.05            495, 514
+1,263.516   6     185.868                    139.05            495, 514
+1,322.160   6     127.224                    139.05            495, 514
+1,471.212   7     185.868                    139.05            495, 514
+1,529.856   7     127.224                    139.05            495, 514
+==========  ====  =========================  ================  ==========================
 
 Each place is the centre of a well one row high (0.27 um) across the
 boundary between rows 494 and 495 of the lane, the lane's middle. The two
@@ -251,3 +251,17 @@ and the flow now builds the lane with the top's tap cell (``flow/lane``,
 ``tap_cell``). The lane's own run accepted the LVT tap, so the command
 reads the same tap differently at the two levels. ``check_wells.py``
 passes both strips.
+
+Release run
+-----------
+
+In the release run of 1.1 (one ``make signoff`` of ``39d8b54`` from a
+clean checkout with an empty build folder, 26 December) the strip's
+``lvs`` passed all its items, the wells among them, and the strip ended
+``SIGNOFF PASS ulc``::
+
+  PASS  lvs          7 of 7 items passed, 3479 s
+
+The project's well check counted 1,830 wells in the lane and 19,223 in the
+strip, each reaching a tap (``runs/signoff/release_1_1.txt``,
+``runs/signoff/own_checks_1_1_release.txt``).

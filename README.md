@@ -15,19 +15,19 @@ floorplan in [doc/integration.rst](doc/integration.rst).
 
 ![routed strip](runs/ulc_route_small.png)
 
-The routed strip of release 1.1's layout (commit `39d8b54`) before its ECO:
+The routed strip of release 1.1 (commit `39d8b54`) before its ECO:
 eight lanes along the south edge, lanes 4 to 7 mirrored, the spine with the
 hub at its centre.
 
 ## Targets and results
 
-Every figure below comes from the sign-off of release 1.1's layout, built by
-the flow of commit `39d8b54` in the working build folder, unless another run is
-named: the strip's whole sign-off run (`signoff run signoff/ulc.toml
---record`, 12:27 to 14:51 UTC on 26 December), the lane's whole run
-(11:22 to 11:51 UTC) and the own checks and hand-off on the same layout. The
-single `make signoff` of the release commit in a clean checkout, which
-stands behind release 1.0, has not been made for 1.1 (see Release 1.1).
+Every figure below comes from the release run of 1.1, unless another run
+is named: one `make signoff THREADS=8` of commit `39d8b54` in a clean
+checkout with an empty build folder and an empty HOME, in a single pass
+(16:04 to 19:15 UTC on 26 December), with `make handoff` and `make
+handoff-check` after it in the same build (to 19:20). Its verdicts are
+`SIGNOFF PASS ulc_lane` (28 passed) and `SIGNOFF PASS ulc` (30 passed),
+each with the lock compared and the record matched.
 Only a `SIGNOFF PASS` of the sign-off command counts as signed off. Figures
 that rest on the abstract, typical-only SRAM model (power, IR drop, SRAM
 timing) are estimates.
@@ -40,7 +40,7 @@ timing) are estimates.
 | strip setup, SS, extracted | slack 0 or better | +24.7 ps (RU port to lane 0's `ru_data[21]`) | strip sign-off |
 | strip hold, FF | slack 0 or better | +12.0 ps (spine to `u_select`) | strip sign-off |
 | strip shift hold between `clk` and `pclk`, FF | slack 0 or better, 500 ps tester skew | lockup latches +4,061.7 ps and +4,914.6 ps | [ulc_closure](runs/ulc_closure.rst), layout of `ce9e85b` |
-| strip timing flat, both levels extracted | | setup +18.5 ps (RU port to lane 0), hold +11.9 ps; within 6.5 ps of the views at SS and 14.3 ps at FF, where setup has 208 ps | own checks |
+| strip timing flat, both levels extracted | | setup +18.5 ps (RU port to lane 0), hold +11.9 ps; port paths 6.5 ps below the views at SS and 14.3 ps at FF, all of it in the budgets' reference (see What is closed) | own checks |
 | port register skew, clk | at most 50 ps | 17.4 ps at SS, 12.9 at TT, 10.4 at FF | strip sign-off |
 | latency bounds | 14 and 12 cycles | 12 and 11 cycles, asserted in every bench run | bench |
 | lane utilization | 54% | 53.8% | own checks |
@@ -55,14 +55,28 @@ timing) are estimates.
 | mutants | 85% and 70% | lane 100% and 90% with its own bench (90% and 85% by the strip's bench alone, which binds at a release), strip 93.3% and 90% | sign-off, [mutants](runs/mutants.rst) |
 | power on the workload | | lane 79.5 mW, strip 655.1 mW (each lane at its own run's figure), estimates | sign-off |
 
-The table of runs is [runs/runs.csv](runs/runs.csv). Its `cell_area_um2` is
+The table of runs is [runs/runs.csv](runs/runs.csv); the release run's rows
+are `release_1_1`. Its `cell_area_um2` is
 the standard-cell area of the level (taps included, SRAMs and lanes left
 out) and `die_area_um2` the outline. The figures that sign-off recorded are
 in [runs/signoff.csv](runs/signoff.csv).
 
 ## Release 1.1
 
-Version 1.1 is commit `39d8b54`. Its changes since 1.0 (`b8b48fb`):
+Version 1.1 is commit `39d8b54`, signed off by its release run: one `make
+signoff THREADS=8` in a clean checkout with an empty build folder and an
+empty HOME, in a single pass, 16:04 to 19:15 UTC on 26 December. It ended
+`SIGNOFF PASS ulc_lane` (28 passed, [runs/signoff/release_1_1_lane.txt](runs/signoff/release_1_1_lane.txt))
+and `SIGNOFF PASS ulc` (30 passed, [runs/signoff/release_1_1.txt](runs/signoff/release_1_1.txt)),
+both with `lock` comparing the specification's limits and `record` matching
+`runs/signoff.csv` (15 of 15 and 17 of 17), and every own check passed
+([runs/signoff/own_checks_1_1_release.txt](runs/signoff/own_checks_1_1_release.txt)).
+`make handoff` and `make handoff-check` then passed in the same build. The
+layouts took about six minutes, the lane's whole run 16:05 to 16:31 beside
+them, the strip's whole run 16:31 to 19:12 and the own checks three
+minutes. Its DEFs, the lane's netlist and its three views are the files of
+the working build's runs of the same flow, byte for byte. Its changes since
+1.0 (`b8b48fb`):
 
 * The lane is built with the top's tap cell, `TAPCELL_ASAP7_75t_R`, in place
   of the LVT tap, which the strip's sign-off did not take as a tap inside a
@@ -78,24 +92,23 @@ Version 1.1 is commit `39d8b54`. Its changes since 1.0 (`b8b48fb`):
   the ports' readies at the second `clk` edge after `rst_n` is asserted.
 * `make signoff` first checks the free space of the build folder's disk.
 
-Sign-off of 1.1's layout: `SIGNOFF PASS ulc_lane` (27 passed, [runs/signoff/lane_1_1.txt](runs/signoff/lane_1_1.txt)) and `SIGNOFF PASS ulc` (28 passed, [runs/signoff/strip_1_1.txt](runs/signoff/strip_1_1.txt)), the own checks passing ([runs/signoff/own_checks_1_1.txt](runs/signoff/own_checks_1_1.txt)). These runs were made in the working
-build folder from the committed flow, after the layouts had been rebuilt
-there. A single `make signoff` of `39d8b54` in a clean checkout with an empty
-build folder, as for release 1.0, takes about three and a half hours and has
-not been made; until it is, 1.1 rests on the runs named here. A clean
-checkout of `39d8b54` with an empty build folder and an empty HOME rebuilt
-both layouts (`make vectors lane top-finish THREADS=8`, 15:05 to 15:14 UTC),
-and its DEFs, the top's netlist and the lane's views and abstract are the
-signed-off files byte for byte, its SPEFs apart from their date line. The
-lane's whole run in that build, `make lane-signoff` (15:15 to 15:39 UTC),
-ended `SIGNOFF PASS ulc_lane` with 28 checks passed, the lock among them
-([runs/signoff/lane_1_1_clean.txt](runs/signoff/lane_1_1_clean.txt)); the
-strip's whole run was not repeated there.
+Before the release run, the same layout was signed off in the working build
+folder (the strip's whole run with `--record`, which renewed
+`runs/signoff.csv`, [runs/signoff/strip_1_1.txt](runs/signoff/strip_1_1.txt);
+the lane's, [runs/signoff/lane_1_1.txt](runs/signoff/lane_1_1.txt)), and
+the lane's whole run was made once in a clean checkout
+([runs/signoff/lane_1_1_clean.txt](runs/signoff/lane_1_1_clean.txt)).
+
+Checks added after the release commit, which change no layout: the flat
+timing check prints the budgets' reference (`clk_mean`), `make
+check-equiv-routed` proves the routed lane equal to the RTL, with its bad
+input in `make test-equiv-routed`, and `make handoff-clocks` prints the
+lane's own clock tree latency. They were run on the release run's build
+after it, at commit `28b18b3`.
 
 The hand-off to the multiplexer's floorplan is `make handoff`, which writes
 the views below into `build/handoff`, and `make handoff-check`, which reads
-them back (both ran on 1.1's layout in the working build, and every check
-passed); [doc/integration.rst](doc/integration.rst) is the reference for
+them back (both passed in the release run's build); [doc/integration.rst](doc/integration.rst) is the reference for
 them.
 
 | file | contents |
@@ -110,8 +123,10 @@ them.
 
 ## What is closed and what is open
 
-The lane is signed off: `SIGNOFF PASS ulc_lane` in its whole run on 1.1's
-layout, as in release 1.0's run. The strip is signed off on 1.1's layout: `SIGNOFF PASS ulc` (28 passed) in its whole run in the working build ([runs/signoff/strip_1_1.txt](runs/signoff/strip_1_1.txt)), with `lock` and `record` not applicable there (no lock folder beside the working build, and `--record` writes the figures instead of comparing them). The clean single-pass run that would make this the release verdict has not been made.
+Both levels are signed off by the release run of 1.1: `SIGNOFF PASS
+ulc_lane` (28 passed) and `SIGNOFF PASS ulc` (30 passed), in one `make
+signoff` of `39d8b54` from a clean checkout, with the lock compared and the
+record matched at both levels.
 
 The strip's `lvs` `wells` item, open in release 1.0 with 8,776 n-wells
 counted as reaching no tap, is closed at its cause. The lane was built with
@@ -128,9 +143,24 @@ the GDS to the database ([ulc_wells](runs/ulc_wells.rst), Tap master). The
 project's own well check passes on both strips.
 
 The figures of `runs/signoff.csv` were renewed by the strip's whole run on
-1.1's layout, made with `--record`, in which the `record` check writes the
-figures rather than comparing them; the lane's figures are those recorded
-before, which its whole run on 1.1's layout matched (15 of 15 within 2%).
+1.1's layout in the working build, made with `--record`; the release run's
+`record` check compared its figures with them and passed (17 of 17 for the
+strip, 15 of 15 for the lane), with the same setup (+24.7 ps), hold
+(+12.0 ps), wire length and power.
+
+Flat timing against the views: on the RU port path into lane 0 the flat run
+reads +18.5 ps of setup at SS and the run on the lanes' views +25.0 ps, and
+14.3 ps apart at FF on the DU port. The whole difference is the port
+budgets' reference, the mean clock arrival at the registers: the flat run
+takes that mean over the lanes' registers too (780.5 ps at SS, 499.1 ps at
+FF) and the run on views over the top's alone (774.2 and 487.0 ps), and the
+input delay's reference latency differs by 6.50 and 14.31 ps. The required
+time at lane 0's `ru_data[21]` pin is the same in both runs within 0.1 ps,
+so the lane's view times its inside as the flat netlist does. The sign-off
+command times the strip on the views; the flat figure is positive as well
+(`clk_mean` in the flat check's summary, run at `28b18b3` on the release
+run's build, [runs/signoff/flat_timing_1_1.txt](runs/signoff/flat_timing_1_1.txt);
+[doc/checks.rst](doc/checks.rst), Results on the routed design).
 
 Four other classes of the strip's earlier misses are closed, each
 at its cause in the flow ([ulc_closure](runs/ulc_closure.rst)): the static
@@ -155,27 +185,24 @@ two full-size slots back to back, register changes in traffic, the DU port
 through every reset, about 20 s in Verilator); the constraints of both
 levels in both modes; both levels through synthesis, scan, clock trees,
 routing, ECO, fill, GDS and views; the hand-off views and their read-back
-checks; the own checks on the routed levels (scan flush through every chain at both levels, four-state run, SLVT share, utilization, channels, RU pin order, flat timing and wells, all passing on 1.1's layout, [own checks](runs/signoff/own_checks_1_1.txt)).
+checks; the own checks on the routed levels (scan flush through every chain at both levels, four-state run, SLVT share, utilization, channels, RU pin order, flat timing and wells, all passing in the release run, [own checks](runs/signoff/own_checks_1_1_release.txt)), and the routed lane's equivalence with the RTL in functional mode, on which the cut of the lanes' `scan_in` paths rests.
 
 Open, each in [signoff/pending](signoff/pending): survivors of the mutant
 draws that no bench of the strip reaches and no proof has decided (top: 27,
 93, 103; lane: 92), each argued equivalent, with the proofs of 27, 92 and 93
-undecided (`make proof-mutants-estimator`, a listed miss); the bench's own
+undecided (`make proof-mutants-estimator`, a listed miss; each proof was
+also run for three hours on 26 December, against the target's 40 minutes,
+and ended without a verdict); the bench's own
 listed gaps (`bench_*`). The lane's own bench catches the lane draw's 19,
 23, 28 and 103, and proofs of one module decide the top's 29 and the lane's
 94 ([mutants](runs/mutants.rst)).
 
-Weaknesses: flat timing of 1.1's layout reads 6.5 ps less setup at SS than
-the views on an RU port path into lane 0 (+18.5 against +25.0 ps), more
-than the 4.7 ps of 1.0; three wells a lane of the well count are not
-explained by the partition; the lane's inner clock figures in the
-integration notes are from 1.0's views; the working-build runs of 1.1 had
-`lock` not applicable (the lock files are compared by CI's `signoff lock`
-step, which passed); the equivalence proof
-behind the cut of the lanes' `scan_in` paths runs on the placed lane; the
-lane's mutant 3 is caught only with LTE cyclic shifts the specification does
-not use; duplicate code remains in the lane's bench and the hand-off
-scripts' session set-up.
+Weaknesses: three wells a lane of release 1.0's well count were not
+explained by the partition (the item passes since 1.1); the lane's mutant 3
+is caught only with LTE cyclic shifts the specification does not use;
+duplicate code remains in the lane's bench and the hand-off scripts'
+session set-up; the flat timing check fails only on negative slack, so a
+difference between flat and view timing is read, not bounded.
 
 Sign-off reads one list of open items, so the bench's own rows stand in
 `signoff/pending` too.
@@ -217,7 +244,8 @@ commits change documents and run records only.
 | `make signoff` | every level from the RTL to GDS, both whole sign-off runs and the own checks |
 | `make handoff`, `make handoff-check` | the hand-off views of the routed strip, and their read-back checks |
 | `make handoff-clocks`, `make handoff-doc` | clock latencies and flights of the routed strip, and the pin tables of the integration notes |
-| `make own-checks` | scan flush, SLVT share, outline, four-state run, flat timing and wells on the routed levels |
+| `make own-checks` | scan flush, SLVT share, outline, four-state run, flat timing, wells and the routed lane's equivalence on the routed levels |
+| `make check-equiv-routed`, `make test-equiv-routed` | the routed lane's netlist equal to the RTL in functional mode, and its bad input with `scan_en` free, which must end not equivalent |
 | `make check-wells-routed` | every n-well of the routed lane's and strip's GDS reaches a tap |
 | `make check-floorplan` | the lane's floorplan and scan check |
 | `make test-checks` | every own check against its bad inputs (`make test-wells` for the well check alone) |
@@ -228,15 +256,17 @@ commits change documents and run records only.
 | `make proof-mutants-estimator` | the estimator's mutants 27, 92 and 93, still undecided, each a listed miss |
 | `make test-proof-mutants` | the mutant proofs on bad inputs, where each must end in a counterexample |
 
-`make signoff` took about three and a half hours in the release run of 1.0
-(the layouts of both levels under 15 minutes, the lane's whole run about
-half an hour beside the strip's layout, the strip's whole run 2 hours 29
-minutes) and needs the memory of one whole sign-off run at a time (up to
-36 GB). A strip's sign-off check alone (`--only lvs`) needs about 18 GB.
-On disk, a whole build takes about 5 GB without its sign-off folders, the
-strip's sign-off folder about 12 GB and the lane's about 2.3 GB (release
-run of 1.0), so `make signoff` first checks that 30 GB are free
-(`SIGNOFF_SPACE_GB`).
+`make signoff` took 3 hours 11 minutes in the release run of 1.1 (the
+layouts of both levels about six minutes, the lane's whole run 26 minutes
+beside the strip's layout, the strip's whole run 2 hours 41 minutes, the
+own checks three minutes) and needs the memory of one whole sign-off run at
+a time (up to 36 GB). A strip's sign-off check alone (`--only lvs`) needs
+about 18 GB. On disk, sampled every minute in that run, the build folder
+grew to 19.2 GB with the hand-off views: 3.3 GB for the strip's layout,
+0.8 GB for the lane's, 12 GB for the strip's sign-off folder, 2.3 GB for
+the lane's and 0.7 GB for the hand-off. `make signoff` first checks that
+30 GB are free (`SIGNOFF_SPACE_GB`); the release run began with 56.8 GB
+free.
 
 ## Tools
 

@@ -484,6 +484,14 @@ estimator_busy           strip 27  the same, with the estimator's four checks   
 estimator_ref_ready      lane 92   the same as for 27                              undecided, 40 min, frame 80
 =======================  ========  ==============================================  ====================================
 
+The three undecided cases were run once more for three hours each, side by
+side (``python3 tests/cases/proofs/mutant_miter.py --timeout 10800 CASE``,
+one case a run, at the flow of ``a294795``, 16:19 to 19:19 UTC on 26
+December). Each ended ``TIMEOUT``, no verdict within 10,800 s, its last
+log line at frame 79 (``estimator_held_exponent``), 21
+(``estimator_busy``) and 82 (``estimator_ref_ready``). A longer run of the
+same engine therefore did not decide them, and they stay listed misses.
+
 Each kind of miter also runs on a bad input, which must end in a
 counterexample (``make test-proof-mutants``).
 

@@ -228,8 +228,8 @@ netlist equal to the RTL, runs the floorplan check and the early sign-off
 checks of both levels, draws the mutants of the top, measures coverage at
 both levels, and runs the lane's own bench and the mutant proofs with their
 bad inputs, and the free-space check's test. It printed `18 passed, 0 failed` in a clean
-clone of `875b67f` with an empty HOME, in about 19 minutes; later
-commits change documents and run records only.
+clone of `fa15872` with an empty HOME, in about 17 minutes; later
+commits change documents only.
 
 | command | what it does |
 |---|---|

@@ -29,8 +29,10 @@ check-scan-flush: check-placed-inputs
 	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  $(PYTHON) checks/scan_flush.py strip
 
+CHECK_DESIGN ?= design.json
+
 check-xcheck:
-	SIMULATE="$(xcheck_simulate)" $(PYTHON) checks/xcheck.py
+	SIMULATE="$(xcheck_simulate)" $(PYTHON) checks/xcheck.py --design $(CHECK_DESIGN) --scratch $(CHECKS)/xcheck
 
 check-vt-share: check-placed-inputs
 	LANE_NETLIST=$(BUILD)/ulc_lane/ulc_lane.v TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) checks/vt_share.py

@@ -3,7 +3,7 @@ set config [lindex $argv 1]
 if {$config eq ""} {
   set config [expr {$level eq "ulc" ? "design.json" : "designs/$level.json"}]
 }
-set out build/$level
+set out [expr {[llength $argv] > 2 ? [lindex $argv 2] : "build/$level"}]
 file mkdir $out
 
 # file list of the level

@@ -106,11 +106,17 @@ of any other address completes with ``apb_pslverr`` high and changes
 nothing. Reserved bits read as 0. Reads of status registers insert wait
 states until a fresh copy of the ``clk`` side's counters has crossed.
 
+The map is at revision 2 (release 1.2), which ``ID`` tells apart from
+revision 1 (release 1.1). Revision 2 adds ``CONTROL.single`` and changes
+nothing else. In revision 1, ``ID`` reads 0x554C4301, bit 1 of ``CONTROL``
+is reserved (written data is dropped and it reads as 0), and the selection
+always keeps up to ``KEEP`` lanes.
+
 =========  ===================  ====  ===========  ==========================================================
 address    register             type  reset        fields
 =========  ===================  ====  ===========  ==========================================================
-``0x000``  ``ID``               RO    0x554C4301   design identity
-``0x004``  ``CONTROL``          RW    0            ``[0] run``
+``0x000``  ``ID``               RO    0x554C4302   design identity and revision
+``0x004``  ``CONTROL``          RW    0            ``[0] run``, ``[1] single``
 ``0x008``  ``LANE_ENABLE``      RW    0            ``[7:0]`` lane enable
 ``0x00C``  ``CELL``             RW    0            ``[9:0] cell_id``, ``[16] lte``
 ``0x010``  ``CARRIER``          RW    0x140E0111   ``[8:0] n_prb``, ``[19:16] symbols_per_slot``, ``[28:24] slots_per_frame``
@@ -135,8 +141,17 @@ A new copy comes into force only between slots. While it waits,
 ``STATUS.in_force`` is 0 and the RU and allocation ports are not ready.
 
 ``n_prb``, ``lte`` and ``cell_id`` are changed only while ``CONTROL.run``
-is 0. ``LANE_ENABLE``, ``SMOOTHING``, ``FREE_THRESHOLD`` and the deadlines
-can change at any time and take effect at the next slot start.
+is 0. ``LANE_ENABLE``, ``CONTROL.single``, ``SMOOTHING``, ``FREE_THRESHOLD``
+and the deadlines can change at any time and take effect at the next slot
+start.
+
+While a configuration with ``CONTROL.single`` set is in force, the selection
+keeps one lane for each PRB and stream instead of up to ``KEEP``: the first
+of the ranking, or the lowest-numbered lane of the mask when no lane of the
+mask has a valid statistics word. That lane gets weight one (32768), and only
+its buffer is read. The mask, the ranking, the rule for an empty mask, the DU
+order and both latency bounds are those of the selection with ``single``
+clear (`Selection` in the Bobbinet-ULC specification).
 
 Changes in traffic
 ~~~~~~~~~~~~~~~~~~
@@ -174,12 +189,17 @@ coming into force     When the top has issued the last buffer read of the slot. 
                       it. The ports stay not ready. Once ``CONTROL.run`` is 1 again,
                       combining restarts at symbol 0 of the slot named by the first
                       allocation accepted after that.
+``CONTROL.single``    Every PRB of the slot in progress is selected and weighted under the
+                      value that the slot started with. The next slot's PRBs are selected
+                      under the new value, from its first symbol.
 lane disabled         The lane keeps its statistics, and is ranked on them again once it
                       is enabled and live.
 ====================  ==================================================================
 
 A reset of ``presetn`` alone changes the register file in the same way, so
 its reset values wait for the end of the slot in progress as a write would.
+``CONTROL.single`` then reads 0 from the first access after the release, and
+comes into force as 0 with ``CONTROL.run`` at 0.
 
 Ports in use
 ------------

@@ -268,6 +268,10 @@ symbol's mask whose word is valid.
   weights (their ``sn`` is taken as equal).
 * If the mask is empty, every RE of the symbol is sent as zero and the
   symbol is counted in ``ZERO_SYMBOLS``.
+* Revision 2: while a configuration with ``CONTROL.single`` set is in force,
+  ``KEEP`` is taken as 1 in the two rules above, so one lane is kept and its
+  weight below is one. Revision 1 has no ``single`` and always keeps up to
+  ``KEEP`` lanes.
 
 Weights of the kept lanes:
 
@@ -396,6 +400,12 @@ differs from the configuration in force takes effect at the next slot start,
 or at once while no slot is being combined. ``STATUS.in_force`` is 1 while
 the configuration in force equals the register file. The RU and allocation
 ports are ready only while it is 1 and ``CONTROL.run`` is 1.
+
+Revision 2 (release 1.2) adds ``CONTROL.single`` (bit 1), which comes into
+force like ``LANE_ENABLE``, and ``ID`` reads 0x554C4302. Revision 1
+(release 1.1) reads 0x554C4301 and keeps bit 1 of ``CONTROL`` reserved. The
+registers and their changes in traffic are in the Bobbinet-ULC interface
+(`Registers`).
 
 Scan and clocks
 ---------------

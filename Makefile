@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/top.mk
 include tools/checks.mk
+include flow/eco/eco.mk
 
 SHELL := /bin/bash
 # a stage that fails after writing its database is not taken as done by the next make
@@ -118,18 +119,21 @@ ci-mutants: vectors
 # A whole build takes about 5 GB and the sign-off folders of both levels about 15 GB more.
 SIGNOFF_SPACE_GB ?= 30
 
-# every level from the RTL to GDS, then sign-off of each level and the own checks, in one long run;
-# each step goes on after a failed one, and the last line gives each verdict
+# every level from the RTL to GDS, the ECO on the routed strip, then sign-off of what ships (the
+# lanes and the strip after the ECO) and the own checks on it, in one long run; each step goes on
+# after a failed one, and the last lines give each verdict. The strip before the ECO has its own
+# sign-off, make top-signoff.
 signoff: vectors
 	$(PYTHON) checks/free_space.py $(BUILD) $(SIGNOFF_SPACE_GB)
 	$(MAKE) lane
-	-$(MAKE) -k -j 2 lane-signoff top-finish
-	-$(MAKE) -k top-signoff
-	-$(MAKE) -k own-checks
-	@for level in ulc_lane ulc; do \
+	-$(MAKE) -k -j 2 lane-signoff eco-finish
+	-$(MAKE) -k eco-signoff
+	-$(MAKE) -k own-checks $(eco_checks)
+	-$(MAKE) -k handoff-clocks HANDOFF=$(BUILD)/checks/handoff
+	@for level in ulc_lane ulc_eco; do \
 	  printf '%s: ' $$level; tail -n 1 $(BUILD)/signoff/$$level.log 2>/dev/null || echo 'no sign-off log'; \
 	done
-	@grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc_lane.log && grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc.log
+	@grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc_lane.log && grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc_eco.log
 
 # mutants that no bench can tell apart, each proved to change no output of its module
 proof-mutants:

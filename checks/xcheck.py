@@ -14,10 +14,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY")
     parser.add_argument("--scratch", default="build/checks/xcheck")
+    parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
 
     simulator = os.environ.get("SIMULATE")
-    files = json.loads(Path("design.json").read_text())["files"]
+    files = json.loads(Path(args.design).read_text())["files"]
     for pair in args.replace:
         original, copy = pair.split("=", 1)
         if original not in files:

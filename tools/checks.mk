@@ -30,9 +30,10 @@ check-scan-flush: check-placed-inputs
 	  $(PYTHON) checks/scan_flush.py strip
 
 CHECK_DESIGN ?= design.json
+CHECK_XBENCH ?= checks/xcheck_tb.sv
 
 check-xcheck:
-	SIMULATE="$(xcheck_simulate)" $(PYTHON) checks/xcheck.py --design $(CHECK_DESIGN) --scratch $(CHECKS)/xcheck
+	SIMULATE="$(xcheck_simulate)" $(PYTHON) checks/xcheck.py --design $(CHECK_DESIGN) --bench $(CHECK_XBENCH) --scratch $(CHECKS)/xcheck
 
 check-vt-share: check-placed-inputs
 	LANE_NETLIST=$(BUILD)/ulc_lane/ulc_lane.v TOP_NETLIST=$(CHECK_TOP_NETLIST) $(PYTHON) checks/vt_share.py

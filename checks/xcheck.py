@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY")
     parser.add_argument("--scratch", default="build/checks/xcheck")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--bench", default=BENCH)
     args = parser.parse_args()
 
     simulator = os.environ.get("SIMULATE")
@@ -26,7 +27,7 @@ def main():
             print("0 passed, 1 failed")
             return 1
         files[files.index(original)] = copy
-    missing = [name for name in files + MODELS + [BENCH] if not Path(name).is_file()]
+    missing = [name for name in files + MODELS + [args.bench] if not Path(name).is_file()]
     if not simulator or missing:
         print(f"FAIL: {'SIMULATE is not set' if not simulator else 'missing ' + ' '.join(missing)}")
         print("0 passed, 1 failed")
@@ -34,7 +35,7 @@ def main():
 
     scratch = Path(args.scratch)
     scratch.mkdir(parents=True, exist_ok=True)
-    command = shlex.split(simulator) + files + MODELS + [BENCH]
+    command = shlex.split(simulator) + files + MODELS + [args.bench]
     (scratch / "command.txt").write_text(shlex.join(command) + "\n")
     result = subprocess.run(command, capture_output=True, text=True, check=False)
     log = result.stdout + result.stderr

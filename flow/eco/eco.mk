@@ -2,7 +2,7 @@
 ECO_SOURCE := $(BUILD)/eco
 ECO_BUILD := $(BUILD)/ulc_eco
 ECO_PATCH := eco/single.patch
-eco_inputs := $(wildcard rtl/*.sv rtl/sim/*.sv model/*.py tb/*.sv tests/cases/*.py) design.json
+eco_inputs := $(wildcard rtl/*.sv rtl/sim/*.sv model/*.py tb/*.sv tests/cases/*.py) design.json checks/xcheck_tb.sv
 
 .PHONY: eco-source eco-vectors eco-bench eco-synth eco-route eco-finish eco-signoff eco-picture eco-checks
 
@@ -11,9 +11,10 @@ eco-source: $(ECO_SOURCE)/.done
 
 $(ECO_SOURCE)/.done: $(ECO_PATCH) flow/eco/relocate.py $(eco_inputs)
 	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
+	mkdir -p $(ECO_SOURCE)/tests $(ECO_SOURCE)/checks
 	cp -r rtl model tb $(ECO_SOURCE)/
 	cp -r tests/cases $(ECO_SOURCE)/tests/
+	cp checks/xcheck_tb.sv $(ECO_SOURCE)/checks/
 	cp design.json $(ECO_SOURCE)/
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
 	$(PYTHON) flow/eco/relocate.py $(ECO_SOURCE)
@@ -55,7 +56,7 @@ eco-signoff: $(ECO_BUILD)/final.gds eco-vectors
 
 # the own checks read the strip after the ECO and its patched RTL
 eco_checks = TOP_BUILD=$(ECO_BUILD) ROUTED_TOP_DB=$(ECO_BUILD)/final.odb ROUTED_TOP_SPEF=$(ECO_BUILD)/final.spef \
-  CHECK_DESIGN=$(ECO_SOURCE)/design.json CHECKS=$(BUILD)/checks/ulc_eco
+  CHECK_DESIGN=$(ECO_SOURCE)/design.json CHECK_XBENCH=$(ECO_SOURCE)/checks/xcheck_tb.sv CHECKS=$(BUILD)/checks/ulc_eco
 
 eco-checks:
 	$(MAKE) own-checks $(eco_checks)

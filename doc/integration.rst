@@ -7,8 +7,12 @@ lane ``ulc_lane`` in one row along its south edge and the top's own logic in
 the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
-Every figure comes from release 1.1 (commit ``39d8b54``) unless another run
-is named. Its release run, one ``make signoff`` in a clean checkout with an
+Release 1.2 is release 1.1's routed strip with a functional ECO of 61 cells
+in the top's logic (``CONTROL.single`` and ``ID`` revision 2, in the
+Bobbinet-ULC interface, `Registers`). The lanes, the outline, the pins and
+the abstract are those of 1.1, and section `Release 1.2` gives what changed
+in the other views. The figures of the other sections come from release 1.1
+(commit ``39d8b54``) unless another run is named. Its release run, one ``make signoff`` in a clean checkout with an
 empty build folder on 26 December, signed off both levels
 (``SIGNOFF PASS ulc_lane`` and ``SIGNOFF PASS ulc``) on a strip GDS with the
 sha256 prefix ``107f7db82687`` and a lane GDS with ``93b449754008``, and
@@ -20,6 +24,41 @@ run's build, at ``28b18b3``, whose clock files equal those of the working
 build. The GDS of the two builds differ only in time stamps. After a change of the layout,
 the views, the checks and the pin tables are made again by ``make
 handoff``, ``make handoff-check`` and ``make handoff-doc``.
+
+Release 1.2
+-----------
+
+The ECO adds 61 cells to the spine and moves, resizes or removes none
+(``runs/ulc_eco.rst``). ``make handoff-compare`` writes 1.1's views from
+1.1's routed strip in the same build and holds the views of the strip after
+the ECO against them.
+
+======================  ==========================================================================
+view                    change since release 1.1
+======================  ==========================================================================
+``ulc.lef``             none: equal to 1.1's abstract byte for byte
+``ulc.gds``             the 61 cells and the wires of the 120 rerouted nets in the spine, on M1
+                        to M7; M8, M9 and their vias are unchanged, as are the lanes
+``ulc.v``               61 more instances, four of them scan flops, each joining the scan chain of
+                        the bit beside it, so four of the top's chains grow by one flop
+``ulc.spef``            the 120 rerouted nets
+``ulc_*.lib``           arcs of the APB address inputs, see below; the ports and arcs are the same
+``ulc_*.sdc``           none in content: the constraints are those of 1.1
+``ulc_lane*``           none: the lane is 1.1's
+======================  ==========================================================================
+
+The read data of ``ID`` and ``CONTROL`` now come from a short decode of
+``apb_paddr`` beside the read data register, so the hold constraints of the
+address inputs against ``pclk`` grew. The largest difference between the
+models of the two releases lies at ``apb_paddr[2]``: its hold constraint
+moved by up to 151.8 ps at SS, 100.0 ps at TT and 74.9 ps at FF, to at most
+76.0 ps after the ``pclk`` edge at the port at SS and 49.4 ps at FF. The APB
+budget still covers it, since its least input delay of 0 counts from the
+reference register, whose clock arrives 110.7 ps (SS) and 64.9 ps (FF) after
+the port's. The other address bits moved by at most 34.7 ps at SS. Outside
+the APB ports the largest difference is 13.4 ps at SS, 9.4 ps at TT and 6.5 ps
+at FF, on ``pclk``'s minimum period, and no ``clk`` arc moved more. Input
+capacitances moved by at most 0.14 fF.
 
 Outline and orientation
 -----------------------
@@ -271,8 +310,9 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff`` from the routed
-strip (``build/ulc/final.odb``, ``final.spef`` and ``final.gds``) without
-starting a layout stage, and copies the lane's own views beside them.
+strip after the ECO (``build/ulc_eco/final.odb``, ``final.spef`` and
+``final.gds``) without starting a layout stage, and copies the lane's own
+views beside them.
 
 ========================================  ================================================================
 file                                      contents and how it is made

@@ -120,10 +120,13 @@ test-equiv-routed:
 	  || { echo "FAIL: no verdict of not equivalent with scan_en free"; exit 1; }
 	@echo "ok: not equivalent with scan_en free"
 
+# the chains that an ECO's flops joined, as its stage wrote them
+CHECK_TOP_ADDED ?=
+
 check-scan-flush-routed: check-routed-inputs
-	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) $(PYTHON) checks/scan_flush.py lane
+	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) SCRATCH=$(CHECKS) $(PYTHON) checks/scan_flush.py lane
 	SIMULATE="$(scan_simulate)" LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) \
-	  $(PYTHON) checks/scan_flush.py strip
+	  TOP_ADDED=$(CHECK_TOP_ADDED) SCRATCH=$(CHECKS) $(PYTHON) checks/scan_flush.py strip
 
 check-vt-share-routed: check-routed-inputs
 	LANE_NETLIST=$(ROUTED_LANE_SCAN_NETLIST) TOP_NETLIST=$(CHECK_ROUTED_NETLIST) $(PYTHON) checks/vt_share.py

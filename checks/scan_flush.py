@@ -58,12 +58,28 @@ def lane_chain_lengths(path, netlist):
     return [lengths[k][0] for k in range(CHAINS)]
 
 
-def top_chain_lengths(netlist):
-    # The top's own flops are dealt to the chains in turn, every eighth to one chain.
-    flops = len(scan_flops(netlist))
+def top_chain_lengths(netlist, added_path=None):
+    # The top's own flops are dealt to the chains in turn, every eighth to one chain. An ECO's
+    # flops join the chains that its stage names.
+    flops = {name.replace("\\", "") for name in scan_flops(netlist)}
     if not flops:
         raise CheckError(f"{netlist} has no scan flop")
-    return [len(range(k, flops, CHAINS)) for k in range(CHAINS)]
+    added = [0] * CHAINS
+    if added_path:
+        names = set()
+        for number, line in enumerate(need(added_path).read_text().splitlines(), 1):
+            match = re.fullmatch(r"chain (\d+) (\S+)", line)
+            if not match or int(match.group(1)) >= CHAINS:
+                raise CheckError(f"{added_path}:{number}: unparsed line {line!r}")
+            name = match.group(2).replace("\\", "")
+            if name not in flops:
+                raise CheckError(f"{added_path}: {name} is no scan flop of {netlist}")
+            names.add(name)
+            added[int(match.group(1))] += 1
+        if not names:
+            raise CheckError(f"{added_path} names no flop")
+        flops -= names
+    return [len(range(k, len(flops), CHAINS)) + added[k] for k in range(CHAINS)]
 
 
 # The kit's models come in one flavour only, so the copies name every cell by its RVT twin.
@@ -79,6 +95,7 @@ def main():
     parser.add_argument("level", choices=["lane", "strip"])
     parser.add_argument("--lane-netlist", default=os.environ.get("LANE_NETLIST", "build/ulc_lane/place.v"))
     parser.add_argument("--lane-chains", default=os.environ.get("LANE_CHAINS", "build/ulc_lane/scan_chains.txt"))
+    parser.add_argument("--top-added", default=os.environ.get("TOP_ADDED") or None)
     parser.add_argument("--top-netlist", default=os.environ.get("TOP_NETLIST", "build/checks/ulc_place.v"))
     parser.add_argument("--scratch", default=os.environ.get("SCRATCH", "build/checks"))
     parser.add_argument("--seed", type=int, default=1)
@@ -98,7 +115,7 @@ def main():
         defines = []
         lengths = lane_lengths
         if args.level == "strip":
-            top_lengths = top_chain_lengths(args.top_netlist)
+            top_lengths = top_chain_lengths(args.top_netlist, args.top_added)
             netlists.append(flavour_free_copy(args.top_netlist, scratch / "ulc.v"))
             lengths = [8 * lane + top for lane, top in zip(lane_lengths, top_lengths)]
             defines = ["+define+STRIP"]

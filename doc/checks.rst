@@ -79,7 +79,9 @@ The run continues with APB traffic and one allocation:
 =====================  ====================================================  ==================
 step                   stimulus                                              expected
 =====================  ====================================================  ==================
-ID                     read ``0x000``                                        ``0x554C4301``
+ID                     read ``0x000``                                        ``0x554C4301``, and
+                                                                             ``0x554C4302`` after
+                                                                             the ECO
 unmapped address       read ``0x100``                                        ``apb_pslverr``
 configuration          ``LANE_ENABLE`` = ``0xFF``, ``CONTROL.run`` = 1
 allocation             one word when ``alloc_ready`` rises, both strobes     within 4,000 cycles
@@ -89,6 +91,12 @@ status                 read ``LANE_STATUS0``                                 no 
 
 Data outputs are held to the same rule as control outputs, so a data
 register without reset fails the check even while its valid is low.
+
+For the strip after the ECO the check simulates the patched copy of the RTL
+(``build/eco/design.json``) with the patched copy of the bench, which
+expects revision 2's ``ID``. ``make signoff`` and ``make eco-checks`` run
+every own check in this way on the strip after the ECO, and ``make
+own-checks`` alone runs them on release 1.1's strip.
 
 Threshold voltage share
 -----------------------

@@ -56,7 +56,8 @@ eco-signoff: $(ECO_BUILD)/final.gds eco-vectors
 
 # the own checks read the strip after the ECO and its patched RTL
 eco_checks = TOP_BUILD=$(ECO_BUILD) ROUTED_TOP_DB=$(ECO_BUILD)/final.odb ROUTED_TOP_SPEF=$(ECO_BUILD)/final.spef \
-  CHECK_DESIGN=$(ECO_SOURCE)/design.json CHECK_XBENCH=$(ECO_SOURCE)/checks/xcheck_tb.sv CHECKS=$(BUILD)/checks/ulc_eco
+  CHECK_DESIGN=$(ECO_SOURCE)/design.json CHECK_XBENCH=$(ECO_SOURCE)/checks/xcheck_tb.sv CHECKS=$(BUILD)/checks/ulc_eco \
+  CHECK_TOP_ADDED=$(ECO_BUILD)/scan_added.txt
 
 eco-checks:
 	$(MAKE) own-checks $(eco_checks)

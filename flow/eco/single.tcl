@@ -305,6 +305,36 @@ proc add_flop {name beside} {
   lappend added $inst
   return $inst
 }
+# the chain of a top flop, found by walking its scan path back to the last lane's scan_out[k]
+proc chain_of {flop} {
+  set inst [cell $flop]
+  set pin SI
+  while 1 {
+    set driver NULL
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "eco: the scan path ahead of $flop ends at a net without a driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> chain] && [[$inst getMaster] isBlock]} {
+      return $chain
+    }
+    if {[string match SDF* $master]} {
+      set pin SI
+    } elseif {[string match DLL* $master]} {
+      set pin D
+    } elseif {[string match BUF* $master]} {
+      set pin A
+    } else {
+      error "eco: the scan path ahead of $flop passes [$inst getName] ($master)"
+    }
+  }
+}
 proc connect_d {inst net} {
   [$inst findITerm D] connect $net
   note_net $net
@@ -484,6 +514,15 @@ foreach name $dead {
   puts $report "dead $name"
 }
 close $report
+
+# the chain that each new flop joined, for the scan flush check
+set chains [open $results/scan_added.txt w]
+foreach inst $added {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    puts $chains "chain [chain_of [$inst getName]] [$inst getName]"
+  }
+}
+close $chains
 puts "eco: [llength $added] cells added"
 
 # routing of every net that the change touched

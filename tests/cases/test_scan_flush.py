@@ -65,6 +65,10 @@ def main():
     skipped.write_text(skip_flop(LANE_NETLIST.read_text()))
     crossed = SCRATCH / "strip_crossed.v"
     crossed.write_text(cross_chains(TOP_NETLIST.read_text()))
+    unknown = SCRATCH / "added_unknown.txt"
+    unknown.write_text("chain 2 u_apb.no_such_flop$_SDFF_PP0_\n")
+    unparsed = SCRATCH / "added_unparsed.txt"
+    unparsed.write_text("chain nine u_apb.reg_run$_SDFFE_PP0P_\n")
 
     cases = [
         ("lane clean", "lane", {}, 0, []),
@@ -72,6 +76,8 @@ def main():
         ("lane no_order_file", "lane", {"LANE_CHAINS": SCRATCH / "none.txt"}, 1, []),
         ("strip clean", "strip", {}, 0, []),
         ("strip crossed", "strip", {"TOP_NETLIST": crossed}, 1, [5, 6]),
+        ("strip added_unknown", "strip", {"TOP_ADDED": unknown}, 1, []),
+        ("strip added_unparsed", "strip", {"TOP_ADDED": unparsed}, 1, []),
     ]
     tally = Tally()
     for name, level, paths, code_expected, chains_expected in cases:

@@ -302,6 +302,21 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
+On the strip after the ECO of release 1.2 (``make eco-checks`` in the
+working build, on the layout that the release run of 1.2 rebuilt) every own
+check passed: the scan flush through all eight chains, the chains of the
+strip at their new lengths (6,081, 6,089, 6,080, 6,088, 6,089, 6,080, 6,088
+and 6,090 stages, chains 1, 4 and 7 longer by the ECO's four flops), the
+four-state run of the patched RTL, the SLVT share (strip 14.9%), utilization,
+channels, RU order, flat timing (functional setup +16.2 ps flat against
++25.1 ps by the views at SS on ``ru_data[21]`` into lane 0, hold +11.9 ps
+flat at FF), the wells (1,830 and 19,223) and the routed lane's equivalence.
+The flat setup lies 8.9 ps below the views' figure at SS, 2.4 ps more than
+on 1.1's strip, with the same ``clk_mean`` (780.5 ps flat, 774.2 ps by the
+views). The ECO does not touch that path. The likely cause is the register
+that the flat run takes as the port budgets' reference, which the four new
+flops can move, but this was not traced.
+
 In the release run of 1.1 (one ``make signoff`` of ``39d8b54`` in a clean
 checkout with an empty build folder, 26 December) every own check passed on
 the routed levels: the scan flush through all eight chains of the lane and

@@ -14,6 +14,19 @@ ulc,setup_slack_ns,0.024685
 ulc,synth_cells,25262
 ulc,timed_endpoints,31226
 ulc,wire_length_um,869956
+ulc_eco,bench_du_re_per_kcycle,1000
+ulc_eco,cell_area_um2,6192.48
+ulc_eco,core_area_um2,551990
+ulc_eco,die_area_um2,553247
+ulc_eco,die_aspect,5
+ulc_eco,excepted_endpoints,462
+ulc_eco,exceptions,14
+ulc_eco,hold_slack_ns,0.012027
+ulc_eco,max_delays_ns,11
+ulc_eco,period_ns,1
+ulc_eco,setup_slack_ns,0.024665
+ulc_eco,synth_cells,25206
+ulc_eco,timed_endpoints,31242
 ulc_lane,bench_du_re_per_kcycle,1000
 ulc_lane,cell_area_um2,4198.06
 ulc_lane,core_area_um2,52612.7

@@ -72,6 +72,6 @@ eco-picture: $(ECO_BUILD)/eco.odb flow/eco/picture.tcl
 	convert $(ECO_BUILD)/picture.png -resize 1600x -colors 64 -fill none -stroke red -strokewidth 2 \
 	  -draw "$$(cat $(ECO_BUILD)/marks_strip.mvg)" $(ECO_PICTURE)
 	convert $(ECO_BUILD)/picture_hub.png -colors 64 -fill none -stroke red -strokewidth 2 \
-	  -draw "$$(cat $(ECO_BUILD)/marks_hub.mvg)" -resize 1000x $(basename $(ECO_PICTURE))_hub.png
+	  -draw "$$(cat $(ECO_BUILD)/marks_hub.mvg)" -resize 800x -colors 32 $(basename $(ECO_PICTURE))_hub.png
 	convert $(ECO_BUILD)/picture_west.png -colors 64 -fill none -stroke red -strokewidth 2 \
-	  -draw "$$(cat $(ECO_BUILD)/marks_west.mvg)" -resize 800x $(basename $(ECO_PICTURE))_west.png
+	  -draw "$$(cat $(ECO_BUILD)/marks_west.mvg)" -resize 800x -colors 32 $(basename $(ECO_PICTURE))_west.png

@@ -9,7 +9,8 @@ bench, model and flow of 1.1 stay as they are, and ``make`` still builds
 slow view and abstract equal those of 1.1's release run byte for byte. The
 RTL, model and bench changes are ``eco/single.patch``, which ``make
 eco-source`` applies to a copy in ``build/eco`` and which fails the build if
-a hunk does not apply. The stage is ``flow/eco/single.tcl``, run by ``make
+a hunk does not apply (``make test-eco-patch`` spoils one context line and
+sees the copy stop at ``Hunk #1 FAILED``). The stage is ``flow/eco/single.tcl``, run by ``make
 eco-route`` on ``build/ulc/final.odb``, and the strip's own finish then adds
 fill, the GDS and the extraction in ``build/ulc_eco``.
 

@@ -75,3 +75,14 @@ eco-picture: $(ECO_BUILD)/eco.odb flow/eco/picture.tcl
 	  -draw "$$(cat $(ECO_BUILD)/marks_hub.mvg)" -resize 800x -colors 32 $(basename $(ECO_PICTURE))_hub.png
 	convert $(ECO_BUILD)/picture_west.png -colors 64 -fill none -stroke red -strokewidth 2 \
 	  -draw "$$(cat $(ECO_BUILD)/marks_west.mvg)" -resize 800x -colors 32 $(basename $(ECO_PICTURE))_west.png
+
+# the patched copy against a patch whose context no longer matches, where make must stop
+.PHONY: test-eco-patch
+
+test-eco-patch:
+	mkdir -p $(BUILD)/eco_bad
+	sed '0,/^ /s/^ .*/ a line that is not there/' $(ECO_PATCH) > $(BUILD)/eco_bad/single.patch
+	! $(MAKE) -s eco-source ECO_PATCH=$(BUILD)/eco_bad/single.patch ECO_SOURCE=$(BUILD)/eco_bad/copy > $(BUILD)/eco_bad/run.log 2>&1 \
+	  || { echo "FAIL: the copy was made from a patch that does not apply"; exit 1; }
+	grep -q 'FAILED' $(BUILD)/eco_bad/run.log || { echo "FAIL: no failed hunk reported"; tail -n 5 $(BUILD)/eco_bad/run.log; exit 1; }
+	@echo "ok: the patch that does not apply stops the copy"

@@ -15,10 +15,12 @@ proc input_file {name default} {
   return $file
 }
 
+# The strip's settings come first, since they set netlist and lane_lib too (to the synthesized
+# strip's), and would otherwise replace the files that this check is given.
+source flow/top/settings.tcl
 set sdc [input_file CHECK_SDC build/handoff/ulc_func.sdc]
 set netlist [input_file STRIP_NETLIST build/handoff/ulc.v]
 set lane_lib [input_file LANE_LIB build/handoff/ulc_lane_slow.lib]
-source flow/top/settings.tcl
 
 # the text
 set in [open $sdc]

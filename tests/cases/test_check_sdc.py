@@ -43,8 +43,18 @@ def one_bound(text):
     return text[:line.start()] + text[line.end():]
 
 
-def run_check(sdc):
-    env = dict(os.environ, CHECK_SDC=str(sdc), STRIP_NETLIST=str(HANDOFF / "ulc.v"),
+def renamed_reference(text, netlist):
+    """The written netlist with the instance of the first reference pin renamed, so that the
+    constraints name a pin that this netlist lacks."""
+    pin = re.search(r"-reference_pin \[get_pins \{([^}]+)/CLK\}\]", text)
+    assert pin, "no reference pin"
+    instance = pin.group(1)
+    body = netlist.read_text()
+    return replace_once(body, f"\\{instance} ", f"\\{instance}_renamed ")
+
+
+def run_check(sdc, netlist=None):
+    env = dict(os.environ, CHECK_SDC=str(sdc), STRIP_NETLIST=str(netlist or HANDOFF / "ulc.v"),
                LANE_LIB=str(HANDOFF / "ulc_lane_slow.lib"))
     result = subprocess.run(shlex.split(TIMER) + ["-no_splash", "-exit", "checks/check_sdc.tcl"], env=env,
                             capture_output=True, text=True, check=False)
@@ -70,10 +80,15 @@ def main():
         path.write_text(mutate(text))
         cases.append((name, path, "FAIL", detail))
     cases.append(("missing", SCRATCH / "none.sdc", None, "is missing"))
+    # the given netlist is the one read: with a named instance renamed in it, the same clean
+    # constraints must fail
+    renamed = SCRATCH / "ulc_renamed.v"
+    renamed.write_text(renamed_reference(text, HANDOFF / "ulc.v"))
+    cases.append(("netlist_given_is_read", func, "FAIL", "/CLK' not found", renamed))
 
     tally = Tally()
-    for name, path, expected, detail in cases:
-        code, verdict, output = run_check(path)
+    for name, path, expected, detail, *netlist in cases:
+        code, verdict, output = run_check(path, *netlist)
         good = verdict == expected and (code != 0) == (expected != "PASS") and (detail is None or re.search(detail, output))
         tally.case(name, good, f"exit {code}, verdict {verdict}", f"{expected} with {detail}", output)
     return tally.result()

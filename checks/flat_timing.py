@@ -10,8 +10,11 @@ from pathlib import Path
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 # clk_mean is the mean clock arrival at the registers that the port budgets count from: the flat run
-# counts the lanes' registers into it, the run on views only the top's.
-FIGURES = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "boundary_setup", "boundary_hold", "clk_mean"]
+# counts the lanes' registers into it, the run on views only the top's. clk_ref_late and clk_ref_early
+# are the late and early arrival at the register pin nearest that mean, which the constraints name
+# as the budgets' reference pin; each run may take another pin.
+FIGURES = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "boundary_setup", "boundary_hold", "clk_mean",
+           "clk_ref_late", "clk_ref_early"]
 CHECKS = ["setup", "hold", "boundary_setup", "boundary_hold"]
 LANE_CHECKS = ["lane_setup", "lane_hold"]
 
@@ -70,6 +73,10 @@ def session(router, scratch, lanes, mode, corner, env):
         paths[check] = (float(slack), start, end)
     if set(paths) != set(CHECKS + (LANE_CHECKS if lanes == "flat" else [])):
         raise RuntimeError(f"{label}: unparsed result, worst paths of {sorted(paths)}; see {log}")
+    references = re.findall(r"^reference pin=(\S+)$", result.stdout, re.M)
+    if len(references) != 1:
+        raise RuntimeError(f"{label}: unparsed result, {len(references)} reference pins; see {log}")
+    paths["reference"] = references[0]
     return values, paths
 
 
@@ -150,6 +157,10 @@ def main():
                 continue
             slack, start, end = paths[check]
             lines.append(f"{lanes:6} {mode:6} {corner:6} {check:15} {slack:9.1f} {kind(start, end):16} {start} -> {end}")
+    lines.append("")
+    lines.append("reference pins of the clk budgets")
+    for (lanes, mode, corner), (_, paths) in results.items():
+        lines.append(f"{lanes:6} {mode:6} {corner:6} {paths['reference']}")
     summary = "\n".join(lines) + "\n"
     (scratch / "summary.txt").write_text(summary)
     print(summary, end="")

@@ -160,8 +160,26 @@ proc print_end {label end} {
   return $slack
 }
 set figures [dict create]
-# the reference of every clk port budget
+# the reference of every clk port budget: the mean arrival, and the register pin nearest it that
+# the constraints name as the budgets' reference, with its late and early arrival (the input and
+# output delays count from these, so a difference between the runs moves the port paths' slack)
 dict set figures clk_mean [figure {mean_clock_arrival clk}]
+if {![info exists ::main] || [lindex $::main 0] ne "-clock"} {
+  error "flat timing: $sdc sets no clk budget reference (main)"
+}
+if {[lindex $::main 2] eq "-reference_pin"} {
+  set reference [lindex $::main 3]
+  puts "reference pin=[get_full_name $reference]"
+  dict set figures clk_ref_late [figure [list get_property $reference arrival_max_rise]]
+  dict set figures clk_ref_early [figure [list get_property $reference arrival_min_rise]]
+} elseif {$propagated} {
+  error "flat timing: $sdc sets no reference pin for the clk budgets with propagated clocks"
+} else {
+  # ideal clocks: the budgets count from the clock's own edge
+  puts "reference pin=none"
+  dict set figures clk_ref_late 0.0
+  dict set figures clk_ref_early 0.0
+}
 dict set figures setup_wns [figure {worst_slack -max}]
 dict set figures setup_tns [figure {total_negative_slack -max}]
 dict set figures hold_wns [figure {worst_slack -min}]

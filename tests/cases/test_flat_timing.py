@@ -66,7 +66,17 @@ def main():
     rewriting = SCRATCH / "rewriting_router.sh"
     figures = " ".join(f"{name}=1.0" for name in FIGURES + LANE_CHECKS)
     worst = "".join(f"echo 'worst {check} slack=1.0 from=a to=b'\n" for check in CHECKS + LANE_CHECKS)
-    rewriting.write_text(f"touch {netlist}\necho 'result lanes=flat mode=func corner=slow {figures}'\n{worst}")
+    rewriting.write_text(f"touch {netlist}\necho 'result lanes=flat mode=func corner=slow {figures}'\n{worst}"
+                         "echo 'reference pin=a/CLK'\n")
+
+    # a whole result without the budgets' reference pin
+    unreferenced = SCRATCH / "unreferenced_router.sh"
+    unreferenced.write_text(f"echo 'result lanes=flat mode=func corner=slow {figures}'\n{worst}")
+
+    # budgets against the clock's edge while the clocks are propagated, so that no pin is named
+    edge_sdc = SCRATCH / "ulc_budgets_on_edge.sdc"
+    edge_sdc.write_text(Path("constraints/ulc.sdc").read_text()
+                        .replace("set main [at_mean_arrival clk]", "set main [list -clock clk]"))
 
     cases = [("no_lane_spef", {"LANE_SPEF": str(SCRATCH / "none.spef")}, "LANE_SPEF"),
              ("lane_spef_missing_for_u_lane5", {"LANE_SPEF": one_missing}, "u_lane5"),
@@ -78,7 +88,10 @@ def main():
              ("router_crash", {"ROUTER": "sh -c 'kill -SEGV $$'"}, "exit -11, no result"),
              ("garbled_result", {"ROUTER": "printf 'result lanes=flat mode=func corner=slow setup_wns=%s\\n'"},
               "unparsed result"),
-             ("input_rewritten", {"ROUTER": f"sh {rewriting}", "TOP_NETLIST": str(netlist)}, "changed during the run")]
+             ("input_rewritten", {"ROUTER": f"sh {rewriting}", "TOP_NETLIST": str(netlist)}, "changed during the run"),
+             ("no_reference_pin_printed", {"ROUTER": f"sh {unreferenced}"}, "0 reference pins"),
+             ("budgets_on_the_clock_edge", {"CLOCKS": "propagated", "FUNC_SDC": str(edge_sdc)},
+              "no reference pin for the clk budgets")]
     tally = Tally()
     for name, changes, message in cases:
         code, output = run_check(name, **changes)

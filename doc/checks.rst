@@ -303,8 +303,9 @@ Results on the routed design
 ----------------------------
 
 On the strip after the ECO of release 1.2 (``make eco-checks`` in the
-working build, on the layout that the release run of 1.2 rebuilt) every own
-check passed: the scan flush through all eight chains, the chains of the
+working build of 27 December, whose layouts make rebuilt from ``46e7ff6`` in
+an empty build folder, run ``eco_working_1_2``) every own check passed, as
+it had on 26 December's working build: the scan flush through all eight chains, the chains of the
 strip at their new lengths (6,081, 6,089, 6,080, 6,088, 6,089, 6,080, 6,088
 and 6,090 stages, chains 1, 4 and 7 longer by the ECO's four flops), the
 four-state run of the patched RTL, the SLVT share (strip 14.9%), utilization,
@@ -313,9 +314,20 @@ channels, RU order, flat timing (functional setup +16.2 ps flat against
 flat at FF), the wells (1,830 and 19,223) and the routed lane's equivalence.
 The flat setup lies 8.9 ps below the views' figure at SS, 2.4 ps more than
 on 1.1's strip, with the same ``clk_mean`` (780.5 ps flat, 774.2 ps by the
-views). The ECO does not touch that path. The likely cause is the register
-that the flat run takes as the port budgets' reference, which the four new
-flops can move, but this was not traced.
+views). The ECO does not touch that path. Since ``0ac1d75`` the check also
+prints the register pin that the constraints take as the clk budgets'
+reference and its late and early clock arrival (``clk_ref_late``,
+``clk_ref_early``). On the strip after the ECO the flat run at SS takes
+``u_lane3/u_estimator.g_slot[2].word[25]`` (late 835.9 ps, early 725.2 ps)
+and the run on views ``u_sched.credits[1]`` (827.1 and 721.3 ps): the late
+arrivals, from which the RU ports' input delays count, differ by 8.8 ps,
+which is the whole of the 8.9 ps. Of it, 6.3 ps is the difference of the
+means and 2.5 ps the chosen pins' own spread between early and late arrival
+(110.7 ps for the lane register, 105.8 ps for the top's), which follows the
+cells and wires of each pin's clock path under the derates. At FF the late
+arrivals differ by 13.2 ps against 13.3 ps of setup on ``du_ready``. The
+rest of the RU port path agrees within 0.1 ps between the runs
+(``runs/signoff/flat_timing_1_2.txt``, run ``eco_working_1_2``).
 
 In the release run of 1.1 (one ``make signoff`` of ``39d8b54`` in a clean
 checkout with an empty build folder, 26 December) every own check passed on
@@ -461,10 +473,12 @@ What is left out
 * Flat timing before routing has no clock trees, and the placed flat runs at
   the fast corner are compared with views of another run.
 * Flat and view runs of the routed strip differ on every port path through
-  the reference of the port budgets, the mean clock arrival at the
-  registers, which the flat run takes over the lanes' registers too and the
-  run on views over the top's alone (``clk_mean`` in the summary). Port
-  slack is judged against the views, as sign-off judges it.
+  the reference of the port budgets, the register pin nearest the mean
+  clock arrival, which the flat run takes over the lanes' registers too and
+  the run on views over the top's alone (``clk_mean``, ``clk_ref_late`` and
+  ``clk_ref_early`` in the summary, with the pins' names). Port slack is
+  judged against the views, as sign-off judges it, and the difference is
+  printed, not bounded.
 * Couplings are timed as grounded capacitance, with one RC corner, and no
   crosstalk delay is added.
 * The lane figures count paths from a lane's registers to its own, including

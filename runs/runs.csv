@@ -84,3 +84,7 @@ release_1_1,39d8b54,ulc_lane,synth,,,,,,,,21574
 release_1_1,39d8b54,ulc_lane,signoff,0.035,0.000,0.012,,0,,52624,21556
 release_1_1,39d8b54,ulc,synth,,,,,,,,25270
 release_1_1,39d8b54,ulc,signoff,0.025,0.000,0.012,,0,,553247,25262
+eco_working_1_2,46e7ff6,ulc_lane,signoff,0.035,0.000,0.012,,0,,52624,21556
+eco_working_1_2,46e7ff6,ulc_eco,synth,,,,,,,,25214
+eco_working_1_2,46e7ff6,ulc,eco,0.025,0.000,0.012,,0,,,
+eco_working_1_2,46e7ff6,ulc_eco,signoff,0.025,0.000,0.012,,0,6192.48,553247,25206

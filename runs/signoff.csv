@@ -24,9 +24,11 @@ ulc_eco,exceptions,14
 ulc_eco,hold_slack_ns,0.012027
 ulc_eco,max_delays_ns,11
 ulc_eco,period_ns,1
+ulc_eco,power_mw,655.071
 ulc_eco,setup_slack_ns,0.024665
 ulc_eco,synth_cells,25206
 ulc_eco,timed_endpoints,31242
+ulc_eco,wire_length_um,871458
 ulc_lane,bench_du_re_per_kcycle,1000
 ulc_lane,cell_area_um2,4198.06
 ulc_lane,core_area_um2,52612.7

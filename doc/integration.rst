@@ -43,7 +43,7 @@ view                    change since release 1.1
                         the bit beside it, so four of the top's chains grow by one flop
 ``ulc.spef``            the 120 rerouted nets
 ``ulc_*.lib``           arcs of the APB address inputs, see below; the ports and arcs are the same
-``ulc_*.sdc``           none in content: the constraints are those of 1.1
+``ulc_*.sdc``           the same constraints, written from the new layout: see below
 ``ulc_lane*``           none: the lane is 1.1's
 ======================  ==========================================================================
 
@@ -59,6 +59,21 @@ the port's. The other address bits moved by at most 34.7 ps at SS. Outside
 the APB ports the largest difference is 13.4 ps at SS, 9.4 ps at TT and 6.5 ps
 at FF, on ``pclk``'s minimum period, and no ``clk`` arc moved more. Input
 capacitances moved by at most 0.14 fF.
+
+The constraints are those of 1.1, but the written SDCs name pins of the new
+layout. Each budget's reference register is again the one nearest the mean
+arrival, which the new flops moved to a neighbour of equal latency within
+0.1 ps: ``u_select.noise_s5[2][0]`` for ``clk`` (774.4, 591.2 and 486.8 ps at
+SS, TT and FF) and ``u_apb.apb_prdata[20]`` for ``pclk`` (110.8, 81.4 and
+65.0 ps). The shift mode's hold cut into the register copy also names the
+new ``u_apb.copy[94]``. The ``pclk`` port registers are now 134 with
+``reg_single``, at 108.8 to 112.7 ps at SS and 63.0 to 68.1 ps at FF; the
+``clk`` figures of section `Clocks` are unchanged. These come from ``make
+handoff`` and ``make handoff-clocks`` in the working build of 27 December
+(run ``eco_working_1_2``), in which ``make handoff-check`` passed (models
+within 1.59 ps at SS, 1.59 ps at TT and 1.19 ps at FF of the routed strip
+after the ECO, both SDCs read back without a warning) and ``make
+handoff-compare`` gave the figures above.
 
 Outline and orientation
 -----------------------
@@ -393,8 +408,17 @@ lane's views against the routed   setup on a fall, SS), 0.38 ps at TT, 0.48 ps a
 lane
 ``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
 written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
-                                  ports with numeric delays of both bounds            least bound
+                                  ports with numeric delays of both bounds            least bound, a netlist whose reference
+                                                                                      register is renamed
 ================================  ==================================================  ===============================================
+
+Until ``4d691d0`` the SDC check read the synthesized strip's netlist in
+place of the ``ulc.v`` it was given, because the strip's settings, read
+after its inputs, set the same variable. On 1.1 the names agreed and it
+passed. On the strip after the ECO the shift SDC's new ``u_apb.copy[94]``
+pin was not found in that netlist, and the check failed, which exposed the
+fault. The check now reads the given netlist, and the case with a renamed
+register shows it.
 
 The model check times both sides in the functional mode with port delays
 counted from the clock pins, the budgets' reference register being absent
@@ -405,6 +429,16 @@ fall.
 
 What was run and what was not
 -----------------------------
+
+Release 1.2 has no release run yet. In the working build of 27 December
+(run ``eco_working_1_2``, layouts rebuilt by make from ``46e7ff6`` in an
+empty build folder): the lane's whole sign-off run (``SIGNOFF PASS
+ulc_lane``, 28 passed), the strip after the ECO's whole run with
+``--record`` (30 checks passed and 3 not applicable; the record check failed only on the pending row for the missing figures, which that run made stale and which was removed with the figures), the own checks on that strip, ``make
+handoff``, ``make handoff-check`` (every check passed, after the fault in
+the SDC check above was mended), ``make handoff-compare``, ``make
+handoff-clocks`` and ``make test-handoff-checks`` (every case as
+expected). The paragraph below is release 1.1's.
 
 Run in the release run of 1.1: the sign-off command's whole runs of the
 lane (``SIGNOFF PASS ulc_lane``, 28 passed) and of the strip (``SIGNOFF

@@ -130,5 +130,18 @@ What failed on the way
   brackets: added gates are no change of a kept item, and the check prints
   names without escapes.
 
-Not checked here: the ECO's whole sign-off run and the own checks on it are
-in the release run (README, Release 1.2).
+Whole run
+---------
+
+In the working build of 27 December, whose layouts make rebuilt from
+``46e7ff6`` in an empty build folder (run ``eco_working_1_2``), the ECO
+stage gave the same 61 cells, 118 routed nets and +24.75/+12.04 ps, and the
+strip after the ECO had its whole sign-off run with ``--record``
+(``runs/signoff/eco_whole_1_2.txt``): 30 checks passed and 3 were not applicable (antenna, rebuilt, faults). The record check failed only on the pending row for the missing wire length and power, which that run made stale and which was removed in the commit that holds its figures (``61e76a9``). Setup +24.7 ps at SS, hold +12.0 ps at FF, port skew 17.4, 12.9 and 10.3 ps at SS, TT and FF, static drop 0.75% on VDD and 0.98% on VSS, 655.1 mW with each lane at its own run's figure, 871,458 um of wire, mutants 96.7% and 85%, coverage 98.3% of lines and 97.5% of branches, ``frozen`` 11 of 11 items and the goals 6 of 6. The lane's whole run in the
+same build gave ``SIGNOFF PASS ulc_lane`` (28 passed), and the own checks on
+the strip after the ECO all passed (``runs/signoff/own_checks_1_2.txt``).
+
+Not checked here: the release run of 1.2, one ``make signoff`` of the
+release commit in a clean checkout (README, Release 1.2). The one begun on
+26 December at ``d0b280a`` was lost with its machine during the strip's
+run.

@@ -168,9 +168,9 @@ check, takes the lane through placement and proves it equal to the RTL, runs
 the floorplan check and the early checks of both levels, draws the top's
 mutants, measures coverage at both levels, and runs the lane's own bench
 and the mutant proofs with their bad inputs. It printed `19 passed, 0
-failed` in a clean clone of `0ac1d75` with an empty HOME, in 24 minutes
-beside a whole sign-off run of the strip (about 19 minutes alone); later
-commits change documents, run records and the pending list only.
+failed` in a clean clone of `e5a9e45` with an empty HOME, in 25 minutes on
+this machine with nothing beside it; the commit that adds this sentence
+changes nothing else.
 
 | command | what it does |
 |---|---|

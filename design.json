@@ -76,7 +76,8 @@
       "+test=skew",
       "+test=dmrs",
       "+test=late_lane",
-      "+test=lte_wide"
+      "+test=lte_wide",
+      "+test=single"
     ]
   },
   "spec": "doc/plan.rst",

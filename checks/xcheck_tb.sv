@@ -147,7 +147,7 @@ module xcheck_tb;
 
     phase = "APB traffic";
     apb_read(12'h000, data, error);
-    if (data !== 32'h554C_4301 || error !== 1'b0) fail($sformatf("ID reads %h, pslverr %b", data, error));
+    if (data !== 32'h554C_4302 || error !== 1'b0) fail($sformatf("ID reads %h, pslverr %b", data, error));
     apb_read(12'h100, data, error);
     if (error !== 1'b1) fail($sformatf("unmapped read ends with pslverr %b", error));
     apb_write(12'h008, 32'h0000_00FF);

@@ -176,6 +176,20 @@ def selection():
 
 
 @test
+def selection_single():
+    stats = [[1, 500, 100], [1, 400, 100], [1, 500, 100], [0, 900, 0], [1, 700, 100], [1, 100, 300], [0, 0, 0],
+             [1, 600, 100]]
+    check(m.select(stats, 0xFF, 1) == ([4], [32768]), "first of the ranking")
+    check(m.select(stats, {0, 1, 2, 3}, 1) == ([0], [32768]), "tie to the lower lane")
+    check(m.select(stats, {1, 3, 6, 7}, 1) == ([7], [32768]), "an invalid word is no candidate")
+    check(m.select(stats, {5, 6}, 1) == ([5], [32768]), "negative sinr still kept")
+    check(m.select(stats, {3, 6}, 1) == ([3], [32768]), "no valid word: lowest lane of the mask")
+    invalid = [[0, 0, 0]] * 8
+    check(m.select(invalid, {6, 1, 5}, 1) == ([1], [32768]), "no valid word: lowest lane")
+    check(m.select(stats, 0, 1) == ([], []) and m.select(stats, set(), 1) == ([], []), "empty mask")
+
+
+@test
 def compression_example():
     acc_i, acc_q, emax = m.combine_re([2], [32768], {2: (100, -37, 5)})
     check((acc_i, acc_q, emax) == (3276800, -1212416, 5), "one lane combine")
@@ -515,6 +529,103 @@ def changes_in_traffic():
         except ValueError:
             continue
         raise AssertionError(f"accepted {bad} in traffic")
+
+
+def single_lanes(cell, slot, d, n_prb, gains, sections=None):
+    secs = sections or full_sections(slot, n_prb, 14, d)
+    lanes = []
+    for l, gain in enumerate(gains):
+        if gain is None:
+            lanes.append(None)
+            continue
+        value = nr_dmrs_value(cell, slot, d, 0, lambda t, p, i, gain=gain: (gain[p % len(gain)], 0),
+                              rnd=random.Random(40 + l))
+        lanes.append(lane_symbols(secs, n_prb, 14, value, lambda x, t, p, l=l: (l + p + t) % 3))
+    return secs, lanes
+
+
+def passed_through(out, lanes, expected_lane, n_prb, symbols):
+    # one kept lane at weight 32768 reaches the DU port unchanged, up to the exponent
+    for x in symbols:
+        for r in range(24 * n_prb):
+            i, q, E, _ = m.parse_re_word(out[x * 24 * n_prb + r][0])
+            lane = expected_lane(x, (r % (12 * n_prb)) // 12)
+            ii, qq, e, _ = m.parse_re_word(lanes[lane][x][r][0])
+            if i * 2 ** E != ii * 2 ** e or q * 2 ** E != qq * 2 ** e:
+                return False
+    return True
+
+
+@test
+def single_keeps_first_lane():
+    cell, slot, d, n_prb = 21, 3, 2, 3
+    gains = [(30, 90, 10), None, (80, 20, 40), (60, 60, 95), None, (10, 40, 70)]
+    secs, lanes = single_lanes(cell, slot, d, n_prb, gains)
+    u = m.Ulc(m.Config(cell_id=cell, n_prb=n_prb, keep=2, single=True))
+    out = u.run_slot(slot, secs, lanes)
+    first = [m.select([u.stats[l][p] for l in range(8)], u.live, 2)[0][0] for p in range(n_prb)]
+    check(u.live == [0, 2, 3, 5] and len(set(first)) == 3, f"each PRB ranks another lane first: {first}")
+    check(passed_through(out, lanes, lambda x, p: first[p], n_prb, range(14)), "the first lane passes alone")
+    both = m.Ulc(m.Config(cell_id=cell, n_prb=n_prb, keep=2)).run_slot(slot, secs, lanes)
+    check(both != out and not passed_through(both, lanes, lambda x, p: first[p], n_prb, range(14)),
+          "with single at 0 two lanes are combined")
+
+
+@test
+def single_without_valid_statistics():
+    cell, slot, d, n_prb = 5, 7, 2, 3
+    # PRB 2 has no DMRS section, so no lane of the mask has a valid word for it
+    secs = [m.Section(tag=2 * x, slot=slot, symbol=x, first_prb=0, prb_count=2, dmrs_symbol=d, dmrs=(x == d))
+            for x in range(14)]
+    secs += [m.Section(tag=2 * x + 1, slot=slot, symbol=x, first_prb=2, prb_count=1, dmrs_symbol=d)
+             for x in range(14)]
+    gains = [None, (20, 20, 20), None, (90, 90, 90), (50, 50, 50)]
+    _, lanes = single_lanes(cell, slot, d, n_prb, gains, secs)
+    u = m.Ulc(m.Config(cell_id=cell, n_prb=n_prb, keep=2, single=True))
+    out = u.run_slot(slot, secs, lanes)
+    check([u.stats[l][2][0] for l in (1, 3, 4)] == [0, 0, 0], "PRB 2 has no valid word")
+    first = [m.select([u.stats[l][p] for l in range(8)], u.live, 2)[0][0] for p in range(n_prb)]
+    check(first[:2] != [1, 1] and first[2] == 1, f"first lanes {first}")
+    check(passed_through(out, lanes, lambda x, p: first[p], n_prb, range(14)),
+          "PRB 2 takes lane 1, the lowest of the mask")
+
+
+@test
+def single_empty_mask():
+    cell, slot, d, n_prb = 5, 8, 2, 2
+    secs, lanes = single_lanes(cell, slot, d, n_prb, [(70,), (30,)])
+    del lanes[0][6]
+    del lanes[1][6]
+    del lanes[1][9]
+    u = m.Ulc(m.Config(cell_id=cell, n_prb=n_prb, keep=2, single=True))
+    out = u.run_slot(slot, secs, lanes)
+    check(u.masks[6] == [] and u.masks[9] == [0] and u.zero_symbols == 1, "symbol 6 lands in no lane")
+    check([w for w, _ in out[6 * 24 * n_prb:7 * 24 * n_prb]] == [m.re_word(0, 0, 0, n // (12 * n_prb))
+                                                                for n in range(24 * n_prb)], "zero symbol words")
+    check(passed_through(out, lanes, lambda x, p: 0, n_prb, [x for x in range(14) if x != 6]),
+          "the stronger lane alone elsewhere")
+
+
+@test
+def single_changes_between_slots():
+    cell, d, n_prb = 9, 2, 2
+    gains = [(40, 90), (90, 40), (60, 60)]
+    u = m.Ulc(m.Config(cell_id=cell, n_prb=n_prb, keep=2))
+    secs, lanes = single_lanes(cell, 0, d, n_prb, gains)
+    u.run_slot(0, secs, lanes)
+    u.change(single=True)
+    check(not u.config.single, "a change of single waits for the next slot")
+    secs, lanes = single_lanes(cell, 1, d, n_prb, gains)
+    out = u.run_slot(1, secs, lanes)
+    check(u.config.single, "single in force from the next slot")
+    first = [m.select([u.stats[l][p] for l in range(8)], u.live, 2)[0][0] for p in range(n_prb)]
+    check(first == [1, 0], f"first lanes {first}")
+    check(passed_through(out, lanes, lambda x, p: first[p], n_prb, range(14)), "one lane under single")
+    u.change(single=False, lane_enable=0x05)
+    secs, lanes = single_lanes(cell, 2, d, n_prb, gains)
+    out = u.run_slot(2, secs, lanes)
+    check(not u.config.single and u.live == [0, 2], "single cleared with a lane change")
+    check(not passed_through(out, lanes, lambda x, p: 2 if p else 0, n_prb, range(14)), "two lanes again")
 
 
 @test

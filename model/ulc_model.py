@@ -5,6 +5,7 @@ from functools import lru_cache
 
 KEEP_DEFAULT = 3
 LANES = 8
+IDENTITY = 0x554C4302
 MAX_PRB = 273
 NC = 1600
 T = 1398101
@@ -86,6 +87,7 @@ class Config:
     iir_shift: int = 2
     lane_enable: int = 0xFF
     keep: int = KEEP_DEFAULT
+    single: bool = False
 
 
 # NR reference
@@ -345,7 +347,7 @@ class Ulc:
         # comes into force at the next slot start, so it applies to the next run_slot.
         # The carrier is set only while CONTROL.run is 0, and with a new model.
         for name in fields:
-            if name not in ("lane_enable", "iir_shift", "run"):
+            if name not in ("lane_enable", "iir_shift", "run", "single"):
                 raise ValueError(f"{name} is not changed in traffic")
         self.pending.update(fields)
 
@@ -447,6 +449,8 @@ class Ulc:
         lanes = list(lanes) + [None] * (LANES - len(lanes))
         enabled = [l for l in range(LANES) if (cfg.lane_enable >> l) & 1 and lanes[l] is not None]
         accepted = cfg.symbols_per_slot if held_from is None else held_from
+        # CONTROL.single keeps the first lane of the ranking alone, at weight 32768
+        keep = 1 if cfg.single else cfg.keep
 
         bufs = {}
         for x in range(accepted):
@@ -480,7 +484,7 @@ class Ulc:
                 continue
             for t in range(2):
                 for p in range(n_prb):
-                    kept, w = select([self.stats[l][p] for l in range(LANES)], mask, cfg.keep)
+                    kept, w = select([self.stats[l][p] for l in range(LANES)], mask, keep)
                     base = (t * n_prb + p) * 12
                     prb_res = {}
                     for l in kept:

@@ -64,6 +64,7 @@ module ulc
 
   // register file and its copy
   logic                    copy_valid;
+  logic                    copy_single;
   logic                    copy_run;
   logic [LANES-1:0]        copy_lane_enable;
   logic [9:0]              copy_cell_id;
@@ -95,6 +96,7 @@ module ulc
     .clk                   (clk),
     .rst_n                 (hub_rst_n),
     .copy_valid            (copy_valid),
+    .copy_single           (copy_single),
     .copy_run              (copy_run),
     .copy_lane_enable      (copy_lane_enable),
     .copy_cell_id          (copy_cell_id),
@@ -140,6 +142,7 @@ module ulc
 
   // timing
   logic [LANES-1:0]                    cfg_enable;
+  logic                                cfg_single;
   logic                                cfg_lte;
   logic [9:0]                          cfg_cell_id;
   logic [PRB_W-1:0]                    cfg_n_prb;
@@ -165,6 +168,7 @@ module ulc
     .clk                   (clk),
     .rst_n                 (hub_rst_n),
     .copy_valid            (copy_valid),
+    .copy_single           (copy_single),
     .copy_run              (copy_run),
     .copy_lane_enable      (copy_lane_enable),
     .copy_cell_id          (copy_cell_id),
@@ -179,6 +183,7 @@ module ulc
     .in_force              (in_force),
     .cfg_valid             (cfg_valid),
     .cfg_enable            (cfg_enable),
+    .cfg_single            (cfg_single),
     .cfg_lte               (cfg_lte),
     .cfg_cell_id           (cfg_cell_id),
     .cfg_n_prb             (cfg_n_prb),
@@ -267,6 +272,7 @@ module ulc
   ulc_select u_select (
     .clk          (clk),
     .rst_n        (hub_rst_n),
+    .single       (cfg_single),
     .item_valid   (item_valid),
     .item_mask    (item_mask),
     .item_seq     (item_seq),

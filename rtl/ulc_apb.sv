@@ -21,6 +21,7 @@ module ulc_apb
 
   // latest copy of the register file
   output logic                    copy_valid,
+  output logic                    copy_single,
   output logic                    copy_run,
   output logic [LANES-1:0]        copy_lane_enable,
   output logic [9:0]              copy_cell_id,
@@ -40,9 +41,10 @@ module ulc_apb
   input  logic [LANES-1:0][15:0]  dropped_count
 );
 
-  localparam int FILE_W = 1 + LANES + 10 + 1 + PRB_W + SYMBOL_W + SLOT_W + 3 + FREE_W + 20 + 20;
+  localparam int FILE_W = 2 + LANES + 10 + 1 + PRB_W + SYMBOL_W + SLOT_W + 3 + FREE_W + 20 + 20;
 
   // register file
+  logic                 reg_single;
   logic                 reg_run;
   logic [LANES-1:0]     reg_lane_enable;
   logic [9:0]           reg_cell_id;
@@ -56,7 +58,7 @@ module ulc_apb
   logic [19:0]          reg_slot_deadline;
   logic [FILE_W-1:0]    file;
 
-  assign file = {reg_run, reg_lane_enable, reg_cell_id, reg_lte, reg_n_prb, reg_symbols_per_slot,
+  assign file = {reg_single, reg_run, reg_lane_enable, reg_cell_id, reg_lte, reg_n_prb, reg_symbols_per_slot,
                  reg_slots_per_frame, reg_iir_shift, reg_free_threshold, reg_symbol_deadline,
                  reg_slot_deadline};
 
@@ -70,8 +72,8 @@ module ulc_apb
     addr_status = 1'b0;
     file_word = '0;
     case (apb_paddr)
-      12'h000: file_word = 32'h554C_4301;
-      12'h004: file_word[0] = reg_run;
+      12'h000: file_word = 32'h554C_4302;
+      12'h004: file_word[1:0] = {reg_single, reg_run};
       12'h008: file_word[LANES-1:0] = reg_lane_enable;
       12'h00C: file_word = {15'd0, reg_lte, 6'd0, reg_cell_id};
       12'h010: file_word = {3'd0, reg_slots_per_frame, 4'd0, reg_symbols_per_slot, 7'd0, reg_n_prb};
@@ -231,8 +233,10 @@ module ulc_apb
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       reg_run <= 1'b0;
+      reg_single <= 1'b0;
     end else if (write && apb_paddr == 12'h004) begin
       reg_run <= apb_pwdata[0];
+      reg_single <= apb_pwdata[1];
     end
   end
 
@@ -367,7 +371,7 @@ module ulc_apb
     end
   end
 
-  assign {copy_run, copy_lane_enable, copy_cell_id, copy_lte, copy_n_prb, copy_symbols_per_slot,
+  assign {copy_single, copy_run, copy_lane_enable, copy_cell_id, copy_lte, copy_n_prb, copy_symbols_per_slot,
           copy_slots_per_frame, copy_iir_shift, copy_free_threshold, copy_symbol_deadline,
           copy_slot_deadline} = copy;
 

@@ -3,6 +3,7 @@ module ulc_select
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             single,
 
   input  logic                             item_valid,
   input  logic [LANES-1:0]                 item_mask,
@@ -207,18 +208,31 @@ module ulc_select
   end
 
   // S+7: kept set and noise above the lowest kept
+  // With single set, only the first slot and its lane are kept.
+  logic [KEEP-1:0]  kept_slot;
+  logic [LANES-1:0] kept_lanes;
   logic [KEEP-1:0]  lowest;
   logic [LOG_W-1:0] spread [KEEP];
 
   always_comb begin
+    for (int slot = 0; slot < KEEP; slot++) begin
+      kept_slot[slot] = used_s6[slot] && (slot == 0 || !single);
+    end
+    kept_lanes = kept_s6;
+    if (single) begin
+      kept_lanes = kept_s6 & (LANES'(1) << lane_s6[0]);
+    end
+  end
+
+  always_comb begin
     logic [LOG_W-1:0] difference;
     for (int slot = 0; slot < KEEP; slot++) begin
-      lowest[slot] = used_s6[slot];
+      lowest[slot] = kept_slot[slot];
       for (int other = 0; other < KEEP; other++) begin
-        if (other < slot && used_s6[other] && noise_s6[other] <= noise_s6[slot]) begin
+        if (other < slot && kept_slot[other] && noise_s6[other] <= noise_s6[slot]) begin
           lowest[slot] = 1'b0;
         end
-        if (other > slot && used_s6[other] && noise_s6[other] < noise_s6[slot]) begin
+        if (other > slot && kept_slot[other] && noise_s6[other] < noise_s6[slot]) begin
           lowest[slot] = 1'b0;
         end
       end
@@ -254,8 +268,8 @@ module ulc_select
       valid_s7 <= valid_s6;
       if (valid_s6) begin
         seq_s7 <= seq_s6;
-        kept_mask <= kept_s6;
-        used_s7 <= used_s6;
+        kept_mask <= kept_lanes;
+        used_s7 <= kept_slot;
         lane_s7 <= lane_s6;
         spread_s7 <= spread;
       end

@@ -6,6 +6,7 @@ module ulc_timing
 
   // latest copy of the register file
   input  logic                          copy_valid,
+  input  logic                          copy_single,
   input  logic                          copy_run,
   input  logic [LANES-1:0]              copy_lane_enable,
   input  logic [9:0]                    copy_cell_id,
@@ -22,6 +23,7 @@ module ulc_timing
   output logic                          in_force,
   output logic                          cfg_valid,
   output logic [LANES-1:0]              cfg_enable,
+  output logic                          cfg_single,
   output logic                          cfg_lte,
   output logic [9:0]                    cfg_cell_id,
   output logic [PRB_W-1:0]              cfg_n_prb,
@@ -69,6 +71,7 @@ module ulc_timing
 
   // configuration in force
   logic                 force_valid;
+  logic                 force_single;
   logic                 force_run;
   logic [LANES-1:0]     force_enable;
   logic [9:0]           force_cell_id;
@@ -100,6 +103,7 @@ module ulc_timing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       force_valid <= 1'b0;
+      force_single <= 1'b0;
       force_run <= 1'b0;
       force_enable <= '0;
       force_cell_id <= '0;
@@ -113,6 +117,7 @@ module ulc_timing
       force_slot_deadline <= '0;
     end else if (apply) begin
       force_valid <= 1'b1;
+      force_single <= copy_single;
       force_run <= copy_run;
       force_enable <= copy_lane_enable;
       force_cell_id <= copy_cell_id;
@@ -134,10 +139,10 @@ module ulc_timing
       cfg_valid <= 1'b0;
     end else begin
       differs <= !force_valid
-                 || {copy_run, copy_lane_enable, copy_cell_id, copy_lte, copy_n_prb,
+                 || {copy_single, copy_run, copy_lane_enable, copy_cell_id, copy_lte, copy_n_prb,
                      copy_symbols_per_slot, copy_slots_per_frame, copy_iir_shift,
                      copy_free_threshold, copy_symbol_deadline, copy_slot_deadline}
-                 != {force_run, force_enable, force_cell_id, force_lte, force_n_prb,
+                 != {force_single, force_run, force_enable, force_cell_id, force_lte, force_n_prb,
                      force_symbols_per_slot, force_slots_per_frame, force_iir_shift,
                      force_free_threshold, force_symbol_deadline, force_slot_deadline};
       in_force <= copy_valid && !differs && !apply;
@@ -146,6 +151,7 @@ module ulc_timing
   end
 
   assign cfg_enable = force_enable;
+  assign cfg_single = force_single;
   assign cfg_lte = force_lte;
   assign cfg_cell_id = force_cell_id;
   assign cfg_n_prb = force_n_prb;

@@ -796,7 +796,7 @@ module ulc_tb;
           apb_access(1'b0, 12'h024, 32'd0, rdata, error);
           if (error) fail("pslverr on the status read right after reset");
           apb_access(1'b0, 12'h000, 32'd0, rdata, error);
-          if (error || rdata != 32'h554c_4301) fail($sformatf("ID read %h right after reset", rdata));
+          if (error || rdata != 32'h554c_4302) fail($sformatf("ID read %h right after reset", rdata));
         end
       join
     end

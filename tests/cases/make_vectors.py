@@ -42,12 +42,12 @@ ZERO_SYMBOLS = 0x028
 LANE_STATUS = 0x040
 
 RESET_VALUES = {
-    ID: 0x554C4301, CONTROL: 0, LANE_ENABLE: 0, CELL: 0, CARRIER: 0x140E0111,
+    ID: ulc_model.IDENTITY, CONTROL: 0, LANE_ENABLE: 0, CELL: 0, CARRIER: 0x140E0111,
     SMOOTHING: 2, FREE_THRESHOLD: 64, SYMBOL_DEADLINE: 0x10000, SLOT_DEADLINE: 0x40000,
     STATUS: 0, ZERO_SYMBOLS: 0,
 }
 RW_MASKS = {
-    CONTROL: 0x1, LANE_ENABLE: 0xFF, CELL: 0x103FF, CARRIER: 0x1F0F01FF,
+    CONTROL: 0x3, LANE_ENABLE: 0xFF, CELL: 0x103FF, CARRIER: 0x1F0F01FF,
     SMOOTHING: 0x7, FREE_THRESHOLD: 0x1FFF, SYMBOL_DEADLINE: 0xFFFFF, SLOT_DEADLINE: 0xFFFFF,
 }
 
@@ -236,7 +236,7 @@ class Run:
         self.write(SLOT_DEADLINE, self.slot_deadline)
         self.write(LANE_ENABLE, lane_enable)
         if run:
-            self.write(CONTROL, 1)
+            self.write(CONTROL, 1 | (int(cfg.single) << 1))
 
     def come_up(self, lane_enable):
         self.poll(STATUS, 1, 1)
@@ -711,8 +711,9 @@ def apb():
         for addr, mask in RW_MASKS.items():
             if addr != CONTROL:
                 run.read(addr, pattern & mask)
+    # single reads back, and run stays 0 with the carrier at the last pattern
     run.write(CONTROL, 0xFFFFFFFE)
-    run.read(CONTROL, 0)
+    run.read(CONTROL, 2)
 
     for addr in (0x002, 0x02C, 0x030, 0x03C, 0x060, 0x07C, 0x100, 0x800, 0xFFC):
         run.read_error(addr)
@@ -721,7 +722,7 @@ def apb():
         run.write(addr, 0x12345678)
     run.read(ID, RESET_VALUES[ID])
     for addr in RW_MASKS:
-        run.read(addr, 0)
+        run.read(addr, 2 if addr == CONTROL else 0)
 
     # traffic that moves the counters
     run.program(0x0F)
@@ -1141,6 +1142,126 @@ def lte_wide():
     return run
 
 
+def single():
+    cfg = Config(keep=KEEP, cell_id=430, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0x0F)
+    # a short symbol deadline, since the held slots and presetn leave symbols that no lane lands
+    run = Run("single", cfg, symbol_deadline=3 * 24 * cfg.n_prb + 300)
+    run.say("single: KEEP lanes, then CONTROL.single set between slots")
+    run.bring_up(0x0F)
+    run.read(CONTROL, 1)
+    lanes = make_lanes(run, 0x0F)
+    lanes[3].channel = Channel(run.rng, strength=(60.0, 150.0), noise=(0.5, 3.0))
+    # PRBs 6 and 7 carry no DMRS, so no lane has a valid word there and the lowest lane of the mask is kept
+    layout = split_layout(run, [3, 3, 2], 2, shifts=[0, 1, 0])
+    for row in layout:
+        row[2] = row[2][:2] + (False,) + row[2][3:]
+    run.new_segment()
+    run.slot(0, lanes, layout, ahead=2)
+    run.go()
+    run.end_segment()
+
+    run.write(CONTROL, 3)
+    run.model.change(single=True)
+    run.come_up(0x0F)
+    run.read(CONTROL, 3)
+    run.read(ID, RESET_VALUES[ID])
+    run.new_segment(fresh_model=False)
+    run.slot(1, lanes, layout, ahead=2)
+    gappy = make_lanes(run, 0x0F)
+    for lane in range(4):
+        gappy[lane].channel = lanes[lane].channel
+        gappy[lane].lost = {11}
+    gappy[0].lost = {5, 11}
+    gappy[3].lost = {8, 11}
+    run.slot(2, gappy, layout, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
+
+    # The DU port stalls, so the symbols that landed before the write are combined after the new copy
+    # reaches clk, and must still keep the slot's own value of single.
+    gap = run.period + 16
+    for slot, control, value in ((3, 1, False), (5, 3, True)):
+        run.say(f"single: CONTROL written to {control} while slot {slot} is combined")
+        run.new_segment(fresh_model=False)
+        run.cmd(C_DU_READY, 0xFF)
+        run.slot(slot, lanes, layout, min_gap=gap, held_from=9)
+        run.go()
+        run.wait_clk(9 * gap + 2000)
+        run.write(CONTROL, control)
+        run.model.change(single=value)
+        run.poll(STATUS, 0, 1)
+        run.hold(slot, 0x0F)
+        run.interrupt()
+        run.cmd(C_DU_READY, 0)
+        run.end_segment()
+        run.come_up(0x0F)
+        run.read(CONTROL, control)
+        run.new_segment(fresh_model=False)
+        run.slot(slot + 1, lanes, layout, ahead=2)
+        run.go()
+        run.end_segment()
+
+    # presetn falls while symbol 6 of slot 7 leaves the DU port, and the slot ends under single
+    held = 7
+    run.say(f"single: presetn alone with single set, the RUs stopped at symbol {held}")
+    run.new_segment(fresh_model=False)
+    base = run.expected_index()
+    run.slot(7, lanes, layout, ahead=2, held_from=held)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + (held - 1) * 24 * cfg.n_prb + 1)
+    run.reset(rst=False, preset=True, preset_cycles=8, probe=True)
+    for addr in (CONTROL, LANE_ENABLE, CELL, SMOOTHING):
+        run.read(addr, RESET_VALUES[addr])
+    run.model.change(single=False)
+    run.hold(7, 0, run=False)
+    run.interrupt()
+    run.end_segment(settle=2 * run.symbol_deadline)
+    run.poll(STATUS, 1, 1)
+    run.cmd(C_NOT_READY)
+    # the probe RE that a lane may take after presetn leaves the dropped counts open
+    run.read(ZERO_SYMBOLS, run.zero_symbols, 0xFFFF, waits=True)
+
+    run.say("single: reset values in force, then KEEP lanes again")
+    run.program(0x0F)
+    run.come_up(0x0F)
+    run.read(CONTROL, 1)
+    run.new_segment(fresh_model=False)
+    run.slot(8, lanes, layout, ahead=2)
+    run.go()
+    run.end_segment()
+
+    # Without DMRS every PRB keeps lane 0, the lowest of the mask. A read of an overwritten word is
+    # counted, so with the DU port stalled until the rings wrap lane 1 must show no overwrite, being
+    # never read under single.
+    run.say("single: DU port stalled until the rings wrap, lane 1 never read")
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.write(CONTROL, 0)
+    run.cfg = dataclasses.replace(cfg, n_prb=100, single=True)
+    run.period = 2400
+    run.symbol_deadline = 6 * run.period + 2000
+    run.slot_deadline = 12 * run.period + 4000
+    run.program(0x03)
+    run.come_up(0x03)
+    run.read(CONTROL, 3)
+    run.cmd(C_DU_READY, 0xFF)
+    run.new_segment()
+    symbols = 4096 // (4 * run.cfg.n_prb) + 2
+    run.slot(4, make_lanes(run, 0x03), run.whole(2, dmrs_symbols=set()), min_gap=run.period + 8)
+    run.go()
+    run.wait_clk(symbols * run.period)
+    run.abort()
+    run.cmd(C_DU_READY, 0)
+    run.wait_clk(3000)
+    run.read_nonzero(LANE_STATUS, 0xFFFF)
+    run.read(LANE_STATUS + 4, 0, 0xFFFF, waits=True)
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.come_up(0x03)
+    run.finish()
+    return run
+
+
 RUNS = {
     "workload": lambda: workload(int(sys.argv[2]) if len(sys.argv) > 2 else 273),
     "lte": lte,
@@ -1153,6 +1274,7 @@ RUNS = {
     "dmrs": dmrs,
     "late_lane": late_lane,
     "lte_wide": lte_wide,
+    "single": single,
 }
 
 

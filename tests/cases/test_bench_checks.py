@@ -100,6 +100,14 @@ def zeros_after_presetn(folder):
     write_hex(folder / "expect.hex", header, expect)
 
 
+# lane 1's overwrite count under single, which is 0 because only the kept lane is read
+def lane_read_under_single(folder):
+    header, script = read_hex(folder / "script.hex")
+    index = [i for i in find(script, C_READ) if (script[i] >> 32) & 0xFFF == 0x044][-1]
+    script[index] |= 1
+    write_hex(folder / "script.hex", header, script)
+
+
 CASES = [
     ("late_lane_clean", "late_lane", None, True, None),
     ("hold_on_next_slot", "late_lane", hold_on_next_slot, False, r"BENCH FAIL ru_ready \w+ alloc_ready 1 before"),
@@ -108,6 +116,8 @@ CASES = [
     ("words_before_reset", "reset_each", words_before_reset, False, r"mismatch at output"),
     ("first_after_reset", "reset_each", first_after_reset, False, r"mismatch at output"),
     ("zeros_after_presetn", "reset_each", zeros_after_presetn, False, r"mismatch at output"),
+    ("single_clean", "single", None, True, None),
+    ("lane_read_under_single", "single", lane_read_under_single, False, r"BENCH FAIL read of 044 gave 0000"),
 ]
 
 
@@ -119,7 +129,7 @@ def main():
         print("SIMULATE is not set")
         print("0 passed, 1 failed")
         return 1
-    for path in [Path(name) for name in files] + [VECTORS / run for run in ("late_lane", "reset_each")]:
+    for path in [Path(name) for name in files] + [VECTORS / run for run in ("late_lane", "reset_each", "single")]:
         if not path.exists():
             return missing(path)
 

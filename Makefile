@@ -1,7 +1,6 @@
 include tools/tools.mk
 include tools/top.mk
 include tools/checks.mk
-include flow/eco/eco.mk
 
 SHELL := /bin/bash
 # a stage that fails after writing its database is not taken as done by the next make
@@ -11,7 +10,7 @@ LEVEL ?= ulc
 
 .PHONY: all model-test vectors lint bench sim test-bench-checks synth-lane synth-top lane lane-place lane-picture \
         check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants ci-coverage proof-mutants \
-        proof-mutants-estimator test-proof-mutants signoff clean
+        proof-mutants-estimator test-proof-mutants signoff test-signoff-gate top-check-edges clean
 
 all: lane-place
 
@@ -119,21 +118,42 @@ ci-mutants: vectors
 # A whole build takes about 5 GB and the sign-off folders of both levels about 15 GB more.
 SIGNOFF_SPACE_GB ?= 30
 
-# every level from the RTL to GDS, the ECO on the routed strip, then sign-off of what ships (the
-# lanes and the strip after the ECO) and the own checks on it, in one long run; each step goes on
-# after a failed one, and the last lines give each verdict. The strip before the ECO has its own
-# sign-off, make top-signoff.
+# every level from the RTL to GDS, then sign-off of each level, the strip's pin sides, the own checks
+# and the hand-off clocks, in one long run; each step goes on after a failed one, every step's verdict
+# is written to the gate file, and the run fails unless every step passed and both levels gave
+# SIGNOFF PASS
+SIGNOFF_GATE := $(BUILD)/signoff/gate.txt
+signoff_steps := lane,lane-signoff+top-finish,top-signoff,top-check-edges,own-checks,handoff-clocks
+gate_step = $(MAKE) -k $2 && echo "pass $1" >> $(SIGNOFF_GATE) || echo "fail $1" >> $(SIGNOFF_GATE)
+
 signoff: vectors
 	$(PYTHON) checks/free_space.py $(BUILD) $(SIGNOFF_SPACE_GB)
-	$(MAKE) lane
-	-$(MAKE) -k -j 2 lane-signoff eco-finish
-	-$(MAKE) -k eco-signoff
-	-$(MAKE) -k own-checks $(eco_checks)
-	-$(MAKE) -k handoff-clocks HANDOFF=$(BUILD)/checks/handoff
-	@for level in ulc_lane ulc_eco; do \
-	  printf '%s: ' $$level; tail -n 1 $(BUILD)/signoff/$$level.log 2>/dev/null || echo 'no sign-off log'; \
-	done
-	@grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc_lane.log && grep -q 'SIGNOFF PASS' $(BUILD)/signoff/ulc_eco.log
+	mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_GATE)
+	$(call gate_step,lane,lane)
+	$(call gate_step,lane-signoff+top-finish,-j 2 lane-signoff top-finish)
+	$(call gate_step,top-signoff,top-signoff)
+	$(call gate_step,top-check-edges,top-check-edges)
+	$(call gate_step,own-checks,own-checks)
+	$(call gate_step,handoff-clocks,handoff-clocks HANDOFF=$(BUILD)/checks/handoff)
+	$(PYTHON) checks/signoff_gate.py $(SIGNOFF_GATE) $(signoff_steps) $(BUILD)/signoff/ulc_lane.log $(BUILD)/signoff/ulc.log
+
+# the strip's pin sides, lanes and grid in the routed layout, then the same check on a copy with
+# du_valid moved to the north edge, where it must fail
+top-check-edges:
+	TOP_RESULTS=$(TOP_BUILD) CHECK_DB=$(TOP_BUILD)/final.odb \
+	  $(call top_run,flow/top/check_floorplan.tcl,$(TOP_BUILD)/check_edges.log)
+	tail -n 1 $(TOP_BUILD)/check_edges.log
+	CHECK_DB=$(TOP_BUILD)/final.odb MOVE_PORT=du_valid MOVED_DB=$(TOP_BUILD)/check_edges_bad.odb \
+	  $(call top_run,tests/cases/move_port.tcl,$(TOP_BUILD)/check_edges_bad_db.log)
+	! TOP_RESULTS=$(TOP_BUILD) CHECK_DB=$(TOP_BUILD)/check_edges_bad.odb $(PNR) -threads $(THREADS) -no_splash -exit \
+	  -log $(TOP_BUILD)/check_edges_bad.log flow/top/check_floorplan.tcl > /dev/null 2>&1
+	grep -q "fault: port du_valid is on the 'north' edge, not the 'east' edge" $(TOP_BUILD)/check_edges_bad.log
+	@echo "ok: the edge check fails with du_valid on the north edge"
+	rm -f $(TOP_BUILD)/check_edges_bad.odb
+
+# the gate against its bad inputs
+test-signoff-gate:
+	$(PYTHON) tests/cases/test_signoff_gate.py
 
 # mutants that no bench can tell apart, each proved to change no output of its module
 proof-mutants:

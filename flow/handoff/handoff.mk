@@ -6,8 +6,8 @@ HANDOFF_MODES := func shift
 # The layout's outputs are named by their full path, which no layout rule matches, so that the
 # views never start the layout; make stops if one is missing.
 HANDOFF_SOURCE ?= $(abspath $(BUILD))
-# the strip that ships is the one after the ECO
-HANDOFF_TOP := $(HANDOFF_SOURCE)/ulc_eco
+# the strip that ships
+HANDOFF_TOP := $(HANDOFF_SOURCE)/ulc
 HANDOFF_LANE := $(HANDOFF_SOURCE)/ulc_lane
 
 handoff_libs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ulc_$(corner).lib)

@@ -90,9 +90,12 @@ $(BUILD)/ulc/route.odb $(BUILD)/ulc/eco.odb $(BUILD)/ulc/final.gds: flow/parasit
 
 lane: $(BUILD)/ulc_lane/final.gds $(foreach corner,slow typical fast,$(BUILD)/ulc_lane/views/ulc_lane_$(corner).lib) $(BUILD)/ulc_lane/views/ulc_lane.lef
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
+
 lane-signoff: lane
 	mkdir -p $(BUILD)/signoff
-	set -o pipefail; signoff run signoff/ulc_lane.toml -j 8 --out $(BUILD)/signoff/ulc_lane | tee $(BUILD)/signoff/ulc_lane.log
+	set -o pipefail; signoff run signoff/ulc_lane.toml $(SIGNOFF_FLAGS) -j 8 --out $(BUILD)/signoff/ulc_lane | tee $(BUILD)/signoff/ulc_lane.log
 
 lane-picture: $(BUILD)/ulc_lane/place.def flow/lane/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=runs/ulc_lane_place.png openroad -no_splash -exit flow/lane/picture.tcl > $(BUILD)/ulc_lane/picture.log 2>&1

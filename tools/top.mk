@@ -104,4 +104,4 @@ top-slack: $(TOP_BUILD)/final.gds
 
 top-signoff: $(TOP_BUILD)/final.gds
 	mkdir -p $(BUILD)/signoff
-	set -o pipefail; signoff run signoff/ulc.toml -j $(TOP_ROUTE_THREADS) --out $(BUILD)/signoff/ulc | tee $(BUILD)/signoff/ulc.log
+	set -o pipefail; signoff run signoff/ulc.toml $(SIGNOFF_FLAGS) -j $(TOP_ROUTE_THREADS) --out $(BUILD)/signoff/ulc | tee $(BUILD)/signoff/ulc.log

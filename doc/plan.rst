@@ -11,7 +11,8 @@ DU-side packetizer.
 
 The design is one strip in ASAP7 at 1.0 GHz: eight copies of the hardened
 lane ``ulc_lane`` (``u_lane0`` to ``u_lane7``) and the top's own logic in
-``ulc``. ``KEEP`` (2 or 3, default 3) is set in ``ulc_pkg``.
+``ulc``. ``KEEP`` (2 or 3) is set in ``ulc_pkg``, and the delivered design
+has 2.
 
 Carriers
 --------
@@ -210,9 +211,12 @@ to invalid before its RU port becomes ready.
 Estimation runs from the ring once the DMRS symbol has landed and the top has
 released the previous slot's statistics. Until then the DMRS symbol waits in
 the ring. When the last statistics word of the symbol has been written, the
-lane reports the slot as ready. If a word of the DMRS symbol was overwritten
-before the estimator read it, the estimation stops, the statistics written so
-far stay, the slot is not reported ready, and the event is counted.
+lane reports the slot as ready. If no section of the symbol is estimated, the
+lane reports the slot once the symbol has landed and the previous slot is
+released, and every PRB keeps its statistics. If a word of the DMRS symbol
+was overwritten before the estimator read it, the estimation stops, the
+statistics written so far stay, the slot is not reported ready, and the event
+is counted.
 
 Arrival and combining
 ---------------------
@@ -233,16 +237,22 @@ At the start of a slot, the top waits until one of these holds:
 
 1. every enabled lane that is not marked lost has reported the slot ready
 2. the free ring space of some enabled lane is at most ``free_threshold``
-3. the top has held a strobe credit for the slot's symbol 0 for
-   ``slot_deadline`` cycles
+3. ``slot_deadline`` cycles have passed since the strobe credit for the
+   slot's symbol 0 came, or since the previous symbol started if that was
+   later
+
+Counting from the previous start keeps a top that runs behind from starting
+a slot before the lanes, which estimate only after the previous release, can
+report it.
 
 The lanes that have reported the slot ready are *live* for the slot. Every
 other enabled lane is marked lost and is not waited for again until it
 reports a later slot ready. Within the slot, symbol ``x`` starts when every
 live lane has landed it, or under condition 2, or once the top has held a
-strobe credit for ``x`` for ``symbol_deadline`` cycles. The lanes combined in
-symbol ``x`` are the live lanes that have landed ``x`` when it starts. This
-mask holds for the whole symbol.
+strobe credit for ``x`` for ``symbol_deadline`` cycles. In a slot without
+live lanes each symbol starts as soon as its credit is held. The lanes
+combined in symbol ``x`` are the live lanes that have landed ``x`` when it
+starts. This mask holds for the whole symbol.
 
 The largest arrival skew between RUs follows from ``free_threshold``. Once
 its DMRS symbol ``d`` has landed, the earliest lane has
@@ -310,14 +320,16 @@ Output
 
 The DU port sends, for each symbol, stream 0 PRB 0 to ``n_prb - 1``, then
 stream 1, 12 REs each, as RE words with ``stream`` set.
-``du_tag = {slot[3:0], symbol[3:0]}``. At full rate the port sends one RE a
-cycle while ``du_ready`` is high.
+``du_tag = {slot[3:0], symbol[3:0]}``. While ``du_ready`` is high the port
+sends one RE a cycle (1000 REs per kcycle) within a slot, wherever the next
+symbol has landed in every live lane. Between slots it waits for the next
+slot's reports.
 
 Special cases
 ~~~~~~~~~~~~~
 
-* A ``strobe_slot`` and a ``strobe_symbol`` in the same cycle give one
-  credit.
+* A cycle with either strobe high gives one credit. This includes a
+  ``strobe_slot`` alone and both strobes in the same cycle.
 * A slot's live lanes are decided without a credit. Its symbol 0 then
   starts like any other symbol, once the live lanes have landed it and the
   credit is held.
@@ -517,6 +529,14 @@ finished its estimation by then. With the default threshold of 64 words that
 leaves ``756 / 1092 * 35,714 = 24,725`` cycles, less the estimation of one
 symbol. The resulting figure is given with the estimator's rate in
 `Estimator time`_.
+
+The section table bounds the skew as well. Every allocation is written to
+every lane, and its entry is free again only when the latest RU has sent the
+last RE of its section, while the earliest RU's next section must be
+allocated 8 cycles before its first RE. The 16 entries must therefore hold
+the sections of every symbol from the one that the latest RU still sends to
+the next one of the earliest RU. With many sections a symbol this, not the
+ring, bounds the skew. With 16 sections a symbol no skew is possible.
 
 Estimator time
 ~~~~~~~~~~~~~~

@@ -2,7 +2,10 @@ Bobbinet-ULC interface
 ======================
 
 Every transfer port is valid/ready: a word moves on a rising edge of ``clk``
-where both are high. The formats of RE, tag and allocation words, and the
+where both are high. The strip holds ``du_valid`` and its word until
+``du_ready`` takes it. The RU and allocation ports take a word only at an
+edge where both are high, so a source may withdraw or change its word while
+ready is low. The formats of RE, tag and allocation words, and the
 order of REs, are those of the specification (`Data formats` in the
 Bobbinet-ULC specification).
 
@@ -166,16 +169,19 @@ specification leaves this open, and the outcomes below are those of the RTL.
 ====================  ==================================================================
 item                  outcome
 ====================  ==================================================================
-ports                 From the cycle the differing copy reaches ``clk``, every RU port and
-                      the allocation port are not ready and ``STATUS.in_force`` is 0.
-                      They stay so until the first RE of the slot's last symbol has left
-                      the DU port. REs and allocations offered meanwhile are not accepted.
+ports                 From the cycle the differing copy reaches ``clk``, the allocation port
+                      is not ready and ``STATUS.in_force`` is 0. The RU ports close two
+                      cycles later, because their ready passes the spine and the lane
+                      input registers. They stay so until the first RE of the slot's last
+                      symbol has left the DU port. REs and allocations offered meanwhile
+                      are not accepted.
 slot in progress      Keeps its live lanes and the rest of the configuration that it
                       started with. Each remaining symbol starts under the rules of live
                       lanes, so a symbol that the live lanes landed before the ports
                       closed is combined as usual, even from a lane that the change
-                      disables. A symbol that no live lane landed starts at the symbol
-                      deadline, once its strobe has come.
+                      disables. In a slot with live lanes, a symbol that none of them
+                      landed starts at the symbol deadline. In a slot without live lanes
+                      each symbol starts once its strobe has come.
 sent                  Every symbol of the slot in progress, in full. A symbol that no live
                       lane landed is sent as zeros.
 counted               ``ZERO_SYMBOLS`` counts each zero symbol. REs that were not accepted
@@ -186,9 +192,11 @@ coming into force     When the top has issued the last buffer read of the slot. 
                       last RE of the slot has left the DU port. The next slot's live lanes
                       are decided under the new configuration.
 ``CONTROL.run`` to 0  The slot in progress is finished as above, and nothing is sent after
-                      it. The ports stay not ready. Once ``CONTROL.run`` is 1 again,
-                      combining restarts at symbol 0 of the slot named by the first
-                      allocation accepted after that.
+                      it. The ports stay not ready. The stop clears every lost mark, so
+                      each enabled lane is waited for in the first slot after the
+                      restart. Once ``CONTROL.run`` is 1 again, combining restarts at
+                      symbol 0 of the slot named by the first allocation accepted after
+                      that.
 ``CONTROL.single``    Every PRB of the slot in progress is selected and weighted under the
                       value that the slot started with. The next slot's PRBs are selected
                       under the new value, from its first symbol.
@@ -211,9 +219,10 @@ overwritten, and a read of an overwritten word is counted in
 ``LANE_STATUS.overwrites``.
 
 ``alloc_ready`` is high while the configuration is in force and
-``CONTROL.run`` is 1, from 1,023 cycles after ``rst_n`` is released, which
-covers the lanes' statistics sweep. An accepted allocation reaches every
-lane's section table after a fixed delay.
+``CONTROL.run`` is 1. After ``rst_n`` it is first sampled high at the 1,027th
+``clk`` edge after the first edge at which ``rst_n`` is high, which covers the
+lanes' statistics sweep. An accepted allocation reaches every lane's section
+table after a fixed delay.
 
 ``du_valid`` and ``du_data`` leave registers at the east edge. ``du_ready``
 is taken from its pin straight into the enables of the output register and
@@ -264,8 +273,8 @@ rst_n     16 ``clk`` cycles   Clears the lanes (rings, section tables, statistic
                               begun before the reset cannot meet the new one.
 presetn   4 ``pclk`` cycles   Returns the register file to its reset values. The next copy brings them
                               into force (``CONTROL.run`` is then 0, so the RU and allocation ports
-                              become not ready). ``apb_pready`` is low from the first ``pclk`` edge of
-                              the reset until it is released.
+                              become not ready, and the stop clears every lost mark). ``apb_pready``
+                              is low from the first ``pclk`` edge of the reset until it is released.
 ========  ==================  ==========================================================================
 
 Either reset may be asserted in any cycle, also in the middle of a copy

@@ -180,8 +180,8 @@ slot in progress      Keeps its live lanes and the rest of the configuration tha
                       lanes, so a symbol that the live lanes landed before the ports
                       closed is combined as usual, even from a lane that the change
                       disables. In a slot with live lanes, a symbol that none of them
-                      landed starts at the symbol deadline. In a slot without live lanes
-                      each symbol starts once its strobe has come.
+                      landed starts ``symbol_deadline`` cycles after its own strobe. In a
+                      slot without live lanes each symbol starts once its strobe has come.
 sent                  Every symbol of the slot in progress, in full. A symbol that no live
                       lane landed is sent as zeros.
 counted               ``ZERO_SYMBOLS`` counts each zero symbol. REs that were not accepted

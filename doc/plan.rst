@@ -248,8 +248,9 @@ report it.
 The lanes that have reported the slot ready are *live* for the slot. Every
 other enabled lane is marked lost and is not waited for again until it
 reports a later slot ready. Within the slot, symbol ``x`` starts when every
-live lane has landed it, or under condition 2, or once the top has held a
-strobe credit for ``x`` for ``symbol_deadline`` cycles. In a slot without
+live lane has landed it, or under condition 2, or once ``symbol_deadline``
+cycles have passed since the strobe that gave its credit. Unlike the slot
+deadline, this count does not wait for the previous start. In a slot without
 live lanes each symbol starts as soon as its credit is held. The lanes
 combined in symbol ``x`` are the live lanes that have landed ``x`` when it
 starts. This mask holds for the whole symbol.

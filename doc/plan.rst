@@ -228,7 +228,8 @@ Symbol strobes give the top credit: it starts no symbol before it has seen as
 many ``strobe_symbol`` pulses, counted from the first ``strobe_slot`` after
 that allocation, as symbols it has started. The timing unit pulses
 ``strobe_symbol`` (and ``strobe_slot`` with symbol 0) before the first RE of
-the symbol reaches any RU port.
+the symbol reaches any RU port. Strobes that a DU stall leaves pending are
+kept as credits, up to 255.
 
 Live lanes
 ~~~~~~~~~~

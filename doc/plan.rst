@@ -225,11 +225,11 @@ The top combines the symbols in order, one slot after another, starting with
 symbol 0 of the slot named by the first allocation accepted after the
 configuration comes into force. Slot numbers wrap at ``slots_per_frame``.
 Symbol strobes give the top credit: it starts no symbol before it has seen as
-many ``strobe_symbol`` pulses, counted from the first ``strobe_slot`` after
-that allocation, as symbols it has started. The timing unit pulses
-``strobe_symbol`` (and ``strobe_slot`` with symbol 0) before the first RE of
-the symbol reaches any RU port. Strobes that a DU stall leaves pending are
-kept as credits, up to 255.
+many ``strobe_symbol`` pulses, counted from the first ``strobe_slot`` in the
+cycle of that allocation or later, as symbols it has started. The timing unit
+pulses ``strobe_symbol`` (and ``strobe_slot`` with symbol 0) before the first
+RE of the symbol reaches any RU port. Strobes that a DU stall leaves pending
+are kept as credits, up to 255.
 
 Live lanes
 ~~~~~~~~~~

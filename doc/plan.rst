@@ -340,8 +340,10 @@ Special cases
 * A section that reaches beyond ``n_prb`` is estimated up to ``n_prb - 1``.
 * Each lane keeps one DMRS section list. If the next slot's DMRS symbol
   begins while the estimator still works on the list, that slot reports no
-  statistics in this lane, which is then not live for it. This happens only
-  when the top is a slot late, by which time the ring has overflowed anyway.
+  statistics in this lane, which is then not live for it.
+* The top never takes another slot's landing or words for its own slot. A
+  landing of a later slot under the same key supersedes the older slot's,
+  which then counts as not landed in that lane.
 * The 4-bit sequence number in a buffer word misses an overwrite by the
   symbol sixteen symbols later. While the ring holds sixteen symbols or more
   (``n_prb`` of 64 or less) an overwrite can therefore go unreported.

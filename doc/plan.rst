@@ -11,7 +11,8 @@ DU-side packetizer.
 
 The design is one strip in ASAP7 at 1.0 GHz: eight copies of the hardened
 lane ``ulc_lane`` (``u_lane0`` to ``u_lane7``) and the top's own logic in
-``ulc``. ``KEEP`` (2 or 3, default 3) is set in ``ulc_pkg``.
+``ulc``. ``KEEP`` (2 or 3) is set in ``ulc_pkg``, and the delivered design
+has 2.
 
 Carriers
 --------
@@ -210,9 +211,12 @@ to invalid before its RU port becomes ready.
 Estimation runs from the ring once the DMRS symbol has landed and the top has
 released the previous slot's statistics. Until then the DMRS symbol waits in
 the ring. When the last statistics word of the symbol has been written, the
-lane reports the slot as ready. If a word of the DMRS symbol was overwritten
-before the estimator read it, the estimation stops, the statistics written so
-far stay, the slot is not reported ready, and the event is counted.
+lane reports the slot as ready. If no section of the symbol is estimated, the
+lane reports the slot once the symbol has landed and the previous slot is
+released, and every PRB keeps its statistics. If a word of the DMRS symbol
+was overwritten before the estimator read it, the estimation stops, the
+statistics written so far stay, the slot is not reported ready, and the event
+is counted.
 
 Arrival and combining
 ---------------------
@@ -221,10 +225,11 @@ The top combines the symbols in order, one slot after another, starting with
 symbol 0 of the slot named by the first allocation accepted after the
 configuration comes into force. Slot numbers wrap at ``slots_per_frame``.
 Symbol strobes give the top credit: it starts no symbol before it has seen as
-many ``strobe_symbol`` pulses, counted from the first ``strobe_slot`` after
-that allocation, as symbols it has started. The timing unit pulses
-``strobe_symbol`` (and ``strobe_slot`` with symbol 0) before the first RE of
-the symbol reaches any RU port.
+many ``strobe_symbol`` pulses, counted from the first ``strobe_slot`` in the
+cycle of that allocation or later, as symbols it has started. The timing unit
+pulses ``strobe_symbol`` (and ``strobe_slot`` with symbol 0) before the first
+RE of the symbol reaches any RU port. Strobes that a DU stall leaves pending
+are kept as credits, up to 255.
 
 Live lanes
 ~~~~~~~~~~
@@ -233,16 +238,23 @@ At the start of a slot, the top waits until one of these holds:
 
 1. every enabled lane that is not marked lost has reported the slot ready
 2. the free ring space of some enabled lane is at most ``free_threshold``
-3. the top has held a strobe credit for the slot's symbol 0 for
-   ``slot_deadline`` cycles
+3. ``slot_deadline`` cycles have passed since the strobe credit for the
+   slot's symbol 0 came, or since the previous symbol started if that was
+   later
+
+Counting from the previous start keeps a top that runs behind from starting
+a slot before the lanes, which estimate only after the previous release, can
+report it.
 
 The lanes that have reported the slot ready are *live* for the slot. Every
 other enabled lane is marked lost and is not waited for again until it
 reports a later slot ready. Within the slot, symbol ``x`` starts when every
-live lane has landed it, or under condition 2, or once the top has held a
-strobe credit for ``x`` for ``symbol_deadline`` cycles. The lanes combined in
-symbol ``x`` are the live lanes that have landed ``x`` when it starts. This
-mask holds for the whole symbol.
+live lane has landed it, or under condition 2, or once ``symbol_deadline``
+cycles have passed since the strobe that gave its credit. Unlike the slot
+deadline, this count does not wait for the previous start. In a slot without
+live lanes each symbol starts as soon as its credit is held. The lanes
+combined in symbol ``x`` are the live lanes that have landed ``x`` when it
+starts. This mask holds for the whole symbol.
 
 The largest arrival skew between RUs follows from ``free_threshold``. Once
 its DMRS symbol ``d`` has landed, the earliest lane has
@@ -310,14 +322,16 @@ Output
 
 The DU port sends, for each symbol, stream 0 PRB 0 to ``n_prb - 1``, then
 stream 1, 12 REs each, as RE words with ``stream`` set.
-``du_tag = {slot[3:0], symbol[3:0]}``. At full rate the port sends one RE a
-cycle while ``du_ready`` is high.
+``du_tag = {slot[3:0], symbol[3:0]}``. While ``du_ready`` is high the port
+sends one RE a cycle (1000 REs per kcycle) within a slot, wherever the next
+symbol has landed in every live lane. Between slots it waits for the next
+slot's reports.
 
 Special cases
 ~~~~~~~~~~~~~
 
-* A ``strobe_slot`` and a ``strobe_symbol`` in the same cycle give one
-  credit.
+* A cycle with either strobe high gives one credit. This includes a
+  ``strobe_slot`` alone and both strobes in the same cycle.
 * A slot's live lanes are decided without a credit. Its symbol 0 then
   starts like any other symbol, once the live lanes have landed it and the
   credit is held.
@@ -326,8 +340,10 @@ Special cases
 * A section that reaches beyond ``n_prb`` is estimated up to ``n_prb - 1``.
 * Each lane keeps one DMRS section list. If the next slot's DMRS symbol
   begins while the estimator still works on the list, that slot reports no
-  statistics in this lane, which is then not live for it. This happens only
-  when the top is a slot late, by which time the ring has overflowed anyway.
+  statistics in this lane, which is then not live for it.
+* The top never takes another slot's landing or words for its own slot. A
+  landing of a later slot under the same key supersedes the older slot's,
+  which then counts as not landed in that lane.
 * The 4-bit sequence number in a buffer word misses an overwrite by the
   symbol sixteen symbols later. While the ring holds sixteen symbols or more
   (``n_prb`` of 64 or less) an overwrite can therefore go unreported.
@@ -453,7 +469,9 @@ A buffer word holds six REs of one PRB of one stream: RE ``j`` in bits
 stream ``t`` lies at ring address ``(base + t * 2 * n_prb + 2 * p + w) mod
 4096``, in bank ``address[3:0]`` and row ``address[11:4]``. A symbol's region
 of ``4 * n_prb`` words is taken when its first RE arrives and freed when the
-top releases the symbol. A bank serves the top's read first, then a staged
+top releases the symbol. The free space that ``free_threshold`` is compared
+with counts the words of the open symbol that are not yet written as free, so
+it falls word by word as the RU writes. A bank serves the top's read first, then a staged
 write, then the estimator. Because each of them needs at most one word in
 six cycles and consecutive words lie in consecutive banks, a staged write
 waits at most one cycle.
@@ -517,6 +535,14 @@ finished its estimation by then. With the default threshold of 64 words that
 leaves ``756 / 1092 * 35,714 = 24,725`` cycles, less the estimation of one
 symbol. The resulting figure is given with the estimator's rate in
 `Estimator time`_.
+
+The section table bounds the skew as well. Every allocation is written to
+every lane, and its entry is free again only when the latest RU has sent the
+last RE of its section, while the earliest RU's next section must be
+allocated 8 cycles before its first RE. The 16 entries must therefore hold
+the sections of every symbol from the one that the latest RU still sends to
+the next one of the earliest RU. With many sections a symbol this, not the
+ring, bounds the skew. With 16 sections a symbol no skew is possible.
 
 Estimator time
 ~~~~~~~~~~~~~~

@@ -140,16 +140,20 @@ signoff: vectors
 	$(call gate_step,handoff-clocks,handoff-clocks HANDOFF=$(BUILD)/checks/handoff)
 	$(PYTHON) checks/signoff_gate.py $(SIGNOFF_GATE) $(signoff_steps) $(BUILD)/signoff/ulc_lane.log $(BUILD)/signoff/ulc.log
 
-# the strip's pin sides, lanes and grid in the routed layout, then the same check on a copy with
-# du_valid moved to the north edge, where it must fail
+# the strip's floorplan check on its floorplan and, but for the RU ports' reach to the lane pins, on the
+# routed strip, then on a copy of the routed strip with du_valid moved to the north edge, where it must fail
+edge_check = TOP_RESULTS=$(TOP_BUILD) CHECK_DB=$1 $(PNR) -threads $(THREADS) -no_splash -exit -log $2 \
+  flow/top/check_floorplan.tcl > /dev/null 2>&1
+
 top-check-edges:
-	TOP_RESULTS=$(TOP_BUILD) CHECK_DB=$(TOP_BUILD)/final.odb \
-	  $(call top_run,flow/top/check_floorplan.tcl,$(TOP_BUILD)/check_edges.log)
+	$(call edge_check,$(TOP_BUILD)/pdn.odb,$(TOP_BUILD)/check_edges_floorplan.log) \
+	  || { grep fault $(TOP_BUILD)/check_edges_floorplan.log | head -n 20; exit 1; }
+	CHECK_ROUTED=1 $(call edge_check,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/check_edges.log) \
+	  || { grep fault $(TOP_BUILD)/check_edges.log | head -n 20; exit 1; }
 	tail -n 1 $(TOP_BUILD)/check_edges.log
 	CHECK_DB=$(TOP_BUILD)/final.odb MOVE_PORT=du_valid MOVED_DB=$(TOP_BUILD)/check_edges_bad.odb \
 	  $(call top_run,tests/cases/move_port.tcl,$(TOP_BUILD)/check_edges_bad_db.log)
-	! TOP_RESULTS=$(TOP_BUILD) CHECK_DB=$(TOP_BUILD)/check_edges_bad.odb $(PNR) -threads $(THREADS) -no_splash -exit \
-	  -log $(TOP_BUILD)/check_edges_bad.log flow/top/check_floorplan.tcl > /dev/null 2>&1
+	! CHECK_ROUTED=1 $(call edge_check,$(TOP_BUILD)/check_edges_bad.odb,$(TOP_BUILD)/check_edges_bad.log)
 	grep -q "fault: port du_valid is on the 'north' edge, not the 'east' edge" $(TOP_BUILD)/check_edges_bad.log
 	@echo "ok: the edge check fails with du_valid on the north edge"
 	rm -f $(TOP_BUILD)/check_edges_bad.odb

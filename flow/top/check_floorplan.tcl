@@ -134,7 +134,8 @@ foreach bterm [$block getBTerms] {
   if {$name eq $clock_port && ($x <= $channel_west || $x >= $channel_east)} {
     fault "port $name is not in the channel between u_lane3 and u_lane4"
   }
-  if {[string match $south_port_pattern $name]} {
+  # in the routed strip the RU ports reach the lanes through their port buffers
+  if {[string match $south_port_pattern $name] && ![info exists ::env(CHECK_ROUTED)]} {
     set net [$bterm getNet]
     if {![dict exists $south_lane_pins $net]} {
       fault "port $name reaches no lane pin directly"

@@ -21,14 +21,29 @@ lane utilization         ``check_outline.tcl``          lane ``place.def``      
 channels, RU pin order   ``check_outline.tcl``          top ``place.def``, lane LEF                   lane 7 moved 2 um east, two RU pins swapped
 flat timing              ``flat_timing.py``             netlists and SPEF of both levels, lane views  a lane SPEF cut short for one copy, a cut to lane pins as path ends
 wells                    ``check_wells.py``             GDS of the lane or the strip                  the taps of one short row pair removed; no taps; two top cells
+strip pin sides          ``check_floorplan.tcl``        strip ``pdn.odb`` and ``final.odb``           ``du_valid`` moved to the north edge of the routed strip
+sign-off gate            ``signoff_gate.py``            gate file, both levels' sign-off logs         an own check failed, a step missing, a level's last line not a pass
 =======================  =============================  ============================================  ====================================================================
 
 The tests are ``test_scan_flush.py``, ``test_xcheck.py``, ``test_vt_share.py``,
-``test_check_outline.py``, ``test_flat_timing.py`` and ``test_check_wells.py``.
+``test_check_outline.py``, ``test_flat_timing.py``, ``test_check_wells.py`` and
+``test_signoff_gate.py``; the pin sides' bad input is made by ``move_port.tcl``
+in ``make top-check-edges``.
 They count their cases with ``tally.py``, which only the tests import, so it
 stands beside them. The commands of the simulator (``SIMULATE``) and the
 router (``ROUTER``) come from the environment, which the make targets of
 ``tools/`` set.
+
+``make signoff`` runs every own check on the strip laid out from the RTL, after
+both sign-off runs, with the strip's floorplan check (``make top-check-edges``)
+and the hand-off clocks. Each step writes its verdict to
+``build/signoff/gate.txt``, and ``signoff_gate.py`` fails the run unless every
+step passed and each level's sign-off log ends in ``SIGNOFF PASS``. The
+floorplan check holds the pins to their edges (DU east; APB, strobes,
+allocation, resets and scan west; RU ports and ``clk`` south; nothing north)
+on the floorplan and again on the routed strip, where only the RU ports' direct
+reach to their lane pins is left out, because port buffers stand between them
+after placement.
 
 Scan shift
 ----------
@@ -91,12 +106,6 @@ status                 read ``LANE_STATUS0``                                 no 
 
 Data outputs are held to the same rule as control outputs, so a data
 register without reset fails the check even while its valid is low.
-
-For the strip after the ECO the check simulates the patched copy of the RTL
-(``build/eco/design.json``) with the patched copy of the bench, which
-expects revision 2's ``ID``. ``make signoff`` and ``make eco-checks`` run
-every own check in this way on the strip after the ECO, and ``make
-own-checks`` alone runs them on release 1.1's strip.
 
 Threshold voltage share
 -----------------------

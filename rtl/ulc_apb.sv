@@ -304,39 +304,32 @@ module ulc_apb
 
   // handshake, clk side
   logic               req_seen;
-  logic [5:0]         settle_count;
   logic               holding;
   logic [2:0]         hold_count;
   logic               capture;
   logic               sample;
   logic [FILE_W-1:0]  copy;
 
+  // The request synchronizer runs through rst_n, so that status reads still
+  // complete while the clk side is held. prst_n clears the request it follows.
   sync_cell u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req),
     .q     (req_seen)
   );
 
-  assign capture = settle_count == '1 && req_seen && !ack && !holding;
-  assign sample = holding && hold_count == '0;
-
-  // After a reset of clk alone, pclk may still take the counters under the
-  // old acknowledge for up to three pclk cycles. The first copy waits 64
-  // cycles, so the snapshot stays still until then.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle_count <= '0;
-    end else if (settle_count != '1) begin
-      settle_count <= settle_count + 6'd1;
-    end
-  end
+  assign capture = req_seen && !ack && !holding;
+  assign sample = rst_n ? holding && hold_count == '0 : req_seen && !ack;
 
   // The counters are sampled eight cycles after the copy lands, so that
-  // in_force already reflects the new copy.
+  // in_force already reflects the new copy. While rst_n is held, the
+  // acknowledge follows the request at once over a snapshot of the cleared
+  // counters, and no copy is taken. A handshake is thus never cut short by
+  // rst_n, and the first request after the release is taken at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack <= 1'b0;
+      ack <= req_seen;
       holding <= 1'b0;
       hold_count <= '0;
       copy_valid <= 1'b0;
@@ -375,8 +368,8 @@ module ulc_apb
           copy_slots_per_frame, copy_iir_shift, copy_free_threshold, copy_symbol_deadline,
           copy_slot_deadline} = copy;
 
-  // The snapshot has no reset, so that rst_n alone cannot change it while
-  // pclk takes it.
+  // The snapshot has no reset. It changes only where the acknowledge rises,
+  // also under rst_n, so it stays still while pclk takes it.
   logic snap_clk;
 
   clock_gate u_snap_gate (

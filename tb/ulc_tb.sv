@@ -759,6 +759,18 @@ module ulc_tb;
     #(0.3 * period_ns);
     if (mode[0]) rst_n = 1'b0;
     if (mode[1]) presetn = 1'b0;
+    // a held rst_n is released in the background while the script goes on
+    if (mode[3]) begin
+      fork
+        begin
+          repeat (rst_cycles) @(posedge clk);
+          #(0.4 * period_ns);
+          rst_n = 1'b1;
+        end
+      join_none
+      script_progress = cycle;
+      return;
+    end
     fork
       begin
         if (mode[0]) begin
@@ -898,6 +910,9 @@ module ulc_tb;
           extra = next_word();
           apb_access(1'b0, addr, 32'd0, rdata, error);
           if (dump) $display("read %h: %h after %0d wait states", addr, rdata, wait_states);
+          if (extra[47:40] != 8'd0 && wait_states > int'(extra[47:40])) begin
+            fail($sformatf("status read of %h took %0d wait states, more than %0d", addr, wait_states, extra[47:40]));
+          end
           if (error || (rdata & extra[31:0]) != (command[31:0] & extra[31:0])) begin
             fail($sformatf("read of %h gave %h (pslverr %b), expected %h under mask %h",
                            addr, rdata, error, command[31:0], extra[31:0]));

@@ -41,6 +41,9 @@ STATUS = 0x024
 ZERO_SYMBOLS = 0x028
 LANE_STATUS = 0x040
 
+# longest wait of a status read, in pclk cycles
+STATUS_WAITS = 21
+
 RESET_VALUES = {
     ID: ulc_model.IDENTITY, CONTROL: 0, LANE_ENABLE: 0, CELL: 0, CARRIER: 0x140E0111,
     SMOOTHING: 2, FREE_THRESHOLD: 64, SYMBOL_DEADLINE: 0x10000, SLOT_DEADLINE: 0x40000,
@@ -91,6 +94,7 @@ UNKNOWN_TAG = 0x0E
 RESET_RST = 1
 RESET_PRESET = 2
 RESET_PROBE = 4
+RESET_HELD = 8
 
 
 def xorshift(state):
@@ -201,8 +205,8 @@ class Run:
     def write(self, addr, value, error=False):
         self.cmd(C_WRITE_ERR if error else C_WRITE, (addr << 32) | (value & MASK32))
 
-    def read(self, addr, value, mask=MASK32, waits=False):
-        self.cmd(C_READ, (addr << 32) | (value & MASK32), (int(waits) << 32) | (mask & MASK32))
+    def read(self, addr, value, mask=MASK32, waits=False, most=0):
+        self.cmd(C_READ, (addr << 32) | (value & MASK32), (most << 40) | (int(waits) << 32) | (mask & MASK32))
 
     def read_error(self, addr):
         self.cmd(C_READ_ERR, addr << 32)
@@ -219,8 +223,11 @@ class Run:
     def wait_pclk(self, cycles):
         self.cmd(C_WAIT_PCLK, cycles)
 
-    def reset(self, rst=True, preset=True, rst_cycles=32, preset_cycles=6, offset=0, probe=False):
+    def reset(self, rst=True, preset=True, rst_cycles=32, preset_cycles=6, offset=0, probe=False, held=False):
+        # a held reset is rst_n alone, and the script goes on while it is asserted
+        assert not (held and preset)
         mode = (RESET_RST if rst else 0) | (RESET_PRESET if preset else 0) | (RESET_PROBE if probe else 0)
+        mode |= RESET_HELD if held else 0
         self.cmd(C_RESET, (mode << 52) | (offset << 40) | (rst_cycles << 20) | preset_cycles)
 
     def wait_ready(self, lanes, timeout=40000):
@@ -542,12 +549,12 @@ def split_layout(run, parts, dmrs_symbol, shifts=None, two_ports=()):
     return layout
 
 
-def check_counters(run, lanes_mask, zero=None):
+def check_counters(run, lanes_mask, zero=None, most=0):
     if zero is not None:
-        run.read(ZERO_SYMBOLS, zero, 0xFFFF, waits=True)
+        run.read(ZERO_SYMBOLS, zero, 0xFFFF, waits=True, most=most)
     for lane in range(LANES):
         if (lanes_mask >> lane) & 1:
-            run.read(LANE_STATUS + 4 * lane, min(run.dropped[lane], 0xFFFF) << 16, waits=True)
+            run.read(LANE_STATUS + 4 * lane, min(run.dropped[lane], 0xFFFF) << 16, waits=True, most=most)
 
 
 def count_upper_clamps(action):
@@ -762,6 +769,22 @@ def apb():
     run.wait_clk(3000)
     for lane in range(4):
         run.read_nonzero(LANE_STATUS + 4 * lane, 0xFFFF)
+
+    # A CPU may poll status while the datapath is held in reset. Each read must still complete in
+    # the bound of a status read, with the counters that rst_n has cleared.
+    run.say("apb: status reads while rst_n is held")
+    held = 3000
+    run.reset(rst=True, preset=False, rst_cycles=held, held=True)
+    run.wait_clk(50)
+    run.new_segment()
+    run.zero_symbols = run.model.zero_symbols
+    run.dropped = list(run.model.dropped)
+    check_counters(run, 0x0F, zero=run.zero_symbols, most=STATUS_WAITS)
+    run.read(STATUS, 0, waits=True, most=STATUS_WAITS)
+    run.read(CELL, cfg.cell_id)
+    run.wait_clk(held)
+    run.come_up(0x0F)
+
     run.reset(rst=True, preset=False, rst_cycles=20)
     run.come_up(0x0F)
     run.finish()

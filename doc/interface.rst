@@ -139,7 +139,9 @@ handshake. When its request and the synchronized acknowledge are both low,
 the ``pclk`` side loads a held copy of the whole file and raises the request.
 The ``clk`` side takes the copy on the synchronized request, samples its
 counters into a snapshot eight cycles later and raises the acknowledge, which
-falls again with the request. A status read is answered from that snapshot.
+falls again with the request. While ``rst_n`` is asserted it raises the
+acknowledge without taking the copy, over a snapshot of the cleared counters.
+A status read is answered from that snapshot.
 A new copy comes into force only between slots. While it waits,
 ``STATUS.in_force`` is 0 and the RU and allocation ports are not ready.
 
@@ -269,9 +271,11 @@ reset     minimum length      a reset of this domain alone
 rst_n     16 ``clk`` cycles   Clears the lanes (rings, section tables, statistics, which are swept to
                               invalid after release) and the top's ``clk`` logic (combining sequence,
                               live lanes, credits, counters). The register file keeps its values and is
-                              copied again, and the ports become ready once it is in force. The ``clk``
-                              side ignores copy requests for 64 cycles after release, so that a copy
-                              begun before the reset cannot meet the new one.
+                              copied again, and the ports become ready once it is in force. Status
+                              reads go on completing during the reset, within a status read's wait,
+                              and return the cleared counters (``STATUS.in_force`` 0) without
+                              ``apb_pslverr``. The copy handshake runs through the reset, so the first
+                              copy after release is taken as soon as it is requested.
 presetn   4 ``pclk`` cycles   Returns the register file to its reset values. The next copy brings them
                               into force (``CONTROL.run`` is then 0, so the RU and allocation ports
                               become not ready, and the stop clears every lost mark). ``apb_pready``

@@ -80,6 +80,9 @@ module lane_buffer
   logic [COUNT_W-1:0]       head;
   logic [COUNT_W-1:0]       tail;
   logic [COUNT_W-1:0]       used;
+  logic [10:0]              open_left;
+  logic [COUNT_W-1:0]       backlog;
+  logic [COUNT_W:0]         written;
   logic [3:0]               sequence_count;
   logic [RING_ADDR_W-1:0]   symbol_base;
   logic [3:0]               symbol_sequence;
@@ -293,24 +296,34 @@ module lane_buffer
   end
 
   // head, tail and free words
+  // the open symbol's words count as used only once written, so the free space
+  // falls word by word as the ru sends. a release of the open symbol leaves the
+  // tail inside its region, and the ring then reads as empty.
   // the tail is dragged along once the ring is overrun by four times its
   // size, which keeps the modular comparisons valid
+  assign backlog = head - tail;
+  assign written = {1'b0, backlog} - (COUNT_W + 1)'(open_left);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       used <= '0;
+      open_left <= '0;
       buf_free <= FREE_W'(RING_WORDS);
     end else begin
       if (allocate) begin
         head <= head + COUNT_W'(region_words);
+        open_left <= region_words;
+      end else if (word_done && open_left != '0) begin
+        open_left <= open_left - 11'd1;
       end
       if (check_release && check_valid && !check_dead) begin
         tail <= check_base + COUNT_W'(region_words);
       end else if (allocate && used[COUNT_W-1:14] != '0) begin
         tail <= tail + COUNT_W'(region_words);
       end
-      used <= head - tail;
+      used <= written[COUNT_W] ? '0 : written[COUNT_W-1:0];
       buf_free <= used >= COUNT_W'(RING_WORDS) ? '0 : FREE_W'(COUNT_W'(RING_WORDS) - used);
     end
   end

@@ -137,7 +137,7 @@ class Lane:
 
     def __init__(self, channel, lost=(), partial=None, delay=0, gap=0, junk=False,
                  unknown=None, pause=None, data_bits=9, exp_base=0, exp_bits=2, silent_after=None, twin=None,
-                 missed=()):
+                 missed=(), spacing=None):
         self.channel = channel
         self.lost = set(lost)
         self.partial = dict(partial or {})
@@ -152,6 +152,7 @@ class Lane:
         self.silent_after = silent_after
         self.twin = twin
         self.missed = set(missed)
+        self.spacing = dict(spacing or {})
         self.pilots = {}
 
     def delay_for(self, symbol):
@@ -376,6 +377,12 @@ class Run:
                         i = signed9(state) >> (9 - bits)
                         q = signed9(state >> 9) >> (9 - bits)
                         delivered.append((re_word(i, q, exp, stream), section.tag))
+        # one RE at a time, each followed by an idle of the symbol's spacing
+        if symbol in lane.spacing:
+            ops = ops[:1]
+            for word, tag in delivered:
+                ops.append((OP_RE << 60) | (tag << 40) | word)
+                ops.append((OP_IDLE << 60) | (lane.spacing[symbol] - 1))
         return ops, delivered
 
     def slot(self, slot, lanes, layout=None, dmrs_symbol=None, ahead=None, min_gap=None,
@@ -974,6 +981,25 @@ def skew():
         run.slot(10 + count, pair, min_gap=period + 16)
         run.go()
         run.end_segment()
+
+    # Each RU sends symbol 3 at one RE in ten cycles right after the DMRS symbol, and the threshold leaves
+    # 40 words above it. The lanes report long before those 240 REs are written.
+    margin = 40
+    run.say(f"skew: {margin} words above the free threshold after the DMRS symbol, symbol 3 sent slowly")
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.write(CONTROL, 0)
+    run.cfg = dataclasses.replace(cfg, n_prb=16, lane_enable=0xFF)
+    run.period = 24 * run.cfg.n_prb
+    run.free_threshold = 4096 - 4 * run.cfg.n_prb * 3 - margin
+    run.symbol_deadline = 6 * run.period + 2000
+    run.slot_deadline = 12 * run.period + 4000
+    run.program(0xFF)
+    run.come_up(0xFF)
+    run.new_segment()
+    run.slot(17, make_lanes(run, 0xFF, spacing={3: 10}))
+    run.go()
+    run.end_segment()
+    check_counters(run, 0xFF, zero=0)
     run.finish()
     return run
 

@@ -4,6 +4,7 @@ module lane_buffer
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [PRB_W-1:0]      cfg_n_prb,
+  input  logic                  cfg_valid,
 
   // from the ingress
   input  logic                  re_valid,
@@ -250,9 +251,22 @@ module lane_buffer
   logic [COUNT_W-1:0]       check_base;
   logic [COUNT_W-1:0]       check_past;
   logic                     check_dead;
+  logic                     check_live;
+  logic                     check_overdue;
+  logic                     released_valid;
+  logic [KEY_W-1:0]         released_key;
+  logic [KEY_W-1:0]         released_ahead;
 
   assign check_past = tail - check_base - COUNT_W'(region_words);
   assign check_dead = !check_past[COUNT_W-1];
+  assign check_live = check_valid && !check_dead;
+
+  // a lane later than the top allocates a symbol after its release, which
+  // then finds no live region. that release is kept, and the sweep frees a
+  // live region whose key is the kept one or up to one slot before it.
+  assign released_ahead = released_key - check_index;
+  assign check_overdue = !check_release && check_live && !allocate_late && released_valid
+                      && !released_ahead[KEY_W-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,6 +285,21 @@ module lane_buffer
       end
       check_valid <= table_valid[buf_release ? buf_release_key : sweep_index];
       check_base <= table_base[buf_release ? buf_release_key : sweep_index];
+    end
+  end
+
+  // last release that found no live region
+  // it is dropped while no configuration is in force, so that a restart at
+  // another slot cannot free the new symbols
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_valid <= 1'b0;
+      released_key <= '0;
+    end else if (!cfg_valid) begin
+      released_valid <= 1'b0;
+    end else if (check_release) begin
+      released_valid <= !check_live;
+      released_key <= check_index;
     end
   end
 
@@ -318,7 +347,7 @@ module lane_buffer
       end else if (word_done && open_left != '0) begin
         open_left <= open_left - 11'd1;
       end
-      if (check_release && check_valid && !check_dead) begin
+      if ((check_release && check_live) || check_overdue) begin
         tail <= check_base + COUNT_W'(region_words);
       end else if (allocate && used[COUNT_W-1:14] != '0) begin
         tail <= tail + COUNT_W'(region_words);

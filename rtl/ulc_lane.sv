@@ -208,6 +208,7 @@ module ulc_lane
     .clk                (clk),
     .rst_n              (rst_n),
     .cfg_n_prb          (cfg_n_prb_q),
+    .cfg_valid          (cfg_valid_q),
     .re_valid           (re_valid),
     .re_data            (re_data),
     .re_index           (re_index),

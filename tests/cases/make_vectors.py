@@ -1128,6 +1128,47 @@ def late_lane():
     run.go()
     run.end_segment()
     check_counters(run, 0x6F, zero=run.zero_symbols)
+
+    # Lane 6 gets every release before it allocates the symbol, and reports each slot after the slot
+    # deadline. Its ring must still be freed, or its free space reaches the threshold within two slots.
+    run.say("late_lane: lane 6 three symbol periods late in every symbol, three slots at 48 PRBs")
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.write(CONTROL, 0)
+    run.cfg = dataclasses.replace(cfg, n_prb=48, lane_enable=0x7F)
+    strobe_gap = 34 * run.cfg.n_prb + 80
+    run.period = 24 * run.cfg.n_prb
+    run.symbol_deadline = 6 * run.period + 2000
+    run.slot_deadline = 3 * strobe_gap + 600
+    run.program(0x7F)
+    run.come_up(0x7F)
+    run.new_segment()
+    run.dropped = [0] * LANES
+    behind = make_lanes(run, 0x7F)
+    behind[6].delay = 3 * strobe_gap
+    behind[6].missed = set(range(14))
+    for slot in range(12, 15):
+        run.slot(slot, behind, run.whole(1), dmrs_symbol=1, min_gap=strobe_gap)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x7F, zero=0)
+
+    # Lane 7 saw every release of those slots with nothing to free. The restart at slot 16 gives it keys
+    # up to one slot before the last release, which it must not take as released.
+    run.say("late_lane: CONTROL.run cleared between slots, then run again from slot 16 with lane 7 on")
+    run.wait_clk(4 * strobe_gap)
+    run.write(CONTROL, 0)
+    run.wait_pclk(40)
+    run.poll(STATUS, 1, 1)
+    run.cmd(C_NOT_READY)
+    run.write(LANE_ENABLE, 0xFF)
+    run.write(CONTROL, 1)
+    run.come_up(0xFF)
+    run.new_segment(fresh_model=False)
+    behind[7] = Lane(Channel(run.rng))
+    run.slot(16, behind, run.whole(1), dmrs_symbol=1, min_gap=strobe_gap)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0xFF, zero=0)
     run.finish()
     return run
 

@@ -471,7 +471,9 @@ stream ``t`` lies at ring address ``(base + t * 2 * n_prb + 2 * p + w) mod
 of ``4 * n_prb`` words is taken when its first RE arrives and freed when the
 top releases the symbol. The free space that ``free_threshold`` is compared
 with counts the words of the open symbol that are not yet written as free, so
-it falls word by word as the RU writes. A bank serves the top's read first, then a staged
+it falls word by word as the RU writes. A region whose symbol the top
+released before its first RE arrived is freed once it is taken, provided the
+lane trails that release by less than one slot. A bank serves the top's read first, then a staged
 write, then the estimator. Because each of them needs at most one word in
 six cycles and consecutive words lie in consecutive banks, a staged write
 waits at most one cycle.

@@ -60,7 +60,7 @@ module ulc_timing
 );
 
   localparam int KEYS = 2 ** KEY_W;
-  localparam int CREDIT_W = 6;
+  localparam int CREDIT_W = 8;
 
   typedef enum logic [1:0] {
     SEQ_OFF,

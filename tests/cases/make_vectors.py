@@ -586,6 +586,56 @@ def kept_set_changes(run):
     return changed, n_prb - 1
 
 
+def restart(run, cfg, lane_enable, symbol_deadline=None, slot_deadline=None):
+    # rst_n alone clears the counters, and the carrier changes while CONTROL.run is 0
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.write(CONTROL, 0)
+    run.cfg = cfg
+    run.period = 24 * cfg.n_prb
+    run.free_threshold = 64
+    run.symbol_deadline = symbol_deadline or (6 * run.period + 2000)
+    run.slot_deadline = slot_deadline or (12 * run.period + 4000)
+    run.zero_symbols = 0
+    run.dropped = [0] * LANES
+    run.cmd(C_DU_READY, 0)
+    run.program(lane_enable)
+    run.come_up(lane_enable)
+
+
+def credit_stall(run):
+    # The DU holds du_ready low for 72 symbol periods while the strobes go on and the RUs are silent.
+    # The slots after it are gated on the output, so a top that dropped a strobe never sends them.
+    cfg = Config(keep=KEEP, cell_id=77, lte=False, n_prb=4, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0xFF)
+    run.say("credit_stall: du_ready low for 72 symbol periods, the strobes going on")
+    restart(run, cfg, 0xFF)
+    gap = 400
+    run.new_segment()
+    lanes = make_lanes(run, 0xFF)
+    run.slot(6, lanes, ahead=2)
+    base = run.expected_index()
+    cut = make_lanes(run, 0xFF, lost=range(2, 14))
+    for lane in range(LANES):
+        cut[lane].channel = lanes[lane].channel
+    run.slot(7, cut, dmrs_symbol=0, min_gap=gap)
+    silent = make_lanes(run, 0xFF, lost=range(14))
+    for slot in range(8, 15):
+        run.slot(slot, silent, min_gap=gap)
+    # every lane is lost since slot 8, so slot 15 opens before any lane reports it
+    late = make_lanes(run, 0xFF, missed=range(14))
+    for lane in range(LANES):
+        late[lane].channel = lanes[lane].channel
+    run.slot(15, late, ahead=2)
+    run.slot(16, lanes, ahead=2)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 24 * cfg.n_prb + 12 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(72 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
 def workload(n_prb):
     cfg = Config(keep=KEEP, cell_id=17, lte=False, n_prb=n_prb, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0xFF)
@@ -685,6 +735,7 @@ def backpressure():
     run.go()
     run.end_segment()
     check_counters(run, 0xF7, zero=0)
+    credit_stall(run)
     run.finish()
     return run
 

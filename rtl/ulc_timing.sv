@@ -158,48 +158,128 @@ module ulc_timing
   assign cfg_iir_shift = force_iir_shift;
 
   // strobe credits
-  logic                 strobe;
-  logic [CREDIT_W-1:0]  credits;
-  logic [CREDIT_W-1:0]  credits_next;
-  logic                 credit_held;
-  logic                 start;
+  // Each credit keeps its own symbol deadline. The stamps hold the arrival cycles of the newest
+  // credits whose deadline still runs, oldest at the head, and expired counts the older credits.
+  // A strobe that finds every stamp in use ends the deadline of the oldest at once.
+  localparam int STAMPS = 4;
+
+  logic                       strobe;
+  logic [CREDIT_W-1:0]        credits;
+  logic [CREDIT_W-1:0]        credits_next;
+  logic                       credit_held;
+  logic                       start;
+  logic [CREDIT_W-1:0]        expired;
+  logic [CREDIT_W-1:0]        expired_next;
+  logic [19:0]                now;
+  logic [19:0]                stamp [STAMPS];
+  logic [1:0]                 stamp_head;
+  logic [1:0]                 stamp_head_next;
+  logic [2:0]                 stamp_count;
+  logic [2:0]                 stamp_count_next;
+  logic                       stamp_write;
+  logic [1:0]                 stamp_write_index;
+  logic                       stamp_pop;
+  logic                       head_due;
+  logic                       head_moved;
+  logic                       due;
+  logic                       symbol_late;
 
   assign strobe = slot_strobe || symbol_strobe;
+  assign due = head_due && !head_moved;
+  assign symbol_late = expired != '0;
 
   always_comb begin
     credits_next = credits;
+    expired_next = expired;
+    stamp_head_next = stamp_head;
+    stamp_count_next = stamp_count;
+    stamp_write = 1'b0;
+    stamp_write_index = '0;
+    stamp_pop = 1'b0;
     if (state == SEQ_WAIT_STROBE) begin
       credits_next = CREDIT_W'(slot_strobe);
+      expired_next = '0;
+      stamp_head_next = '0;
+      stamp_count_next = 3'(slot_strobe);
+      stamp_write = slot_strobe;
+      stamp_pop = 1'b1;
     end else if (state == SEQ_RUN) begin
-      if (strobe && !start && credits != '1) begin
-        credits_next = credits + 1'b1;
-      end else if (start && !strobe) begin
+      // deadline of the oldest stamp
+      if (due) begin
+        expired_next = expired + 1'b1;
+        stamp_head_next = stamp_head + 1'b1;
+        stamp_count_next = stamp_count - 1'b1;
+        stamp_pop = 1'b1;
+      end
+
+      // a start takes the oldest credit
+      if (start) begin
         credits_next = credits - 1'b1;
+        if (expired_next != '0) begin
+          expired_next = expired_next - 1'b1;
+        end else begin
+          stamp_head_next = stamp_head_next + 1'b1;
+          stamp_count_next = stamp_count_next - 1'b1;
+          stamp_pop = 1'b1;
+        end
+      end
+
+      if (strobe && (start || credits != '1)) begin
+        credits_next = credits_next + 1'b1;
+        stamp_write = 1'b1;
+        stamp_write_index = stamp_head_next + stamp_count_next[1:0];
+        if (stamp_count_next == 3'(STAMPS)) begin
+          expired_next = expired_next + 1'b1;
+          stamp_head_next = stamp_head_next + 1'b1;
+          stamp_pop = 1'b1;
+        end else begin
+          stamp_count_next = stamp_count_next + 1'b1;
+        end
       end
     end else begin
       credits_next = '0;
+      expired_next = '0;
+      stamp_head_next = '0;
+      stamp_count_next = '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      now <= '0;
       credits <= '0;
       credit_held <= 1'b0;
+      expired <= '0;
+      stamp_head <= '0;
+      stamp_count <= '0;
+      head_due <= 1'b0;
+      head_moved <= 1'b0;
+      for (int i = 0; i < STAMPS; i++) begin
+        stamp[i] <= '0;
+      end
     end else begin
+      now <= now + 20'd1;
       credits <= credits_next;
       credit_held <= credits_next != '0;
+      expired <= expired_next;
+      stamp_head <= stamp_head_next;
+      stamp_count <= stamp_count_next;
+      if (stamp_write) begin
+        stamp[stamp_write_index] <= now;
+      end
+      // taken in the next cycle, and only if the head has not moved meanwhile
+      head_due <= stamp_count != '0 && now - stamp[stamp_head] >= force_symbol_deadline;
+      head_moved <= stamp_pop;
     end
   end
 
-  // cycles with a credit held for the current symbol
+  // cycles with a credit held since the previous start, for the slot deadline
   logic [19:0] wait_count;
-  logic        symbol_late;
   logic        slot_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
-      symbol_late <= 1'b0;
       slot_late <= 1'b0;
     end else begin
       if (state != SEQ_RUN || start) begin
@@ -207,7 +287,6 @@ module ulc_timing
       end else if (credit_held && wait_count != '1) begin
         wait_count <= wait_count + 20'd1;
       end
-      symbol_late <= credit_held && wait_count >= force_symbol_deadline;
       slot_late <= credit_held && wait_count >= force_slot_deadline;
     end
   end

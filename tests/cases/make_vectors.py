@@ -919,6 +919,24 @@ def reset_min():
     return run
 
 
+def strobe_deadline(run):
+    # Lane 1 sends symbols 3 to 13 one symbol deadline after their strobes, so each lands after the
+    # deadline of its own strobe has passed and is combined without lane 1.
+    cfg = Config(keep=KEEP, cell_id=19, lte=False, n_prb=5, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x03)
+    deadline = 680
+    run.say("strobe_deadline: lane 1 lands symbols 3 to 13 just after their deadlines")
+    restart(run, cfg, 0x03, symbol_deadline=deadline)
+    run.new_segment()
+    lanes = make_lanes(run, 0x03)
+    lanes[1].delay = lambda symbol: deadline if symbol >= 3 else 0
+    lanes[1].missed = set(range(3, 14))
+    run.slot(4, lanes, min_gap=340)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x03, zero=run.zero_symbols)
+
+
 def few_lanes():
     cfg = Config(keep=KEEP, cell_id=1000, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x03)
@@ -941,6 +959,7 @@ def few_lanes():
     run.go()
     run.end_segment()
     check_counters(run, 0x03, zero=run.zero_symbols)
+    strobe_deadline(run)
     run.finish()
     return run
 

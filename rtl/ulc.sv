@@ -120,24 +120,26 @@ module ulc
   logic [ALLOC_USED_W-1:0]  alloc_lane_data;
   logic                     first_alloc_valid;
   logic [SLOT_W-1:0]        first_alloc_slot;
+  logic [SYMBOL_W-1:0]      first_alloc_symbol;
   logic                     slot_strobe;
   logic                     symbol_strobe;
 
   ulc_alloc u_alloc (
-    .clk               (clk),
-    .rst_n             (hub_rst_n),
-    .alloc_valid       (alloc_valid),
-    .alloc_ready       (alloc_ready),
-    .alloc_data        (alloc_data),
-    .strobe_slot       (strobe_slot),
-    .strobe_symbol     (strobe_symbol),
-    .cfg_valid         (cfg_valid),
-    .lane_alloc_valid  (alloc_lane_valid),
-    .lane_alloc_data   (alloc_lane_data),
-    .first_alloc_valid (first_alloc_valid),
-    .first_alloc_slot  (first_alloc_slot),
-    .slot_strobe       (slot_strobe),
-    .symbol_strobe     (symbol_strobe)
+    .clk                (clk),
+    .rst_n              (hub_rst_n),
+    .alloc_valid        (alloc_valid),
+    .alloc_ready        (alloc_ready),
+    .alloc_data         (alloc_data),
+    .strobe_slot        (strobe_slot),
+    .strobe_symbol      (strobe_symbol),
+    .cfg_valid          (cfg_valid),
+    .lane_alloc_valid   (alloc_lane_valid),
+    .lane_alloc_data    (alloc_lane_data),
+    .first_alloc_valid  (first_alloc_valid),
+    .first_alloc_slot   (first_alloc_slot),
+    .first_alloc_symbol (first_alloc_symbol),
+    .slot_strobe        (slot_strobe),
+    .symbol_strobe      (symbol_strobe)
   );
 
   // timing
@@ -190,6 +192,7 @@ module ulc
     .cfg_iir_shift         (cfg_iir_shift),
     .first_alloc_valid     (first_alloc_valid),
     .first_alloc_slot      (first_alloc_slot),
+    .first_alloc_symbol    (first_alloc_symbol),
     .slot_strobe           (slot_strobe),
     .symbol_strobe         (symbol_strobe),
     .stats_ready           (hub_stats_ready),

@@ -32,6 +32,7 @@ module ulc_timing
   // allocation port and strobes
   input  logic                          first_alloc_valid,
   input  logic [SLOT_W-1:0]             first_alloc_slot,
+  input  logic [SYMBOL_W-1:0]           first_alloc_symbol,
   input  logic                          slot_strobe,
   input  logic                          symbol_strobe,
 
@@ -161,6 +162,8 @@ module ulc_timing
   // Each credit keeps its own symbol deadline. The stamps hold the arrival cycles of the newest
   // credits whose deadline still runs, oldest at the head, and expired counts the older credits.
   // A strobe that finds every stamp in use ends the deadline of the oldest at once.
+  // Outside a sequence the credits count the strobes since the last strobe_slot, so that a first
+  // allocation accepted after the strobe_slot of its own slot takes that slot's credits along.
   localparam int STAMPS = 4;
 
   logic                       strobe;
@@ -183,10 +186,33 @@ module ulc_timing
   logic                       head_moved;
   logic                       due;
   logic                       symbol_late;
+  logic                       restart;
+  logic                       counted;
+  logic                       leave;
+  logic                       take;
+  logic [SLOT_W-1:0]          strobe_slot_ptr;
+  logic [SYMBOL_W-1:0]        strobe_symbol_ptr;
+  logic [4:0]                 strobe_phase;
 
   assign strobe = slot_strobe || symbol_strobe;
   assign due = head_due && !head_moved;
   assign symbol_late = expired != '0;
+  assign restart = state != SEQ_RUN && slot_strobe;
+  assign counted = strobe && (start || credits != '1) && (state == SEQ_RUN || credits != '0);
+  assign leave = state == SEQ_RUN && (!force_valid || !force_run);
+  assign take = state == SEQ_ARMED && first_alloc_valid && credits_next != '0
+                && credits_next <= CREDIT_W'(first_alloc_symbol) + 1'b1;
+
+  // strobes of the current slot, this cycle's included
+  always_comb begin
+    if (strobe) begin
+      strobe_phase = 5'(strobe_symbol_ptr) + 5'd1;
+    end else if (strobe_symbol_ptr == '0) begin
+      strobe_phase = 5'(force_symbols_per_slot);
+    end else begin
+      strobe_phase = 5'(strobe_symbol_ptr);
+    end
+  end
 
   always_comb begin
     credits_next = credits;
@@ -196,14 +222,14 @@ module ulc_timing
     stamp_write = 1'b0;
     stamp_write_index = '0;
     stamp_pop = 1'b0;
-    if (state == SEQ_WAIT_STROBE) begin
-      credits_next = CREDIT_W'(slot_strobe);
+    if (restart) begin
+      credits_next = CREDIT_W'(1);
       expired_next = '0;
       stamp_head_next = '0;
-      stamp_count_next = 3'(slot_strobe);
-      stamp_write = slot_strobe;
+      stamp_count_next = 3'd1;
+      stamp_write = 1'b1;
       stamp_pop = 1'b1;
-    end else if (state == SEQ_RUN) begin
+    end else begin
       // deadline of the oldest stamp
       if (due) begin
         expired_next = expired + 1'b1;
@@ -224,7 +250,7 @@ module ulc_timing
         end
       end
 
-      if (strobe && (start || credits != '1)) begin
+      if (counted) begin
         credits_next = credits_next + 1'b1;
         stamp_write = 1'b1;
         stamp_write_index = stamp_head_next + stamp_count_next[1:0];
@@ -236,11 +262,17 @@ module ulc_timing
           stamp_count_next = stamp_count_next + 1'b1;
         end
       end
-    end else begin
-      credits_next = '0;
-      expired_next = '0;
-      stamp_head_next = '0;
-      stamp_count_next = '0;
+
+      // a sequence that ends keeps only the strobes of the current slot
+      if (leave) begin
+        if (5'(stamp_count_next) > strobe_phase) begin
+          stamp_head_next = stamp_head_next + 2'(stamp_count_next - 3'(strobe_phase));
+          stamp_count_next = 3'(strobe_phase);
+        end
+        credits_next = CREDIT_W'(strobe_phase);
+        expired_next = CREDIT_W'(strobe_phase) - CREDIT_W'(stamp_count_next);
+        stamp_pop = 1'b1;
+      end
     end
   end
 
@@ -295,8 +327,6 @@ module ulc_timing
   // A landing counts only while its symbol has been strobed and not yet
   // started. A late landing is then not taken for the same symbol of the
   // slot after next, and an early one is kept while the top lags.
-  logic [SLOT_W-1:0]    strobe_slot_ptr;
-  logic [SYMBOL_W-1:0]  strobe_symbol_ptr;
   logic [KEY_W-1:0]     strobe_key;
   logic [KEYS-1:0]      window;
 
@@ -314,6 +344,21 @@ module ulc_timing
       if (slot_strobe) begin
         window[{ptr_slot[0], SYMBOL_W'(0)}] <= 1'b1;
         strobe_symbol_ptr <= SYMBOL_W'(1);
+      end
+    end else if (take) begin
+      // the strobes of the slot so far
+      window <= '0;
+      for (int symbol = 0; symbol < 2 ** SYMBOL_W; symbol++) begin
+        if (CREDIT_W'(symbol) < credits_next) begin
+          window[{first_alloc_slot[0], SYMBOL_W'(symbol)}] <= 1'b1;
+        end
+      end
+      if (5'(credits_next) >= 5'(force_symbols_per_slot)) begin
+        strobe_symbol_ptr <= '0;
+        strobe_slot_ptr <= 6'(first_alloc_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : first_alloc_slot + 1'b1;
+      end else begin
+        strobe_symbol_ptr <= credits_next[SYMBOL_W-1:0];
+        strobe_slot_ptr <= first_alloc_slot;
       end
     end else if (state == SEQ_RUN) begin
       if (strobe) begin
@@ -424,7 +469,7 @@ module ulc_timing
       settle <= 1'b0;
       live <= '0;
     end else begin
-      settle <= slot_go || symbol_go;
+      settle <= slot_go || symbol_go || take;
       case (state)
         SEQ_OFF: begin
           slot_open <= 1'b0;
@@ -437,7 +482,7 @@ module ulc_timing
           if (first_alloc_valid) begin
             ptr_slot <= first_alloc_slot;
             ptr_symbol <= '0;
-            state <= SEQ_WAIT_STROBE;
+            state <= take ? SEQ_RUN : SEQ_WAIT_STROBE;
           end
         end
         SEQ_WAIT_STROBE: begin

@@ -510,18 +510,27 @@ module ulc_tb;
             timeline_alloc_valid <= 1'b0;
             timeline_state = T_GATE;
           end else begin
+            // an event may give its strobe with its first word, so that the port takes both at one edge
+            if (head[60] && alloc_sent == 4'd0 && !timeline_alloc_valid) begin
+              strobe_symbol <= 1'b1;
+              strobe_slot <= head[63];
+              last_strobe = cycle;
+              release_cycle[timeline_event] = cycle + 32'd1;
+            end
             timeline_alloc_valid <= 1'b1;
             timeline_alloc_data <= event_mem[event_base + 16'd2 + 16'(alloc_sent)];
           end
         end
         T_GATE: begin
-          if ((gate == 32'd0 || expect_index >= gate)
-              && cycle >= last_strobe + 32'(head[39:20])
-              && cycle >= last_alloc + 32'd10) begin
-            strobe_symbol <= 1'b1;
-            strobe_slot <= head[63];
-            last_strobe = cycle;
-            release_cycle[timeline_event] = cycle + 32'd1;
+          if (head[60] || ((gate == 32'd0 || expect_index >= gate)
+                           && cycle >= last_strobe + 32'(head[39:20])
+                           && cycle >= last_alloc + 32'd10)) begin
+            if (!head[60]) begin
+              strobe_symbol <= 1'b1;
+              strobe_slot <= head[63];
+              last_strobe = cycle;
+              release_cycle[timeline_event] = cycle + 32'd1;
+            end
             timeline_event = timeline_event + 12'd1;
             timeline_progress = cycle;
             head = event_mem[16'(timeline_event) * 16'd16];

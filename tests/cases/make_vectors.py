@@ -379,7 +379,7 @@ class Run:
         return ops, delivered
 
     def slot(self, slot, lanes, layout=None, dmrs_symbol=None, ahead=None, min_gap=None,
-             pause_at=(), pilot_symbols=(), held_from=None):
+             pause_at=(), pilot_symbols=(), held_from=None, strobe_with_alloc=False):
         cfg = self.cfg
         if dmrs_symbol is None:
             dmrs_symbol = 3 if cfg.lte else 2
@@ -452,8 +452,10 @@ class Run:
             self.segment_symbols.append(starts[x])
             pause = self.pause_next or x in pause_at or x == held_from
             self.pause_next = False
+            # the strobe of symbol 0 may come with its first allocation word, in one cycle
             self.events.append(dict(slot_strobe=(x == 0), pause=pause, allocs=[s.alloc_word() for s in by_symbol[x]],
-                                    hold=hold, gate=gate, min_gap=min_gap or 0))
+                                    hold=hold, gate=gate, min_gap=min_gap or 0,
+                                    with_alloc=strobe_with_alloc and x == 0 and bool(by_symbol[x])))
         self.segment_slots += 1
         return out
 
@@ -502,6 +504,7 @@ class Run:
         for ev in self.events:
             assert len(ev["allocs"]) <= EVENT_WORDS - 2
             head = ((int(ev["slot_strobe"]) << 63) | (int(ev["pause"]) << 62) | (1 << 61)
+                    | (int(ev["with_alloc"]) << 60)
                     | (len(ev["allocs"]) << 56) | (((ev["hold"] + 1) & 0xFFF) << 44)
                     | ((ev["min_gap"] & 0xFFFFF) << 20))
             record = [head, ev["gate"] & MASK32] + ev["allocs"]
@@ -1077,8 +1080,55 @@ def dmrs():
     run.go()
     run.end_segment()
     check_counters(run, 0xDB, zero=0)
+    first_allocation(run)
     run.finish()
     return run
+
+
+def first_allocation(run):
+    # The strobes of the first slot must count however they meet its first allocation, since the
+    # next slot's strobes wait on the output of the first.
+    cfg = Config(keep=KEEP, cell_id=600, lte=False, n_prb=4, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x0F)
+    deadline = 3 * 24 * cfg.n_prb + 300
+    run.say("first_allocation: strobe_slot in the cycle of the first allocation")
+    restart(run, cfg, 0x0F, symbol_deadline=deadline)
+    run.new_segment()
+    # the REs of symbol 0 wait for the lanes' section tables
+    lanes = make_lanes(run, 0x0F, delay=lambda symbol: 20 if symbol == 0 else 0)
+    run.slot(2, lanes, ahead=2, strobe_with_alloc=True)
+    run.slot(3, lanes, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
+
+    run.say("first_allocation: symbols 0 to 2 of the first slot without sections")
+    restart(run, cfg, 0x0F, symbol_deadline=deadline)
+    run.new_segment()
+    layout = run.whole(4)
+    for x in range(3):
+        layout[x] = []
+    run.slot(4, lanes, layout, dmrs_symbol=4, ahead=2)
+    run.slot(5, lanes, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
+
+    # CONTROL.run comes into force as 0 after the first strobes of slot 7, and the allocation
+    # port then holds the first allocation of that slot, for symbol 3, until run is 1 again
+    run.say("first_allocation: CONTROL.run cleared and set between the strobes of one slot")
+    run.new_segment(fresh_model=False)
+    base = run.expected_index()
+    run.slot(6, lanes, ahead=2)
+    run.slot(7, lanes, layout, dmrs_symbol=4, ahead=2, min_gap=100)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 13 * 24 * cfg.n_prb + 1)
+    run.write(CONTROL, 0)
+    run.poll(STATUS, 1, 1)
+    run.write(CONTROL, 1)
+    run.come_up(0x0F)
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
 
 
 def late_lane():

@@ -165,6 +165,8 @@ module ulc
   logic [LANES-1:0]                    job_mask;
   logic                                job_last;
   logic                                sym_done;
+  logic                                read_zero;
+  logic                                release_drop;
 
   ulc_timing u_timing (
     .clk                   (clk),
@@ -209,6 +211,8 @@ module ulc
     .job_mask              (job_mask),
     .job_last              (job_last),
     .sym_done              (sym_done),
+    .read_zero             (read_zero),
+    .release_drop          (release_drop),
     .zero_symbols          (zero_symbols),
     .overwrite_count       (overwrite_count),
     .dropped_count         (dropped_count)
@@ -407,6 +411,8 @@ module ulc
     .hub_buf_re           (buf_re),
     .hub_buf_release      (buf_release),
     .hub_buf_release_key  (buf_release_key),
+    .hub_buf_drop         (release_drop),
+    .hub_buf_zero         (read_zero),
     .lane_alloc_valid     (lane_alloc_valid),
     .lane_alloc_data      (lane_alloc_data),
     .lane_cfg_valid       (lane_cfg_valid),

@@ -27,6 +27,8 @@ module ulc_spine
   input  logic [3:0]                          hub_buf_re,
   input  logic                                hub_buf_release,
   input  logic [KEY_W-1:0]                    hub_buf_release_key,
+  input  logic                                hub_buf_drop,
+  input  logic                                hub_buf_zero,
 
   output logic                                lane_alloc_valid,
   output logic [ALLOC_W-1:0]                  lane_alloc_data,
@@ -119,18 +121,38 @@ module ulc_spine
       lane_buf_stream <= hub_buf_stream;
       lane_buf_prb <= hub_buf_prb;
       lane_buf_re <= hub_buf_re;
-      lane_buf_release <= hub_buf_release;
+      lane_buf_release <= hub_buf_release && !hub_buf_drop;
       lane_buf_release_key <= hub_buf_release_key;
     end
   end
 
   // input registers from the lanes
+  // The buffer data of a read that the timing unit marks is cleared in the
+  // register's own reset term, four cycles after the request left the
+  // scheduler, which keeps the lane-to-hub path as it was.
+  logic [2:0] zero_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_delay <= '0;
+    end else begin
+      zero_delay <= {zero_delay[1:0], hub_buf_zero};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || zero_delay[2]) begin
+      hub_buf_data <= '0;
+    end else begin
+      hub_buf_data <= lane_buf_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hub_stats_data <= '0;
       hub_stats_ready <= '0;
       hub_stats_slot <= '0;
-      hub_buf_data <= '0;
       hub_buf_landed <= '0;
       hub_buf_landed_key <= '0;
       hub_buf_free <= '0;
@@ -140,7 +162,6 @@ module ulc_spine
       hub_stats_data <= lane_stats_data;
       hub_stats_ready <= lane_stats_ready;
       hub_stats_slot <= lane_stats_slot;
-      hub_buf_data <= lane_buf_data;
       hub_buf_landed <= lane_buf_landed;
       hub_buf_landed_key <= lane_buf_landed_key;
       hub_buf_free <= lane_buf_free;

@@ -53,6 +53,8 @@ module ulc_timing
   output logic [LANES-1:0]              job_mask,
   output logic                          job_last,
   input  logic                          sym_done,
+  output logic                          read_zero,
+  output logic                          release_drop,
 
   // counters
   output logic [15:0]                   zero_symbols,
@@ -327,10 +329,25 @@ module ulc_timing
   // A landing counts only while its symbol has been strobed and not yet
   // started. A late landing is then not taken for the same symbol of the
   // slot after next, and an early one is kept while the top lags.
+  // A top two slots behind holds two symbols of one key, and the lanes give
+  // the key to the newer one at its first RE. The bits then stay with the
+  // newer one, whose strobe drops the older one's landings.
   logic [KEY_W-1:0]     strobe_key;
   logic [KEYS-1:0]      window;
+  logic                 superseded;
+  logic                 given_up;
 
   assign strobe_key = {strobe_slot_ptr[0], strobe_symbol_ptr};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      superseded <= 1'b0;
+      given_up <= 1'b0;
+    end else begin
+      superseded <= credits_next > CREDIT_W'({force_symbols_per_slot, 1'b0});
+      given_up <= credits_next >= CREDIT_W'({force_symbols_per_slot, 1'b0});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -370,7 +387,7 @@ module ulc_timing
           strobe_symbol_ptr <= strobe_symbol_ptr + 1'b1;
         end
       end
-      if (start) begin
+      if (start && !superseded && !(strobe && strobe_key == ptr_key)) begin
         window[ptr_key] <= 1'b0;
       end
     end else begin
@@ -392,9 +409,14 @@ module ulc_timing
           landed[lane][buf_landed_key[lane]] <= 1'b1;
         end
       end
-      if (start) begin
+      if (start && !superseded) begin
         for (int lane = 0; lane < LANES; lane++) begin
           landed[lane][ptr_key] <= 1'b0;
+        end
+      end
+      if (state == SEQ_RUN && strobe && window[strobe_key]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          landed[lane][strobe_key] <= 1'b0;
         end
       end
     end
@@ -450,14 +472,16 @@ module ulc_timing
   logic              symbol_go;
   logic              last_symbol;
   logic [LANES-1:0]  start_mask;
+  logic [LANES-1:0]  landed_live;
 
   assign decide = state == SEQ_RUN && !settle && !job_valid;
   assign slot_go = decide && !slot_open && !differs
                    && ((force_enable & ~lost & ~ready_now) == '0 || free_low || slot_late);
+  assign landed_live = live & landed_now & {LANES{!given_up}};
   assign symbol_go = decide && slot_open && credit_held
-                     && ((live & ~landed_now) == '0 || free_low || symbol_late);
+                     && ((live & ~landed_live) == '0 || free_low || symbol_late);
   assign start = symbol_go;
-  assign start_mask = live & landed_now;
+  assign start_mask = landed_live;
   assign last_symbol = 5'(ptr_symbol) + 5'd1 >= 5'(force_symbols_per_slot);
 
   always_ff @(posedge clk) begin
@@ -564,6 +588,29 @@ module ulc_timing
       outstanding <= outstanding + 1'b1;
     end else if (sym_done && !start) begin
       outstanding <= outstanding - 1'b1;
+    end
+  end
+
+  // symbols given up
+  // A symbol is given up once the strobe of the symbol two slots less one
+  // after it has come. The lanes give its key to the same symbol two slots
+  // later at that symbol's first RE, and the one symbol between covers the
+  // latency of the strobes and of the reads. A symbol given up before its
+  // start is landed in no lane. Its reads after that return zeros, and its
+  // release is not passed on, since the lanes' entry may now be the newer
+  // symbol's. The symbol read and released is the oldest started one (in
+  // the cycle of sym_done the read is the next one's), so credits plus
+  // outstanding is one more than the strobes after it.
+  logic [CREDIT_W:0] behind;
+
+  assign behind = (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(outstanding);
+  assign release_drop = behind >= (CREDIT_W + 1)'({force_symbols_per_slot, 1'b0});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_zero <= 1'b0;
+    end else begin
+      read_zero <= behind - (CREDIT_W + 1)'(sym_done) >= (CREDIT_W + 1)'({force_symbols_per_slot, 1'b0});
     end
   end
 

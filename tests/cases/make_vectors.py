@@ -86,6 +86,8 @@ OP_IDLE = 0x4
 OP_PAIR = 0x5
 
 EVENT_WORDS = 16
+# items of twelve words that the egress FIFO of 64 words holds
+EGRESS_ITEMS = 64 // 12
 UNKNOWN_TAG = 0x0E
 
 RESET_RST = 1
@@ -379,7 +381,7 @@ class Run:
         return ops, delivered
 
     def slot(self, slot, lanes, layout=None, dmrs_symbol=None, ahead=None, min_gap=None,
-             pause_at=(), pilot_symbols=(), held_from=None, strobe_with_alloc=False):
+             pause_at=(), pilot_symbols=(), held_from=None, strobe_with_alloc=False, given_up=None):
         cfg = self.cfg
         if dmrs_symbol is None:
             dmrs_symbol = 3 if cfg.lte else 2
@@ -425,6 +427,14 @@ class Run:
         dropped_before = list(self.model.dropped)
         base = len(self.expect)
         out = self.model.run_slot(slot, sections, model_lanes, held_from=held_from)
+        # the top gives a symbol up two slots less one behind the strobes, and its PRBs that are read
+        # after that, from item first on, are sent as zeros
+        for x, first in (given_up or {}).items():
+            begin = x * 24 * cfg.n_prb
+            for item in range(first, 2 * cfg.n_prb):
+                stream = item // cfg.n_prb
+                for k in range(12):
+                    out[begin + 12 * item + k] = (re_word(0, 0, 0, stream), out[begin + 12 * item + k][1])
         self.zero_symbols += self.model.zero_symbols - zero_before
         for lane in range(LANES):
             self.dropped[lane] += self.model.dropped[lane] - dropped_before[lane]
@@ -1226,6 +1236,67 @@ def late_lane():
     return run
 
 
+def two_slots_behind(run):
+    # Slot 8 waits for its slot deadline of 30 symbol periods while the lane lands slots 9 and 10,
+    # whose keys are those of slots 8 and 9. With one lane the output does not depend on the
+    # statistics, which the lane updates for slot 10 while slot 9 is read.
+    cfg = Config(keep=KEEP, cell_id=5, lte=False, n_prb=6, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x01)
+    gap = 48 * cfg.n_prb + 100
+    run.say("two_slots_behind: slot 8 at its slot deadline, slot 10 landed meanwhile")
+    restart(run, cfg, 0x01, slot_deadline=30 * gap)
+    run.new_segment()
+    lanes = make_lanes(run, 0x01)
+    short = make_lanes(run, 0x01, partial={0: 10})
+    short[0].channel = lanes[0].channel
+    run.slot(8, short, dmrs_symbol=0, min_gap=gap)
+    for slot in (9, 10, 11):
+        run.slot(slot, lanes, dmrs_symbol=0, min_gap=gap)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x01, zero=run.zero_symbols)
+
+
+def given_up_in_walk(run):
+    # The DU stalls while the top waits for symbol 5 of slot 5, so that the egress takes exactly five
+    # items of it. The stall outlasts the strobe of symbol 5 of slot 7, which the RUs send alone, and
+    # takes the key of symbol 5 of slot 5 in every lane.
+    cfg = Config(keep=KEEP, cell_id=88, lte=False, n_prb=4, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0x03)
+    gap = 400
+    run.say("given_up_in_walk: du_ready low in symbol 5 of slot 5 until slot 10")
+    restart(run, cfg, 0x03)
+    run.new_segment()
+    lanes = make_lanes(run, 0x03)
+    run.slot(4, lanes, min_gap=gap)
+    waited = make_lanes(run, 0x03, lost=range(6, 14), delay=lambda symbol: 1500 if symbol == 5 else 0)
+    for lane in range(2):
+        waited[lane].channel = lanes[lane].channel
+    base = run.expected_index() + 5 * 24 * cfg.n_prb
+    run.slot(5, waited, min_gap=gap, given_up={5: EGRESS_ITEMS})
+    silent = make_lanes(run, 0x03, lost=range(14))
+    run.slot(6, silent, min_gap=gap)
+    alone = make_lanes(run, 0x03, lost=set(range(14)) - {5})
+    for lane in range(2):
+        alone[lane].channel = lanes[lane].channel
+    run.slot(7, alone, min_gap=gap)
+    for slot in (8, 9, 10):
+        run.slot(slot, silent, min_gap=gap)
+    # every lane is lost since slot 6, so slot 11 opens before any lane reports it
+    late = make_lanes(run, 0x03, missed=range(14))
+    for lane in range(2):
+        late[lane].channel = lanes[lane].channel
+    run.slot(11, late, ahead=2)
+    run.slot(12, lanes, ahead=2)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(72 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0x03, zero=run.zero_symbols)
+
+
 def lte_wide():
     cfg = Config(keep=KEEP, cell_id=211, lte=True, n_prb=25, symbols_per_slot=7, slots_per_frame=20, iir_shift=0,
                  lane_enable=0x0F)
@@ -1258,6 +1329,8 @@ def lte_wide():
     run.go()
     run.end_segment()
     check_counters(run, 0x0F, zero=run.zero_symbols)
+    two_slots_behind(run)
+    given_up_in_walk(run)
     run.finish()
     return run
 

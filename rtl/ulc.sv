@@ -120,24 +120,26 @@ module ulc
   logic [ALLOC_USED_W-1:0]  alloc_lane_data;
   logic                     first_alloc_valid;
   logic [SLOT_W-1:0]        first_alloc_slot;
+  logic [SYMBOL_W-1:0]      first_alloc_symbol;
   logic                     slot_strobe;
   logic                     symbol_strobe;
 
   ulc_alloc u_alloc (
-    .clk               (clk),
-    .rst_n             (hub_rst_n),
-    .alloc_valid       (alloc_valid),
-    .alloc_ready       (alloc_ready),
-    .alloc_data        (alloc_data),
-    .strobe_slot       (strobe_slot),
-    .strobe_symbol     (strobe_symbol),
-    .cfg_valid         (cfg_valid),
-    .lane_alloc_valid  (alloc_lane_valid),
-    .lane_alloc_data   (alloc_lane_data),
-    .first_alloc_valid (first_alloc_valid),
-    .first_alloc_slot  (first_alloc_slot),
-    .slot_strobe       (slot_strobe),
-    .symbol_strobe     (symbol_strobe)
+    .clk                (clk),
+    .rst_n              (hub_rst_n),
+    .alloc_valid        (alloc_valid),
+    .alloc_ready        (alloc_ready),
+    .alloc_data         (alloc_data),
+    .strobe_slot        (strobe_slot),
+    .strobe_symbol      (strobe_symbol),
+    .cfg_valid          (cfg_valid),
+    .lane_alloc_valid   (alloc_lane_valid),
+    .lane_alloc_data    (alloc_lane_data),
+    .first_alloc_valid  (first_alloc_valid),
+    .first_alloc_slot   (first_alloc_slot),
+    .first_alloc_symbol (first_alloc_symbol),
+    .slot_strobe        (slot_strobe),
+    .symbol_strobe      (symbol_strobe)
   );
 
   // timing
@@ -163,6 +165,8 @@ module ulc
   logic [LANES-1:0]                    job_mask;
   logic                                job_last;
   logic                                sym_done;
+  logic                                read_zero;
+  logic                                release_drop;
 
   ulc_timing u_timing (
     .clk                   (clk),
@@ -190,6 +194,7 @@ module ulc
     .cfg_iir_shift         (cfg_iir_shift),
     .first_alloc_valid     (first_alloc_valid),
     .first_alloc_slot      (first_alloc_slot),
+    .first_alloc_symbol    (first_alloc_symbol),
     .slot_strobe           (slot_strobe),
     .symbol_strobe         (symbol_strobe),
     .stats_ready           (hub_stats_ready),
@@ -206,6 +211,8 @@ module ulc
     .job_mask              (job_mask),
     .job_last              (job_last),
     .sym_done              (sym_done),
+    .read_zero             (read_zero),
+    .release_drop          (release_drop),
     .zero_symbols          (zero_symbols),
     .overwrite_count       (overwrite_count),
     .dropped_count         (dropped_count)
@@ -404,6 +411,8 @@ module ulc
     .hub_buf_re           (buf_re),
     .hub_buf_release      (buf_release),
     .hub_buf_release_key  (buf_release_key),
+    .hub_buf_drop         (release_drop),
+    .hub_buf_zero         (read_zero),
     .lane_alloc_valid     (lane_alloc_valid),
     .lane_alloc_data      (lane_alloc_data),
     .lane_cfg_valid       (lane_cfg_valid),

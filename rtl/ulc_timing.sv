@@ -32,6 +32,7 @@ module ulc_timing
   // allocation port and strobes
   input  logic                          first_alloc_valid,
   input  logic [SLOT_W-1:0]             first_alloc_slot,
+  input  logic [SYMBOL_W-1:0]           first_alloc_symbol,
   input  logic                          slot_strobe,
   input  logic                          symbol_strobe,
 
@@ -52,6 +53,8 @@ module ulc_timing
   output logic [LANES-1:0]              job_mask,
   output logic                          job_last,
   input  logic                          sym_done,
+  output logic                          read_zero,
+  output logic                          release_drop,
 
   // counters
   output logic [15:0]                   zero_symbols,
@@ -60,7 +63,7 @@ module ulc_timing
 );
 
   localparam int KEYS = 2 ** KEY_W;
-  localparam int CREDIT_W = 6;
+  localparam int CREDIT_W = 8;
 
   typedef enum logic [1:0] {
     SEQ_OFF,
@@ -158,48 +161,159 @@ module ulc_timing
   assign cfg_iir_shift = force_iir_shift;
 
   // strobe credits
-  logic                 strobe;
-  logic [CREDIT_W-1:0]  credits;
-  logic [CREDIT_W-1:0]  credits_next;
-  logic                 credit_held;
-  logic                 start;
+  // Each credit keeps its own symbol deadline. The stamps hold the arrival cycles of the newest
+  // credits whose deadline still runs, oldest at the head, and expired counts the older credits.
+  // A strobe that finds every stamp in use ends the deadline of the oldest at once.
+  // Outside a sequence the credits count the strobes since the last strobe_slot, so that a first
+  // allocation accepted after the strobe_slot of its own slot takes that slot's credits along.
+  localparam int STAMPS = 4;
+
+  logic                       strobe;
+  logic [CREDIT_W-1:0]        credits;
+  logic [CREDIT_W-1:0]        credits_next;
+  logic                       credit_held;
+  logic                       start;
+  logic [CREDIT_W-1:0]        expired;
+  logic [CREDIT_W-1:0]        expired_next;
+  logic [19:0]                now;
+  logic [19:0]                stamp [STAMPS];
+  logic [1:0]                 stamp_head;
+  logic [1:0]                 stamp_head_next;
+  logic [2:0]                 stamp_count;
+  logic [2:0]                 stamp_count_next;
+  logic                       stamp_write;
+  logic [1:0]                 stamp_write_index;
+  logic                       stamp_pop;
+  logic                       head_due;
+  logic                       head_moved;
+  logic                       due;
+  logic                       symbol_late;
+  logic                       restart;
+  logic                       counted;
+  logic                       leave;
+  logic                       take;
+  logic [SLOT_W-1:0]          strobe_slot_ptr;
+  logic [SYMBOL_W-1:0]        strobe_symbol_ptr;
+  logic [4:0]                 strobe_phase;
 
   assign strobe = slot_strobe || symbol_strobe;
+  assign due = head_due && !head_moved;
+  assign symbol_late = expired != '0;
+  assign restart = state != SEQ_RUN && slot_strobe;
+  assign counted = strobe && (start || credits != '1) && (state == SEQ_RUN || credits != '0);
+  assign leave = state == SEQ_RUN && (!force_valid || !force_run);
+  assign take = state == SEQ_ARMED && first_alloc_valid && credits_next != '0
+                && credits_next <= CREDIT_W'(first_alloc_symbol) + 1'b1;
+
+  // strobes of the current slot, this cycle's included
+  always_comb begin
+    if (strobe) begin
+      strobe_phase = 5'(strobe_symbol_ptr) + 5'd1;
+    end else if (strobe_symbol_ptr == '0) begin
+      strobe_phase = 5'(force_symbols_per_slot);
+    end else begin
+      strobe_phase = 5'(strobe_symbol_ptr);
+    end
+  end
 
   always_comb begin
     credits_next = credits;
-    if (state == SEQ_WAIT_STROBE) begin
-      credits_next = CREDIT_W'(slot_strobe);
-    end else if (state == SEQ_RUN) begin
-      if (strobe && !start && credits != '1) begin
-        credits_next = credits + 1'b1;
-      end else if (start && !strobe) begin
-        credits_next = credits - 1'b1;
-      end
+    expired_next = expired;
+    stamp_head_next = stamp_head;
+    stamp_count_next = stamp_count;
+    stamp_write = 1'b0;
+    stamp_write_index = '0;
+    stamp_pop = 1'b0;
+    if (restart) begin
+      credits_next = CREDIT_W'(1);
+      expired_next = '0;
+      stamp_head_next = '0;
+      stamp_count_next = 3'd1;
+      stamp_write = 1'b1;
+      stamp_pop = 1'b1;
     end else begin
-      credits_next = '0;
+      // deadline of the oldest stamp
+      if (due) begin
+        expired_next = expired + 1'b1;
+        stamp_head_next = stamp_head + 1'b1;
+        stamp_count_next = stamp_count - 1'b1;
+        stamp_pop = 1'b1;
+      end
+
+      // a start takes the oldest credit
+      if (start) begin
+        credits_next = credits - 1'b1;
+        if (expired_next != '0) begin
+          expired_next = expired_next - 1'b1;
+        end else begin
+          stamp_head_next = stamp_head_next + 1'b1;
+          stamp_count_next = stamp_count_next - 1'b1;
+          stamp_pop = 1'b1;
+        end
+      end
+
+      if (counted) begin
+        credits_next = credits_next + 1'b1;
+        stamp_write = 1'b1;
+        stamp_write_index = stamp_head_next + stamp_count_next[1:0];
+        if (stamp_count_next == 3'(STAMPS)) begin
+          expired_next = expired_next + 1'b1;
+          stamp_head_next = stamp_head_next + 1'b1;
+          stamp_pop = 1'b1;
+        end else begin
+          stamp_count_next = stamp_count_next + 1'b1;
+        end
+      end
+
+      // a sequence that ends keeps only the strobes of the current slot
+      if (leave) begin
+        if (5'(stamp_count_next) > strobe_phase) begin
+          stamp_head_next = stamp_head_next + 2'(stamp_count_next - 3'(strobe_phase));
+          stamp_count_next = 3'(strobe_phase);
+        end
+        credits_next = CREDIT_W'(strobe_phase);
+        expired_next = CREDIT_W'(strobe_phase) - CREDIT_W'(stamp_count_next);
+        stamp_pop = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      now <= '0;
       credits <= '0;
       credit_held <= 1'b0;
+      expired <= '0;
+      stamp_head <= '0;
+      stamp_count <= '0;
+      head_due <= 1'b0;
+      head_moved <= 1'b0;
+      for (int i = 0; i < STAMPS; i++) begin
+        stamp[i] <= '0;
+      end
     end else begin
+      now <= now + 20'd1;
       credits <= credits_next;
       credit_held <= credits_next != '0;
+      expired <= expired_next;
+      stamp_head <= stamp_head_next;
+      stamp_count <= stamp_count_next;
+      if (stamp_write) begin
+        stamp[stamp_write_index] <= now;
+      end
+      // taken in the next cycle, and only if the head has not moved meanwhile
+      head_due <= stamp_count != '0 && now - stamp[stamp_head] >= force_symbol_deadline;
+      head_moved <= stamp_pop;
     end
   end
 
-  // cycles with a credit held for the current symbol
+  // cycles with a credit held since the previous start, for the slot deadline
   logic [19:0] wait_count;
-  logic        symbol_late;
   logic        slot_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
-      symbol_late <= 1'b0;
       slot_late <= 1'b0;
     end else begin
       if (state != SEQ_RUN || start) begin
@@ -207,7 +321,6 @@ module ulc_timing
       end else if (credit_held && wait_count != '1) begin
         wait_count <= wait_count + 20'd1;
       end
-      symbol_late <= credit_held && wait_count >= force_symbol_deadline;
       slot_late <= credit_held && wait_count >= force_slot_deadline;
     end
   end
@@ -216,12 +329,25 @@ module ulc_timing
   // A landing counts only while its symbol has been strobed and not yet
   // started. A late landing is then not taken for the same symbol of the
   // slot after next, and an early one is kept while the top lags.
-  logic [SLOT_W-1:0]    strobe_slot_ptr;
-  logic [SYMBOL_W-1:0]  strobe_symbol_ptr;
+  // A top two slots behind holds two symbols of one key, and the lanes give
+  // the key to the newer one at its first RE. The bits then stay with the
+  // newer one, whose strobe drops the older one's landings.
   logic [KEY_W-1:0]     strobe_key;
   logic [KEYS-1:0]      window;
+  logic                 superseded;
+  logic                 given_up;
 
   assign strobe_key = {strobe_slot_ptr[0], strobe_symbol_ptr};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      superseded <= 1'b0;
+      given_up <= 1'b0;
+    end else begin
+      superseded <= credits_next > CREDIT_W'({force_symbols_per_slot, 1'b0});
+      given_up <= credits_next >= CREDIT_W'({force_symbols_per_slot, 1'b0});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,6 +362,21 @@ module ulc_timing
         window[{ptr_slot[0], SYMBOL_W'(0)}] <= 1'b1;
         strobe_symbol_ptr <= SYMBOL_W'(1);
       end
+    end else if (take) begin
+      // the strobes of the slot so far
+      window <= '0;
+      for (int symbol = 0; symbol < 2 ** SYMBOL_W; symbol++) begin
+        if (CREDIT_W'(symbol) < credits_next) begin
+          window[{first_alloc_slot[0], SYMBOL_W'(symbol)}] <= 1'b1;
+        end
+      end
+      if (5'(credits_next) >= 5'(force_symbols_per_slot)) begin
+        strobe_symbol_ptr <= '0;
+        strobe_slot_ptr <= 6'(first_alloc_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : first_alloc_slot + 1'b1;
+      end else begin
+        strobe_symbol_ptr <= credits_next[SYMBOL_W-1:0];
+        strobe_slot_ptr <= first_alloc_slot;
+      end
     end else if (state == SEQ_RUN) begin
       if (strobe) begin
         window[strobe_key] <= 1'b1;
@@ -246,7 +387,7 @@ module ulc_timing
           strobe_symbol_ptr <= strobe_symbol_ptr + 1'b1;
         end
       end
-      if (start) begin
+      if (start && !superseded && !(strobe && strobe_key == ptr_key)) begin
         window[ptr_key] <= 1'b0;
       end
     end else begin
@@ -268,9 +409,14 @@ module ulc_timing
           landed[lane][buf_landed_key[lane]] <= 1'b1;
         end
       end
-      if (start) begin
+      if (start && !superseded) begin
         for (int lane = 0; lane < LANES; lane++) begin
           landed[lane][ptr_key] <= 1'b0;
+        end
+      end
+      if (state == SEQ_RUN && strobe && window[strobe_key]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          landed[lane][strobe_key] <= 1'b0;
         end
       end
     end
@@ -326,14 +472,16 @@ module ulc_timing
   logic              symbol_go;
   logic              last_symbol;
   logic [LANES-1:0]  start_mask;
+  logic [LANES-1:0]  landed_live;
 
   assign decide = state == SEQ_RUN && !settle && !job_valid;
   assign slot_go = decide && !slot_open && !differs
                    && ((force_enable & ~lost & ~ready_now) == '0 || free_low || slot_late);
+  assign landed_live = live & landed_now & {LANES{!given_up}};
   assign symbol_go = decide && slot_open && credit_held
-                     && ((live & ~landed_now) == '0 || free_low || symbol_late);
+                     && ((live & ~landed_live) == '0 || free_low || symbol_late);
   assign start = symbol_go;
-  assign start_mask = live & landed_now;
+  assign start_mask = landed_live;
   assign last_symbol = 5'(ptr_symbol) + 5'd1 >= 5'(force_symbols_per_slot);
 
   always_ff @(posedge clk) begin
@@ -345,7 +493,7 @@ module ulc_timing
       settle <= 1'b0;
       live <= '0;
     end else begin
-      settle <= slot_go || symbol_go;
+      settle <= slot_go || symbol_go || take;
       case (state)
         SEQ_OFF: begin
           slot_open <= 1'b0;
@@ -358,7 +506,7 @@ module ulc_timing
           if (first_alloc_valid) begin
             ptr_slot <= first_alloc_slot;
             ptr_symbol <= '0;
-            state <= SEQ_WAIT_STROBE;
+            state <= take ? SEQ_RUN : SEQ_WAIT_STROBE;
           end
         end
         SEQ_WAIT_STROBE: begin
@@ -440,6 +588,29 @@ module ulc_timing
       outstanding <= outstanding + 1'b1;
     end else if (sym_done && !start) begin
       outstanding <= outstanding - 1'b1;
+    end
+  end
+
+  // symbols given up
+  // A symbol is given up once the strobe of the symbol two slots less one
+  // after it has come. The lanes give its key to the same symbol two slots
+  // later at that symbol's first RE, and the one symbol between covers the
+  // latency of the strobes and of the reads. A symbol given up before its
+  // start is landed in no lane. Its reads after that return zeros, and its
+  // release is not passed on, since the lanes' entry may now be the newer
+  // symbol's. The symbol read and released is the oldest started one (in
+  // the cycle of sym_done the read is the next one's), so credits plus
+  // outstanding is one more than the strobes after it.
+  logic [CREDIT_W:0] behind;
+
+  assign behind = (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(outstanding);
+  assign release_drop = behind >= (CREDIT_W + 1)'({force_symbols_per_slot, 1'b0});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_zero <= 1'b0;
+    end else begin
+      read_zero <= behind - (CREDIT_W + 1)'(sym_done) >= (CREDIT_W + 1)'({force_symbols_per_slot, 1'b0});
     end
   end
 

@@ -89,6 +89,8 @@ OP_IDLE = 0x4
 OP_PAIR = 0x5
 
 EVENT_WORDS = 16
+# items of twelve words that the egress FIFO of 64 words holds
+EGRESS_ITEMS = 64 // 12
 UNKNOWN_TAG = 0x0E
 
 RESET_RST = 1
@@ -393,7 +395,7 @@ class Run:
         return ops, delivered
 
     def slot(self, slot, lanes, layout=None, dmrs_symbol=None, ahead=None, min_gap=None,
-             pause_at=(), pilot_symbols=(), held_from=None):
+             pause_at=(), pilot_symbols=(), held_from=None, strobe_with_alloc=False, given_up=None):
         cfg = self.cfg
         if dmrs_symbol is None:
             dmrs_symbol = 3 if cfg.lte else 2
@@ -439,6 +441,14 @@ class Run:
         dropped_before = list(self.model.dropped)
         base = len(self.expect)
         out = self.model.run_slot(slot, sections, model_lanes, held_from=held_from)
+        # the top gives a symbol up two slots less one behind the strobes, and its PRBs that are read
+        # after that, from item first on, are sent as zeros
+        for x, first in (given_up or {}).items():
+            begin = x * 24 * cfg.n_prb
+            for item in range(first, 2 * cfg.n_prb):
+                stream = item // cfg.n_prb
+                for k in range(12):
+                    out[begin + 12 * item + k] = (re_word(0, 0, 0, stream), out[begin + 12 * item + k][1])
         self.zero_symbols += self.model.zero_symbols - zero_before
         for lane in range(LANES):
             self.dropped[lane] += self.model.dropped[lane] - dropped_before[lane]
@@ -466,8 +476,10 @@ class Run:
             self.segment_symbols.append(starts[x])
             pause = self.pause_next or x in pause_at or x == held_from
             self.pause_next = False
+            # the strobe of symbol 0 may come with its first allocation word, in one cycle
             self.events.append(dict(slot_strobe=(x == 0), pause=pause, allocs=[s.alloc_word() for s in by_symbol[x]],
-                                    hold=hold, gate=gate, min_gap=min_gap or 0))
+                                    hold=hold, gate=gate, min_gap=min_gap or 0,
+                                    with_alloc=strobe_with_alloc and x == 0 and bool(by_symbol[x])))
         self.segment_slots += 1
         return out
 
@@ -516,6 +528,7 @@ class Run:
         for ev in self.events:
             assert len(ev["allocs"]) <= EVENT_WORDS - 2
             head = ((int(ev["slot_strobe"]) << 63) | (int(ev["pause"]) << 62) | (1 << 61)
+                    | (int(ev["with_alloc"]) << 60)
                     | (len(ev["allocs"]) << 56) | (((ev["hold"] + 1) & 0xFFF) << 44)
                     | ((ev["min_gap"] & 0xFFFFF) << 20))
             record = [head, ev["gate"] & MASK32] + ev["allocs"]
@@ -598,6 +611,56 @@ def kept_set_changes(run):
             changed += 1
         previous = (kept, weights)
     return changed, n_prb - 1
+
+
+def restart(run, cfg, lane_enable, symbol_deadline=None, slot_deadline=None):
+    # rst_n alone clears the counters, and the carrier changes while CONTROL.run is 0
+    run.reset(rst=True, preset=False, rst_cycles=20)
+    run.write(CONTROL, 0)
+    run.cfg = cfg
+    run.period = 24 * cfg.n_prb
+    run.free_threshold = 64
+    run.symbol_deadline = symbol_deadline or (6 * run.period + 2000)
+    run.slot_deadline = slot_deadline or (12 * run.period + 4000)
+    run.zero_symbols = 0
+    run.dropped = [0] * LANES
+    run.cmd(C_DU_READY, 0)
+    run.program(lane_enable)
+    run.come_up(lane_enable)
+
+
+def credit_stall(run):
+    # The DU holds du_ready low for 72 symbol periods while the strobes go on and the RUs are silent.
+    # The slots after it are gated on the output, so a top that dropped a strobe never sends them.
+    cfg = Config(keep=KEEP, cell_id=77, lte=False, n_prb=4, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0xFF)
+    run.say("credit_stall: du_ready low for 72 symbol periods, the strobes going on")
+    restart(run, cfg, 0xFF)
+    gap = 400
+    run.new_segment()
+    lanes = make_lanes(run, 0xFF)
+    run.slot(6, lanes, ahead=2)
+    base = run.expected_index()
+    cut = make_lanes(run, 0xFF, lost=range(2, 14))
+    for lane in range(LANES):
+        cut[lane].channel = lanes[lane].channel
+    run.slot(7, cut, dmrs_symbol=0, min_gap=gap)
+    silent = make_lanes(run, 0xFF, lost=range(14))
+    for slot in range(8, 15):
+        run.slot(slot, silent, min_gap=gap)
+    # every lane is lost since slot 8, so slot 15 opens before any lane reports it
+    late = make_lanes(run, 0xFF, missed=range(14))
+    for lane in range(LANES):
+        late[lane].channel = lanes[lane].channel
+    run.slot(15, late, ahead=2)
+    run.slot(16, lanes, ahead=2)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 24 * cfg.n_prb + 12 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(72 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0xFF, zero=run.zero_symbols)
 
 
 def workload(n_prb):
@@ -699,6 +762,7 @@ def backpressure():
     run.go()
     run.end_segment()
     check_counters(run, 0xF7, zero=0)
+    credit_stall(run)
     run.finish()
     return run
 
@@ -898,6 +962,24 @@ def reset_min():
     return run
 
 
+def strobe_deadline(run):
+    # Lane 1 sends symbols 3 to 13 one symbol deadline after their strobes, so each lands after the
+    # deadline of its own strobe has passed and is combined without lane 1.
+    cfg = Config(keep=KEEP, cell_id=19, lte=False, n_prb=5, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x03)
+    deadline = 680
+    run.say("strobe_deadline: lane 1 lands symbols 3 to 13 just after their deadlines")
+    restart(run, cfg, 0x03, symbol_deadline=deadline)
+    run.new_segment()
+    lanes = make_lanes(run, 0x03)
+    lanes[1].delay = lambda symbol: deadline if symbol >= 3 else 0
+    lanes[1].missed = set(range(3, 14))
+    run.slot(4, lanes, min_gap=340)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x03, zero=run.zero_symbols)
+
+
 def few_lanes():
     cfg = Config(keep=KEEP, cell_id=1000, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x03)
@@ -920,6 +1002,7 @@ def few_lanes():
     run.go()
     run.end_segment()
     check_counters(run, 0x03, zero=run.zero_symbols)
+    strobe_deadline(run)
     run.finish()
     return run
 
@@ -1056,8 +1139,55 @@ def dmrs():
     run.go()
     run.end_segment()
     check_counters(run, 0xDB, zero=0)
+    first_allocation(run)
     run.finish()
     return run
+
+
+def first_allocation(run):
+    # The strobes of the first slot must count however they meet its first allocation, since the
+    # next slot's strobes wait on the output of the first.
+    cfg = Config(keep=KEEP, cell_id=600, lte=False, n_prb=4, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x0F)
+    deadline = 3 * 24 * cfg.n_prb + 300
+    run.say("first_allocation: strobe_slot in the cycle of the first allocation")
+    restart(run, cfg, 0x0F, symbol_deadline=deadline)
+    run.new_segment()
+    # the REs of symbol 0 wait for the lanes' section tables
+    lanes = make_lanes(run, 0x0F, delay=lambda symbol: 20 if symbol == 0 else 0)
+    run.slot(2, lanes, ahead=2, strobe_with_alloc=True)
+    run.slot(3, lanes, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
+
+    run.say("first_allocation: symbols 0 to 2 of the first slot without sections")
+    restart(run, cfg, 0x0F, symbol_deadline=deadline)
+    run.new_segment()
+    layout = run.whole(4)
+    for x in range(3):
+        layout[x] = []
+    run.slot(4, lanes, layout, dmrs_symbol=4, ahead=2)
+    run.slot(5, lanes, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
+
+    # CONTROL.run comes into force as 0 after the first strobes of slot 7, and the allocation
+    # port then holds the first allocation of that slot, for symbol 3, until run is 1 again
+    run.say("first_allocation: CONTROL.run cleared and set between the strobes of one slot")
+    run.new_segment(fresh_model=False)
+    base = run.expected_index()
+    run.slot(6, lanes, ahead=2)
+    run.slot(7, lanes, layout, dmrs_symbol=4, ahead=2, min_gap=100)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 13 * 24 * cfg.n_prb + 1)
+    run.write(CONTROL, 0)
+    run.poll(STATUS, 1, 1)
+    run.write(CONTROL, 1)
+    run.come_up(0x0F)
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
 
 
 def late_lane():
@@ -1196,6 +1326,67 @@ def late_lane():
     return run
 
 
+def two_slots_behind(run):
+    # Slot 8 waits for its slot deadline of 30 symbol periods while the lane lands slots 9 and 10,
+    # whose keys are those of slots 8 and 9. With one lane the output does not depend on the
+    # statistics, which the lane updates for slot 10 while slot 9 is read.
+    cfg = Config(keep=KEEP, cell_id=5, lte=False, n_prb=6, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x01)
+    gap = 48 * cfg.n_prb + 100
+    run.say("two_slots_behind: slot 8 at its slot deadline, slot 10 landed meanwhile")
+    restart(run, cfg, 0x01, slot_deadline=30 * gap)
+    run.new_segment()
+    lanes = make_lanes(run, 0x01)
+    short = make_lanes(run, 0x01, partial={0: 10})
+    short[0].channel = lanes[0].channel
+    run.slot(8, short, dmrs_symbol=0, min_gap=gap)
+    for slot in (9, 10, 11):
+        run.slot(slot, lanes, dmrs_symbol=0, min_gap=gap)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x01, zero=run.zero_symbols)
+
+
+def given_up_in_walk(run):
+    # The DU stalls while the top waits for symbol 5 of slot 5, so that the egress takes exactly five
+    # items of it. The stall outlasts the strobe of symbol 5 of slot 7, which the RUs send alone, and
+    # takes the key of symbol 5 of slot 5 in every lane.
+    cfg = Config(keep=KEEP, cell_id=88, lte=False, n_prb=4, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0x03)
+    gap = 400
+    run.say("given_up_in_walk: du_ready low in symbol 5 of slot 5 until slot 10")
+    restart(run, cfg, 0x03)
+    run.new_segment()
+    lanes = make_lanes(run, 0x03)
+    run.slot(4, lanes, min_gap=gap)
+    waited = make_lanes(run, 0x03, lost=range(6, 14), delay=lambda symbol: 1500 if symbol == 5 else 0)
+    for lane in range(2):
+        waited[lane].channel = lanes[lane].channel
+    base = run.expected_index() + 5 * 24 * cfg.n_prb
+    run.slot(5, waited, min_gap=gap, given_up={5: EGRESS_ITEMS})
+    silent = make_lanes(run, 0x03, lost=range(14))
+    run.slot(6, silent, min_gap=gap)
+    alone = make_lanes(run, 0x03, lost=set(range(14)) - {5})
+    for lane in range(2):
+        alone[lane].channel = lanes[lane].channel
+    run.slot(7, alone, min_gap=gap)
+    for slot in (8, 9, 10):
+        run.slot(slot, silent, min_gap=gap)
+    # every lane is lost since slot 6, so slot 11 opens before any lane reports it
+    late = make_lanes(run, 0x03, missed=range(14))
+    for lane in range(2):
+        late[lane].channel = lanes[lane].channel
+    run.slot(11, late, ahead=2)
+    run.slot(12, lanes, ahead=2)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(72 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0x03, zero=run.zero_symbols)
+
+
 def lte_wide():
     cfg = Config(keep=KEEP, cell_id=211, lte=True, n_prb=25, symbols_per_slot=7, slots_per_frame=20, iir_shift=0,
                  lane_enable=0x0F)
@@ -1228,6 +1419,8 @@ def lte_wide():
     run.go()
     run.end_segment()
     check_counters(run, 0x0F, zero=run.zero_symbols)
+    two_slots_behind(run)
+    given_up_in_walk(run)
     run.finish()
     return run
 

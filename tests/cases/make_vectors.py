@@ -1097,12 +1097,15 @@ def skew():
     run.cfg = dataclasses.replace(cfg, n_prb=16, lane_enable=0xFF)
     run.period = 24 * run.cfg.n_prb
     run.free_threshold = 4096 - 4 * run.cfg.n_prb * 3 - margin
-    run.symbol_deadline = 6 * run.period + 2000
+    # symbol 3 lands about 5,000 cycles after its strobe, from which its deadline runs
+    run.symbol_deadline = 20000
     run.slot_deadline = 12 * run.period + 4000
     run.program(0xFF)
     run.come_up(0xFF)
     run.new_segment()
-    run.slot(17, make_lanes(run, 0xFF, spacing={3: 10}))
+    # Symbol 3 takes 3,840 cycles to send. The top times the deadlines of four credits, so the strobes
+    # keep four symbols ahead of the DU, and no fifth comes before it lands.
+    run.slot(17, make_lanes(run, 0xFF, spacing={3: 10}), ahead=4)
     run.go()
     run.end_segment()
     check_counters(run, 0xFF, zero=0)

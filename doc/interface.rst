@@ -198,8 +198,9 @@ coming into force     When the top has issued the last buffer read of the slot. 
                       each enabled lane is waited for in the first slot after the
                       restart. Once ``CONTROL.run`` is 1 again, combining restarts at
                       symbol 0 of the slot named by the first allocation accepted after
-                      that, with credits counted from the first ``strobe_slot`` in the
-                      cycle of that allocation or later.
+                      that, with credits counted as at the first start (`Arrival and
+                      combining` in the Bobbinet-ULC specification). The strobes of the
+                      stopped slot that came meanwhile count as at a first start.
 ``CONTROL.single``    Every PRB of the slot in progress is selected and weighted under the
                       value that the slot started with. The next slot's PRBs are selected
                       under the new value, from its first symbol.

@@ -225,8 +225,10 @@ The top combines the symbols in order, one slot after another, starting with
 symbol 0 of the slot named by the first allocation accepted after the
 configuration comes into force. Slot numbers wrap at ``slots_per_frame``.
 Symbol strobes give the top credit: it starts no symbol before it has seen as
-many ``strobe_symbol`` pulses, counted from the first ``strobe_slot`` in the
-cycle of that allocation or later, as symbols it has started. The timing unit
+many ``strobe_symbol`` pulses as symbols it has started, counted from the
+``strobe_slot`` of that slot. For a first allocation of symbol ``k`` this is
+the last ``strobe_slot`` before it, or one in the same cycle, when no more
+than ``k + 1`` strobes have come since, and otherwise the next one. The timing unit
 pulses ``strobe_symbol`` (and ``strobe_slot`` with symbol 0) before the first
 RE of the symbol reaches any RU port. Strobes that a DU stall leaves pending
 are kept as credits, up to 255.
@@ -251,7 +253,10 @@ other enabled lane is marked lost and is not waited for again until it
 reports a later slot ready. Within the slot, symbol ``x`` starts when every
 live lane has landed it, or under condition 2, or once ``symbol_deadline``
 cycles have passed since the strobe that gave its credit. Unlike the slot
-deadline, this count does not wait for the previous start. In a slot without
+deadline, this count does not wait for the previous start. The top times the
+deadlines of the four newest credits whose deadline still runs, so a fifth
+strobe within one symbol deadline ends the oldest one's at once, and
+``symbol_deadline`` should stay below four symbol periods. In a slot without
 live lanes each symbol starts as soon as its credit is held. The lanes
 combined in symbol ``x`` are the live lanes that have landed ``x`` when it
 starts. This mask holds for the whole symbol.
@@ -342,8 +347,13 @@ Special cases
   begins while the estimator still works on the list, that slot reports no
   statistics in this lane, which is then not live for it.
 * The top never takes another slot's landing or words for its own slot. A
-  landing of a later slot under the same key supersedes the older slot's,
-  which then counts as not landed in that lane.
+  lane gives a symbol's key to the same symbol two slots later at that
+  symbol's first RE, so the top gives up symbol ``x`` once the strobe of the
+  symbol ``2 * symbols_per_slot - 1`` after it has come. A symbol given up
+  before it starts is landed in no lane, the PRBs read after that are sent
+  as zeros, and its release is not passed to the lanes, whose rings free it
+  with the next release. A lane must therefore land each symbol before the
+  strobe of the same symbol two slots later.
 * The 4-bit sequence number in a buffer word misses an overwrite by the
   symbol sixteen symbols later. While the ring holds sixteen symbols or more
   (``n_prb`` of 64 or less) an overwrite can therefore go unreported.

@@ -30,6 +30,10 @@ module lane_buffer
   output logic [FREE_W-1:0]     buf_free,
   output logic                  mon_overwrite,
 
+  // ring bases of the two DMRS lists
+  input  logic                  dmrs_entry,
+  input  logic                  est_entry,
+
   // estimator word port
   input  logic                  est_launch,
   input  logic                  word_req,
@@ -83,8 +87,8 @@ module lane_buffer
   logic [3:0]               sequence_count;
   logic [RING_ADDR_W-1:0]   symbol_base;
   logic [3:0]               symbol_sequence;
-  logic [RING_ADDR_W-1:0]   dmrs_base;
-  logic [3:0]               dmrs_sequence;
+  logic [RING_ADDR_W-1:0]   dmrs_base [2];
+  logic [3:0]               dmrs_sequence [2];
   logic [RING_ADDR_W-1:0]   est_base;
   logic [3:0]               est_sequence;
   logic                     allocate;
@@ -190,8 +194,8 @@ module lane_buffer
       sequence_count <= '0;
       symbol_base <= '0;
       symbol_sequence <= '0;
-      dmrs_base <= '0;
-      dmrs_sequence <= '0;
+      dmrs_base <= '{default: '0};
+      dmrs_sequence <= '{default: '0};
       est_base <= '0;
       est_sequence <= '0;
       allocate_late <= 1'b0;
@@ -210,14 +214,14 @@ module lane_buffer
         symbol_sequence <= sequence_count;
         sequence_count <= sequence_count + 4'd1;
         if (re_dmrs) begin
-          dmrs_base <= head[RING_ADDR_W-1:0];
-          dmrs_sequence <= sequence_count;
+          dmrs_base[dmrs_entry] <= head[RING_ADDR_W-1:0];
+          dmrs_sequence[dmrs_entry] <= sequence_count;
         end
       end
 
       if (est_launch) begin
-        est_base <= dmrs_base;
-        est_sequence <= dmrs_sequence;
+        est_base <= dmrs_base[est_entry];
+        est_sequence <= dmrs_sequence[est_entry];
       end
 
       buf_landed <= stage_go && stage_last;

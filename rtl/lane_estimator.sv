@@ -29,6 +29,7 @@ module lane_estimator
   output logic [LOG_W-1:0]    update_lp,
   output logic [LOG_W-1:0]    update_ln,
   input  logic                update_ready,
+  output logic                idle,
   output logic                done,
   // the lane fixes this port name, and verilator only renames it inside its model
   // verilator lint_off SYMRSVDWORD
@@ -121,6 +122,7 @@ module lane_estimator
   logic [7:0]       ref_magnitude_q;
 
   assign section_index = section_number[3:0];
+  assign idle = state == IDLE;
   assign stale = word_valid && word_stale && state != IDLE && state != DRAIN;
   assign update_taken = update_valid && update_ready;
 

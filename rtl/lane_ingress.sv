@@ -22,6 +22,10 @@ module lane_ingress
   input  logic [PRB_W-1:0]    cfg_n_prb,
   input  logic                sweep_done,
 
+  // statistics release with the slot released
+  input  logic                release_valid,
+  input  logic [SLOT_W-1:0]   release_slot,
+
   // to the buffer
   output logic                re_valid,
   output logic [21:0]         re_data,
@@ -38,9 +42,14 @@ module lane_ingress
   input  logic                landed,
   input  logic [KEY_W-1:0]    landed_key,
 
+  // entries of the buffer that hold the ring bases of the lists
+  output logic                dmrs_entry,
+  output logic                est_entry,
+
   // estimator start and section list
   input  logic                start_allowed,
   input  logic                est_busy,
+  input  logic                est_idle,
   output logic                est_launch,
   output logic                est_start,
   output logic [SLOT_W-1:0]   est_slot,
@@ -307,24 +316,59 @@ module lane_ingress
     end
   end
 
-  // dmrs section list
-  // a dmrs symbol that begins while the estimator runs is not recorded, to keep
-  // the running list intact. its slot then reports no statistics.
-  logic                 list_valid;
-  logic                 list_landed;
-  logic [KEY_W-1:0]     list_key;
-  logic [SLOT_W-1:0]    list_slot;
-  logic [SYMBOL_W-1:0]  list_symbol;
-  logic [4:0]           list_count;
+  // dmrs section lists
+  // The lane holds the lists of two DMRS symbols, the head and the one after it, each with the slot
+  // it belongs to and the entry of its ring base in the buffer. Their sections share one pool of
+  // 16 entries, the head's first at pool_head. A list may start once the top has released the slot
+  // of the DMRS symbol begun before it, or its own slot.
+  logic [1:0]           list_valid;
+  logic [1:0]           list_complete;
+  logic [1:0]           list_landed;
+  logic [1:0]           list_go;
+  logic [1:0]           list_entry;
+  logic [KEY_W-1:0]     list_key [2];
+  logic [SLOT_W-1:0]    list_slot [2];
+  logic [SLOT_W-1:0]    list_pred [2];
+  logic [4:0]           list_count [2];
+  logic                 launched;
+  logic [3:0]           pool_head;
   logic [PRB_W-1:0]     list_first_prb [16];
   logic [PRB_W-1:0]     list_prb_count [16];
   logic [15:0]          list_two_ports;
   logic [3:0]           list_shift [16];
 
+  // the DMRS symbol begun last, and the top's last release since it began
+  logic                 previous_valid;
+  logic [SLOT_W-1:0]    previous_slot;
+  logic                 previous_released;
+  logic                 recent_valid;
+  logic [SLOT_W-1:0]    recent_slot;
+
+  logic                 symbol_begin;
+  logic                 symbol_last;
   logic                 start_now;
   logic                 running;
+  logic                 stale;
+  logic                 begin_go;
+  logic                 begin_released;
+
+  logic [1:0]           next_valid;
+  logic [1:0]           next_complete;
+  logic [1:0]           next_landed;
+  logic [1:0]           next_go;
+  logic [1:0]           next_entry;
+  logic [KEY_W-1:0]     next_key [2];
+  logic [SLOT_W-1:0]    next_slot [2];
+  logic [SLOT_W-1:0]    next_pred [2];
+  logic [4:0]           next_count [2];
+  logic                 next_launched;
+  logic [3:0]           next_pool_head;
+  logic                 newest;
+  logic                 receiving;
+  logic                 record_slot;
+  logic [4:0]           pool_used;
   logic                 append_now;
-  logic [4:0]           append_index;
+  logic [3:0]           append_index;
   logic                 list_write;
   logic [3:0]           list_write_index;
   logic [PRB_W-1:0]     list_write_first_prb;
@@ -332,42 +376,161 @@ module lane_ingress
   logic                 list_write_two_ports;
   logic [3:0]           list_write_shift;
 
-  assign start_now = list_valid && list_landed && start_allowed && !est_start;
+  assign symbol_begin = re_valid && re_new_symbol;
+  assign symbol_last = re_valid && re_last;
   assign running = start_now || est_start || est_busy;
-  assign append_index = list_begin ? 5'd0 : list_count;
-  assign append_now = list_append && !running && (list_begin || list_valid) && append_index < 5'd16;
+
+  // a list whose successor may start is stale: the top is done with its slot
+  assign stale = list_valid[0] && !launched && list_valid[1] && list_go[1];
+  assign start_now = list_valid[0] && list_landed[0] && list_go[0] && !launched && !stale
+                     && start_allowed && est_idle;
   assign est_launch = start_now;
+  assign est_entry = list_entry[0];
+
+  // A new list may start at once if nothing was begun before it since the reset, or if
+  // the top has released the slot before it or its own slot. A release counts only if it came
+  // after the DMRS symbol before began, because a frame later the same slot number is a new slot.
+  assign begin_released = (recent_valid && recent_slot == list_slot_in)
+                          || (release_valid && release_slot == list_slot_in);
+  assign begin_go = !previous_valid || previous_released || begin_released
+                    || (release_valid && release_slot == previous_slot);
+
+  always_comb begin
+    next_valid = list_valid;
+    next_complete = list_complete;
+    next_landed = list_landed;
+    next_go = list_go;
+    next_entry = list_entry;
+    next_key = list_key;
+    next_slot = list_slot;
+    next_pred = list_pred;
+    next_count = list_count;
+    next_launched = launched || start_now;
+    next_pool_head = pool_head;
+    record_slot = 1'b0;
+    append_now = 1'b0;
+    append_index = '0;
+
+    // releases and landing
+    for (int i = 0; i < 2; i++) begin
+      if (release_valid && (release_slot == list_pred[i] || release_slot == list_slot[i])) begin
+        next_go[i] = 1'b1;
+      end
+    end
+    if (landed && list_valid[0] && !list_landed[0] && list_key[0] == landed_key) begin
+      next_landed[0] = 1'b1;
+    end else if (landed && list_valid[1] && !list_landed[1] && list_key[1] == landed_key) begin
+      next_landed[1] = 1'b1;
+    end
+
+    // the newest list takes the symbol's last RE, or is left unlanded for good by the next symbol
+    newest = list_valid[1];
+    if (symbol_last && list_valid[newest]) begin
+      next_complete[newest] = 1'b1;
+    end
+    if (symbol_begin && list_valid[newest] && !list_complete[newest]) begin
+      next_valid[newest] = 1'b0;
+    end
+
+    // The head leaves once estimated or stale. A third list takes the place of the head if that has
+    // not started, else of the list after it, and the slot given up reports no statistics here.
+    if ((launched && !running && est_idle) || stale
+        || (list_begin && next_valid[0] && next_valid[1] && !next_launched)) begin
+      next_pool_head = pool_head + list_count[0][3:0];
+      next_launched = 1'b0;
+      next_valid[0] = next_valid[1];
+      next_complete[0] = next_complete[1];
+      next_landed[0] = next_landed[1];
+      next_go[0] = next_go[1];
+      next_entry[0] = next_entry[1];
+      next_key[0] = next_key[1];
+      next_slot[0] = next_slot[1];
+      next_pred[0] = next_pred[1];
+      next_count[0] = next_count[1];
+      next_valid[1] = 1'b0;
+    end
+
+    // the buffer takes the ring base of every DMRS symbol into the entry that no list kept holds
+    dmrs_entry = next_valid[0] && !next_entry[0];
+    if (list_begin) begin
+      record_slot = next_valid[0];
+      next_valid[record_slot] = 1'b1;
+      next_complete[record_slot] = 1'b0;
+      next_landed[record_slot] = 1'b0;
+      next_go[record_slot] = begin_go;
+      next_entry[record_slot] = dmrs_entry;
+      next_key[record_slot] = {list_slot_in[0], list_symbol_in};
+      next_slot[record_slot] = list_slot_in;
+      next_pred[record_slot] = previous_slot;
+      next_count[record_slot] = '0;
+    end
+
+    // sections of the newest list, which is still receiving its symbol
+    receiving = next_valid[1];
+    pool_used = next_count[0] + (receiving ? next_count[1] : 5'd0);
+    if (list_append && next_valid[receiving] && !next_complete[receiving]) begin
+      if (pool_used < 5'd16) begin
+        append_now = 1'b1;
+        append_index = next_pool_head + pool_used[3:0];
+        next_count[receiving] = next_count[receiving] + 5'd1;
+      end else begin
+        next_valid[receiving] = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_valid <= 1'b0;
-      list_landed <= 1'b0;
-      list_key <= '0;
-      list_slot <= '0;
-      list_symbol <= '0;
-      list_count <= '0;
+      list_valid <= '0;
+      list_complete <= '0;
+      list_landed <= '0;
+      list_go <= '0;
+      list_entry <= '0;
+      launched <= 1'b0;
+      pool_head <= '0;
       est_start <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        list_key[i] <= '0;
+        list_slot[i] <= '0;
+        list_pred[i] <= '0;
+        list_count[i] <= '0;
+      end
     end else begin
+      list_valid <= next_valid;
+      list_complete <= next_complete;
+      list_landed <= next_landed;
+      list_go <= next_go;
+      list_entry <= next_entry;
+      list_key <= next_key;
+      list_slot <= next_slot;
+      list_pred <= next_pred;
+      list_count <= next_count;
+      launched <= next_launched;
+      pool_head <= next_pool_head;
       est_start <= start_now;
-      if (start_now) begin
-        list_valid <= 1'b0;
-      end
+    end
+  end
 
-      if (landed && list_valid && landed_key == list_key) begin
-        list_landed <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      previous_slot <= '0;
+      previous_released <= 1'b0;
+      recent_valid <= 1'b0;
+      recent_slot <= '0;
+    end else begin
+      if (release_valid) begin
+        recent_valid <= 1'b1;
+        recent_slot <= release_slot;
+        if (release_slot == previous_slot) begin
+          previous_released <= 1'b1;
+        end
       end
-
-      if (list_begin && !running) begin
-        list_valid <= 1'b1;
-        list_landed <= 1'b0;
-        list_key <= {list_slot_in[0], list_symbol_in};
-        list_slot <= list_slot_in;
-        list_symbol <= list_symbol_in;
-        list_count <= '0;
-      end
-
-      if (append_now) begin
-        list_count <= append_index + 5'd1;
+      if (list_begin) begin
+        previous_valid <= 1'b1;
+        previous_slot <= list_slot_in;
+        previous_released <= release_valid && release_slot == list_slot_in;
+        recent_valid <= release_valid;
       end
     end
   end
@@ -383,7 +546,7 @@ module lane_ingress
       list_write_shift <= '0;
     end else begin
       list_write <= append_now;
-      list_write_index <= append_index[3:0];
+      list_write_index <= append_index;
       list_write_first_prb <= list_first_prb_in;
       list_write_prb_count <= list_prb_left_in + 9'd1;
       list_write_two_ports <= list_two_ports_in;
@@ -407,12 +570,16 @@ module lane_ingress
     end
   end
 
-  assign est_slot = list_slot;
-  assign est_dmrs_symbol = list_symbol;
-  assign est_section_count = list_count;
-  assign section_first_prb = list_first_prb[section_index];
-  assign section_prb_count = list_prb_count[section_index];
-  assign section_two_ports = list_two_ports[section_index];
-  assign section_shift = list_shift[section_index];
+  // the head's list, for the estimator
+  logic [3:0] section_entry;
+
+  assign section_entry = pool_head + section_index;
+  assign est_slot = list_slot[0];
+  assign est_dmrs_symbol = list_key[0][SYMBOL_W-1:0];
+  assign est_section_count = list_count[0];
+  assign section_first_prb = list_first_prb[section_entry];
+  assign section_prb_count = list_prb_count[section_entry];
+  assign section_two_ports = list_two_ports[section_entry];
+  assign section_shift = list_shift[section_entry];
 
 endmodule

@@ -201,30 +201,24 @@ module lane_stats
     end
   end
 
-  // released flag and ready report
+  // ready report
   logic               busy;
-  logic               released;
   logic               done_pending;
   logic               abort_pending;
+  logic               finish;
 
-  assign start_allowed = released && !busy && sweep_done;
+  assign start_allowed = !busy && sweep_done;
   assign est_busy = busy;
+  assign finish = (done_pending || abort_pending) && state == IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      released <= 1'b0;
       done_pending <= 1'b0;
       abort_pending <= 1'b0;
       stats_ready <= 1'b0;
       stats_slot <= '0;
     end else begin
-      if (!sweep_done && !stats_rd && sweep_row == 8'd255) begin
-        released <= 1'b1;
-      end
-      if (stats_release) begin
-        released <= 1'b1;
-      end
       if (est_done) begin
         done_pending <= 1'b1;
       end
@@ -233,19 +227,18 @@ module lane_stats
       end
 
       // the last write must be in memory before the slot is reported
-      if ((done_pending || abort_pending) && state == IDLE) begin
+      if (finish) begin
         busy <= 1'b0;
         done_pending <= 1'b0;
         abort_pending <= 1'b0;
-        if (done_pending && !abort_pending) begin
-          stats_ready <= 1'b1;
-          stats_slot <= est_slot;
-        end
+      end
+      if (finish && done_pending && !abort_pending) begin
+        stats_ready <= 1'b1;
+        stats_slot <= est_slot;
       end
 
       if (est_start) begin
         busy <= 1'b1;
-        released <= 1'b0;
         stats_ready <= 1'b0;
         done_pending <= 1'b0;
         abort_pending <= 1'b0;

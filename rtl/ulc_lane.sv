@@ -132,6 +132,7 @@ module ulc_lane
   logic                   sweep_done;
   logic                   start_allowed;
   logic                   est_busy;
+  logic                   est_idle;
   logic                   est_launch;
   logic                   est_start;
   logic [SLOT_W-1:0]      est_slot;
@@ -139,6 +140,10 @@ module ulc_lane
   logic [4:0]             est_section_count;
   logic                   est_done;
   logic                   est_abort;
+
+  // ring bases of the lists
+  logic                   dmrs_entry;
+  logic                   est_entry;
 
   // section list
   logic [3:0]             section_index;
@@ -178,6 +183,8 @@ module ulc_lane
     .cfg_lte            (cfg_lte_q),
     .cfg_n_prb          (cfg_n_prb_q),
     .sweep_done         (sweep_done),
+    .release_valid      (stats_release_q),
+    .release_slot       (stats_prb_q[SLOT_W-1:0]),
     .re_valid           (re_valid),
     .re_data            (re_data),
     .re_index           (re_index),
@@ -190,8 +197,11 @@ module ulc_lane
     .mon_dropped        (mon_dropped),
     .landed             (buf_landed),
     .landed_key         (buf_landed_key),
+    .dmrs_entry         (dmrs_entry),
+    .est_entry          (est_entry),
     .start_allowed      (start_allowed),
     .est_busy           (est_busy),
+    .est_idle           (est_idle),
     .est_launch         (est_launch),
     .est_start          (est_start),
     .est_slot           (est_slot),
@@ -229,6 +239,8 @@ module ulc_lane
     .buf_landed_key     (buf_landed_key),
     .buf_free           (buf_free),
     .mon_overwrite      (mon_overwrite),
+    .dmrs_entry         (dmrs_entry),
+    .est_entry          (est_entry),
     .est_launch         (est_launch),
     .word_req           (word_req),
     .word_stream        (word_stream),
@@ -293,6 +305,7 @@ module ulc_lane
     .update_lp          (update_lp),
     .update_ln          (update_ln),
     .update_ready       (update_ready),
+    .idle               (est_idle),
     .done               (est_done),
     .abort              (est_abort)
   );

@@ -8,10 +8,7 @@ module ulc_sched
 
   input  logic                job_valid,
   output logic                job_ready,
-  // slot bit 4 is in neither the key nor the tag
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SLOT_W-1:0]   job_slot,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SYMBOL_W-1:0] job_symbol,
   input  logic [LANES-1:0]    job_mask,
   input  logic                job_last,
@@ -45,7 +42,7 @@ module ulc_sched
 
   // symbol walk
   logic                walk_active;
-  logic [3:0]          walk_slot;
+  logic [SLOT_W-1:0]   walk_slot;
   logic [SYMBOL_W-1:0] walk_symbol;
   logic [LANES-1:0]    walk_mask;
   logic                walk_last;
@@ -73,7 +70,7 @@ module ulc_sched
       walk_final_prb <= '0;
     end else if (job_valid && job_ready) begin
       walk_active <= 1'b1;
-      walk_slot <= job_slot[3:0];
+      walk_slot <= job_slot;
       walk_symbol <= job_symbol;
       walk_mask <= job_mask;
       walk_last <= job_last;
@@ -108,7 +105,10 @@ module ulc_sched
   end
 
   // S-1: statistics command and item
+  // The release of a slot's statistics carries the slot number on stats_prb, which no read uses in
+  // that cycle, so the buffer requests take the PRB from item_prb.
   logic                item_stream;
+  logic [PRB_W-1:0]    item_prb;
   logic [KEY_W-1:0]    item_key;
   logic [TAG_W-1:0]    item_tag;
   logic                item_end;
@@ -120,6 +120,7 @@ module ulc_sched
       stats_rd <= 1'b0;
       stats_prb <= '0;
       stats_release <= 1'b0;
+      item_prb <= '0;
       item_valid <= 1'b0;
       item_mask <= '0;
       item_seq <= '0;
@@ -135,6 +136,7 @@ module ulc_sched
       stats_release <= item_valid && item_end && item_last;
       if (start_item) begin
         stats_prb <= walk_prb;
+        item_prb <= walk_prb;
         item_mask <= walk_mask;
         item_seq <= next_seq;
         item_stream <= walk_stream;
@@ -143,6 +145,8 @@ module ulc_sched
         item_end <= walk_end;
         item_last <= walk_last;
         next_seq <= next_seq + 4'd1;
+      end else if (item_valid && item_end && item_last) begin
+        stats_prb <= PRB_W'(walk_slot);
       end
     end
   end
@@ -192,7 +196,7 @@ module ulc_sched
         req_end <= item_end;
         buf_key <= item_key;
         buf_stream <= item_stream;
-        buf_prb <= stats_prb;
+        buf_prb <= item_prb;
         buf_re <= '0;
       end else if (req_valid) begin
         req_valid <= buf_re != 4'(ITEM_RES - 1);

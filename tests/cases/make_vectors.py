@@ -425,9 +425,9 @@ class Run:
         dropped_before = list(self.model.dropped)
         base = len(self.expect)
         out = self.model.run_slot(slot, sections, model_lanes, held_from=held_from)
-        self.zero_symbols += self.model.zero_symbols - zero_before
         for lane in range(LANES):
             self.dropped[lane] += self.model.dropped[lane] - dropped_before[lane]
+        self.zero_symbols += self.model.zero_symbols - zero_before
         self.expect.extend(((tag & 0xFF) << 32) | (data & MASK32) for data, tag in out)
         words = 24 * cfg.n_prb
         starts = [base + x * words for x in range(cfg.symbols_per_slot)]
@@ -830,6 +830,7 @@ def reset_each():
     run.slot(9, tied, ahead=2)
     run.go()
     run.end_segment()
+
     run.finish()
     return run
 
@@ -1007,6 +1008,52 @@ def dmrs():
     run.go()
     run.end_segment()
     check_counters(run, 0xDB, zero=0)
+
+    # The top waits for each slot's DMRS symbol, so the RUs run ahead, and the next slot's DMRS
+    # symbol begins while the last one is estimated.
+    gap = run.period + 16
+    run.say("dmrs: DMRS in symbol 13 of one slot and in symbol 0 of the next, across the frame's end")
+    run.new_segment(fresh_model=False)
+    for slot, dmrs_symbol in ((17, 2), (18, 13), (19, 0), (0, 13), (1, 0)):
+        run.slot(slot, lanes, dmrs_symbol=dmrs_symbol, min_gap=gap)
+    run.go()
+    run.end_segment()
+
+    # REs spread over the symbol period, so that the top catches up after a stall
+    gap = 48 * cfg.n_prb + 100
+    run.say("dmrs: du_ready low for 24 symbol periods from symbol 2, two DMRS symbols waiting")
+    run.new_segment(fresh_model=False)
+    base = run.expected_index()
+    for slot in (2, 3, 4, 5):
+        run.slot(slot, lanes, dmrs_symbol=1, min_gap=gap)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 2 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(24 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+
+    # Lane 3 misses slot 6's DMRS symbol, and the DU holds the top until four symbol periods after
+    # slot 7's DMRS symbol has landed. Lane 3 must not take the release of slot 5 for slot 7, whose
+    # statistics the top still reads when slot 8's DMRS symbol lands.
+    run.say("dmrs: lane 3 sends half of a DMRS symbol, then the DU stalls past the next one")
+    run.new_segment(fresh_model=False)
+    half = make_lanes(run, 0xDB)
+    for lane in range(LANES):
+        if lanes[lane]:
+            half[lane].channel = lanes[lane].channel
+    half[3].partial = {3: 12 * cfg.n_prb}
+    base = run.expected_index()
+    run.slot(6, half, dmrs_symbol=3, min_gap=gap)
+    run.slot(7, lanes, dmrs_symbol=0, min_gap=gap)
+    run.slot(8, lanes, dmrs_symbol=0, min_gap=gap)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 4 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(10 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0xDB, zero=0)
     run.finish()
     return run
 
@@ -1102,6 +1149,7 @@ def late_lane():
     run.go()
     run.end_segment()
     check_counters(run, 0x6F, zero=run.zero_symbols)
+
     run.finish()
     return run
 

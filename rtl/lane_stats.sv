@@ -5,7 +5,7 @@ module lane_stats
   input  logic                    rst_n,
   input  logic [2:0]              cfg_iir_shift,
 
-  // top reads and release from the lane input register
+  // top reads and release from the lane input register, with stats_prb the slot released
   input  logic                    stats_rd,
   input  logic [PRB_W-1:0]        stats_prb,
   input  logic                    stats_release,
@@ -202,14 +202,17 @@ module lane_stats
   end
 
   // ready report
+  // A report stands until the top releases its slot or the next estimation starts.
   logic               busy;
   logic               done_pending;
   logic               abort_pending;
   logic               finish;
+  logic [SLOT_W-1:0]  released_slot;
 
   assign start_allowed = !busy && sweep_done;
   assign est_busy = busy;
   assign finish = (done_pending || abort_pending) && state == IDLE;
+  assign released_slot = stats_prb[SLOT_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,8 +236,10 @@ module lane_stats
         abort_pending <= 1'b0;
       end
       if (finish && done_pending && !abort_pending) begin
-        stats_ready <= 1'b1;
+        stats_ready <= !(stats_release && released_slot == est_slot);
         stats_slot <= est_slot;
+      end else if (stats_release && released_slot == stats_slot) begin
+        stats_ready <= 1'b0;
       end
 
       if (est_start) begin

@@ -1150,6 +1150,29 @@ def late_lane():
     run.end_segment()
     check_counters(run, 0x6F, zero=run.zero_symbols)
 
+    # The lanes' last reports name slot 13, which the restart names again a frame later. The top
+    # must wait for the reports of the new slot 13, made once its DMRS symbol has landed, and the
+    # lanes must not take the old slot 13's release for slot 14, whose DMRS symbol lands while the
+    # top combines slot 13.
+    run.say("late_lane: CONTROL.run 0 and 1 again between slots, then the slot last reported")
+    run.new_segment(fresh_model=False)
+    run.slot(12, back, ahead=2)
+    run.slot(13, back, ahead=2)
+    run.go()
+    run.end_segment()
+    run.write(CONTROL, 0)
+    run.model.change(run=False)
+    run.poll(STATUS, 1, 1)
+    run.wait_clk(100)
+    run.write(CONTROL, 1)
+    run.model.change(run=True)
+    run.come_up(0x6F)
+    run.new_segment(fresh_model=False)
+    run.slot(13, back)
+    run.slot(14, back, dmrs_symbol=0)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x6F, zero=run.zero_symbols)
     run.finish()
     return run
 

@@ -30,9 +30,10 @@ module lane_buffer
   output logic [FREE_W-1:0]     buf_free,
   output logic                  mon_overwrite,
 
-  // ring bases of the two DMRS lists
+  // ring bases of the two DMRS lists, and the estimator's carrier
   input  logic                  dmrs_entry,
   input  logic                  est_entry,
+  input  logic [PRB_W-1:0]      est_n_prb,
 
   // estimator word port
   input  logic                  est_launch,
@@ -164,7 +165,7 @@ module lane_buffer
   assign word_grant = word_req && (!est_request_valid || !est_address_valid);
   assign est_read = est_address_valid && !read_sram && !(stage_valid && stage_bank == est_address_bank);
   assign est_advance = est_request_valid && (!est_address_valid || est_read);
-  assign stream_offset_est = est_request_stream ? {2'b0, cfg_n_prb, 1'b0} : '0;
+  assign stream_offset_est = est_request_stream ? {2'b0, est_n_prb, 1'b0} : '0;
   assign est_address = est_base + stream_offset_est + {2'b0, est_request_prb, est_request_half};
 
   // bank arbitration: top read, then the staged write, then the estimator

@@ -19,6 +19,7 @@ module lane_ingress
   input  logic                cfg_valid,
   input  logic                cfg_enable,
   input  logic                cfg_lte,
+  input  logic [9:0]          cfg_cell_id,
   input  logic [PRB_W-1:0]    cfg_n_prb,
   input  logic                sweep_done,
 
@@ -46,7 +47,7 @@ module lane_ingress
   output logic                dmrs_entry,
   output logic                est_entry,
 
-  // estimator start and section list
+  // estimator start, carrier and section list
   input  logic                start_allowed,
   input  logic                est_busy,
   input  logic                est_idle,
@@ -55,6 +56,9 @@ module lane_ingress
   output logic [SLOT_W-1:0]   est_slot,
   output logic [SYMBOL_W-1:0] est_dmrs_symbol,
   output logic [4:0]          est_section_count,
+  output logic                est_lte,
+  output logic [9:0]          est_cell_id,
+  output logic [PRB_W-1:0]    est_n_prb,
   input  logic [3:0]          section_index,
   output logic [PRB_W-1:0]    section_first_prb,
   output logic [PRB_W-1:0]    section_prb_count,
@@ -318,9 +322,9 @@ module lane_ingress
 
   // dmrs section lists
   // The lane holds the lists of two DMRS symbols, the head and the one after it, each with the slot
-  // it belongs to and the entry of its ring base in the buffer. Their sections share one pool of
-  // 16 entries, the head's first at pool_head. A list may start once the top has released the slot
-  // of the DMRS symbol begun before it, or its own slot.
+  // it belongs to, its carrier and the entry of its ring base in the buffer. Their sections share
+  // one pool of 16 entries, the head's first at pool_head. A list may start once the top has
+  // released the slot of the DMRS symbol begun before it, or its own slot.
   logic [1:0]           list_valid;
   logic [1:0]           list_complete;
   logic [1:0]           list_landed;
@@ -330,6 +334,9 @@ module lane_ingress
   logic [SLOT_W-1:0]    list_slot [2];
   logic [SLOT_W-1:0]    list_pred [2];
   logic [4:0]           list_count [2];
+  logic [1:0]           list_lte;
+  logic [9:0]           list_cell_id [2];
+  logic [PRB_W-1:0]     list_n_prb [2];
   logic                 launched;
   logic [3:0]           pool_head;
   logic [PRB_W-1:0]     list_first_prb [16];
@@ -361,6 +368,9 @@ module lane_ingress
   logic [SLOT_W-1:0]    next_slot [2];
   logic [SLOT_W-1:0]    next_pred [2];
   logic [4:0]           next_count [2];
+  logic [1:0]           next_lte;
+  logic [9:0]           next_cell_id [2];
+  logic [PRB_W-1:0]     next_n_prb [2];
   logic                 next_launched;
   logic [3:0]           next_pool_head;
   logic                 newest;
@@ -383,11 +393,11 @@ module lane_ingress
   // a list whose successor may start is stale: the top is done with its slot
   assign stale = list_valid[0] && !launched && list_valid[1] && list_go[1];
   assign start_now = list_valid[0] && list_landed[0] && list_go[0] && !launched && !stale
-                     && start_allowed && est_idle;
+                     && start_allowed && est_idle && cfg_enable;
   assign est_launch = start_now;
   assign est_entry = list_entry[0];
 
-  // A new list may start at once if nothing was begun before it since the reset, or if
+  // A new list may start at once if nothing was begun before it since the lane was enabled, or if
   // the top has released the slot before it or its own slot. A release counts only if it came
   // after the DMRS symbol before began, because a frame later the same slot number is a new slot.
   assign begin_released = (recent_valid && recent_slot == list_slot_in)
@@ -405,6 +415,9 @@ module lane_ingress
     next_slot = list_slot;
     next_pred = list_pred;
     next_count = list_count;
+    next_lte = list_lte;
+    next_cell_id = list_cell_id;
+    next_n_prb = list_n_prb;
     next_launched = launched || start_now;
     next_pool_head = pool_head;
     record_slot = 1'b0;
@@ -432,10 +445,16 @@ module lane_ingress
       next_valid[newest] = 1'b0;
     end
 
+    // a disabled lane keeps only the list being estimated
+    if (!cfg_enable) begin
+      next_valid[0] = next_valid[0] && next_launched;
+      next_valid[1] = 1'b0;
+    end
+
     // The head leaves once estimated or stale. A third list takes the place of the head if that has
     // not started, else of the list after it, and the slot given up reports no statistics here.
     if ((launched && !running && est_idle) || stale
-        || (list_begin && next_valid[0] && next_valid[1] && !next_launched)) begin
+        || (list_begin && cfg_enable && next_valid[0] && next_valid[1] && !next_launched)) begin
       next_pool_head = pool_head + list_count[0][3:0];
       next_launched = 1'b0;
       next_valid[0] = next_valid[1];
@@ -447,12 +466,15 @@ module lane_ingress
       next_slot[0] = next_slot[1];
       next_pred[0] = next_pred[1];
       next_count[0] = next_count[1];
+      next_lte[0] = next_lte[1];
+      next_cell_id[0] = next_cell_id[1];
+      next_n_prb[0] = next_n_prb[1];
       next_valid[1] = 1'b0;
     end
 
     // the buffer takes the ring base of every DMRS symbol into the entry that no list kept holds
     dmrs_entry = next_valid[0] && !next_entry[0];
-    if (list_begin) begin
+    if (list_begin && cfg_enable) begin
       record_slot = next_valid[0];
       next_valid[record_slot] = 1'b1;
       next_complete[record_slot] = 1'b0;
@@ -463,6 +485,9 @@ module lane_ingress
       next_slot[record_slot] = list_slot_in;
       next_pred[record_slot] = previous_slot;
       next_count[record_slot] = '0;
+      next_lte[record_slot] = cfg_lte;
+      next_cell_id[record_slot] = cfg_cell_id;
+      next_n_prb[record_slot] = cfg_n_prb;
     end
 
     // sections of the newest list, which is still receiving its symbol
@@ -486,6 +511,7 @@ module lane_ingress
       list_landed <= '0;
       list_go <= '0;
       list_entry <= '0;
+      list_lte <= '0;
       launched <= 1'b0;
       pool_head <= '0;
       est_start <= 1'b0;
@@ -494,6 +520,8 @@ module lane_ingress
         list_slot[i] <= '0;
         list_pred[i] <= '0;
         list_count[i] <= '0;
+        list_cell_id[i] <= '0;
+        list_n_prb[i] <= '0;
       end
     end else begin
       list_valid <= next_valid;
@@ -505,6 +533,9 @@ module lane_ingress
       list_slot <= next_slot;
       list_pred <= next_pred;
       list_count <= next_count;
+      list_lte <= next_lte;
+      list_cell_id <= next_cell_id;
+      list_n_prb <= next_n_prb;
       launched <= next_launched;
       pool_head <= next_pool_head;
       est_start <= start_now;
@@ -531,6 +562,9 @@ module lane_ingress
         previous_slot <= list_slot_in;
         previous_released <= release_valid && release_slot == list_slot_in;
         recent_valid <= release_valid;
+      end
+      if (!cfg_enable) begin
+        previous_valid <= 1'b0;
       end
     end
   end
@@ -570,13 +604,16 @@ module lane_ingress
     end
   end
 
-  // the head's list, for the estimator
+  // the head's list and carrier, for the estimator
   logic [3:0] section_entry;
 
   assign section_entry = pool_head + section_index;
   assign est_slot = list_slot[0];
   assign est_dmrs_symbol = list_key[0][SYMBOL_W-1:0];
   assign est_section_count = list_count[0];
+  assign est_lte = list_lte[0];
+  assign est_cell_id = list_cell_id[0];
+  assign est_n_prb = list_n_prb[0];
   assign section_first_prb = list_first_prb[section_entry];
   assign section_prb_count = list_prb_count[section_entry];
   assign section_two_ports = list_two_ports[section_entry];

@@ -3,6 +3,7 @@ module lane_stats
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    cfg_enable,
   input  logic [2:0]              cfg_iir_shift,
 
   // top reads and release from the lane input register, with stats_prb the slot released
@@ -202,8 +203,10 @@ module lane_stats
   end
 
   // ready report
-  // A report stands until the top releases its slot or the next estimation starts.
+  // A report stands until the top releases its slot or the next estimation starts. A lane that is
+  // disabled drops its report and withholds that of the estimation under way.
   logic               busy;
+  logic               withheld;
   logic               done_pending;
   logic               abort_pending;
   logic               finish;
@@ -217,6 +220,7 @@ module lane_stats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      withheld <= 1'b0;
       done_pending <= 1'b0;
       abort_pending <= 1'b0;
       stats_ready <= 1'b0;
@@ -235,15 +239,20 @@ module lane_stats
         done_pending <= 1'b0;
         abort_pending <= 1'b0;
       end
-      if (finish && done_pending && !abort_pending) begin
+      if (finish && done_pending && !abort_pending && !withheld) begin
         stats_ready <= !(stats_release && released_slot == est_slot);
         stats_slot <= est_slot;
       end else if (stats_release && released_slot == stats_slot) begin
         stats_ready <= 1'b0;
       end
+      if (!cfg_enable) begin
+        withheld <= 1'b1;
+        stats_ready <= 1'b0;
+      end
 
       if (est_start) begin
         busy <= 1'b1;
+        withheld <= !cfg_enable;
         stats_ready <= 1'b0;
         done_pending <= 1'b0;
         abort_pending <= 1'b0;

@@ -141,7 +141,10 @@ module ulc_lane
   logic                   est_done;
   logic                   est_abort;
 
-  // ring bases of the lists
+  // carrier that the head's DMRS symbol was sent with, and the ring bases of the lists
+  logic                   est_lte;
+  logic [9:0]             est_cell_id;
+  logic [PRB_W-1:0]       est_n_prb;
   logic                   dmrs_entry;
   logic                   est_entry;
 
@@ -181,6 +184,7 @@ module ulc_lane
     .cfg_valid          (cfg_valid_q),
     .cfg_enable         (cfg_enable_q),
     .cfg_lte            (cfg_lte_q),
+    .cfg_cell_id        (cfg_cell_id_q),
     .cfg_n_prb          (cfg_n_prb_q),
     .sweep_done         (sweep_done),
     .release_valid      (stats_release_q),
@@ -207,6 +211,9 @@ module ulc_lane
     .est_slot           (est_slot),
     .est_dmrs_symbol    (est_dmrs_symbol),
     .est_section_count  (est_section_count),
+    .est_lte            (est_lte),
+    .est_cell_id        (est_cell_id),
+    .est_n_prb          (est_n_prb),
     .section_index      (section_index),
     .section_first_prb  (section_first_prb),
     .section_prb_count  (section_prb_count),
@@ -241,6 +248,7 @@ module ulc_lane
     .mon_overwrite      (mon_overwrite),
     .dmrs_entry         (dmrs_entry),
     .est_entry          (est_entry),
+    .est_n_prb          (est_n_prb),
     .est_launch         (est_launch),
     .word_req           (word_req),
     .word_stream        (word_stream),
@@ -255,6 +263,7 @@ module ulc_lane
   lane_stats u_stats (
     .clk                (clk),
     .rst_n              (rst_n),
+    .cfg_enable         (cfg_enable_q),
     .cfg_iir_shift      (cfg_iir_shift_q),
     .stats_rd           (stats_rd_q),
     .stats_prb          (stats_prb_q),
@@ -280,9 +289,9 @@ module ulc_lane
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
-    .cfg_lte            (cfg_lte_q),
-    .cfg_cell_id        (cfg_cell_id_q),
-    .cfg_n_prb          (cfg_n_prb_q),
+    .cfg_lte            (est_lte),
+    .cfg_cell_id        (est_cell_id),
+    .cfg_n_prb          (est_n_prb),
     .start              (est_start),
     .slot               (est_slot),
     .dmrs_symbol        (est_dmrs_symbol),

@@ -379,7 +379,7 @@ class Run:
         return ops, delivered
 
     def slot(self, slot, lanes, layout=None, dmrs_symbol=None, ahead=None, min_gap=None,
-             pause_at=(), pilot_symbols=(), held_from=None):
+             pause_at=(), pilot_symbols=(), held_from=None, combined=True):
         cfg = self.cfg
         if dmrs_symbol is None:
             dmrs_symbol = 3 if cfg.lte else 2
@@ -427,8 +427,13 @@ class Run:
         out = self.model.run_slot(slot, sections, model_lanes, held_from=held_from)
         for lane in range(LANES):
             self.dropped[lane] += self.model.dropped[lane] - dropped_before[lane]
-        self.zero_symbols += self.model.zero_symbols - zero_before
-        self.expect.extend(((tag & 0xFF) << 32) | (data & MASK32) for data, tag in out)
+        # a slot that the top never starts, because a stop comes into force before it, is estimated
+        # in the lanes that landed its DMRS symbol and sends nothing
+        if combined:
+            self.zero_symbols += self.model.zero_symbols - zero_before
+            self.expect.extend(((tag & 0xFF) << 32) | (data & MASK32) for data, tag in out)
+        else:
+            self.model.zero_symbols = zero_before
         words = 24 * cfg.n_prb
         starts = [base + x * words for x in range(cfg.symbols_per_slot)]
 
@@ -474,6 +479,11 @@ class Run:
         # output goes on being compared.
         self.cmd(C_INTERRUPT, ((len(self.events) & 0xFFF) << 44) | ((len(self.events) & 0xFFF) << 32)
                  | len(self.expect))
+
+    def skip(self):
+        # the rest of the timeline's events and the RUs' traffic of the segment are dropped, and
+        # the output goes on being compared
+        self.cmd(C_INTERRUPT, ((len(self.events) & 0xFFF) << 32) | len(self.expect))
 
     def hold(self, slot, ready_after, run=True):
         # the ports stay closed until the slot's last symbol is sent, and those of ready_after are open
@@ -831,6 +841,37 @@ def reset_each():
     run.go()
     run.end_segment()
 
+    # A stalled DU lets the RUs run four symbols ahead, so that slot 12's DMRS symbol lands before
+    # slot 11 ends and its estimation starts at the release of slot 11. presetn falls while slot
+    # 11's last symbols are sent, and the reset register file (n_prb 273, cell_id 0) comes into
+    # force with that estimation under way. The top then stops and never starts slot 12.
+    run.say("reset_each: presetn alone while the lanes estimate the next slot's DMRS symbol")
+    run.new_segment(fresh_model=False)
+    base = run.expected_index()
+    run.slot(10, lanes, dmrs_symbol=0, ahead=4)
+    run.slot(11, lanes, dmrs_symbol=0, ahead=4)
+    run.slot(12, lanes, dmrs_symbol=0, ahead=4, held_from=1, combined=False)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 14 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(4 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0)
+    run.cmd(C_WAIT_EXPECT, base + (14 + 12) * 24 * cfg.n_prb)
+    run.reset(rst=False, preset=True, preset_cycles=4)
+    run.skip()
+    run.end_segment(settle=2000)
+    run.cmd(C_NOT_READY)
+
+    run.say("reset_each: the same file written again, then a restart at slot 5")
+    run.program(0x0F)
+    run.come_up(0x0F)
+    run.new_segment(fresh_model=False)
+    run.slot(5, lanes, dmrs_symbol=0, ahead=2)
+    run.slot(6, lanes, dmrs_symbol=0, ahead=2)
+    run.go()
+    run.end_segment()
+    for lane in range(4):
+        run.read(LANE_STATUS + 4 * lane, 0, 0xFFFF, waits=True)
     run.finish()
     return run
 

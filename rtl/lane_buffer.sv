@@ -31,6 +31,11 @@ module lane_buffer
   output logic [FREE_W-1:0]     buf_free,
   output logic                  mon_overwrite,
 
+  // ring bases of the two DMRS lists, and the estimator's carrier
+  input  logic                  dmrs_entry,
+  input  logic                  est_entry,
+  input  logic [PRB_W-1:0]      est_n_prb,
+
   // estimator word port
   input  logic                  est_launch,
   input  logic                  word_req,
@@ -87,8 +92,8 @@ module lane_buffer
   logic [3:0]               sequence_count;
   logic [RING_ADDR_W-1:0]   symbol_base;
   logic [3:0]               symbol_sequence;
-  logic [RING_ADDR_W-1:0]   dmrs_base;
-  logic [3:0]               dmrs_sequence;
+  logic [RING_ADDR_W-1:0]   dmrs_base [2];
+  logic [3:0]               dmrs_sequence [2];
   logic [RING_ADDR_W-1:0]   est_base;
   logic [3:0]               est_sequence;
   logic                     allocate;
@@ -164,7 +169,7 @@ module lane_buffer
   assign word_grant = word_req && (!est_request_valid || !est_address_valid);
   assign est_read = est_address_valid && !read_sram && !(stage_valid && stage_bank == est_address_bank);
   assign est_advance = est_request_valid && (!est_address_valid || est_read);
-  assign stream_offset_est = est_request_stream ? {2'b0, cfg_n_prb, 1'b0} : '0;
+  assign stream_offset_est = est_request_stream ? {2'b0, est_n_prb, 1'b0} : '0;
   assign est_address = est_base + stream_offset_est + {2'b0, est_request_prb, est_request_half};
 
   // bank arbitration: top read, then the staged write, then the estimator
@@ -194,8 +199,8 @@ module lane_buffer
       sequence_count <= '0;
       symbol_base <= '0;
       symbol_sequence <= '0;
-      dmrs_base <= '0;
-      dmrs_sequence <= '0;
+      dmrs_base <= '{default: '0};
+      dmrs_sequence <= '{default: '0};
       est_base <= '0;
       est_sequence <= '0;
       allocate_late <= 1'b0;
@@ -214,14 +219,14 @@ module lane_buffer
         symbol_sequence <= sequence_count;
         sequence_count <= sequence_count + 4'd1;
         if (re_dmrs) begin
-          dmrs_base <= head[RING_ADDR_W-1:0];
-          dmrs_sequence <= sequence_count;
+          dmrs_base[dmrs_entry] <= head[RING_ADDR_W-1:0];
+          dmrs_sequence[dmrs_entry] <= sequence_count;
         end
       end
 
       if (est_launch) begin
-        est_base <= dmrs_base;
-        est_sequence <= dmrs_sequence;
+        est_base <= dmrs_base[est_entry];
+        est_sequence <= dmrs_sequence[est_entry];
       end
 
       buf_landed <= stage_go && stage_last;

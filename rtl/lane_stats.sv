@@ -3,9 +3,10 @@ module lane_stats
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    cfg_enable,
   input  logic [2:0]              cfg_iir_shift,
 
-  // top reads and release from the lane input register
+  // top reads and release from the lane input register, with stats_prb the slot released
   input  logic                    stats_rd,
   input  logic [PRB_W-1:0]        stats_prb,
   input  logic                    stats_release,
@@ -201,30 +202,30 @@ module lane_stats
     end
   end
 
-  // released flag and ready report
+  // ready report
+  // A report stands until the top releases its slot or the next estimation starts. A lane that is
+  // disabled drops its report and withholds that of the estimation under way.
   logic               busy;
-  logic               released;
+  logic               withheld;
   logic               done_pending;
   logic               abort_pending;
+  logic               finish;
+  logic [SLOT_W-1:0]  released_slot;
 
-  assign start_allowed = released && !busy && sweep_done;
+  assign start_allowed = !busy && sweep_done;
   assign est_busy = busy;
+  assign finish = (done_pending || abort_pending) && state == IDLE;
+  assign released_slot = stats_prb[SLOT_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      released <= 1'b0;
+      withheld <= 1'b0;
       done_pending <= 1'b0;
       abort_pending <= 1'b0;
       stats_ready <= 1'b0;
       stats_slot <= '0;
     end else begin
-      if (!sweep_done && !stats_rd && sweep_row == 8'd255) begin
-        released <= 1'b1;
-      end
-      if (stats_release) begin
-        released <= 1'b1;
-      end
       if (est_done) begin
         done_pending <= 1'b1;
       end
@@ -233,19 +234,25 @@ module lane_stats
       end
 
       // the last write must be in memory before the slot is reported
-      if ((done_pending || abort_pending) && state == IDLE) begin
+      if (finish) begin
         busy <= 1'b0;
         done_pending <= 1'b0;
         abort_pending <= 1'b0;
-        if (done_pending && !abort_pending) begin
-          stats_ready <= 1'b1;
-          stats_slot <= est_slot;
-        end
+      end
+      if (finish && done_pending && !abort_pending && !withheld) begin
+        stats_ready <= !(stats_release && released_slot == est_slot);
+        stats_slot <= est_slot;
+      end else if (stats_release && released_slot == stats_slot) begin
+        stats_ready <= 1'b0;
+      end
+      if (!cfg_enable) begin
+        withheld <= 1'b1;
+        stats_ready <= 1'b0;
       end
 
       if (est_start) begin
         busy <= 1'b1;
-        released <= 1'b0;
+        withheld <= !cfg_enable;
         stats_ready <= 1'b0;
         done_pending <= 1'b0;
         abort_pending <= 1'b0;

@@ -132,6 +132,7 @@ module ulc_lane
   logic                   sweep_done;
   logic                   start_allowed;
   logic                   est_busy;
+  logic                   est_idle;
   logic                   est_launch;
   logic                   est_start;
   logic [SLOT_W-1:0]      est_slot;
@@ -139,6 +140,13 @@ module ulc_lane
   logic [4:0]             est_section_count;
   logic                   est_done;
   logic                   est_abort;
+
+  // carrier that the head's DMRS symbol was sent with, and the ring bases of the lists
+  logic                   est_lte;
+  logic [9:0]             est_cell_id;
+  logic [PRB_W-1:0]       est_n_prb;
+  logic                   dmrs_entry;
+  logic                   est_entry;
 
   // section list
   logic [3:0]             section_index;
@@ -176,8 +184,11 @@ module ulc_lane
     .cfg_valid          (cfg_valid_q),
     .cfg_enable         (cfg_enable_q),
     .cfg_lte            (cfg_lte_q),
+    .cfg_cell_id        (cfg_cell_id_q),
     .cfg_n_prb          (cfg_n_prb_q),
     .sweep_done         (sweep_done),
+    .release_valid      (stats_release_q),
+    .release_slot       (stats_prb_q[SLOT_W-1:0]),
     .re_valid           (re_valid),
     .re_data            (re_data),
     .re_index           (re_index),
@@ -190,13 +201,19 @@ module ulc_lane
     .mon_dropped        (mon_dropped),
     .landed             (buf_landed),
     .landed_key         (buf_landed_key),
+    .dmrs_entry         (dmrs_entry),
+    .est_entry          (est_entry),
     .start_allowed      (start_allowed),
     .est_busy           (est_busy),
+    .est_idle           (est_idle),
     .est_launch         (est_launch),
     .est_start          (est_start),
     .est_slot           (est_slot),
     .est_dmrs_symbol    (est_dmrs_symbol),
     .est_section_count  (est_section_count),
+    .est_lte            (est_lte),
+    .est_cell_id        (est_cell_id),
+    .est_n_prb          (est_n_prb),
     .section_index      (section_index),
     .section_first_prb  (section_first_prb),
     .section_prb_count  (section_prb_count),
@@ -230,6 +247,9 @@ module ulc_lane
     .buf_landed_key     (buf_landed_key),
     .buf_free           (buf_free),
     .mon_overwrite      (mon_overwrite),
+    .dmrs_entry         (dmrs_entry),
+    .est_entry          (est_entry),
+    .est_n_prb          (est_n_prb),
     .est_launch         (est_launch),
     .word_req           (word_req),
     .word_stream        (word_stream),
@@ -244,6 +264,7 @@ module ulc_lane
   lane_stats u_stats (
     .clk                (clk),
     .rst_n              (rst_n),
+    .cfg_enable         (cfg_enable_q),
     .cfg_iir_shift      (cfg_iir_shift_q),
     .stats_rd           (stats_rd_q),
     .stats_prb          (stats_prb_q),
@@ -269,9 +290,9 @@ module ulc_lane
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
-    .cfg_lte            (cfg_lte_q),
-    .cfg_cell_id        (cfg_cell_id_q),
-    .cfg_n_prb          (cfg_n_prb_q),
+    .cfg_lte            (est_lte),
+    .cfg_cell_id        (est_cell_id),
+    .cfg_n_prb          (est_n_prb),
     .start              (est_start),
     .slot               (est_slot),
     .dmrs_symbol        (est_dmrs_symbol),
@@ -294,6 +315,7 @@ module ulc_lane
     .update_lp          (update_lp),
     .update_ln          (update_ln),
     .update_ready       (update_ready),
+    .idle               (est_idle),
     .done               (est_done),
     .abort              (est_abort)
   );

@@ -395,7 +395,8 @@ class Run:
         return ops, delivered
 
     def slot(self, slot, lanes, layout=None, dmrs_symbol=None, ahead=None, min_gap=None,
-             pause_at=(), pilot_symbols=(), held_from=None, strobe_with_alloc=False, given_up=None):
+             pause_at=(), pilot_symbols=(), held_from=None, strobe_with_alloc=False, given_up=None,
+             combined=True):
         cfg = self.cfg
         if dmrs_symbol is None:
             dmrs_symbol = 3 if cfg.lte else 2
@@ -449,10 +450,15 @@ class Run:
                 stream = item // cfg.n_prb
                 for k in range(12):
                     out[begin + 12 * item + k] = (re_word(0, 0, 0, stream), out[begin + 12 * item + k][1])
-        self.zero_symbols += self.model.zero_symbols - zero_before
         for lane in range(LANES):
             self.dropped[lane] += self.model.dropped[lane] - dropped_before[lane]
-        self.expect.extend(((tag & 0xFF) << 32) | (data & MASK32) for data, tag in out)
+        # a slot that the top never starts, because a stop comes into force before it, is estimated
+        # in the lanes that landed its DMRS symbol and sends nothing
+        if combined:
+            self.zero_symbols += self.model.zero_symbols - zero_before
+            self.expect.extend(((tag & 0xFF) << 32) | (data & MASK32) for data, tag in out)
+        else:
+            self.model.zero_symbols = zero_before
         words = 24 * cfg.n_prb
         starts = [base + x * words for x in range(cfg.symbols_per_slot)]
 
@@ -500,6 +506,11 @@ class Run:
         # output goes on being compared.
         self.cmd(C_INTERRUPT, ((len(self.events) & 0xFFF) << 44) | ((len(self.events) & 0xFFF) << 32)
                  | len(self.expect))
+
+    def skip(self):
+        # the rest of the timeline's events and the RUs' traffic of the segment are dropped, and
+        # the output goes on being compared
+        self.cmd(C_INTERRUPT, ((len(self.events) & 0xFFF) << 32) | len(self.expect))
 
     def hold(self, slot, ready_after, run=True):
         # the ports stay closed until the slot's last symbol is sent, and those of ready_after are open
@@ -924,6 +935,38 @@ def reset_each():
     run.slot(9, tied, ahead=2)
     run.go()
     run.end_segment()
+
+    # A stalled DU lets the RUs run four symbols ahead, so that slot 12's DMRS symbol lands before
+    # slot 11 ends and its estimation starts at the release of slot 11. presetn falls while slot
+    # 11's last symbols are sent, and the reset register file (n_prb 273, cell_id 0) comes into
+    # force with that estimation under way. The top then stops and never starts slot 12.
+    run.say("reset_each: presetn alone while the lanes estimate the next slot's DMRS symbol")
+    run.new_segment(fresh_model=False)
+    base = run.expected_index()
+    run.slot(10, lanes, dmrs_symbol=0, ahead=4)
+    run.slot(11, lanes, dmrs_symbol=0, ahead=4)
+    run.slot(12, lanes, dmrs_symbol=0, ahead=4, held_from=1, combined=False)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 14 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(4 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0)
+    run.cmd(C_WAIT_EXPECT, base + (14 + 12) * 24 * cfg.n_prb)
+    run.reset(rst=False, preset=True, preset_cycles=4)
+    run.skip()
+    run.end_segment(settle=2000)
+    run.cmd(C_NOT_READY)
+
+    run.say("reset_each: the same file written again, then a restart at slot 5")
+    run.program(0x0F)
+    run.come_up(0x0F)
+    run.new_segment(fresh_model=False)
+    run.slot(5, lanes, dmrs_symbol=0, ahead=2)
+    run.slot(6, lanes, dmrs_symbol=0, ahead=2)
+    run.go()
+    run.end_segment()
+    for lane in range(4):
+        run.read(LANE_STATUS + 4 * lane, 0, 0xFFFF, waits=True)
     run.finish()
     return run
 
@@ -1142,6 +1185,52 @@ def dmrs():
     run.go()
     run.end_segment()
     check_counters(run, 0xDB, zero=0)
+
+    # The top waits for each slot's DMRS symbol, so the RUs run ahead, and the next slot's DMRS
+    # symbol begins while the last one is estimated.
+    gap = run.period + 16
+    run.say("dmrs: DMRS in symbol 13 of one slot and in symbol 0 of the next, across the frame's end")
+    run.new_segment(fresh_model=False)
+    for slot, dmrs_symbol in ((17, 2), (18, 13), (19, 0), (0, 13), (1, 0)):
+        run.slot(slot, lanes, dmrs_symbol=dmrs_symbol, min_gap=gap)
+    run.go()
+    run.end_segment()
+
+    # REs spread over the symbol period, so that the top catches up after a stall
+    gap = 48 * cfg.n_prb + 100
+    run.say("dmrs: du_ready low for 24 symbol periods from symbol 2, two DMRS symbols waiting")
+    run.new_segment(fresh_model=False)
+    base = run.expected_index()
+    for slot in (2, 3, 4, 5):
+        run.slot(slot, lanes, dmrs_symbol=1, min_gap=gap)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 2 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(24 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+
+    # Lane 3 misses slot 6's DMRS symbol, and the DU holds the top until four symbol periods after
+    # slot 7's DMRS symbol has landed. Lane 3 must not take the release of slot 5 for slot 7, whose
+    # statistics the top still reads when slot 8's DMRS symbol lands.
+    run.say("dmrs: lane 3 sends half of a DMRS symbol, then the DU stalls past the next one")
+    run.new_segment(fresh_model=False)
+    half = make_lanes(run, 0xDB)
+    for lane in range(LANES):
+        if lanes[lane]:
+            half[lane].channel = lanes[lane].channel
+    half[3].partial = {3: 12 * cfg.n_prb}
+    base = run.expected_index()
+    run.slot(6, half, dmrs_symbol=3, min_gap=gap)
+    run.slot(7, lanes, dmrs_symbol=0, min_gap=gap)
+    run.slot(8, lanes, dmrs_symbol=0, min_gap=gap)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 4 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(10 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0xDB, zero=0)
     first_allocation(run)
     run.finish()
     return run
@@ -1281,6 +1370,30 @@ def late_lane():
     for lane in (0, 1, 2, 3, 5, 6):
         back[lane].channel = (after[lane] or more[lane]).channel
     run.slot(11, back, ahead=2)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x6F, zero=run.zero_symbols)
+
+    # The lanes' last reports name slot 13, which the restart names again a frame later. The top
+    # must wait for the reports of the new slot 13, made once its DMRS symbol has landed, and the
+    # lanes must not take the old slot 13's release for slot 14, whose DMRS symbol lands while the
+    # top combines slot 13.
+    run.say("late_lane: CONTROL.run 0 and 1 again between slots, then the slot last reported")
+    run.new_segment(fresh_model=False)
+    run.slot(12, back, ahead=2)
+    run.slot(13, back, ahead=2)
+    run.go()
+    run.end_segment()
+    run.write(CONTROL, 0)
+    run.model.change(run=False)
+    run.poll(STATUS, 1, 1)
+    run.wait_clk(100)
+    run.write(CONTROL, 1)
+    run.model.change(run=True)
+    run.come_up(0x6F)
+    run.new_segment(fresh_model=False)
+    run.slot(13, back)
+    run.slot(14, back, dmrs_symbol=0)
     run.go()
     run.end_segment()
     check_counters(run, 0x6F, zero=run.zero_symbols)

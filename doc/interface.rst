@@ -77,10 +77,10 @@ port                    dir   width  edge    function
 ``cfg_n_prb``           in    9      north   PRBs of the carrier (broadcast)
 ``cfg_iir_shift``       in    3      north   smoothing shift (broadcast)
 ``stats_rd``            in    1      north   statistics read (broadcast)
-``stats_prb``           in    9      north   PRB to read (broadcast)
-``stats_release``       in    1      north   the top is done with the slot's statistics (broadcast)
+``stats_prb``           in    9      north   PRB to read; with ``stats_release``, bits 4:0 give the slot released (broadcast)
+``stats_release``       in    1      north   the top is done with the statistics of slot ``stats_prb[4:0]`` (broadcast)
 ``stats_data``          out   25     north   ``{sn[11:0], sp[11:0], valid}``, three cycles after ``stats_rd``
-``stats_ready``         out   1      north   the update for ``stats_slot`` is complete
+``stats_ready``         out   1      north   the update for ``stats_slot`` is complete and the top has not released that slot
 ``stats_slot``          out   5      north   slot of the last complete update
 ``buf_rd``              in    1      north   buffer read of one RE for this lane
 ``buf_key``             in    5      north   ``{slot[0], symbol[3:0]}`` (broadcast)
@@ -205,7 +205,10 @@ coming into force     When the top has issued the last buffer read of the slot. 
                       value that the slot started with. The next slot's PRBs are selected
                       under the new value, from its first symbol.
 lane disabled         The lane keeps its statistics, and is ranked on them again once it
-                      is enabled and live.
+                      is enabled and live. It gives up the DMRS symbols that it has not
+                      started and its ready report, and finishes an estimation under way
+                      without reporting it. Its first DMRS symbol after it is enabled again
+                      waits for no release.
 ====================  ==================================================================
 
 A reset of ``presetn`` alone changes the register file in the same way, so
@@ -279,8 +282,11 @@ rst_n     16 ``clk`` cycles   Clears the lanes (rings, section tables, statistic
                               copy after release is taken as soon as it is requested.
 presetn   4 ``pclk`` cycles   Returns the register file to its reset values. The next copy brings them
                               into force (``CONTROL.run`` is then 0, so the RU and allocation ports
-                              become not ready, and the stop clears every lost mark). ``apb_pready``
-                              is low from the first ``pclk`` edge of the reset until it is released.
+                              become not ready, and the stop clears every lost mark). The reset file
+                              has ``LANE_ENABLE`` 0, so every lane gives up its DMRS symbols and
+                              report as a disabled lane does, and an estimation under way finishes
+                              on the carrier it started with. ``apb_pready`` is low from the first
+                              ``pclk`` edge of the reset until it is released.
 ========  ==================  ==========================================================================
 
 Either reset may be asserted in any cycle, also in the middle of a copy

@@ -209,9 +209,13 @@ After a reset every word is invalid. Each lane sweeps its statistics memories
 to invalid before its RU port becomes ready.
 
 Estimation runs from the ring once the DMRS symbol has landed and the top has
-released the previous slot's statistics. Until then the DMRS symbol waits in
-the ring. When the last statistics word of the symbol has been written, the
-lane reports the slot as ready. If no section of the symbol is estimated, the
+released the statistics of the slot before it, of the slot of the DMRS symbol
+that the lane began before it, or of the slot itself. The first DMRS symbol
+after a reset or after the lane is enabled waits for no release. The
+estimation uses the carrier (``n_prb``, ``cell_id`` and ``lte``) in force when
+its DMRS symbol began. Until it starts the DMRS symbol waits in the ring. When
+the last statistics word of the symbol has been written, the lane reports the
+slot as ready, and the report stands until the top releases that slot. If no section of the symbol is estimated, the
 lane reports the slot once the symbol has landed and the previous slot is
 released, and every PRB keeps its statistics. If a word of the DMRS symbol
 was overwritten before the estimator read it, the estimation stops, the
@@ -343,9 +347,14 @@ Special cases
 * ``slots_per_frame`` must be even, because the lanes key a symbol by
   ``{slot[0], symbol}``.
 * A section that reaches beyond ``n_prb`` is estimated up to ``n_prb - 1``.
-* Each lane keeps one DMRS section list. If the next slot's DMRS symbol
-  begins while the estimator still works on the list, that slot reports no
-  statistics in this lane, which is then not live for it.
+* Each lane keeps the section lists of two DMRS symbols, with at most 16
+  sections between them. A third DMRS symbol takes the place of the older
+  list unless that is being estimated, and otherwise of the newer one. A kept
+  DMRS symbol not yet started when the next may start is given up, and one
+  whose sections do not fit is not kept. Each such slot reports no
+  statistics in this lane, which is then not live for it. This happens only
+  when the top is two slots late, or when two slots together carry more than
+  16 DMRS sections.
 * The top never takes another slot's landing or words for its own slot. A
   lane gives a symbol's key to the same symbol two slots later at that
   symbol's first RE, so the top gives up symbol ``x`` once the strobe of the
@@ -452,7 +461,7 @@ sit behind the wrappers ``sram_256x128``, ``sram_256x64``, ``clock_gate``,
 =====  ==================  ==================================================================
 level  unit                function
 =====  ==================  ==================================================================
-lane   ``lane_ingress``    RU port register, section table, RE and PRB counters, DMRS section list
+lane   ``lane_ingress``    RU port register, section table, RE and PRB counters, DMRS section lists
 lane   ``lane_buffer``     sixteen ``sram_256x128``, word packer, write staging, bank arbitration,
                            symbol base table, landing, read engine of one RE a cycle
 lane   ``lane_refgen``     NR Gold sequence and LTE Zadoff-Chu reference

@@ -177,6 +177,7 @@ module ulc_timing
   logic [CREDIT_W-1:0]        expired_next;
   logic [19:0]                now;
   logic [19:0]                stamp [STAMPS];
+  logic [STAMPS-1:0]          stamp_due;
   logic [1:0]                 stamp_head;
   logic [1:0]                 stamp_head_next;
   logic [2:0]                 stamp_count;
@@ -288,6 +289,7 @@ module ulc_timing
       stamp_count <= '0;
       head_due <= 1'b0;
       head_moved <= 1'b0;
+      stamp_due <= '0;
       for (int i = 0; i < STAMPS; i++) begin
         stamp[i] <= '0;
       end
@@ -301,8 +303,13 @@ module ulc_timing
       if (stamp_write) begin
         stamp[stamp_write_index] <= now;
       end
+      // Each stamp is compared apart and the head picked after the register, to keep the
+      // select off the subtraction; a stamp written in this cycle is not due.
+      for (int i = 0; i < STAMPS; i++) begin
+        stamp_due[i] <= !(stamp_write && stamp_write_index == 2'(i)) && now - stamp[i] >= force_symbol_deadline;
+      end
       // taken in the next cycle, and only if the head has not moved meanwhile
-      head_due <= stamp_count != '0 && now - stamp[stamp_head] >= force_symbol_deadline;
+      head_due <= stamp_count != '0 && stamp_due[stamp_head];
       head_moved <= stamp_pop;
     end
   end

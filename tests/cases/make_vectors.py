@@ -1444,8 +1444,10 @@ def late_lane():
 
 def two_slots_behind(run):
     # Slot 8 waits for its slot deadline of 30 symbol periods while the lane lands slots 9 and 10,
-    # whose keys are those of slots 8 and 9. With one lane the output does not depend on the
-    # statistics, which the lane updates for slot 10 while slot 9 is read.
+    # whose keys are those of slots 8 and 9. The lane is lost in slot 8 and estimates slot 9 only
+    # at slot 8's release, after the top has started slot 9 without waiting for it, so slot 9 is
+    # sent as zeros. With one lane the output does not depend on the statistics, which the lane
+    # updates for slot 9 and the model does not.
     cfg = Config(keep=KEEP, cell_id=5, lte=False, n_prb=6, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x01)
     gap = 48 * cfg.n_prb + 100
@@ -1456,7 +1458,10 @@ def two_slots_behind(run):
     short = make_lanes(run, 0x01, partial={0: 10})
     short[0].channel = lanes[0].channel
     run.slot(8, short, dmrs_symbol=0, min_gap=gap)
-    for slot in (9, 10, 11):
+    unseen = make_lanes(run, 0x01, missed=range(14))
+    unseen[0].channel = lanes[0].channel
+    run.slot(9, unseen, dmrs_symbol=0, min_gap=gap)
+    for slot in (10, 11):
         run.slot(slot, lanes, dmrs_symbol=0, min_gap=gap)
     run.go()
     run.end_segment()

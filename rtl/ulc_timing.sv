@@ -153,7 +153,9 @@ module ulc_timing
     end
   end
 
-  assign cfg_enable = force_enable;
+  // Every lane is held disabled during a stop. It drops its unstarted lists and its report and
+  // withholds the report of the estimation under way, and a restart finds no report from before.
+  assign cfg_enable = force_enable & {LANES{force_run}};
   assign cfg_single = force_single;
   assign cfg_lte = force_lte;
   assign cfg_cell_id = force_cell_id;

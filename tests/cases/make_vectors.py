@@ -967,6 +967,44 @@ def reset_each():
     run.end_segment()
     for lane in range(4):
         run.read(LANE_STATUS + 4 * lane, 0, 0xFFFF, waits=True)
+
+    # The same timing with CONTROL.run 0 in place of presetn, so that each stop comes into force
+    # while the lanes estimate the next slot's DMRS symbol. The first restart names that slot
+    # again, on other channels, and the second names another slot. Both must wait for the reports
+    # of the new slot.
+    def stop_in_estimation(lanes, first):
+        base = run.expected_index()
+        run.slot(first, lanes, dmrs_symbol=0, ahead=4)
+        run.slot(first + 1, lanes, dmrs_symbol=0, ahead=4)
+        run.slot(first + 2, lanes, dmrs_symbol=0, ahead=4, held_from=1, combined=False)
+        run.go()
+        run.cmd(C_WAIT_EXPECT, base + 14 * 24 * cfg.n_prb)
+        run.cmd(C_DU_READY, 0xFF)
+        run.wait_clk(4 * 24 * cfg.n_prb)
+        run.cmd(C_DU_READY, 0)
+        run.cmd(C_WAIT_EXPECT, base + (14 + 12) * 24 * cfg.n_prb)
+        run.write(CONTROL, 0)
+        run.model.change(run=False)
+        run.skip()
+        run.end_segment(settle=2000)
+        run.cmd(C_NOT_READY)
+        run.write(CONTROL, 1)
+        run.model.change(run=True)
+        run.come_up(0x0F)
+        run.new_segment(fresh_model=False)
+
+    run.say("reset_each: CONTROL.run 0 while the lanes estimate slot 9, then a restart at slot 9")
+    run.new_segment(fresh_model=False)
+    stop_in_estimation(lanes, 7)
+    other = make_lanes(run, 0x0F)
+    run.say("reset_each: CONTROL.run 0 while the lanes estimate slot 11, then a restart at slot 3")
+    stop_in_estimation(other, 9)
+    run.slot(3, other, dmrs_symbol=0, ahead=2)
+    run.slot(4, other, dmrs_symbol=0, ahead=2)
+    run.go()
+    run.end_segment()
+    for lane in range(4):
+        run.read(LANE_STATUS + 4 * lane, 0, 0xFFFF, waits=True)
     run.finish()
     return run
 

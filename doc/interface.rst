@@ -71,7 +71,7 @@ port                    dir   width  edge    function
 ``alloc_valid``         in    1      north   allocation word valid (broadcast, always accepted)
 ``alloc_data``          in    64     north   allocation word (broadcast)
 ``cfg_valid``           in    1      north   configuration in force and ``CONTROL.run`` set (broadcast)
-``cfg_enable``          in    1      north   this lane is enabled
+``cfg_enable``          in    1      north   this lane is enabled and ``CONTROL.run`` is set in the configuration in force
 ``cfg_lte``             in    1      north   LTE carrier (broadcast)
 ``cfg_cell_id``         in    10     north   cell identity (broadcast)
 ``cfg_n_prb``           in    9      north   PRBs of the carrier (broadcast)
@@ -194,13 +194,17 @@ coming into force     When the top has issued the last buffer read of the slot. 
                       last RE of the slot has left the DU port. The next slot's live lanes
                       are decided under the new configuration.
 ``CONTROL.run`` to 0  The slot in progress is finished as above, and nothing is sent after
-                      it. The ports stay not ready. The stop clears every lost mark, so
-                      each enabled lane is waited for in the first slot after the
-                      restart. Once ``CONTROL.run`` is 1 again, combining restarts at
-                      symbol 0 of the slot named by the first allocation accepted after
-                      that, with credits counted as at the first start (`Arrival and
-                      combining` in the Bobbinet-ULC specification). The strobes of the
-                      stopped slot that came meanwhile count as at a first start.
+                      it. The ports stay not ready. While the stop is in force every lane
+                      is held disabled. It drops its report and the DMRS lists that it has
+                      not started, and an estimation under way finishes and writes its
+                      statistics without reporting its slot, so a restart takes no report
+                      from before the stop. The stop clears every lost mark, so each
+                      enabled lane is waited for in the first slot after the restart. Once
+                      ``CONTROL.run`` is 1 again, combining restarts at symbol 0 of the
+                      slot named by the first allocation accepted after that, with credits
+                      counted as at the first start (`Arrival and combining` in the
+                      Bobbinet-ULC specification). The strobes of the stopped slot that
+                      came meanwhile count as at a first start.
 ``CONTROL.single``    Every PRB of the slot in progress is selected and weighted under the
                       value that the slot started with. The next slot's PRBs are selected
                       under the new value, from its first symbol.

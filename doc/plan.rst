@@ -434,7 +434,8 @@ a reset of either domain alone is followed by a fresh copy. A copy that
 differs from the configuration in force takes effect at the next slot start,
 or at once while no slot is being combined. ``STATUS.in_force`` is 1 while
 the configuration in force equals the register file. The RU and allocation
-ports are ready only while it is 1 and ``CONTROL.run`` is 1.
+ports are ready only while it is 1 and ``CONTROL.run`` is 1. While a
+configuration with ``CONTROL.run`` 0 is in force, every lane acts as disabled.
 
 Revision 2 (release 1.2) adds ``CONTROL.single`` (bit 1), which comes into
 force like ``LANE_ENABLE``, and ``ID`` reads 0x554C4302. Revision 1

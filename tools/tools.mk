@@ -52,9 +52,3 @@ $(BUILD)/%/equiv_place/equiv.json: $(BUILD)/%/place.def $(BUILD)/%/synth.v tools
 
 # a layout stage whose database is named apart from its script: $(call layout_stage,LEVEL,SCRIPT,LOG)
 layout_stage = $(PNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$1/$3.log $(call level_flow,$1)/$2.tcl > /dev/null 2>&1 || { grep -E 'ERROR|Error' $(BUILD)/$1/$3.log | tail -n 5; exit 1; }
-
-# synthesis of the patched strip of the ECO, from its own copy of the RTL
-$(BUILD)/ulc_eco/synth.v: tools/synth.tcl constraints/ulc.sdc $(BUILD)/eco/.done
-	mkdir -p $(@D)
-	$(SYNTH) --run-record $(@D)/synth.run.json tools/synth.tcl ulc $(BUILD)/eco/design.json $(@D) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-040|^cells|^registers|^area|worst slack' $(@D)/synth.log

@@ -163,8 +163,9 @@ module ulc_timing
   assign cfg_iir_shift = force_iir_shift;
 
   // strobe credits
-  // Each credit keeps its own symbol deadline. The stamps hold the arrival cycles of the newest
-  // credits whose deadline still runs, oldest at the head, and expired counts the older credits.
+  // Each credit keeps its own symbol deadline. The stamps hold the cycles at which the deadlines
+  // of the newest credits end, oldest at the head, and expired counts the older credits.
+  // symbol_deadline is added when a credit is stamped, so a change of it holds for later credits.
   // A strobe that finds every stamp in use ends the deadline of the oldest at once.
   // Outside a sequence the credits count the strobes since the last strobe_slot, so that a first
   // allocation accepted after the strobe_slot of its own slot takes that slot's credits along.
@@ -303,12 +304,16 @@ module ulc_timing
       stamp_head <= stamp_head_next;
       stamp_count <= stamp_count_next;
       if (stamp_write) begin
-        stamp[stamp_write_index] <= now;
+        stamp[stamp_write_index] <= now + force_symbol_deadline;
       end
-      // Each stamp is compared apart and the head picked after the register, to keep the
-      // select off the subtraction; a stamp written in this cycle is not due.
+      // Each stamp is compared apart for equality, and its flag holds until the stamp is written
+      // again, which keeps the arithmetic and the head's select off one path.
       for (int i = 0; i < STAMPS; i++) begin
-        stamp_due[i] <= !(stamp_write && stamp_write_index == 2'(i)) && now - stamp[i] >= force_symbol_deadline;
+        if (stamp_write && stamp_write_index == 2'(i)) begin
+          stamp_due[i] <= force_symbol_deadline == '0;
+        end else if (now == stamp[i]) begin
+          stamp_due[i] <= 1'b1;
+        end
       end
       // taken in the next cycle, and only if the head has not moved meanwhile
       head_due <= stamp_count != '0 && stamp_due[stamp_head];

@@ -113,18 +113,3 @@ test-handoff-checks: handoff
 	$(handoff_check_env) $(PYTHON) tests/cases/test_check_liberty.py
 	$(handoff_check_env) TIMER="$(TIMER)" $(PYTHON) tests/cases/test_check_sdc.py
 	HANDOFF=$(HANDOFF) SCRATCH=$(CHECKS)/lib_diff_cases $(PYTHON) tests/cases/test_lib_diff.py
-
-# what changed for the integrator since release 1.1: its views beside those of the strip after the ECO
-HANDOFF_BEFORE := $(BUILD)/handoff_1_1
-
-.PHONY: handoff-compare
-
-handoff-compare: handoff
-	$(MAKE) $(HANDOFF_BEFORE)/ulc.lef $(HANDOFF_BEFORE)/ulc.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BEFORE)/ulc_$(corner).lib) \
-	  HANDOFF=$(HANDOFF_BEFORE) HANDOFF_TOP=$(HANDOFF_SOURCE)/ulc
-	@status=0; \
-	if cmp -s $(HANDOFF_BEFORE)/ulc.lef $(HANDOFF)/ulc.lef; then echo "ulc.lef: unchanged"; else echo "FAIL ulc.lef: changed"; status=1; fi; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  echo "== ulc_$$corner.lib"; $(PYTHON) flow/handoff/lib_diff.py $(HANDOFF_BEFORE)/ulc_$$corner.lib $(HANDOFF)/ulc_$$corner.lib || status=1; \
-	done; \
-	exit $$status

@@ -1546,6 +1546,77 @@ def given_up_in_walk(run):
     check_counters(run, 0x03, zero=run.zero_symbols)
 
 
+class ZeroPilots(dict):
+    # the pilot words of a twin that sends every RE as zero
+
+    def __missing__(self, key):
+        return [re_word(0, 0, 0, key[3])] * 12
+
+
+def close_strobes(run, spacing):
+    # The DU holds the top in symbol 3 of slot 3 until the strobes have reached symbol 1 of slot 5,
+    # 26 symbols ahead. Once the output of that symbol has reached item 12, the strobes of symbols
+    # 2 and 3 of slot 5 come spacing cycles apart. Lane 1 never receives symbol 2, so it gives the
+    # key of symbol 3 of slot 3 to symbol 3 of slot 5 a few cycles after that strobe, while the top
+    # still reads symbol 3 of slot 3, four items ahead of its output. The top gives that symbol up
+    # there, and symbol 4, which it has started behind it, from its first item. Symbol 3 is slot
+    # 3's DMRS symbol with every RE zero, so it is sent as zeros wherever the reads turn to zeros,
+    # and any word of another symbol shows. Later strobes keep twelve symbols ahead of the output,
+    # so nothing more is given up and no lane runs a slot ahead of the releases.
+    cfg = Config(keep=KEEP, cell_id=903, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0x03)
+    gap = 24 * cfg.n_prb + 40
+    run.say(f"close_strobes: strobes {spacing} cycles apart 27 symbols ahead of the top")
+    restart(run, cfg, 0x03)
+    run.new_segment()
+    lanes = make_lanes(run, 0x03)
+    run.slot(2, lanes, min_gap=gap)
+    zero = Lane(lanes[0].channel)
+    zero.pilots = ZeroPilots()
+    quiet = make_lanes(run, 0x03, twin=zero)
+    base = run.expected_index() + 3 * 24 * cfg.n_prb
+    run.slot(3, quiet, dmrs_symbol=3, min_gap=gap, given_up={4: 0})
+    run.slot(4, lanes, min_gap=gap)
+    skipped = make_lanes(run, 0x03)
+    for lane in range(2):
+        skipped[lane].channel = lanes[lane].channel
+    skipped[1].lost = {2}
+    close = len(run.events) + 2
+    run.slot(5, skipped, dmrs_symbol=0, min_gap=gap)
+    run.slot(6, lanes, min_gap=gap)
+
+    # symbol 3's allocation goes with symbol 2's, so that its strobe can follow within a few cycles
+    events = run.events
+    events[close]["allocs"] += events[close + 1]["allocs"]
+    events[close]["hold"] = max(events[close]["hold"], events[close + 1]["hold"])
+    events[close + 1]["allocs"] = []
+    events[close]["gate"] = base + 12 * 12
+    if spacing >= 3:
+        events[close + 1]["min_gap"] = spacing
+    else:
+        # the timeline's quickest strobe comes with an allocation word two cycles after the last
+        # one, here symbol 4's, which is sent long after it
+        events[close + 1]["allocs"] = events[close + 2]["allocs"]
+        events[close + 1]["hold"] = max(events[close + 1]["hold"], events[close + 2]["hold"])
+        events[close + 1]["with_alloc"] = True
+        events[close + 2]["allocs"] = []
+    first = len(events) - len(run.segment_symbols)
+    for position in range(close + 2 - first, len(run.segment_symbols)):
+        events[first + position]["gate"] = run.segment_symbols[position - 12] + 1
+
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 12)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(27 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    # Lane 1 counts an overwrite for each read of symbol 3 that finds a word not yet written
+    # under its new key, and how many depends on the simulator's contents of unwritten words.
+    run.read(ZERO_SYMBOLS, run.zero_symbols, 0xFFFF, waits=True)
+    run.read(LANE_STATUS, 0, waits=True)
+    run.read(LANE_STATUS + 4, 0, 0xFFFF0000, waits=True)
+
+
 def lte_wide():
     cfg = Config(keep=KEEP, cell_id=211, lte=True, n_prb=25, symbols_per_slot=7, slots_per_frame=20, iir_shift=0,
                  lane_enable=0x0F)
@@ -1580,6 +1651,8 @@ def lte_wide():
     check_counters(run, 0x0F, zero=run.zero_symbols)
     two_slots_behind(run)
     given_up_in_walk(run)
+    for spacing in (8, 4, 3, 2):
+        close_strobes(run, spacing)
     run.finish()
     return run
 

@@ -1270,8 +1270,58 @@ def dmrs():
     run.end_segment()
     check_counters(run, 0xDB, zero=0)
     first_allocation(run)
+    third_list(run)
     run.finish()
     return run
+
+
+def third_list(run):
+    # The DU holds the top at the first word of symbol 13 of slot 9 while the lanes land slots 10
+    # and 11, whose DMRS lists then wait for the releases of slots 9 and 10. Slot 12's DMRS symbol
+    # is strobed once the output has reached item 5, 72 cycles before slot 9's release, which
+    # starts slot 10's estimation of 204 cycles. It reaches lane 2 before that start, so it takes
+    # the place of slot 10's list, lane 0 during the estimation, so it takes the place of slot
+    # 11's, and lane 1 after it, so lane 1 keeps all three. The top, 29 symbols behind, gives up
+    # symbol 13 of slot 9 from item 5 and symbols 0 and 1 of slot 10, and waits for its slot
+    # deadline in slot 10 for lane 2 and in slot 11 for lane 0. Later strobes keep 26 symbols
+    # ahead of the output. With iir_shift 0 a lane's statistics are those of its last estimate.
+    cfg = Config(keep=KEEP, cell_id=377, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0x07)
+    gap = 300
+    stall = 29 * gap
+    run.say("third_list: slot 12's DMRS symbol while the lanes hold slots 10 and 11, one estimated")
+    restart(run, cfg, 0x07, slot_deadline=stall + 4000)
+    run.new_segment()
+    lanes = make_lanes(run, 0x07)
+    run.slot(8, lanes, min_gap=gap)
+    base = run.expected_index() + 13 * 24 * cfg.n_prb
+    run.slot(9, lanes, min_gap=gap, given_up={13: EGRESS_ITEMS})
+    head = make_lanes(run, 0x07, missed={0, 1})
+    for lane in range(3):
+        head[lane].channel = lanes[lane].channel
+    head[2].missed = {0, 1, 4}
+    run.slot(10, head, dmrs_symbol=4, min_gap=gap)
+    newer = make_lanes(run, 0x07)
+    for lane in range(3):
+        newer[lane].channel = lanes[lane].channel
+    newer[0].missed = {3}
+    run.slot(11, newer, dmrs_symbol=3, min_gap=gap)
+    third = make_lanes(run, 0x07)
+    for lane, delay in enumerate((170, 400, 0)):
+        third[lane].channel = lanes[lane].channel
+        third[lane].delay = lambda symbol, delay=delay: delay if symbol == 0 else 0
+    first = len(run.events)
+    run.slot(12, third, dmrs_symbol=0, min_gap=gap)
+    run.events[first]["gate"] = base + 12 * EGRESS_ITEMS
+    for x in range(1, 14):
+        run.events[first + x]["gate"] = run.segment_symbols[len(run.segment_symbols) - 40 + x] + 1
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(stall)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0x07, zero=run.zero_symbols)
 
 
 def first_allocation(run):

@@ -1271,6 +1271,7 @@ def dmrs():
     check_counters(run, 0xDB, zero=0)
     first_allocation(run)
     third_list(run)
+    stale_list(run)
     run.finish()
     return run
 
@@ -1319,6 +1320,50 @@ def third_list(run):
     run.cmd(C_WAIT_EXPECT, base)
     run.cmd(C_DU_READY, 0xFF)
     run.wait_clk(stall)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0x07, zero=run.zero_symbols)
+
+
+def stale_list(run):
+    # Lane 0 misses slot 3's DMRS symbol and is lost from slot 3. It begins slot 4's DMRS symbol,
+    # which carries no estimated section, 700 cycles after the top released slot 4, so slot 5's
+    # list has no release to start from until slot 5's own. A short DU stall in slot 5 lets slot
+    # 6's DMRS symbol begin before that release, which makes slot 5's list stale: lane 0 gives it
+    # up and estimates slot 6 at once. Lane 0 reports slot 4 only after the top has decided slot 5,
+    # so it is live neither there nor in slot 4, and is waited for from slot 6 on. With iir_shift 2
+    # its statistics hold no estimate of slot 5.
+    cfg = Config(keep=KEEP, cell_id=58, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x07)
+    gap = 400
+    run.say("stale_list: lane 0 begins slot 4's DMRS symbol after its release, slot 5's waits for no release")
+    restart(run, cfg, 0x07, slot_deadline=8000)
+    run.new_segment()
+    lanes = make_lanes(run, 0x07)
+    run.slot(2, lanes, min_gap=gap)
+    early = make_lanes(run, 0x07)
+    for lane in range(3):
+        early[lane].channel = lanes[lane].channel
+    early[0].lost = {2}
+    run.slot(3, early, min_gap=gap)
+    late = make_lanes(run, 0x07)
+    for lane in range(3):
+        late[lane].channel = lanes[lane].channel
+    late[0].delay = lambda symbol: 3600 if symbol == 13 else 0
+    late[0].missed = {13}
+    run.slot(4, late, run.whole(13, dmrs_symbols=set()), dmrs_symbol=13, min_gap=gap)
+    given = make_lanes(run, 0x07)
+    for lane in range(3):
+        given[lane].channel = lanes[lane].channel
+    given[0].missed = {5}
+    base = run.expected_index() + 10 * 24 * cfg.n_prb
+    run.slot(5, given, dmrs_symbol=5, min_gap=gap)
+    run.slot(6, lanes, dmrs_symbol=0, min_gap=gap)
+    run.slot(7, lanes, min_gap=gap)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(3 * gap)
     run.cmd(C_DU_READY, 0)
     run.end_segment()
     check_counters(run, 0x07, zero=run.zero_symbols)

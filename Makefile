@@ -10,7 +10,7 @@ LEVEL ?= ulc
 
 .PHONY: all model-test vectors lint bench sim test-bench-checks synth-lane synth-top lane lane-place lane-picture \
         check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants ci-coverage proof-mutants \
-        proof-mutants-estimator test-proof-mutants signoff test-signoff-gate top-check-edges clean
+        proof-mutants-estimator test-proof-mutants signoff test-signoff-gate top-check-edges misses clean
 
 all: lane-place
 
@@ -43,6 +43,19 @@ bench: vectors
 	  code=$$?; \
 	  printf '%-14s %6.2f s  %s\n' $$run $$(( ($$(date +%s%N) - start) / 1000000 ))e-3 "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench/$$run.log | tail -n 1)"; \
 	  grep -qx 'BENCH PASS' $(BUILD)/bench/$$run.log && [ $$code -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# bench runs that fail on the present RTL, listed in signoff/pending and kept out of the sign-off
+# bench until the RTL is repaired; each prints its verdict, and the target fails while any fails
+MISSES := ring_ahead
+
+misses: vectors
+	@mkdir -p $(BUILD)/bench; failed=0; \
+	for run in $(MISSES); do \
+	  $(call simulate,$(bench_files),ulc_tb,+test=$$run +period_ns=1) > $(BUILD)/bench/$$run.log 2>&1; \
+	  printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench/$$run.log | tail -n 1)"; \
+	  grep -qx 'BENCH PASS' $(BUILD)/bench/$$run.log || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
 

@@ -227,7 +227,8 @@ Ports in use
 done, ``cfg_valid`` is high and the lane is enabled. A lane accepts one RE a
 cycle and never holds the RU off for any other reason: a full ring is
 overwritten, and a read of an overwritten word is counted in
-``LANE_STATUS.overwrites``.
+``LANE_STATUS.overwrites``. The top's reads of a symbol that it has given up
+(`Special cases` in the Bobbinet-ULC specification) can count there too.
 
 ``alloc_ready`` is high while the configuration is in force and
 ``CONTROL.run`` is 1. After ``rst_n`` it is first sampled high at the 1,027th

@@ -353,8 +353,9 @@ Special cases
   DMRS symbol not yet started when the next may start is given up, and one
   whose sections do not fit is not kept. Each such slot reports no
   statistics in this lane, which is then not live for it. This happens only
-  when the top is two slots late, or when two slots together carry more than
-  16 DMRS sections.
+  when the top is two slots late, when a lane begins a DMRS symbol after the
+  top has released its slot, or when two slots together carry more than 16
+  DMRS sections.
 * The top never takes another slot's landing or words for its own slot. A
   lane gives a symbol's key to the same symbol two slots later at that
   symbol's first RE, so the top gives up symbol ``x`` once the strobe of the
@@ -362,7 +363,8 @@ Special cases
   before it starts is landed in no lane, the PRBs read after that are sent
   as zeros, and its release is not passed to the lanes, whose rings free it
   with the next release. A lane must therefore land each symbol before the
-  strobe of the same symbol two slots later.
+  strobe of the same symbol two slots later, and the strobes must come at
+  least two cycles apart.
 * The 4-bit sequence number in a buffer word misses an overwrite by the
   symbol sixteen symbols later. While the ring holds sixteen symbols or more
   (``n_prb`` of 64 or less) an overwrite can therefore go unreported.

@@ -575,3 +575,32 @@ Four survivors stay argued, each a row of ``signoff/pending``.
 The estimator miters take 40 minutes each on one core, so CI does not run
 them. CI runs the lane bench's test, the two decided proofs and the bad
 inputs, in about three minutes.
+
+Release 1.3
+~~~~~~~~~~~
+
+The repairs changed the lanes' ingress, buffer, statistics and estimator
+and the top's timing unit, scheduler and register file, so both draws were
+run again by the release run (``release_1_3``), with the same seeds.
+
+=====  ================  ==============  ==================
+draw   all modules       control logic   survivors
+=====  ================  ==============  ==================
+strip  29 of 30 (96.7%)  17 of 20 (85%)  27; 92, 100, 103
+lane   30 of 30 (100%)   18 of 20 (90%)  92
+=====  ================  ==============  ==================
+
+The lane's figures count the lane's own bench as an extra bench. By the
+strip's bench alone, which binds at a release, the lane's draw catches 90%
+in both groups, against bars of 85% and 70%.
+
+The strip's 92 is the mutant numbered 93 before (``valid5 && odd_now`` in
+``held_exponent``'s logic), renumbered by the redraw. Its 100 is the ECO
+draw's survivor 100 of release 1.2 (``valid_s6`` stuck at 1 as the load
+condition of ``kept_mask``), which now stands in the strip's own draw, and
+stays argued without a proof, because one would span ``ulc_select``,
+``ulc_sched`` and ``ulc_timing``. The strip's 29 (the reset value of
+``list_write_first_prb``), a survivor of the CI draw of ``27e30cc``, is
+proved by ``make proof-mutants`` (case ``ingress_reset_bit``), which CI
+runs. The argument of 103 rests on a margin measured on release 1.2's RTL,
+which was not measured again.

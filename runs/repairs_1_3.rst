@@ -99,11 +99,28 @@ Left open
   across the moment a symbol is given up can come out partly zero, and while
   symbols are given up the rings hold their regions until the next release.
 * Item 6 frees a late region only when the lane trails the release by less
-  than one slot. A lane more than a slot ahead of the top's releases could
-  have a region freed early if the last release found no live region in it;
-  no case covers this.
-* Item 2's third-symbol, stale-list and pool-overflow drops are exercised by
-  no bench case, and the model does not implement them.
+  than one slot, and it frees regions early in a lane that runs more than a
+  slot ahead of the top's releases. A probe written after the release run
+  (run ``ring_ahead``, 8 PRBs, the DU holding the top 17 strobes behind,
+  lane 1 missing symbol 5 of slot 6) shows it: that symbol's release finds
+  no live region in lane 1, the sweep frees lane 1's slot 7 symbols 6 to 9,
+  whose keys lie within one slot before the released key, and the tail
+  jumps past every unread region of slots 6 and 7. The top's reads of them
+  count as overwrites (``LANE_STATUS1`` reads 0x14b, 0 expected), and the
+  free space reads too high. The words still match, because the ring does
+  not wrap within the case. A mend would free an overdue region only if it
+  was taken after the kept release (for instance by keeping ``head`` with
+  the key, about 17 flops). The case fails on release 1.3, stays out of the
+  sign-off bench, and runs with ``make misses``.
+* Four more probes written after the release run pass on release 1.3 and
+  joined the bench: a third DMRS symbol while a lane holds two lists, a
+  stale list, two lists that overflow the 16-entry pool (``dmrs``), and
+  strobes 8, 4, 3 and 2 cycles apart while the top is 27 symbols behind
+  (``lte_wide``). Each failed on a copy of the RTL with its rule broken.
+  With strobes one cycle apart a read at the first RE of a PRB half can take
+  another symbol's word, so the strobes must come at least two cycles apart.
+* The model does not implement item 2's third-symbol, stale-list and
+  pool-overflow drops; their bench cases give the dropped slots by hand.
 * A status read already in flight at the edge where ``rst_n`` is asserted is
   covered by reasoning only.
 * A restart that names the slot of a stop estimates that slot's DMRS symbol

@@ -1194,6 +1194,50 @@ def skew():
     return run
 
 
+def ring_ahead_segment(run):
+    # The DU holds the top in symbol 3 of slot 6 for 17 strobes, so the lanes run more than a slot
+    # ahead of its releases. Lane 1 never receives symbol 5 of slot 6, whose release then finds no
+    # live region there, while lane 1 holds slot 7's symbols 6 and later, whose keys lie within one
+    # slot before the released one. No region of lane 1 may be freed before its own release, and
+    # no read of it may count an overwrite.
+    cfg = Config(keep=KEEP, cell_id=81, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x07)
+    gap = 400
+    run.say("ring_ahead: lane 1 misses symbol 5 of slot 6 while the DU holds the top 17 symbols behind")
+    restart(run, cfg, 0x07)
+    run.new_segment()
+    lanes = make_lanes(run, 0x07)
+    run.slot(5, lanes, min_gap=gap)
+    missing = make_lanes(run, 0x07, lost={5})
+    for lane in (0, 2):
+        missing[lane] = lanes[lane]
+    missing[1].channel = lanes[1].channel
+    base = run.expected_index()
+    run.slot(6, missing, min_gap=gap)
+    for slot in (7, 8):
+        run.slot(slot, lanes, min_gap=gap)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 3 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(17 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0x07, zero=run.zero_symbols)
+
+
+# A listed miss, outside the sign-off bench: a release that finds no live region lets the sweep free
+# regions of a lane that runs more than a slot ahead of the releases, and the top's reads of them
+# count as overwrites.
+def ring_ahead():
+    cfg = Config(keep=KEEP, cell_id=81, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
+                 lane_enable=0x07)
+    run = Run("ring_ahead", cfg)
+    run.bring_up(0x07)
+    ring_ahead_segment(run)
+    run.finish()
+    return run
+
+
 def dmrs():
     cfg = Config(keep=KEEP, cell_id=655, lte=False, n_prb=16, symbols_per_slot=14, slots_per_frame=20, iir_shift=3,
                  lane_enable=0xDB)
@@ -1922,6 +1966,7 @@ RUNS = {
     "late_lane": late_lane,
     "lte_wide": lte_wide,
     "single": single,
+    "ring_ahead": ring_ahead,
 }
 
 

@@ -94,9 +94,7 @@ The run continues with APB traffic and one allocation:
 =====================  ====================================================  ==================
 step                   stimulus                                              expected
 =====================  ====================================================  ==================
-ID                     read ``0x000``                                        ``0x554C4301``, and
-                                                                             ``0x554C4302`` after
-                                                                             the ECO
+ID                     read ``0x000``                                        ``0x554C4302``
 unmapped address       read ``0x100``                                        ``apb_pslverr``
 configuration          ``LANE_ENABLE`` = ``0xFF``, ``CONTROL.run`` = 1
 allocation             one word when ``alloc_ready`` rises, both strobes     within 4,000 cycles
@@ -311,7 +309,23 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
-On the strip after the ECO of release 1.2 (``make eco-checks`` in the
+In the release run of 1.3 (run ``release_1_3``, one ``make signoff`` of
+the release commit in a clean checkout with an empty build folder) every own
+check passed: the scan flush through all eight chains of the lane (664
+and 665 stages) and of the strip (6,217 and 6,225 stages), the four-state
+run, the SLVT share (lane 18.1%, top 14.7%, strip 17.6%), the lane's
+utilization (53.96%), the channels, the RU pin order, flat timing
+(functional setup +13.3 ps flat against +10.8 ps by the views at SS, on
+``strobe_slot`` into ``u_alloc.port_slot_strobe``, hold +10.2 ps flat at FF
+inside ``u_lane2``, from a staged write register to an SRAM's data pin), the
+wells (1,830 in the lane and 19,223 in the strip) and the routed lane's
+equivalence. ``clk_mean`` reads 715.3 ps flat and 716.7 ps by the views at
+SS, and the budgets' reference pins arrive within 2.5 ps of each other, so
+flat and views agree within 2.5 ps on the ports at SS. At FF they differ by
+6.7 ps of setup on the strobe path, the 6.7 ps between the reference pins'
+late arrivals (``runs/signoff/own_checks_1_3.txt``).
+
+On release 1.2's strip after its ECO (``make eco-checks`` at ``38813a8`` in the
 working build of 27 December, whose layouts make rebuilt from ``46e7ff6`` in
 an empty build folder, run ``eco_working_1_2``) every own check passed, as
 it had on 26 December's working build: the scan flush through all eight chains, the chains of the
@@ -408,7 +422,7 @@ FF. That is the margin the closing notes ask a block to leave. The paths into
 the lanes' ``scan_in`` pins are cut by ``-through`` in functional mode and
 appear only in shift mode, where they meet by over 4 ns.
 
-An earlier run of the check, on the strip before the ECO and before the cut,
+An earlier run of the check, on release 1.1's strip before the cut,
 missed functional setup by 329 ps on those paths and shift hold by 316 ps on
 the register copy's D pins, which shift does not capture and whose hold the
 shift constraints cut by name (Floorplan, Scan).

@@ -7,73 +7,43 @@ lane ``ulc_lane`` in one row along its south edge and the top's own logic in
 the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
-Release 1.2 is release 1.1's routed strip with a functional ECO of 61 cells
-in the top's logic (``CONTROL.single`` and ``ID`` revision 2, in the
-Bobbinet-ULC interface, `Registers`). The lanes, the outline, the pins and
-the abstract are those of 1.1, and section `Release 1.2` gives what changed
-in the other views. The figures of the other sections come from release 1.1
-(commit ``39d8b54``) unless another run is named. Its release run, one ``make signoff`` in a clean checkout with an
-empty build folder on 26 December, signed off both levels
-(``SIGNOFF PASS ulc_lane`` and ``SIGNOFF PASS ulc``) on a strip GDS with the
-sha256 prefix ``107f7db82687`` and a lane GDS with ``93b449754008``, and
-made the views by ``make handoff`` and read them back by ``make
-handoff-check`` in the same build. Those views are the files of the working
-build's runs of the same flow byte for byte, apart from the SPEFs' date
-line. The clock figures come from ``make handoff-clocks`` in the release
-run's build, at ``28b18b3``, whose clock files equal those of the working
-build. The GDS of the two builds differ only in time stamps. After a change of the layout,
-the views, the checks and the pin tables are made again by ``make
-handoff``, ``make handoff-check`` and ``make handoff-doc``.
+Release 1.3 is laid out again from the RTL, lanes and strip, with the
+repairs of the lanes and the top (``runs/repairs_1_3.rst``) and the register
+map of revision 2 (``CONTROL.single``, ``ID`` 0x554C4302, in the Bobbinet-ULC
+interface, `Registers`). The outline, the floorplan, the constraints and the
+flow are those of release 1.1. Release 1.2, an ECO on 1.1's routed strip,
+had no release run and is superseded. The figures below come from ``make
+handoff``, ``make handoff-check`` and ``make handoff-clocks`` on release 1.3's
+layout (run ``release_1_3``) unless another run is named. After a change of
+the layout, the views, the checks and the pin tables are made again by
+``make handoff``, ``make handoff-check`` and ``make handoff-doc``.
 
-Release 1.2
+Release 1.3
 -----------
 
-The ECO adds 61 cells to the spine and moves, resizes or removes none
-(``runs/ulc_eco.rst``). ``make handoff-compare`` writes 1.1's views from
-1.1's routed strip in the same build and holds the views of the strip after
-the ECO against them.
+Every view is new, since both levels were laid out again.
 
 ======================  ==========================================================================
 view                    change since release 1.1
 ======================  ==========================================================================
-``ulc.lef``             none: equal to 1.1's abstract byte for byte
-``ulc.gds``             the 61 cells and the wires of the 120 rerouted nets in the spine, on M1
-                        to M7; M8, M9 and their vias are unchanged, as are the lanes
-``ulc.v``               61 more instances, four of them scan flops, each joining the scan chain of
-                        the bit beside it, so four of the top's chains grow by one flop
-``ulc.spef``            the 120 rerouted nets
-``ulc_*.lib``           arcs of the APB address inputs, see below; the ports and arcs are the same
-``ulc_*.sdc``           the same constraints, written from the new layout: see below
-``ulc_lane*``           none: the lane is 1.1's
+``ulc.lef``             the same outline, pin edges and pin layers (``make handoff-check``); the RU
+                        ports and ``clk`` on the south edge keep their places, and 161 pins of the west and
+                        east edges, which the flow places from the netlist, moved along their edge
+                        by up to 11.8 um (the east span now ends at 294.156 um); the pin tables
+                        are in ``doc/integration_pins.rst``
+``ulc.gds``             the new layout of both levels
+``ulc.v``               the new netlist
+``ulc.spef``            its parasitics
+``ulc_*.lib``           the same ports and arcs, timed on the new layout
+``ulc_*.sdc``           the same constraints, written from the new layout with new reference
+                        registers (section `Port budgets`)
+``ulc_lane*``           the lane's new layout; its ports and budgets are those of 1.1
 ======================  ==========================================================================
 
-The read data of ``ID`` and ``CONTROL`` now come from a short decode of
-``apb_paddr`` beside the read data register, so the hold constraints of the
-address inputs against ``pclk`` grew. The largest difference between the
-models of the two releases lies at ``apb_paddr[2]``: its hold constraint
-moved by up to 151.8 ps at SS, 100.0 ps at TT and 74.9 ps at FF, to at most
-76.0 ps after the ``pclk`` edge at the port at SS and 49.4 ps at FF. The APB
-budget still covers it, since its least input delay of 0 counts from the
-reference register, whose clock arrives 110.7 ps (SS) and 64.9 ps (FF) after
-the port's. The other address bits moved by at most 34.7 ps at SS. Outside
-the APB ports the largest difference is 13.4 ps at SS, 9.4 ps at TT and 6.5 ps
-at FF, on ``pclk``'s minimum period, and no ``clk`` arc moved more. Input
-capacitances moved by at most 0.14 fF.
-
-The constraints are those of 1.1, but the written SDCs name pins of the new
-layout. Each budget's reference register is again the one nearest the mean
-arrival, which the new flops moved to a neighbour of equal latency within
-0.1 ps: ``u_select.noise_s5[2][0]`` for ``clk`` (774.4, 591.2 and 486.8 ps at
-SS, TT and FF) and ``u_apb.apb_prdata[20]`` for ``pclk`` (110.8, 81.4 and
-65.0 ps). The shift mode's hold cut into the register copy also names the
-new ``u_apb.copy[94]``. The ``pclk`` port registers are now 134 with
-``reg_single``, at 108.8 to 112.7 ps at SS and 63.0 to 68.1 ps at FF; the
-``clk`` figures of section `Clocks` are unchanged. These come from ``make
-handoff`` and ``make handoff-clocks`` in the working build of 27 December
-(run ``eco_working_1_2``), in which ``make handoff-check`` passed (models
-within 1.59 ps at SS, 1.59 ps at TT and 1.19 ps at FF of the routed strip
-after the ECO, both SDCs read back without a warning) and ``make
-handoff-compare`` gave the figures above.
+The strip's clock tree is shorter than in 1.1: the port registers see
+``clk`` 683.6 to 702.1 ps after the pin at SS, against 760.7 to 791.8 ps, so
+every port budget counts from an earlier edge. The multiplexer must take
+the new reference latency of section `Port budgets` with the new models.
 
 Outline and orientation
 -----------------------
@@ -172,8 +142,8 @@ register's latency.
 =========  =================================================  =======  =======  =======
 clock      reference register in the written SDC              SS (ps)  TT (ps)  FF (ps)
 =========  =================================================  =======  =======  =======
-``clk``    ``u_select.noise_s5[1][0]$_SDFFE_PP0P_/CLK``       774.4    591.2    486.8
-``pclk``   ``u_apb.apb_prdata[21]$_SDFFE_PP0P_/CLK``          110.7    81.3     64.9
+``clk``    ``u_spine.hub_stats_slot[16]$_SDFF_PP0_/CLK``      717.0    550.3    456.6
+``pclk``   ``u_apb.held[91]$_DFFE_PP_/CLK``                   100.7    75.0     61.0
 =========  =================================================  =======  =======  =======
 
 The register is chosen over the slow and the fast corner together, as the
@@ -187,7 +157,7 @@ Clocks
 ``clk`` enters on the south edge at x = 831.708 um, in the channel between
 lanes 3 and 4, and runs north to a trunk along the spine, which feeds the
 hub's registers and the clock pin of every lane. ``pclk`` enters on the west
-edge at y = 285.708 um and serves only the APB register file at the west end.
+edge at y = 285.900 um and serves only the APB register file at the west end.
 
 The table gives the clock's latency from the strip's pin, midway between its
 early and late arrival, at the registers on the strip's port paths: the top's
@@ -199,22 +169,23 @@ in a session of its own with the functional constraints.
 ==================================  =====  ================  ================  ================
 registers                           count  SS (ps)           TT (ps)           FF (ps)
 ==================================  =====  ================  ================  ================
-``clk``, top port registers         118    760.7 to 791.8    582.5 to 604.4    480.8 to 497.5
-``clk``, skew                              31.1              21.9              16.7
-``clk``, lane clock pins            8      503.5 to 534.4    388.3 to 414.0    322.8 to 346.6
-``clk``, skew at the lanes                 30.9              25.7              23.8
-``pclk``, APB port registers        133    108.7 to 112.7    79.5 to 83.5      62.8 to 68.1
-``pclk``, skew                             3.9               4.1               5.3
+``clk``, top port registers         118    683.6 to 702.1    527.0 to 540.2    437.6 to 448.1
+``clk``, skew                              18.5              13.3              10.5
+``clk``, lane clock pins            8      432.0 to 456.8    339.6 to 362.8    286.8 to 309.1
+``clk``, skew at the lanes                 24.8              23.2              22.3
+``pclk``, APB port registers        134    97.6 to 105.7     71.8 to 78.4      57.8 to 63.9
+``pclk``, skew                             8.1               6.6               6.1
 ==================================  =====  ================  ================  ================
 
 Inside a lane its own tree adds, by the clock tree arcs of its timing views
-of release 1.1 at 20 ps of slew at its clock pin, 249 to 310 ps at SS, 192
-to 242 ps at TT and 159 to 202 ps at FF (the views'
+at 20 ps of slew at its clock pin, 258 to 315 ps at SS, 195 to 246 ps at TT
+and 160 to 206 ps at FF (the views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rise and fall,
 as the last lines of ``make handoff-clocks`` print them). The RU port
-registers therefore see ``clk`` about 250 to 310 ps after the lane's clock
+registers therefore see ``clk`` about 260 to 315 ps after the lane's clock
 pin at SS. The specification's limit of 50 ps of skew at the port
-registers was measured by the strip's sign-off in the release run of 1.1 (17.4 ps at SS, 12.9 at TT, 10.4 at FF),
+registers is measured by the strip's sign-off (33.3 ps at SS, 23.1 ps at TT
+and 18.4 ps at FF in run ``release_1_3``),
 which counts more registers than this table.
 
 Lane budgets
@@ -256,19 +227,19 @@ the full paths through those pins.
 ======  ============  ==========  =============  ===========
 lane    inbound (ps)  slack (ps)  outbound (ps)  slack (ps)
 ======  ============  ==========  =============  ===========
-0       609.5         119.3       496.7          113.7
-1       473.0         203.0       541.4          122.3
-2       445.7         230.3       405.9          155.5
-3       233.1         508.6       99.5           187.5
-4       281.5         476.4       99.6           94.1
-5       426.4         239.9       404.9          126.5
-6       541.9         178.1       494.3          138.0
-7       633.9         81.4        493.0          134.2
+0       663.9         69.8        576.3          54.3
+1       558.4         175.2       524.0          133.8
+2       381.1         341.2       398.2          91.4
+3       230.5         497.8       221.4          64.4
+4       298.9         471.6       155.0          104.1
+5       457.9         271.7       440.2          139.1
+6       605.7         99.5        516.8          145.8
+7       666.3         27.3        597.4          75.7
 ======  ============  ==========  =============  ===========
 
-The end lanes' inbound flights exceed the estimate by up to 89 ps (lane 7)
-and the outbound flights by up to 51 ps (lane 1). Their paths still keep
-at least 81.4 ps of slack, since the lanes' own side of each path is shorter
+The end lanes' inbound flights exceed the estimate by up to 121 ps (lane 7)
+and the outbound flights by up to 107 ps (lane 7). Their paths still keep
+at least 27.3 ps of slack, since the lanes' own side of each path is shorter
 than its share of the budget. A lane laid out again must keep its side of
 these paths at least as short.
 
@@ -298,13 +269,13 @@ and are estimates.
 =====  =====  =======================================  ========================================
 level  share  measured                                 run
 =====  =====  =======================================  ========================================
-lane   1.0%   0.59% on ``VDD``, 0.66% on ``VSS``       the lane's sign-off, release run of 1.1
-strip  2.0%   0.75% on ``VDD``, 0.98% on ``VSS``       the strip's sign-off, release run of 1.1
+lane   1.0%   0.60% on ``VDD``, 0.52% on ``VSS``       the lane's sign-off, run ``release_1_3``
+strip  2.0%   0.74% on ``VDD``, 0.98% on ``VSS``       the strip's sign-off, run ``release_1_3``
 =====  =====  =======================================  ========================================
 
 The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
 within the 3% less the strip's drop at the bumps. The strip's power on the
-workload was 655.1 mW (each lane at the figure of its own run), also an
+workload was 649.6 mW (each lane at the 78.9 mW of its own run), also an
 estimate.
 
 Layers and keep-outs
@@ -325,8 +296,8 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff`` from the routed
-strip after the ECO (``build/ulc_eco/final.odb``, ``final.spef`` and
-``final.gds``) without starting a layout stage, and copies the lane's own
+strip (``build/ulc/final.odb``, ``final.spef`` and ``final.gds``) without
+starting a layout stage, and copies the lane's own
 views beside them.
 
 ========================================  ================================================================
@@ -359,9 +330,9 @@ routed DEF by the same OpenROAD extraction with the kit's via resistances
 ``final.spef``. That file equals the sign-off command's own extraction of
 the lane at every corner, apart from its date line. Timed port by port
 against the routed lane with that SPEF, the lane's views differ by at most
-0.89 ps at SS (``scan_out[6]``, setup on a fall), 0.38 ps at TT
-(``stats_slot[1]``) and 0.48 ps at FF (``mon_dropped``), on 932 slacks of
-262 ports at each corner.
+0.93 ps at SS (``scan_out[1]``, setup on a fall), 0.47 ps at TT
+(``stats_data[5]``) and 0.52 ps at FF (``ru_ready``), on 932 slacks of 262
+ports at each corner.
 
 Notes on the timing models:
 
@@ -399,26 +370,18 @@ check                             result on this build                          
 abstract against the RTL's ports  RU order below the lanes, ``clk`` in its channel,   on the wrong layer, two RU pins swapped, a gap
 and the pin plan                  supplies on M8 and M9, ten layers blocked           in M7, the M8 supply pins dropped
 ``checks/check_liberty.py``, the  PASS at SS, TT and FF: 1,748 slacks of 547 ports,   a clock-to-output 20 ps later, an input
-models against the routed strip   largest difference 1.58 ps (``du_tag[4]``, setup    without arcs, a missing model
-                                  on a fall, SS), 1.59 ps at TT, 1.19 ps at FF,
+models against the routed strip   largest difference 1.46 ps (``du_valid``, setup     without arcs, a missing model
+                                  on a fall, SS), 0.97 ps at TT, 1.19 ps at FF,
                                   against a tolerance of 3 ps
 ``checks/check_liberty.py``       PASS at SS, TT and FF: 932 slacks of 262 ports,     a clock-to-output 20 ps later, an input
-with ``--level ulc_lane``, the    largest difference 0.89 ps (``scan_out[6]``,        without arcs, a missing view
-lane's views against the routed   setup on a fall, SS), 0.38 ps at TT, 0.48 ps at FF
+with ``--level ulc_lane``, the    largest difference 0.93 ps (``scan_out[1]``,        without arcs, a missing view
+lane's views against the routed   setup on a fall, SS), 0.47 ps at TT, 0.52 ps at FF
 lane
 ``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
 written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
                                   ports with numeric delays of both bounds            least bound, a netlist whose reference
                                                                                       register is renamed
 ================================  ==================================================  ===============================================
-
-Until ``4d691d0`` the SDC check read the synthesized strip's netlist in
-place of the ``ulc.v`` it was given, because the strip's settings, read
-after its inputs, set the same variable. On 1.1 the names agreed and it
-passed. On the strip after the ECO the shift SDC's new ``u_apb.copy[94]``
-pin was not found in that netlist, and the check failed, which exposed the
-fault. The check now reads the given netlist, and the case with a renamed
-register shows it.
 
 The model check times both sides in the functional mode with port delays
 counted from the clock pins, the budgets' reference register being absent
@@ -430,28 +393,19 @@ fall.
 What was run and what was not
 -----------------------------
 
-Release 1.2 has no release run yet. In the working build of 27 December
-(run ``eco_working_1_2``, layouts rebuilt by make from ``46e7ff6`` in an
-empty build folder): the lane's whole sign-off run (``SIGNOFF PASS
-ulc_lane``, 28 passed), the strip after the ECO's whole run with
-``--record`` (30 checks passed and 3 not applicable; the record check failed only on the pending row for the missing figures, which that run made stale and which was removed with the figures), the own checks on that strip, ``make
-handoff``, ``make handoff-check`` (every check passed, after the fault in
-the SDC check above was mended), ``make handoff-compare``, ``make
-handoff-clocks`` and ``make test-handoff-checks`` (every case as
-expected). The paragraph below is release 1.1's.
-
-Run in the release run of 1.1: the sign-off command's whole runs of the
-lane (``SIGNOFF PASS ulc_lane``, 28 passed) and of the strip (``SIGNOFF
-PASS ulc``, 30 passed, the lock compared and the record matched), the
-project's own checks, ``make handoff`` and ``make handoff-check`` (every
-check passed, the strip's models within 1.59 ps and the lane's within
-0.89 ps of the routed timing), and after it, in the same build, ``make
-handoff-clocks``. Run on the same layout in the working build: ``make
-test-handoff-checks`` (every case as expected). Read back in KLayout, ``ulc.gds`` has one top cell
-``ulc`` of 1,663.2 x 332.64 um with eight instances of a non-empty
-``ulc_lane``. The layout's own final timing, in the finish stage with both
-corners loaded and the sign-off extraction, read 24.79 ps of worst setup
-slack and 12.04 ps of hold.
+Run in the release run of 1.3 (``release_1_3``, one ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` of ``fa85b40`` in a clean checkout with
+an empty build folder, 27 December): the sign-off command's whole runs of
+the lane (``SIGNOFF PASS ulc_lane``, 27 passed) and of the strip
+(``SIGNOFF PASS ulc``, 29 passed), each with the lock compared and the
+figures recorded, the strip's pin-side check, the project's own checks and
+``make handoff-clocks``, then ``make handoff`` and ``make handoff-check``
+in the same build (every check passed, the strip's models within 1.46 ps
+and the lane's within 0.93 ps of the routed timing). The same layout, whose
+DEFs equal the release run's byte for byte, was built in the working build
+at the same commit, where ``make test-handoff-checks`` gave every case as
+expected and ``make handoff-doc`` wrote the pin tables; its abstract and
+clock files equal the release run's.
 
 Not run: flat timing of both levels within the multiplexer, and a DRC or LVS
 of the abstract in a multiplexer's floorplan. The SRAMs have a typical

@@ -72,18 +72,31 @@ the head's flag selected after the register, which delays a deadline by one
 cycle, and the next strip met setup with 17.9 ps in the flow's report.
 
 =====================  ===============  ===============
-figure, flow report    release 1.2      release 1.3
+figure                 release 1.2      release 1.3
 =====================  ===============  ===============
-lane cells             21,574           21,956
-lane utilization       53.8%            53%
-strip top cells        25,214           25,905
-strip setup, SS        +7.5 ps          +17.9 ps
-strip hold, FF         +13.0 ps         +12.4 ps
+lane cells, synthesis  21,574           21,956
+lane utilization       53.8%            53.96%
+strip top cells        25,214           26,102
+strip setup, flow SS   +7.5 ps          +11.1 ps
+strip hold, flow FF    +13.0 ps         +11.7 ps
+strip setup, sign-off  +5.6 ps          +10.5 ps
+strip hold, sign-off   +13.0 ps         +11.7 ps
+lane setup, sign-off   +35.4 ps         +29.4 ps
+lane hold, sign-off    +11.9 ps         +10.1 ps
 =====================  ===============  ===============
 
 The release 1.2 column is the strip laid out from release 1.2's RTL in the
-same build. The sign-off figures are in the README's table and in
-``runs/signoff/release_1_3.txt``.
+same build at ``8e733a3``, timed by the sign-off command's ``--only
+slack,electrical``. The release 1.3 column is the release run
+(``release_1_3``, one ``make signoff`` of ``fa85b40`` in a clean checkout),
+which gave ``SIGNOFF PASS ulc_lane`` and ``SIGNOFF PASS ulc``
+(``runs/signoff/release_1_3.txt``, ``runs/signoff/release_1_3_lane.txt``).
+A release run of ``27e30cc`` had been started before, and was stopped once
+its strip's flow report showed ``u_timing.stamp_due`` at -34.4 ps: the
+per-stamp comparison, a 20-bit subtraction and comparison in series, had
+met timing in the working build by 23 ps and missed it in that placement.
+Each stamp now holds the cycle at which its deadline ends and is compared
+for equality.
 
 Left open
 ---------

@@ -88,3 +88,8 @@ eco_working_1_2,46e7ff6,ulc_lane,signoff,0.035,0.000,0.012,,0,,52624,21556
 eco_working_1_2,46e7ff6,ulc_eco,synth,,,,,,,,25214
 eco_working_1_2,46e7ff6,ulc,eco,0.025,0.000,0.012,,0,,,
 eco_working_1_2,46e7ff6,ulc_eco,signoff,0.025,0.000,0.012,,0,6192.48,553247,25206
+release_1_3,fa85b40,ulc_lane,synth,,,,,,,,21956
+release_1_3,fa85b40,ulc_lane,signoff,0.029,0.000,0.010,,0,4288.6,52624,21938
+release_1_3,fa85b40,ulc,synth,,,,,,,,26102
+release_1_3,fa85b40,ulc,final,0.011,0.000,0.012,,0,,,
+release_1_3,fa85b40,ulc,signoff,0.011,0.000,0.012,,0,6091.12,553247,26094

@@ -1,19 +1,19 @@
 name,figure,value
 ulc,bench_du_re_per_kcycle,1000
-ulc,cell_area_um2,6185.71
+ulc,cell_area_um2,6091.12
 ulc,core_area_um2,551990
 ulc,die_area_um2,553247
 ulc,die_aspect,5
-ulc,excepted_endpoints,459
+ulc,excepted_endpoints,462
 ulc,exceptions,14
-ulc,hold_slack_ns,0.012029
+ulc,hold_slack_ns,0.011678
 ulc,max_delays_ns,11
 ulc,period_ns,1
-ulc,power_mw,655.068
-ulc,setup_slack_ns,0.024685
-ulc,synth_cells,25262
-ulc,timed_endpoints,31226
-ulc,wire_length_um,869956
+ulc,power_mw,649.55
+ulc,setup_slack_ns,0.010537
+ulc,synth_cells,26094
+ulc,timed_endpoints,31766
+ulc,wire_length_um,874325
 ulc_eco,bench_du_re_per_kcycle,1000
 ulc_eco,cell_area_um2,6192.48
 ulc_eco,core_area_um2,551990
@@ -30,15 +30,15 @@ ulc_eco,synth_cells,25206
 ulc_eco,timed_endpoints,31242
 ulc_eco,wire_length_um,871458
 ulc_lane,bench_du_re_per_kcycle,1000
-ulc_lane,cell_area_um2,4198.06
+ulc_lane,cell_area_um2,4288.6
 ulc_lane,core_area_um2,52612.7
 ulc_lane,die_area_um2,52623.9
 ulc_lane,excepted_endpoints,0
 ulc_lane,exceptions,4
-ulc_lane,hold_slack_ns,0.011917
+ulc_lane,hold_slack_ns,0.010115
 ulc_lane,period_ns,1
-ulc_lane,power_mw,79.2934
-ulc_lane,setup_slack_ns,0.035375
-ulc_lane,synth_cells,21556
-ulc_lane,timed_endpoints,25112
-ulc_lane,wire_length_um,440131
+ulc_lane,power_mw,78.9039
+ulc_lane,setup_slack_ns,0.029375
+ulc_lane,synth_cells,21938
+ulc_lane,timed_endpoints,25592
+ulc_lane,wire_length_um,445306

@@ -48,7 +48,7 @@ bench: vectors
 
 # bench runs that fail on the present RTL, listed in signoff/pending and kept out of the sign-off
 # bench until the RTL is repaired; each prints its verdict, and the target fails while any fails
-MISSES := ring_ahead
+MISSES :=
 
 misses: vectors
 	@mkdir -p $(BUILD)/bench; failed=0; \

@@ -258,20 +258,57 @@ module lane_buffer
   logic                     check_dead;
   logic                     check_live;
   logic                     check_overdue;
-  logic                     released_valid;
+  logic                     behind;
+  logic                     behind_now;
+  logic                     alloc_seen;
+  logic                     release_seen;
+  logic [KEY_W-1:0]         last_alloc;
   logic [KEY_W-1:0]         released_key;
   logic [KEY_W-1:0]         released_ahead;
+  logic [KEY_W-1:0]         alloc_lead;
+  logic [KEY_W-1:0]         release_step;
+  logic [KEY_W-1:0]         first_gap;
+  logic [KEY_W-1:0]         passed_kept;
 
   assign check_past = tail - check_base - COUNT_W'(region_words);
   assign check_dead = !check_past[COUNT_W-1];
   assign check_live = check_valid && !check_dead;
 
   // a lane later than the top allocates a symbol after its release, which
-  // then finds no live region. that release is kept, and the sweep frees a
-  // live region whose key is the kept one or up to one slot before it.
+  // then finds no live region. while the lane is behind the last release,
+  // the sweep frees a live region whose key is that release's or up to one
+  // slot before it.
   assign released_ahead = released_key - check_index;
-  assign check_overdue = !check_release && check_live && !allocate_late && released_valid
+  assign check_overdue = !check_release && check_live && !allocate_late && behind
                       && !released_ahead[KEY_W-1];
+
+  // the key holds slot[0] alone, so a lane more than a slot ahead has keys in
+  // that range too, and the lane's place is followed from release to release.
+  // a release that finds a live region leaves the lane at or after it; one
+  // that finds none leaves it behind if it was behind the release before, or
+  // if its last allocation, counted from the release before, comes short of
+  // this one. the lane leaves the state with its first allocation after the
+  // release. the first release after a configuration comes into force has
+  // nothing to count from: the lane is behind if it allocated nothing since,
+  // or if its last allocation lies within one slot before the release.
+  assign alloc_lead = last_alloc - released_key;
+  assign release_step = check_index - released_key;
+  assign first_gap = check_index - last_alloc;
+  assign passed_kept = released_key - re_key;
+
+  always_comb begin
+    if (check_live) begin
+      behind_now = 1'b0;
+    end else if (!alloc_seen) begin
+      behind_now = 1'b1;
+    end else if (!release_seen) begin
+      behind_now = first_gap != '0 && !first_gap[KEY_W-1];
+    end else if (behind) begin
+      behind_now = 1'b1;
+    end else begin
+      behind_now = alloc_lead < release_step;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -293,18 +330,32 @@ module lane_buffer
     end
   end
 
-  // last release that found no live region
-  // it is dropped while no configuration is in force, so that a restart at
+  // last release and allocation, and whether the lane is behind the release.
+  // all is dropped while no configuration is in force, so that a restart at
   // another slot cannot free the new symbols
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      released_valid <= 1'b0;
+      behind <= 1'b0;
+      alloc_seen <= 1'b0;
+      release_seen <= 1'b0;
+      last_alloc <= '0;
       released_key <= '0;
     end else if (!cfg_valid) begin
-      released_valid <= 1'b0;
-    end else if (check_release) begin
-      released_valid <= !check_live;
-      released_key <= check_index;
+      behind <= 1'b0;
+      alloc_seen <= 1'b0;
+      release_seen <= 1'b0;
+    end else begin
+      if (check_release) begin
+        behind <= behind_now;
+        released_key <= check_index;
+        release_seen <= 1'b1;
+      end else if (allocate && passed_kept[KEY_W-1]) begin
+        behind <= 1'b0;
+      end
+      if (allocate) begin
+        last_alloc <= re_key;
+        alloc_seen <= 1'b1;
+      end
     end
   end
 

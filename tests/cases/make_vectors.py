@@ -1084,6 +1084,10 @@ def few_lanes():
     run.end_segment()
     check_counters(run, 0x03, zero=run.zero_symbols)
     strobe_deadline(run)
+    ring_ahead_segment(run)
+    ring_ahead_segment(run, held_after=6, strobes=20, symbol_deadline=300,
+                       delay=lambda symbol: 150 if symbol == 6 else 0, late={6})
+    ring_ahead_segment(run, strobes=18, lost=(set(range(5, 14)), set(range(14)) - {7}), dmrs_symbol=7)
     run.finish()
     return run
 
@@ -1194,48 +1198,49 @@ def skew():
     return run
 
 
-def ring_ahead_segment(run):
-    # The DU holds the top in symbol 3 of slot 6 for 17 strobes, so the lanes run more than a slot
-    # ahead of its releases. Lane 1 never receives symbol 5 of slot 6, whose release then finds no
-    # live region there, while lane 1 holds slot 7's symbols 6 and later, whose keys lie within one
-    # slot before the released one. No region of lane 1 may be freed before its own release, and
-    # no read of it may count an overwrite.
+def ring_ahead_segment(run, held_after=3, strobes=17, symbol_deadline=None, lost=({5}, set()), dmrs_symbol=2,
+                       delay=0, late=()):
+    # Lane 1 loses the symbols in lost[0] of slot 6 (symbol 5 by default) and lost[1] of slot 7, so that
+    # the release of symbol 5 of slot 6 finds no live region there. The DU holds the top from symbol
+    # held_after of slot 6 for the given number of strobes, so that lane 1 runs more than a slot ahead
+    # of the releases, where slot 7's symbols 6 and later have keys within one slot before the
+    # released one. The three uses:
+    # - held from symbol 3: the release comes when lane 1 already holds those regions;
+    # - held from symbol 6, with a short symbol deadline and lane 1's symbol 6 sent 150 cycles late
+    #   (given up by the top): the release finds lane 1 behind it, and the lane then takes the
+    #   regions during the hold;
+    # - lane 1 losing symbols 5 to 13 of slot 6 and all but its DMRS symbol 7 of slot 7: at each
+    #   release of slot 6 from symbol 5 on it holds that one region alone, and then takes slot 8's.
+    # No region of lane 1 may be freed before its own release, and no read of it may count an
+    # overwrite.
     cfg = Config(keep=KEEP, cell_id=81, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x07)
     gap = 400
-    run.say("ring_ahead: lane 1 misses symbol 5 of slot 6 while the DU holds the top 17 symbols behind")
-    restart(run, cfg, 0x07)
+    run.say(f"ring_ahead: lane 1 loses {len(lost[0])} + {len(lost[1])} symbols from symbol 5 of slot 6, "
+            f"the DU holds the top from symbol {held_after} for {strobes} strobes")
+    restart(run, cfg, 0x07, symbol_deadline=symbol_deadline)
     run.new_segment()
     lanes = make_lanes(run, 0x07)
     run.slot(5, lanes, min_gap=gap)
-    missing = make_lanes(run, 0x07, lost={5})
-    for lane in (0, 2):
-        missing[lane] = lanes[lane]
-    missing[1].channel = lanes[1].channel
+    missing = []
+    for slot_lost in lost:
+        missing.append(make_lanes(run, 0x07, lost=slot_lost))
+        for lane in (0, 2):
+            missing[-1][lane] = lanes[lane]
+        missing[-1][1].channel = lanes[1].channel
+    missing[0][1].delay = delay
+    missing[0][1].missed = set(late)
     base = run.expected_index()
-    run.slot(6, missing, min_gap=gap)
-    for slot in (7, 8):
-        run.slot(slot, lanes, min_gap=gap)
+    run.slot(6, missing[0], min_gap=gap)
+    run.slot(7, missing[1], dmrs_symbol=dmrs_symbol, min_gap=gap)
+    run.slot(8, lanes, min_gap=gap)
     run.go()
-    run.cmd(C_WAIT_EXPECT, base + 3 * 24 * cfg.n_prb)
+    run.cmd(C_WAIT_EXPECT, base + held_after * 24 * cfg.n_prb)
     run.cmd(C_DU_READY, 0xFF)
-    run.wait_clk(17 * gap)
+    run.wait_clk(strobes * gap)
     run.cmd(C_DU_READY, 0)
     run.end_segment()
     check_counters(run, 0x07, zero=run.zero_symbols)
-
-
-# A listed miss, outside the sign-off bench: a release that finds no live region lets the sweep free
-# regions of a lane that runs more than a slot ahead of the releases, and the top's reads of them
-# count as overwrites.
-def ring_ahead():
-    cfg = Config(keep=KEEP, cell_id=81, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
-                 lane_enable=0x07)
-    run = Run("ring_ahead", cfg)
-    run.bring_up(0x07)
-    ring_ahead_segment(run)
-    run.finish()
-    return run
 
 
 def dmrs():
@@ -1966,7 +1971,6 @@ RUNS = {
     "late_lane": late_lane,
     "lte_wide": lte_wide,
     "single": single,
-    "ring_ahead": ring_ahead,
 }
 
 

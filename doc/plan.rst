@@ -494,8 +494,21 @@ of ``4 * n_prb`` words is taken when its first RE arrives and freed when the
 top releases the symbol. The free space that ``free_threshold`` is compared
 with counts the words of the open symbol that are not yet written as free, so
 it falls word by word as the RU writes. A region whose symbol the top
-released before its first RE arrived is freed once it is taken, provided the
-lane trails that release by less than one slot. A bank serves the top's read first, then a staged
+released before its first RE arrived is freed once it is taken. For that the
+lane follows its place against the top's releases: a release that finds the
+symbol's region leaves the lane at or after it; one that finds none leaves
+the lane behind if it was behind the release before or if its last symbol,
+counted on from the release before, falls short of the released one; and the
+lane's first symbol after the released one ends the state. While the lane is
+behind, a region whose key is the released one or up to one slot before it
+is freed. The key's one slot bit leaves two lanes untold: one that trails
+the releases by a slot or more, whose late regions then stay taken until the
+ring is freed past them, and, at the first release after a configuration
+comes into force (which has no release before it to count from), one that
+has lost that symbol and runs more than a slot ahead, whose regions with keys
+up to one slot before the released one can then be freed early. Every other
+lane, less than two slots ahead of the releases, keeps each region until its own
+release. A bank serves the top's read first, then a staged
 write, then the estimator. Because each of them needs at most one word in
 six cycles and consecutive words lie in consecutive banks, a staged write
 waits at most one cycle.

@@ -123,8 +123,10 @@ Left open
   free space reads too high. The words still match, because the ring does
   not wrap within the case. A mend would free an overdue region only if it
   was taken after the kept release (for instance by keeping ``head`` with
-  the key, about 17 flops). The case fails on release 1.3, stays out of the
-  sign-off bench, and runs with ``make misses``.
+  the key, about 17 flops). The case failed on release 1.3 and stayed out of
+  its sign-off bench. Release 1.4 mends the defect in another way, since that
+  mend proved too weak ("Release 1.4: the lane ring's late regions, and a new
+  layout").
 * Four more probes written after the release run pass on release 1.3 and
   joined the bench: a third DMRS symbol while a lane holds two lists, a
   stale list, two lists that overflow the 16-entry pool (``dmrs``), and

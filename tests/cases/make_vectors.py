@@ -1657,6 +1657,29 @@ def late_lane():
     run.go()
     run.end_segment()
     check_counters(run, 0xFF, zero=0)
+
+    # Lane 6 five symbol periods late, after a restart once it has sent everything, and after one
+    # while it still sends the last slot. At each release its last allocation lies four symbols before
+    # the release before, so it must stay behind from one release to the next, or its ring fills.
+    # The first release after the first restart finds it with nothing allocated since, and the first
+    # after the second with its last allocation within a slot before the release.
+    behind[6].delay = 5 * strobe_gap
+    for first, wait in ((17, 4 * strobe_gap), (0, 0)):
+        run.say(f"late_lane: lane 6 five symbol periods late from slot {first}, "
+                f"CONTROL.run cleared {wait} cycles after the last slot")
+        run.wait_clk(wait)
+        run.write(CONTROL, 0)
+        run.wait_pclk(40)
+        run.poll(STATUS, 1, 1)
+        run.cmd(C_NOT_READY)
+        run.write(CONTROL, 1)
+        run.come_up(0xFF)
+        run.new_segment(fresh_model=False)
+        for slot in range(first, first + 3):
+            run.slot(slot, behind, run.whole(1), dmrs_symbol=1, min_gap=strobe_gap)
+        run.go()
+        run.end_segment()
+        check_counters(run, 0xFF, zero=0)
     run.finish()
     return run
 

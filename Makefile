@@ -10,7 +10,7 @@ LEVEL ?= ulc
 
 .PHONY: all model-test vectors lint bench sim test-bench-checks synth-lane synth-top lane lane-place lane-picture \
         check-floorplan ci-bench ci-flow ci-equiv ci-early ci-mutants ci-coverage proof-mutants \
-        proof-mutants-estimator test-proof-mutants signoff test-signoff-gate top-check-edges misses clean
+        proof-mutants-estimator test-proof-mutants signoff test-signoff-gate top-check-edges misses probe-margins clean
 
 all: lane-place
 
@@ -58,6 +58,11 @@ misses: vectors
 	  grep -qx 'BENCH PASS' $(BUILD)/bench/$$run.log || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
+
+# two margins that pending rows quote, measured on the present RTL: the skew run's largest lag, and the
+# gap from the top's last ring read to the estimator's first read after a release
+probe-margins: vectors
+	SIMULATE="$(call simulate,,ulc_tb)" $(PYTHON) tests/cases/probes/probe_margins.py
 
 # the testbench's own checks against spoilt vectors
 test-bench-checks: vectors

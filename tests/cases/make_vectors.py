@@ -1092,7 +1092,8 @@ def few_lanes():
     return run
 
 
-def skew():
+# the margin probe gives the first segment another lag and ends the run after it
+def skew(first_lag=None, first_only=False):
     cfg = Config(keep=KEEP, cell_id=2, lte=False, n_prb=24, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x3F)
     period = 24 * cfg.n_prb
@@ -1100,19 +1101,23 @@ def skew():
     window = 4096 - 4 * cfg.n_prb * 3 - threshold
     # the late lane still spends its own estimation time inside the window
     delay = 6 * window - 24 * cfg.n_prb - 150
-    run = Run("skew", cfg, free_threshold=threshold, symbol_deadline=delay + 4 * period + 4000,
-              slot_deadline=delay + 20 * period)
+    lag = delay if first_lag is None else first_lag
+    run = Run("skew", cfg, free_threshold=threshold, symbol_deadline=lag + 4 * period + 4000,
+              slot_deadline=lag + 20 * period)
     run.notes.append(f"skewed lane lags by {delay} cycles, stated window {window} words ({6 * window} cycles)")
     run.say("skew: lane 5 at the largest stated skew")
     run.bring_up(0x3F)
     run.new_segment()
     lanes = make_lanes(run, 0x3F)
-    lanes[5].delay = delay
+    lanes[5].delay = lag
     run.slot(4, lanes, min_gap=period + 16)
     # the next slot waits on the output, or the early lanes fill their rings by the estimation bubble
     run.slot(5, lanes, ahead=2, min_gap=period + 16)
     run.go()
     run.end_segment()
+    if first_only:
+        run.finish()
+        return run
 
     run.say("skew: lane 4 removed in mid-traffic, then every RU silent")
     run.free_threshold = 64

@@ -309,6 +309,22 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
+In the release run of 1.4 (run ``release_1_4``, one ``make signoff`` of
+the release commit in a clean checkout with an empty build folder) every own
+check passed: the scan flush through all eight chains of the lane
+(665 and 666 stages) and of the strip (6,225 and 6,233 stages), the
+four-state run, the SLVT share (lane 8.9%, top 15.2%, strip 9.9%), the
+lane's utilization (54.05%), the channels, the RU pin order, flat timing
+(functional setup +24.9 ps flat against +28.4 ps by the views at SS, on
+``du_ready`` into ``u_egress.port_word[6]``, hold +12.3 ps flat at FF on a
+scan path of the top, against +11.5 ps by the views on ``ru_valid[3]`` into
+lane 3), the wells (1,830 in the lane and 19,223 in the strip) and the
+routed lane's equivalence. ``clk_mean`` reads 697.4 ps flat and 695.6 ps by
+the views at SS. The budgets' reference pins arrive 3.5 ps apart, which is
+the whole difference of setup between flat and views at SS, and 9.4 ps
+apart at FF, which is the whole difference there
+(``runs/signoff/own_checks_1_4.txt``).
+
 In the release run of 1.3 (run ``release_1_3``, one ``make signoff`` of
 the release commit in a clean checkout with an empty build folder) every own
 check passed: the scan flush through all eight chains of the lane (664

@@ -7,29 +7,31 @@ lane ``ulc_lane`` in one row along its south edge and the top's own logic in
 the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
-Release 1.3 is laid out again from the RTL, lanes and strip, with the
-repairs of the lanes and the top (``runs/repairs_1_3.rst``) and the register
-map of revision 2 (``CONTROL.single``, ``ID`` 0x554C4302, in the Bobbinet-ULC
+Release 1.4 is laid out again from the RTL, lanes and strip, with the
+repair of the lanes' rings (Release 1.4: the lane ring's late regions, and a
+new layout) on release 1.3's RTL, which holds the repairs of the lanes and
+the top (Release 1.3: defect repairs and a new layout) and the register map
+of revision 2 (``CONTROL.single``, ``ID`` 0x554C4302, in the Bobbinet-ULC
 interface, `Registers`). The outline, the floorplan, the constraints and the
 flow are those of release 1.1. Release 1.2, an ECO on 1.1's routed strip,
 had no release run and is superseded. The figures below come from ``make
-handoff``, ``make handoff-check`` and ``make handoff-clocks`` on release 1.3's
-layout (run ``release_1_3``) unless another run is named. After a change of
+handoff``, ``make handoff-check`` and ``make handoff-clocks`` on release 1.4's
+layout (run ``release_1_4``) unless another run is named. After a change of
 the layout, the views, the checks and the pin tables are made again by
 ``make handoff``, ``make handoff-check`` and ``make handoff-doc``.
 
-Release 1.3
+Release 1.4
 -----------
 
 Every view is new, since both levels were laid out again.
 
 ======================  ==========================================================================
-view                    change since release 1.1
+view                    change since release 1.3
 ======================  ==========================================================================
 ``ulc.lef``             the same outline, pin edges and pin layers (``make handoff-check``); the RU
-                        ports and ``clk`` on the south edge keep their places, and 161 pins of the west and
-                        east edges, which the flow places from the netlist, moved along their edge
-                        by up to 11.8 um (the east span now ends at 294.156 um); the pin tables
+                        ports and ``clk`` on the south edge keep their places, and 139 pins of the west and
+                        east edges (106 west, 33 east), which the flow places from the netlist, moved along
+                        their edge by up to 10.1 um (the east span now ends at 294.24 um); the pin tables
                         are in ``doc/integration_pins.rst``
 ``ulc.gds``             the new layout of both levels
 ``ulc.v``               the new netlist
@@ -40,10 +42,11 @@ view                    change since release 1.1
 ``ulc_lane*``           the lane's new layout; its ports and budgets are those of 1.1
 ======================  ==========================================================================
 
-The strip's clock tree is shorter than in 1.1: the port registers see
-``clk`` 683.6 to 702.1 ps after the pin at SS, against 760.7 to 791.8 ps, so
-every port budget counts from an earlier edge. The multiplexer must take
-the new reference latency of section `Port budgets` with the new models.
+The port registers see ``clk`` 673.8 to 691.3 ps after the pin at SS,
+against 683.6 to 702.1 ps in release 1.3 and 760.7 to 791.8 ps in 1.1, so
+every port budget counts from an earlier edge again, and the written
+constraints name new reference registers. The multiplexer must take the new
+reference latency of section `Port budgets` with the new models.
 
 Outline and orientation
 -----------------------
@@ -142,8 +145,8 @@ register's latency.
 =========  =================================================  =======  =======  =======
 clock      reference register in the written SDC              SS (ps)  TT (ps)  FF (ps)
 =========  =================================================  =======  =======  =======
-``clk``    ``u_spine.hub_stats_slot[16]$_SDFF_PP0_/CLK``      717.0    550.3    456.6
-``pclk``   ``u_apb.held[91]$_DFFE_PP_/CLK``                   100.7    75.0     61.0
+``clk``    ``u_select.scale_s9[2]$_SDFFE_PP0P_/CLK``          695.9    533.4    441.2
+``pclk``   ``u_apb.held[68]$_DFFE_PP_/CLK``                   92.8     68.4     55.1
 =========  =================================================  =======  =======  =======
 
 The register is chosen over the slow and the fast corner together, as the
@@ -169,23 +172,23 @@ in a session of its own with the functional constraints.
 ==================================  =====  ================  ================  ================
 registers                           count  SS (ps)           TT (ps)           FF (ps)
 ==================================  =====  ================  ================  ================
-``clk``, top port registers         118    683.6 to 702.1    527.0 to 540.2    437.6 to 448.1
-``clk``, skew                              18.5              13.3              10.5
-``clk``, lane clock pins            8      432.0 to 456.8    339.6 to 362.8    286.8 to 309.1
-``clk``, skew at the lanes                 24.8              23.2              22.3
-``pclk``, APB port registers        134    97.6 to 105.7     71.8 to 78.4      57.8 to 63.9
-``pclk``, skew                             8.1               6.6               6.1
+``clk``, top port registers         118    673.8 to 691.3    513.6 to 528.0    421.5 to 434.2
+``clk``, skew                              17.5              14.4              12.8
+``clk``, lane clock pins            8      436.3 to 454.5    334.8 to 354.9    277.2 to 297.9
+``clk``, skew at the lanes                 18.2              20.1              20.7
+``pclk``, APB port registers        134    88.1 to 96.3      64.7 to 71.8      51.7 to 58.6
+``pclk``, skew                             8.2               7.1               6.9
 ==================================  =====  ================  ================  ================
 
 Inside a lane its own tree adds, by the clock tree arcs of its timing views
-at 20 ps of slew at its clock pin, 258 to 315 ps at SS, 195 to 246 ps at TT
-and 160 to 206 ps at FF (the views'
+at 20 ps of slew at its clock pin, 242 to 307 ps at SS, 188 to 245 ps at TT
+and 157 to 209 ps at FF (the views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rise and fall,
 as the last lines of ``make handoff-clocks`` print them). The RU port
-registers therefore see ``clk`` about 260 to 315 ps after the lane's clock
+registers therefore see ``clk`` about 240 to 307 ps after the lane's clock
 pin at SS. The specification's limit of 50 ps of skew at the port
-registers is measured by the strip's sign-off (33.3 ps at SS, 23.1 ps at TT
-and 18.4 ps at FF in run ``release_1_3``),
+registers is measured by the strip's sign-off (21.9 ps at SS, 19.8 ps at TT
+and 19.5 ps at FF in run ``release_1_4``),
 which counts more registers than this table.
 
 Lane budgets
@@ -227,19 +230,19 @@ the full paths through those pins.
 ======  ============  ==========  =============  ===========
 lane    inbound (ps)  slack (ps)  outbound (ps)  slack (ps)
 ======  ============  ==========  =============  ===========
-0       663.9         69.8        576.3          54.3
-1       558.4         175.2       524.0          133.8
-2       381.1         341.2       398.2          91.4
-3       230.5         497.8       221.4          64.4
-4       298.9         471.6       155.0          104.1
-5       457.9         271.7       440.2          139.1
-6       605.7         99.5        516.8          145.8
-7       666.3         27.3        597.4          75.7
+0       652.4         72.3        558.3          79.6
+1       567.3         176.2       496.6          80.9
+2       441.5         263.0       352.2          105.5
+3       194.9         516.6       92.5           175.6
+4       253.9         471.0       110.3          105.4
+5       413.7         303.9       351.0          135.6
+6       524.6         169.7       527.1          131.0
+7       631.6         68.3        542.4          113.3
 ======  ============  ==========  =============  ===========
 
-The end lanes' inbound flights exceed the estimate by up to 121 ps (lane 7)
-and the outbound flights by up to 107 ps (lane 7). Their paths still keep
-at least 27.3 ps of slack, since the lanes' own side of each path is shorter
+The end lanes' inbound flights exceed the estimate by up to 107 ps (lane 0)
+and the outbound flights by up to 68 ps (lane 0). Their paths still keep
+at least 68.3 ps of slack, since the lanes' own side of each path is shorter
 than its share of the budget. A lane laid out again must keep its side of
 these paths at least as short.
 
@@ -269,13 +272,13 @@ and are estimates.
 =====  =====  =======================================  ========================================
 level  share  measured                                 run
 =====  =====  =======================================  ========================================
-lane   1.0%   0.60% on ``VDD``, 0.52% on ``VSS``       the lane's sign-off, run ``release_1_3``
-strip  2.0%   0.74% on ``VDD``, 0.98% on ``VSS``       the strip's sign-off, run ``release_1_3``
+lane   1.0%   0.61% on ``VDD``, 0.42% on ``VSS``       the lane's sign-off, run ``release_1_4``
+strip  2.0%   0.74% on ``VDD``, 0.98% on ``VSS``       the strip's sign-off, run ``release_1_4``
 =====  =====  =======================================  ========================================
 
 The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
 within the 3% less the strip's drop at the bumps. The strip's power on the
-workload was 649.6 mW (each lane at the 78.9 mW of its own run), also an
+workload was 650.2 mW (each lane at the 78.9 mW of its own run), also an
 estimate.
 
 Layers and keep-outs
@@ -330,8 +333,8 @@ routed DEF by the same OpenROAD extraction with the kit's via resistances
 ``final.spef``. That file equals the sign-off command's own extraction of
 the lane at every corner, apart from its date line. Timed port by port
 against the routed lane with that SPEF, the lane's views differ by at most
-0.93 ps at SS (``scan_out[1]``, setup on a fall), 0.47 ps at TT
-(``stats_data[5]``) and 0.52 ps at FF (``ru_ready``), on 932 slacks of 262
+0.91 ps at SS (``ru_ready``, setup on a rise), 0.65 ps at TT
+(``ru_ready``) and 0.58 ps at FF (``scan_out[0]``), on 932 slacks of 262
 ports at each corner.
 
 Notes on the timing models:
@@ -370,12 +373,12 @@ check                             result on this build                          
 abstract against the RTL's ports  RU order below the lanes, ``clk`` in its channel,   on the wrong layer, two RU pins swapped, a gap
 and the pin plan                  supplies on M8 and M9, ten layers blocked           in M7, the M8 supply pins dropped
 ``checks/check_liberty.py``, the  PASS at SS, TT and FF: 1,748 slacks of 547 ports,   a clock-to-output 20 ps later, an input
-models against the routed strip   largest difference 1.46 ps (``du_valid``, setup     without arcs, a missing model
-                                  on a fall, SS), 0.97 ps at TT, 1.19 ps at FF,
+models against the routed strip   largest difference 1.46 ps (``du_data[3]``, setup   without arcs, a missing model
+                                  on a fall, SS), 1.19 ps at TT, 1.16 ps at FF,
                                   against a tolerance of 3 ps
 ``checks/check_liberty.py``       PASS at SS, TT and FF: 932 slacks of 262 ports,     a clock-to-output 20 ps later, an input
-with ``--level ulc_lane``, the    largest difference 0.93 ps (``scan_out[1]``,        without arcs, a missing view
-lane's views against the routed   setup on a fall, SS), 0.47 ps at TT, 0.52 ps at FF
+with ``--level ulc_lane``, the    largest difference 0.91 ps (``ru_ready``,           without arcs, a missing view
+lane's views against the routed   setup on a rise, SS), 0.65 ps at TT, 0.58 ps at FF
 lane
 ``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
 written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
@@ -393,19 +396,18 @@ fall.
 What was run and what was not
 -----------------------------
 
-Run in the release run of 1.3 (``release_1_3``, one ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`` of ``fa85b40`` in a clean checkout with
-an empty build folder, 27 December): the sign-off command's whole runs of
-the lane (``SIGNOFF PASS ulc_lane``, 27 passed) and of the strip
+Run in the release run of 1.4 (``release_1_4``, one ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` of ``1a17655`` in a clean checkout with
+an empty build folder, 27 and 28 December): the sign-off command's whole
+runs of the lane (``SIGNOFF PASS ulc_lane``, 27 passed) and of the strip
 (``SIGNOFF PASS ulc``, 29 passed), each with the lock compared and the
 figures recorded, the strip's pin-side check, the project's own checks and
 ``make handoff-clocks``, then ``make handoff`` and ``make handoff-check``
 in the same build (every check passed, the strip's models within 1.46 ps
-and the lane's within 0.93 ps of the routed timing). The same layout, whose
-DEFs equal the release run's byte for byte, was built in the working build
-at the same commit, where ``make test-handoff-checks`` gave every case as
-expected and ``make handoff-doc`` wrote the pin tables; its abstract and
-clock files equal the release run's.
+and the lane's within 0.91 ps of the routed timing). In the same build
+after the run, ``make test-handoff-checks`` gave every case as expected,
+``make handoff-doc`` wrote the pin tables and ``make top-routed-picture``
+drew the pictures.
 
 Not run: flat timing of both levels within the multiplexer, and a DRC or LVS
 of the abstract in a multiplexer's floorplan. The SRAMs have a typical

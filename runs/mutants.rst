@@ -604,3 +604,39 @@ stays argued without a proof, because one would span ``ulc_select``,
 proved by ``make proof-mutants`` (case ``ingress_reset_bit``), which CI
 runs. The argument of 103 rests on a margin measured on release 1.2's RTL,
 which was not measured again.
+
+Release 1.4
+~~~~~~~~~~~
+
+The repair of the lane's ring changed ``lane_buffer`` alone, and the
+release run (``release_1_4``) ran both draws again with the same seeds.
+
+=====  ================  ==============  ==================
+draw   all modules       control logic   survivors
+=====  ================  ==============  ==================
+strip  29 of 30 (96.7%)  17 of 20 (85%)  27; 92, 100, 103
+lane   30 of 30 (100%)   18 of 20 (90%)  92, 95
+=====  ================  ==============  ==================
+
+The strip's survivors are those of release 1.3, with 103 now at line 436
+of ``lane_buffer.sv``. The lane's draw counts the lane's own bench as an
+extra bench and catches 90% in both groups by the strip's bench alone. Its
+92 is the survivor of release 1.3. Its 95 (``rst_n`` held high for
+``entry_symbol`` in ``lane_ingress``) is the mutant that ``make
+proof-mutants`` proves to change no output (case
+``ingress_symbol_unreset``), which CI runs.
+
+The margins of 103's argument were measured again on release 1.4's RTL by
+``make probe-margins``, which binds a monitor into every lane of each bench
+run (run ``probe_margins_1_4``, ``runs/probe_margins_1_4.txt``). No read of
+the top fell between two reads of an estimation. Staged writes held
+estimator reads back in the ``dmrs``, ``late_lane`` and ``lte_wide`` runs
+(624 cycles in all), each for one cycle, and in none of those cycles did
+the next word lie in another row. The top's reads held none. The
+estimator's first read after a release followed the top's last read of the
+slot by at least 72 cycles in NR estimations, as before, but by only 18
+cycles in an LTE estimation of the ``lte_wide`` run (lane 3, cycle 9,533),
+whose first request comes 30 cycles after its launch. The second draw's
+"at least 72 cycles in every run of the bench" therefore held only for the
+runs of that time. The argument still rests on measured figures, not on a
+bound, and 103 stays open.

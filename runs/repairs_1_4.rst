@@ -73,16 +73,64 @@ region at each release of slot 6 from symbol 5 on
 
 Every bench run passes with the repair. ``make misses`` has no run left.
 
+Bench cases for the first release and a lane behind
+----------------------------------------------------
+
+The rules for the first release after a configuration comes into force and
+the rule that a lane behind stays behind were held by no case above: copies
+of the RTL with each changed passed every bench run. Two segments of the
+``late_lane`` run, added in the commit after the repair's records, hold
+them. In each, lane 6 is
+five symbol periods late for three slots at 48 PRBs, after ``CONTROL.run``
+is cleared and set again: once when the lane has sent everything, so that
+the first releases find it with nothing allocated since, and once while it
+still sends the last slot, so that its last allocation lies within a slot
+before the first release. At each release its last allocation lies four
+symbols before the release before. Every bench run passes on release 1.4's
+RTL, and each of these copies fails ``late_lane`` with its ring filled:
+
+* a lane behind judged again by its last allocation at each release;
+* nothing allocated since the configuration taken as not behind;
+* the last allocation within a slot before the first release taken as not
+  behind.
+
+A copy that takes the lane as behind at the first release whatever its last
+allocation still passes. It differs only where the lane has lost that symbol
+and holds a live region with a key up to one slot before the release, which
+is a region of a symbol before the first one combined, never read, or one of
+the lanes that the key's slot bit leaves untold.
+
+Release run
+-----------
+
+The release run ``release_1_4`` (one ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` of ``1a17655`` in a clean checkout, 27 December
+21:55 to 28 December 02:35 UTC) gave ``SIGNOFF PASS ulc_lane`` (27 passed)
+and ``SIGNOFF PASS ulc`` (29 passed), and every step of the gate passed
+(``runs/signoff/release_1_4.txt``). A first release run of ``e0173dd``
+stopped when its machine was shut down during the strip's sign-off and gave
+no result.
+
+===========================  ============  ============
+figure                       release 1.3   release 1.4
+===========================  ============  ============
+lane setup at SS             +29.4 ps      +20.4 ps
+lane hold at FF              +10.1 ps      +12.9 ps
+strip setup at SS            +10.5 ps      +28.6 ps
+strip hold at FF             +11.7 ps      +11.5 ps
+port skew at SS              33.3 ps       21.9 ps
+lane utilization             53.96%        54.05%
+lane scan chain lengths      664, 665      665, 666
+SLVT share, lane and strip   18.1%, 17.6%  8.9%, 9.9%
+strip power on the workload  649.6 mW      650.2 mW
+===========================  ============  ============
+
+The repair's seven flops take the lane's eight chains from 5,317 stages in
+all to 5,324.
+
 Left open
 ---------
 
-* The branches for the first release after a configuration comes into force
-  (nothing allocated since, or the last allocation within a slot before the
-  release) and the rule that a lane behind stays behind are held by no bench
-  case on their own: copies of the RTL with each of them changed pass every
-  bench run. A lane that is behind at a restart, or that falls behind and
-  stays behind for more than the ring holds with no release finding a live
-  region, would show them.
 * As stated in the specification, a lane that trails the releases by a slot
   or more keeps its late regions until the ring is freed past them, and at the
   first release after a configuration comes into force a lane that lost that

@@ -93,3 +93,8 @@ release_1_3,fa85b40,ulc_lane,signoff,0.029,0.000,0.010,,0,4288.6,52624,21938
 release_1_3,fa85b40,ulc,synth,,,,,,,,26102
 release_1_3,fa85b40,ulc,final,0.011,0.000,0.012,,0,,,
 release_1_3,fa85b40,ulc,signoff,0.011,0.000,0.012,,0,6091.12,553247,26094
+release_1_4,1a17655,ulc_lane,synth,,,,,,,,22725
+release_1_4,1a17655,ulc_lane,signoff,0.020,0.000,0.013,,0,4333.1,52624,22707
+release_1_4,1a17655,ulc,synth,,,,,,,,26090
+release_1_4,1a17655,ulc,final,0.027,0.000,0.012,,0,,,
+release_1_4,1a17655,ulc,signoff,0.029,0.000,0.012,,0,6095.48,553247,26082

@@ -15,14 +15,14 @@ multiplexer's floorplan in [doc/integration.rst](doc/integration.rst).
 
 ![routed strip](runs/ulc_route_small.png)
 
-The routed strip of release 1.3: eight lanes along the south edge, lanes 4
+The routed strip of release 1.4: eight lanes along the south edge, lanes 4
 to 7 mirrored, and the spine with the hub at its centre (module colours as
 the layout viewer draws them).
 
 ## Targets and results
 
-The figures are from run `release_1_3`, the release run: one `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` of `fa85b40` in a clean checkout with an
+The figures are from run `release_1_4`, the release run: one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` of `1a17655` in a clean checkout with an
 empty build folder and an empty HOME, which gave `SIGNOFF PASS ulc_lane` and
 `SIGNOFF PASS ulc` (run records in [runs/signoff/](runs/signoff/)). Only a
 `SIGNOFF PASS` of the sign-off command counts as signed off. Figures that
@@ -32,75 +32,73 @@ are estimates.
 | target | specification | measured |
 |---|---|---|
 | DU throughput | 1000 REs per kcycle within a slot, where the next symbol has landed in every live lane and `du_ready` is high | 1000 (bench `+test=workload`) |
-| lane setup, SS, extracted, OCV | slack 0 or better | +29.4 ps |
-| lane hold, FF | slack 0 or better | +10.1 ps |
-| strip setup, SS, extracted | slack 0 or better | +10.5 ps |
-| strip hold, FF | slack 0 or better | +11.7 ps |
-| strip timing flat, both levels extracted | slack 0 or better | setup +13.3 ps at SS (views +10.8), hold +10.2 ps at FF, own check |
-| port register skew, clk | at most 50 ps | 33.3 ps at SS, 23.1 at TT, 18.4 at FF |
+| lane setup, SS, extracted, OCV | slack 0 or better | +20.4 ps |
+| lane hold, FF | slack 0 or better | +12.9 ps |
+| strip setup, SS, extracted | slack 0 or better | +28.6 ps |
+| strip hold, FF | slack 0 or better | +11.5 ps |
+| strip timing flat, both levels extracted | slack 0 or better | setup +24.9 ps at SS (views +28.4), hold +12.3 ps at FF (views +11.5), own check |
+| port register skew, clk | at most 50 ps | 21.9 ps at SS, 19.8 at TT, 19.5 at FF |
 | latency bounds | 14 and 12 cycles | 12 and 11 cycles, asserted in every bench run |
-| lane utilization | 54% | 53.96% |
-| lane and strip static IR drop | 1.0% and 2.0% | lane 0.60%, strip 0.74% on VDD and 0.98% on VSS, estimates |
+| lane utilization | 54% | 54.05% |
+| lane and strip static IR drop | 1.0% and 2.0% | lane 0.61% on VDD and 0.42% on VSS, strip 0.74% on VDD and 0.98% on VSS, estimates |
 | outline | 5:1, at most 553,300 um2 | 1,663.2 x 332.64 um (5.000), 553,247 um2 |
 | plain channels | at most 12 um | 10.824 um |
-| SLVT share | at most 35% | lane 18.1%, strip 17.6% |
-| top cells after synthesis | at most 54,000 | 26,094 (sign-off's count) |
-| coverage, strip | 90% lines and branches | 98.1% lines, 97.4% branches |
+| SLVT share | at most 35% | lane 8.9%, strip 9.9% |
+| top cells after synthesis | at most 54,000 | 26,082 (sign-off's count) |
+| coverage, strip | 90% lines and branches | 98.2% lines, 97.5% branches |
 | mutants, strip | 85% and 70% | 96.7% (29 of 30) and 85% (17 of 20) |
-| power on the workload | | lane 78.9 mW, strip 649.6 mW (each lane at its own run's figure), estimates |
+| power on the workload | | lane 78.9 mW, strip 650.2 mW (each lane at its own run's figure), estimates |
 
-The table of runs is [runs/runs.csv](runs/runs.csv) (rows `release_1_3`)
+The table of runs is [runs/runs.csv](runs/runs.csv) (rows `release_1_4`)
 and the figures that sign-off recorded are in
 [runs/signoff.csv](runs/signoff.csv).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `fa85b40`, register map revision 2 (`ID`
-0x554C4302). Its release run (`release_1_3`, 27 December, 15:48 to
-18:23 UTC) gave `SIGNOFF PASS ulc_lane` (27 passed) and `SIGNOFF PASS ulc`,
-with the lock compared at both levels
-([runs/signoff/release_1_3.txt](runs/signoff/release_1_3.txt),
-[runs/signoff/release_1_3_lane.txt](runs/signoff/release_1_3_lane.txt)).
+Release 1.4 is commit `1a17655`, register map revision 2 (`ID`
+0x554C4302, unchanged). Its release run (`release_1_4`, 27 December 21:55
+to 28 December 02:35 UTC) gave `SIGNOFF PASS ulc_lane` (27 passed) and `SIGNOFF PASS ulc`
+(29 passed), with the lock compared at both levels
+([runs/signoff/release_1_4.txt](runs/signoff/release_1_4.txt),
+[runs/signoff/release_1_4_lane.txt](runs/signoff/release_1_4_lane.txt)).
 It ran with `--record`, so it wrote the figures of both levels to
 [runs/signoff.csv](runs/signoff.csv) and compared none; the record check is
 not applicable in it, and every later run compares against them. In the
 same run every own check passed, as did the strip's pin-side check and the
 hand-off clocks, and `make signoff`'s gate passed; `make handoff` and `make
-handoff-check` then passed in the same build. The commits after `fa85b40`
-change documents, run records and pending rows, add four bench cases that
-pass on release 1.3 and the listed miss `ring_ahead` (`make misses`), and
-drop `make handoff-compare`, which compared release 1.2's views with 1.1's;
-they change neither the RTL, the constraints nor the layout flow.
+handoff-check` then passed in the same build. An earlier release run of
+`e0173dd`, the same RTL, constraints and flow without the last two bench
+segments, ended when its machine was shut down during the strip's sign-off
+run, after the lane's run had passed; it gave no result. The commits after
+`1a17655` change documents, pictures, run records and the reasons of two
+pending rows, and add `make probe-margins`, which measures the margins that
+those rows quote; its lag option in the bench's scenario generator leaves
+every bench vector unchanged.
 
-Changes since release 1.2 ([runs/repairs_1_3.rst](runs/repairs_1_3.rst)
-gives each repair, its bench case and how it failed before):
+Changes since release 1.3 ([runs/repairs_1_4.rst](runs/repairs_1_4.rst)):
 
-* Lanes: the free space counts the open symbol's unwritten words as free; a
-  region released before its first RE is freed; two DMRS section lists, each
-  with its own ring base and carrier; a release that names its slot, and a
-  report that stands until it.
-* Top: each symbol deadline runs from its own strobe; a top two slots behind
-  takes no other slot's landing or words; 255 strobe credits; the
-  `strobe_slot` of the first allocation's cycle counts; a stop holds every
-  lane disabled; a status read during `rst_n` completes with the cleared
-  counters.
-* `make signoff` fails when any of its steps fails, the own checks, the
-  strip's pin-side check and the hand-off clocks included
-  ([doc/checks.rst](doc/checks.rst)).
-* The lane and the strip are laid out again from the RTL, which is release
-  1.2's with the repairs. Release 1.2 was an ECO on 1.1's routed strip and
-  had no release run; its patch (`eco/single.patch`), its stage
-  (`flow/eco/`) and its sign-off configuration (`signoff/ulc_eco.toml`)
-  stay in the tree, outside the build and CI, and run at commit `38813a8`
-  ([runs/ulc_eco.rst](runs/ulc_eco.rst)).
-* The specification states the repaired behaviour and closes eleven gaps
-  (the delivered `KEEP`, credits from `strobe_slot` alone, a DMRS symbol
-  without estimated sections, slots without live lanes, the slot deadline's
-  count, port closing, `alloc_ready` after reset, valid/ready holding, lost
-  marks across a stop, the output rate and the section table's bound on
-  skew).
+* Lanes: a lane follows its place against the top's releases, and frees the
+  regions of symbols released before their first RE only while it is behind
+  the last release, so that a lane more than a slot ahead keeps its regions
+  until their own release. The specification states the rule (plan, Buffer
+  memory).
+* Bench: the former listed miss `ring_ahead` stands in the `few_lanes` run
+  as three segments, each of which fails on release 1.3's lane or on a
+  weaker repair; `make misses` has no run left. Two segments of the
+  `late_lane` run hold the rules for the first release after a restart and
+  for a lane that stays behind.
+* The lane and the strip are laid out again from the RTL with the flow of
+  release 1.3.
 
-Release 1.1 is commit `39d8b54`, signed off by its own release run
+Release 1.3 is commit `fa85b40`, signed off by its own release run
+([runs/signoff/release_1_3.txt](runs/signoff/release_1_3.txt)); its
+repairs of release 1.2's defects are in
+[runs/repairs_1_3.rst](runs/repairs_1_3.rst). Release 1.2 was an ECO on
+1.1's routed strip and had no release run; its patch (`eco/single.patch`),
+its stage (`flow/eco/`) and its sign-off configuration
+(`signoff/ulc_eco.toml`) stay in the tree, outside the build and CI, and run
+at commit `38813a8` ([runs/ulc_eco.rst](runs/ulc_eco.rst)). Release 1.1 is
+commit `39d8b54`, signed off by its own release run
 ([runs/signoff/release_1_1.txt](runs/signoff/release_1_1.txt)). The
 history of the strip's closure is in [runs/ulc_closure.rst](runs/ulc_closure.rst),
 the wells item in [runs/ulc_wells.rst](runs/ulc_wells.rst), and flat timing
@@ -111,13 +109,6 @@ routed design).
 
 Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 
-* `ring_ahead`: a defect of the lanes' repair of late regions, found by a
-  probe after the release run: a release that finds no live region lets a
-  lane that runs more than a slot ahead of the top's releases free unread
-  regions early, so the top's reads of them count as overwrites and the
-  free space reads too high; the failing run stays out of the sign-off
-  bench and runs with `make misses` until the lane is repaired
-  ([runs/repairs_1_3.rst](runs/repairs_1_3.rst), Left open).
 * `mutant_27`, `mutant_92`, `lane_mutant_92`: survivors in the lanes'
   estimator that change no port and are argued harmless, and whose proofs
   ended undecided ([runs/mutants.rst](runs/mutants.rst)).
@@ -125,16 +116,20 @@ Each row of [signoff/pending](signoff/pending) is open, one sentence each:
   in every cycle, argued unobservable because it differs only between
   slots, when no buffer is read; no proof was run.
 * `mutant_103`: a survivor in the lane buffer that moves a row address only
-  while a staged write holds an estimator read back, argued from a margin
-  measured on release 1.2's RTL, with no proof.
+  while a staged write holds an estimator read back; in the bench runs of
+  release 1.4 (`make probe-margins`) no held read had its next word in
+  another row, and the estimator's first read after a release followed the
+  top's last read by at least 18 cycles (72 before, for NR alone), measured
+  and not bounded, with no proof.
 * `bench_reset_window`: the apb run's DU output after its rings overrun is
   not compared up to the reset that ends the segment.
 * `bench_extra_output`: extra DU output is watched for 1,000 cycles after
   each segment.
 * `bench_timeline`: the bench's timelines are compressed to this RTL's
   latencies.
-* `bench_skew_margin`: the largest-skew case's margin (4,122 against 4,272
-  cycles) was measured on release 1.2's RTL, not derived.
+* `bench_skew_margin`: the largest-skew case lags 4,122 cycles, and on
+  release 1.4's RTL passes up to 4,595 (`make probe-margins`), a margin
+  measured, not derived.
 * `bench_seed`: the seed varies the `pclk` phase, RU gaps and `du_ready`
   only.
 * `bench_estimator_abort`: no run overwrites a DMRS symbol before the
@@ -146,17 +141,24 @@ Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 * `bench_keep3`: the runs use `KEEP` = 2; 3 was checked only by the hub's
   unit bench.
 
-Weaknesses beside these: the top times the deadlines of four credits, so
+Weaknesses beside these: a lane that trails the top's releases by a slot or
+more keeps its late regions until the ring is freed past them, and at the
+first release after a configuration comes into force a lane that lost that
+symbol and runs more than a slot ahead can have regions freed early (plan,
+Buffer memory); a copy of the lane that takes a lane as behind at every
+such first release passes every bench run, since it differs only on regions
+that are never read or in those untold lanes
+([runs/repairs_1_4.rst](runs/repairs_1_4.rst), Bench cases for the first release
+and a lane behind); the top times the deadlines of four credits, so
 `symbol_deadline` must stay below four symbol periods, and the strobes must
 come at least two cycles apart; the top's repair of a top two slots behind
 rests on a margin of a few cycles between a strobe and the lane's next key
-([runs/repairs_1_3.rst](runs/repairs_1_3.rst), Left open); 161 pins of the
-west and east edges moved with the new layout
-([doc/integration.rst](doc/integration.rst), Release 1.3); the lane's
-utilization is 53.96% against 54%; the flat-against-views difference is
+([runs/repairs_1_3.rst](runs/repairs_1_3.rst), Left open); 139 pins of the strip's west and east edges moved along their edge by up to 10.1 um with the new layout ([doc/integration.rst](doc/integration.rst), Release 1.4); the lane's
+utilization is 54.05% against 54%; the flat-against-views difference is
 printed, not bounded; three wells a lane of release 1.0's count were never
 explained; the lane's mutant 3 is caught only with LTE cyclic shifts; the
 duplicates report pairs declaration lists in the repaired lane ingress and
+in the margin probe's monitor with port lists of the RTL, and
 repeated set-up in the bench's cases, and release 1.2's ECO stage repeats a
 few lines of the strip's ECO procedures and picture script.
 
@@ -170,9 +172,9 @@ lane through placement and proves it equal to the RTL, runs the floorplan
 check and the early checks of both levels, draws the top's mutants,
 measures coverage at both levels, and runs the lane's own bench and the
 mutant proofs with their bad inputs. It printed `19 passed, 0 failed` in
-a clean clone of `95ee010` with an empty HOME, in 15 minutes beside the
-release run; the commit that lands this README changes documents and run
-records only.
+a clean clone of `e227447` (release 1.4 with the margin probe) with an
+empty HOME, in 22 minutes beside the end of the release run; the commits
+after it change documents, pictures and run records only.
 
 | command | what it does |
 |---|---|
@@ -182,18 +184,21 @@ records only.
 | `make own-checks`, `make top-check-edges` | the own checks on the routed strip, and the strip's pin-side check with its bad input |
 | `make signoff` | every level from the RTL to GDS, the whole sign-off runs of both levels, the pin-side check, the own checks and the hand-off clocks, failing if any of them fails; `SIGNOFF_FLAGS=--record` renews the recorded figures |
 | `make handoff`, `make handoff-check` | the hand-off views and their read-back checks |
-| `make misses` | the bench runs that fail on the present RTL, listed in `signoff/pending` |
+| `make probe-margins` | the skew run's largest lag and the gap before the estimator's first read, measured in the simulator with a monitor bound into the lanes |
+| `make misses` | the bench runs that fail on the present RTL and are listed in `signoff/pending` (none at present) |
 | `make test-checks`, `make test-handoff-checks`, `make test-signoff-gate` | the own checks, the hand-off checks and the sign-off gate against their bad inputs |
 
 Times and sizes of the release run on 15 cores with `THREADS=8`: the lane
-took 1.5 minutes from the RTL to its views and the strip 6 minutes to GDS,
-the lane's whole sign-off run 26 minutes beside the strip's layout and CI,
-and the strip's whole run 2 hours 3 minutes, with CI beside it for 15 of them (the
-routing check ended last); the pin-side check, the own checks and the
-hand-off clocks took 5 minutes, and `make handoff` with `make handoff-check`
-one minute. The strip's run used up to 36 GB of the 47 GB. Run one whole
-sign-off run at a time. The build folder reached 19 GB; `make signoff`
-first checks for 30 GB free (`SIGNOFF_SPACE_GB`).
+took 3 minutes from the RTL to its views and the strip 8 minutes to GDS,
+the lane's whole sign-off run 50 minutes beside the strip's layout, and the
+strip's whole run 3 hours 38 minutes, with CI beside it for its last 22
+(the routing check ended last); the pin-side check, the own checks and the
+hand-off clocks took 9 minutes, and `make handoff` with `make
+handoff-check` 2 minutes. Release 1.3's run took a half to two thirds of these
+times on an earlier machine. The machine had 32 GB of its 47 GB in use
+when read during the strip's drop analysis. Run one whole sign-off run at a time.
+The build folder reached 19 GB; `make signoff` first checks for 30 GB free
+(`SIGNOFF_SPACE_GB`).
 
 ## Tools
 

@@ -235,7 +235,13 @@ the last ``strobe_slot`` before it, or one in the same cycle, when no more
 than ``k + 1`` strobes have come since, and otherwise the next one. The timing unit
 pulses ``strobe_symbol`` (and ``strobe_slot`` with symbol 0) before the first
 RE of the symbol reaches any RU port. Strobes that a DU stall leaves pending
-are kept as credits, up to 255.
+are kept as credits, up to 255. A strobe that finds 255 credits drops
+``2 * symbols_per_slot`` of them, and the top skips the two slots after the
+one in progress. It finishes that slot and goes on with the third slot after
+it. The dropped symbols are more than two slots behind the strobes and would
+be given up anyway, and the skip keeps the top in step with the strobes after
+a stall of any length. A skipped slot is neither sent nor released, and its
+symbols are not counted in ``ZERO_SYMBOLS``.
 
 Live lanes
 ~~~~~~~~~~

@@ -91,6 +91,7 @@ module ulc_timing
   logic [SLOT_W-1:0]    ptr_slot;
   logic [SYMBOL_W-1:0]  ptr_symbol;
   logic [KEY_W-1:0]     ptr_key;
+  logic [SLOT_W-1:0]    next_slot;
   logic                 slot_open;
   logic [2:0]           outstanding;
   logic                 differs;
@@ -167,6 +168,9 @@ module ulc_timing
   // of the newest credits end, oldest at the head, and expired counts the older credits.
   // symbol_deadline is added when a credit is stamped, so a change of it holds for later credits.
   // A strobe that finds every stamp in use ends the deadline of the oldest at once.
+  // A strobe that finds the count full drops the credits of two slots, all of them expired, and
+  // the top skips the two slots after the current one. This keeps the keys in step after a DU
+  // stall of any length.
   // Outside a sequence the credits count the strobes since the last strobe_slot, so that a first
   // allocation accepted after the strobe_slot of its own slot takes that slot's credits along.
   localparam int STAMPS = 4;
@@ -174,6 +178,9 @@ module ulc_timing
   logic                       strobe;
   logic [CREDIT_W-1:0]        credits;
   logic [CREDIT_W-1:0]        credits_next;
+  logic                       credits_full;
+  logic [CREDIT_W-1:0]        credits_dropped;
+  logic                       drop;
   logic                       credit_held;
   logic                       start;
   logic [CREDIT_W-1:0]        expired;
@@ -204,7 +211,8 @@ module ulc_timing
   assign due = head_due && !head_moved;
   assign symbol_late = expired != '0;
   assign restart = state != SEQ_RUN && slot_strobe;
-  assign counted = strobe && (start || credits != '1) && (state == SEQ_RUN || credits != '0);
+  assign counted = strobe && (state == SEQ_RUN || credits != '0);
+  assign drop = counted && state == SEQ_RUN && credits_full && !start;
   assign leave = state == SEQ_RUN && (!force_valid || !force_run);
   assign take = state == SEQ_ARMED && first_alloc_valid && credits_next != '0
                 && credits_next <= CREDIT_W'(first_alloc_symbol) + 1'b1;
@@ -267,6 +275,11 @@ module ulc_timing
         end else begin
           stamp_count_next = stamp_count_next + 1'b1;
         end
+        // the credits are the expired ones and the stamped ones
+        if (drop) begin
+          credits_next = credits_dropped;
+          expired_next = credits_dropped - CREDIT_W'(stamp_count_next);
+        end
       end
 
       // a sequence that ends keeps only the strobes of the current slot
@@ -286,6 +299,8 @@ module ulc_timing
     if (!rst_n) begin
       now <= '0;
       credits <= '0;
+      credits_full <= 1'b0;
+      credits_dropped <= '0;
       credit_held <= 1'b0;
       expired <= '0;
       stamp_head <= '0;
@@ -299,6 +314,8 @@ module ulc_timing
     end else begin
       now <= now + 20'd1;
       credits <= credits_next;
+      credits_full <= credits_next == '1;
+      credits_dropped <= CREDIT_W'(0) - CREDIT_W'({force_symbols_per_slot, 1'b0});
       credit_held <= credits_next != '0;
       expired <= expired_next;
       stamp_head <= stamp_head_next;
@@ -502,6 +519,7 @@ module ulc_timing
     if (!rst_n) begin
       state <= SEQ_OFF;
       ptr_slot <= '0;
+      next_slot <= '0;
       ptr_symbol <= '0;
       slot_open <= 1'b0;
       settle <= 1'b0;
@@ -519,6 +537,7 @@ module ulc_timing
         SEQ_ARMED: begin
           if (first_alloc_valid) begin
             ptr_slot <= first_alloc_slot;
+            next_slot <= 6'(first_alloc_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : first_alloc_slot + 1'b1;
             ptr_symbol <= '0;
             state <= take ? SEQ_RUN : SEQ_WAIT_STROBE;
           end
@@ -536,11 +555,17 @@ module ulc_timing
           if (symbol_go) begin
             if (last_symbol) begin
               ptr_symbol <= '0;
-              ptr_slot <= 6'(ptr_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : ptr_slot + 1'b1;
+              ptr_slot <= next_slot;
+              next_slot <= 6'(next_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : next_slot + 1'b1;
               slot_open <= 1'b0;
             end else begin
               ptr_symbol <= ptr_symbol + 1'b1;
             end
+          end
+          // skip of two slots
+          if (drop) begin
+            next_slot <= 6'(next_slot) + 6'd2 >= 6'(force_slots_per_frame)
+                         ? next_slot + SLOT_W'(2) - force_slots_per_frame : next_slot + SLOT_W'(2);
           end
         end
       endcase

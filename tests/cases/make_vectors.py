@@ -674,6 +674,46 @@ def credit_stall(run):
     check_counters(run, 0xFF, zero=run.zero_symbols)
 
 
+def credit_overflow(run):
+    # The DU holds du_ready low from symbol 2 of slot 7 while the strobes of 19 more slots come and the
+    # RUs are silent, which leaves 269 to 278 credits pending. The strobe that finds 255 drops two
+    # slots' credits, so the top sends slot 7 in full, skips slots 8 and 9 and walks on from slot 10.
+    # The slots after it are gated on the output, so a top out of step with the strobes never sends
+    # them. Every lane is lost since slot 10, so slot 11 of the next frame opens before any lane
+    # reports it.
+    cfg = Config(keep=KEEP, cell_id=93, lte=False, n_prb=2, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0xFF)
+    gap = 160
+    quick = 24
+    run.say("credit_overflow: du_ready low while 19 slots of strobes come, two slots skipped")
+    restart(run, cfg, 0xFF)
+    run.new_segment()
+    lanes = make_lanes(run, 0xFF)
+    run.slot(6, lanes, dmrs_symbol=1, min_gap=gap)
+    base = run.expected_index()
+    cut = make_lanes(run, 0xFF, lost=range(2, 14))
+    for lane in range(LANES):
+        cut[lane].channel = lanes[lane].channel
+    run.slot(7, cut, dmrs_symbol=1, min_gap=gap)
+    silent = make_lanes(run, 0xFF, lost=range(14))
+    for slot in range(8, 27):
+        run.slot(slot % 20, silent, min_gap=quick, combined=slot >= 10)
+    for slot in range(27, 31):
+        run.slot(slot % 20, silent, ahead=2)
+    late = make_lanes(run, 0xFF, missed=range(14))
+    for lane in range(LANES):
+        late[lane].channel = lanes[lane].channel
+    run.slot(11, late, dmrs_symbol=1, ahead=2)
+    run.slot(12, lanes, dmrs_symbol=1, ahead=2)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 2 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(12 * gap + 19 * 14 * quick + 2000)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
 def workload(n_prb):
     cfg = Config(keep=KEEP, cell_id=17, lte=False, n_prb=n_prb, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0xFF)
@@ -774,6 +814,7 @@ def backpressure():
     run.end_segment()
     check_counters(run, 0xF7, zero=0)
     credit_stall(run)
+    credit_overflow(run)
     run.finish()
     return run
 

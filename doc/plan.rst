@@ -230,18 +230,27 @@ symbol 0 of the slot named by the first allocation accepted after the
 configuration comes into force. Slot numbers wrap at ``slots_per_frame``.
 Symbol strobes give the top credit: it starts no symbol before it has seen as
 many ``strobe_symbol`` pulses as symbols it has started, counted from the
-``strobe_slot`` of that slot. For a first allocation of symbol ``k`` this is
-the last ``strobe_slot`` before it, or one in the same cycle, when no more
-than ``k + 1`` strobes have come since, and otherwise the next one. The timing unit
-pulses ``strobe_symbol`` (and ``strobe_slot`` with symbol 0) before the first
-RE of the symbol reaches any RU port. Strobes that a DU stall leaves pending
-are kept as credits, up to 255. A strobe that finds 255 credits drops
-``2 * symbols_per_slot`` of them, and the top skips the two slots after the
-one in progress. It finishes that slot and goes on with the third slot after
-it. The dropped symbols are more than two slots behind the strobes and would
-be given up anyway, and the skip keeps the top in step with the strobes after
-a stall of any length. A skipped slot is neither sent nor released, and its
-symbols are not counted in ``ZERO_SYMBOLS``.
+``strobe_slot`` of that slot. The timing unit pulses ``strobe_symbol`` (and
+``strobe_slot`` with symbol 0) before the first RE of the symbol reaches any
+RU port.
+
+The top therefore counts the first slot's credits from the last
+``strobe_slot`` before a lane writes the first word of the first allocated
+symbol, and starts nothing before then. It sees that word as the first fall
+of an enabled lane's free ring space after the first allocation. This holds
+for any lead of the first allocation, before or after the ``strobe_slot`` of
+its slot, and for strobes that pause before it. A lane must write that word
+before the next ``strobe_slot``, and after a stop no RU sends an RE of a
+section allocated before it.
+
+Strobes that a DU stall leaves pending are kept as credits, up to 255. A
+strobe that finds 255 credits drops ``2 * symbols_per_slot`` of them, and the
+top skips the two slots after the one in progress. It finishes that slot and
+goes on with the third slot after it. The dropped symbols are more than two
+slots behind the strobes and would be given up anyway, and the skip keeps the
+top in step with the strobes after a stall of any length. A skipped slot is
+neither sent nor released, and its symbols are not counted in
+``ZERO_SYMBOLS``.
 
 Live lanes
 ~~~~~~~~~~

@@ -120,7 +120,6 @@ module ulc
   logic [ALLOC_USED_W-1:0]  alloc_lane_data;
   logic                     first_alloc_valid;
   logic [SLOT_W-1:0]        first_alloc_slot;
-  logic [SYMBOL_W-1:0]      first_alloc_symbol;
   logic                     slot_strobe;
   logic                     symbol_strobe;
 
@@ -137,7 +136,6 @@ module ulc
     .lane_alloc_data    (alloc_lane_data),
     .first_alloc_valid  (first_alloc_valid),
     .first_alloc_slot   (first_alloc_slot),
-    .first_alloc_symbol (first_alloc_symbol),
     .slot_strobe        (slot_strobe),
     .symbol_strobe      (symbol_strobe)
   );
@@ -194,7 +192,6 @@ module ulc
     .cfg_iir_shift         (cfg_iir_shift),
     .first_alloc_valid     (first_alloc_valid),
     .first_alloc_slot      (first_alloc_slot),
-    .first_alloc_symbol    (first_alloc_symbol),
     .slot_strobe           (slot_strobe),
     .symbol_strobe         (symbol_strobe),
     .stats_ready           (hub_stats_ready),

@@ -21,7 +21,6 @@ module ulc_alloc
   output logic [ALLOC_USED_W-1:0]  lane_alloc_data,
   output logic                     first_alloc_valid,
   output logic [SLOT_W-1:0]        first_alloc_slot,
-  output logic [SYMBOL_W-1:0]      first_alloc_symbol,
   output logic                     slot_strobe,
   output logic                     symbol_strobe
 );
@@ -104,7 +103,6 @@ module ulc_alloc
   assign lane_alloc_data = stage_data[STAGES-1];
   assign first_alloc_valid = stage_first[STAGES-1];
   assign first_alloc_slot = stage_data[STAGES-1][12:8];
-  assign first_alloc_symbol = stage_data[STAGES-1][16:13];
   assign slot_strobe = stage_slot_strobe[STAGES-1];
   assign symbol_strobe = stage_symbol_strobe[STAGES-1];
 

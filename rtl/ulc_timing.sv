@@ -32,7 +32,6 @@ module ulc_timing
   // allocation port and strobes
   input  logic                          first_alloc_valid,
   input  logic [SLOT_W-1:0]             first_alloc_slot,
-  input  logic [SYMBOL_W-1:0]           first_alloc_symbol,
   input  logic                          slot_strobe,
   input  logic                          symbol_strobe,
 
@@ -68,7 +67,7 @@ module ulc_timing
   typedef enum logic [1:0] {
     SEQ_OFF,
     SEQ_ARMED,
-    SEQ_WAIT_STROBE,
+    SEQ_WAIT_DATA,
     SEQ_RUN
   } sequence_t;
 
@@ -171,8 +170,9 @@ module ulc_timing
   // A strobe that finds the count full drops the credits of two slots, all of them expired, and
   // the top skips the two slots after the current one. This keeps the keys in step after a DU
   // stall of any length.
-  // Outside a sequence the credits count the strobes since the last strobe_slot, so that a first
-  // allocation accepted after the strobe_slot of its own slot takes that slot's credits along.
+  // Outside a sequence the credits count the strobes since the last strobe_slot. The sequence
+  // takes them once a lane writes its first word after the first allocation, since the strobes
+  // come before every RE and the allocation may come any time before its REs.
   localparam int STAMPS = 4;
 
   logic                       strobe;
@@ -214,8 +214,27 @@ module ulc_timing
   assign counted = strobe && (state == SEQ_RUN || credits != '0);
   assign drop = counted && state == SEQ_RUN && credits_full && !start;
   assign leave = state == SEQ_RUN && (!force_valid || !force_run);
-  assign take = state == SEQ_ARMED && first_alloc_valid && credits_next != '0
-                && credits_next <= CREDIT_W'(first_alloc_symbol) + 1'b1;
+  assign take = state == SEQ_WAIT_DATA && arrived && credits_next != '0;
+
+  // first words written
+  // A lane's free space falls only as it writes its RU's words.
+  logic [LANES-1:0][FREE_W-1:0] free_before;
+  logic [LANES-1:0]             free_fell;
+  logic                         arrived;
+
+  assign arrived = (free_fell & force_enable) != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_before <= '0;
+      free_fell <= '0;
+    end else begin
+      free_before <= buf_free;
+      for (int lane = 0; lane < LANES; lane++) begin
+        free_fell[lane] <= buf_free[lane] < free_before[lane];
+      end
+    end
+  end
 
   // strobes of the current slot, this cycle's included
   always_comb begin
@@ -385,28 +404,20 @@ module ulc_timing
       strobe_slot_ptr <= '0;
       strobe_symbol_ptr <= '0;
       window <= '0;
-    end else if (state == SEQ_WAIT_STROBE) begin
-      strobe_slot_ptr <= ptr_slot;
-      strobe_symbol_ptr <= '0;
-      window <= '0;
-      if (slot_strobe) begin
-        window[{ptr_slot[0], SYMBOL_W'(0)}] <= 1'b1;
-        strobe_symbol_ptr <= SYMBOL_W'(1);
-      end
     end else if (take) begin
       // the strobes of the slot so far
       window <= '0;
       for (int symbol = 0; symbol < 2 ** SYMBOL_W; symbol++) begin
         if (CREDIT_W'(symbol) < credits_next) begin
-          window[{first_alloc_slot[0], SYMBOL_W'(symbol)}] <= 1'b1;
+          window[{ptr_slot[0], SYMBOL_W'(symbol)}] <= 1'b1;
         end
       end
       if (5'(credits_next) >= 5'(force_symbols_per_slot)) begin
         strobe_symbol_ptr <= '0;
-        strobe_slot_ptr <= 6'(first_alloc_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : first_alloc_slot + 1'b1;
+        strobe_slot_ptr <= next_slot;
       end else begin
         strobe_symbol_ptr <= credits_next[SYMBOL_W-1:0];
-        strobe_slot_ptr <= first_alloc_slot;
+        strobe_slot_ptr <= ptr_slot;
       end
     end else if (state == SEQ_RUN) begin
       if (strobe) begin
@@ -539,11 +550,11 @@ module ulc_timing
             ptr_slot <= first_alloc_slot;
             next_slot <= 6'(first_alloc_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : first_alloc_slot + 1'b1;
             ptr_symbol <= '0;
-            state <= take ? SEQ_RUN : SEQ_WAIT_STROBE;
+            state <= SEQ_WAIT_DATA;
           end
         end
-        SEQ_WAIT_STROBE: begin
-          if (slot_strobe) begin
+        SEQ_WAIT_DATA: begin
+          if (take) begin
             state <= SEQ_RUN;
           end
         end

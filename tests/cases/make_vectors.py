@@ -640,6 +640,17 @@ def restart(run, cfg, lane_enable, symbol_deadline=None, slot_deadline=None):
     run.come_up(lane_enable)
 
 
+def strobes_alone(run, count, min_gap):
+    # strobes of symbols without sections, which the RUs do not send and the top does not combine
+    for x in range(count):
+        event = len(run.events)
+        for ops in run.lane_ops:
+            ops.append((OP_EVENT << 60) | ((event & 0xFFF) << 32) | 1)
+        run.events.append(dict(slot_strobe=(x == 0), pause=run.pause_next, allocs=[], hold=-1, gate=0,
+                               min_gap=min_gap, with_alloc=False))
+        run.pause_next = False
+
+
 def credit_stall(run):
     # The DU holds du_ready low for 72 symbol periods while the strobes go on and the RUs are silent.
     # The slots after it are gated on the output, so a top that dropped a strobe never sends them.
@@ -1545,6 +1556,54 @@ def first_allocation(run):
     run.come_up(0x0F)
     run.end_segment()
     check_counters(run, 0x0F, zero=run.zero_symbols)
+
+    # The strobes of slot 8 come without sections, and the allocation of symbol 0 of slot 9 goes
+    # with symbol 1 of slot 8, 13.98 symbol periods before slot 9's strobe_slot.
+    cfg = dataclasses.replace(cfg, n_prb=3, lane_enable=0xFF)
+    gap = 180
+    run.say("first_allocation: the first allocation 14 symbol periods before its strobe_slot")
+    restart(run, cfg, 0xFF)
+    run.new_segment()
+    strobes_alone(run, 14, gap)
+    early = len(run.events) - 13
+    first = len(run.events)
+    lanes = make_lanes(run, 0xFF)
+    run.slot(9, lanes, min_gap=gap)
+    run.slot(10, lanes, min_gap=gap)
+    run.events[early]["allocs"] = run.events[first]["allocs"]
+    run.events[first]["allocs"] = []
+    run.go()
+    run.end_segment()
+    check_counters(run, 0xFF, zero=run.zero_symbols)
+
+    # CONTROL.run comes into force as 0 after slot 11, slot 12 has its strobe_slot alone, and the
+    # strobes pause until the first allocation of slot 13 has been accepted. A top that counts from
+    # slot 12's strobe_slot holds one credit more and sends symbol 0 of slot 15 at its slot deadline.
+    cfg = dataclasses.replace(cfg, n_prb=6)
+    gap = 281
+    deadline = 2000
+    run.say("first_allocation: a stop, one strobe_slot and a pause of the strobes before the restart")
+    restart(run, cfg, 0xFF, slot_deadline=deadline)
+    run.new_segment()
+    lanes = make_lanes(run, 0xFF)
+    base = run.expected_index()
+    run.slot(11, lanes, min_gap=gap)
+    run.pause_next = True
+    strobes_alone(run, 1, gap)
+    run.pause_next = True
+    run.slot(13, lanes, min_gap=gap)
+    run.slot(14, lanes, min_gap=gap)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 13 * 24 * cfg.n_prb + 1)
+    run.write(CONTROL, 0)
+    run.poll(STATUS, 1, 1)
+    run.go()
+    run.wait_clk(2 * gap)
+    run.write(CONTROL, 1)
+    run.come_up(0xFF)
+    run.go()
+    run.end_segment(settle=deadline + 24 * cfg.n_prb + 1000)
+    check_counters(run, 0xFF, zero=run.zero_symbols)
 
 
 def late_lane():

@@ -180,6 +180,7 @@ module ulc_timing
   logic [CREDIT_W-1:0]        credits_next;
   logic                       credits_full;
   logic [CREDIT_W-1:0]        credits_dropped;
+  logic [CREDIT_W-1:0]        expired_dropped;
   logic                       drop;
   logic                       credit_held;
   logic                       start;
@@ -213,6 +214,11 @@ module ulc_timing
   assign restart = state != SEQ_RUN && slot_strobe;
   assign counted = strobe && (state == SEQ_RUN || credits != '0);
   assign drop = counted && state == SEQ_RUN && credits_full && !start;
+
+  // The credits left by a drop are expired but for the stamps, which the strobe adds to unless one
+  // is due or all four are in use. Taken from the registers, this keeps the drop off the long
+  // path through stamp_count_next.
+  assign expired_dropped = credits_dropped - CREDIT_W'(stamp_count) - CREDIT_W'(!due && !stamp_count[2]);
   assign leave = state == SEQ_RUN && (!force_valid || !force_run);
   assign take = state == SEQ_WAIT_DATA && arrived && credits_next != '0;
 
@@ -294,10 +300,9 @@ module ulc_timing
         end else begin
           stamp_count_next = stamp_count_next + 1'b1;
         end
-        // the credits are the expired ones and the stamped ones
         if (drop) begin
           credits_next = credits_dropped;
-          expired_next = credits_dropped - CREDIT_W'(stamp_count_next);
+          expired_next = expired_dropped;
         end
       end
 

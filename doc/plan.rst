@@ -347,15 +347,16 @@ Special cases
 * ``slots_per_frame`` must be even, because the lanes key a symbol by
   ``{slot[0], symbol}``.
 * A section that reaches beyond ``n_prb`` is estimated up to ``n_prb - 1``.
-* Each lane keeps the section lists of two DMRS symbols, with at most 16
-  sections between them. A third DMRS symbol takes the place of the older
-  list unless that is being estimated, and otherwise of the newer one. A kept
-  DMRS symbol not yet started when the next may start is given up, and one
-  whose sections do not fit is not kept. Each such slot reports no
-  statistics in this lane, which is then not live for it. This happens only
-  when the top is two slots late, when a lane begins a DMRS symbol after the
-  top has released its slot, or when two slots together carry more than 16
-  DMRS sections.
+* Each lane keeps the section lists of two DMRS symbols, with up to 16
+  estimated sections in each. A third DMRS symbol takes the place of the
+  older list unless that is being estimated, and otherwise of the newer one.
+  A kept DMRS symbol not yet started when the next may start is given up,
+  and one with more than 16 estimated sections is not kept. Each such slot
+  reports no statistics in this lane, which is then not live for it. This
+  happens only when the top is two slots late, when a lane begins a DMRS
+  symbol after the top has released its slot, or when one DMRS symbol has
+  more than 16 estimated sections, which it can have only by using a table
+  entry twice.
 * The top never takes another slot's landing or words for its own slot. A
   lane gives a symbol's key to the same symbol two slots later at that
   symbol's first RE, so the top gives up symbol ``x`` once the strobe of the

@@ -322,9 +322,9 @@ module lane_ingress
 
   // dmrs section lists
   // The lane holds the lists of two DMRS symbols, the head and the one after it, each with the slot
-  // it belongs to, its carrier and the entry of its ring base in the buffer. Their sections share
-  // one pool of 16 entries, the head's first at pool_head. A list may start once the top has
-  // released the slot of the DMRS symbol begun before it, or its own slot.
+  // it belongs to, its carrier and the entry of its ring base in the buffer. The entry also selects
+  // the list's bank of 16 sections. A list may start once the top has released the slot of the
+  // DMRS symbol begun before it, or its own slot.
   logic [1:0]           list_valid;
   logic [1:0]           list_complete;
   logic [1:0]           list_landed;
@@ -338,11 +338,10 @@ module lane_ingress
   logic [9:0]           list_cell_id [2];
   logic [PRB_W-1:0]     list_n_prb [2];
   logic                 launched;
-  logic [3:0]           pool_head;
-  logic [PRB_W-1:0]     list_first_prb [16];
-  logic [PRB_W-1:0]     list_prb_count [16];
-  logic [15:0]          list_two_ports;
-  logic [3:0]           list_shift [16];
+  logic [PRB_W-1:0]     list_first_prb [32];
+  logic [PRB_W-1:0]     list_prb_count [32];
+  logic [31:0]          list_two_ports;
+  logic [3:0]           list_shift [32];
 
   // the DMRS symbol begun last, and the top's last release since it began
   logic                 previous_valid;
@@ -372,15 +371,13 @@ module lane_ingress
   logic [9:0]           next_cell_id [2];
   logic [PRB_W-1:0]     next_n_prb [2];
   logic                 next_launched;
-  logic [3:0]           next_pool_head;
   logic                 newest;
   logic                 receiving;
   logic                 record_slot;
-  logic [4:0]           pool_used;
   logic                 append_now;
-  logic [3:0]           append_index;
+  logic [4:0]           append_index;
   logic                 list_write;
-  logic [3:0]           list_write_index;
+  logic [4:0]           list_write_index;
   logic [PRB_W-1:0]     list_write_first_prb;
   logic [PRB_W-1:0]     list_write_prb_count;
   logic                 list_write_two_ports;
@@ -419,7 +416,6 @@ module lane_ingress
     next_cell_id = list_cell_id;
     next_n_prb = list_n_prb;
     next_launched = launched || start_now;
-    next_pool_head = pool_head;
     record_slot = 1'b0;
     append_now = 1'b0;
     append_index = '0;
@@ -455,7 +451,6 @@ module lane_ingress
     // not started, else of the list after it, and the slot given up reports no statistics here.
     if ((launched && !running && est_idle) || stale
         || (list_begin && cfg_enable && next_valid[0] && next_valid[1] && !next_launched)) begin
-      next_pool_head = pool_head + list_count[0][3:0];
       next_launched = 1'b0;
       next_valid[0] = next_valid[1];
       next_complete[0] = next_complete[1];
@@ -492,11 +487,10 @@ module lane_ingress
 
     // sections of the newest list, which is still receiving its symbol
     receiving = next_valid[1];
-    pool_used = next_count[0] + (receiving ? next_count[1] : 5'd0);
     if (list_append && next_valid[receiving] && !next_complete[receiving]) begin
-      if (pool_used < 5'd16) begin
+      if (next_count[receiving] < 5'd16) begin
         append_now = 1'b1;
-        append_index = next_pool_head + pool_used[3:0];
+        append_index = {next_entry[receiving], next_count[receiving][3:0]};
         next_count[receiving] = next_count[receiving] + 5'd1;
       end else begin
         next_valid[receiving] = 1'b0;
@@ -513,7 +507,6 @@ module lane_ingress
       list_entry <= '0;
       list_lte <= '0;
       launched <= 1'b0;
-      pool_head <= '0;
       est_start <= 1'b0;
       for (int i = 0; i < 2; i++) begin
         list_key[i] <= '0;
@@ -537,7 +530,6 @@ module lane_ingress
       list_cell_id <= next_cell_id;
       list_n_prb <= next_n_prb;
       launched <= next_launched;
-      pool_head <= next_pool_head;
       est_start <= start_now;
     end
   end
@@ -591,7 +583,7 @@ module lane_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_two_ports <= '0;
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 32; i++) begin
         list_first_prb[i] <= '0;
         list_prb_count[i] <= '0;
         list_shift[i] <= '0;
@@ -605,9 +597,9 @@ module lane_ingress
   end
 
   // the head's list and carrier, for the estimator
-  logic [3:0] section_entry;
+  logic [4:0] section_entry;
 
-  assign section_entry = pool_head + section_index;
+  assign section_entry = {list_entry[0], section_index};
   assign est_slot = list_slot[0];
   assign est_dmrs_symbol = list_key[0][SYMBOL_W-1:0];
   assign est_section_count = list_count[0];

@@ -180,6 +180,7 @@ class Run:
         self.expect = []
         self.model = None
         self.tag_count = 0
+        self.entries = 14
         self.entry_event = {}
         self.symbol_index = []
         self.segment_slots = 0
@@ -277,8 +278,8 @@ class Run:
         self.cmd(C_WAIT_DONE, settle)
 
     def next_tag(self):
-        entry = self.tag_count % 14
-        high = (self.tag_count // 14) % 16
+        entry = self.tag_count % self.entries
+        high = (self.tag_count // self.entries) % 16
         self.tag_count += 1
         return (high << 4) | entry
 
@@ -1326,7 +1327,7 @@ def dmrs():
     first_allocation(run)
     third_list(run)
     stale_list(run)
-    pool_overflow(run)
+    full_lists(run)
     run.finish()
     return run
 
@@ -1424,40 +1425,42 @@ def stale_list(run):
     check_counters(run, 0x07, zero=run.zero_symbols)
 
 
-def pool_overflow(run):
-    # Slot 11 has ten DMRS sections in symbol 13 and slot 12 eight in symbol 0. Lane 2 gets slot
-    # 12's symbol 0 while it estimates slot 11, so the two lists need 18 pool entries, and slot 12's
-    # list is given up at its seventh section. Lanes 0 and 1 get it 500 cycles later, after that
-    # estimation. Lane 2 is then not live in slot 12, for which the top waits out its slot
-    # deadline, while slot 13's strobes keep twelve symbols ahead of the output. With iir_shift 1
-    # its statistics hold no estimate of slot 12.
+def full_lists(run):
+    # Slot 11 has sixteen DMRS sections in symbol 13, one in each entry of the section table, and
+    # slot 12 fourteen in symbol 0. An event carries fourteen allocations, so the two whose entries
+    # slot 11 has not used yet come with symbol 12. Lanes 1 and 2 get slot 12's symbol 0 while they
+    # estimate slot 11, so they hold both lists, and lane 0 gets it 1,500 cycles later, after that
+    # estimation. Every lane is live in both slots.
     cfg = Config(keep=KEEP, cell_id=140, lte=False, n_prb=16, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
                  lane_enable=0x07)
     gap = 24 * cfg.n_prb + 36
-    run.say("pool_overflow: ten DMRS sections in symbol 13, eight in the next symbol 0, lane 2 holding both")
-    restart(run, cfg, 0x07, slot_deadline=16 * gap + 2000)
+    run.say("full_lists: sixteen DMRS sections in symbol 13, fourteen in the next symbol 0, two lanes holding both")
+    restart(run, cfg, 0x07)
     run.new_segment()
+    run.entries = 16
     lanes = make_lanes(run, 0x07)
     run.slot(10, lanes, min_gap=gap)
     wide = run.whole(13)
-    wide[13] = [(first, count, True, False, 0) for first, count in
-                zip((0, 2, 4, 6, 8, 10, 11, 12, 13, 14), (2, 2, 2, 2, 2, 1, 1, 1, 1, 2))]
+    wide[13] = [(prb, 1, True, False, 0) for prb in range(16)]
+    first = len(run.events)
     run.slot(11, lanes, wide, dmrs_symbol=13, min_gap=gap)
+    early = run.events[first + 13]["allocs"][:2]
+    run.events[first + 12]["allocs"] += early
+    run.events[first + 12]["hold"] = max(run.events[first + 12]["hold"], first - 1)
+    del run.events[first + 13]["allocs"][:2]
     narrow = run.whole(0)
-    narrow[0] = [(2 * k, 2, True, False, 0) for k in range(8)]
+    narrow[0] = [(prb, 1, True, prb % 4 == 1, prb % 2) for prb in range(12)]
+    narrow[0] += [(12, 2, True, True, 1), (14, 2, True, False, 0)]
     full = make_lanes(run, 0x07)
     for lane in range(3):
         full[lane].channel = lanes[lane].channel
-        full[lane].delay = lambda symbol, lane=lane: 0 if lane == 2 or symbol != 0 else 500
-    full[2].missed = {0}
+        full[lane].delay = lambda symbol, lane=lane: 1500 if lane == 0 and symbol == 0 else 0
     run.slot(12, full, narrow, dmrs_symbol=0, min_gap=gap)
-    first = len(run.events)
     run.slot(13, lanes, min_gap=gap)
-    for x in range(14):
-        run.events[first + x]["gate"] = run.segment_symbols[len(run.segment_symbols) - 26 + x] + 1
     run.go()
     run.end_segment()
-    check_counters(run, 0x07, zero=run.zero_symbols)
+    run.entries = 14
+    check_counters(run, 0x07, zero=0)
 
 
 def first_allocation(run):

@@ -211,9 +211,17 @@ to invalid before its RU port becomes ready.
 Estimation runs from the ring once the DMRS symbol has landed and the top has
 released the statistics of the slot before it, of the slot of the DMRS symbol
 that the lane began before it, or of the slot itself. The first DMRS symbol
-after a reset or after the lane is enabled waits for no release. The
-estimation uses the carrier (``n_prb``, ``cell_id`` and ``lte``) in force when
-its DMRS symbol began. Until it starts the DMRS symbol waits in the ring. When
+after a reset or after the lane is enabled waits for no release. The top
+releases each slot that it starts once, in slot order, and the lane counts
+the releases still due before each DMRS symbol that it keeps. A release
+counts by its slot number only once none is due, so the release of an
+earlier slot with the same number is not taken, whatever
+``slots_per_frame``. The lane takes two DMRS symbols that it began in turn to
+be one slot apart, or two slots if their slot numbers are equal, and starts
+the count at its first DMRS symbol after a configuration comes into force
+or the lane is enabled. The estimation uses the carrier (``n_prb``,
+``cell_id`` and ``lte``) in force when its DMRS symbol began. Until it starts
+the DMRS symbol waits in the ring. When
 the last statistics word of the symbol has been written, the lane reports the
 slot as ready, and the report stands until the top releases that slot. If no section of the symbol is estimated, the
 lane reports the slot once the symbol has landed and the previous slot is

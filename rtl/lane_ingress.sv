@@ -66,6 +66,9 @@ module lane_ingress
   output logic [3:0]          section_shift
 );
 
+  // the top's lag of at most 255 credits stays below 64 slots
+  localparam int OWED_W = 6;
+
   // port register
   logic              port_valid;
   logic [22:0]       port_data;
@@ -325,6 +328,10 @@ module lane_ingress
   // it belongs to, its carrier and the entry of its ring base in the buffer. The entry also selects
   // the list's bank of 16 sections. A list may start once the top has released the slot of the
   // DMRS symbol begun before it, or its own slot.
+  // With few slots a frame a slot number comes back within the top's lag, so each list also counts
+  // the releases owed up to that of the slot begun before it, and a matching number counts only
+  // once none is owed. After a restart or a lost DMRS symbol the count may fall short, and the slot
+  // numbers decide alone.
   logic [1:0]           list_valid;
   logic [1:0]           list_complete;
   logic [1:0]           list_landed;
@@ -337,6 +344,7 @@ module lane_ingress
   logic [1:0]           list_lte;
   logic [9:0]           list_cell_id [2];
   logic [PRB_W-1:0]     list_n_prb [2];
+  logic [OWED_W-1:0]    list_owed [2];
   logic                 launched;
   logic [PRB_W-1:0]     list_first_prb [32];
   logic [PRB_W-1:0]     list_prb_count [32];
@@ -349,6 +357,8 @@ module lane_ingress
   logic                 previous_released;
   logic                 recent_valid;
   logic [SLOT_W-1:0]    recent_slot;
+  logic                 owed_valid;
+  logic [OWED_W-1:0]    previous_owed;
 
   logic                 symbol_begin;
   logic                 symbol_last;
@@ -357,6 +367,10 @@ module lane_ingress
   logic                 stale;
   logic                 begin_go;
   logic                 begin_released;
+  logic [1:0]           list_ready;
+  logic [OWED_W-1:0]    owed_now;
+  logic [OWED_W-1:0]    owed_step;
+  logic [OWED_W-1:0]    begin_owed;
 
   logic [1:0]           next_valid;
   logic [1:0]           next_complete;
@@ -370,6 +384,7 @@ module lane_ingress
   logic [1:0]           next_lte;
   logic [9:0]           next_cell_id [2];
   logic [PRB_W-1:0]     next_n_prb [2];
+  logic [OWED_W-1:0]    next_owed [2];
   logic                 next_launched;
   logic                 newest;
   logic                 receiving;
@@ -388,8 +403,10 @@ module lane_ingress
   assign running = start_now || est_start || est_busy;
 
   // a list whose successor may start is stale: the top is done with its slot
-  assign stale = list_valid[0] && !launched && list_valid[1] && list_go[1];
-  assign start_now = list_valid[0] && list_landed[0] && list_go[0] && !launched && !stale
+  assign list_ready[0] = list_go[0] && list_owed[0] == '0;
+  assign list_ready[1] = list_go[1] && list_owed[1] == '0;
+  assign stale = list_valid[0] && !launched && list_valid[1] && list_ready[1];
+  assign start_now = list_valid[0] && list_landed[0] && list_ready[0] && !launched && !stale
                      && start_allowed && est_idle && cfg_enable;
   assign est_launch = start_now;
   assign est_entry = list_entry[0];
@@ -401,6 +418,12 @@ module lane_ingress
                           || (release_valid && release_slot == list_slot_in);
   assign begin_go = !previous_valid || previous_released || begin_released
                     || (release_valid && release_slot == previous_slot);
+
+  // releases owed before the top is done with the slot of the DMRS symbol begun last. A list whose
+  // slot number repeats the last one lost at least a slot between them.
+  assign owed_now = !owed_valid ? '0 : previous_owed - OWED_W'(release_valid && previous_owed != '0);
+  assign owed_step = owed_valid && list_slot_in == previous_slot ? OWED_W'(2) : OWED_W'(1);
+  assign begin_owed = owed_now == '0 && begin_released ? '0 : owed_now + owed_step;
 
   always_comb begin
     next_valid = list_valid;
@@ -415,6 +438,7 @@ module lane_ingress
     next_lte = list_lte;
     next_cell_id = list_cell_id;
     next_n_prb = list_n_prb;
+    next_owed = list_owed;
     next_launched = launched || start_now;
     record_slot = 1'b0;
     append_now = 1'b0;
@@ -424,6 +448,9 @@ module lane_ingress
     for (int i = 0; i < 2; i++) begin
       if (release_valid && (release_slot == list_pred[i] || release_slot == list_slot[i])) begin
         next_go[i] = 1'b1;
+      end
+      if (release_valid && list_owed[i] != '0) begin
+        next_owed[i] = list_owed[i] - OWED_W'(1);
       end
     end
     if (landed && list_valid[0] && !list_landed[0] && list_key[0] == landed_key) begin
@@ -464,6 +491,7 @@ module lane_ingress
       next_lte[0] = next_lte[1];
       next_cell_id[0] = next_cell_id[1];
       next_n_prb[0] = next_n_prb[1];
+      next_owed[0] = next_owed[1];
       next_valid[1] = 1'b0;
     end
 
@@ -483,6 +511,13 @@ module lane_ingress
       next_lte[record_slot] = cfg_lte;
       next_cell_id[record_slot] = cfg_cell_id;
       next_n_prb[record_slot] = cfg_n_prb;
+      next_owed[record_slot] = owed_now;
+    end
+
+    // no release is owed across a restart
+    if (!cfg_valid || !cfg_enable) begin
+      next_owed[0] = '0;
+      next_owed[1] = '0;
     end
 
     // sections of the newest list, which is still receiving its symbol
@@ -515,6 +550,7 @@ module lane_ingress
         list_count[i] <= '0;
         list_cell_id[i] <= '0;
         list_n_prb[i] <= '0;
+        list_owed[i] <= '0;
       end
     end else begin
       list_valid <= next_valid;
@@ -529,6 +565,7 @@ module lane_ingress
       list_lte <= next_lte;
       list_cell_id <= next_cell_id;
       list_n_prb <= next_n_prb;
+      list_owed <= next_owed;
       launched <= next_launched;
       est_start <= start_now;
     end
@@ -541,7 +578,10 @@ module lane_ingress
       previous_released <= 1'b0;
       recent_valid <= 1'b0;
       recent_slot <= '0;
+      owed_valid <= 1'b0;
+      previous_owed <= '0;
     end else begin
+      previous_owed <= owed_now;
       if (release_valid) begin
         recent_valid <= 1'b1;
         recent_slot <= release_slot;
@@ -553,10 +593,16 @@ module lane_ingress
         previous_valid <= 1'b1;
         previous_slot <= list_slot_in;
         previous_released <= release_valid && release_slot == list_slot_in;
+        owed_valid <= 1'b1;
+        previous_owed <= begin_owed;
         recent_valid <= release_valid;
       end
       if (!cfg_enable) begin
         previous_valid <= 1'b0;
+      end
+      if (!cfg_valid || !cfg_enable) begin
+        owed_valid <= 1'b0;
+        previous_owed <= '0;
       end
     end
   end

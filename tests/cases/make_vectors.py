@@ -1328,6 +1328,7 @@ def dmrs():
     third_list(run)
     stale_list(run)
     full_lists(run)
+    two_slot_frame(run)
     run.finish()
     return run
 
@@ -1460,6 +1461,31 @@ def full_lists(run):
     run.go()
     run.end_segment()
     run.entries = 14
+    check_counters(run, 0x07, zero=0)
+
+
+def two_slot_frame(run):
+    # With two slots a frame the release of the slot two back names the slot whose DMRS symbol
+    # begins. The DU holds the top for 16 symbol periods from symbol 2 of the second slot, so the
+    # lanes begin the fourth slot's DMRS symbol after the top has released the second slot and
+    # while it still combines the third. Each lane estimates the fourth slot only once the top has
+    # released the third.
+    cfg = Config(keep=KEEP, cell_id=301, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=2, iir_shift=1,
+                 lane_enable=0x07)
+    gap = 387
+    run.say("two_slot_frame: two slots a frame, du_ready low for 16 symbol periods from symbol 2 of the second slot")
+    restart(run, cfg, 0x07)
+    run.new_segment()
+    lanes = make_lanes(run, 0x07)
+    base = run.expected_index() + 16 * 24 * cfg.n_prb
+    for slot in (0, 1, 0, 1):
+        run.slot(slot, lanes, dmrs_symbol=1, min_gap=gap)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(16 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
     check_counters(run, 0x07, zero=0)
 
 

@@ -211,9 +211,17 @@ to invalid before its RU port becomes ready.
 Estimation runs from the ring once the DMRS symbol has landed and the top has
 released the statistics of the slot before it, of the slot of the DMRS symbol
 that the lane began before it, or of the slot itself. The first DMRS symbol
-after a reset or after the lane is enabled waits for no release. The
-estimation uses the carrier (``n_prb``, ``cell_id`` and ``lte``) in force when
-its DMRS symbol began. Until it starts the DMRS symbol waits in the ring. When
+after a reset or after the lane is enabled waits for no release. The top
+releases each slot that it starts once, in slot order, and the lane counts
+the releases still due before each DMRS symbol that it keeps. A release
+counts by its slot number only once none is due, so the release of an
+earlier slot with the same number is not taken, whatever
+``slots_per_frame``. The lane takes two DMRS symbols that it began in turn to
+be one slot apart, or two slots if their slot numbers are equal, and starts
+the count at its first DMRS symbol after a configuration comes into force
+or the lane is enabled. The estimation uses the carrier (``n_prb``,
+``cell_id`` and ``lte``) in force when its DMRS symbol began. Until it starts
+the DMRS symbol waits in the ring. When
 the last statistics word of the symbol has been written, the lane reports the
 slot as ready, and the report stands until the top releases that slot. If no section of the symbol is estimated, the
 lane reports the slot once the symbol has landed and the previous slot is
@@ -362,15 +370,16 @@ Special cases
 * ``slots_per_frame`` must be even, because the lanes key a symbol by
   ``{slot[0], symbol}``.
 * A section that reaches beyond ``n_prb`` is estimated up to ``n_prb - 1``.
-* Each lane keeps the section lists of two DMRS symbols, with at most 16
-  sections between them. A third DMRS symbol takes the place of the older
-  list unless that is being estimated, and otherwise of the newer one. A kept
-  DMRS symbol not yet started when the next may start is given up, and one
-  whose sections do not fit is not kept. Each such slot reports no
-  statistics in this lane, which is then not live for it. This happens only
-  when the top is two slots late, when a lane begins a DMRS symbol after the
-  top has released its slot, or when two slots together carry more than 16
-  DMRS sections.
+* Each lane keeps the section lists of two DMRS symbols, with up to 16
+  estimated sections in each. A third DMRS symbol takes the place of the
+  older list unless that is being estimated, and otherwise of the newer one.
+  A kept DMRS symbol not yet started when the next may start is given up,
+  and one with more than 16 estimated sections is not kept. Each such slot
+  reports no statistics in this lane, which is then not live for it. This
+  happens only when the top is two slots late, when a lane begins a DMRS
+  symbol after the top has released its slot, or when one DMRS symbol has
+  more than 16 estimated sections, which it can have only by using a table
+  entry twice.
 * The top never takes another slot's landing or words for its own slot. A
   lane gives a symbol's key to the same symbol two slots later at that
   symbol's first RE, so the top gives up symbol ``x`` once the strobe of the

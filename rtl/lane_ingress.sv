@@ -66,6 +66,9 @@ module lane_ingress
   output logic [3:0]          section_shift
 );
 
+  // the top's lag of at most 255 credits stays below 64 slots
+  localparam int OWED_W = 6;
+
   // port register
   logic              port_valid;
   logic [22:0]       port_data;
@@ -322,9 +325,13 @@ module lane_ingress
 
   // dmrs section lists
   // The lane holds the lists of two DMRS symbols, the head and the one after it, each with the slot
-  // it belongs to, its carrier and the entry of its ring base in the buffer. Their sections share
-  // one pool of 16 entries, the head's first at pool_head. A list may start once the top has
-  // released the slot of the DMRS symbol begun before it, or its own slot.
+  // it belongs to, its carrier and the entry of its ring base in the buffer. The entry also selects
+  // the list's bank of 16 sections. A list may start once the top has released the slot of the
+  // DMRS symbol begun before it, or its own slot.
+  // With few slots a frame a slot number comes back within the top's lag, so each list also counts
+  // the releases owed up to that of the slot begun before it, and a matching number counts only
+  // once none is owed. After a restart or a lost DMRS symbol the count may fall short, and the slot
+  // numbers decide alone.
   logic [1:0]           list_valid;
   logic [1:0]           list_complete;
   logic [1:0]           list_landed;
@@ -337,12 +344,12 @@ module lane_ingress
   logic [1:0]           list_lte;
   logic [9:0]           list_cell_id [2];
   logic [PRB_W-1:0]     list_n_prb [2];
+  logic [OWED_W-1:0]    list_owed [2];
   logic                 launched;
-  logic [3:0]           pool_head;
-  logic [PRB_W-1:0]     list_first_prb [16];
-  logic [PRB_W-1:0]     list_prb_count [16];
-  logic [15:0]          list_two_ports;
-  logic [3:0]           list_shift [16];
+  logic [PRB_W-1:0]     list_first_prb [32];
+  logic [PRB_W-1:0]     list_prb_count [32];
+  logic [31:0]          list_two_ports;
+  logic [3:0]           list_shift [32];
 
   // the DMRS symbol begun last, and the top's last release since it began
   logic                 previous_valid;
@@ -350,6 +357,8 @@ module lane_ingress
   logic                 previous_released;
   logic                 recent_valid;
   logic [SLOT_W-1:0]    recent_slot;
+  logic                 owed_valid;
+  logic [OWED_W-1:0]    previous_owed;
 
   logic                 symbol_begin;
   logic                 symbol_last;
@@ -358,6 +367,10 @@ module lane_ingress
   logic                 stale;
   logic                 begin_go;
   logic                 begin_released;
+  logic [1:0]           list_ready;
+  logic [OWED_W-1:0]    owed_now;
+  logic [OWED_W-1:0]    owed_step;
+  logic [OWED_W-1:0]    begin_owed;
 
   logic [1:0]           next_valid;
   logic [1:0]           next_complete;
@@ -371,16 +384,15 @@ module lane_ingress
   logic [1:0]           next_lte;
   logic [9:0]           next_cell_id [2];
   logic [PRB_W-1:0]     next_n_prb [2];
+  logic [OWED_W-1:0]    next_owed [2];
   logic                 next_launched;
-  logic [3:0]           next_pool_head;
   logic                 newest;
   logic                 receiving;
   logic                 record_slot;
-  logic [4:0]           pool_used;
   logic                 append_now;
-  logic [3:0]           append_index;
+  logic [4:0]           append_index;
   logic                 list_write;
-  logic [3:0]           list_write_index;
+  logic [4:0]           list_write_index;
   logic [PRB_W-1:0]     list_write_first_prb;
   logic [PRB_W-1:0]     list_write_prb_count;
   logic                 list_write_two_ports;
@@ -391,8 +403,10 @@ module lane_ingress
   assign running = start_now || est_start || est_busy;
 
   // a list whose successor may start is stale: the top is done with its slot
-  assign stale = list_valid[0] && !launched && list_valid[1] && list_go[1];
-  assign start_now = list_valid[0] && list_landed[0] && list_go[0] && !launched && !stale
+  assign list_ready[0] = list_go[0] && list_owed[0] == '0;
+  assign list_ready[1] = list_go[1] && list_owed[1] == '0;
+  assign stale = list_valid[0] && !launched && list_valid[1] && list_ready[1];
+  assign start_now = list_valid[0] && list_landed[0] && list_ready[0] && !launched && !stale
                      && start_allowed && est_idle && cfg_enable;
   assign est_launch = start_now;
   assign est_entry = list_entry[0];
@@ -404,6 +418,12 @@ module lane_ingress
                           || (release_valid && release_slot == list_slot_in);
   assign begin_go = !previous_valid || previous_released || begin_released
                     || (release_valid && release_slot == previous_slot);
+
+  // releases owed before the top is done with the slot of the DMRS symbol begun last. A list whose
+  // slot number repeats the last one lost at least a slot between them.
+  assign owed_now = !owed_valid ? '0 : previous_owed - OWED_W'(release_valid && previous_owed != '0);
+  assign owed_step = owed_valid && list_slot_in == previous_slot ? OWED_W'(2) : OWED_W'(1);
+  assign begin_owed = owed_now == '0 && begin_released ? '0 : owed_now + owed_step;
 
   always_comb begin
     next_valid = list_valid;
@@ -418,8 +438,8 @@ module lane_ingress
     next_lte = list_lte;
     next_cell_id = list_cell_id;
     next_n_prb = list_n_prb;
+    next_owed = list_owed;
     next_launched = launched || start_now;
-    next_pool_head = pool_head;
     record_slot = 1'b0;
     append_now = 1'b0;
     append_index = '0;
@@ -428,6 +448,9 @@ module lane_ingress
     for (int i = 0; i < 2; i++) begin
       if (release_valid && (release_slot == list_pred[i] || release_slot == list_slot[i])) begin
         next_go[i] = 1'b1;
+      end
+      if (release_valid && list_owed[i] != '0) begin
+        next_owed[i] = list_owed[i] - OWED_W'(1);
       end
     end
     if (landed && list_valid[0] && !list_landed[0] && list_key[0] == landed_key) begin
@@ -455,7 +478,6 @@ module lane_ingress
     // not started, else of the list after it, and the slot given up reports no statistics here.
     if ((launched && !running && est_idle) || stale
         || (list_begin && cfg_enable && next_valid[0] && next_valid[1] && !next_launched)) begin
-      next_pool_head = pool_head + list_count[0][3:0];
       next_launched = 1'b0;
       next_valid[0] = next_valid[1];
       next_complete[0] = next_complete[1];
@@ -469,6 +491,7 @@ module lane_ingress
       next_lte[0] = next_lte[1];
       next_cell_id[0] = next_cell_id[1];
       next_n_prb[0] = next_n_prb[1];
+      next_owed[0] = next_owed[1];
       next_valid[1] = 1'b0;
     end
 
@@ -488,15 +511,21 @@ module lane_ingress
       next_lte[record_slot] = cfg_lte;
       next_cell_id[record_slot] = cfg_cell_id;
       next_n_prb[record_slot] = cfg_n_prb;
+      next_owed[record_slot] = owed_now;
+    end
+
+    // no release is owed across a restart
+    if (!cfg_valid || !cfg_enable) begin
+      next_owed[0] = '0;
+      next_owed[1] = '0;
     end
 
     // sections of the newest list, which is still receiving its symbol
     receiving = next_valid[1];
-    pool_used = next_count[0] + (receiving ? next_count[1] : 5'd0);
     if (list_append && next_valid[receiving] && !next_complete[receiving]) begin
-      if (pool_used < 5'd16) begin
+      if (next_count[receiving] < 5'd16) begin
         append_now = 1'b1;
-        append_index = next_pool_head + pool_used[3:0];
+        append_index = {next_entry[receiving], next_count[receiving][3:0]};
         next_count[receiving] = next_count[receiving] + 5'd1;
       end else begin
         next_valid[receiving] = 1'b0;
@@ -513,7 +542,6 @@ module lane_ingress
       list_entry <= '0;
       list_lte <= '0;
       launched <= 1'b0;
-      pool_head <= '0;
       est_start <= 1'b0;
       for (int i = 0; i < 2; i++) begin
         list_key[i] <= '0;
@@ -522,6 +550,7 @@ module lane_ingress
         list_count[i] <= '0;
         list_cell_id[i] <= '0;
         list_n_prb[i] <= '0;
+        list_owed[i] <= '0;
       end
     end else begin
       list_valid <= next_valid;
@@ -536,8 +565,8 @@ module lane_ingress
       list_lte <= next_lte;
       list_cell_id <= next_cell_id;
       list_n_prb <= next_n_prb;
+      list_owed <= next_owed;
       launched <= next_launched;
-      pool_head <= next_pool_head;
       est_start <= start_now;
     end
   end
@@ -549,7 +578,10 @@ module lane_ingress
       previous_released <= 1'b0;
       recent_valid <= 1'b0;
       recent_slot <= '0;
+      owed_valid <= 1'b0;
+      previous_owed <= '0;
     end else begin
+      previous_owed <= owed_now;
       if (release_valid) begin
         recent_valid <= 1'b1;
         recent_slot <= release_slot;
@@ -561,10 +593,16 @@ module lane_ingress
         previous_valid <= 1'b1;
         previous_slot <= list_slot_in;
         previous_released <= release_valid && release_slot == list_slot_in;
+        owed_valid <= 1'b1;
+        previous_owed <= begin_owed;
         recent_valid <= release_valid;
       end
       if (!cfg_enable) begin
         previous_valid <= 1'b0;
+      end
+      if (!cfg_valid || !cfg_enable) begin
+        owed_valid <= 1'b0;
+        previous_owed <= '0;
       end
     end
   end
@@ -591,7 +629,7 @@ module lane_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_two_ports <= '0;
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 32; i++) begin
         list_first_prb[i] <= '0;
         list_prb_count[i] <= '0;
         list_shift[i] <= '0;
@@ -605,9 +643,9 @@ module lane_ingress
   end
 
   // the head's list and carrier, for the estimator
-  logic [3:0] section_entry;
+  logic [4:0] section_entry;
 
-  assign section_entry = pool_head + section_index;
+  assign section_entry = {list_entry[0], section_index};
   assign est_slot = list_slot[0];
   assign est_dmrs_symbol = list_key[0][SYMBOL_W-1:0];
   assign est_section_count = list_count[0];

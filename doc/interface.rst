@@ -78,7 +78,7 @@ port                    dir   width  edge    function
 ``cfg_iir_shift``       in    3      north   smoothing shift (broadcast)
 ``stats_rd``            in    1      north   statistics read (broadcast)
 ``stats_prb``           in    9      north   PRB to read; with ``stats_release``, bits 4:0 give the slot released (broadcast)
-``stats_release``       in    1      north   the top is done with the statistics of slot ``stats_prb[4:0]``, once for each slot started, in slot order (broadcast)
+``stats_release``       in    1      north   the top is done with the statistics of slot ``stats_prb[4:0]``, once for each slot started or skipped, in slot order (broadcast)
 ``stats_data``          out   25     north   ``{sn[11:0], sp[11:0], valid}``, three cycles after ``stats_rd``
 ``stats_ready``         out   1      north   the update for ``stats_slot`` is complete and the top has not released that slot
 ``stats_slot``          out   5      north   slot of the last complete update

@@ -212,7 +212,7 @@ Estimation runs from the ring once the DMRS symbol has landed and the top has
 released the statistics of the slot before it, of the slot of the DMRS symbol
 that the lane began before it, or of the slot itself. The first DMRS symbol
 after a reset or after the lane is enabled waits for no release. The top
-releases each slot that it starts once, in slot order, and the lane counts
+releases each slot that it starts or skips once, in slot order, and the lane counts
 the releases still due before each DMRS symbol that it keeps. A release
 counts by its slot number only once none is due, so the release of an
 earlier slot with the same number is not taken, whatever
@@ -253,12 +253,13 @@ section allocated before it.
 
 Strobes that a DU stall leaves pending are kept as credits, up to 255. A
 strobe that finds 255 credits drops ``2 * symbols_per_slot`` of them, and the
-top skips the two slots after the one in progress. It finishes that slot and
-goes on with the third slot after it. The dropped symbols are more than two
-slots behind the strobes and would be given up anyway, and the skip keeps the
-top in step with the strobes after a stall of any length. A skipped slot is
-neither sent nor released, and its symbols are not counted in
-``ZERO_SYMBOLS``.
+top skips two more slots once the slot in progress is done. The dropped
+symbols are more than two slots behind the strobes and would be given up
+anyway, and the skip keeps the top in step with the strobes after a stall of
+any length. A skipped slot is not sent and its symbols are not counted in
+``ZERO_SYMBOLS``, but the top releases it like a slot that it sends, in slot
+order, because the lanes count the releases. More than 126 pending skips lose
+a whole frame of slots (``slots_per_frame``), which changes no slot number.
 
 Live lanes
 ~~~~~~~~~~

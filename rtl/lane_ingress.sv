@@ -66,7 +66,6 @@ module lane_ingress
   output logic [3:0]          section_shift
 );
 
-  // the top's lag of at most 255 credits stays below 64 slots
   localparam int OWED_W = 6;
 
   // port register
@@ -331,7 +330,8 @@ module lane_ingress
   // With few slots a frame a slot number comes back within the top's lag, so each list also counts
   // the releases owed up to that of the slot begun before it, and a matching number counts only
   // once none is owed. After a restart or a lost DMRS symbol the count may fall short, and the slot
-  // numbers decide alone.
+  // numbers decide alone. The count stops at 63, which only a DU stall of that many slots reaches,
+  // and the top then skips or gives up every slot that it falls short by.
   logic [1:0]           list_valid;
   logic [1:0]           list_complete;
   logic [1:0]           list_landed;
@@ -423,7 +423,8 @@ module lane_ingress
   // slot number repeats the last one lost at least a slot between them.
   assign owed_now = !owed_valid ? '0 : previous_owed - OWED_W'(release_valid && previous_owed != '0);
   assign owed_step = owed_valid && list_slot_in == previous_slot ? OWED_W'(2) : OWED_W'(1);
-  assign begin_owed = owed_now == '0 && begin_released ? '0 : owed_now + owed_step;
+  assign begin_owed = owed_now == '0 && begin_released ? '0
+                      : owed_now >= OWED_W'(62) ? '1 : owed_now + owed_step;
 
   always_comb begin
     next_valid = list_valid;

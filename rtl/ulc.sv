@@ -162,6 +162,7 @@ module ulc
   logic [SYMBOL_W-1:0]                 job_symbol;
   logic [LANES-1:0]                    job_mask;
   logic                                job_last;
+  logic                                job_skip;
   logic                                sym_done;
   logic                                read_zero;
   logic                                release_drop;
@@ -207,6 +208,7 @@ module ulc
     .job_symbol            (job_symbol),
     .job_mask              (job_mask),
     .job_last              (job_last),
+    .job_skip              (job_skip),
     .sym_done              (sym_done),
     .read_zero             (read_zero),
     .release_drop          (release_drop),
@@ -245,6 +247,7 @@ module ulc
     .job_symbol      (job_symbol),
     .job_mask        (job_mask),
     .job_last        (job_last),
+    .job_skip        (job_skip),
     .credit_return   (credit_return),
     .kept_mask       (kept_mask),
     .stats_rd        (stats_rd),

@@ -12,6 +12,7 @@ module ulc_sched
   input  logic [SYMBOL_W-1:0] job_symbol,
   input  logic [LANES-1:0]    job_mask,
   input  logic                job_last,
+  input  logic                job_skip,
 
   input  logic                credit_return,
   input  logic [LANES-1:0]    kept_mask,
@@ -54,7 +55,26 @@ module ulc_sched
   logic                start_item;
   logic                walk_end;
 
-  assign job_ready = !walk_active;
+  // a skipped slot is only released
+  logic                skip_release;
+  logic [SLOT_W-1:0]   skip_slot;
+  logic                walk_release;
+  logic                skip_fire;
+
+  assign job_ready = !walk_active && !skip_release;
+  assign skip_fire = skip_release && !walk_release;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_release <= 1'b0;
+      skip_slot <= '0;
+    end else if (job_valid && job_ready && job_skip) begin
+      skip_release <= 1'b1;
+      skip_slot <= job_slot;
+    end else if (skip_fire) begin
+      skip_release <= 1'b0;
+    end
+  end
   assign start_item = walk_active && spacing == 4'd0 && credits >= CREDIT_W'(ITEM_RES);
   assign walk_end = walk_stream && walk_prb == walk_final_prb;
 
@@ -68,7 +88,7 @@ module ulc_sched
       walk_stream <= 1'b0;
       walk_prb <= '0;
       walk_final_prb <= '0;
-    end else if (job_valid && job_ready) begin
+    end else if (job_valid && job_ready && !job_skip) begin
       walk_active <= 1'b1;
       walk_slot <= job_slot;
       walk_symbol <= job_symbol;
@@ -115,6 +135,8 @@ module ulc_sched
   logic                item_last;
   logic [3:0]          next_seq;
 
+  assign walk_release = item_valid && item_end && item_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stats_rd <= 1'b0;
@@ -133,7 +155,7 @@ module ulc_sched
     end else begin
       item_valid <= start_item;
       stats_rd <= start_item && walk_mask != '0;
-      stats_release <= item_valid && item_end && item_last;
+      stats_release <= walk_release || skip_fire;
       if (start_item) begin
         stats_prb <= walk_prb;
         item_prb <= walk_prb;
@@ -145,8 +167,10 @@ module ulc_sched
         item_end <= walk_end;
         item_last <= walk_last;
         next_seq <= next_seq + 4'd1;
-      end else if (item_valid && item_end && item_last) begin
+      end else if (walk_release) begin
         stats_prb <= PRB_W'(walk_slot);
+      end else if (skip_fire) begin
+        stats_prb <= PRB_W'(skip_slot);
       end
     end
   end

@@ -51,6 +51,7 @@ module ulc_timing
   output logic [SYMBOL_W-1:0]           job_symbol,
   output logic [LANES-1:0]              job_mask,
   output logic                          job_last,
+  output logic                          job_skip,
   input  logic                          sym_done,
   output logic                          read_zero,
   output logic                          release_drop,
@@ -168,12 +169,14 @@ module ulc_timing
   // symbol_deadline is added when a credit is stamped, so a change of it holds for later credits.
   // A strobe that finds every stamp in use ends the deadline of the oldest at once.
   // A strobe that finds the count full drops the credits of two slots, all of them expired, and
-  // the top skips the two slots after the current one. This keeps the keys in step after a DU
-  // stall of any length.
+  // the top skips two slots once the current one is done. This keeps the keys in step after a DU
+  // stall of any length. A skipped slot is released all the same, in slot order, since the lanes
+  // count the releases.
   // Outside a sequence the credits count the strobes since the last strobe_slot. The sequence
   // takes them once a lane writes its first word after the first allocation, since the strobes
   // come before every RE and the allocation may come any time before its REs.
   localparam int STAMPS = 4;
+  localparam int SKIP_W = 7;
 
   logic                       strobe;
   logic [CREDIT_W-1:0]        credits;
@@ -516,13 +519,17 @@ module ulc_timing
   logic [LANES-1:0]  lost;
   logic              decide;
   logic              slot_go;
+  logic              skip_go;
+  logic [SKIP_W-1:0] skips;
+  logic [SKIP_W-1:0] skips_left;
   logic              symbol_go;
   logic              last_symbol;
   logic [LANES-1:0]  start_mask;
   logic [LANES-1:0]  landed_live;
 
   assign decide = state == SEQ_RUN && !settle && !job_valid;
-  assign slot_go = decide && !slot_open && !differs
+  assign skip_go = decide && !slot_open && !differs && skips != '0;
+  assign slot_go = decide && !slot_open && !differs && skips == '0
                    && ((force_enable & ~lost & ~ready_now) == '0 || free_low || slot_late);
   assign landed_live = live & landed_now & {LANES{!given_up}};
   assign symbol_go = decide && slot_open && credit_held
@@ -541,7 +548,7 @@ module ulc_timing
       settle <= 1'b0;
       live <= '0;
     end else begin
-      settle <= slot_go || symbol_go || take;
+      settle <= slot_go || skip_go || symbol_go || take;
       case (state)
         SEQ_OFF: begin
           slot_open <= 1'b0;
@@ -578,10 +585,9 @@ module ulc_timing
               ptr_symbol <= ptr_symbol + 1'b1;
             end
           end
-          // skip of two slots
-          if (drop) begin
-            next_slot <= 6'(next_slot) + 6'd2 >= 6'(force_slots_per_frame)
-                         ? next_slot + SLOT_W'(2) - force_slots_per_frame : next_slot + SLOT_W'(2);
+          if (skip_go) begin
+            ptr_slot <= next_slot;
+            next_slot <= 6'(next_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : next_slot + 1'b1;
           end
         end
       endcase
@@ -617,6 +623,24 @@ module ulc_timing
     end
   end
 
+  // slots to skip
+  // Past 126 pending slots a frame is taken off, which leaves the slot numbers as they are and
+  // still releases more slots than a lane counts.
+  assign skips_left = skips - SKIP_W'(skip_go);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skips <= '0;
+    end else if (state != SEQ_RUN) begin
+      skips <= '0;
+    end else if (drop) begin
+      skips <= skips_left >= SKIP_W'(126) ? skips_left + SKIP_W'(2) - SKIP_W'(force_slots_per_frame)
+                                          : skips_left + SKIP_W'(2);
+    end else begin
+      skips <= skips_left;
+    end
+  end
+
   // symbol jobs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -625,12 +649,21 @@ module ulc_timing
       job_symbol <= '0;
       job_mask <= '0;
       job_last <= 1'b0;
+      job_skip <= 1'b0;
     end else if (start) begin
       job_valid <= 1'b1;
       job_slot <= ptr_slot;
       job_symbol <= ptr_symbol;
       job_mask <= start_mask;
       job_last <= last_symbol;
+      job_skip <= 1'b0;
+    end else if (skip_go) begin
+      job_valid <= 1'b1;
+      job_slot <= ptr_slot;
+      job_symbol <= '0;
+      job_mask <= '0;
+      job_last <= 1'b1;
+      job_skip <= 1'b1;
     end else if (job_ready) begin
       job_valid <= 1'b0;
     end

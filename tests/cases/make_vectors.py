@@ -726,6 +726,47 @@ def credit_overflow(run):
     check_counters(run, 0xFF, zero=run.zero_symbols)
 
 
+def credit_overflow_dmrs(run):
+    # The stall of credit_overflow, but the RUs send the DMRS symbol of every slot, which the top
+    # skips or gives up, so each lane counts slots 8 and 9 among the releases owed. Slots 27 to 30
+    # come four slots ahead of the output, so the top gives up slots 25 and 26 too, and their DMRS
+    # symbol is cut short: it begins a list, which keeps the count, and lands nowhere. No lane
+    # reports a slot before slot 11 of the next frame, which opens before any lane reports it.
+    # Slots 12 to 14 are combined with every lane only if the top releases the slots that it skips.
+    cfg = Config(keep=KEEP, cell_id=41, lte=False, n_prb=2, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0xFF)
+    gap = 160
+    quick = 24
+    run.say("credit_overflow_dmrs: du_ready low while 19 slots of strobes come, the RUs sending the DMRS symbols")
+    restart(run, cfg, 0xFF)
+    run.new_segment()
+    lanes = make_lanes(run, 0xFF)
+    run.slot(6, lanes, dmrs_symbol=1, min_gap=gap)
+    base = run.expected_index()
+    cut = make_lanes(run, 0xFF, lost=range(2, 14))
+    dmrs = make_lanes(run, 0xFF, lost=set(range(14)) - {1}, missed={1})
+    short = make_lanes(run, 0xFF, lost=set(range(14)) - {1}, partial={1: 10})
+    late = make_lanes(run, 0xFF, missed=range(14))
+    for lane in range(LANES):
+        for other in (cut, dmrs, short, late):
+            other[lane].channel = lanes[lane].channel
+    run.slot(7, cut, dmrs_symbol=1, min_gap=gap)
+    for slot in range(8, 27):
+        run.slot(slot % 20, dmrs, dmrs_symbol=1, min_gap=quick, combined=slot >= 10)
+    for slot in range(27, 31):
+        run.slot(slot % 20, short, dmrs_symbol=1, ahead=4 * cfg.symbols_per_slot, min_gap=quick)
+    run.slot(11, late, dmrs_symbol=1, ahead=2, min_gap=run.period)
+    for slot in (12, 13, 14):
+        run.slot(slot, lanes, dmrs_symbol=1, ahead=2, min_gap=run.period)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 2 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(12 * gap + 19 * 14 * quick + 2000)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
 def workload(n_prb):
     cfg = Config(keep=KEEP, cell_id=17, lte=False, n_prb=n_prb, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0xFF)
@@ -827,6 +868,7 @@ def backpressure():
     check_counters(run, 0xF7, zero=0)
     credit_stall(run)
     credit_overflow(run)
+    credit_overflow_dmrs(run)
     run.finish()
     return run
 

@@ -686,6 +686,35 @@ def credit_stall(run):
     check_counters(run, 0xFF, zero=run.zero_symbols)
 
 
+# the stall of the credit_overflow segments: slot 6 at a gap of 160 cycles, du_ready low from symbol
+# 2 of slot 7, and slots 8 to 26 at 24 cycles
+OVERFLOW_GAP = 160
+OVERFLOW_QUICK = 24
+
+
+def overflow_start(run, name, cell_id, text):
+    cfg = Config(keep=KEEP, cell_id=cell_id, lte=False, n_prb=2, symbols_per_slot=14, slots_per_frame=20,
+                 iir_shift=0, lane_enable=0xFF)
+    run.say(f"{name}: du_ready low while 19 slots of strobes come, {text}")
+    restart(run, cfg, 0xFF)
+    run.new_segment()
+    lanes = make_lanes(run, 0xFF)
+    run.slot(6, lanes, dmrs_symbol=1, min_gap=OVERFLOW_GAP)
+    base = run.expected_index()
+    cut = make_lanes(run, 0xFF, lost=range(2, 14))
+    return cfg, lanes, cut, base
+
+
+def overflow_end(run, cfg, base):
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 2 * 24 * cfg.n_prb)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(12 * OVERFLOW_GAP + 19 * 14 * OVERFLOW_QUICK + 2000)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
 def credit_overflow(run):
     # The DU holds du_ready low from symbol 2 of slot 7 while the strobes of 19 more slots come and the
     # RUs are silent, which leaves 269 to 278 credits pending. The strobe that finds 255 drops two
@@ -693,23 +722,13 @@ def credit_overflow(run):
     # The slots after it are gated on the output, so a top out of step with the strobes never sends
     # them. Every lane is lost since slot 10, so slot 11 of the next frame opens before any lane
     # reports it.
-    cfg = Config(keep=KEEP, cell_id=93, lte=False, n_prb=2, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
-                 lane_enable=0xFF)
-    gap = 160
-    quick = 24
-    run.say("credit_overflow: du_ready low while 19 slots of strobes come, two slots skipped")
-    restart(run, cfg, 0xFF)
-    run.new_segment()
-    lanes = make_lanes(run, 0xFF)
-    run.slot(6, lanes, dmrs_symbol=1, min_gap=gap)
-    base = run.expected_index()
-    cut = make_lanes(run, 0xFF, lost=range(2, 14))
+    cfg, lanes, cut, base = overflow_start(run, "credit_overflow", 93, "two slots skipped")
     for lane in range(LANES):
         cut[lane].channel = lanes[lane].channel
-    run.slot(7, cut, dmrs_symbol=1, min_gap=gap)
+    run.slot(7, cut, dmrs_symbol=1, min_gap=OVERFLOW_GAP)
     silent = make_lanes(run, 0xFF, lost=range(14))
     for slot in range(8, 27):
-        run.slot(slot % 20, silent, min_gap=quick, combined=slot >= 10)
+        run.slot(slot % 20, silent, min_gap=OVERFLOW_QUICK, combined=slot >= 10)
     for slot in range(27, 31):
         run.slot(slot % 20, silent, ahead=2)
     late = make_lanes(run, 0xFF, missed=range(14))
@@ -717,13 +736,7 @@ def credit_overflow(run):
         late[lane].channel = lanes[lane].channel
     run.slot(11, late, dmrs_symbol=1, ahead=2)
     run.slot(12, lanes, dmrs_symbol=1, ahead=2)
-    run.go()
-    run.cmd(C_WAIT_EXPECT, base + 2 * 24 * cfg.n_prb)
-    run.cmd(C_DU_READY, 0xFF)
-    run.wait_clk(12 * gap + 19 * 14 * quick + 2000)
-    run.cmd(C_DU_READY, 0)
-    run.end_segment()
-    check_counters(run, 0xFF, zero=run.zero_symbols)
+    overflow_end(run, cfg, base)
 
 
 def credit_overflow_dmrs(run):
@@ -733,38 +746,22 @@ def credit_overflow_dmrs(run):
     # symbol is cut short: it begins a list, which keeps the count, and lands nowhere. No lane
     # reports a slot before slot 11 of the next frame, which opens before any lane reports it.
     # Slots 12 to 14 are combined with every lane only if the top releases the slots that it skips.
-    cfg = Config(keep=KEEP, cell_id=41, lte=False, n_prb=2, symbols_per_slot=14, slots_per_frame=20, iir_shift=0,
-                 lane_enable=0xFF)
-    gap = 160
-    quick = 24
-    run.say("credit_overflow_dmrs: du_ready low while 19 slots of strobes come, the RUs sending the DMRS symbols")
-    restart(run, cfg, 0xFF)
-    run.new_segment()
-    lanes = make_lanes(run, 0xFF)
-    run.slot(6, lanes, dmrs_symbol=1, min_gap=gap)
-    base = run.expected_index()
-    cut = make_lanes(run, 0xFF, lost=range(2, 14))
+    cfg, lanes, cut, base = overflow_start(run, "credit_overflow_dmrs", 41, "the RUs sending the DMRS symbols")
     dmrs = make_lanes(run, 0xFF, lost=set(range(14)) - {1}, missed={1})
     short = make_lanes(run, 0xFF, lost=set(range(14)) - {1}, partial={1: 10})
     late = make_lanes(run, 0xFF, missed=range(14))
     for lane in range(LANES):
         for other in (cut, dmrs, short, late):
             other[lane].channel = lanes[lane].channel
-    run.slot(7, cut, dmrs_symbol=1, min_gap=gap)
+    run.slot(7, cut, dmrs_symbol=1, min_gap=OVERFLOW_GAP)
     for slot in range(8, 27):
-        run.slot(slot % 20, dmrs, dmrs_symbol=1, min_gap=quick, combined=slot >= 10)
+        run.slot(slot % 20, dmrs, dmrs_symbol=1, min_gap=OVERFLOW_QUICK, combined=slot >= 10)
     for slot in range(27, 31):
-        run.slot(slot % 20, short, dmrs_symbol=1, ahead=4 * cfg.symbols_per_slot, min_gap=quick)
+        run.slot(slot % 20, short, dmrs_symbol=1, ahead=4 * cfg.symbols_per_slot, min_gap=OVERFLOW_QUICK)
     run.slot(11, late, dmrs_symbol=1, ahead=2, min_gap=run.period)
     for slot in (12, 13, 14):
         run.slot(slot, lanes, dmrs_symbol=1, ahead=2, min_gap=run.period)
-    run.go()
-    run.cmd(C_WAIT_EXPECT, base + 2 * 24 * cfg.n_prb)
-    run.cmd(C_DU_READY, 0xFF)
-    run.wait_clk(12 * gap + 19 * 14 * quick + 2000)
-    run.cmd(C_DU_READY, 0)
-    run.end_segment()
-    check_counters(run, 0xFF, zero=run.zero_symbols)
+    overflow_end(run, cfg, base)
 
 
 def workload(n_prb):

@@ -7,32 +7,35 @@ lane ``ulc_lane`` in one row along its south edge and the top's own logic in
 the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
-Release 1.4 is laid out again from the RTL, lanes and strip, with the
-repair of the lanes' rings (Release 1.4: the lane ring's late regions, and a
-new layout) on release 1.3's RTL, which holds the repairs of the lanes and
-the top (Release 1.3: defect repairs and a new layout) and the register map
-of revision 2 (``CONTROL.single``, ``ID`` 0x554C4302, in the Bobbinet-ULC
-interface, `Registers`). The outline, the floorplan, the constraints and the
-flow are those of release 1.1. Release 1.2, an ECO on 1.1's routed strip,
-had no release run and is superseded. The figures below come from ``make
-handoff``, ``make handoff-check`` and ``make handoff-clocks`` on release 1.4's
-layout (run ``release_1_4``) unless another run is named. After a change of
-the layout, the views, the checks and the pin tables are made again by
-``make handoff``, ``make handoff-check`` and ``make handoff-doc``.
+Release 1.5 is laid out again from the RTL, lanes and strip, with the
+repairs of release 1.5 (Release 1.5: section lists, releases, credits and the
+first slot) on release 1.4's RTL. That RTL holds the repairs of releases 1.3
+and 1.4 (Release 1.3: defect repairs and a new layout; Release 1.4: the lane
+ring's late regions, and a new layout) and the register map of revision 2
+(``CONTROL.single``, ``ID`` 0x554C4302, in the Bobbinet-ULC interface,
+`Registers`), which release 1.5 keeps. The outline, the floorplan, the
+constraints and the flow are those of release 1.1. The figures below come
+from ``make handoff``, ``make handoff-check`` and ``make handoff-clocks`` on
+release 1.5's layout (run ``release_1_5``) unless another run is named.
+After a change of the layout, the views, the checks and the pin tables are
+made again by ``make handoff``, ``make handoff-check`` and ``make
+handoff-doc``.
 
-Release 1.4
+Release 1.5
 -----------
 
 Every view is new, since both levels were laid out again.
 
 ======================  ==========================================================================
-view                    change since release 1.3
+view                    change since release 1.4
 ======================  ==========================================================================
 ``ulc.lef``             the same outline, pin edges and pin layers (``make handoff-check``); the RU
-                        ports and ``clk`` on the south edge keep their places, and 139 pins of the west and
-                        east edges (106 west, 33 east), which the flow places from the netlist, moved along
-                        their edge by up to 10.1 um (the east span now ends at 294.24 um); the pin tables
-                        are in ``doc/integration_pins.rst``
+                        ports and ``clk`` on the south edge keep their places, and 164 of the 212 pins of
+                        the west and east edges (129 west, 35 east), which the flow places from the
+                        netlist, moved along their edge by up to 12.48 um (``test_mode``, from y = 299.436
+                        to 286.956 um); no pin changed its layer; the east span now ends at y = 295.02 um
+                        (294.25 um before) and the west span still at 331.5 um; the pin tables are in
+                        ``doc/integration_pins.rst``
 ``ulc.gds``             the new layout of both levels
 ``ulc.v``               the new netlist
 ``ulc.spef``            its parasitics
@@ -42,11 +45,12 @@ view                    change since release 1.3
 ``ulc_lane*``           the lane's new layout; its ports and budgets are those of 1.1
 ======================  ==========================================================================
 
-The port registers see ``clk`` 673.8 to 691.3 ps after the pin at SS,
-against 683.6 to 702.1 ps in release 1.3 and 760.7 to 791.8 ps in 1.1, so
-every port budget counts from an earlier edge again, and the written
-constraints name new reference registers. The multiplexer must take the new
-reference latency of section `Port budgets` with the new models.
+The port registers see ``clk`` 692.7 to 703.9 ps after the pin at SS,
+against 673.8 to 691.3 ps in release 1.4. The written constraints name new
+reference registers. That of ``clk`` sees the clock 709.2 ps after the pin
+at SS, against 695.9 ps in release 1.4, so every port budget counts from an
+edge 13.3 ps later. The multiplexer must take the new reference latency
+of section `Port budgets` with the new models.
 
 Outline and orientation
 -----------------------
@@ -66,7 +70,7 @@ lanes                        8, each 196.872 x 267.3 um, at y = 5.4 um
 lanes 4 to 7                 mirrored about their vertical axis (MY)
 spine                        y = 273.24 um to the north edge
 band of RU port buffers      y = 0 to 5.4 um
-lanes and cells, routed      427,943 um2, 78% of the core (``finish.log``)
+lanes and cells, routed      428,186 um2, 78% of the core (``finish.log``)
 ===========================  ==============================================
 
 The places of the lanes and the derivation of the outline are in the
@@ -142,12 +146,12 @@ written constraints name it as the reference pin of every port delay. For
 the multiplexer, the budget at the strip's clock pin is the budget plus that
 register's latency.
 
-=========  =================================================  =======  =======  =======
-clock      reference register in the written SDC              SS (ps)  TT (ps)  FF (ps)
-=========  =================================================  =======  =======  =======
-``clk``    ``u_select.scale_s9[2]$_SDFFE_PP0P_/CLK``          695.9    533.4    441.2
-``pclk``   ``u_apb.held[68]$_DFFE_PP_/CLK``                   92.8     68.4     55.1
-=========  =================================================  =======  =======  =======
+=========  ===========================================================  =======  =======  =======
+clock      reference register in the written SDC                        SS (ps)  TT (ps)  FF (ps)
+=========  ===========================================================  =======  =======  =======
+``clk``    ``u_combine.g_slot[1].u_mul_i.carry_q[2]$_SDFFE_PP0P_/CLK``  709.2    544.5    450.8
+``pclk``   ``u_apb.held[9]$_DFFE_PP_/CLK``                              107.4    79.2     63.7
+=========  ===========================================================  =======  =======  =======
 
 The register is chosen over the slow and the fast corner together, as the
 layout was closed. With one corner loaded, the helper of the constraints can
@@ -160,7 +164,7 @@ Clocks
 ``clk`` enters on the south edge at x = 831.708 um, in the channel between
 lanes 3 and 4, and runs north to a trunk along the spine, which feeds the
 hub's registers and the clock pin of every lane. ``pclk`` enters on the west
-edge at y = 285.900 um and serves only the APB register file at the west end.
+edge at y = 285.612 um and serves only the APB register file at the west end.
 
 The table gives the clock's latency from the strip's pin, midway between its
 early and late arrival, at the registers on the strip's port paths: the top's
@@ -172,23 +176,24 @@ in a session of its own with the functional constraints.
 ==================================  =====  ================  ================  ================
 registers                           count  SS (ps)           TT (ps)           FF (ps)
 ==================================  =====  ================  ================  ================
-``clk``, top port registers         118    673.8 to 691.3    513.6 to 528.0    421.5 to 434.2
-``clk``, skew                              17.5              14.4              12.8
-``clk``, lane clock pins            8      436.3 to 454.5    334.8 to 354.9    277.2 to 297.9
-``clk``, skew at the lanes                 18.2              20.1              20.7
-``pclk``, APB port registers        134    88.1 to 96.3      64.7 to 71.8      51.7 to 58.6
-``pclk``, skew                             8.2               7.1               6.9
+``clk``, top port registers         118    692.7 to 703.9    533.6 to 541.1    440.8 to 448.6
+``clk``, skew                              11.2              7.5               7.8
+``clk``, lane clock pins            8      460.1 to 497.3    355.0 to 386.7    294.9 to 323.1
+``clk``, skew at the lanes                 37.2              31.8              28.2
+``pclk``, APB port registers        134    103.3 to 109.7    75.4 to 81.5      60.2 to 66.5
+``pclk``, skew                             6.3               6.1               6.2
 ==================================  =====  ================  ================  ================
 
 Inside a lane its own tree adds, by the clock tree arcs of its timing views
-at 20 ps of slew at its clock pin, 242 to 307 ps at SS, 188 to 245 ps at TT
-and 157 to 209 ps at FF (the views'
+at 20 ps of slew at its clock pin, 218.2 to 271.3 ps at SS, 169.2 to
+213.4 ps at TT and 139.2 to 179.9 ps at FF (the views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rise and fall,
 as the last lines of ``make handoff-clocks`` print them). The RU port
-registers therefore see ``clk`` about 240 to 307 ps after the lane's clock
+registers therefore see ``clk`` about 218 to 271 ps after the lane's clock
 pin at SS. The specification's limit of 50 ps of skew at the port
-registers is measured by the strip's sign-off (21.9 ps at SS, 19.8 ps at TT
-and 19.5 ps at FF in run ``release_1_4``),
+registers is measured by the strip's sign-off
+(@@SIGNOFF:strip port skew SS@@ ps at SS, @@SIGNOFF:strip port skew TT@@ ps
+at TT and @@SIGNOFF:strip port skew FF@@ ps at FF in run ``release_1_5``),
 which counts more registers than this table.
 
 Lane budgets
@@ -230,20 +235,20 @@ the full paths through those pins.
 ======  ============  ==========  =============  ===========
 lane    inbound (ps)  slack (ps)  outbound (ps)  slack (ps)
 ======  ============  ==========  =============  ===========
-0       652.4         72.3        558.3          79.6
-1       567.3         176.2       496.6          80.9
-2       441.5         263.0       352.2          105.5
-3       194.9         516.6       92.5           175.6
-4       253.9         471.0       110.3          105.4
-5       413.7         303.9       351.0          135.6
-6       524.6         169.7       527.1          131.0
-7       631.6         68.3        542.4          113.3
+0       618.2         133.6       584.6          64.5
+1       491.7         232.1       510.6          98.4
+2       403.5         315.8       338.1          150.6
+3       272.1         496.0       86.6           172.5
+4       310.1         468.4       104.1          96.5
+5       452.1         314.1       423.3          155.7
+6       549.5         174.0       523.1          111.8
+7       645.6         92.8        533.6          77.2
 ======  ============  ==========  =============  ===========
 
-The end lanes' inbound flights exceed the estimate by up to 107 ps (lane 0)
-and the outbound flights by up to 68 ps (lane 0). Their paths still keep
-at least 68.3 ps of slack, since the lanes' own side of each path is shorter
-than its share of the budget. A lane laid out again must keep its side of
+The inbound flights of lanes 0, 6 and 7 exceed the estimate, by up to
+101 ps (lane 7), and the outbound flights of lanes 0, 1, 6 and 7, by up to
+95 ps (lane 0). Their paths still keep at least 64.5 ps of slack, since the
+lanes' own side of each path is shorter than its share of the budget. A lane laid out again must keep its side of
 these paths at least as short.
 
 Supplies
@@ -269,17 +274,18 @@ The specification allows 3% of static drop, 1.0% inside a lane and 2.0% in
 the strip's own grid. The figures below rest on the SRAMs' abstract model
 and are estimates.
 
-=====  =====  =======================================  ========================================
-level  share  measured                                 run
-=====  =====  =======================================  ========================================
-lane   1.0%   0.61% on ``VDD``, 0.42% on ``VSS``       the lane's sign-off, run ``release_1_4``
-strip  2.0%   0.74% on ``VDD``, 0.98% on ``VSS``       the strip's sign-off, run ``release_1_4``
-=====  =====  =======================================  ========================================
+=====  =====  ============================================================================  =========================================
+level  share  measured                                                                      run
+=====  =====  ============================================================================  =========================================
+lane   1.0%   @@SIGNOFF:lane drop VDD@@ on ``VDD``, @@SIGNOFF:lane drop VSS@@ on ``VSS``    the lane's sign-off, run ``release_1_5``
+strip  2.0%   @@SIGNOFF:strip drop VDD@@ on ``VDD``, @@SIGNOFF:strip drop VSS@@ on ``VSS``  the strip's sign-off, run ``release_1_5``
+=====  =====  ============================================================================  =========================================
 
 The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
 within the 3% less the strip's drop at the bumps. The strip's power on the
-workload was 650.2 mW (each lane at the 78.9 mW of its own run), also an
-estimate.
+workload was @@SIGNOFF:strip power@@ mW in the strip's sign-off (each lane at
+the @@SIGNOFF:lane power@@ mW of the lane's sign-off), run ``release_1_5``,
+also an estimate.
 
 Layers and keep-outs
 --------------------
@@ -333,8 +339,8 @@ routed DEF by the same OpenROAD extraction with the kit's via resistances
 ``final.spef``. That file equals the sign-off command's own extraction of
 the lane at every corner, apart from its date line. Timed port by port
 against the routed lane with that SPEF, the lane's views differ by at most
-0.91 ps at SS (``ru_ready``, setup on a rise), 0.65 ps at TT
-(``ru_ready``) and 0.58 ps at FF (``scan_out[0]``), on 932 slacks of 262
+0.69 ps at SS (``scan_out[1]``, setup on a rise), 0.65 ps at TT
+(``scan_out[1]``) and 0.51 ps at FF (``scan_out[1]``), on 932 slacks of 262
 ports at each corner.
 
 Notes on the timing models:
@@ -373,12 +379,12 @@ check                             result on this build                          
 abstract against the RTL's ports  RU order below the lanes, ``clk`` in its channel,   on the wrong layer, two RU pins swapped, a gap
 and the pin plan                  supplies on M8 and M9, ten layers blocked           in M7, the M8 supply pins dropped
 ``checks/check_liberty.py``, the  PASS at SS, TT and FF: 1,748 slacks of 547 ports,   a clock-to-output 20 ps later, an input
-models against the routed strip   largest difference 1.46 ps (``du_data[3]``, setup   without arcs, a missing model
-                                  on a fall, SS), 1.19 ps at TT, 1.16 ps at FF,
+models against the routed strip   largest difference 1.43 ps (``du_data[5]``, setup   without arcs, a missing model
+                                  on a fall, SS), 1.18 ps at TT, 1.14 ps at FF,
                                   against a tolerance of 3 ps
 ``checks/check_liberty.py``       PASS at SS, TT and FF: 932 slacks of 262 ports,     a clock-to-output 20 ps later, an input
-with ``--level ulc_lane``, the    largest difference 0.91 ps (``ru_ready``,           without arcs, a missing view
-lane's views against the routed   setup on a rise, SS), 0.65 ps at TT, 0.58 ps at FF
+with ``--level ulc_lane``, the    largest difference 0.69 ps (``scan_out[1]``,        without arcs, a missing view
+lane's views against the routed   setup on a rise, SS), 0.65 ps at TT, 0.51 ps at FF
 lane
 ``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
 written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
@@ -396,18 +402,18 @@ fall.
 What was run and what was not
 -----------------------------
 
-Run in the release run of 1.4 (``release_1_4``, one ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`` of ``1a17655`` in a clean checkout with
-an empty build folder, 27 and 28 December): the sign-off command's whole
-runs of the lane (``SIGNOFF PASS ulc_lane``, 27 passed) and of the strip
-(``SIGNOFF PASS ulc``, 29 passed), each with the lock compared and the
-figures recorded, the strip's pin-side check, the project's own checks and
-``make handoff-clocks``, then ``make handoff`` and ``make handoff-check``
-in the same build (every check passed, the strip's models within 1.46 ps
-and the lane's within 0.91 ps of the routed timing). In the same build
-after the run, ``make test-handoff-checks`` gave every case as expected,
-``make handoff-doc`` wrote the pin tables and ``make top-routed-picture``
-drew the pictures.
+Run in the release run of 1.5 (``release_1_5``, one ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` of @@SIGNOFF:release run commit@@ in a
+clean checkout with an empty build folder, @@SIGNOFF:release run dates@@):
+the sign-off command's whole runs of the lane
+(@@SIGNOFF:lane sign-off verdict and checks passed@@) and of the strip
+(@@SIGNOFF:strip sign-off verdict and checks passed@@), each with the lock
+compared and the figures recorded. The hand-off figures of this manual come
+from ``make handoff-clocks``, ``make handoff`` and ``make handoff-check`` on
+release 1.5's layout, whose routed strip and lane are those of
+``release_1_5`` (the same DEF checksums): every check passed, the strip's
+models within 1.43 ps and the lane's within 0.69 ps of the routed timing.
+``make handoff-doc`` wrote the pin tables from that abstract.
 
 Not run: flat timing of both levels within the multiplexer, and a DRC or LVS
 of the abstract in a multiplexer's floorplan. The SRAMs have a typical

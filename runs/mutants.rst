@@ -640,3 +640,45 @@ whose first request comes 30 cycles after its launch. The second draw's
 "at least 72 cycles in every run of the bench" therefore held only for the
 runs of that time. The argument still rests on measured figures, not on a
 bound, and 103 stays open.
+
+Release 1.5
+~~~~~~~~~~~
+
+The repairs of release 1.5 changed ``lane_ingress``, ``ulc_timing``,
+``ulc_sched``, ``ulc_alloc`` and ``ulc``, and the release run
+(``release_1_5``) ran both draws again with the same seeds. The strip's
+draw below is that of CI on ``ef91189``, the release commit, with the same
+seed; the release run's own draw is in ``runs/signoff/release_1_5.txt``.
+
+=====  ================  ==============  ====================
+draw   all modules       control logic   survivors
+=====  ================  ==============  ====================
+strip  28 of 30 (93.3%)  17 of 20 (85%)  10, 27; 93, 101, 104
+lane   30 of 30 (100%)   18 of 20 (90%)  92, 94
+=====  ================  ==============  ====================
+
+The strip's 27, 93, 101 and 104 are release 1.4's 27, 92, 100 and 103,
+numbered anew in this draw. Its 10 is new: of the
+sixteen compares that set the first slot's window bits when the top takes
+its credits (``ulc_timing.sv:419``), it inverts the one of symbol 14. That
+bit exists only with ``symbols_per_slot`` of 15, outside the
+specification's carriers (14 and 7), and with 14 symbols a slot or fewer no
+strobe, landing or pointer reads it. A bench case with one lane, 15
+symbols a slot and a first slot whose only section lies in symbol 14
+failed with the mutant and passed without it (symbol 14 sent as zeros,
+output 158,941), and was not added, because it tests a carrier that the
+specification does not give. The mutant stays open as ``mutant_10``,
+argued without a proof.
+
+The lane's 92 is release 1.4's 92. Its 94 is release 1.4's 95, which
+``make proof-mutants`` proves to change no output (case
+``ingress_symbol_unreset``); the proof now takes about three minutes, since
+the lane's ingress holds twice the section entries. The lane's draw catches
+90% in both groups by the strip's bench alone.
+
+The margins of 104's argument were measured again on release 1.5's RTL
+(run ``probe_margins_1_5``, ``runs/probe_margins_1_5.txt``) and are those of
+release 1.4: no read of the top fell between two reads of an estimation,
+every held estimator read was held by a staged write for one cycle with
+its next word in the same row, and the estimator's first read after a
+release followed the top's last read by at least 18 cycles.

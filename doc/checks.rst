@@ -309,6 +309,22 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
+In the release run of 1.5 (run ``release_1_5``, one ``make signoff`` of
+the release commit in a clean checkout with an empty build folder) every own
+check passed: the scan flush through all eight chains of the lane
+(713 and 714 stages) and of the strip (6,626 to 6,635 stages), the
+four-state run, the SLVT share (lane 5.0%, top 12.6%, strip 6.1%), the
+lane's utilization (54.42%), the channels, the RU pin order, flat timing
+(functional setup +16.3 ps flat against +24.7 ps by the views at SS, on
+``du_ready`` into ``u_egress.port_word[10]``, hold +9.4 ps flat at FF
+inside ``u_lane7``, from a staged write register to an SRAM's data pin,
+against +12.2 ps by the views on a scan path of the top), the wells (1,830
+in the lane and 19,223 in the strip) and the routed lane's equivalence.
+``clk_mean`` reads 716.6 ps flat and 709.2 ps by the views at SS. The
+budgets' reference pins arrive 8.4 ps apart at SS and 9.0 ps apart at FF,
+which is the whole difference of setup between flat and views at both
+corners (``runs/signoff/own_checks_1_5.txt``).
+
 In the release run of 1.4 (run ``release_1_4``, one ``make signoff`` of
 the release commit in a clean checkout with an empty build folder) every own
 check passed: the scan flush through all eight chains of the lane

@@ -192,8 +192,8 @@ as the last lines of ``make handoff-clocks`` print them). The RU port
 registers therefore see ``clk`` about 218 to 271 ps after the lane's clock
 pin at SS. The specification's limit of 50 ps of skew at the port
 registers is measured by the strip's sign-off
-(@@SIGNOFF:strip port skew SS@@ ps at SS, @@SIGNOFF:strip port skew TT@@ ps
-at TT and @@SIGNOFF:strip port skew FF@@ ps at FF in run ``release_1_5``),
+(16.6 ps at SS, 11.2 ps
+at TT and 10.1 ps at FF in run ``release_1_5``),
 which counts more registers than this table.
 
 Lane budgets
@@ -277,14 +277,14 @@ and are estimates.
 =====  =====  ============================================================================  =========================================
 level  share  measured                                                                      run
 =====  =====  ============================================================================  =========================================
-lane   1.0%   @@SIGNOFF:lane drop VDD@@ on ``VDD``, @@SIGNOFF:lane drop VSS@@ on ``VSS``    the lane's sign-off, run ``release_1_5``
-strip  2.0%   @@SIGNOFF:strip drop VDD@@ on ``VDD``, @@SIGNOFF:strip drop VSS@@ on ``VSS``  the strip's sign-off, run ``release_1_5``
+lane   1.0%   0.59% on ``VDD``, 0.55% on ``VSS``                                            the lane's sign-off, run ``release_1_5``
+strip  2.0%   0.75% on ``VDD``, 0.99% on ``VSS``                                            the strip's sign-off, run ``release_1_5``
 =====  =====  ============================================================================  =========================================
 
 The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
 within the 3% less the strip's drop at the bumps. The strip's power on the
-workload was @@SIGNOFF:strip power@@ mW in the strip's sign-off (each lane at
-the @@SIGNOFF:lane power@@ mW of the lane's sign-off), run ``release_1_5``,
+workload was 656.8 mW in the strip's sign-off (each lane at
+the 79.7 mW of the lane's sign-off), run ``release_1_5``,
 also an estimate.
 
 Layers and keep-outs
@@ -403,11 +403,11 @@ What was run and what was not
 -----------------------------
 
 Run in the release run of 1.5 (``release_1_5``, one ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`` of @@SIGNOFF:release run commit@@ in a
-clean checkout with an empty build folder, @@SIGNOFF:release run dates@@):
+THREADS=8 SIGNOFF_FLAGS=--record`` of ``ef91189`` in a
+clean checkout with an empty build folder, 28 December 05:24 to 10:02 UTC):
 the sign-off command's whole runs of the lane
-(@@SIGNOFF:lane sign-off verdict and checks passed@@) and of the strip
-(@@SIGNOFF:strip sign-off verdict and checks passed@@), each with the lock
+(``SIGNOFF PASS ulc_lane``, 27 passed) and of the strip
+(``SIGNOFF PASS ulc``, 29 passed), each with the lock
 compared and the figures recorded. The hand-off figures of this manual come
 from ``make handoff-clocks``, ``make handoff`` and ``make handoff-check`` on
 release 1.5's layout, whose routed strip and lane are those of

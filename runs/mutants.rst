@@ -646,9 +646,8 @@ Release 1.5
 
 The repairs of release 1.5 changed ``lane_ingress``, ``ulc_timing``,
 ``ulc_sched``, ``ulc_alloc`` and ``ulc``, and the release run
-(``release_1_5``) ran both draws again with the same seeds. The strip's
-draw below is that of CI on ``ef91189``, the release commit, with the same
-seed; the release run's own draw is in ``runs/signoff/release_1_5.txt``.
+(``release_1_5``) ran both draws again with the same seeds. CI drew the
+same strip mutants with the same survivors on the release commit.
 
 =====  ================  ==============  ====================
 draw   all modules       control logic   survivors

@@ -98,3 +98,8 @@ release_1_4,1a17655,ulc_lane,signoff,0.020,0.000,0.013,,0,4333.1,52624,22707
 release_1_4,1a17655,ulc,synth,,,,,,,,26090
 release_1_4,1a17655,ulc,final,0.027,0.000,0.012,,0,,,
 release_1_4,1a17655,ulc,signoff,0.029,0.000,0.012,,0,6095.48,553247,26082
+release_1_5,ef91189,ulc_lane,synth,,,,,,,,23663
+release_1_5,ef91189,ulc_lane,signoff,0.046,0.000,0.009,,0,4530.47,52624,23645
+release_1_5,ef91189,ulc,synth,,,,,,,,26697
+release_1_5,ef91189,ulc,final,0.024,0.000,0.012,,0,,,
+release_1_5,ef91189,ulc,signoff,0.024,0.000,0.012,,0,6428.76,553247,26689

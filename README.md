@@ -15,80 +15,81 @@ multiplexer's floorplan in [doc/integration.rst](doc/integration.rst).
 
 ![routed strip](runs/ulc_route_small.png)
 
-The routed strip of release 1.4: eight lanes along the south edge, lanes 4
+The routed strip of release 1.5: eight lanes along the south edge, lanes 4
 to 7 mirrored, and the spine with the hub at its centre (module colours as
 the layout viewer draws them).
 
 ## Targets and results
 
-The figures are from run `release_1_4`, the release run: one `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` of `1a17655` in a clean checkout with an
-empty build folder and an empty HOME, which gave `SIGNOFF PASS ulc_lane` and
-`SIGNOFF PASS ulc` (run records in [runs/signoff/](runs/signoff/)). Only a
-`SIGNOFF PASS` of the sign-off command counts as signed off. Figures that
-rest on the abstract, typical-only SRAM model (power, IR drop, SRAM timing)
-are estimates.
+The figures are from run `release_1_5`, the release run: one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` of `ef91189` in a clean checkout with an
+empty build folder and an empty HOME, which gave `SIGNOFF PASS ulc_lane` and `SIGNOFF PASS ulc` (run records
+in [runs/signoff/](runs/signoff/)). Only a `SIGNOFF PASS` of the sign-off
+command counts as signed off. Figures that rest on the abstract,
+typical-only SRAM model (power, IR drop, SRAM timing) are estimates.
 
 | target | specification | measured |
 |---|---|---|
 | DU throughput | 1000 REs per kcycle within a slot, where the next symbol has landed in every live lane and `du_ready` is high | 1000 (bench `+test=workload`) |
-| lane setup, SS, extracted, OCV | slack 0 or better | +20.4 ps |
-| lane hold, FF | slack 0 or better | +12.9 ps |
-| strip setup, SS, extracted | slack 0 or better | +28.6 ps |
-| strip hold, FF | slack 0 or better | +11.5 ps |
-| strip timing flat, both levels extracted | slack 0 or better | setup +24.9 ps at SS (views +28.4), hold +12.3 ps at FF (views +11.5), own check |
-| port register skew, clk | at most 50 ps | 21.9 ps at SS, 19.8 at TT, 19.5 at FF |
+| lane setup, SS, extracted, OCV | slack 0 or better | +45.8 ps |
+| lane hold, FF | slack 0 or better | +9.4 ps |
+| strip setup, SS, extracted | slack 0 or better | +24.3 ps |
+| strip hold, FF | slack 0 or better | +12.2 ps |
+| strip timing flat, both levels extracted | slack 0 or better | setup +16.3 ps at SS (views +24.7), hold +9.4 ps at FF (views +12.2), own check |
+| port register skew, clk | at most 50 ps | 16.6 ps at SS, 11.2 at TT, 10.1 at FF |
 | latency bounds | 14 and 12 cycles | 12 and 11 cycles, asserted in every bench run |
-| lane utilization | 54% | 54.05% |
-| lane and strip static IR drop | 1.0% and 2.0% | lane 0.61% on VDD and 0.42% on VSS, strip 0.74% on VDD and 0.98% on VSS, estimates |
+| lane utilization | 54% | 54.42% |
+| lane and strip static IR drop | 1.0% and 2.0% | lane 0.59% on VDD and 0.55% on VSS, strip 0.75% on VDD and 0.99% on VSS, estimates |
 | outline | 5:1, at most 553,300 um2 | 1,663.2 x 332.64 um (5.000), 553,247 um2 |
 | plain channels | at most 12 um | 10.824 um |
-| SLVT share | at most 35% | lane 8.9%, strip 9.9% |
-| top cells after synthesis | at most 54,000 | 26,082 (sign-off's count) |
-| coverage, strip | 90% lines and branches | 98.2% lines, 97.5% branches |
-| mutants, strip | 85% and 70% | 96.7% (29 of 30) and 85% (17 of 20) |
-| power on the workload | | lane 78.9 mW, strip 650.2 mW (each lane at its own run's figure), estimates |
+| SLVT share | at most 35% | lane 5.0%, strip 6.1% |
+| top cells after synthesis | at most 54,000 | 26,689 (sign-off's count) |
+| coverage, strip | 90% lines and branches | 98.2% lines, 97.4% branches |
+| mutants, strip | 85% and 70% | 93.3% (28 of 30) and 85% (17 of 20) |
+| power on the workload | | lane 79.7 mW, strip 656.8 mW (each lane at its own run's figure), estimates |
 
-The table of runs is [runs/runs.csv](runs/runs.csv) (rows `release_1_4`)
+The table of runs is [runs/runs.csv](runs/runs.csv) (rows `release_1_5`)
 and the figures that sign-off recorded are in
 [runs/signoff.csv](runs/signoff.csv).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit `1a17655`, register map revision 2 (`ID`
-0x554C4302, unchanged). Its release run (`release_1_4`, 27 December 21:55
-to 28 December 02:35 UTC) gave `SIGNOFF PASS ulc_lane` (27 passed) and `SIGNOFF PASS ulc`
-(29 passed), with the lock compared at both levels
-([runs/signoff/release_1_4.txt](runs/signoff/release_1_4.txt),
-[runs/signoff/release_1_4_lane.txt](runs/signoff/release_1_4_lane.txt)).
+Release 1.5 is commit `ef91189`, register map revision 2 (`ID`
+0x554C4302, unchanged). Its release run (`release_1_5`, 28 December
+05:24 to 10:02 UTC) gave `SIGNOFF PASS ulc_lane` (27 passed) and `SIGNOFF PASS ulc` (29 passed), with the lock compared at both levels
+([runs/signoff/release_1_5.txt](runs/signoff/release_1_5.txt),
+[runs/signoff/release_1_5_lane.txt](runs/signoff/release_1_5_lane.txt)).
 It ran with `--record`, so it wrote the figures of both levels to
 [runs/signoff.csv](runs/signoff.csv) and compared none; the record check is
-not applicable in it, and every later run compares against them. In the
-same run every own check passed, as did the strip's pin-side check and the
-hand-off clocks, and `make signoff`'s gate passed; `make handoff` and `make
-handoff-check` then passed in the same build. An earlier release run of
-`e0173dd`, the same RTL, constraints and flow without the last two bench
-segments, ended when its machine was shut down during the strip's sign-off
-run, after the lane's run had passed; it gave no result. The commits after
-`1a17655` change documents, pictures, run records and the reasons of two
-pending rows, and add `make probe-margins`, which measures the margins that
-those rows quote; its lag option in the bench's scenario generator leaves
-every bench vector unchanged.
+not applicable in it. In the same run every own check passed, as did the strip's pin-side
+check and the hand-off clocks, and `make signoff`'s gate passed; `make
+handoff` and `make handoff-check` then passed in the same build
+([runs/signoff/own_checks_1_5.txt](runs/signoff/own_checks_1_5.txt)). The commits after `ef91189` change documents,
+pictures, run records and pending rows, and share two bench segments'
+set-up in the scenario generator, which leaves every vector unchanged.
 
-Changes since release 1.3 ([runs/repairs_1_4.rst](runs/repairs_1_4.rst)):
+Changes since release 1.4 ([runs/repairs_1_5.rst](runs/repairs_1_5.rst)):
 
-* Lanes: a lane follows its place against the top's releases, and frees the
-  regions of symbols released before their first RE only while it is behind
-  the last release, so that a lane more than a slot ahead keeps its regions
-  until their own release. The specification states the rule (plan, Buffer
-  memory).
-* Bench: the former listed miss `ring_ahead` stands in the `few_lanes` run
-  as three segments, each of which fails on release 1.3's lane or on a
-  weaker repair; `make misses` has no run left. Two segments of the
-  `late_lane` run hold the rules for the first release after a restart and
-  for a lane that stays behind.
+* Lanes: each of the two DMRS section lists that a lane keeps has 16
+  entries of its own, so that two DMRS symbols in a row are both estimated
+  with up to 16 sections each. Each list counts the releases still owed
+  before it, so that with few slots a frame a release of an earlier slot
+  with the same number is not taken for the slot's own (plan, Smoothing).
+* Top: a strobe that finds 255 credits drops two slots of them, and the top
+  skips two slots and releases them, so that it is back in step with the
+  strobes after a DU stall of any length. The first slot's credits count
+  from the last `strobe_slot` before a lane writes the first word after the
+  first allocation, for any lead of that allocation and with strobes that
+  pause (plan, Arrival and combining).
+* Bench: six segments in the `dmrs` and `backpressure` runs, each of which
+  fails on the RTL before its repair; `full_lists` replaces
+  `pool_overflow`, which expected the loss.
 * The lane and the strip are laid out again from the RTL with the flow of
-  release 1.3.
+  release 1.4.
+
+Release 1.4 is commit `1a17655`, signed off by its own release run
+([runs/signoff/release_1_4.txt](runs/signoff/release_1_4.txt)); its repair
+of the lanes' rings is in [runs/repairs_1_4.rst](runs/repairs_1_4.rst).
 
 Release 1.3 is commit `fa85b40`, signed off by its own release run
 ([runs/signoff/release_1_3.txt](runs/signoff/release_1_3.txt)); its
@@ -109,15 +110,19 @@ routed design).
 
 Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 
-* `mutant_27`, `mutant_92`, `lane_mutant_92`: survivors in the lanes'
+* `mutant_27`, `mutant_93`, `lane_mutant_92`: survivors in the lanes'
   estimator that change no port and are argued harmless, and whose proofs
   ended undecided ([runs/mutants.rst](runs/mutants.rst)).
-* `mutant_100`: a survivor in the hub's selection that reloads `kept_mask`
+* `mutant_101`: a survivor in the hub's selection that reloads `kept_mask`
   in every cycle, argued unobservable because it differs only between
   slots, when no buffer is read; no proof was run.
-* `mutant_103`: a survivor in the lane buffer that moves a row address only
+* `mutant_10`: a survivor in the timing unit that inverts the first slot's
+  window bit of symbol 14 when the top takes its credits, which only a
+  carrier of 15 symbols a slot can tell apart, outside the specification's
+  carriers; argued, no proof was run.
+* `mutant_104`: a survivor in the lane buffer that moves a row address only
   while a staged write holds an estimator read back; in the bench runs of
-  release 1.4 (`make probe-margins`) no held read had its next word in
+  release 1.5 (`make probe-margins`) no held read had its next word in
   another row, and the estimator's first read after a release followed the
   top's last read by at least 18 cycles (72 before, for NR alone), measured
   and not bounded, with no proof.
@@ -128,7 +133,7 @@ Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 * `bench_timeline`: the bench's timelines are compressed to this RTL's
   latencies.
 * `bench_skew_margin`: the largest-skew case lags 4,122 cycles, and on
-  release 1.4's RTL passes up to 4,595 (`make probe-margins`), a margin
+  release 1.5's RTL passes up to 4,595 (`make probe-margins`), a margin
   measured, not derived.
 * `bench_seed`: the seed varies the `pclk` phase, RU gaps and `du_ready`
   only.
@@ -141,26 +146,43 @@ Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 * `bench_keep3`: the runs use `KEEP` = 2; 3 was checked only by the hub's
   unit bench.
 
-Weaknesses beside these: a lane that trails the top's releases by a slot or
-more keeps its late regions until the ring is freed past them, and at the
-first release after a configuration comes into force a lane that lost that
-symbol and runs more than a slot ahead can have regions freed early (plan,
-Buffer memory); a copy of the lane that takes a lane as behind at every
-such first release passes every bench run, since it differs only on regions
-that are never read or in those untold lanes
-([runs/repairs_1_4.rst](runs/repairs_1_4.rst), Bench cases for the first release
-and a lane behind); the top times the deadlines of four credits, so
-`symbol_deadline` must stay below four symbol periods, and the strobes must
-come at least two cycles apart; the top's repair of a top two slots behind
-rests on a margin of a few cycles between a strobe and the lane's next key
-([runs/repairs_1_3.rst](runs/repairs_1_3.rst), Left open); 139 pins of the strip's west and east edges moved along their edge by up to 10.1 um with the new layout ([doc/integration.rst](doc/integration.rst), Release 1.4); the lane's
-utilization is 54.05% against 54%; the flat-against-views difference is
-printed, not bounded; three wells a lane of release 1.0's count were never
-explained; the lane's mutant 3 is caught only with LTE cyclic shifts; the
-duplicates report pairs declaration lists in the repaired lane ingress and
-in the margin probe's monitor with port lists of the RTL, and
-repeated set-up in the bench's cases, and release 1.2's ECO stage repeats a
-few lines of the strip's ECO procedures and picture script.
+Weaknesses beside these:
+
+* A lane that trails the top's releases by a slot or more keeps its late
+  regions until the ring is freed past them, and at the first release after
+  a configuration comes into force a lane that lost that symbol and runs
+  more than a slot ahead can have regions freed early (plan, Buffer
+  memory). A copy of the lane that takes a lane as behind at every such
+  first release passes every bench run
+  ([runs/repairs_1_4.rst](runs/repairs_1_4.rst), Bench cases for the first
+  release and a lane behind).
+* A lane's count of the releases owed can fall short after a restart, after
+  the lane is enabled or after a lost DMRS symbol, and the slot numbers then
+  decide alone, so with two or four slots a frame and the top more than a
+  slot behind that first list can still be misled by an old release.
+* The first slot waits for a word written after the first allocation: if
+  no enabled lane writes one within that slot, the top runs a slot off, and
+  with none at all it never starts; an RE of a section allocated before a
+  stop and sent after it anchors the count too
+  ([runs/repairs_1_5.rst](runs/repairs_1_5.rst), Left open).
+* No bench run fills a DMRS list's 15th or 16th entry, takes a frame off
+  past 126 pending skips or stops a lane's count of releases at 63.
+* The top times the deadlines of four credits, so `symbol_deadline` must
+  stay below four symbol periods, and the strobes must come at least two
+  cycles apart; the top's repair of a top two slots behind rests on a
+  margin of a few cycles between a strobe and the lane's next key
+  ([runs/repairs_1_3.rst](runs/repairs_1_3.rst), Left open).
+* 164 pins of the strip's west and east edges moved along their edge by
+  up to 12.48 um with the new layout
+  ([doc/integration.rst](doc/integration.rst), Release 1.5).
+* The lane's utilization is 54.42% against 54%, the flat-against-views
+  difference is printed, not bounded, three wells a lane of release 1.0's
+  count were never explained, and the lane's mutant 3 is caught only with
+  LTE cyclic shifts.
+* The duplicates report pairs declaration lists in the lane ingress and in
+  the margin probe's monitor with port lists of the RTL, and repeated
+  set-up in the bench's cases, and release 1.2's ECO stage repeats a few
+  lines of the strip's ECO procedures and picture script.
 
 ## Running
 
@@ -172,9 +194,13 @@ lane through placement and proves it equal to the RTL, runs the floorplan
 check and the early checks of both levels, draws the top's mutants,
 measures coverage at both levels, and runs the lane's own bench and the
 mutant proofs with their bad inputs. It printed `19 passed, 0 failed` in
-a clean clone of `e227447` (release 1.4 with the margin probe) with an
-empty HOME, in 22 minutes beside the end of the release run; the commits
-after it change documents, pictures and run records only.
+a clean clone of `ef91189` (release 1.5) with an empty HOME, in 37 minutes
+beside the lane's sign-off run of the release run, against the 20 minutes
+it aims at: the top's mutants took 15 minutes and each of the two ingress
+mutant proofs about 3 minutes, since the lane's ingress holds twice the
+section entries. It printed `19 passed, 0 failed` again for `cb2e279`, whose code and
+vectors are those of the landing commit, in 34 minutes beside the strip's
+sign-off run; the commits after it change documents and run records only.
 
 | command | what it does |
 |---|---|
@@ -190,15 +216,14 @@ after it change documents, pictures and run records only.
 
 Times and sizes of the release run on 15 cores with `THREADS=8`: the lane
 took 3 minutes from the RTL to its views and the strip 8 minutes to GDS,
-the lane's whole sign-off run 50 minutes beside the strip's layout, and the
-strip's whole run 3 hours 38 minutes, with CI beside it for its last 22
-(the routing check ended last); the pin-side check, the own checks and the
+the lane's whole sign-off run 58 minutes beside the strip's layout and
+CI, and the strip's whole run 3 hours 28 minutes, with CI beside it for 34 (the
+routing check ended last); the pin-side check, the own checks and the
 hand-off clocks took 9 minutes, and `make handoff` with `make
-handoff-check` 2 minutes. Release 1.3's run took a half to two thirds of these
-times on an earlier machine. The machine had 32 GB of its 47 GB in use
-when read during the strip's drop analysis. Run one whole sign-off run at a time.
-The build folder reached 19 GB; `make signoff` first checks for 30 GB free
-(`SIGNOFF_SPACE_GB`).
+handoff-check` 1 minute. Release 1.3's run took a half to two thirds of
+release 1.4's times on an earlier machine. Run one whole sign-off run at a
+time. The build folder of release 1.4's run reached 19 GB; `make signoff`
+first checks for 30 GB free (`SIGNOFF_SPACE_GB`).
 
 ## Tools
 

@@ -835,8 +835,44 @@ def lte():
     run.slot(2, lanes, ahead=2, min_gap=run.period)
     run.go()
     run.end_segment()
+    first_release_ahead(run)
+    first_release_ahead(run, silent=True)
     run.finish()
     return run
+
+
+def first_release_ahead(run, silent=False):
+    # Lane 7 loses the DMRS symbol of the first slot after a start, and lane 2 symbol 0 of it, or with
+    # silent every symbol up to symbol 4 of the next slot. The top waits for the slot deadline, so at
+    # the release of symbol 0, which lane 2 never took, the lane holds the rest of the slot and the next
+    # slot's first symbols, or it has nothing yet and takes symbol 5 of the next slot more than a slot
+    # ahead of the releases. No region of lane 2 may be freed before its own release, and no read of
+    # it may count an overwrite.
+    cfg = Config(keep=KEEP, cell_id=93, lte=True, n_prb=12, symbols_per_slot=7, slots_per_frame=20, iir_shift=0,
+                 lane_enable=0xFF)
+    period = 610
+    lost = set(range(7)) if silent else {0}
+    run.say(f"first_release_ahead: lane 2 loses symbols {sorted(lost)} and lane 7 symbol 3 of the first slot "
+            f"after a start{', lane 2 then symbols 0 to 4 of the next' if silent else ''}")
+    restart(run, cfg, 0xFF, symbol_deadline=3 * period, slot_deadline=11 * period)
+    run.new_segment()
+    lanes = make_lanes(run, 0xFF)
+    first = make_lanes(run, 0xFF)
+    second = make_lanes(run, 0xFF)
+    for lane in range(LANES):
+        first[lane].channel = lanes[lane].channel
+        second[lane] = lanes[lane]
+    first[2].lost = lost
+    first[7].lost = {3}
+    if silent:
+        second[2] = Lane(lanes[2].channel, lost=set(range(5)))
+    run.slot(4, first, min_gap=period)
+    run.slot(5, second, min_gap=period)
+    for slot in (6, 7):
+        run.slot(slot, lanes, min_gap=period)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0xFF, zero=run.zero_symbols)
 
 
 def backpressure():

@@ -37,6 +37,7 @@ module lane_ingress
   output logic                re_dmrs,
   output logic [KEY_W-1:0]    re_key,
   output logic                re_last,
+  output logic                re_fresh,
   output logic                mon_dropped,
 
   // landed symbols from the buffer
@@ -98,6 +99,7 @@ module lane_ingress
   logic [15:0]          entry_estimated;
   logic [15:0]          entry_two_ports;
   logic [3:0]           entry_shift [16];
+  logic [15:0]          entry_fresh;
 
   logic [3:0]           alloc_index;
   logic [PRB_W-1:0]     alloc_prb_count;
@@ -135,6 +137,17 @@ module lane_ingress
     end
   end
 
+  // sections allocated since the configuration came into force
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_fresh <= '0;
+    end else if (!cfg_valid) begin
+      entry_fresh <= '0;
+    end else if (alloc_valid) begin
+      entry_fresh[alloc_index] <= 1'b1;
+    end
+  end
+
   // table lookup
   logic [3:0]           lookup_index;
   logic                 look_valid;
@@ -150,6 +163,7 @@ module lane_ingress
   logic                 look_estimated;
   logic                 look_two_ports;
   logic [3:0]           look_shift;
+  logic                 look_fresh;
 
   assign lookup_index = port_tag[3:0];
 
@@ -168,6 +182,7 @@ module lane_ingress
       look_estimated <= 1'b0;
       look_two_ports <= 1'b0;
       look_shift <= '0;
+      look_fresh <= 1'b0;
     end else begin
       look_valid <= port_valid;
       look_hit <= entry_valid[lookup_index] && entry_tag[lookup_index] == port_tag;
@@ -182,6 +197,7 @@ module lane_ingress
       look_estimated <= entry_estimated[lookup_index];
       look_two_ports <= entry_two_ports[lookup_index];
       look_shift <= entry_shift[lookup_index];
+      look_fresh <= entry_fresh[lookup_index];
     end
   end
 
@@ -291,6 +307,7 @@ module lane_ingress
       re_dmrs <= 1'b0;
       re_key <= '0;
       re_last <= 1'b0;
+      re_fresh <= 1'b0;
       mon_dropped <= 1'b0;
       list_begin <= 1'b0;
       list_append <= 1'b0;
@@ -310,6 +327,7 @@ module lane_ingress
       re_dmrs <= look_is_dmrs;
       re_key <= {look_slot[0], look_symbol};
       re_last <= symbol_end;
+      re_fresh <= look_fresh;
       mon_dropped <= look_valid && !look_hit;
       list_begin <= accept && !symbol_match && look_is_dmrs;
       list_append <= accept && !run_match && dmrs_now && !look_stream && look_estimated;

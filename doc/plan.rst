@@ -520,21 +520,25 @@ top releases the symbol. The free space that ``free_threshold`` is compared
 with counts the words of the open symbol that are not yet written as free, so
 it falls word by word as the RU writes. A region whose symbol the top
 released before its first RE arrived is freed once it is taken. For that the
-lane follows its place against the top's releases: a release that finds the
-symbol's region leaves the lane at or after it; one that finds none leaves
-the lane behind if it was behind the release before or if its last symbol,
-counted on from the release before, falls short of the released one; and the
-lane's first symbol after the released one ends the state. While the lane is
-behind, a region whose key is the released one or up to one slot before it
-is freed. The key's one slot bit leaves two lanes untold: one that trails
-the releases by a slot or more, whose late regions then stay taken until the
-ring is freed past them, and, at the first release after a configuration
-comes into force (which has no release before it to count from), one that
-has lost that symbol and runs more than a slot ahead, whose regions with keys
-up to one slot before the released one can then be freed early. Every other
-lane, less than two slots ahead of the releases, keeps each region until its own
-release. A bank serves the top's read first, then a staged
-write, then the estimator. Because each of them needs at most one word in
+lane follows its place against the top's releases, counting only symbols of
+sections allocated since the configuration came into force (an RU may still
+send an RE of a section allocated before a stop, and its symbol lies before
+every symbol that the top combines). A release that finds the symbol's
+region leaves the lane at or after it. One that finds none leaves the lane
+behind if it was behind the release before or if its last symbol, counted on
+from the release before, falls short of the released one. The first release
+after a configuration comes into force has no release before it to count
+from, and there the lane is behind if it has taken no symbol since or if its
+last symbol lies before the released one in the same slot. The lane's first
+symbol after the released one ends the state. The top combines nothing
+before the slot of its first release, so until a release of another slot
+comes, a symbol of the other slot counts as after the released one. While the
+lane is behind, a region whose key is the released one or up to one slot
+before it is freed. Every lane less than
+two slots ahead of the releases keeps each region until its own release. A
+lane that trails the releases by a slot or more keeps its late regions until
+the ring is freed past them. A bank serves the top's read first, then a
+staged write, then the estimator. Because each of them needs at most one word in
 six cycles and consecutive words lie in consecutive banks, a staged write
 waits at most one cycle.
 

@@ -16,6 +16,7 @@ module lane_buffer
   input  logic                  re_dmrs,
   input  logic [KEY_W-1:0]      re_key,
   input  logic                  re_last,
+  input  logic                  re_fresh,
 
   // top reads and releases from the lane input register
   input  logic                  buf_rd,
@@ -262,6 +263,8 @@ module lane_buffer
   logic                     behind_now;
   logic                     alloc_seen;
   logic                     release_seen;
+  logic                     slot_passed;
+  logic                     fresh_allocate;
   logic [KEY_W-1:0]         last_alloc;
   logic [KEY_W-1:0]         released_key;
   logic [KEY_W-1:0]         released_ahead;
@@ -290,7 +293,13 @@ module lane_buffer
   // this one. the lane leaves the state with its first allocation after the
   // release. the first release after a configuration comes into force has
   // nothing to count from: the lane is behind if it allocated nothing since,
-  // or if its last allocation lies within one slot before the release.
+  // or if its last allocation lies before the release in the same slot.
+  // the top combines nothing before the slot of its first release, so until
+  // a release of another slot comes, an allocation of the other slot lies
+  // after the release. only symbols of sections allocated since the start
+  // count, because an ru may still send words of a section allocated before
+  // a stop, and those lie before every symbol that the top combines.
+  assign fresh_allocate = allocate && re_fresh;
   assign alloc_lead = last_alloc - released_key;
   assign release_step = check_index - released_key;
   assign first_gap = check_index - last_alloc;
@@ -302,7 +311,8 @@ module lane_buffer
     end else if (!alloc_seen) begin
       behind_now = 1'b1;
     end else if (!release_seen) begin
-      behind_now = first_gap != '0 && !first_gap[KEY_W-1];
+      behind_now = first_gap != '0 && !first_gap[KEY_W-1]
+                && last_alloc[KEY_W-1] == check_index[KEY_W-1];
     end else if (behind) begin
       behind_now = 1'b1;
     end else begin
@@ -338,21 +348,25 @@ module lane_buffer
       behind <= 1'b0;
       alloc_seen <= 1'b0;
       release_seen <= 1'b0;
+      slot_passed <= 1'b0;
       last_alloc <= '0;
       released_key <= '0;
     end else if (!cfg_valid) begin
       behind <= 1'b0;
       alloc_seen <= 1'b0;
       release_seen <= 1'b0;
+      slot_passed <= 1'b0;
     end else begin
       if (check_release) begin
         behind <= behind_now;
         released_key <= check_index;
         release_seen <= 1'b1;
-      end else if (allocate && passed_kept[KEY_W-1]) begin
+        slot_passed <= slot_passed || (release_seen && check_index[KEY_W-1] != released_key[KEY_W-1]);
+      end else if (fresh_allocate && (passed_kept[KEY_W-1]
+                                      || (!slot_passed && re_key[KEY_W-1] != released_key[KEY_W-1]))) begin
         behind <= 1'b0;
       end
-      if (allocate) begin
+      if (fresh_allocate) begin
         last_alloc <= re_key;
         alloc_seen <= 1'b1;
       end

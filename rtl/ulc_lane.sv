@@ -127,6 +127,7 @@ module ulc_lane
   logic                   re_dmrs;
   logic [KEY_W-1:0]       re_key;
   logic                   re_last;
+  logic                   re_fresh;
 
   // estimator control
   logic                   sweep_done;
@@ -198,6 +199,7 @@ module ulc_lane
     .re_dmrs            (re_dmrs),
     .re_key             (re_key),
     .re_last            (re_last),
+    .re_fresh           (re_fresh),
     .mon_dropped        (mon_dropped),
     .landed             (buf_landed),
     .landed_key         (buf_landed_key),
@@ -235,6 +237,7 @@ module ulc_lane
     .re_dmrs            (re_dmrs),
     .re_key             (re_key),
     .re_last            (re_last),
+    .re_fresh           (re_fresh),
     .buf_rd             (buf_rd_q),
     .buf_key            (buf_key_q),
     .buf_stream         (buf_stream_q),

@@ -1871,7 +1871,7 @@ def late_lane():
     # while it still sends the last slot. At each release its last allocation lies four symbols before
     # the release before, so it must stay behind from one release to the next, or its ring fills.
     # The first release after the first restart finds it with nothing allocated since, and the first
-    # after the second with its last allocation within a slot before the release.
+    # after the second with its last symbols those of sections allocated before the stop.
     behind[6].delay = 5 * strobe_gap
     for first, wait in ((17, 4 * strobe_gap), (0, 0)):
         run.say(f"late_lane: lane 6 five symbol periods late from slot {first}, "

@@ -1456,6 +1456,7 @@ def dmrs():
     stale_list(run)
     full_lists(run)
     two_slot_frame(run)
+    two_slot_lost(run)
     run.finish()
     return run
 
@@ -1615,6 +1616,34 @@ def two_slot_frame(run):
     run.end_segment()
     check_counters(run, 0x07, zero=0)
 
+
+def two_slot_lost(run):
+    # With two slots a frame lane 0's RU is silent in the second and third slots. The top waits
+    # for lane 0 in the second slot until its slot deadline and runs a slot behind, so lane 0
+    # begins the fourth slot's DMRS symbol, three slots after its last one, once the top has
+    # released the second slot, which has the fourth slot's number, and before it releases the
+    # third. The DU then holds the top at symbol 5 of the fourth slot until after the fifth slot's
+    # DMRS symbol has landed. Lane 0 must take neither release for its own slot and estimate the
+    # fifth slot only once the top has released the fourth.
+    cfg = Config(keep=KEEP, cell_id=302, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=2, iir_shift=1,
+                 lane_enable=0x07)
+    gap = 387
+    run.say("two_slot_lost: two slots a frame, lane 0 silent for two slots, du_ready low in the fourth")
+    restart(run, cfg, 0x07)
+    run.new_segment()
+    lanes = make_lanes(run, 0x07)
+    silent = list(lanes)
+    silent[0] = Lane(lanes[0].channel, lost=range(14))
+    base = run.expected_index()
+    for slot, senders in ((0, lanes), (1, silent), (0, silent), (1, lanes), (0, lanes), (1, lanes)):
+        run.slot(slot, senders, dmrs_symbol=1, min_gap=gap)
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 47 * 24 * cfg.n_prb + 1)
+    run.cmd(C_DU_READY, 0xFF)
+    run.wait_clk(12 * gap)
+    run.cmd(C_DU_READY, 0)
+    run.end_segment()
+    check_counters(run, 0x07, zero=0)
 
 def first_allocation(run):
     # The strobes of the first slot must count however they meet its first allocation, since the

@@ -214,12 +214,20 @@ that the lane began before it, or of the slot itself. The first DMRS symbol
 after a reset or after the lane is enabled waits for no release. The top
 releases each slot that it starts or skips once, in slot order, and the lane counts
 the releases still due before each DMRS symbol that it keeps. A release
-counts by its slot number only once none is due, so the release of an
-earlier slot with the same number is not taken, whatever
-``slots_per_frame``. The lane takes two DMRS symbols that it began in turn to
-be one slot apart, or two slots if their slot numbers are equal, and starts
-the count at its first DMRS symbol after a configuration comes into force
-or the lane is enabled. The estimation uses the carrier (``n_prb``,
+counts by its slot number only once none is due. The lane takes two DMRS
+symbols that it began in turn to be one slot apart, or two slots if their
+slot numbers are equal, and starts the count at its first DMRS symbol after a
+configuration comes into force or the lane is enabled. The count can
+therefore fall short after a restart, after the lane is enabled or after a
+lost DMRS symbol. A release with the number of the symbol's own slot counts
+only if it came after the allocations last moved on to a new slot, and one
+with the number of the slot of the DMRS symbol begun before only if it came
+after that symbol began. With a short count the release of an earlier slot
+with the same number is then taken only when the top releases slot
+``n - slots_per_frame`` after the allocations of the symbol's slot ``n`` have
+begun, or slot ``p - slots_per_frame`` after the lane has begun the DMRS
+symbol of the slot ``p`` before. The top is then more than
+``slots_per_frame - 1`` slots behind the lane. The estimation uses the carrier (``n_prb``,
 ``cell_id`` and ``lte``) in force when its DMRS symbol began. Until it starts
 the DMRS symbol waits in the ring. When
 the last statistics word of the symbol has been written, the lane reports the

@@ -347,9 +347,9 @@ module lane_ingress
   // DMRS symbol begun before it, or its own slot.
   // With few slots a frame a slot number comes back within the top's lag, so each list also counts
   // the releases owed up to that of the slot begun before it, and a matching number counts only
-  // once none is owed. After a restart or a lost DMRS symbol the count may fall short, and the slot
-  // numbers decide alone. The count stops at 63, which only a DU stall of that many slots reaches,
-  // and the top then skips or gives up every slot that it falls short by.
+  // once none is owed. After a restart, an enable or a lost DMRS symbol the count may fall short.
+  // The count stops at 63, which only a DU stall of that many slots reaches, and the top then
+  // skips or gives up every slot that it falls short by.
   logic [1:0]           list_valid;
   logic [1:0]           list_complete;
   logic [1:0]           list_landed;
@@ -375,6 +375,9 @@ module lane_ingress
   logic                 previous_released;
   logic                 recent_valid;
   logic [SLOT_W-1:0]    recent_slot;
+  logic                 recent_fresh;
+  logic [SLOT_W-1:0]    alloc_slot;
+  logic                 alloc_enter;
   logic                 owed_valid;
   logic [OWED_W-1:0]    previous_owed;
 
@@ -432,10 +435,15 @@ module lane_ingress
   // A new list may start at once if nothing was begun before it since the lane was enabled, or if
   // the top has released the slot before it or its own slot. A release counts only if it came
   // after the DMRS symbol before began, because a frame later the same slot number is a new slot.
+  // One of its own slot number must also have come after the allocations last moved on to a new
+  // slot: with few slots a frame and a count that fell short, an earlier release may name the
+  // slot. The count still takes it, so that it never runs over.
+  assign alloc_enter = alloc_valid && alloc_data[12:8] != alloc_slot;
   assign begin_released = (recent_valid && recent_slot == list_slot_in)
                           || (release_valid && release_slot == list_slot_in);
-  assign begin_go = !previous_valid || previous_released || begin_released
-                    || (release_valid && release_slot == previous_slot);
+  assign begin_go = !previous_valid || previous_released
+                    || (recent_valid && recent_fresh && recent_slot == list_slot_in)
+                    || (release_valid && (release_slot == list_slot_in || release_slot == previous_slot));
 
   // releases owed before the top is done with the slot of the DMRS symbol begun last. A list whose
   // slot number repeats the last one lost at least a slot between them.
@@ -597,10 +605,15 @@ module lane_ingress
       previous_released <= 1'b0;
       recent_valid <= 1'b0;
       recent_slot <= '0;
+      recent_fresh <= 1'b0;
+      alloc_slot <= '0;
       owed_valid <= 1'b0;
       previous_owed <= '0;
     end else begin
       previous_owed <= owed_now;
+      if (alloc_valid) begin
+        alloc_slot <= alloc_data[12:8];
+      end
       if (release_valid) begin
         recent_valid <= 1'b1;
         recent_slot <= release_slot;
@@ -608,6 +621,8 @@ module lane_ingress
           previous_released <= 1'b1;
         end
       end
+      // a release in the cycle of an entry counts as before it
+      recent_fresh <= (recent_fresh || release_valid) && !alloc_enter;
       if (list_begin) begin
         previous_valid <= 1'b1;
         previous_slot <= list_slot_in;

@@ -250,14 +250,32 @@ many ``strobe_symbol`` pulses as symbols it has started, counted from the
 ``strobe_slot`` with symbol 0) before the first RE of the symbol reaches any
 RU port.
 
-The top therefore counts the first slot's credits from the last
-``strobe_slot`` before a lane writes the first word of the first allocated
-symbol, and starts nothing before then. It sees that word as the first fall
-of an enabled lane's free ring space after the first allocation. This holds
-for any lead of the first allocation, before or after the ``strobe_slot`` of
-its slot, and for strobes that pause before it. A lane must write that word
-before the next ``strobe_slot``, and after a stop no RU sends an RE of a
-section allocated before it.
+The strobes carry no slot number, so the top finds the ``strobe_slot`` of
+the first slot through the first symbol that an enabled lane lands after the
+first allocation. The landed key gives the symbol and the parity of its slot,
+and the newest allocation of that parity since the first one gives the slot
+number. A symbol that lands before its own strobe has come in the current
+slot belongs to the slot before the last ``strobe_slot``. From the slots
+between the first allocated slot and the last ``strobe_slot``, the top then
+holds the credits that it would have had from the first slot's
+``strobe_slot`` on. This holds for any lead of the first allocation, before
+or after the ``strobe_slot`` of its slot, for strobes that pause, and for RUs
+that send nothing of the first slot or slots. The slots before the landed
+one are combined from lanes that report them, and sent as zeros otherwise,
+as any slot under `Live lanes`_. Of more than 15 such slots the oldest are
+skipped like those of a credit drop.
+
+Until that first landing the DU gets nothing. Each ``strobe_slot`` after the
+first allocation is taken meanwhile as that of the next slot, from the first
+allocated slot on. With no lane enabled the top begins at the first of them,
+and otherwise at the 16th, with the credits of the 15 slots before it. The
+slot numbers are then right when the first allocation comes less than a slot
+before the ``strobe_slot`` of its slot.
+
+The first landed symbol must land less than a slot after its strobe, and
+before the first allocation of the slot two after its own. A symbol of a
+section allocated before a stop that lands after the restart, ahead of every
+symbol allocated since, is taken for the newest allocated slot of its parity.
 
 Strobes that a DU stall leaves pending are kept as credits, up to 255. A
 strobe that finds 255 credits drops ``2 * symbols_per_slot`` of them, and the
@@ -293,7 +311,8 @@ deadline, this count does not wait for the previous start. The top times the
 deadlines of the four newest credits whose deadline still runs, so a fifth
 strobe within one symbol deadline ends the oldest one's at once, and
 ``symbol_deadline`` should stay below four symbol periods. In a slot without
-live lanes each symbol starts as soon as its credit is held. The lanes
+live lanes each symbol starts as soon as its credit is held, once the top
+has begun as given in `Arrival and combining`_. The lanes
 combined in symbol ``x`` are the live lanes that have landed ``x`` when it
 starts. This mask holds for the whole symbol.
 

@@ -32,6 +32,8 @@ module ulc_timing
   // allocation port and strobes
   input  logic                          first_alloc_valid,
   input  logic [SLOT_W-1:0]             first_alloc_slot,
+  input  logic                          alloc_valid,
+  input  logic [SLOT_W-1:0]             alloc_slot,
   input  logic                          slot_strobe,
   input  logic                          symbol_strobe,
 
@@ -173,8 +175,9 @@ module ulc_timing
   // stall of any length. A skipped slot is released all the same, in slot order, since the lanes
   // count the releases.
   // Outside a sequence the credits count the strobes since the last strobe_slot. The sequence
-  // takes them once a lane writes its first word after the first allocation, since the strobes
-  // come before every RE and the allocation may come any time before its REs.
+  // takes them at the first landing after the first allocation, with the strobes of the slots
+  // between the first allocated slot and that strobe_slot added, because the allocation may come
+  // any time before its REs and the RUs may send nothing of the first slots.
   localparam int STAMPS = 4;
   localparam int SKIP_W = 7;
 
@@ -207,6 +210,7 @@ module ulc_timing
   logic                       counted;
   logic                       leave;
   logic                       take;
+  logic [CREDIT_W-1:0]        wait_credits;
   logic [SLOT_W-1:0]          strobe_slot_ptr;
   logic [SYMBOL_W-1:0]        strobe_symbol_ptr;
   logic [4:0]                 strobe_phase;
@@ -223,27 +227,111 @@ module ulc_timing
   // path through stamp_count_next.
   assign expired_dropped = credits_dropped - CREDIT_W'(stamp_count) - CREDIT_W'(!due && !stamp_count[2]);
   assign leave = state == SEQ_RUN && (!force_valid || !force_run);
-  assign take = state == SEQ_WAIT_DATA && arrived && credits_next != '0;
+  assign wait_credits = slot_strobe ? CREDIT_W'(1) : credits + CREDIT_W'(counted);
 
-  // first words written
-  // A lane's free space falls only as it writes its RU's words.
-  logic [LANES-1:0][FREE_W-1:0] free_before;
-  logic [LANES-1:0]             free_fell;
-  logic                         arrived;
-
-  assign arrived = (free_fell & force_enable) != '0;
+  // newest allocated slot of each parity since the first allocation
+  logic [1:0]              parity_seen;
+  logic [1:0][SLOT_W-1:0]  parity_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_before <= '0;
-      free_fell <= '0;
+      parity_seen <= '0;
+      parity_slot <= '0;
+    end else if (state == SEQ_ARMED) begin
+      parity_seen <= '0;
+      if (first_alloc_valid) begin
+        parity_seen[first_alloc_slot[0]] <= 1'b1;
+        parity_slot[first_alloc_slot[0]] <= first_alloc_slot;
+      end
+    end else if (alloc_valid) begin
+      parity_seen[alloc_slot[0]] <= 1'b1;
+      parity_slot[alloc_slot[0]] <= alloc_slot;
+    end
+  end
+
+  // strobe_slots since the first allocation, each taken as the next slot's
+  // Without a landing the top starts blind, at once with no lane enabled and at the 16th
+  // strobe_slot otherwise, so that output never waits for good on silent RUs.
+  logic [3:0]           blind_count;
+  logic [SLOT_W-1:0]    blind_slot;
+  logic                 blind;
+
+  assign blind = slot_strobe && (force_enable == '0 || blind_count == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blind_count <= '0;
+      blind_slot <= '0;
+    end else if (state == SEQ_ARMED) begin
+      blind_count <= '0;
+      blind_slot <= first_alloc_slot;
+    end else if (state == SEQ_WAIT_DATA && slot_strobe) begin
+      blind_count <= blind_count + 4'd1;
+      blind_slot <= 6'(blind_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : blind_slot + 1'b1;
+    end
+  end
+
+  // first landing
+  // The landed key names the slot by its parity, which the allocations resolve. A symbol that
+  // lands at or past its own strobe count in the current slot belongs to the slot before.
+  logic                 found;
+  logic [KEY_W-1:0]     found_key;
+  logic [SLOT_W-1:0]    found_slot;
+  logic                 found_late;
+  logic [SLOT_W-1:0]    anchor_slot;
+  logic [SLOT_W-1:0]    anchor_next;
+  logic [SLOT_W:0]      anchor_distance;
+  logic [SLOT_W:0]      anchor_slots;
+  logic [CREDIT_W-1:0]  anchor_credits;
+  logic [KEYS-1:0]      anchor_window;
+
+  always_comb begin
+    found = 1'b0;
+    found_key = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (force_enable[lane] && buf_landed[lane] && parity_seen[buf_landed_key[lane][KEY_W-1]]) begin
+        found = 1'b1;
+        found_key = buf_landed_key[lane];
+      end
+    end
+    found_slot = parity_slot[found_key[KEY_W-1]];
+    found_late = CREDIT_W'(found_key[SYMBOL_W-1:0]) >= wait_credits - CREDIT_W'(strobe);
+
+    if (!found) begin
+      anchor_slot = blind_slot;
+    end else if (found_late) begin
+      anchor_slot = 6'(found_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : found_slot + 1'b1;
     end else begin
-      free_before <= buf_free;
-      for (int lane = 0; lane < LANES; lane++) begin
-        free_fell[lane] <= buf_free[lane] < free_before[lane];
+      anchor_slot = found_slot;
+    end
+    anchor_next = 6'(anchor_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : anchor_slot + 1'b1;
+    if (!found) begin
+      anchor_distance = (SLOT_W + 1)'(blind_count);
+    end else if (anchor_slot >= ptr_slot) begin
+      anchor_distance = (SLOT_W + 1)'(anchor_slot) - (SLOT_W + 1)'(ptr_slot);
+    end else begin
+      anchor_distance = (SLOT_W + 1)'(anchor_slot) + (SLOT_W + 1)'(force_slots_per_frame)
+                        - (SLOT_W + 1)'(ptr_slot);
+    end
+
+    // past 15 slots the oldest are skipped, which keeps the credits below 255
+    anchor_slots = anchor_distance > (SLOT_W + 1)'(15) ? (SLOT_W + 1)'(15) : anchor_distance;
+    anchor_credits = CREDIT_W'(anchor_slots) * CREDIT_W'(force_symbols_per_slot) + wait_credits;
+
+    // strobed symbols of the anchor slot, and of the slot before it if credited
+    anchor_window = '0;
+    for (int symbol = 0; symbol < 2 ** SYMBOL_W; symbol++) begin
+      if (CREDIT_W'(symbol) < wait_credits) begin
+        anchor_window[{anchor_slot[0], SYMBOL_W'(symbol)}] = 1'b1;
+      end
+      if (anchor_slots != '0 && 5'(symbol) < 5'(force_symbols_per_slot)) begin
+        anchor_window[{!anchor_slot[0], SYMBOL_W'(symbol)}] = 1'b1;
       end
     end
   end
+
+  assign take = state == SEQ_WAIT_DATA && wait_credits != '0
+                && (found || blind);
 
   // strobes of the current slot, this cycle's included
   always_comb begin
@@ -319,6 +407,11 @@ module ulc_timing
         expired_next = CREDIT_W'(strobe_phase) - CREDIT_W'(stamp_count_next);
         stamp_pop = 1'b1;
       end
+    end
+
+    if (take) begin
+      credits_next = anchor_credits;
+      expired_next = anchor_credits - CREDIT_W'(stamp_count_next);
     end
   end
 
@@ -413,19 +506,13 @@ module ulc_timing
       strobe_symbol_ptr <= '0;
       window <= '0;
     end else if (take) begin
-      // the strobes of the slot so far
-      window <= '0;
-      for (int symbol = 0; symbol < 2 ** SYMBOL_W; symbol++) begin
-        if (CREDIT_W'(symbol) < credits_next) begin
-          window[{ptr_slot[0], SYMBOL_W'(symbol)}] <= 1'b1;
-        end
-      end
-      if (5'(credits_next) >= 5'(force_symbols_per_slot)) begin
+      window <= anchor_window;
+      if (wait_credits >= CREDIT_W'(force_symbols_per_slot)) begin
         strobe_symbol_ptr <= '0;
-        strobe_slot_ptr <= next_slot;
+        strobe_slot_ptr <= anchor_next;
       end else begin
-        strobe_symbol_ptr <= credits_next[SYMBOL_W-1:0];
-        strobe_slot_ptr <= ptr_slot;
+        strobe_symbol_ptr <= wait_credits[SYMBOL_W-1:0];
+        strobe_slot_ptr <= anchor_slot;
       end
     end else if (state == SEQ_RUN) begin
       if (strobe) begin
@@ -455,7 +542,7 @@ module ulc_timing
       landed <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (buf_landed[lane] && window[buf_landed_key[lane]]) begin
+        if (buf_landed[lane] && (take ? anchor_window[buf_landed_key[lane]] : window[buf_landed_key[lane]])) begin
           landed[lane][buf_landed_key[lane]] <= 1'b1;
         end
       end
@@ -631,6 +718,8 @@ module ulc_timing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skips <= '0;
+    end else if (take) begin
+      skips <= SKIP_W'(anchor_distance - anchor_slots);
     end else if (state != SEQ_RUN) begin
       skips <= '0;
     end else if (drop) begin

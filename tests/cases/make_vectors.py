@@ -1452,6 +1452,7 @@ def dmrs():
     run.end_segment()
     check_counters(run, 0xDB, zero=0)
     first_allocation(run)
+    silent_first_slots(run)
     third_list(run)
     stale_list(run)
     full_lists(run)
@@ -1737,6 +1738,64 @@ def first_allocation(run):
     run.go()
     run.end_segment(settle=deadline + 24 * cfg.n_prb + 1000)
     check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
+def silent_first_slots(run):
+    # The RUs send nothing of the slot or slots named by the first allocations and every symbol
+    # after them. A top that takes the strobe_slot before the first word as the first slot's runs a
+    # slot behind the strobes, sends the first landed slot as zeros and waits for strobes that never
+    # come at the end.
+    cfg = Config(keep=KEEP, cell_id=455, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0xFF)
+    gap = 387
+    for silent in ((18,), (18, 19)):
+        run.say(f"silent_first_slots: no RU sends slots {silent}, every RU sends every symbol after them")
+        restart(run, cfg, 0xFF, slot_deadline=4 * gap)
+        run.new_segment()
+        quiet = make_lanes(run, 0xFF, lost=set(range(cfg.symbols_per_slot)))
+        lanes = make_lanes(run, 0xFF)
+        layout = run.whole(0, dmrs_symbols={0, 1, 2})
+        slot = silent[0]
+        for _ in silent:
+            run.slot(slot, quiet, layout, dmrs_symbol=0, min_gap=gap)
+            slot = (slot + 1) % cfg.slots_per_frame
+        for _ in range(2):
+            run.slot(slot, lanes, layout, dmrs_symbol=0, min_gap=gap)
+            slot = (slot + 1) % cfg.slots_per_frame
+        run.go()
+        run.end_segment(settle=4 * gap + 2000)
+        # The lanes take the first release, of a slot that they never took, as behind and count
+        # overwrites for the reads of the next slot, so only the dropped REs are compared here.
+        run.read(ZERO_SYMBOLS, run.zero_symbols, 0xFFFF, waits=True)
+        for lane in range(LANES):
+            run.read(LANE_STATUS + 4 * lane, min(run.dropped[lane], 0xFFFF) << 16, 0xFFFF0000, waits=True)
+
+    # Four enabled RUs silent for 18 slots: the top starts blind at the 16th strobe_slot after the
+    # first allocation and sends every slot as zeros.
+    cfg = dataclasses.replace(cfg, n_prb=3, lane_enable=0x0F)
+    run.say("silent_first_slots: four lanes enabled, no RU sends slots 2 to 19")
+    restart(run, cfg, 0x0F, slot_deadline=4 * 180)
+    run.new_segment()
+    quiet = make_lanes(run, 0x0F, lost=set(range(cfg.symbols_per_slot)))
+    for slot in range(2, 20):
+        run.slot(slot, quiet, min_gap=180)
+    run.go()
+    run.end_segment(settle=4 * 180 + 2000)
+    run.read(ZERO_SYMBOLS, run.zero_symbols, 0xFFFF, waits=True)
+    for lane in range(LANES):
+        run.read(LANE_STATUS + 4 * lane, min(run.dropped[lane], 0xFFFF) << 16, 0xFFFF0000, waits=True)
+
+    # with no lane enabled the first strobe_slot after the first allocation starts the sequence
+    cfg = dataclasses.replace(cfg, lane_enable=0)
+    run.say("silent_first_slots: LANE_ENABLE 0 and CONTROL.run 1, zeros at the strobes")
+    restart(run, cfg, 0)
+    run.new_segment()
+    lanes = make_lanes(run, 0)
+    run.slot(5, lanes, min_gap=gap)
+    run.slot(6, lanes, min_gap=gap)
+    run.go()
+    run.end_segment(settle=4 * gap + 2000)
+    check_counters(run, 0, zero=run.zero_symbols)
 
 
 def late_lane():

@@ -254,6 +254,7 @@ module ulc_timing
   // strobe_slot otherwise, so that output never waits for good on silent RUs.
   logic [3:0]           blind_count;
   logic [SLOT_W-1:0]    blind_slot;
+  logic [CREDIT_W-1:0]  blind_credits;
   logic                 blind;
 
   assign blind = slot_strobe && (force_enable == '0 || blind_count == 4'd15);
@@ -262,28 +263,32 @@ module ulc_timing
     if (!rst_n) begin
       blind_count <= '0;
       blind_slot <= '0;
+      blind_credits <= '0;
     end else if (state == SEQ_ARMED) begin
       blind_count <= '0;
       blind_slot <= first_alloc_slot;
+      blind_credits <= '0;
     end else if (state == SEQ_WAIT_DATA && slot_strobe) begin
       blind_count <= blind_count + 4'd1;
       blind_slot <= 6'(blind_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : blind_slot + 1'b1;
+      blind_credits <= CREDIT_W'(blind_count + 4'd1) * CREDIT_W'(force_symbols_per_slot);
     end
   end
 
   // first landing
   // The landed key names the slot by its parity, which the allocations resolve. A symbol that
-  // lands at or past its own strobe count in the current slot belongs to the slot before.
+  // lands at or past its own strobe count in the current slot belongs to the slot before. The
+  // slots from the first allocated one are counted here and taken in the next cycle, one more
+  // if a strobe_slot comes in that cycle.
   logic                 found;
   logic [KEY_W-1:0]     found_key;
   logic [SLOT_W-1:0]    found_slot;
   logic                 found_late;
-  logic [SLOT_W-1:0]    anchor_slot;
-  logic [SLOT_W-1:0]    anchor_next;
-  logic [SLOT_W:0]      anchor_distance;
-  logic [SLOT_W:0]      anchor_slots;
-  logic [CREDIT_W-1:0]  anchor_credits;
-  logic [KEYS-1:0]      anchor_window;
+  logic [SLOT_W-1:0]    found_anchor;
+  logic [SLOT_W:0]      found_distance;
+  logic [SLOT_W:0]      found_distance_next;
+  logic [SLOT_W:0]      found_slots;
+  logic [SLOT_W:0]      found_slots_next;
 
   always_comb begin
     found = 1'b0;
@@ -296,27 +301,71 @@ module ulc_timing
     end
     found_slot = parity_slot[found_key[KEY_W-1]];
     found_late = CREDIT_W'(found_key[SYMBOL_W-1:0]) >= wait_credits - CREDIT_W'(strobe);
-
-    if (!found) begin
-      anchor_slot = blind_slot;
-    end else if (found_late) begin
-      anchor_slot = 6'(found_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : found_slot + 1'b1;
+    if (found_late) begin
+      found_anchor = 6'(found_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : found_slot + 1'b1;
     end else begin
-      anchor_slot = found_slot;
+      found_anchor = found_slot;
+    end
+    if (found_anchor >= ptr_slot) begin
+      found_distance = (SLOT_W + 1)'(found_anchor) - (SLOT_W + 1)'(ptr_slot);
+    end else begin
+      found_distance = (SLOT_W + 1)'(found_anchor) + (SLOT_W + 1)'(force_slots_per_frame)
+                       - (SLOT_W + 1)'(ptr_slot);
+    end
+    found_distance_next = found_distance + 1'b1;
+    // past 15 slots the oldest are skipped, which keeps the credits below 255
+    found_slots = found_distance > (SLOT_W + 1)'(15) ? (SLOT_W + 1)'(15) : found_distance;
+    found_slots_next = found_distance_next > (SLOT_W + 1)'(15) ? (SLOT_W + 1)'(15) : found_distance_next;
+  end
+
+  logic                   pending;
+  logic [SLOT_W-1:0]      pending_slot;
+  logic [SLOT_W-1:0]      pending_next;
+  logic                   pending_prior;
+  logic [1:0][CREDIT_W-1:0] pending_credits;
+  logic [1:0][SKIP_W-1:0]   pending_skips;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      pending_slot <= '0;
+      pending_next <= '0;
+      pending_prior <= 1'b0;
+      pending_credits <= '0;
+      pending_skips <= '0;
+    end else begin
+      pending <= found && state == SEQ_WAIT_DATA && !take;
+      pending_slot <= found_anchor;
+      pending_next <= 6'(found_anchor) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : found_anchor + 1'b1;
+      pending_prior <= found_distance != '0;
+      pending_credits[0] <= CREDIT_W'(found_slots) * CREDIT_W'(force_symbols_per_slot);
+      pending_credits[1] <= CREDIT_W'(found_slots_next) * CREDIT_W'(force_symbols_per_slot);
+      pending_skips[0] <= SKIP_W'(found_distance - found_slots);
+      pending_skips[1] <= SKIP_W'(found_distance_next - found_slots_next);
+    end
+  end
+
+  // anchor
+  logic [SLOT_W-1:0]    anchor_slot;
+  logic [SLOT_W-1:0]    anchor_next;
+  logic                 anchor_prior;
+  logic [CREDIT_W-1:0]  anchor_credits;
+  logic [SKIP_W-1:0]    anchor_skips;
+  logic [KEYS-1:0]      anchor_window;
+
+  always_comb begin
+    if (pending) begin
+      anchor_slot = slot_strobe ? pending_next : pending_slot;
+      anchor_prior = slot_strobe || pending_prior;
+      anchor_credits = pending_credits[slot_strobe] + wait_credits;
+      anchor_skips = pending_skips[slot_strobe];
+    end else begin
+      anchor_slot = blind_slot;
+      anchor_prior = blind_count != '0;
+      anchor_credits = blind_credits + wait_credits;
+      anchor_skips = '0;
     end
     anchor_next = 6'(anchor_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : anchor_slot + 1'b1;
-    if (!found) begin
-      anchor_distance = (SLOT_W + 1)'(blind_count);
-    end else if (anchor_slot >= ptr_slot) begin
-      anchor_distance = (SLOT_W + 1)'(anchor_slot) - (SLOT_W + 1)'(ptr_slot);
-    end else begin
-      anchor_distance = (SLOT_W + 1)'(anchor_slot) + (SLOT_W + 1)'(force_slots_per_frame)
-                        - (SLOT_W + 1)'(ptr_slot);
-    end
-
-    // past 15 slots the oldest are skipped, which keeps the credits below 255
-    anchor_slots = anchor_distance > (SLOT_W + 1)'(15) ? (SLOT_W + 1)'(15) : anchor_distance;
-    anchor_credits = CREDIT_W'(anchor_slots) * CREDIT_W'(force_symbols_per_slot) + wait_credits;
 
     // strobed symbols of the anchor slot, and of the slot before it if credited
     anchor_window = '0;
@@ -324,14 +373,13 @@ module ulc_timing
       if (CREDIT_W'(symbol) < wait_credits) begin
         anchor_window[{anchor_slot[0], SYMBOL_W'(symbol)}] = 1'b1;
       end
-      if (anchor_slots != '0 && 5'(symbol) < 5'(force_symbols_per_slot)) begin
+      if (anchor_prior && 5'(symbol) < 5'(force_symbols_per_slot)) begin
         anchor_window[{!anchor_slot[0], SYMBOL_W'(symbol)}] = 1'b1;
       end
     end
   end
 
-  assign take = state == SEQ_WAIT_DATA && wait_credits != '0
-                && (found || blind);
+  assign take = state == SEQ_WAIT_DATA && wait_credits != '0 && (pending || blind);
 
   // strobes of the current slot, this cycle's included
   always_comb begin
@@ -541,8 +589,16 @@ module ulc_timing
     end else if (state == SEQ_OFF) begin
       landed <= '0;
     end else begin
+      // the first landing is kept for the anchor's window, taken a cycle later
+      if (take) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          landed[lane] <= landed[lane] & anchor_window;
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (buf_landed[lane] && (take ? anchor_window[buf_landed_key[lane]] : window[buf_landed_key[lane]])) begin
+        if (buf_landed[lane] && (state != SEQ_WAIT_DATA ? window[buf_landed_key[lane]]
+                                 : take ? anchor_window[buf_landed_key[lane]]
+                                 : force_enable[lane] && parity_seen[buf_landed_key[lane][KEY_W-1]])) begin
           landed[lane][buf_landed_key[lane]] <= 1'b1;
         end
       end
@@ -719,7 +775,7 @@ module ulc_timing
     if (!rst_n) begin
       skips <= '0;
     end else if (take) begin
-      skips <= SKIP_W'(anchor_distance - anchor_slots);
+      skips <= anchor_skips;
     end else if (state != SEQ_RUN) begin
       skips <= '0;
     end else if (drop) begin

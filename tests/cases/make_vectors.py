@@ -1748,8 +1748,9 @@ def silent_first_slots(run):
     cfg = Config(keep=KEEP, cell_id=455, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
                  lane_enable=0xFF)
     gap = 387
-    for silent in ((18,), (18, 19)):
-        run.say(f"silent_first_slots: no RU sends slots {silent}, every RU sends every symbol after them")
+    for silent, after in (((18,), False), ((18, 19), False), ((18,), True)):
+        when = "after" if after else "before"
+        run.say(f"silent_first_slots: no RU sends slots {silent}, first allocation {when} its strobe_slot")
         restart(run, cfg, 0xFF, slot_deadline=4 * gap)
         run.new_segment()
         quiet = make_lanes(run, 0xFF, lost=set(range(cfg.symbols_per_slot)))
@@ -1762,6 +1763,11 @@ def silent_first_slots(run):
         for _ in range(2):
             run.slot(slot, lanes, layout, dmrs_symbol=0, min_gap=gap)
             slot = (slot + 1) % cfg.slots_per_frame
+        # the allocation of the first symbol goes with the strobe of the second
+        if after:
+            first = len(run.events) - (len(silent) + 2) * cfg.symbols_per_slot
+            run.events[first + 1]["allocs"] = run.events[first]["allocs"] + run.events[first + 1]["allocs"]
+            run.events[first]["allocs"] = []
         run.go()
         run.end_segment(settle=4 * gap + 2000)
         # The lanes take the first release, of a slot that they never took, as behind and count

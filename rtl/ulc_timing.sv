@@ -615,37 +615,24 @@ module ulc_timing
     end
   end
 
-  // lane conditions for the current pointer
+  // lane conditions for the current pointer and the slot before it
   logic [LANES-1:0] ready_now;
-  logic [LANES-1:0] ready_later;
+  logic [LANES-1:0] ready_before;
   logic [LANES-1:0] landed_now;
   logic             free_low;
-  logic [LANES-1:0][SLOT_W-1:0] lost_slot;
-  logic [LANES-1:0][SLOT_W:0]   lost_distance;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (stats_slot[lane] >= lost_slot[lane]) begin
-        lost_distance[lane] = (SLOT_W + 1)'(stats_slot[lane]) - (SLOT_W + 1)'(lost_slot[lane]);
-      end else begin
-        lost_distance[lane] = (SLOT_W + 1)'(stats_slot[lane]) + (SLOT_W + 1)'(force_slots_per_frame)
-                              - (SLOT_W + 1)'(lost_slot[lane]);
-      end
-    end
-  end
+  logic [SLOT_W-1:0] last_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_now <= '0;
-      ready_later <= '0;
+      ready_before <= '0;
       landed_now <= '0;
       free_low <= 1'b0;
     end else begin
       free_low <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         ready_now[lane] <= force_enable[lane] && stats_ready[lane] && stats_slot[lane] == ptr_slot;
-        ready_later[lane] <= stats_ready[lane] && lost_distance[lane] != '0
-                             && lost_distance[lane] < (SLOT_W + 1)'(force_slots_per_frame[SLOT_W-1:1]);
+        ready_before[lane] <= stats_ready[lane] && stats_slot[lane] == last_slot;
         landed_now[lane] <= landed[lane][ptr_key];
         if (force_enable[lane] && buf_free[lane] <= force_free_threshold) begin
           free_low <= 1'b1;
@@ -741,15 +728,30 @@ module ulc_timing
   end
 
   // lost lanes
-  // A lane keeps the slot in which it was first found missing, and is
-  // waited for again once it reports a slot after that one. Without this
-  // a top that once ran ahead of every lane would never wait again.
+  // A lost lane is waited for again once it reports the slot under the pointer or the one before
+  // it, if that slot comes after the one in which the lane was marked lost. The pointer moves
+  // counted since then tell the slots apart where their numbers repeat, since with two slots a
+  // frame every report names a number of the lost slot or of the one after it. A top that has run
+  // ahead of every lane starts each slot before any lane can report it, so the report of the slot
+  // before the pointer must count too.
+  logic [LANES-1:0][1:0] moved;
+  logic                  advance;
+
+  assign advance = (symbol_go && last_symbol) || skip_go;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost <= '0;
-      lost_slot <= '0;
+      moved <= '0;
+      last_slot <= '0;
     end else begin
+      if (advance) begin
+        last_slot <= ptr_slot;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
+        if (advance && moved[lane] != 2'd2) begin
+          moved[lane] <= moved[lane] + 2'd1;
+        end
         if (state != SEQ_RUN || !force_enable[lane]) begin
           lost[lane] <= 1'b0;
         end else if (slot_go) begin
@@ -757,9 +759,10 @@ module ulc_timing
             lost[lane] <= 1'b0;
           end else if (!lost[lane]) begin
             lost[lane] <= 1'b1;
-            lost_slot[lane] <= ptr_slot;
+            moved[lane] <= '0;
           end
-        end else if (ready_later[lane] && !settle) begin
+        end else if (!settle && ((ready_now[lane] && moved[lane] != '0)
+                                 || (ready_before[lane] && moved[lane] == 2'd2))) begin
           lost[lane] <= 1'b0;
         end
       end

@@ -1216,8 +1216,38 @@ def few_lanes():
     ring_ahead_segment(run, held_after=6, strobes=20, symbol_deadline=300,
                        delay=lambda symbol: 150 if symbol == 6 else 0, late={6})
     ring_ahead_segment(run, strobes=18, lost=(set(range(5, 14)), set(range(14)) - {7}), dmrs_symbol=7)
+    silent_two_slot_frame(run)
     run.finish()
     return run
+
+
+def silent_two_slot_frame(run):
+    # With two slots a frame both RUs fall silent from symbol 7 of slot 1 to the end of the second
+    # slot after it. Both lanes are lost in slot 0 at its slot deadline, so every later slot opens
+    # before any lane reports it, and the slot of the RUs' return is sent as zeros. A lane's report
+    # of that slot names the number of the slot in which it was lost, and the slots after it must
+    # be combined with both lanes. With iir_shift 0 the statistics are those of the last estimate.
+    cfg = Config(keep=KEEP, cell_id=614, lte=False, n_prb=3, symbols_per_slot=14, slots_per_frame=2, iir_shift=0,
+                 lane_enable=0x03)
+    gap = 224
+    run.say("silent_two_slot_frame: two slots a frame, both RUs silent for two slots, every lane lost")
+    restart(run, cfg, 0x03, symbol_deadline=168, slot_deadline=1120)
+    run.new_segment()
+    lanes = make_lanes(run, 0x03)
+    half = make_lanes(run, 0x03, lost=range(7, 14))
+    silent = make_lanes(run, 0x03, lost=range(14))
+    back = make_lanes(run, 0x03, missed=range(14))
+    for lane in range(2):
+        half[lane].channel = back[lane].channel = lanes[lane].channel
+    run.slot(1, half, min_gap=gap)
+    run.slot(0, silent, min_gap=gap)
+    run.slot(1, silent, min_gap=gap)
+    run.slot(0, back, min_gap=gap)
+    for slot in (1, 0, 1):
+        run.slot(slot, lanes, min_gap=gap)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x03, zero=run.zero_symbols)
 
 
 # the margin probe gives the first segment another lag and ends the run after it

@@ -692,14 +692,14 @@ OVERFLOW_GAP = 160
 OVERFLOW_QUICK = 24
 
 
-def overflow_start(run, name, cell_id, text):
-    cfg = Config(keep=KEEP, cell_id=cell_id, lte=False, n_prb=2, symbols_per_slot=14, slots_per_frame=20,
+def overflow_start(run, name, cell_id, text, slots_per_frame=20):
+    cfg = Config(keep=KEEP, cell_id=cell_id, lte=False, n_prb=2, symbols_per_slot=14, slots_per_frame=slots_per_frame,
                  iir_shift=0, lane_enable=0xFF)
     run.say(f"{name}: du_ready low while 19 slots of strobes come, {text}")
     restart(run, cfg, 0xFF)
     run.new_segment()
     lanes = make_lanes(run, 0xFF)
-    run.slot(6, lanes, dmrs_symbol=1, min_gap=OVERFLOW_GAP)
+    run.slot(6 % slots_per_frame, lanes, dmrs_symbol=1, min_gap=OVERFLOW_GAP)
     base = run.expected_index()
     cut = make_lanes(run, 0xFF, lost=range(2, 14))
     return cfg, lanes, cut, base
@@ -736,6 +736,31 @@ def credit_overflow(run):
         late[lane].channel = lanes[lane].channel
     run.slot(11, late, dmrs_symbol=1, ahead=2)
     run.slot(12, lanes, dmrs_symbol=1, ahead=2)
+    overflow_end(run, cfg, base)
+
+
+def credit_overflow_two_slot_frame(run):
+    # The stall of credit_overflow with two slots a frame. The slots are counted as there and
+    # numbered by the count modulo 2: slots 8 and 9 are skipped, every lane is lost from slot 10, and
+    # slot 30 opens before any lane reports it. A lane's report of slot 30 names the number of the
+    # slot in which it was lost, and slots 31 and 32 must be combined with every lane. Slot 30's
+    # number differs from that of slot 7, the last DMRS symbol before the stall, so each lane owes
+    # one release before it estimates slot 31.
+    cfg, lanes, cut, base = overflow_start(run, "credit_overflow_two_slot_frame", 29, "two slots a frame", 2)
+    for lane in range(LANES):
+        cut[lane].channel = lanes[lane].channel
+    run.slot(1, cut, dmrs_symbol=1, min_gap=OVERFLOW_GAP)
+    silent = make_lanes(run, 0xFF, lost=range(14))
+    for slot in range(8, 27):
+        run.slot(slot % 2, silent, min_gap=OVERFLOW_QUICK, combined=slot >= 10)
+    for slot in range(27, 30):
+        run.slot(slot % 2, silent, ahead=2)
+    late = make_lanes(run, 0xFF, missed=range(14))
+    for lane in range(LANES):
+        late[lane].channel = lanes[lane].channel
+    run.slot(0, late, dmrs_symbol=1, ahead=2)
+    run.slot(1, lanes, dmrs_symbol=1, ahead=2)
+    run.slot(0, lanes, dmrs_symbol=1, ahead=2)
     overflow_end(run, cfg, base)
 
 
@@ -902,6 +927,7 @@ def backpressure():
     credit_stall(run)
     credit_overflow(run)
     credit_overflow_dmrs(run)
+    credit_overflow_two_slot_frame(run)
     run.finish()
     return run
 

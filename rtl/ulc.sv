@@ -166,6 +166,8 @@ module ulc
   logic                                sym_done;
   logic                                read_zero;
   logic                                release_drop;
+  logic [PRB_W-1:0]                    stats_prb;
+  logic                                stats_release;
 
   ulc_timing u_timing (
     .clk                   (clk),
@@ -212,6 +214,8 @@ module ulc
     .job_last              (job_last),
     .job_skip              (job_skip),
     .sym_done              (sym_done),
+    .stats_release         (stats_release),
+    .stats_release_slot    (stats_prb[SLOT_W-1:0]),
     .read_zero             (read_zero),
     .release_drop          (release_drop),
     .zero_symbols          (zero_symbols),
@@ -223,8 +227,6 @@ module ulc
   logic                 credit_return;
   logic [LANES-1:0]     kept_mask;
   logic                 stats_rd;
-  logic [PRB_W-1:0]     stats_prb;
-  logic                 stats_release;
   logic                 item_valid;
   logic [LANES-1:0]     item_mask;
   logic [3:0]           item_seq;

@@ -55,6 +55,8 @@ module ulc_timing
   output logic                          job_last,
   output logic                          job_skip,
   input  logic                          sym_done,
+  input  logic                          stats_release,
+  input  logic [SLOT_W-1:0]             stats_release_slot,
   output logic                          read_zero,
   output logic                          release_drop,
 
@@ -622,6 +624,54 @@ module ulc_timing
   logic             free_low;
   logic [SLOT_W-1:0] last_slot;
 
+  // Stale reports
+  // A lane that finishes an estimation after the top has released its slot keeps the report up
+  // until its next estimation starts. With two slots a frame the number is that of the slot two
+  // later, so a report that rises while its number is that of the last release is not taken as
+  // ready for a slot start. The release reaches the lane two cycles after the scheduler, and its
+  // report comes back two cycles later, so the last release is taken four cycles late.
+  logic [2:0]              release_delay;
+  logic [2:0][SLOT_W-1:0]  release_delay_slot;
+  logic                    released;
+  logic [SLOT_W-1:0]       released_slot;
+  logic [LANES-1:0]        report_before;
+  logic [LANES-1:0]        report_late;
+  logic [LANES-1:0]        stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_delay <= '0;
+      release_delay_slot <= '0;
+      released <= 1'b0;
+      released_slot <= '0;
+      report_before <= '0;
+      stale <= '0;
+    end else begin
+      release_delay <= {release_delay[1:0], stats_release};
+      release_delay_slot <= {release_delay_slot[1:0], stats_release_slot};
+      if (state != SEQ_RUN) begin
+        released <= 1'b0;
+      end else if (release_delay[2]) begin
+        released <= 1'b1;
+        released_slot <= release_delay_slot[2];
+      end
+      report_before <= stats_ready;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!stats_ready[lane]) begin
+          stale[lane] <= 1'b0;
+        end else if (!report_before[lane]) begin
+          stale[lane] <= report_late[lane];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      report_late[lane] = released && stats_slot[lane] == released_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_now <= '0;
@@ -631,7 +681,8 @@ module ulc_timing
     end else begin
       free_low <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        ready_now[lane] <= force_enable[lane] && stats_ready[lane] && stats_slot[lane] == ptr_slot;
+        ready_now[lane] <= force_enable[lane] && stats_ready[lane] && stats_slot[lane] == ptr_slot
+                           && !(stale[lane] || (!report_before[lane] && report_late[lane]));
         ready_before[lane] <= stats_ready[lane] && stats_slot[lane] == last_slot;
         landed_now[lane] <= landed[lane][ptr_key];
         if (force_enable[lane] && buf_free[lane] <= force_free_threshold) begin
@@ -728,12 +779,10 @@ module ulc_timing
   end
 
   // lost lanes
-  // A lost lane is waited for again once it reports the slot under the pointer or the one before
-  // it, if that slot comes after the one in which the lane was marked lost. The pointer moves
-  // counted since then tell the slots apart where their numbers repeat, since with two slots a
-  // frame every report names a number of the lost slot or of the one after it. A top that has run
-  // ahead of every lane starts each slot before any lane can report it, so the report of the slot
-  // before the pointer must count too.
+  // A lost lane is waited for again once it reports the slot under the pointer after the pointer
+  // has left the lost slot, or the slot before the pointer after two moves. Slot numbers alone
+  // cannot tell a later slot, since with two slots a frame they repeat within the top's lag. A top
+  // without live lanes starts each slot before any lane can report it, hence the slot before.
   logic [LANES-1:0][1:0] moved;
   logic                  advance;
 

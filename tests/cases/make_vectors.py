@@ -1243,21 +1243,25 @@ def few_lanes():
                        delay=lambda symbol: 150 if symbol == 6 else 0, late={6})
     ring_ahead_segment(run, strobes=18, lost=(set(range(5, 14)), set(range(14)) - {7}), dmrs_symbol=7)
     silent_two_slot_frame(run)
+    silent_two_slot_frame(run, dmrs_symbol=13)
     run.finish()
     return run
 
 
-def silent_two_slot_frame(run):
+def silent_two_slot_frame(run, dmrs_symbol=2):
     # With two slots a frame both RUs fall silent from symbol 7 of slot 1 to the end of the second
-    # slot after it. Both lanes are lost in slot 0 at its slot deadline, so every later slot opens
-    # before any lane reports it, and the slot of the RUs' return is sent as zeros. A lane's report
-    # of that slot names the number of the slot in which it was lost, and the slots after it must
-    # be combined with both lanes. With iir_shift 0 the statistics are those of the last estimate.
+    # slot after it. Every lane is lost by then, so every later slot opens before any lane reports
+    # it, and the slot of the RUs' return is sent as zeros. A lane's report of that slot names the
+    # number of a slot in which it was lost, and the later slots must be combined with both lanes.
+    # With the DMRS symbol in symbol 13 each lane is lost in the first slot, which it never reports,
+    # and reports the return's slot only after the top has opened the next one, which is sent as
+    # zeros too. With iir_shift 0 the statistics are those of the last estimate.
     cfg = Config(keep=KEEP, cell_id=614, lte=False, n_prb=3, symbols_per_slot=14, slots_per_frame=2, iir_shift=0,
                  lane_enable=0x03)
     gap = 224
-    run.say("silent_two_slot_frame: two slots a frame, both RUs silent for two slots, every lane lost")
-    restart(run, cfg, 0x03, symbol_deadline=168, slot_deadline=1120)
+    slot_deadline = 1120 if dmrs_symbol < 7 else 3400
+    run.say(f"silent_two_slot_frame: two slots a frame, both RUs silent for two slots, DMRS in symbol {dmrs_symbol}")
+    restart(run, cfg, 0x03, symbol_deadline=168, slot_deadline=slot_deadline)
     run.new_segment()
     lanes = make_lanes(run, 0x03)
     half = make_lanes(run, 0x03, lost=range(7, 14))
@@ -1265,12 +1269,14 @@ def silent_two_slot_frame(run):
     back = make_lanes(run, 0x03, missed=range(14))
     for lane in range(2):
         half[lane].channel = back[lane].channel = lanes[lane].channel
-    run.slot(1, half, min_gap=gap)
-    run.slot(0, silent, min_gap=gap)
-    run.slot(1, silent, min_gap=gap)
-    run.slot(0, back, min_gap=gap)
+    run.slot(1, half, dmrs_symbol=dmrs_symbol, min_gap=gap)
+    run.slot(0, silent, dmrs_symbol=dmrs_symbol, min_gap=gap)
+    run.slot(1, silent, dmrs_symbol=dmrs_symbol, min_gap=gap)
+    run.slot(0, back, dmrs_symbol=dmrs_symbol, min_gap=gap)
     for slot in (1, 0, 1):
-        run.slot(slot, lanes, min_gap=gap)
+        late = dmrs_symbol >= 7 and slot == 1 and back is not None
+        run.slot(slot, back if late else lanes, dmrs_symbol=dmrs_symbol, min_gap=gap)
+        back = None
     run.go()
     run.end_segment()
     check_counters(run, 0x03, zero=run.zero_symbols)

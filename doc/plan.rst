@@ -231,8 +231,9 @@ symbol of the slot ``p`` before. The top is then more than
 ``cell_id`` and ``lte``) in force when its DMRS symbol began. Until it starts
 the DMRS symbol waits in the ring. When
 the last statistics word of the symbol has been written, the lane reports the
-slot as ready, and the report stands until the top releases that slot. If no section of the symbol is estimated, the
-lane reports the slot once the symbol has landed and the previous slot is
+slot as ready, and the report stands until the top releases that slot or, if
+the top has released it already, until the next estimation starts. If no
+section of the symbol is estimated, the lane reports the slot once the symbol has landed and the previous slot is
 released, and every PRB keeps its statistics. If a word of the DMRS symbol
 was overwritten before the estimator read it, the estimation stops, the
 statistics written so far stay, the slot is not reported ready, and the event
@@ -302,19 +303,39 @@ Counting from the previous start keeps a top that runs behind from starting
 a slot before the lanes, which estimate only after the previous release, can
 report it.
 
-The lanes that have reported the slot ready are *live* for the slot. Every
-other enabled lane is marked lost and is not waited for again until it
-reports a later slot ready. Within the slot, symbol ``x`` starts when every
-live lane has landed it, or under condition 2, or once ``symbol_deadline``
-cycles have passed since the strobe that gave its credit. Unlike the slot
-deadline, this count does not wait for the previous start. The top times the
-deadlines of the four newest credits whose deadline still runs, so a fifth
-strobe within one symbol deadline ends the oldest one's at once, and
-``symbol_deadline`` should stay below four symbol periods. In a slot without
-live lanes each symbol starts as soon as its credit is held, once the top
-has begun as given in `Arrival and combining`_. The lanes
-combined in symbol ``x`` are the live lanes that have landed ``x`` when it
-starts. This mask holds for the whole symbol.
+The lanes that have reported the slot ready are *live* for the slot. A
+report that a lane makes after the top has released its slot stands until
+the lane's next estimation starts, and with two slots a frame its number is
+that of the slot two later. The top therefore takes no report as ready at a
+slot start if it was made while its number was that of the last slot
+released. With two slots a frame this also holds back a lane that has lost
+the previous slot's DMRS symbol and reports a slot before the top has
+released the previous one, which is then not live for that slot.
+
+Every other enabled lane is marked lost and is not waited for again until it
+reports a later slot ready, for any ``slots_per_frame``. The top counts the
+slots that it starts or skips after the one in which the lane was marked
+lost, because with few slots a frame the numbers repeat within its lag. A
+report counts once it names the slot that the top is combining or is to
+start next and the top has moved on from the lost slot, or the slot before
+that one and the top has moved on twice. The second case serves a top
+without live lanes, which starts each slot before any lane can report it,
+and it counts a report made after the slot's release as well. With two slots
+a frame a lane that reports the lost slot only after the top has moved on
+twice cannot be told from one that reports a later slot, so it is waited for
+again, for at most the slot deadline.
+
+Within the slot, symbol ``x`` starts when every live lane has landed it, or
+under condition 2, or once ``symbol_deadline`` cycles have passed since the
+strobe that gave its credit. Unlike the slot deadline, this count does not
+wait for the previous start. The top times the deadlines of the four newest
+credits whose deadline still runs, so a fifth strobe within one symbol
+deadline ends the oldest one's at once, and ``symbol_deadline`` should stay
+below four symbol periods. In a slot without live lanes each symbol starts
+as soon as its credit is held, once the top has begun as given in
+`Arrival and combining`_. The lanes combined in symbol ``x`` are the
+live lanes that have landed ``x`` when it starts. This mask holds for the
+whole symbol.
 
 The largest arrival skew between RUs follows from ``free_threshold``. Once
 its DMRS symbol ``d`` has landed, the earliest lane has

@@ -624,7 +624,7 @@ module ulc_timing
   logic             free_low;
   logic [SLOT_W-1:0] last_slot;
 
-  // Stale reports
+  // stale reports
   // A lane that finishes an estimation after the top has released its slot keeps the report up
   // until its next estimation starts. With two slots a frame the number is that of the slot two
   // later, so a report that rises while its number is that of the last release is not taken as

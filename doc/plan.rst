@@ -264,7 +264,14 @@ or after the ``strobe_slot`` of its slot, for strobes that pause, and for RUs
 that send nothing of the first slot or slots. The slots before the landed
 one are combined from lanes that report them, and sent as zeros otherwise,
 as any slot under `Live lanes`_. Of more than 15 such slots the oldest are
-skipped like those of a credit drop.
+skipped like those of a credit drop. The slot deadline of the first slot
+counts from its own ``strobe_slot``, so a first slot whose deadline has
+passed at the landing starts at once. The top keeps the age of the last three
+``strobe_slot`` pulses for this, and for a first slot more than two slots
+before the last ``strobe_slot`` the deadline counts from the third of them.
+The lanes may hold the landed slot's symbols under the keys of the slot two
+before it, so the top passes on no buffer release of the slots sent before
+the one that precedes the landed slot.
 
 Until that first landing the DU gets nothing. Each ``strobe_slot`` after the
 first allocation is taken meanwhile as that of the next slot, from the first

@@ -169,6 +169,9 @@ module ulc
   logic [PRB_W-1:0]                    stats_prb;
   logic                                stats_release;
 
+  logic                 buf_release;
+  logic [KEY_W-1:0]     buf_release_key;
+
   ulc_timing u_timing (
     .clk                   (clk),
     .rst_n                 (hub_rst_n),
@@ -216,6 +219,8 @@ module ulc
     .sym_done              (sym_done),
     .stats_release         (stats_release),
     .stats_release_slot    (stats_prb[SLOT_W-1:0]),
+    .buf_release           (buf_release),
+    .buf_release_key       (buf_release_key),
     .read_zero             (read_zero),
     .release_drop          (release_drop),
     .zero_symbols          (zero_symbols),
@@ -235,8 +240,6 @@ module ulc
   logic                 buf_stream;
   logic [PRB_W-1:0]     buf_prb;
   logic [3:0]           buf_re;
-  logic                 buf_release;
-  logic [KEY_W-1:0]     buf_release_key;
   logic                 req_valid;
   logic [3:0]           req_seq;
   logic [TAG_W-1:0]     req_tag;

@@ -57,6 +57,8 @@ module ulc_timing
   input  logic                          sym_done,
   input  logic                          stats_release,
   input  logic [SLOT_W-1:0]             stats_release_slot,
+  input  logic                          buf_release,
+  input  logic [KEY_W-1:0]              buf_release_key,
   output logic                          read_zero,
   output logic                          release_drop,
 
@@ -291,6 +293,8 @@ module ulc_timing
   logic [SLOT_W:0]      found_distance_next;
   logic [SLOT_W:0]      found_slots;
   logic [SLOT_W:0]      found_slots_next;
+  logic [3:0]           found_quiet;
+  logic [3:0]           found_quiet_next;
 
   always_comb begin
     found = 1'b0;
@@ -318,6 +322,11 @@ module ulc_timing
     // past 15 slots the oldest are skipped, which keeps the credits below 255
     found_slots = found_distance > (SLOT_W + 1)'(15) ? (SLOT_W + 1)'(15) : found_distance;
     found_slots_next = found_distance_next > (SLOT_W + 1)'(15) ? (SLOT_W + 1)'(15) : found_distance_next;
+    // sent slots more than one before the landed one
+    found_quiet = found_slots > (SLOT_W + 1)'(found_late) + 1'b1
+                  ? 4'(found_slots - (SLOT_W + 1)'(found_late) - 1'b1) : '0;
+    found_quiet_next = found_slots_next > (SLOT_W + 1)'(found_late) + (SLOT_W + 1)'(2)
+                       ? 4'(found_slots_next - (SLOT_W + 1)'(found_late) - (SLOT_W + 1)'(2)) : '0;
   end
 
   logic                   pending;
@@ -326,6 +335,8 @@ module ulc_timing
   logic                   pending_prior;
   logic [1:0][CREDIT_W-1:0] pending_credits;
   logic [1:0][SKIP_W-1:0]   pending_skips;
+  logic [1:0][3:0]          pending_quiet;
+  logic [1:0]               pending_distance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,6 +346,8 @@ module ulc_timing
       pending_prior <= 1'b0;
       pending_credits <= '0;
       pending_skips <= '0;
+      pending_quiet <= '0;
+      pending_distance <= '0;
     end else begin
       pending <= found && state == SEQ_WAIT_DATA && !take;
       pending_slot <= found_anchor;
@@ -344,6 +357,9 @@ module ulc_timing
       pending_credits[1] <= CREDIT_W'(found_slots_next) * CREDIT_W'(force_symbols_per_slot);
       pending_skips[0] <= SKIP_W'(found_distance - found_slots);
       pending_skips[1] <= SKIP_W'(found_distance_next - found_slots_next);
+      pending_quiet[0] <= found_quiet;
+      pending_quiet[1] <= found_quiet_next;
+      pending_distance <= found_distance > (SLOT_W + 1)'(3) ? 2'd3 : 2'(found_distance);
     end
   end
 
@@ -354,6 +370,8 @@ module ulc_timing
   logic [CREDIT_W-1:0]  anchor_credits;
   logic [SKIP_W-1:0]    anchor_skips;
   logic [KEYS-1:0]      anchor_window;
+  logic [3:0]           anchor_quiet;
+  logic [2:0]           anchor_back;
 
   always_comb begin
     if (pending) begin
@@ -361,11 +379,15 @@ module ulc_timing
       anchor_prior = slot_strobe || pending_prior;
       anchor_credits = pending_credits[slot_strobe] + wait_credits;
       anchor_skips = pending_skips[slot_strobe];
+      anchor_quiet = pending_quiet[slot_strobe];
+      anchor_back = 3'(pending_distance) + 3'(slot_strobe);
     end else begin
       anchor_slot = blind_slot;
       anchor_prior = blind_count != '0;
       anchor_credits = blind_credits + wait_credits;
       anchor_skips = '0;
+      anchor_quiet = '0;
+      anchor_back = blind_count > 4'd3 ? 3'd3 : 3'(blind_count);
     end
     anchor_next = 6'(anchor_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : anchor_slot + 1'b1;
 
@@ -508,6 +530,34 @@ module ulc_timing
     end
   end
 
+  // cycles since each of the last three strobe_slots before the first start
+  // The first slot's deadline runs from its own strobe_slot, which the first
+  // landing may follow by slots. Past three slots it runs from the third.
+  logic [2:0][19:0] strobe_age;
+  logic [19:0]      first_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_age <= '0;
+    end else if (state == SEQ_WAIT_DATA) begin
+      for (int back = 0; back < 3; back++) begin
+        if (slot_strobe) begin
+          strobe_age[back] <= back == 0 ? '0 : strobe_age[back - 1];
+        end else if (strobe_age[back] != '1) begin
+          strobe_age[back] <= strobe_age[back] + 20'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (slot_strobe) begin
+      first_age = anchor_back == '0 ? '0 : strobe_age[anchor_back > 3'd3 ? 2'd2 : 2'(anchor_back - 1'b1)];
+    end else begin
+      first_age = strobe_age[anchor_back > 3'd2 ? 2'd2 : 2'(anchor_back)];
+    end
+  end
+
   // cycles with a credit held since the previous start, for the slot deadline
   logic [19:0] wait_count;
   logic        slot_late;
@@ -517,7 +567,9 @@ module ulc_timing
       wait_count <= '0;
       slot_late <= 1'b0;
     end else begin
-      if (state != SEQ_RUN || start) begin
+      if (take) begin
+        wait_count <= first_age;
+      end else if (state != SEQ_RUN || start) begin
         wait_count <= '0;
       end else if (credit_held && wait_count != '1) begin
         wait_count <= wait_count + 20'd1;
@@ -889,7 +941,28 @@ module ulc_timing
   logic [CREDIT_W:0] behind;
 
   assign behind = (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(outstanding);
-  assign release_drop = behind >= (CREDIT_W + 1)'({force_symbols_per_slot, 1'b0});
+
+  // releases held back after the first landing
+  // The lanes may hold the landed slot's symbols under the keys of the slot
+  // two before it, and landed nothing of that slot or an older one. Their
+  // releases are not passed on, so that the lanes' first release is of the
+  // slot before the landed one at the earliest.
+  logic [3:0] quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet <= '0;
+    end else if (take) begin
+      quiet <= anchor_quiet;
+    end else if (state != SEQ_RUN) begin
+      quiet <= '0;
+    end else if (buf_release && quiet != '0
+                 && 5'(buf_release_key[SYMBOL_W-1:0]) + 5'd1 >= 5'(force_symbols_per_slot)) begin
+      quiet <= quiet - 1'b1;
+    end
+  end
+
+  assign release_drop = behind >= (CREDIT_W + 1)'({force_symbols_per_slot, 1'b0}) || quiet != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1810,9 +1810,13 @@ def silent_first_slots(run):
     cfg = Config(keep=KEEP, cell_id=455, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
                  lane_enable=0xFF)
     gap = 387
-    for silent, after in (((18,), False), ((18, 19), False), ((18,), True)):
+    # with n_prb 104 the ring holds less than a slot
+    for silent, after, n_prb in (((18,), False, 8), ((18, 19), False, 8), ((18,), True, 8), ((18,), False, 104)):
         when = "after" if after else "before"
-        run.say(f"silent_first_slots: no RU sends slots {silent}, first allocation {when} its strobe_slot")
+        run.say(f"silent_first_slots: n_prb {n_prb}, no RU sends slots {silent}, "
+                f"first allocation {when} its strobe_slot")
+        cfg = dataclasses.replace(cfg, n_prb=n_prb)
+        gap = 387 if n_prb == 8 else 48 * n_prb
         restart(run, cfg, 0xFF, slot_deadline=4 * gap)
         run.new_segment()
         quiet = make_lanes(run, 0xFF, lost=set(range(cfg.symbols_per_slot)))
@@ -1832,14 +1836,11 @@ def silent_first_slots(run):
             run.events[first]["allocs"] = []
         run.go()
         run.end_segment(settle=4 * gap + 2000)
-        # The lanes take the first release, of a slot that they never took, as behind and count
-        # overwrites for the reads of the next slot, so only the dropped REs are compared here.
-        run.read(ZERO_SYMBOLS, run.zero_symbols, 0xFFFF, waits=True)
-        for lane in range(LANES):
-            run.read(LANE_STATUS + 4 * lane, min(run.dropped[lane], 0xFFFF) << 16, 0xFFFF0000, waits=True)
+        check_counters(run, 0xFF, zero=run.zero_symbols)
 
     # Four enabled RUs silent for 18 slots: the top starts blind at the 16th strobe_slot after the
     # first allocation and sends every slot as zeros.
+    gap = 387
     cfg = dataclasses.replace(cfg, n_prb=3, lane_enable=0x0F)
     run.say("silent_first_slots: four lanes enabled, no RU sends slots 2 to 19")
     restart(run, cfg, 0x0F, slot_deadline=4 * 180)
@@ -1849,9 +1850,7 @@ def silent_first_slots(run):
         run.slot(slot, quiet, min_gap=180)
     run.go()
     run.end_segment(settle=4 * 180 + 2000)
-    run.read(ZERO_SYMBOLS, run.zero_symbols, 0xFFFF, waits=True)
-    for lane in range(LANES):
-        run.read(LANE_STATUS + 4 * lane, min(run.dropped[lane], 0xFFFF) << 16, 0xFFFF0000, waits=True)
+    check_counters(run, 0xFF, zero=run.zero_symbols)
 
     # with no lane enabled the first strobe_slot after the first allocation starts the sequence
     cfg = dataclasses.replace(cfg, lane_enable=0)

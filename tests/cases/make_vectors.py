@@ -1685,9 +1685,11 @@ def two_slot_lost(run):
     # for lane 0 in the second slot until its slot deadline and runs a slot behind, so lane 0
     # begins the fourth slot's DMRS symbol, three slots after its last one, once the top has
     # released the second slot, which has the fourth slot's number, and before it releases the
-    # third. The DU then holds the top at symbol 5 of the fourth slot until after the fifth slot's
-    # DMRS symbol has landed. Lane 0 must take neither release for its own slot and estimate the
-    # fifth slot only once the top has released the fourth.
+    # third. The RUs pause between the streams of that symbol, so that it lands after the third
+    # slot's release, lane 0's first. Lane 0's report then follows that release and the lane is
+    # live in the fourth slot. The DU holds the top at symbol 5 of the fourth slot until after the
+    # fifth slot's DMRS symbol has landed. Lane 0 must take neither release for its own slot and
+    # estimate the fifth slot only once the top has released the fourth.
     cfg = Config(keep=KEEP, cell_id=302, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=2, iir_shift=1,
                  lane_enable=0x07)
     gap = 387
@@ -1697,8 +1699,11 @@ def two_slot_lost(run):
     lanes = make_lanes(run, 0x07)
     silent = list(lanes)
     silent[0] = Lane(lanes[0].channel, lost=range(14))
+    paused = list(lanes)
+    for lane in range(3):
+        paused[lane] = Lane(lanes[lane].channel, pause={1: 1200 if lane == 0 else 1500})
     base = run.expected_index()
-    for slot, senders in ((0, lanes), (1, silent), (0, silent), (1, lanes), (0, lanes), (1, lanes)):
+    for slot, senders in ((0, lanes), (1, silent), (0, silent), (1, paused), (0, lanes), (1, lanes)):
         run.slot(slot, senders, dmrs_symbol=1, min_gap=gap)
     run.go()
     run.cmd(C_WAIT_EXPECT, base + 47 * 24 * cfg.n_prb + 1)

@@ -764,6 +764,30 @@ def credit_overflow_two_slot_frame(run):
     overflow_end(run, cfg, base)
 
 
+def credit_overflow_two_slot_same(run):
+    # The stall of credit_overflow_two_slot_frame, but the RUs come back a slot later, in slot 31,
+    # whose number is that of slot 7, the last DMRS symbol before the stall. Each lane takes slot 31
+    # for the slot two after slot 7, although the top has released every slot in between, and must
+    # still estimate slot 32 once slot 31 is released.
+    cfg, lanes, cut, base = overflow_start(run, "credit_overflow_two_slot_same", 31,
+                                           "the RUs back in slot 7's number", 2)
+    for lane in range(LANES):
+        cut[lane].channel = lanes[lane].channel
+    run.slot(1, cut, dmrs_symbol=1, min_gap=OVERFLOW_GAP)
+    silent = make_lanes(run, 0xFF, lost=range(14))
+    for slot in range(8, 27):
+        run.slot(slot % 2, silent, min_gap=OVERFLOW_QUICK, combined=slot >= 10)
+    for slot in range(27, 31):
+        run.slot(slot % 2, silent, ahead=2)
+    late = make_lanes(run, 0xFF, missed=range(14))
+    for lane in range(LANES):
+        late[lane].channel = lanes[lane].channel
+    run.slot(1, late, dmrs_symbol=1, ahead=2)
+    run.slot(0, lanes, dmrs_symbol=1, ahead=2)
+    run.slot(1, lanes, dmrs_symbol=1, ahead=2)
+    overflow_end(run, cfg, base)
+
+
 def credit_overflow_dmrs(run):
     # The stall of credit_overflow, but the RUs send the DMRS symbol of every slot, which the top
     # skips or gives up, so each lane counts slots 8 and 9 among the releases owed. Slots 27 to 30
@@ -928,6 +952,7 @@ def backpressure():
     credit_overflow(run)
     credit_overflow_dmrs(run)
     credit_overflow_two_slot_frame(run)
+    credit_overflow_two_slot_same(run)
     run.finish()
     return run
 

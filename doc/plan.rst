@@ -217,10 +217,13 @@ the releases still due before each DMRS symbol that it keeps. A release
 counts by its slot number only once none is due. The lane takes two DMRS
 symbols that it began in turn to be one slot apart, or two slots if their
 slot numbers are equal, and starts the count at its first DMRS symbol after a
-configuration comes into force or the lane is enabled. The count can
-therefore fall short after a restart, after the lane is enabled or after a
-lost DMRS symbol. A release with the number of the symbol's own slot counts
-only if it came after the allocations last moved on to a new slot, and one
+configuration comes into force or the lane is enabled. If none is due when a
+DMRS symbol begins and the last release since the one before began has
+another slot number, only the symbol's own release is counted, because the
+top has then passed the slot before it. The count can therefore fall short
+after a restart, after the lane is enabled or after a lost DMRS symbol. A
+release with the number of the symbol's own slot counts only if it came
+after the allocations last moved on to a new slot, and one
 with the number of the slot of the DMRS symbol begun before only if it came
 after that symbol began. With a short count the release of an earlier slot
 with the same number is then taken only when the top releases slot

@@ -388,6 +388,7 @@ module lane_ingress
   logic                 stale;
   logic                 begin_go;
   logic                 begin_released;
+  logic                 begin_past;
   logic [1:0]           list_ready;
   logic [OWED_W-1:0]    owed_now;
   logic [OWED_W-1:0]    owed_step;
@@ -446,10 +447,16 @@ module lane_ingress
                     || (release_valid && (release_slot == list_slot_in || release_slot == previous_slot));
 
   // releases owed before the top is done with the slot of the DMRS symbol begun last. A list whose
-  // slot number repeats the last one lost at least a slot between them.
+  // slot number repeats the last one lost at least a slot between them. Once nothing is owed, a
+  // release of another number than the list's own shows the top past the slot before it, and only
+  // the list's own release is owed. Two would run over after a stall that lost every DMRS symbol
+  // up to one of the same number.
   assign owed_now = !owed_valid ? '0 : previous_owed - OWED_W'(release_valid && previous_owed != '0);
   assign owed_step = owed_valid && list_slot_in == previous_slot ? OWED_W'(2) : OWED_W'(1);
+  assign begin_past = (recent_valid && recent_slot != list_slot_in)
+                      || (release_valid && release_slot != list_slot_in);
   assign begin_owed = owed_now == '0 && begin_released ? '0
+                      : owed_now == '0 && begin_past ? OWED_W'(1)
                       : owed_now >= OWED_W'(62) ? '1 : owed_now + owed_step;
 
   always_comb begin

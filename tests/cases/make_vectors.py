@@ -739,52 +739,30 @@ def credit_overflow(run):
     overflow_end(run, cfg, base)
 
 
-def credit_overflow_two_slot_frame(run):
+def credit_overflow_two_slot(run, name, cell_id, text, back):
     # The stall of credit_overflow with two slots a frame. The slots are counted as there and
     # numbered by the count modulo 2: slots 8 and 9 are skipped, every lane is lost from slot 10, and
-    # slot 30 opens before any lane reports it. A lane's report of slot 30 names the number of the
-    # slot in which it was lost, and slots 31 and 32 must be combined with every lane. Slot 30's
-    # number differs from that of slot 7, the last DMRS symbol before the stall, so each lane owes
-    # one release before it estimates slot 31.
-    cfg, lanes, cut, base = overflow_start(run, "credit_overflow_two_slot_frame", 29, "two slots a frame", 2)
+    # the RUs come back in slot back, which opens before any lane reports it. A lane's report of it
+    # names the number of the slot in which the lane was lost, and the two slots after it must be
+    # combined with every lane. Slot 30's number differs from that of slot 7, the last DMRS symbol
+    # before the stall, so each lane owes one release before it estimates slot 31. Slot 31's number
+    # is slot 7's, so each lane takes it for the slot two after slot 7, although the top has
+    # released every slot in between, and must still estimate slot 32 once slot 31 is released.
+    cfg, lanes, cut, base = overflow_start(run, name, cell_id, text, 2)
     for lane in range(LANES):
         cut[lane].channel = lanes[lane].channel
     run.slot(1, cut, dmrs_symbol=1, min_gap=OVERFLOW_GAP)
     silent = make_lanes(run, 0xFF, lost=range(14))
     for slot in range(8, 27):
         run.slot(slot % 2, silent, min_gap=OVERFLOW_QUICK, combined=slot >= 10)
-    for slot in range(27, 30):
+    for slot in range(27, back):
         run.slot(slot % 2, silent, ahead=2)
     late = make_lanes(run, 0xFF, missed=range(14))
     for lane in range(LANES):
         late[lane].channel = lanes[lane].channel
-    run.slot(0, late, dmrs_symbol=1, ahead=2)
-    run.slot(1, lanes, dmrs_symbol=1, ahead=2)
-    run.slot(0, lanes, dmrs_symbol=1, ahead=2)
-    overflow_end(run, cfg, base)
-
-
-def credit_overflow_two_slot_same(run):
-    # The stall of credit_overflow_two_slot_frame, but the RUs come back a slot later, in slot 31,
-    # whose number is that of slot 7, the last DMRS symbol before the stall. Each lane takes slot 31
-    # for the slot two after slot 7, although the top has released every slot in between, and must
-    # still estimate slot 32 once slot 31 is released.
-    cfg, lanes, cut, base = overflow_start(run, "credit_overflow_two_slot_same", 31,
-                                           "the RUs back in slot 7's number", 2)
-    for lane in range(LANES):
-        cut[lane].channel = lanes[lane].channel
-    run.slot(1, cut, dmrs_symbol=1, min_gap=OVERFLOW_GAP)
-    silent = make_lanes(run, 0xFF, lost=range(14))
-    for slot in range(8, 27):
-        run.slot(slot % 2, silent, min_gap=OVERFLOW_QUICK, combined=slot >= 10)
-    for slot in range(27, 31):
-        run.slot(slot % 2, silent, ahead=2)
-    late = make_lanes(run, 0xFF, missed=range(14))
-    for lane in range(LANES):
-        late[lane].channel = lanes[lane].channel
-    run.slot(1, late, dmrs_symbol=1, ahead=2)
-    run.slot(0, lanes, dmrs_symbol=1, ahead=2)
-    run.slot(1, lanes, dmrs_symbol=1, ahead=2)
+    run.slot(back % 2, late, dmrs_symbol=1, ahead=2)
+    run.slot((back + 1) % 2, lanes, dmrs_symbol=1, ahead=2)
+    run.slot(back % 2, lanes, dmrs_symbol=1, ahead=2)
     overflow_end(run, cfg, base)
 
 
@@ -951,8 +929,8 @@ def backpressure():
     credit_stall(run)
     credit_overflow(run)
     credit_overflow_dmrs(run)
-    credit_overflow_two_slot_frame(run)
-    credit_overflow_two_slot_same(run)
+    credit_overflow_two_slot(run, "credit_overflow_two_slot_frame", 29, "two slots a frame", 30)
+    credit_overflow_two_slot(run, "credit_overflow_two_slot_same", 31, "the RUs back in slot 7's number", 31)
     run.finish()
     return run
 

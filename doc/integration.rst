@@ -7,35 +7,38 @@ lane ``ulc_lane`` in one row along its south edge and the top's own logic in
 the spine along its north edge. The strip is closed alone, against port
 budgets, and stands in the multiplexer as its abstract and timing models.
 
-Release 1.5 is laid out again from the RTL, lanes and strip, with the
-repairs of release 1.5 (Release 1.5: section lists, releases, credits and the
-first slot) on release 1.4's RTL. That RTL holds the repairs of releases 1.3
-and 1.4 (Release 1.3: defect repairs and a new layout; Release 1.4: the lane
-ring's late regions, and a new layout) and the register map of revision 2
-(``CONTROL.single``, ``ID`` 0x554C4302, in the Bobbinet-ULC interface,
-`Registers`), which release 1.5 keeps. The outline, the floorplan, the
-constraints and the flow are those of release 1.1. The figures below come
-from ``make handoff``, ``make handoff-check`` and ``make handoff-clocks`` on
-release 1.5's layout (run ``release_1_5``) unless another run is named.
+Release 1.6 is laid out again from the RTL, lanes and strip, with the
+repairs of release 1.6 (Release 1.6: the first slot, lost lanes and a lane
+ahead at the first release) on release 1.5's RTL. That RTL holds the repairs
+of releases 1.3 to 1.5 (Release 1.3: defect repairs and a new layout;
+Release 1.4: the lane ring's late regions, and a new layout; Release 1.5:
+section lists, releases, credits and the first slot) and the register map of
+revision 2 (``CONTROL.single``, ``ID`` 0x554C4302, in the Bobbinet-ULC
+interface, `Registers`), which release 1.6 keeps. The outline, the
+floorplan, the constraints and the flow are those of release 1.1. The
+figures below come from ``make handoff``, ``make handoff-check`` and ``make
+handoff-clocks`` on release 1.6's layout (run ``release_1_6``) unless
+another run is named.
 After a change of the layout, the views, the checks and the pin tables are
 made again by ``make handoff``, ``make handoff-check`` and ``make
 handoff-doc``.
 
-Release 1.5
+Release 1.6
 -----------
 
 Every view is new, since both levels were laid out again.
 
 ======================  ==========================================================================
-view                    change since release 1.4
+view                    change since release 1.5
 ======================  ==========================================================================
 ``ulc.lef``             the same outline, pin edges and pin layers (``make handoff-check``); the RU
-                        ports and ``clk`` on the south edge keep their places, and 164 of the 212 pins of
-                        the west and east edges (129 west, 35 east), which the flow places from the
-                        netlist, moved along their edge by up to 12.48 um (``test_mode``, from y = 299.436
-                        to 286.956 um); no pin changed its layer; the east span now ends at y = 295.02 um
-                        (294.25 um before) and the west span still at 331.5 um; the pin tables are in
-                        ``doc/integration_pins.rst``
+                        ports and ``clk`` on the south edge keep their places, and 174 of the 212 pins of
+                        the west and east edges (133 west, 41 east), which the flow places from the
+                        netlist, moved along their edge by up to 11.808 um (``scan_in[7]`` and
+                        ``scan_out[0]``, from y = 285.9 and 285.996 um to 274.092 and 274.188 um); no pin
+                        changed its layer; the east span now runs from y = 273.612 to 294.828 um
+                        (273.324 to 295.02 um before) and the west span still from 273.324 to 331.5 um;
+                        the pin tables are in ``doc/integration_pins.rst``
 ``ulc.gds``             the new layout of both levels
 ``ulc.v``               the new netlist
 ``ulc.spef``            its parasitics
@@ -45,11 +48,11 @@ view                    change since release 1.4
 ``ulc_lane*``           the lane's new layout; its ports and budgets are those of 1.1
 ======================  ==========================================================================
 
-The port registers see ``clk`` 692.7 to 703.9 ps after the pin at SS,
-against 673.8 to 691.3 ps in release 1.4. The written constraints name new
-reference registers. That of ``clk`` sees the clock 709.2 ps after the pin
-at SS, against 695.9 ps in release 1.4, so every port budget counts from an
-edge 13.3 ps later. The multiplexer must take the new reference latency
+The port registers see ``clk`` 715.2 to 723.5 ps after the pin at SS,
+against 692.7 to 703.9 ps in release 1.5. The written constraints name new
+reference registers. That of ``clk`` sees the clock 726.1 ps after the pin
+at SS, against 709.2 ps in release 1.5, so every port budget counts from an
+edge 16.9 ps later. The multiplexer must take the new reference latency
 of section `Port budgets` with the new models.
 
 Outline and orientation
@@ -70,7 +73,7 @@ lanes                        8, each 196.872 x 267.3 um, at y = 5.4 um
 lanes 4 to 7                 mirrored about their vertical axis (MY)
 spine                        y = 273.24 um to the north edge
 band of RU port buffers      y = 0 to 5.4 um
-lanes and cells, routed      428,186 um2, 78% of the core (``finish.log``)
+lanes and cells, routed      428,498 um2, 78% of the core (``finish.log``)
 ===========================  ==============================================
 
 The places of the lanes and the derivation of the outline are in the
@@ -146,12 +149,12 @@ written constraints name it as the reference pin of every port delay. For
 the multiplexer, the budget at the strip's clock pin is the budget plus that
 register's latency.
 
-=========  ===========================================================  =======  =======  =======
-clock      reference register in the written SDC                        SS (ps)  TT (ps)  FF (ps)
-=========  ===========================================================  =======  =======  =======
-``clk``    ``u_combine.g_slot[1].u_mul_i.carry_q[2]$_SDFFE_PP0P_/CLK``  709.2    544.5    450.8
-``pclk``   ``u_apb.held[9]$_DFFE_PP_/CLK``                              107.4    79.2     63.7
-=========  ===========================================================  =======  =======  =======
+=========  ===========================================  =======  =======  =======
+clock      reference register in the written SDC        SS (ps)  TT (ps)  FF (ps)
+=========  ===========================================  =======  =======  =======
+``clk``    ``u_apb.snap_dropped[120]$_DFF_P_/CLK``      726.1    554.0    455.6
+``pclk``   ``u_apb.held[15]$_DFFE_PP_/CLK``             105.6    78.1     62.9
+=========  ===========================================  =======  =======  =======
 
 The register is chosen over the slow and the fast corner together, as the
 layout was closed. With one corner loaded, the helper of the constraints can
@@ -164,7 +167,7 @@ Clocks
 ``clk`` enters on the south edge at x = 831.708 um, in the channel between
 lanes 3 and 4, and runs north to a trunk along the spine, which feeds the
 hub's registers and the clock pin of every lane. ``pclk`` enters on the west
-edge at y = 285.612 um and serves only the APB register file at the west end.
+edge at y = 287.244 um and serves only the APB register file at the west end.
 
 The table gives the clock's latency from the strip's pin, midway between its
 early and late arrival, at the registers on the strip's port paths: the top's
@@ -176,24 +179,24 @@ in a session of its own with the functional constraints.
 ==================================  =====  ================  ================  ================
 registers                           count  SS (ps)           TT (ps)           FF (ps)
 ==================================  =====  ================  ================  ================
-``clk``, top port registers         118    692.7 to 703.9    533.6 to 541.1    440.8 to 448.6
-``clk``, skew                              11.2              7.5               7.8
-``clk``, lane clock pins            8      460.1 to 497.3    355.0 to 386.7    294.9 to 323.1
-``clk``, skew at the lanes                 37.2              31.8              28.2
-``pclk``, APB port registers        134    103.3 to 109.7    75.4 to 81.5      60.2 to 66.5
-``pclk``, skew                             6.3               6.1               6.2
+``clk``, top port registers         118    715.2 to 723.5    549.1 to 556.7    454.1 to 460.8
+``clk``, skew                              8.3               7.6               6.8
+``clk``, lane clock pins            8      479.4 to 500.7    367.4 to 388.2    302.2 to 323.5
+``clk``, skew at the lanes                 21.4              20.8              21.3
+``pclk``, APB port registers        134    103.5 to 108.3    75.7 to 80.6      60.4 to 65.7
+``pclk``, skew                             4.8               4.9               5.3
 ==================================  =====  ================  ================  ================
 
 Inside a lane its own tree adds, by the clock tree arcs of its timing views
-at 20 ps of slew at its clock pin, 218.2 to 271.3 ps at SS, 169.2 to
-213.4 ps at TT and 139.2 to 179.9 ps at FF (the views'
+at 20 ps of slew at its clock pin, 218.9 to 282.1 ps at SS, 169.1 to
+224.8 ps at TT and 139.9 to 191.5 ps at FF (the views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rise and fall,
 as the last lines of ``make handoff-clocks`` print them). The RU port
-registers therefore see ``clk`` about 218 to 271 ps after the lane's clock
+registers therefore see ``clk`` about 219 to 282 ps after the lane's clock
 pin at SS. The specification's limit of 50 ps of skew at the port
 registers is measured by the strip's sign-off
-(16.6 ps at SS, 11.2 ps
-at TT and 10.1 ps at FF in run ``release_1_5``),
+(@@SIGNOFF_STRIP_PORT_SKEW_SS@@ ps at SS, @@SIGNOFF_STRIP_PORT_SKEW_TT@@ ps
+at TT and @@SIGNOFF_STRIP_PORT_SKEW_FF@@ ps at FF in run ``release_1_6``),
 which counts more registers than this table.
 
 Lane budgets
@@ -235,21 +238,21 @@ the full paths through those pins.
 ======  ============  ==========  =============  ===========
 lane    inbound (ps)  slack (ps)  outbound (ps)  slack (ps)
 ======  ============  ==========  =============  ===========
-0       618.2         133.6       584.6          64.5
-1       491.7         232.1       510.6          98.4
-2       403.5         315.8       338.1          150.6
-3       272.1         496.0       86.6           172.5
-4       310.1         468.4       104.1          96.5
-5       452.1         314.1       423.3          155.7
-6       549.5         174.0       523.1          111.8
-7       645.6         92.8        533.6          77.2
+0       591.6         127.8       542.4          113.7
+1       517.7         213.3       501.7          110.5
+2       377.0         326.1       382.8          77.0
+3       224.2         497.7       141.2          170.2
+4       269.4         477.0       174.3          117.8
+5       406.3         290.3       384.3          119.4
+6       529.1         200.5       485.0          114.8
+7       626.2         91.5        514.6          105.7
 ======  ============  ==========  =============  ===========
 
-The inbound flights of lanes 0, 6 and 7 exceed the estimate, by up to
-101 ps (lane 7), and the outbound flights of lanes 0, 1, 6 and 7, by up to
-95 ps (lane 0). Their paths still keep at least 64.5 ps of slack, since the
-lanes' own side of each path is shorter than its share of the budget. A lane laid out again must keep its side of
-these paths at least as short.
+The inbound flights of lanes 0 and 7 exceed the estimate, by up to 81 ps
+(lane 7), and the outbound flights of lanes 0, 1 and 7, by up to 52 ps
+(lane 0). Their paths still keep at least 77.0 ps of slack, since the
+lanes' own side of each path is shorter than its share of the budget. A
+lane laid out again must keep its side of these paths at least as short.
 
 Supplies
 --------
@@ -277,14 +280,14 @@ and are estimates.
 =====  =====  ============================================================================  =========================================
 level  share  measured                                                                      run
 =====  =====  ============================================================================  =========================================
-lane   1.0%   0.59% on ``VDD``, 0.55% on ``VSS``                                            the lane's sign-off, run ``release_1_5``
-strip  2.0%   0.75% on ``VDD``, 0.99% on ``VSS``                                            the strip's sign-off, run ``release_1_5``
+lane   1.0%   @@SIGNOFF_LANE_DROP_VDD@@ on ``VDD``, @@SIGNOFF_LANE_DROP_VSS@@ on ``VSS``    the lane's sign-off, run ``release_1_6``
+strip  2.0%   @@SIGNOFF_STRIP_DROP_VDD@@ on ``VDD``, @@SIGNOFF_STRIP_DROP_VSS@@ on ``VSS``  the strip's sign-off, run ``release_1_6``
 =====  =====  ============================================================================  =========================================
 
 The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
 within the 3% less the strip's drop at the bumps. The strip's power on the
-workload was 656.8 mW in the strip's sign-off (each lane at
-the 79.7 mW of the lane's sign-off), run ``release_1_5``,
+workload was @@SIGNOFF_STRIP_POWER@@ mW in the strip's sign-off (each lane at
+the @@SIGNOFF_LANE_POWER@@ mW of the lane's sign-off), run ``release_1_6``,
 also an estimate.
 
 Layers and keep-outs
@@ -339,8 +342,8 @@ routed DEF by the same OpenROAD extraction with the kit's via resistances
 ``final.spef``. That file equals the sign-off command's own extraction of
 the lane at every corner, apart from its date line. Timed port by port
 against the routed lane with that SPEF, the lane's views differ by at most
-0.69 ps at SS (``scan_out[1]``, setup on a rise), 0.65 ps at TT
-(``scan_out[1]``) and 0.51 ps at FF (``scan_out[1]``), on 932 slacks of 262
+0.68 ps at SS (``scan_out[2]``, setup on a fall), 0.63 ps at TT
+(``ru_ready``) and 0.43 ps at FF (``scan_out[1]``), on 932 slacks of 262
 ports at each corner.
 
 Notes on the timing models:
@@ -379,12 +382,12 @@ check                             result on this build                          
 abstract against the RTL's ports  RU order below the lanes, ``clk`` in its channel,   on the wrong layer, two RU pins swapped, a gap
 and the pin plan                  supplies on M8 and M9, ten layers blocked           in M7, the M8 supply pins dropped
 ``checks/check_liberty.py``, the  PASS at SS, TT and FF: 1,748 slacks of 547 ports,   a clock-to-output 20 ps later, an input
-models against the routed strip   largest difference 1.43 ps (``du_data[5]``, setup   without arcs, a missing model
-                                  on a fall, SS), 1.18 ps at TT, 1.14 ps at FF,
+models against the routed strip   largest difference 1.48 ps (``du_data[3]``, setup   without arcs, a missing model
+                                  on a fall, SS), 1.23 ps at TT, 1.17 ps at FF,
                                   against a tolerance of 3 ps
 ``checks/check_liberty.py``       PASS at SS, TT and FF: 932 slacks of 262 ports,     a clock-to-output 20 ps later, an input
-with ``--level ulc_lane``, the    largest difference 0.69 ps (``scan_out[1]``,        without arcs, a missing view
-lane's views against the routed   setup on a rise, SS), 0.65 ps at TT, 0.51 ps at FF
+with ``--level ulc_lane``, the    largest difference 0.68 ps (``scan_out[2]``,        without arcs, a missing view
+lane's views against the routed   setup on a fall, SS), 0.63 ps at TT, 0.43 ps at FF
 lane
 ``checks/check_sdc.tcl``, the     PASS in both modes: read in OpenSTA on ``ulc.v``    a port, a pin and a library cell that do not
 written SDCs on the netlist       with no warning, 545 (functional) and 547 (shift)   exist, a helper left in, a delay without its
@@ -402,17 +405,17 @@ fall.
 What was run and what was not
 -----------------------------
 
-Run in the release run of 1.5 (``release_1_5``, one ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`` of ``ef91189`` in a
-clean checkout with an empty build folder, 28 December 05:24 to 10:02 UTC):
+Run in the release run of 1.6 (``release_1_6``, one ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` of @@SIGNOFF_RELEASE_RUN_COMMIT@@ in a
+clean checkout with an empty build folder, @@SIGNOFF_RELEASE_RUN_DATES@@):
 the sign-off command's whole runs of the lane
-(``SIGNOFF PASS ulc_lane``, 27 passed) and of the strip
-(``SIGNOFF PASS ulc``, 29 passed), each with the lock
+(@@SIGNOFF_LANE_VERDICT@@) and of the strip
+(@@SIGNOFF_STRIP_VERDICT@@), each with the lock
 compared and the figures recorded. The hand-off figures of this manual come
 from ``make handoff-clocks``, ``make handoff`` and ``make handoff-check`` on
-release 1.5's layout, whose routed strip and lane are those of
-``release_1_5`` (the same DEF checksums): every check passed, the strip's
-models within 1.43 ps and the lane's within 0.69 ps of the routed timing.
+release 1.6's layout, whose routed strip and lane are those of
+``release_1_6`` (the same DEF checksums): every check passed, the strip's
+models within 1.48 ps and the lane's within 0.68 ps of the routed timing.
 ``make handoff-doc`` wrote the pin tables from that abstract.
 
 Not run: flat timing of both levels within the multiplexer, and a DRC or LVS

@@ -1523,6 +1523,7 @@ def dmrs():
     full_lists(run)
     two_slot_frame(run)
     two_slot_lost(run)
+    landing_at_strobe_slot(run)
     run.finish()
     return run
 
@@ -1715,6 +1716,33 @@ def two_slot_lost(run):
     run.cmd(C_DU_READY, 0)
     run.end_segment()
     check_counters(run, 0x07, zero=0)
+
+
+def landing_at_strobe_slot(run):
+    # The RUs send only symbol 13 of the first slot, its DMRS symbol, which lands in the cycle
+    # before the next strobe_slot when its first RE follows its strobe by 192 cycles. The top then
+    # takes its anchor with that strobe_slot, and the first slot's deadline counts from the
+    # strobe_slot before it. The slot deadline of two slots lets the top wait for the lanes'
+    # reports, which follow the estimation. The neighbouring delays land the symbol a cycle
+    # earlier and in the strobe_slot's own cycle.
+    cfg = Config(keep=KEEP, cell_id=512, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0x0F)
+    gap = 387
+    for late in (191, 192, 193):
+        run.say(f"landing_at_strobe_slot: only symbol 13 of slot 5, its REs {late} cycles after its strobe")
+        restart(run, cfg, 0x0F, slot_deadline=28 * gap)
+        run.new_segment()
+        lanes = make_lanes(run, 0x0F)
+        first = make_lanes(run, 0x0F, lost=set(range(13)), delay=lambda symbol, late=late: late if symbol == 13 else 0)
+        for lane in range(4):
+            first[lane].channel = lanes[lane].channel
+        run.slot(5, first, run.whole(13), dmrs_symbol=13, min_gap=gap)
+        run.slot(6, lanes, min_gap=gap)
+        run.slot(7, lanes, min_gap=gap)
+        run.go()
+        run.end_segment()
+        check_counters(run, 0x0F, zero=run.zero_symbols)
+
 
 def first_allocation(run):
     # The strobes of the first slot must count however they meet its first allocation, since the

@@ -681,3 +681,46 @@ release 1.4: no read of the top fell between two reads of an estimation,
 every held estimator read was held by a staged write for one cycle with
 its next word in the same row, and the estimator's first read after a
 release followed the top's last read by at least 18 cycles.
+
+Release 1.6
+~~~~~~~~~~~
+
+The repairs of release 1.6 changed ``lane_ingress``, ``lane_buffer``,
+``ulc_lane``, ``ulc_timing`` and ``ulc``, and the release run
+(``release_1_6``) ran both draws again with the same seeds. The strip's
+draw below is that of CI on ``47d9dd2``, the release commit, with the same
+seed; the release run's own draw is in ``runs/signoff/release_1_6.txt``.
+
+=====  ================  ==============  ======================
+draw   all modules       control logic   survivors
+=====  ================  ==============  ======================
+strip  29 of 30 (96.7%)  16 of 20 (80%)  27; 94, 102, 103, 106
+lane   30 of 30 (100%)   18 of 20 (90%)  92, 94
+=====  ================  ==============  ======================
+
+The strip's 27, 94, 102 and 106 are release 1.5's 27, 93, 101 and 104,
+numbered anew in this draw. Release 1.5's 10, in the first slot's window,
+is not a survivor of this draw, and its pending row is gone. The strip's
+103 is new: it inverts bit 18 of the age of the first slot's
+``strobe_slot`` that loads the slot deadline count when the top takes its
+anchor in the cycle of a ``strobe_slot`` (``ulc_timing.sv:555``), so the
+first slot's deadline counts as passed at once. The bench segment
+``landing_at_strobe_slot`` (dmrs run, after the release commit) makes the
+first landing fall one cycle before, at and one cycle after a
+``strobe_slot``, with a slot deadline of two slots, and the top must wait
+for the lanes' report of the first slot. With the mutant applied by hand
+slot 5's symbol 13 goes out as zeros (output 337,173), and a draw with that
+bench (``signoff run signoff/ulc.toml --only mutants``) catches 103 and
+leaves 27, 94, 102 and 106 (29 of 30 and 17 of 20, 85%, run on
+the bench of ``9dc0fbf``). The sub-case at the ``strobe_slot`` rests on
+the present RTL's latency from an RE to its landing: a change of that
+latency by a cycle needs the RU delay tuned again.
+
+The lane's 92 and 94 are release 1.5's, 94 proved by ``make
+proof-mutants`` (case ``ingress_symbol_unreset``), which CI ran on
+``47d9dd2``. The lane's draw catches 90% in both groups by the strip's
+bench alone.
+
+The margins of 106's argument were measured again on release 1.6's RTL
+(run ``probe_margins_1_6``, ``runs/probe_margins_1_6.txt``) and are those of
+release 1.5, with the smallest gap of 18 cycles now also in run ``lte``.

@@ -309,6 +309,18 @@ clock tree and hold repair.
 Results on the routed design
 ----------------------------
 
+In the release run of 1.6 (run ``release_1_6``, one ``make signoff`` of
+the release commit in a clean checkout with an empty build folder) every own
+check passed: the scan flush through all eight chains of the lane (716 and
+717 stages) and of the strip (6,657 to 6,666 stages), the
+four-state run, the SLVT share (lane 8.7%, top 15.3%, strip 9.7%), the
+lane's utilization (54.45%), the channels, the RU pin order, flat timing
+(functional setup +19.3 ps flat against +17.0 ps by the views at SS, on
+``du_ready`` into ``u_egress.skid_word[22]``, hold +10.2 ps flat at FF
+inside ``u_lane0`` against +13.1 ps by the views on a scan path of the
+top), the wells (1,830 in the lane and 19,223 in the strip) and the routed
+lane's equivalence (``runs/signoff/own_checks_1_6.txt``).
+
 In the release run of 1.5 (run ``release_1_5``, one ``make signoff`` of
 the release commit in a clean checkout with an empty build folder) every own
 check passed: the scan flush through all eight chains of the lane

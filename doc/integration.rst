@@ -195,8 +195,8 @@ as the last lines of ``make handoff-clocks`` print them). The RU port
 registers therefore see ``clk`` about 219 to 282 ps after the lane's clock
 pin at SS. The specification's limit of 50 ps of skew at the port
 registers is measured by the strip's sign-off
-(@@SIGNOFF_STRIP_PORT_SKEW_SS@@ ps at SS, @@SIGNOFF_STRIP_PORT_SKEW_TT@@ ps
-at TT and @@SIGNOFF_STRIP_PORT_SKEW_FF@@ ps at FF in run ``release_1_6``),
+(12.0 ps at SS, 4.6 ps
+at TT and 5.9 ps at FF in run ``release_1_6``),
 which counts more registers than this table.
 
 Lane budgets
@@ -280,14 +280,14 @@ and are estimates.
 =====  =====  ============================================================================  =========================================
 level  share  measured                                                                      run
 =====  =====  ============================================================================  =========================================
-lane   1.0%   @@SIGNOFF_LANE_DROP_VDD@@ on ``VDD``, @@SIGNOFF_LANE_DROP_VSS@@ on ``VSS``    the lane's sign-off, run ``release_1_6``
-strip  2.0%   @@SIGNOFF_STRIP_DROP_VDD@@ on ``VDD``, @@SIGNOFF_STRIP_DROP_VSS@@ on ``VSS``  the strip's sign-off, run ``release_1_6``
+lane   1.0%   0.61% on ``VDD``, 0.59% on ``VSS``                                            the lane's sign-off, run ``release_1_6``
+strip  2.0%   0.75% on ``VDD``, 0.99% on ``VSS``                                            the strip's sign-off, run ``release_1_6``
 =====  =====  ============================================================================  =========================================
 
 The strip takes its 2.0% as a whole, so the multiplexer's own grid must stay
 within the 3% less the strip's drop at the bumps. The strip's power on the
-workload was @@SIGNOFF_STRIP_POWER@@ mW in the strip's sign-off (each lane at
-the @@SIGNOFF_LANE_POWER@@ mW of the lane's sign-off), run ``release_1_6``,
+workload was 659.0 mW in the strip's sign-off (each lane at
+the 79.8 mW of the lane's sign-off), run ``release_1_6``,
 also an estimate.
 
 Layers and keep-outs
@@ -406,11 +406,11 @@ What was run and what was not
 -----------------------------
 
 Run in the release run of 1.6 (``release_1_6``, one ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`` of @@SIGNOFF_RELEASE_RUN_COMMIT@@ in a
-clean checkout with an empty build folder, @@SIGNOFF_RELEASE_RUN_DATES@@):
+THREADS=8 SIGNOFF_FLAGS=--record`` of ``47d9dd2`` in a
+clean checkout with an empty build folder, 28 December 17:07 to 22:46 UTC):
 the sign-off command's whole runs of the lane
-(@@SIGNOFF_LANE_VERDICT@@) and of the strip
-(@@SIGNOFF_STRIP_VERDICT@@), each with the lock
+(``SIGNOFF PASS ulc_lane``, 27 passed) and of the strip
+(``SIGNOFF PASS ulc``, 29 passed), each with the lock
 compared and the figures recorded. The hand-off figures of this manual come
 from ``make handoff-clocks``, ``make handoff`` and ``make handoff-check`` on
 release 1.6's layout, whose routed strip and lane are those of

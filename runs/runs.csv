@@ -103,3 +103,8 @@ release_1_5,ef91189,ulc_lane,signoff,0.046,0.000,0.009,,0,4530.47,52624,23645
 release_1_5,ef91189,ulc,synth,,,,,,,,26697
 release_1_5,ef91189,ulc,final,0.024,0.000,0.012,,0,,,
 release_1_5,ef91189,ulc,signoff,0.024,0.000,0.012,,0,6428.76,553247,26689
+release_1_6,47d9dd2,ulc_lane,synth,,,,,,,,23707
+release_1_6,47d9dd2,ulc_lane,signoff,0.041,0.000,0.010,,0,4548.22,52624,23689
+release_1_6,47d9dd2,ulc,synth,,,,,,,,28127
+release_1_6,47d9dd2,ulc,final,0.018,0.000,0.013,,0,,,
+release_1_6,47d9dd2,ulc,signoff,0.016,0.000,0.013,,0,6741.0,553247,28119

@@ -15,14 +15,14 @@ multiplexer's floorplan in [doc/integration.rst](doc/integration.rst).
 
 ![routed strip](runs/ulc_route_small.png)
 
-The routed strip of release 1.5: eight lanes along the south edge, lanes 4
+The routed strip of release 1.6 (run `release_1_6`'s layout): eight lanes along the south edge, lanes 4
 to 7 mirrored, and the spine with the hub at its centre (module colours as
 the layout viewer draws them).
 
 ## Targets and results
 
-The figures are from run `release_1_5`, the release run: one `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` of `ef91189` in a clean checkout with an
+The figures are from run `release_1_6`, the release run: one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` of `47d9dd2` in a clean checkout with an
 empty build folder and an empty HOME, which gave `SIGNOFF PASS ulc_lane` and `SIGNOFF PASS ulc` (run records
 in [runs/signoff/](runs/signoff/)). Only a `SIGNOFF PASS` of the sign-off
 command counts as signed off. Figures that rest on the abstract,
@@ -31,61 +31,69 @@ typical-only SRAM model (power, IR drop, SRAM timing) are estimates.
 | target | specification | measured |
 |---|---|---|
 | DU throughput | 1000 REs per kcycle within a slot, where the next symbol has landed in every live lane and `du_ready` is high | 1000 (bench `+test=workload`) |
-| lane setup, SS, extracted, OCV | slack 0 or better | +45.8 ps |
-| lane hold, FF | slack 0 or better | +9.4 ps |
-| strip setup, SS, extracted | slack 0 or better | +24.3 ps |
-| strip hold, FF | slack 0 or better | +12.2 ps |
-| strip timing flat, both levels extracted | slack 0 or better | setup +16.3 ps at SS (views +24.7), hold +9.4 ps at FF (views +12.2), own check |
-| port register skew, clk | at most 50 ps | 16.6 ps at SS, 11.2 at TT, 10.1 at FF |
+| lane setup, SS, extracted, OCV | slack 0 or better | +41.1 ps |
+| lane hold, FF | slack 0 or better | +10.2 ps |
+| strip setup, SS, extracted | slack 0 or better | +15.7 ps |
+| strip hold, FF | slack 0 or better | +13.1 ps |
+| strip timing flat, both levels extracted | slack 0 or better | setup +19.3 ps at SS (views +17.0), hold +10.2 ps at FF (views +13.1), own check |
+| port register skew, clk | at most 50 ps | 12.0 ps at SS, 4.6 at TT, 5.9 at FF |
 | latency bounds | 14 and 12 cycles | 12 and 11 cycles, asserted in every bench run |
-| lane utilization | 54% | 54.42% |
-| lane and strip static IR drop | 1.0% and 2.0% | lane 0.59% on VDD and 0.55% on VSS, strip 0.75% on VDD and 0.99% on VSS, estimates |
+| lane utilization | 54% | 54.45% |
+| lane and strip static IR drop | 1.0% and 2.0% | lane 0.61% on VDD and 0.59% on VSS, strip 0.75% on VDD and 0.99% on VSS, estimates |
 | outline | 5:1, at most 553,300 um2 | 1,663.2 x 332.64 um (5.000), 553,247 um2 |
 | plain channels | at most 12 um | 10.824 um |
-| SLVT share | at most 35% | lane 5.0%, strip 6.1% |
-| top cells after synthesis | at most 54,000 | 26,689 (sign-off's count) |
-| coverage, strip | 90% lines and branches | 98.2% lines, 97.4% branches |
-| mutants, strip | 85% and 70% | 93.3% (28 of 30) and 85% (17 of 20) |
-| power on the workload | | lane 79.7 mW, strip 656.8 mW (each lane at its own run's figure), estimates |
+| SLVT share | at most 35% | lane 8.7%, strip 9.7% |
+| top cells after synthesis | at most 54,000 | 28,119 (sign-off's count) |
+| coverage, strip | 90% lines and branches | 98.4% lines, 97.6% branches |
+| mutants, strip | 85% and 70% | 96.7% (29 of 30) and 80% (16 of 20) |
+| power on the workload | | lane 79.8 mW, strip 659.0 mW (each lane at its own run's figure), estimates |
 
-The table of runs is [runs/runs.csv](runs/runs.csv) (rows `release_1_5`)
+The table of runs is [runs/runs.csv](runs/runs.csv) (rows `release_1_6`)
 and the figures that sign-off recorded are in
 [runs/signoff.csv](runs/signoff.csv).
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit `ef91189`, register map revision 2 (`ID`
-0x554C4302, unchanged). Its release run (`release_1_5`, 28 December
-05:24 to 10:02 UTC) gave `SIGNOFF PASS ulc_lane` (27 passed) and `SIGNOFF PASS ulc` (29 passed), with the lock compared at both levels
-([runs/signoff/release_1_5.txt](runs/signoff/release_1_5.txt),
-[runs/signoff/release_1_5_lane.txt](runs/signoff/release_1_5_lane.txt)).
-It ran with `--record`, so it wrote the figures of both levels to
-[runs/signoff.csv](runs/signoff.csv) and compared none; the record check is
-not applicable in it. In the same run every own check passed, as did the strip's pin-side
-check and the hand-off clocks, and `make signoff`'s gate passed; `make
-handoff` and `make handoff-check` then passed in the same build
-([runs/signoff/own_checks_1_5.txt](runs/signoff/own_checks_1_5.txt)). The commits after `ef91189` change documents,
-pictures, run records and pending rows, and share two bench segments'
-set-up in the scenario generator, which leaves every vector unchanged.
+Release 1.6 is commit `47d9dd2`, register map revision 2 (`ID`
+0x554C4302, unchanged). Its release run (`release_1_6`, 28 December
+17:07 to 22:46 UTC) gave `SIGNOFF PASS ulc_lane` (27 passed) and `SIGNOFF
+PASS ulc` (29 passed), with the lock compared at both levels and the figures
+written to [runs/signoff.csv](runs/signoff.csv)
+([runs/signoff/release_1_6.txt](runs/signoff/release_1_6.txt),
+[runs/signoff/release_1_6_lane.txt](runs/signoff/release_1_6_lane.txt)).
+Every own check, the strip's pin-side check and the hand-off clocks passed,
+as did `make signoff`'s gate, and `make handoff` and `make handoff-check`
+then passed in the same build
+([runs/signoff/own_checks_1_6.txt](runs/signoff/own_checks_1_6.txt)). The
+strip's mutant draw in that run is 29 of 30 and 16 of 20; the commits after
+`47d9dd2` add the bench segment `landing_at_strobe_slot`, with which the
+draw catches 17 of 20 ([runs/mutants.rst](runs/mutants.rst)), and change
+documents, run records and pending rows only.
 
-Changes since release 1.4 ([runs/repairs_1_5.rst](runs/repairs_1_5.rst)):
+Changes since release 1.5 ([runs/repairs_1_6.rst](runs/repairs_1_6.rst)):
 
-* Lanes: each of the two DMRS section lists that a lane keeps has 16
-  entries of its own, so that two DMRS symbols in a row are both estimated
-  with up to 16 sections each. Each list counts the releases still owed
-  before it, so that with few slots a frame a release of an earlier slot
-  with the same number is not taken for the slot's own (plan, Smoothing).
-* Top: a strobe that finds 255 credits drops two slots of them, and the top
-  skips two slots and releases them, so that it is back in step with the
-  strobes after a DU stall of any length. The first slot's credits count
-  from the last `strobe_slot` before a lane writes the first word after the
-  first allocation, for any lead of that allocation and with strobes that
-  pause (plan, Arrival and combining).
-* Bench: six segments in the `dmrs` and `backpressure` runs, each of which
-  fails on the RTL before its repair; `full_lists` replaces
-  `pool_overflow`, which expected the loss.
+* Top: the first slot's credits are anchored on the first symbol that an
+  enabled lane lands, counted back to the first allocated slot, so RUs
+  silent in the first slot or slots no longer put the top a slot behind;
+  the first slot's deadline counts from its own `strobe_slot`, and with no
+  lane enabled, or with the RUs silent for 16 slots, the top begins blind at
+  the strobes (plan, Arrival and combining).
+* Top: a lost lane is waited for again once it reports a later slot, for
+  every even `slots_per_frame`, two included, and a report made after its
+  slot's release is not taken as ready at a slot start (plan, Live lanes).
+* Lanes: a DMRS list takes a release of its own slot number only after the
+  allocations last moved on to a new slot, and counts only its own release
+  when the top has passed the slot before it (plan, Smoothing). At the first
+  release after a start a lane that lost the released symbol and runs more
+  than a slot ahead keeps its regions (plan, Buffer memory).
+* Bench: ten segments in the `dmrs`, `few_lanes`, `backpressure` and `lte`
+  runs, each of which fails on release 1.5's RTL.
 * The lane and the strip are laid out again from the RTL with the flow of
-  release 1.4.
+  release 1.5.
+
+Release 1.5 is commit `ef91189`, signed off by its own release run
+([runs/signoff/release_1_5.txt](runs/signoff/release_1_5.txt)); its
+repairs are in [runs/repairs_1_5.rst](runs/repairs_1_5.rst).
 
 Release 1.4 is commit `1a17655`, signed off by its own release run
 ([runs/signoff/release_1_4.txt](runs/signoff/release_1_4.txt)); its repair
@@ -110,19 +118,16 @@ routed design).
 
 Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 
-* `mutant_27`, `mutant_93`, `lane_mutant_92`: survivors in the lanes'
+* `mutant_27`, `mutant_94`, `lane_mutant_92`: survivors in the lanes'
   estimator that change no port and are argued harmless, and whose proofs
   ended undecided ([runs/mutants.rst](runs/mutants.rst)).
-* `mutant_101`: a survivor in the hub's selection that reloads `kept_mask`
+* `mutant_102`: a survivor in the hub's selection that reloads `kept_mask`
   in every cycle, argued unobservable because it differs only between
   slots, when no buffer is read; no proof was run.
-* `mutant_10`: a survivor in the timing unit that inverts the first slot's
-  window bit of symbol 14 when the top takes its credits, which only a
-  carrier of 15 symbols a slot can tell apart, outside the specification's
-  carriers; argued, no proof was run.
-* `mutant_104`: a survivor in the lane buffer that moves a row address only
+* `mutant_106`: a survivor in the lane buffer that moves a row address only
   while a staged write holds an estimator read back; in the bench runs of
-  release 1.5 (`make probe-margins`) no held read had its next word in
+  release 1.6 (`make probe-margins`,
+  [runs/probe_margins_1_6.txt](runs/probe_margins_1_6.txt)) no held read had its next word in
   another row, and the estimator's first read after a release followed the
   top's last read by at least 18 cycles (72 before, for NR alone), measured
   and not bounded, with no proof.
@@ -133,7 +138,7 @@ Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 * `bench_timeline`: the bench's timelines are compressed to this RTL's
   latencies.
 * `bench_skew_margin`: the largest-skew case lags 4,122 cycles, and on
-  release 1.5's RTL passes up to 4,595 (`make probe-margins`), a margin
+  release 1.6's RTL passes up to 4,595 (`make probe-margins`), a margin
   measured, not derived.
 * `bench_seed`: the seed varies the `pclk` phase, RU gaps and `du_ready`
   only.
@@ -149,22 +154,44 @@ Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 Weaknesses beside these:
 
 * A lane that trails the top's releases by a slot or more keeps its late
-  regions until the ring is freed past them, and at the first release after
-  a configuration comes into force a lane that lost that symbol and runs
-  more than a slot ahead can have regions freed early (plan, Buffer
-  memory). A copy of the lane that takes a lane as behind at every such
-  first release passes every bench run
-  ([runs/repairs_1_4.rst](runs/repairs_1_4.rst), Bench cases for the first
-  release and a lane behind).
+  regions until the ring is freed past them, and a lane two slots or more
+  ahead of the releases shares keys with the slot two before, so it can be
+  taken as behind (plan, Buffer memory).
 * A lane's count of the releases owed can fall short after a restart, after
-  the lane is enabled or after a lost DMRS symbol, and the slot numbers then
-  decide alone, so with two or four slots a frame and the top more than a
-  slot behind that first list can still be misled by an old release.
-* The first slot waits for a word written after the first allocation: if
-  no enabled lane writes one within that slot, the top runs a slot off, and
-  with none at all it never starts; an RE of a section allocated before a
-  stop and sent after it anchors the count too
-  ([runs/repairs_1_5.rst](runs/repairs_1_5.rst), Left open).
+  the lane is enabled or after a lost DMRS symbol. With a short count, a
+  release of an earlier slot with the number of the list's own slot or of
+  the slot of the DMRS symbol begun before can still start a list early
+  when the top is more than `slots_per_frame - 1` slots behind the lane
+  (plan, Smoothing). The lane sees no frame number and does not know
+  `slots_per_frame`, so it cannot count slots across a wrap. By reasoning,
+  not probed: a lane that begins a DMRS symbol after the top has released
+  that slot and the next one counts one release too many, and a lane's
+  report of a slot is ended by any release with its number, that of the
+  slot `slots_per_frame` before included.
+* With two slots a frame, a lane that lost the previous slot's DMRS symbol
+  and reports a slot before the top has released the previous one is not
+  live for that slot, and a lane that reports the lost slot after the top
+  has moved on twice is waited for again, for at most the slot deadline. A
+  lost lane whose reports come two or more slots behind the pointer is not
+  taken back (plan, Live lanes).
+* The first landed symbol must land less than a slot after its strobe and
+  before the first allocation of the slot two after its own. A symbol of a
+  section allocated before a stop that lands after the restart, ahead of
+  every symbol allocated since, is taken for the newest allocated slot of
+  its parity. A blind start numbers the slots right only when the first
+  allocation came less than a slot before its slot's `strobe_slot`. A first
+  slot three or more slots before the landing starts at the deadline of the
+  third-last `strobe_slot`, and a partial symbol of a slot whose release is
+  held back stays until the ring passes it (plan, Arrival and combining).
+* With `n_prb` 104, RUs silent in the first two slots overrun the ring
+  while the top sends the first slot's zeros (a probe, not in the bench;
+  [runs/repairs_1_6.rst](runs/repairs_1_6.rst), Left open). The bench's DU
+  stall that loses every lane lasts about 150 symbol periods.
+* The bench segment `landing_at_strobe_slot`, which catches the strip
+  draw's mutant 103 in the first slot's deadline age, meets the
+  `strobe_slot` cycle through an RU delay tuned to the present RTL's
+  latency from an RE to its landing ([runs/mutants.rst](runs/mutants.rst),
+  Release 1.6).
 * No bench run fills a DMRS list's 15th or 16th entry, takes a frame off
   past 126 pending skips or stops a lane's count of releases at 63.
 * The top times the deadlines of four credits, so `symbol_deadline` must
@@ -172,15 +199,16 @@ Weaknesses beside these:
   cycles apart; the top's repair of a top two slots behind rests on a
   margin of a few cycles between a strobe and the lane's next key
   ([runs/repairs_1_3.rst](runs/repairs_1_3.rst), Left open).
-* 164 pins of the strip's west and east edges moved along their edge by
-  up to 12.48 um with the new layout
-  ([doc/integration.rst](doc/integration.rst), Release 1.5).
-* The lane's utilization is 54.42% against 54%, the flat-against-views
+* 174 pins of the strip's west and east edges moved along their edge by
+  up to 11.808 um with the new layout
+  ([doc/integration.rst](doc/integration.rst), Release 1.6).
+* The lane's utilization is 54.45% against 54%, the flat-against-views
   difference is printed, not bounded, three wells a lane of release 1.0's
   count were never explained, and the lane's mutant 3 is caught only with
   LTE cyclic shifts.
-* The duplicates report pairs declaration lists in the lane ingress and in
-  the margin probe's monitor with port lists of the RTL, and repeated
+* The duplicates report pairs declaration lists in the lane ingress, the
+  timing unit's first-slot and stale-report registers and the margin
+  probe's monitor with register lists of the RTL, and repeated
   set-up in the bench's cases, and release 1.2's ECO stage repeats a few
   lines of the strip's ECO procedures and picture script.
 
@@ -194,13 +222,13 @@ lane through placement and proves it equal to the RTL, runs the floorplan
 check and the early checks of both levels, draws the top's mutants,
 measures coverage at both levels, and runs the lane's own bench and the
 mutant proofs with their bad inputs. It printed `19 passed, 0 failed` in
-a clean clone of `ef91189` (release 1.5) with an empty HOME, in 37 minutes
+a clean clone of `47d9dd2` (release 1.6) with an empty HOME, in 35 minutes
 beside the lane's sign-off run of the release run, against the 20 minutes
-it aims at: the top's mutants took 15 minutes and each of the two ingress
-mutant proofs about 3 minutes, since the lane's ingress holds twice the
-section entries. It printed `19 passed, 0 failed` again for `cb2e279`, whose code and
-vectors are those of the landing commit, in 34 minutes beside the strip's
-sign-off run; the commits after it change documents and run records only.
+it aims at: the top's mutants took 15 minutes and the two ingress mutant
+proofs 6 minutes. It printed `19 passed, 0 failed` again for `3851fc3`,
+whose code and vectors are those of the landing commit, in 34 minutes
+beside the strip's sign-off run; the commits after it change documents and
+run records only.
 
 | command | what it does |
 |---|---|
@@ -215,12 +243,12 @@ sign-off run; the commits after it change documents and run records only.
 | `make test-checks`, `make test-handoff-checks`, `make test-signoff-gate` | the own checks, the hand-off checks and the sign-off gate against their bad inputs |
 
 Times and sizes of the release run on 15 cores with `THREADS=8`: the lane
-took 3 minutes from the RTL to its views and the strip 8 minutes to GDS,
-the lane's whole sign-off run 58 minutes beside the strip's layout and
-CI, and the strip's whole run 3 hours 28 minutes, with CI beside it for 34 (the
-routing check ended last); the pin-side check, the own checks and the
-hand-off clocks took 9 minutes, and `make handoff` with `make
-handoff-check` 1 minute. Release 1.3's run took a half to two thirds of
+took 1 minute from the RTL to its views and the strip 9 minutes to GDS,
+the lane's whole sign-off run 71 minutes beside the strip's layout and
+CI, and the strip's whole run 4 hours 11 minutes, with CI and other jobs
+beside it for part of the time (the routing check ended last); the pin-side
+check, the own checks and the hand-off clocks took 14 minutes, and `make
+handoff` with `make handoff-check` 4 minutes. Release 1.3's run took a half to two thirds of
 release 1.4's times on an earlier machine. Run one whole sign-off run at a
 time. The build folder of release 1.4's run reached 19 GB; `make signoff`
 first checks for 30 GB free (`SIGNOFF_SPACE_GB`).

@@ -225,8 +225,8 @@ mutant proofs with their bad inputs. It printed `19 passed, 0 failed` in
 a clean clone of `47d9dd2` (release 1.6) with an empty HOME, in 35 minutes
 beside the lane's sign-off run of the release run, against the 20 minutes
 it aims at: the top's mutants took 15 minutes and the two ingress mutant
-proofs 6 minutes. It printed `19 passed, 0 failed` again for `3851fc3`,
-whose code and vectors are those of the landing commit, in 34 minutes
+proofs 6 minutes. It printed `19 passed, 0 failed` again for a commit whose code and
+vectors are those of `752154b` and of the landing commit, in 34 minutes
 beside the strip's sign-off run; the commits after it change documents and
 run records only.
 

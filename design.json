@@ -77,7 +77,8 @@
       "+test=dmrs",
       "+test=late_lane",
       "+test=lte_wide",
-      "+test=single"
+      "+test=single",
+      "+test=first_report"
     ]
   },
   "spec": "doc/plan.rst",

@@ -198,8 +198,6 @@ module ulc
     .cfg_iir_shift         (cfg_iir_shift),
     .first_alloc_valid     (first_alloc_valid),
     .first_alloc_slot      (first_alloc_slot),
-    .alloc_valid           (alloc_lane_valid),
-    .alloc_slot            (alloc_lane_data[12:8]),
     .slot_strobe           (slot_strobe),
     .symbol_strobe         (symbol_strobe),
     .stats_ready           (hub_stats_ready),

@@ -32,8 +32,6 @@ module ulc_timing
   // allocation port and strobes
   input  logic                          first_alloc_valid,
   input  logic [SLOT_W-1:0]             first_alloc_slot,
-  input  logic                          alloc_valid,
-  input  logic [SLOT_W-1:0]             alloc_slot,
   input  logic                          slot_strobe,
   input  logic                          symbol_strobe,
 
@@ -179,9 +177,9 @@ module ulc_timing
   // stall of any length. A skipped slot is released all the same, in slot order, since the lanes
   // count the releases.
   // Outside a sequence the credits count the strobes since the last strobe_slot. The sequence
-  // takes them at the first landing after the first allocation, with the strobes of the slots
-  // between the first allocated slot and that strobe_slot added, because the allocation may come
-  // any time before its REs and the RUs may send nothing of the first slots.
+  // takes them at the first report after the first allocation, with the strobes of the slots
+  // between the reported slot and that strobe_slot added, because the allocation may come any
+  // time before its REs and the RUs may send nothing of the first slots.
   localparam int STAMPS = 4;
   localparam int SKIP_W = 7;
 
@@ -233,110 +231,89 @@ module ulc_timing
   assign leave = state == SEQ_RUN && (!force_valid || !force_run);
   assign wait_credits = slot_strobe ? CREDIT_W'(1) : credits + CREDIT_W'(counted);
 
-  // newest allocated slot of each parity since the first allocation
-  logic [1:0]              parity_seen;
-  logic [1:0][SLOT_W-1:0]  parity_slot;
+  // landings before the first report
+  // Each enabled lane keeps, for each slot parity, the strobe_slots that have come since the slot
+  // of its last landing of that parity. A symbol that lands at or past its own strobe count in the
+  // current slot belongs to the slot before. A lane reports a slot only once its DMRS symbol has
+  // landed, so its last landing of the report's parity dates the report's slot.
+  logic [LANES-1:0][1:0]        land_seen;
+  logic [LANES-1:0][1:0][1:0]   land_age;
+  logic [LANES-1:0]             land_late;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      land_late[lane] = CREDIT_W'(buf_landed_key[lane][SYMBOL_W-1:0]) >= wait_credits - CREDIT_W'(strobe);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parity_seen <= '0;
-      parity_slot <= '0;
-    end else if (state == SEQ_ARMED) begin
-      parity_seen <= '0;
-      if (first_alloc_valid) begin
-        parity_seen[first_alloc_slot[0]] <= 1'b1;
-        parity_slot[first_alloc_slot[0]] <= first_alloc_slot;
+      land_seen <= '0;
+      land_age <= '0;
+    end else if (state != SEQ_WAIT_DATA) begin
+      land_seen <= '0;
+      land_age <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          if (force_enable[lane] && buf_landed[lane] && buf_landed_key[lane][KEY_W-1] == 1'(parity)) begin
+            land_seen[lane][parity] <= 1'b1;
+            land_age[lane][parity] <= {1'b0, land_late[lane]};
+          end else if (slot_strobe && land_age[lane][parity] != 2'd3) begin
+            land_age[lane][parity] <= land_age[lane][parity] + 2'd1;
+          end
+        end
       end
-    end else if (alloc_valid) begin
-      parity_seen[alloc_slot[0]] <= 1'b1;
-      parity_slot[alloc_slot[0]] <= alloc_slot;
     end
   end
 
-  // strobe_slots since the first allocation, each taken as the next slot's
-  // Without a landing the top starts blind, at once with no lane enabled and at the 16th
-  // strobe_slot otherwise, so that output never waits for good on silent RUs.
-  logic [3:0]           blind_count;
-  logic [SLOT_W-1:0]    blind_slot;
-  logic [CREDIT_W-1:0]  blind_credits;
-  logic                 blind;
-
-  assign blind = slot_strobe && (force_enable == '0 || blind_count == 4'd15);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      blind_count <= '0;
-      blind_slot <= '0;
-      blind_credits <= '0;
-    end else if (state == SEQ_ARMED) begin
-      blind_count <= '0;
-      blind_slot <= first_alloc_slot;
-      blind_credits <= '0;
-    end else if (state == SEQ_WAIT_DATA && slot_strobe) begin
-      blind_count <= blind_count + 4'd1;
-      blind_slot <= 6'(blind_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : blind_slot + 1'b1;
-      blind_credits <= CREDIT_W'(blind_count + 4'd1) * CREDIT_W'(force_symbols_per_slot);
-    end
-  end
-
-  // first landing
-  // The landed key names the slot by its parity, which the allocations resolve. A symbol that
-  // lands at or past its own strobe count in the current slot belongs to the slot before. The
-  // slots from the first allocated one are counted here and taken in the next cycle, one more
-  // if a strobe_slot comes in that cycle.
+  // first report
+  // The sequence is anchored on the first slot that an enabled lane reports after the first
+  // allocation: the report gives the slot number, and the lane's landings give the strobe_slot
+  // of that slot. The top takes the credits of the strobes from that strobe_slot on, and skips
+  // the slots from the first allocated one to the one before, since no lane has reported them.
+  // The first_* values hold after this cycle's strobe and are taken in the next cycle, with one
+  // more slot if a strobe_slot comes in that cycle.
   logic                 found;
-  logic [KEY_W-1:0]     found_key;
   logic [SLOT_W-1:0]    found_slot;
-  logic                 found_late;
+  logic [1:0]           found_age;
+  logic [2:0]           found_back;
+  logic [SLOT_W:0]      found_current;
   logic [SLOT_W-1:0]    found_anchor;
-  logic [SLOT_W:0]      found_distance;
-  logic [SLOT_W:0]      found_distance_next;
-  logic [SLOT_W:0]      found_slots;
-  logic [SLOT_W:0]      found_slots_next;
-  logic [3:0]           found_quiet;
-  logic [3:0]           found_quiet_next;
+  logic [SLOT_W:0]      found_skips;
 
   always_comb begin
     found = 1'b0;
-    found_key = '0;
+    found_slot = '0;
+    found_age = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (force_enable[lane] && buf_landed[lane] && parity_seen[buf_landed_key[lane][KEY_W-1]]) begin
+      if (force_enable[lane] && stats_ready[lane]) begin
         found = 1'b1;
-        found_key = buf_landed_key[lane];
+        found_slot = stats_slot[lane];
+        found_age = land_seen[lane][stats_slot[lane][0]] ? land_age[lane][stats_slot[lane][0]] : '0;
       end
     end
-    found_slot = parity_slot[found_key[KEY_W-1]];
-    found_late = CREDIT_W'(found_key[SYMBOL_W-1:0]) >= wait_credits - CREDIT_W'(strobe);
-    if (found_late) begin
-      found_anchor = 6'(found_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : found_slot + 1'b1;
+    found_back = 3'(found_age) + 3'(slot_strobe);
+    found_current = (SLOT_W + 1)'(found_slot) + (SLOT_W + 1)'(found_back);
+    if (found_current >= (SLOT_W + 1)'(force_slots_per_frame)) begin
+      found_anchor = SLOT_W'(found_current - (SLOT_W + 1)'(force_slots_per_frame));
     end else begin
-      found_anchor = found_slot;
+      found_anchor = SLOT_W'(found_current);
     end
-    if (found_anchor >= ptr_slot) begin
-      found_distance = (SLOT_W + 1)'(found_anchor) - (SLOT_W + 1)'(ptr_slot);
+    if (found_slot >= ptr_slot) begin
+      found_skips = (SLOT_W + 1)'(found_slot) - (SLOT_W + 1)'(ptr_slot);
     end else begin
-      found_distance = (SLOT_W + 1)'(found_anchor) + (SLOT_W + 1)'(force_slots_per_frame)
-                       - (SLOT_W + 1)'(ptr_slot);
+      found_skips = (SLOT_W + 1)'(found_slot) + (SLOT_W + 1)'(force_slots_per_frame) - (SLOT_W + 1)'(ptr_slot);
     end
-    found_distance_next = found_distance + 1'b1;
-    // past 15 slots the oldest are skipped, which keeps the credits below 255
-    found_slots = found_distance > (SLOT_W + 1)'(15) ? (SLOT_W + 1)'(15) : found_distance;
-    found_slots_next = found_distance_next > (SLOT_W + 1)'(15) ? (SLOT_W + 1)'(15) : found_distance_next;
-    // sent slots more than one before the landed one
-    found_quiet = found_slots > (SLOT_W + 1)'(found_late) + 1'b1
-                  ? 4'(found_slots - (SLOT_W + 1)'(found_late) - 1'b1) : '0;
-    found_quiet_next = found_slots_next > (SLOT_W + 1)'(found_late) + (SLOT_W + 1)'(2)
-                       ? 4'(found_slots_next - (SLOT_W + 1)'(found_late) - (SLOT_W + 1)'(2)) : '0;
   end
 
-  logic                   pending;
-  logic [SLOT_W-1:0]      pending_slot;
-  logic [SLOT_W-1:0]      pending_next;
-  logic                   pending_prior;
+  logic                     pending;
+  logic [SLOT_W-1:0]        pending_slot;
+  logic [SLOT_W-1:0]        pending_next;
+  logic                     pending_prior;
   logic [1:0][CREDIT_W-1:0] pending_credits;
-  logic [1:0][SKIP_W-1:0]   pending_skips;
-  logic [1:0][3:0]          pending_quiet;
-  logic [1:0]               pending_distance;
+  logic [SKIP_W-1:0]        pending_skips;
+  logic [1:0]               pending_back;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -346,31 +323,32 @@ module ulc_timing
       pending_prior <= 1'b0;
       pending_credits <= '0;
       pending_skips <= '0;
-      pending_quiet <= '0;
-      pending_distance <= '0;
+      pending_back <= '0;
     end else begin
       pending <= found && state == SEQ_WAIT_DATA && !take;
       pending_slot <= found_anchor;
       pending_next <= 6'(found_anchor) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : found_anchor + 1'b1;
-      pending_prior <= found_distance != '0;
-      pending_credits[0] <= CREDIT_W'(found_slots) * CREDIT_W'(force_symbols_per_slot);
-      pending_credits[1] <= CREDIT_W'(found_slots_next) * CREDIT_W'(force_symbols_per_slot);
-      pending_skips[0] <= SKIP_W'(found_distance - found_slots);
-      pending_skips[1] <= SKIP_W'(found_distance_next - found_slots_next);
-      pending_quiet[0] <= found_quiet;
-      pending_quiet[1] <= found_quiet_next;
-      pending_distance <= found_distance > (SLOT_W + 1)'(3) ? 2'd3 : 2'(found_distance);
+      pending_prior <= found_back != '0;
+      pending_credits[0] <= CREDIT_W'(found_back) * CREDIT_W'(force_symbols_per_slot);
+      pending_credits[1] <= CREDIT_W'(found_back + 3'd1) * CREDIT_W'(force_symbols_per_slot);
+      pending_skips <= SKIP_W'(found_skips);
+      pending_back <= found_back > 3'd3 ? 2'd3 : 2'(found_back);
     end
   end
 
-  // anchor
+  // With no lane enabled nothing can anchor the sequence, and it begins at the first strobe_slot
+  // after the first allocation, taken as the first allocated slot's.
+  logic blind;
+
+  assign blind = slot_strobe && force_enable == '0;
+
+  // anchor: the slot of the last strobe_slot, this cycle's included
   logic [SLOT_W-1:0]    anchor_slot;
   logic [SLOT_W-1:0]    anchor_next;
   logic                 anchor_prior;
   logic [CREDIT_W-1:0]  anchor_credits;
   logic [SKIP_W-1:0]    anchor_skips;
   logic [KEYS-1:0]      anchor_window;
-  logic [3:0]           anchor_quiet;
   logic [2:0]           anchor_back;
 
   always_comb begin
@@ -378,16 +356,14 @@ module ulc_timing
       anchor_slot = slot_strobe ? pending_next : pending_slot;
       anchor_prior = slot_strobe || pending_prior;
       anchor_credits = pending_credits[slot_strobe] + wait_credits;
-      anchor_skips = pending_skips[slot_strobe];
-      anchor_quiet = pending_quiet[slot_strobe];
-      anchor_back = 3'(pending_distance) + 3'(slot_strobe);
+      anchor_skips = pending_skips;
+      anchor_back = 3'(pending_back) + 3'(slot_strobe);
     end else begin
-      anchor_slot = blind_slot;
-      anchor_prior = blind_count != '0;
-      anchor_credits = blind_credits + wait_credits;
+      anchor_slot = ptr_slot;
+      anchor_prior = 1'b0;
+      anchor_credits = wait_credits;
       anchor_skips = '0;
-      anchor_quiet = '0;
-      anchor_back = blind_count > 4'd3 ? 3'd3 : 3'(blind_count);
+      anchor_back = '0;
     end
     anchor_next = 6'(anchor_slot) + 6'd1 >= 6'(force_slots_per_frame) ? '0 : anchor_slot + 1'b1;
 
@@ -532,7 +508,7 @@ module ulc_timing
 
   // cycles since each of the last three strobe_slots before the first start
   // The first slot's deadline runs from its own strobe_slot, which the first
-  // landing may follow by slots. Past three slots it runs from the third.
+  // report may follow by slots. Past three slots it runs from the third.
   logic [2:0][19:0] strobe_age;
   logic [19:0]      first_age;
 
@@ -635,7 +611,34 @@ module ulc_timing
   end
 
   // landed symbols
+  // Before the anchor the top keeps the landings since the strobe_slot before the last one, and
+  // apart those since the last one that came after their own symbol's strobe. No symbol reaches an
+  // RU port before its strobe, so a landing before it is of an older slot or of a section allocated
+  // before a stop. At the anchor the current slot keeps its landings after their strobes, the slot
+  // before keeps all of its, and only strobed symbols count.
   logic [LANES-1:0][KEYS-1:0] landed;
+  logic [LANES-1:0][KEYS-1:0] recent;
+  logic [SYMBOL_W-1:0]        wait_symbol;
+
+  assign wait_symbol = SYMBOL_W'(wait_credits - 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent <= '0;
+    end else if (state != SEQ_WAIT_DATA || slot_strobe) begin
+      recent <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (force_enable[lane] && buf_landed[lane]) begin
+          recent[lane][buf_landed_key[lane]] <= 1'b1;
+        end
+        if (strobe) begin
+          recent[lane][{1'b0, wait_symbol}] <= 1'b0;
+          recent[lane][{1'b1, wait_symbol}] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -643,16 +646,24 @@ module ulc_timing
     end else if (state == SEQ_OFF) begin
       landed <= '0;
     end else begin
-      // the first landing is kept for the anchor's window, taken a cycle later
       if (take) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          landed[lane] <= landed[lane] & anchor_window;
+          for (int key = 0; key < KEYS; key++) begin
+            if (key / 2 ** SYMBOL_W == int'(anchor_slot[0])) begin
+              landed[lane][key] <= anchor_window[key] && recent[lane][key] && !slot_strobe
+                                   && !(strobe && SYMBOL_W'(key) == wait_symbol);
+            end else begin
+              landed[lane][key] <= anchor_window[key] && landed[lane][key];
+            end
+          end
         end
+      end else if (state == SEQ_WAIT_DATA && slot_strobe) begin
+        landed <= recent;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (buf_landed[lane] && (state != SEQ_WAIT_DATA ? window[buf_landed_key[lane]]
                                  : take ? anchor_window[buf_landed_key[lane]]
-                                 : force_enable[lane] && parity_seen[buf_landed_key[lane][KEY_W-1]])) begin
+                                 : force_enable[lane])) begin
           landed[lane][buf_landed_key[lane]] <= 1'b1;
         end
       end
@@ -942,27 +953,7 @@ module ulc_timing
 
   assign behind = (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(outstanding);
 
-  // releases held back after the first landing
-  // The lanes may hold the landed slot's symbols under the keys of the slot
-  // two before it, and landed nothing of that slot or an older one. Their
-  // releases are not passed on, so that the lanes' first release is of the
-  // slot before the landed one at the earliest.
-  logic [3:0] quiet;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quiet <= '0;
-    end else if (take) begin
-      quiet <= anchor_quiet;
-    end else if (state != SEQ_RUN) begin
-      quiet <= '0;
-    end else if (buf_release && quiet != '0
-                 && 5'(buf_release_key[SYMBOL_W-1:0]) + 5'd1 >= 5'(force_symbols_per_slot)) begin
-      quiet <= quiet - 1'b1;
-    end
-  end
-
-  assign release_drop = behind >= (CREDIT_W + 1)'({force_symbols_per_slot, 1'b0}) || quiet != '0;
+  assign release_drop = behind >= (CREDIT_W + 1)'({force_symbols_per_slot, 1'b0});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -641,15 +641,31 @@ def restart(run, cfg, lane_enable, symbol_deadline=None, slot_deadline=None):
     run.come_up(lane_enable)
 
 
-def strobes_alone(run, count, min_gap):
-    # strobes of symbols without sections, which the RUs do not send and the top does not combine
+def strobes_alone(run, count, min_gap, symbol=0):
+    # strobes of symbols without sections, which the RUs do not send and the top does not combine,
+    # from symbol `symbol` of a slot on
     for x in range(count):
         event = len(run.events)
         for ops in run.lane_ops:
             ops.append((OP_EVENT << 60) | ((event & 0xFFF) << 32) | 1)
-        run.events.append(dict(slot_strobe=(x == 0), pause=run.pause_next, allocs=[], hold=-1, gate=0,
-                               min_gap=min_gap, with_alloc=False))
+        run.events.append(dict(slot_strobe=((symbol + x) % run.cfg.symbols_per_slot == 0), pause=run.pause_next,
+                               allocs=[], hold=-1, gate=0, min_gap=min_gap, with_alloc=False))
         run.pause_next = False
+
+
+def lead_allocations(run, first, lead):
+    # The C-plane runs `lead` symbol periods ahead: from event `first` on, each event's allocations
+    # and the wait for their table entries move to the event `lead` before it, or to event `first`.
+    events = run.events
+    for index in range(first, len(events)):
+        target = max(first, index - lead)
+        if target == index or not events[index]["allocs"]:
+            continue
+        events[target]["allocs"] = events[target]["allocs"] + events[index]["allocs"]
+        events[target]["hold"] = max(events[target]["hold"], events[index]["hold"])
+        events[index]["allocs"] = []
+        events[index]["hold"] = -1
+        events[index]["with_alloc"] = False
 
 
 def credit_stall(run):
@@ -1256,9 +1272,10 @@ def silent_two_slot_frame(run, dmrs_symbol=2):
     # slot after it. Every lane is lost by then, so every later slot opens before any lane reports
     # it, and the slot of the RUs' return is sent as zeros. A lane's report of that slot names the
     # number of a slot in which it was lost, and the later slots must be combined with both lanes.
-    # With the DMRS symbol in symbol 13 each lane is lost in the first slot, which it never reports,
-    # and reports the return's slot only after the top has opened the next one, which is sent as
-    # zeros too. With iir_shift 0 the statistics are those of the last estimate.
+    # With the DMRS symbol in symbol 13 a slot that both lanes report comes first, since the first
+    # report anchors the sequence; each lane is then lost in slot 1, which it never reports, and
+    # reports the return's slot only after the top has opened the next one, which is sent as zeros
+    # too. With iir_shift 0 the statistics are those of the last estimate.
     cfg = Config(keep=KEEP, cell_id=614, lte=False, n_prb=3, symbols_per_slot=14, slots_per_frame=2, iir_shift=0,
                  lane_enable=0x03)
     gap = 224
@@ -1272,6 +1289,8 @@ def silent_two_slot_frame(run, dmrs_symbol=2):
     back = make_lanes(run, 0x03, missed=range(14))
     for lane in range(2):
         half[lane].channel = back[lane].channel = lanes[lane].channel
+    if dmrs_symbol >= 7:
+        run.slot(0, lanes, dmrs_symbol=dmrs_symbol, min_gap=gap)
     run.slot(1, half, dmrs_symbol=dmrs_symbol, min_gap=gap)
     run.slot(0, silent, dmrs_symbol=dmrs_symbol, min_gap=gap)
     run.slot(1, silent, dmrs_symbol=dmrs_symbol, min_gap=gap)
@@ -1840,9 +1859,11 @@ def first_allocation(run):
 
 def silent_first_slots(run):
     # The RUs send nothing of the slot or slots named by the first allocations and every symbol
-    # after them. A top that takes the strobe_slot before the first word as the first slot's runs a
-    # slot behind the strobes, sends the first landed slot as zeros and waits for strobes that never
-    # come at the end.
+    # after them. Before a lane reports a slot the top cannot tell which slot a strobe_slot belongs
+    # to, so it gives the silent slots up and combines every slot from the first reported one on.
+    # A top that takes the strobe_slot before the first word as the first slot's runs a slot behind
+    # the strobes, sends the first landed slot as zeros and waits for strobes that never come at the
+    # end.
     cfg = Config(keep=KEEP, cell_id=455, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
                  lane_enable=0xFF)
     gap = 387
@@ -1860,7 +1881,7 @@ def silent_first_slots(run):
         layout = run.whole(0, dmrs_symbols={0, 1, 2})
         slot = silent[0]
         for _ in silent:
-            run.slot(slot, quiet, layout, dmrs_symbol=0, min_gap=gap)
+            run.slot(slot, quiet, layout, dmrs_symbol=0, min_gap=gap, combined=False)
             slot = (slot + 1) % cfg.slots_per_frame
         for _ in range(2):
             run.slot(slot, lanes, layout, dmrs_symbol=0, min_gap=gap)
@@ -1874,8 +1895,7 @@ def silent_first_slots(run):
         run.end_segment(settle=4 * gap + 2000)
         check_counters(run, 0xFF, zero=run.zero_symbols)
 
-    # Four enabled RUs silent for 18 slots: the top starts blind at the 16th strobe_slot after the
-    # first allocation and sends every slot as zeros.
+    # Four enabled RUs silent for 18 slots: no lane reports a slot, and the DU gets nothing.
     gap = 387
     cfg = dataclasses.replace(cfg, n_prb=3, lane_enable=0x0F)
     run.say("silent_first_slots: four lanes enabled, no RU sends slots 2 to 19")
@@ -1883,8 +1903,9 @@ def silent_first_slots(run):
     run.new_segment()
     quiet = make_lanes(run, 0x0F, lost=set(range(cfg.symbols_per_slot)))
     for slot in range(2, 20):
-        run.slot(slot, quiet, min_gap=180)
+        run.slot(slot, quiet, min_gap=180, combined=False)
     run.go()
+    run.wait_clk(18 * cfg.symbols_per_slot * 180 + 2000)
     run.end_segment(settle=4 * 180 + 2000)
     check_counters(run, 0xFF, zero=run.zero_symbols)
 
@@ -1899,6 +1920,151 @@ def silent_first_slots(run):
     run.go()
     run.end_segment(settle=4 * gap + 2000)
     check_counters(run, 0, zero=run.zero_symbols)
+
+
+def lead_past_two_slots(run):
+    # LTE with the C-plane 15 symbol periods ahead, more than two slots: slot 3's first allocation
+    # comes before slot 1's strobe_slot, so the newest allocated slot of the first landing's parity
+    # is not the landing's slot. Every RU sends every symbol from slot 1 on.
+    cfg = Config(keep=KEEP, cell_id=303, lte=True, n_prb=6, symbols_per_slot=7, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0xFF)
+    gap = 351
+    run.say("lead_past_two_slots: LTE, the C-plane 15 symbol periods ahead, first allocation slot 1")
+    restart(run, cfg, 0xFF, symbol_deadline=263, slot_deadline=2106)
+    run.new_segment()
+    run.entries = 16
+    first = len(run.events)
+    strobes_alone(run, 15, gap, symbol=6)
+    lanes = make_lanes(run, 0xFF)
+    for slot in range(1, 5):
+        run.slot(slot, lanes, min_gap=gap)
+    lead_allocations(run, first, 15)
+    run.entries = 14
+    run.go()
+    run.end_segment(settle=4 * gap + 2000)
+    check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
+def silent_long_lead(run):
+    # The C-plane runs 15 symbol periods ahead, so the first allocation (slot 6) comes before slot
+    # 5's strobe_slot, and no RU sends anything of slots 6 to 2. The top cannot tell which slot a
+    # strobe_slot belongs to before a lane reports one: it gives those slots up and combines every
+    # slot from the RUs' return on.
+    cfg = Config(keep=KEEP, cell_id=306, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0xFF)
+    gap = 348
+    run.say("silent_long_lead: the C-plane 15 symbol periods ahead, no RU sends slots 6 to 2")
+    restart(run, cfg, 0xFF, symbol_deadline=261, slot_deadline=1740)
+    run.new_segment()
+    run.entries = 16
+    first = len(run.events)
+    strobes_alone(run, 15, gap, symbol=13)
+    quiet = make_lanes(run, 0xFF, lost=set(range(cfg.symbols_per_slot)))
+    lanes = make_lanes(run, 0xFF)
+    for k in range(17):
+        run.slot((6 + k) % cfg.slots_per_frame, quiet, min_gap=gap, combined=False)
+    for slot in (3, 4, 5):
+        run.slot(slot, lanes, min_gap=gap)
+    lead_allocations(run, first, 15)
+    run.entries = 14
+    run.go()
+    run.end_segment(settle=4 * gap + 2000)
+    check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
+def held_through_stop(run):
+    # CONTROL.run 0 comes into force while the top waits for slot 15's reports and the RUs pause in
+    # symbol 4, so each RU holds the second half of that symbol until the restart. The restart's
+    # allocations of slot 11, symbols 0 to 12, come at once, and the held REs land after slot 11's
+    # strobe_slot, with a key of slot 11's parity. They must not move the anchor.
+    cfg = Config(keep=KEEP, cell_id=311, lte=False, n_prb=13, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0xFF)
+    gap = 516
+    words = 24 * cfg.n_prb
+    run.say("held_through_stop: CONTROL.run 0 with the RUs inside symbol 4 of slot 15, a restart at slot 11")
+    restart(run, cfg, 0xFF, symbol_deadline=1344, slot_deadline=3612)
+    run.new_segment()
+    run.entries = 16
+    base = run.expected_index()
+    lanes = make_lanes(run, 0xFF)
+    run.slot(14, lanes, min_gap=gap)
+    paused = make_lanes(run, 0xFF, pause={4: 1})
+    for lane in range(LANES):
+        paused[lane].channel = lanes[lane].channel
+    # Slot 15's DMRS symbol is never sent, so the top waits for its reports while the stop comes.
+    # Each RU sends the second half of symbol 4 at slot 11's strobe_slot, as an RU that held it
+    # while its port was closed: the wait takes the place of the pause between the two halves.
+    stopped_first = len(run.events)
+    restart_first = stopped_first + cfg.symbols_per_slot
+    ops_before = [len(ops) for ops in run.lane_ops]
+    run.slot(15, paused, dmrs_symbol=13, min_gap=gap, held_from=5, combined=False)
+    for lane, ops in enumerate(run.lane_ops):
+        idle = next(k for k in range(ops_before[lane], len(ops)) if ops[k] >> 60 == OP_IDLE)
+        ops[idle] = (OP_EVENT << 60) | ((restart_first & 0xFFF) << 32)
+    for event in run.events[stopped_first + 5:]:
+        event["allocs"] = []
+        event["hold"] = -1
+    # the restart's sections take table entries other than the one of the held symbol
+    held_entry = (run.tag_count - cfg.symbols_per_slot + 4) % 16
+    run.tag_count += (held_entry + 1 - run.tag_count) % 16
+    run.pause_next = True
+    run.slot(11, lanes, min_gap=gap)
+    for event in run.events[restart_first + 1:restart_first + 13]:
+        run.events[restart_first]["allocs"] += event["allocs"]
+        run.events[restart_first]["hold"] = max(run.events[restart_first]["hold"], event["hold"])
+        event["allocs"] = []
+        event["hold"] = -1
+    for slot in (12, 13):
+        run.slot(slot, lanes, min_gap=gap)
+    run.entries = 14
+    run.go()
+    run.cmd(C_WAIT_EXPECT, base + 14 * words)
+    run.wait_clk(4 * gap + 300)
+    run.write(CONTROL, 0)
+    run.poll(STATUS, 1, 1)
+    # the strobes of slot 15's last symbols come during the stop
+    run.go()
+    run.wait_clk(10 * gap)
+    run.write(CONTROL, 1)
+    run.come_up(0xFF)
+    run.go()
+    run.end_segment(settle=4 * gap + 2000)
+    check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
+def silent_wide(run):
+    # n_prb 273, where the ring holds 3.75 symbols, and no RU sends slots 2 and 3. Zeros for them
+    # sent at the DU rate once slot 4 lands would outlast the ring; the top gives them up instead.
+    # The symbol period is a quarter of the real one, which keeps the run short and the DU rate.
+    cfg = Config(keep=KEEP, cell_id=273, lte=False, n_prb=273, symbols_per_slot=14, slots_per_frame=20,
+                 iir_shift=1, lane_enable=0xFF)
+    gap = 24 * cfg.n_prb + 1500
+    run.say("silent_wide: n_prb 273, no RU sends slots 2 and 3, DMRS in symbol 0")
+    restart(run, cfg, 0xFF, symbol_deadline=2 * gap, slot_deadline=4 * gap)
+    run.new_segment()
+    quiet = make_lanes(run, 0xFF, lost=set(range(cfg.symbols_per_slot)))
+    lanes = make_lanes(run, 0xFF)
+    for slot in (2, 3):
+        run.slot(slot, quiet, dmrs_symbol=0, min_gap=gap, combined=False)
+    for slot in (4, 5):
+        run.slot(slot, lanes, dmrs_symbol=0, min_gap=gap)
+    run.go()
+    run.end_segment(settle=20000)
+    check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
+def first_report():
+    cfg = Config(keep=KEEP, cell_id=300, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0xFF)
+    run = Run("first_report", cfg)
+    run.say("first_report: the first slot anchored on the first report")
+    run.bring_up(0xFF)
+    lead_past_two_slots(run)
+    silent_long_lead(run)
+    held_through_stop(run)
+    silent_wide(run)
+    run.finish()
+    return run
 
 
 def late_lane():
@@ -2099,6 +2265,8 @@ def two_slots_behind(run):
     lanes = make_lanes(run, 0x01)
     short = make_lanes(run, 0x01, partial={0: 10})
     short[0].channel = lanes[0].channel
+    # the first report anchors the sequence
+    run.slot(7, lanes, dmrs_symbol=0, min_gap=gap)
     run.slot(8, short, dmrs_symbol=0, min_gap=gap)
     unseen = make_lanes(run, 0x01, missed=range(14))
     unseen[0].channel = lanes[0].channel
@@ -2394,6 +2562,7 @@ RUNS = {
     "late_lane": late_lane,
     "lte_wide": lte_wide,
     "single": single,
+    "first_report": first_report,
 }
 
 

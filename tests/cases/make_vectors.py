@@ -1739,11 +1739,10 @@ def two_slot_lost(run):
 
 def landing_at_strobe_slot(run):
     # The RUs send only symbol 13 of the first slot, its DMRS symbol, which lands in the cycle
-    # before the next strobe_slot when its first RE follows its strobe by 192 cycles. The top then
-    # takes its anchor with that strobe_slot, and the first slot's deadline counts from the
-    # strobe_slot before it. The slot deadline of two slots lets the top wait for the lanes'
-    # reports, which follow the estimation. The neighbouring delays land the symbol a cycle
-    # earlier and in the strobe_slot's own cycle.
+    # before the next strobe_slot when its first RE follows its strobe by 192 cycles; the
+    # neighbouring delays land it a cycle earlier and in the strobe_slot's own cycle. The landing
+    # dates the lanes' report of slot 5, which follows the estimation after that strobe_slot. The
+    # slot deadline of two slots lets the top wait for the lanes' reports.
     cfg = Config(keep=KEEP, cell_id=512, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
                  lane_enable=0x0F)
     gap = 387
@@ -1924,8 +1923,8 @@ def silent_first_slots(run):
 
 def lead_past_two_slots(run):
     # LTE with the C-plane 15 symbol periods ahead, more than two slots: slot 3's first allocation
-    # comes before slot 1's strobe_slot, so the newest allocated slot of the first landing's parity
-    # is not the landing's slot. Every RU sends every symbol from slot 1 on.
+    # comes before slot 1's strobe_slot, so two allocated slots have the parity of the first landed
+    # symbol. Every RU sends every symbol from slot 1 on.
     cfg = Config(keep=KEEP, cell_id=303, lte=True, n_prb=6, symbols_per_slot=7, slots_per_frame=20, iir_shift=1,
                  lane_enable=0xFF)
     gap = 351
@@ -2053,6 +2052,30 @@ def silent_wide(run):
     check_counters(run, 0xFF, zero=run.zero_symbols)
 
 
+def report_at_strobe_slot(run, gap=401):
+    # The RUs send only symbol 13 of the first slot, its DMRS symbol, lane 0 first and lanes 1 to 3
+    # 40 cycles later. Lane 0's report comes in the cycle before the next strobe_slot, so the top
+    # takes its anchor with that strobe_slot, and the first slot's deadline counts from the
+    # strobe_slot before it. The slot deadline of two slots lets the top wait for the reports of
+    # lanes 1 to 3, which make them live.
+    cfg = Config(keep=KEEP, cell_id=517, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0x0F)
+    run.say(f"report_at_strobe_slot: only symbol 13 of slot 5, strobes {gap} cycles apart")
+    restart(run, cfg, 0x0F, slot_deadline=28 * gap)
+    run.new_segment()
+    lanes = make_lanes(run, 0x0F)
+    first = make_lanes(run, 0x0F, lost=set(range(13)))
+    for lane in range(4):
+        first[lane].channel = lanes[lane].channel
+        first[lane].delay = 0 if lane == 0 else 40
+    run.slot(5, first, run.whole(13), dmrs_symbol=13, min_gap=gap)
+    run.slot(6, lanes, min_gap=gap)
+    run.slot(7, lanes, min_gap=gap)
+    run.go()
+    run.end_segment()
+    check_counters(run, 0x0F, zero=run.zero_symbols)
+
+
 def first_report():
     cfg = Config(keep=KEEP, cell_id=300, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
                  lane_enable=0xFF)
@@ -2063,6 +2086,7 @@ def first_report():
     silent_long_lead(run)
     held_through_stop(run)
     silent_wide(run)
+    report_at_strobe_slot(run)
     run.finish()
     return run
 

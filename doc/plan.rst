@@ -247,7 +247,9 @@ Arrival and combining
 
 The top combines the symbols in order, one slot after another, starting with
 symbol 0 of the slot named by the first allocation accepted after the
-configuration comes into force. Slot numbers wrap at ``slots_per_frame``.
+configuration comes into force; slots that no lane has reported by the
+first report are given up, as below. Slot numbers wrap at
+``slots_per_frame``.
 Symbol strobes give the top credit: it starts no symbol before it has seen as
 many ``strobe_symbol`` pulses as symbols it has started, counted from the
 ``strobe_slot`` of that slot. The timing unit pulses ``strobe_symbol`` (and
@@ -255,38 +257,43 @@ many ``strobe_symbol`` pulses as symbols it has started, counted from the
 RU port.
 
 The strobes carry no slot number, so the top finds the ``strobe_slot`` of
-the first slot through the first symbol that an enabled lane lands after the
-first allocation. The landed key gives the symbol and the parity of its slot,
-and the newest allocation of that parity since the first one gives the slot
-number. A symbol that lands before its own strobe has come in the current
-slot belongs to the slot before the last ``strobe_slot``. From the slots
-between the first allocated slot and the last ``strobe_slot``, the top then
-holds the credits that it would have had from the first slot's
-``strobe_slot`` on. This holds for any lead of the first allocation, before
-or after the ``strobe_slot`` of its slot, for strobes that pause, and for RUs
-that send nothing of the first slot or slots. The slots before the landed
-one are combined from lanes that report them, and sent as zeros otherwise,
-as any slot under `Live lanes`_. Of more than 15 such slots the oldest are
-skipped like those of a credit drop. The slot deadline of the first slot
-counts from its own ``strobe_slot``, so a first slot whose deadline has
-passed at the landing starts at once. The top keeps the age of the last three
-``strobe_slot`` pulses for this, and for a first slot more than two slots
-before the last ``strobe_slot`` the deadline counts from the third of them.
-The lanes may hold the landed slot's symbols under the keys of the slot two
-before it, so the top passes on no buffer release of the slots sent before
-the one that precedes the landed slot.
+the first slot through the first slot that an enabled lane reports ready
+after the first allocation. The report names the slot in full, and a lane
+reports a slot only once it has landed the slot's DMRS symbol. The top
+dates the reported slot by that lane's last landing of a symbol of the
+slot's parity: a symbol that lands before its own strobe has come in the
+current slot belongs to the slot before the last ``strobe_slot``. The top
+then holds the credits of every strobe from the reported slot's
+``strobe_slot`` on, and the slot deadline of that slot counts from the same
+``strobe_slot``; the top keeps the age of the last three ``strobe_slot``
+pulses for this, and for a report more than two slots after its slot's
+``strobe_slot`` the deadline counts from the third of them. This holds for
+any lead of the first allocation, before or after the ``strobe_slot`` of its
+slot, and for strobes that pause.
 
-Until that first landing the DU gets nothing. Each ``strobe_slot`` after the
-first allocation is taken meanwhile as that of the next slot, from the first
-allocated slot on. With no lane enabled the top begins at the first of them,
-and otherwise at the 16th, with the credits of the 15 slots before it. The
-slot numbers are then right when the first allocation comes less than a slot
-before the ``strobe_slot`` of its slot.
+Before that report the top cannot tell which slot a ``strobe_slot`` belongs
+to, and the DU gets nothing. The slots from the first allocated one to the
+one before the reported slot are given up: the top releases them in slot
+order like the skipped slots of a credit drop, sends none of them and counts
+none of their symbols in ``ZERO_SYMBOLS``. RUs that send nothing of the
+first slot or slots, or nothing that a lane reports, thus cost those slots
+and no later one, for any ``n_prb``, and a slot that a lane has landed
+without reporting it is given up with them, as it would have had no live
+lane. Enabled lanes whose RUs never send leave the DU without output. With
+no lane enabled no report can come, and the top begins at the first
+``strobe_slot`` after the first allocation, taken as that of the first
+allocated slot; each symbol then starts as soon as its credit is held
+(`Live lanes`_).
 
-The first landed symbol must land less than a slot after its strobe, and
-before the first allocation of the slot two after its own. A symbol of a
-section allocated before a stop that lands after the restart, ahead of every
-symbol allocated since, is taken for the newest allocated slot of its parity.
+Until the report the top keeps, for each lane, the symbols landed since the
+``strobe_slot`` before the last one, and apart those landed since the last
+``strobe_slot`` after their own symbol's strobe. When it takes the report,
+a strobed symbol of the current slot counts as landed only if it landed
+after its strobe, and a symbol of the slot before counts if it landed since
+that slot's ``strobe_slot``. No RE reaches an RU port before its symbol's
+strobe, so an RE of a section allocated before a stop that lands after the
+restart counts for no symbol that it landed before, and it dates no report,
+since the lane's own symbols of the reported slot land after it.
 
 Strobes that a DU stall leaves pending are kept as credits, up to 255. A
 strobe that finds 255 credits drops ``2 * symbols_per_slot`` of them, and the

@@ -1921,27 +1921,36 @@ def silent_first_slots(run):
     check_counters(run, 0, zero=run.zero_symbols)
 
 
-def lead_past_two_slots(run):
-    # LTE with the C-plane 15 symbol periods ahead, more than two slots: slot 3's first allocation
-    # comes before slot 1's strobe_slot, so two allocated slots have the parity of the first landed
-    # symbol. Every RU sends every symbol from slot 1 on.
-    cfg = Config(keep=KEEP, cell_id=303, lte=True, n_prb=6, symbols_per_slot=7, slots_per_frame=20, iir_shift=1,
-                 lane_enable=0xFF)
-    gap = 351
-    run.say("lead_past_two_slots: LTE, the C-plane 15 symbol periods ahead, first allocation slot 1")
-    restart(run, cfg, 0xFF, symbol_deadline=263, slot_deadline=2106)
+def lead_of_15(run, cfg, gap, deadlines, first_symbol, silent, sent):
+    # The C-plane 15 symbol periods ahead, with one section a symbol, which takes 16 table entries.
+    # Strobes alone from symbol first_symbol of a slot on carry the first allocation before its
+    # slot's strobe_slot; the slots in silent are allocated and not sent, those in sent are.
+    restart(run, cfg, 0xFF, symbol_deadline=deadlines[0], slot_deadline=deadlines[1])
     run.new_segment()
     run.entries = 16
     first = len(run.events)
-    strobes_alone(run, 15, gap, symbol=6)
+    strobes_alone(run, 15, gap, symbol=first_symbol)
+    quiet = make_lanes(run, 0xFF, lost=set(range(cfg.symbols_per_slot)))
     lanes = make_lanes(run, 0xFF)
-    for slot in range(1, 5):
+    for slot in silent:
+        run.slot(slot, quiet, min_gap=gap, combined=False)
+    for slot in sent:
         run.slot(slot, lanes, min_gap=gap)
     lead_allocations(run, first, 15)
     run.entries = 14
     run.go()
     run.end_segment(settle=4 * gap + 2000)
     check_counters(run, 0xFF, zero=run.zero_symbols)
+
+
+def lead_past_two_slots(run):
+    # LTE with the C-plane 15 symbol periods ahead, more than two slots: slot 3's first allocation
+    # comes before slot 1's strobe_slot, so two allocated slots have the parity of the first landed
+    # symbol. Every RU sends every symbol from slot 1 on.
+    cfg = Config(keep=KEEP, cell_id=303, lte=True, n_prb=6, symbols_per_slot=7, slots_per_frame=20, iir_shift=1,
+                 lane_enable=0xFF)
+    run.say("lead_past_two_slots: LTE, the C-plane 15 symbol periods ahead, first allocation slot 1")
+    lead_of_15(run, cfg, 351, (263, 2106), 6, (), range(1, 5))
 
 
 def silent_long_lead(run):
@@ -1951,24 +1960,8 @@ def silent_long_lead(run):
     # slot from the RUs' return on.
     cfg = Config(keep=KEEP, cell_id=306, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
                  lane_enable=0xFF)
-    gap = 348
     run.say("silent_long_lead: the C-plane 15 symbol periods ahead, no RU sends slots 6 to 2")
-    restart(run, cfg, 0xFF, symbol_deadline=261, slot_deadline=1740)
-    run.new_segment()
-    run.entries = 16
-    first = len(run.events)
-    strobes_alone(run, 15, gap, symbol=13)
-    quiet = make_lanes(run, 0xFF, lost=set(range(cfg.symbols_per_slot)))
-    lanes = make_lanes(run, 0xFF)
-    for k in range(17):
-        run.slot((6 + k) % cfg.slots_per_frame, quiet, min_gap=gap, combined=False)
-    for slot in (3, 4, 5):
-        run.slot(slot, lanes, min_gap=gap)
-    lead_allocations(run, first, 15)
-    run.entries = 14
-    run.go()
-    run.end_segment(settle=4 * gap + 2000)
-    check_counters(run, 0xFF, zero=run.zero_symbols)
+    lead_of_15(run, cfg, 348, (261, 1740), 13, [(6 + k) % cfg.slots_per_frame for k in range(17)], (3, 4, 5))
 
 
 def held_through_stop(run):

@@ -77,8 +77,7 @@
       "+test=dmrs",
       "+test=late_lane",
       "+test=lte_wide",
-      "+test=single",
-      "+test=first_report"
+      "+test=single"
     ]
   },
   "spec": "doc/plan.rst",

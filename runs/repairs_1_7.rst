@@ -68,25 +68,26 @@ first allocation. The plan's Arrival and combining states the rule once.
 Bench cases
 -----------
 
-The new run ``first_report`` holds four segments. Each fails on release
-1.6's RTL (``47d9dd2``) and passes on release 1.7's. Two of them expect the
-silent slots given up, which release 1.6 does not do, so they were also run
-on release 1.6 with the silent slots expected as zeros, which shows the
-defect itself.
+Four segments hold the four inputs, each in the run whose carrier or traffic
+it shares. Each fails on release 1.6's RTL (``47d9dd2``) and passes on
+release 1.7's; the runs' earlier segments pass on both. Two of them expect
+the silent slots given up, which release 1.6 does not do, so they were also
+run alone on release 1.6 with the silent slots expected as zeros, which
+shows the defect itself.
 
-==========================  ==========================================================================
-segment                     on release 1.6
-==========================  ==========================================================================
-``lead_past_two_slots``     ``mismatch at output 0``: slot 1, symbol 0 sent as zeros
-``silent_long_lead``        ``mismatch at output 0``; with the silent slots expected as zeros, a blind
-                            start with 211 credits and ``mismatch at output 45696``, slot 3, symbol 0
-                            sent as zeros
-``held_through_stop``       the anchor taken as slot 12 with 15 credits, ``mismatch at output 5928``:
-                            slot 11, symbol 5 sent as zeros
-``silent_wide``             ``mismatch at output 0``; with the silent slots expected as zeros, 29
-                            credits at the anchor and ``mismatch at output 183456``: slot 4, symbol 0
-                            read after the ring had overwritten it
-==========================  ==========================================================================
+==========================  ============  ============================================================
+segment                     run           on release 1.6
+==========================  ============  ============================================================
+``lead_past_two_slots``     lte           ``mismatch at output 26212``: slot 1, symbol 0 sent as zeros
+``silent_long_lead``        few_lanes     ``mismatch at output 65191``; alone, with the silent slots
+                                          expected as zeros, a blind start with 211 credits and
+                                          ``mismatch at output 45696``: slot 3, symbol 0 sent as zeros
+``held_through_stop``       reset_each    ``mismatch at output 51632``; alone, the anchor taken as slot
+                                          12 with 15 credits, and slot 11, symbol 5 sent as zeros
+``silent_wide``             workload      ``mismatch at output 183457``; alone, with the silent slots
+                                          expected as zeros, 29 credits at the anchor and slot 4,
+                                          symbol 0 read after the ring had overwritten it
+==========================  ============  ============================================================
 
 ``silent_wide`` strobes every 8,052 cycles, a quarter of the real symbol
 period at 273 PRBs, which keeps the run short; the 28 zero symbols of
@@ -95,12 +96,12 @@ release 1.6 then last 22.8 periods against the ring's 3.75 symbols. In
 it sends the second half of symbol 4, as an RU that held it while its port
 was closed would send it; the DU port sees the same REs.
 
-A fifth segment, ``report_at_strobe_slot``, was added after the draw of
+A fifth segment, ``report_at_strobe_slot`` (few_lanes), was added after the draw of
 mutants on ``223396c`` left survivor 104 (bit 18 of the first slot's
 deadline age, taken in a ``strobe_slot`` cycle): with strobes 401 cycles
 apart, lane 0's report comes in the cycle before a ``strobe_slot`` and the
 other lanes report 40 cycles later, so the mutant starts the first slot
-with lane 0 alone (``mismatch at output 2496`` on the mutant). The strobe
+with lane 0 alone (``mismatch at output 75752`` of few_lanes on the mutant). The strobe
 spacing is tuned to the present RTL's latency from a landing to its report.
 
 Three segments of other runs began with a slot that no lane reports, so

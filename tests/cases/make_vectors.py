@@ -826,6 +826,7 @@ def workload(n_prb):
     run.end_segment()
     run.cmd(C_FIGURE)
     check_counters(run, 0xFF, zero=0)
+    silent_wide(run)
     run.finish()
     return run
 
@@ -880,6 +881,7 @@ def lte():
     run.end_segment()
     first_release_ahead(run)
     first_release_ahead(run, silent=True)
+    lead_past_two_slots(run)
     run.finish()
     return run
 
@@ -1178,6 +1180,7 @@ def reset_each():
     run.end_segment()
     for lane in range(4):
         run.read(LANE_STATUS + 4 * lane, 0, 0xFFFF, waits=True)
+    held_through_stop(run)
     run.finish()
     return run
 
@@ -1263,6 +1266,8 @@ def few_lanes():
     ring_ahead_segment(run, strobes=18, lost=(set(range(5, 14)), set(range(14)) - {7}), dmrs_symbol=7)
     silent_two_slot_frame(run)
     silent_two_slot_frame(run, dmrs_symbol=13)
+    silent_long_lead(run)
+    report_at_strobe_slot(run)
     run.finish()
     return run
 
@@ -2069,21 +2074,6 @@ def report_at_strobe_slot(run, gap=401):
     check_counters(run, 0x0F, zero=run.zero_symbols)
 
 
-def first_report():
-    cfg = Config(keep=KEEP, cell_id=300, lte=False, n_prb=8, symbols_per_slot=14, slots_per_frame=20, iir_shift=1,
-                 lane_enable=0xFF)
-    run = Run("first_report", cfg)
-    run.say("first_report: the first slot anchored on the first report")
-    run.bring_up(0xFF)
-    lead_past_two_slots(run)
-    silent_long_lead(run)
-    held_through_stop(run)
-    silent_wide(run)
-    report_at_strobe_slot(run)
-    run.finish()
-    return run
-
-
 def late_lane():
     cfg = Config(keep=KEEP, cell_id=128, lte=False, n_prb=12, symbols_per_slot=14, slots_per_frame=20, iir_shift=2,
                  lane_enable=0x0F)
@@ -2579,7 +2569,6 @@ RUNS = {
     "late_lane": late_lane,
     "lte_wide": lte_wide,
     "single": single,
-    "first_report": first_report,
 }
 
 

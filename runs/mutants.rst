@@ -724,3 +724,35 @@ bench alone.
 The margins of 106's argument were measured again on release 1.6's RTL
 (run ``probe_margins_1_6``, ``runs/probe_margins_1_6.txt``) and are those of
 release 1.5, with the smallest gap of 18 cycles now also in run ``lte``.
+
+Release 1.7
+~~~~~~~~~~~
+
+The repair of release 1.7 changed ``ulc_timing`` and ``ulc`` only, so the
+lane's draw was not run again. A draw of the strip on ``223396c`` (the
+repair, with its bench before the segment ``report_at_strobe_slot``),
+``signoff run signoff/ulc.toml --only mutants`` in the main build, left 27,
+94, 102, 104 and 107. Survivor 104 is release 1.6's 103 in the new anchor:
+bit 18 of the age of the first slot's ``strobe_slot`` inverted where the top
+takes its anchor in the cycle of a ``strobe_slot`` (``ulc_timing.sv:531``).
+The anchor is now the first report, so ``landing_at_strobe_slot`` no longer
+meets it. The segment ``report_at_strobe_slot`` (few_lanes run) spaces the
+strobes 401 cycles apart, so that lane 0's report of slot 5 comes in the
+cycle before slot 6's ``strobe_slot``, and lanes 1 to 3 report 40 cycles
+later; with the mutant applied by hand the top starts slot 5 at once with
+lane 0 alone (few_lanes, ``mismatch at output 75752``). A draw with the
+bench of ``d8cb985`` catches 104:
+
+=====  ================  ==============  ======================
+draw   all modules       control logic   survivors
+=====  ================  ==============  ======================
+strip  29 of 30 (96.7%)  17 of 20 (85%)  27; 94, 102, 107
+=====  ================  ==============  ======================
+
+27, 94, 102 and 107 are release 1.6's 27, 94, 102 and 106, numbered anew.
+The release run's own draw, on the bench of ``5e2e3d6``, is in
+``runs/signoff/release_1_7.txt``. The segment rests on the present RTL's
+latency from a landing to its report: a change of that latency by a cycle
+needs the strobe spacing tuned again. The margins of 107's argument were
+measured again on release 1.7's RTL (run ``probe_margins_1_7``,
+``runs/probe_margins_1_7.txt``) and are those of release 1.6.

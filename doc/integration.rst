@@ -23,6 +23,24 @@ After a change of the layout, the views, the checks and the pin tables are
 made again by ``make handoff``, ``make handoff-check`` and ``make
 handoff-doc``.
 
+Release 1.7
+-----------
+
+Release 1.7 changes the top's timing unit alone and is laid out again on
+release 1.6's lane; its strip is not signed off (README, Release 1.7). The
+views below come from ``make handoff``, ``make handoff-check`` and ``make
+handoff-clocks`` in the build of run ``release_1_7``; they pass the
+hand-off checks. Against release 1.6, ``ulc.lef`` keeps its outline, pin
+edges and layers and the RU ports and ``clk`` on the south edge, and 174 of
+the 212 pins of the west and east edges (132 west, 42 east) moved along
+their edge by up to 14.304 um (``strobe_symbol``, from y = 279.756 to
+294.06 um); the pin tables in ``doc/integration_pins.rst`` are those of
+release 1.7. The port registers see ``clk`` 720.2 to 735.3 ps after the pin
+at SS, and the written constraints' reference register 741.5 ps, against
+726.1 ps in release 1.6, so every port budget counts from an edge 15.4 ps
+later. Until release 1.7 is signed off, the views of release 1.6 (commit
+``47d9dd2``) are the signed-off ones.
+
 Release 1.6
 -----------
 

@@ -108,3 +108,5 @@ release_1_6,47d9dd2,ulc_lane,signoff,0.041,0.000,0.010,,0,4548.22,52624,23689
 release_1_6,47d9dd2,ulc,synth,,,,,,,,28127
 release_1_6,47d9dd2,ulc,final,0.018,0.000,0.013,,0,,,
 release_1_6,47d9dd2,ulc,signoff,0.016,0.000,0.013,,0,6741.0,553247,28119
+release_1_7,5e2e3d6,ulc,synth,,,,,,,,29790
+release_1_7,5e2e3d6,ulc,final,0.033,0.000,0.013,,0,,,

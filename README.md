@@ -15,7 +15,7 @@ multiplexer's floorplan in [doc/integration.rst](doc/integration.rst).
 
 ![routed strip](runs/ulc_route_small.png)
 
-The routed strip of release 1.6 (run `release_1_6`'s layout): eight lanes along the south edge, lanes 4
+The routed strip of release 1.7 (run `release_1_7`'s layout, not signed off): eight lanes along the south edge, lanes 4
 to 7 mirrored, and the spine with the hub at its centre (module colours as
 the layout viewer draws them).
 
@@ -24,7 +24,8 @@ the layout viewer draws them).
 The figures are from run `release_1_6`, the release run: one `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record` of `47d9dd2` in a clean checkout with an
 empty build folder and an empty HOME, which gave `SIGNOFF PASS ulc_lane` and `SIGNOFF PASS ulc` (run records
-in [runs/signoff/](runs/signoff/)). Only a `SIGNOFF PASS` of the sign-off
+in [runs/signoff/](runs/signoff/)). Release 1.7's strip is laid out
+but not signed off; its figures are under Release 1.7. Only a `SIGNOFF PASS` of the sign-off
 command counts as signed off. Figures that rest on the abstract,
 typical-only SRAM model (power, IR drop, SRAM timing) are estimates.
 
@@ -52,44 +53,55 @@ The table of runs is [runs/runs.csv](runs/runs.csv) (rows `release_1_6`)
 and the figures that sign-off recorded are in
 [runs/signoff.csv](runs/signoff.csv).
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit `47d9dd2`, register map revision 2 (`ID`
-0x554C4302, unchanged). Its release run (`release_1_6`, 28 December
-17:07 to 22:46 UTC) gave `SIGNOFF PASS ulc_lane` (27 passed) and `SIGNOFF
-PASS ulc` (29 passed), with the lock compared at both levels and the figures
-written to [runs/signoff.csv](runs/signoff.csv)
-([runs/signoff/release_1_6.txt](runs/signoff/release_1_6.txt),
-[runs/signoff/release_1_6_lane.txt](runs/signoff/release_1_6_lane.txt)).
-Every own check, the strip's pin-side check and the hand-off clocks passed,
-as did `make signoff`'s gate, and `make handoff` and `make handoff-check`
-then passed in the same build
-([runs/signoff/own_checks_1_6.txt](runs/signoff/own_checks_1_6.txt)). The
-strip's mutant draw in that run is 29 of 30 and 16 of 20; the commits after
-`47d9dd2` add the bench segment `landing_at_strobe_slot`, with which the
-draw catches 17 of 20 ([runs/mutants.rst](runs/mutants.rst)), and change
-documents, run records and pending rows only.
+Release 1.7 is commit `5e2e3d6`, register map revision 2 (`ID`
+0x554C4302, unchanged). **It is laid out and not signed off.** It changes
+the top alone; the lane's RTL, constraints and flow are those of release
+1.6. Its release run (`release_1_7`, 29 December) built the lane and the
+strip from the RTL in a clean clone of `223396c` with an empty build folder
+and HOME, checked the clone out at `5e2e3d6` (the commits between change
+the bench, documents and run records; make then wrote the vectors and the
+strip again and kept the lane), and ran the strip's whole sign-off run,
+`make top-signoff THREADS=8`, 16:09 to 20:25 UTC. It ended `SIGNOFF FAIL
+ulc`: 28 checks passed and the `levels` check failed, because no sign-off
+run of the lane had judged that build's lane GDS (the lane's run was left
+out to save its 71 minutes, which `make signoff` would have run first).
+Among the checks that passed: setup +35.2 ps, hold +13.0 ps, DRC, LVS,
+IR drop, routing, bench, coverage and mutants (29 of 30 and 17 of 20,
+survivors 27, 94, 102 and 107); the power figure of 19.9 mW leaves the lanes
+out, since a lane's power comes from its own run
+([runs/signoff/release_1_7.txt](runs/signoff/release_1_7.txt)). Its
+figures were not recorded in [runs/signoff.csv](runs/signoff.csv), which
+keeps release 1.6's. After it the strip's pin-side check, every own check,
+the hand-off clocks, `make handoff` and `make handoff-check` passed in the
+same build: flat setup +36.0 ps at SS (views +35.4), flat hold +10.2 ps at
+FF (views +13.0), port register skew 15.1 ps at SS, SLVT strip 10.1%, 29,790
+top cells after synthesis
+([runs/signoff/own_checks_1_7.txt](runs/signoff/own_checks_1_7.txt)). To
+sign it off, `make signoff` of `5e2e3d6` or later runs both levels in one
+build. The last signed-off layout is release 1.6's, commit `47d9dd2`.
 
-Changes since release 1.5 ([runs/repairs_1_6.rst](runs/repairs_1_6.rst)):
+Changes since release 1.6 ([runs/repairs_1_7.rst](runs/repairs_1_7.rst)):
 
-* Top: the first slot's credits are anchored on the first symbol that an
-  enabled lane lands, counted back to the first allocated slot, so RUs
-  silent in the first slot or slots no longer put the top a slot behind;
-  the first slot's deadline counts from its own `strobe_slot`, and with no
-  lane enabled, or with the RUs silent for 16 slots, the top begins blind at
-  the strobes (plan, Arrival and combining).
-* Top: a lost lane is waited for again once it reports a later slot, for
-  every even `slots_per_frame`, two included, and a report made after its
-  slot's release is not taken as ready at a slot start (plan, Live lanes).
-* Lanes: a DMRS list takes a release of its own slot number only after the
-  allocations last moved on to a new slot, and counts only its own release
-  when the top has passed the slot before it (plan, Smoothing). At the first
-  release after a start a lane that lost the released symbol and runs more
-  than a slot ahead keeps its regions (plan, Buffer memory).
-* Bench: ten segments in the `dmrs`, `few_lanes`, `backpressure` and `lte`
-  runs, each of which fails on release 1.5's RTL.
-* The lane and the strip are laid out again from the RTL with the flow of
-  release 1.5.
+* Top: the first slot is anchored on the first slot that an enabled lane
+  reports after the first allocation. The report names the slot, and the
+  reporting lane's landings date its `strobe_slot`, so the anchor holds for
+  any lead of the C-plane, RUs silent in the first slots and REs of sections
+  allocated before a stop. The slots before the reported one are given up
+  (released, not sent), which no longer floods the ring with zeros; before
+  the report the DU gets nothing (plan, Arrival and combining).
+* Bench: five segments in the `lte`, `few_lanes`, `reset_each` and
+  `workload` runs, four of which fail on release 1.6's RTL and one of which
+  catches the draw's mutant 104.
+* The strip is laid out again from the RTL with the flow of release 1.6, on
+  the lane of release 1.6.
+
+Release 1.6 is commit `47d9dd2`, signed off at both levels by its own
+release run ([runs/signoff/release_1_6.txt](runs/signoff/release_1_6.txt),
+[runs/signoff/release_1_6_lane.txt](runs/signoff/release_1_6_lane.txt));
+its repairs are in [runs/repairs_1_6.rst](runs/repairs_1_6.rst). The
+lane of release 1.7 is built from its lane's RTL, constraints and flow.
 
 Release 1.5 is commit `ef91189`, signed off by its own release run
 ([runs/signoff/release_1_5.txt](runs/signoff/release_1_5.txt)); its
@@ -124,10 +136,10 @@ Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 * `mutant_102`: a survivor in the hub's selection that reloads `kept_mask`
   in every cycle, argued unobservable because it differs only between
   slots, when no buffer is read; no proof was run.
-* `mutant_106`: a survivor in the lane buffer that moves a row address only
+* `mutant_107`: a survivor in the lane buffer that moves a row address only
   while a staged write holds an estimator read back; in the bench runs of
-  release 1.6 (`make probe-margins`,
-  [runs/probe_margins_1_6.txt](runs/probe_margins_1_6.txt)) no held read had its next word in
+  release 1.7 (`make probe-margins`,
+  [runs/probe_margins_1_7.txt](runs/probe_margins_1_7.txt)) no held read had its next word in
   another row, and the estimator's first read after a release followed the
   top's last read by at least 18 cycles (72 before, for NR alone), measured
   and not bounded, with no proof.
@@ -138,7 +150,7 @@ Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 * `bench_timeline`: the bench's timelines are compressed to this RTL's
   latencies.
 * `bench_skew_margin`: the largest-skew case lags 4,122 cycles, and on
-  release 1.6's RTL passes up to 4,595 (`make probe-margins`), a margin
+  release 1.7's RTL passes up to 4,595 (`make probe-margins`), a margin
   measured, not derived.
 * `bench_seed`: the seed varies the `pclk` phase, RU gaps and `du_ready`
   only.
@@ -153,6 +165,10 @@ Each row of [signoff/pending](signoff/pending) is open, one sentence each:
 
 Weaknesses beside these:
 
+* Release 1.7 is not signed off: its strip's sign-off run failed the
+  `levels` check alone, because the lane's own run was not run in its build
+  (Release 1.7 above). The mend of the first slot stays open until `make
+  signoff` of it passes; the last signed-off layout is release 1.6's.
 * A lane that trails the top's releases by a slot or more keeps its late
   regions until the ring is freed past them, and a lane two slots or more
   ahead of the releases shares keys with the slot two before, so it can be
@@ -174,24 +190,23 @@ Weaknesses beside these:
   has moved on twice is waited for again, for at most the slot deadline. A
   lost lane whose reports come two or more slots behind the pointer is not
   taken back (plan, Live lanes).
-* The first landed symbol must land less than a slot after its strobe and
-  before the first allocation of the slot two after its own. A symbol of a
-  section allocated before a stop that lands after the restart, ahead of
-  every symbol allocated since, is taken for the newest allocated slot of
-  its parity. A blind start numbers the slots right only when the first
-  allocation came less than a slot before its slot's `strobe_slot`. A first
-  slot three or more slots before the landing starts at the deadline of the
-  third-last `strobe_slot`, and a partial symbol of a slot whose release is
-  held back stays until the ring passes it (plan, Arrival and combining).
-* With `n_prb` 104, RUs silent in the first two slots overrun the ring
-  while the top sends the first slot's zeros (a probe, not in the bench;
-  [runs/repairs_1_6.rst](runs/repairs_1_6.rst), Left open). The bench's DU
-  stall that loses every lane lasts about 150 symbol periods.
-* The bench segment `landing_at_strobe_slot`, which catches the strip
-  draw's mutant 103 in the first slot's deadline age, meets the
-  `strobe_slot` cycle through an RU delay tuned to the present RTL's
-  latency from an RE to its landing ([runs/mutants.rst](runs/mutants.rst),
-  Release 1.6).
+* Before the first report of an enabled lane the DU gets nothing, and
+  enabled lanes whose RUs never send leave it without output; the slots
+  before the first reported one are given up (plan, Arrival and combining).
+  By reasoning, not probed: the reporting lane's last landing of the
+  reported slot's parity must belong to that slot and lie less than a slot
+  after its strobe; an RE of a section allocated before a stop that lands
+  after its own symbol's strobe counts as landed for that key, which matters
+  only if the lane's own symbol of that key has not landed when the top
+  takes the report or was lost; a report more than two slots after its
+  slot's `strobe_slot` has the slot's deadline counted from the third-last
+  `strobe_slot` ([runs/repairs_1_7.rst](runs/repairs_1_7.rst), Left open).
+* The bench's DU stall that loses every lane lasts about 150 symbol
+  periods.
+* The bench segment `report_at_strobe_slot`, which catches the draw's
+  mutant 104 in the first slot's deadline age, meets the `strobe_slot`
+  cycle through a strobe spacing tuned to the present RTL's latency from a
+  landing to its report ([runs/repairs_1_7.rst](runs/repairs_1_7.rst)).
 * No bench run fills a DMRS list's 15th or 16th entry, takes a frame off
   past 126 pending skips or stops a lane's count of releases at 63.
 * The top times the deadlines of four credits, so `symbol_deadline` must
@@ -200,14 +215,14 @@ Weaknesses beside these:
   margin of a few cycles between a strobe and the lane's next key
   ([runs/repairs_1_3.rst](runs/repairs_1_3.rst), Left open).
 * 174 pins of the strip's west and east edges moved along their edge by
-  up to 11.808 um with the new layout
-  ([doc/integration.rst](doc/integration.rst), Release 1.6).
+  up to 14.304 um with release 1.7's layout
+  ([doc/integration.rst](doc/integration.rst), Release 1.7).
 * The lane's utilization is 54.45% against 54%, the flat-against-views
   difference is printed, not bounded, three wells a lane of release 1.0's
   count were never explained, and the lane's mutant 3 is caught only with
   LTE cyclic shifts.
 * The duplicates report pairs declaration lists in the lane ingress, the
-  timing unit's first-slot and stale-report registers and the margin
+  timing unit's credit and start-condition declarations and the margin
   probe's monitor with register lists of the RTL, and repeated
   set-up in the bench's cases, and release 1.2's ECO stage repeats a few
   lines of the strip's ECO procedures and picture script.
@@ -222,13 +237,11 @@ lane through placement and proves it equal to the RTL, runs the floorplan
 check and the early checks of both levels, draws the top's mutants,
 measures coverage at both levels, and runs the lane's own bench and the
 mutant proofs with their bad inputs. It printed `19 passed, 0 failed` in
-a clean clone of `47d9dd2` (release 1.6) with an empty HOME, in 35 minutes
-beside the lane's sign-off run of the release run, against the 20 minutes
-it aims at: the top's mutants took 15 minutes and the two ingress mutant
-proofs 6 minutes. It printed `19 passed, 0 failed` again for a commit whose code and
-vectors are those of `752154b` and of the landing commit, in 34 minutes
-beside the strip's sign-off run; the commits after it change documents and
-run records only.
+a clean clone of `289df8f` (whose code, bench and vectors are those of
+release 1.7's `5e2e3d6`) with an empty HOME, in 35 minutes beside the
+strip's sign-off run of the release run, against the 20 minutes it aims at;
+the top's mutants took 17 minutes. The commits after it change documents,
+pictures and run records only.
 
 | command | what it does |
 |---|---|
